@@ -1,0 +1,226 @@
+.. ============================================================================
+.. interface.rst  Rishi-ACQ ports, registers and ordering rules
+.. ============================================================================
+
+=====================
+Rishi-ACQ interface
+=====================
+
+1 Overview
+==========
+
+This document gives what is seen at the ports and registers of ``rishi_acq``,
+fully enough to verify the block from. The arithmetic and the processing
+order are in the Rishi-ACQ specification (sections 2 and 4).
+
+2 Ports
+=======
+
+The ports are listed by interface in the following table. Directions are seen
+from the block. Budgets are at the slow corner and count from the mean clock
+arrival at the registers.
+
++------------------------+-----+-------+------------------------------------+
+| port                   | dir | clock | function                           |
++========================+=====+=======+====================================+
+| clk                    | in  |       | core clock, 7.30 ns                |
+| rst_n                  | in  | async | core reset, active low             |
+| s_axis_tvalid          | in  | clk   | sample valid, input 2.9 ns         |
+| s_axis_tdata[31:0]     | in  | clk   | I in [11:0], Q in [27:16]          |
+| report_valid           | out | clk   | report beat valid, output 3.65 ns  |
+| report_data[63:0]      | out | clk   | report beat                        |
+| report_last            | out | clk   | second beat of a report            |
+| report_ready           | in  | clk   | receiver ready, input 3.65 ns      |
+| pclk                   | in  |       | APB clock, 20.0 ns                 |
+| presetn                | in  | async | APB reset, active low              |
+| apb_psel, apb_penable, | in  | pclk  | APB request, input 9 ns            |
+| apb_pwrite,            |     |       |                                    |
+| apb_paddr[11:0],       |     |       |                                    |
+| apb_pwdata[31:0]       |     |       |                                    |
+| apb_prdata[31:0],      | out | pclk  | APB response, output 9 ns          |
+| apb_pready,            |     |       |                                    |
+| apb_pslverr            |     |       |                                    |
+| irq                    | out | pclk  | interrupt, level, output 10 ns     |
+| scan_en, test_mode     | in  | any   | scan shift enable, test mode       |
+| scan_in[7:0]           | in  | shift | chains 0 to 6 on clk, 7 on pclk    |
+| scan_out[7:0]          | out | shift | chain outputs                      |
+| bist_en                | in  | clk   | BIST access, input 3.65 ns         |
+| bist_sel[2:0]          | in  | clk   | macro select                       |
+| bist_men, bist_wen,    | in  | clk   | macro enables                      |
+| bist_ren               |     |       |                                    |
+| bist_addr[7:0],        | in  | clk   | address, data and bit mask         |
+| bist_din[63:0],        |     |       |                                    |
+| bist_bm[63:0]          |     |       |                                    |
+| bist_dout[63:0]        | out | clk   | registered read data, 3.65 ns      |
++------------------------+-----+-------+------------------------------------+
+
+In the functional mode ``scan_en`` and ``test_mode`` are held low. Scan and
+test ports are budgeted at 10 ns in and out of the 40 ns shift period, and
+``irq`` at 10 ns of ``pclk``.
+
+2.1 Sample stream
+-----------------
+
+The stream has no ready. A sample is taken in each cycle with
+``s_axis_tvalid`` high while acquisition is enabled, and ignored otherwise,
+while ``rst_n`` is asserted, and in the two cycles after its release. Samples
+must be at least 8 cycles apart. A block with 16 bins at two lanes needs
+about 45,700 cycles, so the samples of a block must span at least that long
+(44.6 cycles a sample on average) or the block overruns (``STATUS.OVERRUN``).
+
+2.2 Report link
+---------------
+
+A report is two beats, ``report_last`` low on the first and high on the second.
+``report_data``, ``report_valid`` and ``report_last`` come straight from
+registers. A beat is transferred in a cycle with ``report_valid`` and
+``report_ready`` both high. Once raised, ``report_valid`` stays high and the
+beat stays unchanged until it is transferred, except that ``rst_n`` clears the
+link at once. Every beat carries its index in bit 63, so a receiver can drop a
+first beat whose second never came.
+
+3 Registers
+===========
+
+3.1 Access
+----------
+
+Registers are 32 bits, at word addresses in ``apb_paddr[11:0]``. Addresses
+below 0x100 are local to ``pclk`` and complete with no wait state. Core
+registers, from 0x100, cross to ``clk`` and back, so an access to them takes
+about eight ``pclk`` cycles, or more while the engine holds the bank that the
+access needs. An access to an address not in the map completes at once with
+``apb_pslverr``. Writes to read-only registers are ignored. A core access
+while the core is in reset or not yet up completes with ``apb_pslverr``, and
+a write so refused has no effect.
+
+While ``presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low and
+no access is taken. An access that starts in the first cycle after the
+release waits, with ``apb_pready`` low, until the reset synchronizer has
+released the APB side, and then completes normally.
+
+3.2 Register map
+----------------
+
+The registers are listed in the following table. Fields not shown read 0.
+
++-------+----------------+-----+-----------------------------------------------+
+| addr  | name           | acc | fields (reset value)                          |
++=======+================+=====+===============================================+
+| 0x000 | ID             | RO  | [31:16] 0x5241, [11:8] LANES, [7:0] 0x01      |
+| 0x004 | IRQ_STATUS     | W1C | [0] DONE, [1] ERROR, [2] CORE_DOWN (0)        |
+| 0x008 | IRQ_ENABLE     | RW  | [2:0] enables (0)                             |
+| 0x00C | LINK           | RO  | [0] core up, as seen by the APB side          |
+| 0x100 | CTRL           | RW  | [0] ENABLE (0), [1] RECENTER (0)              |
+| 0x104 | DWELL          | RW  | [7:0] BLOCKS (1), [12:8] NBINS (8*LANES),     |
+|       |                |     | [20:16] MAG_SHIFT (16)                        |
+| 0x108 | NCO_STEP       | RW  | [23:0] phase step a sample (0)                |
+| 0x10C | WINDOW         | RW  | [9:0] DELAY_START (0), [23:16] DOPPLER_START  |
+|       |                |     | (0, signed)                                   |
+| 0x110 | STATUS         | RO  | [0] BUSY, [1] OVERRUN, [2] REPORT_DROP,       |
+|       |                |     | [3] CONFIG_ERROR, [15:8] dwells reported      |
+| 0x114 | ACTIVE_WINDOW  | RO  | window of the dwell being processed, as WINDOW|
+| 0x118 | BLOCK_CYCLES   | RO  | [16:0] cycles of the longest block since      |
+|       |                |     | ENABLE was set                                |
+| 0x120 | REPORT0_LO     | RO  | last report, first beat, bits 31:0            |
+| 0x124 | REPORT0_HI     | RO  | first beat, bits 63:32                        |
+| 0x128 | REPORT1_LO     | RO  | second beat, bits 31:0                        |
+| 0x12C | REPORT1_HI     | RO  | second beat, bits 63:32                       |
+| 0x130 | REF_ADDR       | RW  | [7:0] reference word address (0)              |
+| 0x134 | REF_DATA_LO    | RW  | bits 31:0 of the next reference word (0)      |
+| 0x138 | REF_DATA_HI    | WO  | writes {value, REF_DATA_LO} to the reference  |
+|       |                |     | word at REF_ADDR, then REF_ADDR + 1           |
+| 0x140 | HYP_ADDR       | RW  | [7:0] hypothesis word address (0)             |
+| 0x144 | HYP_DATA_LO    | RO  | reads the hypothesis word at HYP_ADDR, returns|
+|       |                |     | bits 31:0 and keeps bits 63:32                |
+| 0x148 | HYP_DATA_HI    | RO  | kept bits 63:32, then HYP_ADDR + 1            |
++-------+----------------+-----+-----------------------------------------------+
+
+``CTRL.ENABLE`` set with ``BLOCKS`` = 0, ``NBINS`` = 0 or ``NBINS`` above
+``8 * LANES`` does not start acquisition and sets ``STATUS.CONFIG_ERROR``.
+``OVERRUN``, ``REPORT_DROP`` and ``CONFIG_ERROR`` are sticky and clear when
+``CTRL.ENABLE`` is next set. ``STATUS`` and the report registers are
+reset by ``rst_n``. ``IRQ_STATUS.DONE`` is set for every report made,
+``ERROR`` when an overrun or configuration error is flagged, and
+``CORE_DOWN`` when the APB side sees the core go into reset. ``irq`` is high
+while any bit of ``IRQ_STATUS`` is set with its enable. ``REF_DATA_HI`` reads
+0.
+
+3.3 Report format
+-----------------
+
+The two beats are laid out as in the following table.
+
++-------+---------+--------------------------------------------------------+
+| beat  | bits    | field                                                  |
++=======+=========+========================================================+
+| 0     | 63      | beat index, 0                                          |
+| 0     | 62:56   | dwell number, counting from 0 after ENABLE, modulo 128 |
+| 0     | 55:48   | peak Doppler bin, absolute, signed                     |
+| 0     | 47:42   | 0                                                      |
+| 0     | 41:32   | peak delay, absolute                                   |
+| 0     | 31:16   | peak value                                             |
+| 0     | 15:0    | early neighbour (offset - 1)                           |
+| 1     | 63      | beat index, 1                                          |
+| 1     | 62:56   | dwell number                                           |
+| 1     | 55:48   | 0                                                      |
+| 1     | 47:32   | late neighbour (offset + 1)                            |
+| 1     | 31:16   | lower neighbour (bin - 1)                              |
+| 1     | 15:0    | upper neighbour (bin + 1)                              |
++-------+---------+--------------------------------------------------------+
+
+4 BIST access
+=============
+
+With ``bist_en`` high, the ``bist_*`` ports drive one macro's functional pins.
+The ports are registered at edge ``E``, the selected macro is accessed at edge
+``E + 1``, and its read word appears on ``bist_dout`` after edge ``E + 3``.
+``bist_sel`` chooses the macro (0 reference, 1 spectrum, 2 data_a0,
+3 data_a1, 4 data_b0, 5 data_b1, 6 capture, 7 hypothesis). Only the selected
+macro follows ``bist_men``. ``bist_wen``, ``bist_ren``, ``bist_addr``,
+``bist_din`` and ``bist_bm`` act as the macro's pins of the same names.
+BIST is used only while acquisition is disabled.
+
+5 Requests that meet
+====================
+
+The outcome of each pair of requests that can meet on one address or resource
+is given in the following table.
+
++-------------------------------------+------------------------------------------+
+| case                                | outcome                                  |
++=====================================+==========================================+
+| front end capture write and engine  | the write is done, the read waits one    |
+| read in one cycle                   | cycle                                    |
+| next block's writes against the     | the engine reads every word before it is |
+| first forward stage's reads         | rewritten (specification section 3.4)    |
+| a stage's reads against the         | the reads start after the last write     |
+| previous stage's writes             |                                          |
+| firmware WINDOW write and           | the later one wins; in one ``clk`` cycle |
+| re-centring                         | the firmware write wins                  |
+| APB reference write or hypothesis   | waits for a cycle in which the engine,   |
+| read during processing              | accumulate unit and peak detector leave  |
+|                                     | the bank free; a reference write during  |
+|                                     | a multiply pass is seen by the products  |
+|                                     | read after it                            |
+| new report while the link still     | the new report is dropped from the link, |
+| holds one (``report_ready`` low)    | ``STATUS.REPORT_DROP`` is set, the report|
+|                                     | registers and re-centring still take it  |
+| a dwell ends while a report waits   | as above; processing goes on             |
+| ``rst_n`` alone                     | core registers, engine and link cleared, |
+|                                     | ``report_valid`` low at once, samples    |
+|                                     | ignored; the APB side completes core     |
+|                                     | accesses with ``apb_pslverr`` and sets   |
+|                                     | ``IRQ_STATUS.CORE_DOWN``                 |
+| ``presetn`` alone                   | APB registers and interrupt cleared, the |
+|                                     | core keeps running; a request in flight  |
+|                                     | is performed or not                      |
+| both resets                         | everything cleared; the up flags return  |
+|                                     | after both releases                      |
+| ``rst_n`` between two report beats  | the second beat is never sent; the next  |
+|                                     | report starts with beat 0                |
+| ``bist_en`` rising or falling next  | a functional access in a cycle where     |
+| to a capture write                  | ``bist_en`` or its registered copy is    |
+|                                     | high is dropped; others are done         |
+| samples while ``rst_n`` asserted    | ignored                                  |
++-------------------------------------+------------------------------------------+

@@ -1,0 +1,485 @@
+.. ============================================================================
+.. plan.rst  Rishi-ACQ block specification
+.. ============================================================================
+
+==========================
+Rishi-ACQ specification
+==========================
+
+1 Design
+========
+
+Rishi-ACQ is the Doppler-resolved acquisition engine of the terminal baseband.
+It is one flat macro, ``rishi_acq``, in IHP SG13G2, closed at 137 MHz (7.30 ns)
+at the slow corner (1.08 V, 125 C) with 5% OCV and hold met at the fast corner.
+It holds about 31,000 standard cells and eight
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros.
+
+For each dwell, firmware writes a delay-Doppler window. The front end mixes
+every sample with the dwell's fine-Doppler NCO and stores it, rounded to 8-bit
+I/Q, in the capture bank. After each 1,024-sample block the engine runs the
+forward transform into the spectrum bank. For each Doppler bin of the window it
+multiplies the spectrum by the reference spectrum rotated by that bin, runs the
+inverse transform pruned to the window's 64 delays, and the
+magnitude-accumulate unit adds the squared magnitudes into the hypothesis bank.
+After the dwell's last block the peak detector finds the strongest hypothesis
+and its four neighbours, re-centres the next window and sends a two-beat
+report on the report link.
+
+Ports, registers and the outcome of every request that can meet another are
+given in the interface document (Rishi-ACQ interface, sections 2 to 5). This
+document gives the function, the arithmetic, the memories, the cycle budget,
+the clocks and resets, the floorplan and the clock tree.
+
+The sizing parameter is ``LANES`` (1 or 2, default 2), the number of butterfly
+lanes. A block carries at most ``8 * LANES`` Doppler bins.
+
+2 Data path arithmetic
+======================
+
+Every step below is exact integer arithmetic. The reference model
+(``model/rishi_model.py``) implements it, and the RTL matches the model bit for
+bit. ``>>`` is an arithmetic shift (floor division by a power of two),
+``sat8`` clamps to [-128, 127], ``sat16`` to [-32768, 32767] and ``usat16`` to
+[0, 65535].
+
+2.1 Sine table
+--------------
+
+One quarter-wave table serves the NCO and the twiddles.
+
+    T[i] = floor(2047 * sin(pi * i / 512) + 0.5),  i = 0 .. 256
+
+For a 10-bit angle ``e`` (0 to 1023), with ``q = e[9:8]`` and ``r = e[7:0]``:
+
+    SIN[e] = T[r], T[256 - r], -T[r], -T[256 - r]   for q = 0, 1, 2, 3
+    COS[e] = SIN[(e + 256) mod 1024]
+
+``T[0] = 0``, ``T[128] = 1447`` and ``T[256] = 2047``. The table is generated
+by ``model/gen_tables.py`` into ``rtl/rishi_sine_table.sv``.
+
+2.2 Front end
+-------------
+
+A sample carries I in ``s_axis_tdata[11:0]`` and Q in ``s_axis_tdata[27:16]``,
+both two's complement. The other bits are ignored. A sample is taken in every
+cycle in which ``s_axis_tvalid`` is high while the front end is capturing.
+
+The NCO phase ``phase`` is 24 bits. It is 0 for the first sample of a dwell
+and advances by ``NCO_STEP`` (24 bits, modulo 2^24) after every sample. With
+``e = phase[23:14]``, ``c = COS[e]`` and ``s = SIN[e]``, the mixer removes the
+Doppler and rounds:
+
+    yi = I * c + Q * s
+    yq = Q * c - I * s
+    I8 = sat8((yi + 16384) >> 15)
+    Q8 = sat8((yq + 16384) >> 15)
+
+I = 2047 at phase 0 gives 128 before saturation and 127 after it. I = Q = 2047
+at 45 degrees (e = 128) gives 181 and 0, stored as 127 and 0.
+
+Sample ``n`` of a block (0 to 1023) is stored in capture word ``n >> 2``, field
+``n & 3``. A field is 16 bits, ``{Q8, I8}``, at bits ``16*field + 15`` down to
+``16*field``. A word is written once, after its fourth sample.
+
+2.3 Butterfly
+-------------
+
+Both transforms use the same constant-geometry radix-2 decimation-in-frequency
+stage, ten times. Stage ``s`` (1 to 10) reads the 1,024 positions ``x`` of the
+previous stage and writes ``x'``. Butterfly ``j`` (0 to 511) reads ``a = x[j]``
+and ``b = x[j + 512]`` and writes ``x'[2j]`` and ``x'[2j + 1]``:
+
+    u          = a + b
+    v          = a - b
+    x'[2j]     = sat16((u + 1) >> 1)                      (each of re, im)
+    t          = v * w                                    (complex, exact)
+    x'[2j + 1] = sat16((t + 2048) >> 12)                  (each of re, im)
+
+The twiddle is ``w = COS[e] - i*SIN[e]`` in the forward transform and
+``w = COS[e] + i*SIN[e]`` in the inverse, with
+``e = j & ~(2^(s-1) - 1)`` (``j`` with its low ``s - 1`` bits cleared).
+Stage 10 therefore always has ``e = 0``.
+
+After ten stages, position ``p`` holds frequency (or, in the inverse, delay)
+``bitrev10(p)``. Each stage divides by two, so the forward result is the DFT
+divided by 1,024, and the inverse result is the unnormalised inverse DFT
+divided by 1,024.
+
+2.4 Forward transform and spectrum conversion
+---------------------------------------------
+
+The forward transform starts from the capture block, left-aligned:
+``x[n] = (I8[n] << 8) + i*(Q8[n] << 8)``. The 16-bit result ``X`` of stage 10
+is converted to 8 bits, keeping bits 11 to 4 with rounding and saturation:
+
+    S = sat8((X + 8) >> 4)                                (each of re, im)
+
+A noise-free flat-spectrum block of amplitude 127 gives ``|X|`` of about 1,016
+and ``|S|`` of about 64, so the 8-bit spectrum keeps about six bits of
+resolution for signals 20 dB weaker.
+
+2.5 Multiply pass
+-----------------
+
+For Doppler bin ``b`` of the window (0 to ``NBINS - 1``), the rotation is
+``d = DOPPLER_START + b`` (``DOPPLER_START`` is signed 8-bit, so ``d`` lies in
+-128 to 142). Each product uses the reference rotated by ``d`` whole bins:
+
+    q    = (k - d) mod 1024
+    P[k] = sat16(Sr*Rr + Si*Ri) + i*sat16(Si*Rr - Sr*Ri)     with R = R[q], S = S[k]
+
+``P`` is the first input of the inverse transform, position ``k`` = bin ``k``.
+
+2.6 Pruned inverse transform
+----------------------------
+
+The window's delays are ``n = (DELAY_START + t) mod 1024`` for offsets
+``t = 0 .. 63``. Only the butterfly outputs that lead to those 64 delays are
+computed. They are bit-exact equal to the same outputs of the full inverse
+transform, so the model computes the full inverse. The schedule is in
+section 4.4.
+
+2.7 Magnitude and accumulation
+------------------------------
+
+For the inverse output ``y`` at offset ``t``:
+
+    m = usat16((yr^2 + yi^2) >> MAG_SHIFT)
+    H[b][t] = m                        in the first block of a dwell
+    H[b][t] = usat16(H[b][t] + m)      in every later block
+
+``MAG_SHIFT`` (0 to 31, reset value 16) selects the 16 bits kept of the 31-bit
+squared magnitude. With 16, a full-scale correlation peak of 8,064 gives 992,
+and a peak below 256 gives 0. A lower shift keeps weaker peaks at the cost of
+earlier saturation.
+
+2.8 Peak, neighbours and re-centring
+------------------------------------
+
+After the last block of a dwell, the hypotheses are scanned in bin order, and
+by offset within each bin. The peak is the first hypothesis whose value is
+strictly greater than every earlier one (bin 0, offset 0 if all are equal).
+Its neighbours are the hypotheses at offsets ``t - 1`` (early) and ``t + 1``
+(late) in its bin, and at bins ``b - 1`` (lower) and ``b + 1`` (upper) at its
+offset. A neighbour outside the window reads 0.
+
+The report gives the peak's absolute Doppler bin
+``(DOPPLER_START + b) mod 256`` as a signed byte and its absolute delay
+``(DELAY_START + t) mod 1024``. With ``CTRL.RECENTER`` set, the window register
+is then rewritten so that the peak lies in the middle of the next window:
+
+    DELAY_START   = (DELAY_START + t - 32) mod 1024
+    DOPPLER_START = (DOPPLER_START + b - (NBINS >> 1)) mod 256
+
+The report format is in the interface document (section 3.3).
+
+3 Memories
+==========
+
+3.1 Banks
+---------
+
+The eight banks are listed in the following table. Each is one
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (256 words of 64 bits, one port, bit mask)
+behind the wrapper ``rishi_sram``, whose read data goes straight into a
+register. A read address presented in cycle ``c`` is sampled at the edge that
+ends ``c``, and the registered word is available in cycle ``c + 2``.
+
++--------------+------------------------+-----------------+-------------------+
+| bank         | contents               | written by      | read by           |
++==============+========================+=================+===================+
+| capture      | block, 4 samples/word  | front end       | engine stage 1    |
++--------------+------------------------+-----------------+-------------------+
+| data_a0, a1  | 1,024 positions, 16-bit| engine          | engine            |
+| data_b0, b1  | I/Q, 2 per word        |                 |                   |
++--------------+------------------------+-----------------+-------------------+
+| spectrum     | S, 4 bins per word     | engine stage 10 | multiply pass     |
++--------------+------------------------+-----------------+-------------------+
+| reference    | R, 4 bins per word     | APB             | multiply pass     |
++--------------+------------------------+-----------------+-------------------+
+| hypothesis   | H, 4 offsets per word  | accumulate      | accumulate, peak, |
+|              |                        |                 | APB               |
++--------------+------------------------+-----------------+-------------------+
+
+3.2 Word layouts
+----------------
+
+Spectrum and reference words hold four bins. Word ``a`` holds bins ``2a``,
+``2a + 1``, ``2a + 512`` and ``2a + 513`` in fields 0 to 3, each ``{Q8, I8}``
+at bits ``16*field + 15`` down to ``16*field``.
+
+A data pair (A or B) holds the 1,024 positions of one stage. Positions ``m``
+and ``m + 512`` (``m`` = 0 to 511) share one word: ``m`` in bits 31 to 0 and
+``m + 512`` in bits 63 to 32, each ``{Q16, I16}``. The word is in bank
+``m[0] xor m[8]`` of the pair (0 for ``*0``, 1 for ``*1``) at address
+``m[8:1]``.
+
+Hypothesis word ``16*b + (t >> 2)`` holds offsets ``t`` to ``t + 3`` of bin
+``b`` (``t`` a multiple of 4), offset ``t + f`` in bits ``16*f + 15`` down to
+``16*f``. Words are addressed by offset from the window start, so every word
+holds four delays of the window whatever its alignment, and 16 bins use
+exactly 256 words.
+
+3.3 One access per bank per cycle
+---------------------------------
+
+With two lanes a cycle runs butterflies ``j`` and ``j + 256`` (``j`` < 256).
+They read words ``m = j`` and ``m = j + 256``, in banks ``j[0]`` and
+``not j[0]``. They write positions ``2j``, ``2j + 1``, ``2j + 512`` and
+``2j + 513``, which are words ``m = 2j`` and ``m = 2j + 1``, in banks
+``j[7]`` and ``not j[7]``. So every full stage reads one word from each bank
+of its source pair and writes one word to each bank of its destination pair in
+every cycle. With one lane a cycle runs butterfly ``j`` alone, reads one word
+and writes the two halves of words ``2j`` and ``2j + 1`` (by bit mask) in
+different banks.
+
+The pruned stages (section 4.4) keep the pairing of ``j`` with ``j + 256``.
+Both butterflies need the same output half, so a cycle writes one word. Stage
+10 reads one word a cycle.
+
+Stage 1 of the forward transform reads capture words ``g``, ``g + 64``,
+``g + 128`` and ``g + 192`` (``g`` = 0 to 63) in four cycles, which hold the
+inputs of butterflies ``4g + i`` and ``4g + i + 256`` for ``i`` = 0 to 3. Stage
+10 writes spectrum word ``rev8(j)`` (``j`` = 0 to 255), which receives bins
+``2 rev8(j)``, ``2 rev8(j) + 1``, and the same plus 512, from butterflies ``j``
+and ``j + 256``. The multiply pass computes ``P[k]`` and ``P[k + 512]`` in one
+cycle (``k`` = 0 to 511), reads spectrum word ``k >> 1`` and reference word
+``((k - d) mod 512) >> 1``, and writes data word ``m = k``. The reference word
+holds ``R[q]`` and ``R[q xor 512]``, in the field given by ``q[0]``, low half
+if ``q[9]`` is 0.
+
+Pair use by pass: forward stage ``s`` writes A for odd ``s`` and B for even
+``s`` and reads the other pair. Stage 1 reads the capture bank instead, and
+stage 10 reads A and writes the spectrum. The multiply pass writes A.
+Inverse stage ``s`` reads A for odd ``s`` and B for even ``s``, and writes the
+other pair. Inverse stage 10 reads B and feeds the accumulate unit.
+
+A stage starts its reads only after the previous stage's last write, so no
+read meets a write of the previous stage.
+
+3.4 Capture bank between blocks
+-------------------------------
+
+The capture bank has one port. The front end writes word ``k`` of the next
+block after sample ``4k + 3`` of that block. The first forward stage reads word
+``k`` within ``4 (k mod 64) + (k >> 6) + 16`` cycles of the last write of the
+block, plus one cycle for every front end write that it meets. With samples at
+least 8 cycles apart, word 0 is rewritten no earlier than 32 cycles after the
+block's last write, so the engine always reads the old block. When a front end
+write and an engine read fall in one cycle, the write is done and the read
+waits one cycle.
+
+4 Processing
+============
+
+4.1 Dwells and blocks
+---------------------
+
+Setting ``CTRL.ENABLE`` starts acquisition. The first valid sample after that
+starts a dwell. A dwell is ``BLOCKS`` blocks of 1,024 samples, and dwells follow
+each other with no gap until ``CTRL.ENABLE`` is cleared.
+
+Each block uses its own dwell's settings throughout. The front end latches
+``NCO_STEP`` and ``BLOCKS`` at the first sample of a dwell. The engine latches
+``DELAY_START``, ``DOPPLER_START``, ``NBINS`` and ``MAG_SHIFT`` when it starts
+the dwell's first block, and keeps them until that dwell's report is made.
+Re-centring after dwell ``N`` therefore sets the window of dwell ``N + 1``,
+whose first block starts processing after dwell ``N``'s report.
+
+4.2 Order of work for a block
+-----------------------------
+
+The engine starts a block within 16 cycles of its last capture write. It runs
+the forward transform, then for each bin the multiply pass, the inverse stages
+1 to 9 and stage 10 into the accumulate unit. After the last bin of the
+dwell's last block, the peak detector scans the hypothesis bank, builds the
+report and re-centres the window.
+
+4.3 Cycle budget
+----------------
+
+A full stage is 512 butterflies. About ten cycles of pipeline drain are
+allowed after every pass. The following table gives the cycles of one block
+with 16 bins at two lanes.
+
++--------------------------------------------------+---------+
+| step                                             | cycles  |
++==================================================+=========+
+| forward transform, 10 stages                     | 2,660   |
++--------------------------------------------------+---------+
+| multiply pass, each bin                          | 522     |
++--------------------------------------------------+---------+
+| inverse, each bin: 6 full stages (1,596), 3      | 2,148   |
+| pruned (478), stage 10 at one delay a cycle (74) |         |
++--------------------------------------------------+---------+
+| 16 bins                                          | 42,720  |
++--------------------------------------------------+---------+
+| peak search and report                           | 300     |
++--------------------------------------------------+---------+
+| total                                            | 45,680  |
++--------------------------------------------------+---------+
+
+The goal is below 53,000 cycles. With one lane, every pass but stage 10 takes
+twice as long, and eight bins take about 46,900 cycles. At 1.92 Msps a block
+arrives in 73,066 cycles, so processing ends before the next block does.
+
+4.4 Pruning schedule
+--------------------
+
+At stage ``s`` the low ``s`` bits of a position hold the low ``s`` bits of its
+delay, reversed. A butterfly ``j`` of stage ``s`` is needed when
+``rev(j[s-2:0])`` (its low ``s - 1`` bits reversed) equals
+``(n mod 2^(s-1))`` for some window delay ``n``, and only the output half
+``2j + e`` with ``e`` equal to bit ``s - 1`` of that delay is used. The
+following table gives the work of each inverse stage.
+
++--------+----------------------------+--------------------+-------------+
+| stage  | butterflies needed         | outputs written    | cycles (2L) |
++========+============================+====================+=============+
+| 1 to 6 | 512                        | 1,024              | 256         |
++--------+----------------------------+--------------------+-------------+
+| 7      | 512                        | 512                | 256         |
++--------+----------------------------+--------------------+-------------+
+| 8      | 256                        | 256                | 128         |
++--------+----------------------------+--------------------+-------------+
+| 9      | 128                        | 128                | 64          |
++--------+----------------------------+--------------------+-------------+
+| 10     | 64                         | 64 (to accumulate) | 64          |
++--------+----------------------------+--------------------+-------------+
+
+For stages 7 to 9, the engine steps through window offsets ``t`` = 0 to 63
+and, for each, through the ``2^(9-s)`` values of ``j[7:s-1]``. The needed
+pair is ``j`` and ``j + 256`` with ``j[s-2:0] = rev(n mod 2^(s-1))``. Stage 10
+runs butterfly ``j = rev9(n mod 512)`` for ``t`` = 0 to 63 in order and keeps
+output half ``n[9]``, so offsets reach the accumulate unit in order, one a
+cycle.
+
+4.5 Accumulate loop
+-------------------
+
+The accumulate loop is one cycle. Offsets ``t`` to ``t + 3`` of a word reach
+the loop in cycles ``c`` to ``c + 3``. The word's read is issued at edge
+``c - 1`` and registered at edge ``c``. In each of the four cycles the
+registered read word (first offset) or the loop's own result from the previous
+cycle (the bypass, offsets 2 to 4) passes through four 16-bit saturating
+adds, one per field, to the hypothesis bank's data inputs. The result is also
+registered as the next cycle's bypass. Only the fourth result is written, at
+edge ``c + 4``, five cycles after the read was issued. In the first block of a
+dwell the registered read word is replaced by zero. The bank sees one read and
+one write per word, on different cycles.
+
+5 Clocks, resets and crossings
+==============================
+
+5.1 Clocks
+----------
+
+``clk`` (7.30 ns) clocks everything but the APB side of the register file,
+which runs on ``pclk`` (20.0 ns). The two are asynchronous. In shift mode both
+run at 40 ns.
+
+5.2 Crossings
+-------------
+
+Only the signals in the following table cross between the domains.
+
++----------------------+------------+-------------------------------------+
+| crossing             | direction  | scheme                              |
++======================+============+=====================================+
+| access request       | pclk->clk  | four-phase request, data held       |
+| access acknowledge   | clk->pclk  | four-phase acknowledge, data held   |
+| event request        | clk->pclk  | four-phase request, mask held       |
+| event acknowledge    | pclk->clk  | four-phase acknowledge              |
+| core up              | clk->pclk  | two-flop synchronizer               |
+| APB up               | pclk->clk  | two-flop synchronizer               |
++----------------------+------------+-------------------------------------+
+
+The access channel carries every APB access to a core register or bank
+(address, write data and direction to ``clk``, read data and error back). The
+request's held address and data registers have no reset, so a reset of the
+sending side never changes them while the receiver may sample them. The event
+channel carries the mask of events (report made, error) to the interrupt
+logic.
+
+5.3 Resets
+----------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each domain resets only its own
+registers. The other domain learns of the reset through the up flags:
+
+* ``core_up`` is cleared by ``rst_n`` and set when the core is out of reset
+  and the synchronized access request is low. While the pclk side sees it low,
+  a core access completes at once with ``apb_pslverr``, and a waiting access
+  is completed with ``apb_pslverr`` and its request dropped. The pclk side
+  also sets ``IRQ_STATUS.CORE_DOWN``.
+* ``apb_up`` is cleared by ``presetn`` and set when the APB side is out of
+  reset and the synchronized acknowledge is low. While the clk side sees it
+  low, it takes no request and clears its acknowledge.
+
+Four-phase handshakes return to idle from any reset of either side, so a
+reset of one domain alone never makes the other see a false request or event.
+A request that is in flight when ``presetn`` asserts is either performed by
+the core or not at all.
+
+Each reset must be asserted for at least 100 ns, which covers two edges of the
+other domain's synchronizer (40 ns of ``pclk``) plus the reset synchronizers.
+With ``test_mode`` high, each reset port reaches its registers directly.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a 1.2:1 landscape rectangle. Its core, inside a uniform margin,
+holds the synthesized cells and the macros at 53% utilization. The outline is
+measured at the first synthesis and fixed at RTL freeze (section 9).
+
+6.2 Macro column
+----------------
+
+Each macro is 784.48 um x 118.78 um with all pins on one long edge. The
+macros stand in one column against the west core edge in four face-to-face
+pairs, north to south ``reference``/``spectrum``, ``data_a0``/``data_a1``,
+``data_b0``/``data_b1`` and ``capture``/``hypothesis``. The upper macro of a
+pair is placed R0 and the lower one MX, so the two pin edges face each other
+across one pin channel. Back-to-back pairs stand at least 2 um apart, because
+the macros' Metal2 stubs end 0.025 um inside the back edge. The BIST ports
+reach the macros through multiplexers at the channel mouths, and the macros'
+own BIST pins are tied off.
+
+6.3 Logic regions
+-----------------
+
+The butterfly lanes and the twiddle table sit against the column between the
+pair A and pair B channels, the multiply pass beside the north channel, and
+the front end and the magnitude-accumulate unit beside the south channel. The
+sequencer is in the middle, the peak detector and report registers along the
+east edge, the register file along the north edge and the BIST access along
+the south edge.
+
+7 Clock tree
+============
+
+``clk`` enters at the south edge just east of the column. A buffered trunk
+runs to the sink centroid and branches into a balanced tree with at most eight
+sinks a leaf. Clock gates sit at the first levels, one for each unit or
+register group. The eight SRAM clock pins are balanced with the registers.
+Insertion delay is at most 2.7 ns to every flop and SRAM clock pin.
+
+8 Test
+======
+
+Every flop is a scan flop. Chains 0 to 6 are in the ``clk`` domain and chain 7
+in the ``pclk`` domain. Clock gates are ``sg13g2_slgcp_1`` behind
+``rishi_clock_gate``, with the scan enable on SCE. In shift mode
+(``scan_en`` = 1, ``test_mode`` = 1) every chain shifts in its own domain and
+the macros are disabled.
+
+9 Status
+========
+
+This section is updated at RTL freeze with the measured outline and cell
+count.
