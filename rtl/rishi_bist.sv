@@ -1,0 +1,150 @@
+// ============================================================================
+// rishi_bist.sv  BIST port registers and bank multiplexers
+// ============================================================================
+
+// Banks are packed in bist_sel order: reference, spectrum, data_a0, data_a1,
+// data_b0, data_b1, capture, hypothesis.
+module rishi_bist (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         bist_en,
+  input  logic [2:0]   bist_sel,
+  input  logic         bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [7:0]   bist_addr,
+  input  logic [63:0]  bist_din,
+  input  logic [63:0]  bist_bm,
+  output logic [63:0]  bist_dout,
+
+  input  logic [7:0]   functional_enable,
+  input  logic [7:0]   functional_write,
+  input  logic [63:0]  functional_address,
+  input  logic [511:0] functional_write_data,
+  input  logic [511:0] functional_write_mask,
+
+  output logic [7:0]   memory_enable,
+  output logic [7:0]   memory_write,
+  output logic [63:0]  memory_address,
+  output logic [511:0] memory_write_data,
+  output logic [511:0] memory_write_mask,
+  input  logic [511:0] memory_read_data
+);
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic        bist_active;
+  logic        port_clk;
+  logic [2:0]  port_sel;
+  logic        port_men;
+  logic        port_wen;
+  logic        port_ren;
+  logic [7:0]  port_addr;
+  logic [63:0] port_din;
+  logic [63:0] port_bm;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_en;
+    end
+  end
+
+  // Both gates are open during reset, so that the reset reaches their registers
+  // in a two-state simulation in which it is asserted from power-up
+  rishi_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (bist_en | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_sel <= 3'd0;
+      port_men <= 1'b0;
+      port_wen <= 1'b0;
+      port_ren <= 1'b0;
+    end else begin
+      port_sel <= bist_sel;
+      port_men <= bist_men;
+      port_wen <= bist_wen;
+      port_ren <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_addr <= bist_addr;
+    port_din  <= bist_din;
+    port_bm   <= bist_bm;
+  end
+
+  // ==========================================================================
+  // Bank multiplexers
+  // ==========================================================================
+
+  // The raw bist_en port drops functional accesses one cycle before the
+  // multiplexers switch, so an access never straddles the change of owner.
+  // This path runs from the port to the eight macro enables in one cycle.
+  logic functional_hold;
+  logic port_access;
+
+  assign functional_hold = bist_en | bist_active;
+  assign port_access     = port_men & (port_wen | port_ren);
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic bist_enable;
+
+    assign bist_enable = port_access & (port_sel == 3'(bank));
+
+    // Macros stay disabled while the scan chains shift
+    assign memory_enable[bank] = ~scan_en & (bist_active ? bist_enable : functional_enable[bank] & ~functional_hold);
+
+    assign memory_write[bank]                  = bist_active ? port_wen  : functional_write[bank];
+    assign memory_address[8*bank +: 8]         = bist_active ? port_addr : functional_address[8*bank +: 8];
+    assign memory_write_data[64*bank +: 64]    = bist_active ? port_din  : functional_write_data[64*bank +: 64];
+    assign memory_write_mask[64*bank +: 64]    = bist_active ? port_bm   : functional_write_mask[64*bank +: 64];
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  logic [1:0] read_active;
+  logic [2:0] read_sel_first;
+  logic [2:0] read_sel;
+  logic       dout_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active    <= 2'b00;
+      read_sel_first <= 3'd0;
+      read_sel       <= 3'd0;
+    end else begin
+      read_active    <= {read_active[0], bist_active};
+      read_sel_first <= port_sel;
+      read_sel       <= read_sel_first;
+    end
+  end
+
+  rishi_clock_gate u_dout_gate (
+    .clk       (clk),
+    .enable    (read_active[1] | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_dout <= 64'd0;
+    end else begin
+      bist_dout <= memory_read_data[64*read_sel +: 64];
+    end
+  end
+
+endmodule

@@ -1,0 +1,161 @@
+// ============================================================================
+// rishi_butterfly.sv  Radix-2 butterfly lane
+// ============================================================================
+
+module rishi_butterfly (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               multiply,
+  input  logic signed [15:0] a_real,
+  input  logic signed [15:0] a_imag,
+  input  logic signed [15:0] b_real,
+  input  logic signed [15:0] b_imag,
+  input  logic signed [7:0]  reference_real,
+  input  logic signed [7:0]  reference_imag,
+  input  logic signed [11:0] twiddle_real,
+  input  logic signed [11:0] twiddle_imag,
+  output logic signed [15:0] even_real,
+  output logic signed [15:0] even_imag,
+  output logic signed [15:0] odd_real,
+  output logic signed [15:0] odd_imag
+);
+
+  // ==========================================================================
+  // Saturation
+  // ==========================================================================
+
+  function automatic logic signed [15:0] saturate17(input logic signed [16:0] value);
+    if (value[16] != value[15]) begin
+      saturate17 = value[16] ? 16'sh8000 : 16'sh7fff;
+    end else begin
+      saturate17 = value[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] saturate29(input logic signed [28:0] value);
+    if (value[28:15] != {14{value[15]}}) begin
+      saturate29 = value[28] ? 16'sh8000 : 16'sh7fff;
+    end else begin
+      saturate29 = value[15:0];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Mode pipeline
+  // ==========================================================================
+
+  logic [3:0] multiply_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_stage <= '0;
+    end else begin
+      multiply_stage <= {multiply_stage[2:0], multiply};
+    end
+  end
+
+  // ==========================================================================
+  // Operand registers
+  // ==========================================================================
+
+  logic signed [15:0] a_real_0;
+  logic signed [15:0] a_imag_0;
+  logic signed [15:0] b_real_0;
+  logic signed [15:0] b_imag_0;
+  logic signed [7:0]  reference_real_0;
+  logic signed [7:0]  reference_imag_0;
+
+  always_ff @(posedge clk) begin
+    a_real_0         <= a_real;
+    a_imag_0         <= a_imag;
+    b_real_0         <= b_real;
+    b_imag_0         <= b_imag;
+    reference_real_0 <= reference_real;
+    reference_imag_0 <= reference_imag;
+  end
+
+  // ==========================================================================
+  // Sum and difference
+  // ==========================================================================
+
+  logic signed [16:0] sum_real_1;
+  logic signed [16:0] sum_imag_1;
+  logic signed [16:0] difference_real_1;
+  logic signed [16:0] difference_imag_1;
+  logic signed [11:0] conjugate_real_1;
+  logic signed [11:0] conjugate_imag_1;
+
+  always_ff @(posedge clk) begin
+    sum_real_1        <= 17'(a_real_0) + 17'(b_real_0);
+    sum_imag_1        <= 17'(a_imag_0) + 17'(b_imag_0);
+    difference_real_1 <= 17'(a_real_0) - 17'(b_real_0);
+    difference_imag_1 <= 17'(a_imag_0) - 17'(b_imag_0);
+    conjugate_real_1  <= 12'(reference_real_0);
+    conjugate_imag_1  <= -12'(reference_imag_0);
+  end
+
+  // ==========================================================================
+  // Products
+  // ==========================================================================
+
+  logic signed [11:0] weight_real;
+  logic signed [11:0] weight_imag;
+
+  assign weight_real = multiply_stage[1] ? conjugate_real_1 : twiddle_real;
+  assign weight_imag = multiply_stage[1] ? conjugate_imag_1 : twiddle_imag;
+
+  logic signed [27:0] product_rr_2;
+  logic signed [27:0] product_ii_2;
+  logic signed [27:0] product_ri_2;
+  logic signed [27:0] product_ir_2;
+  logic signed [15:0] even_real_2;
+  logic signed [15:0] even_imag_2;
+
+  always_ff @(posedge clk) begin
+    product_rr_2 <= 28'(difference_real_1) * 28'(weight_real);
+    product_ii_2 <= 28'(difference_imag_1) * 28'(weight_imag);
+    product_ri_2 <= 28'(difference_real_1) * 28'(weight_imag);
+    product_ir_2 <= 28'(difference_imag_1) * 28'(weight_real);
+    even_real_2  <= saturate17((sum_real_1 + 17'sd1) >>> 1);
+    even_imag_2  <= saturate17((sum_imag_1 + 17'sd1) >>> 1);
+  end
+
+  // ==========================================================================
+  // Complex sum with rounding
+  // ==========================================================================
+
+  // Rounding, none in the multiply pass
+  logic signed [28:0] rounding;
+
+  assign rounding = multiply_stage[2] ? 29'sd0 : 29'sd2048;
+
+  logic signed [28:0] total_real_3;
+  logic signed [28:0] total_imag_3;
+  logic signed [15:0] even_real_3;
+  logic signed [15:0] even_imag_3;
+
+  always_ff @(posedge clk) begin
+    total_real_3 <= 29'(product_rr_2) - 29'(product_ii_2) + rounding;
+    total_imag_3 <= 29'(product_ri_2) + 29'(product_ir_2) + rounding;
+    even_real_3  <= even_real_2;
+    even_imag_3  <= even_imag_2;
+  end
+
+  // ==========================================================================
+  // Scale and saturate
+  // ==========================================================================
+
+  logic signed [28:0] scaled_real;
+  logic signed [28:0] scaled_imag;
+
+  assign scaled_real = multiply_stage[3] ? total_real_3 : (total_real_3 >>> 12);
+  assign scaled_imag = multiply_stage[3] ? total_imag_3 : (total_imag_3 >>> 12);
+
+  always_ff @(posedge clk) begin
+    odd_real  <= saturate29(scaled_real);
+    odd_imag  <= saturate29(scaled_imag);
+    even_real <= even_real_3;
+    even_imag <= even_imag_3;
+  end
+
+endmodule
