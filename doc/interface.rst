@@ -179,7 +179,11 @@ The ports are registered at edge ``E``, the selected macro is accessed at edge
 3 data_a1, 4 data_b0, 5 data_b1, 6 capture, 7 hypothesis). Only the selected
 macro follows ``bist_men``. ``bist_wen``, ``bist_ren``, ``bist_addr``,
 ``bist_din`` and ``bist_bm`` act as the macro's pins of the same names.
-BIST is used only while acquisition is disabled.
+The multiplexers follow the copy of ``bist_en`` registered at the same
+edge as the other ports, and every functional access is dropped while that
+copy is high. A functional access in the cycle in which ``bist_en`` first
+rises is therefore done, and one in the cycle after ``bist_en`` falls is
+dropped. BIST is used only while acquisition is disabled.
 
 5 Requests that meet
 ====================
@@ -219,8 +223,8 @@ is given in the following table.
 |                                     | after both releases                      |
 | ``rst_n`` between two report beats  | the second beat is never sent; the next  |
 |                                     | report starts with beat 0                |
-| ``bist_en`` rising or falling next  | a functional access in a cycle where     |
-| to a capture write                  | ``bist_en`` or its registered copy is    |
-|                                     | high is dropped; others are done         |
+| ``bist_en`` rising or falling next  | a functional access in a cycle where the |
+| to a capture write                  | registered copy of ``bist_en`` is high is|
+|                                     | dropped; others are done                 |
 | samples while ``rst_n`` asserted    | ignored                                  |
 +-------------------------------------+------------------------------------------+

@@ -88,13 +88,11 @@ module rishi_bist (
   // Bank multiplexers
   // ==========================================================================
 
-  // The raw bist_en port drops functional accesses one cycle before the
-  // multiplexers switch, so an access never straddles the change of owner.
-  // This path runs from the port to the eight macro enables in one cycle.
-  logic functional_hold;
+  // The multiplexers and the functional hold both follow the registered
+  // bist_en, so an access never straddles the change of owner and no path
+  // runs from the port to the macro enables.
   logic port_access;
 
-  assign functional_hold = bist_en | bist_active;
   assign port_access     = port_men & (port_wen | port_ren);
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
@@ -103,7 +101,7 @@ module rishi_bist (
     assign bist_enable = port_access & (port_sel == 3'(bank));
 
     // Macros stay disabled while the scan chains shift
-    assign memory_enable[bank] = ~scan_en & (bist_active ? bist_enable : functional_enable[bank] & ~functional_hold);
+    assign memory_enable[bank] = ~scan_en & (bist_active ? bist_enable : functional_enable[bank]);
 
     assign memory_write[bank]                  = bist_active ? port_wen  : functional_write[bank];
     assign memory_address[8*bank +: 8]         = bist_active ? port_addr : functional_address[8*bank +: 8];

@@ -104,20 +104,41 @@ module rishi_butterfly (
   assign weight_real = multiply_stage[1] ? conjugate_real_1 : twiddle_real;
   assign weight_imag = multiply_stage[1] ? conjugate_imag_1 : twiddle_imag;
 
-  logic signed [27:0] product_rr_2;
-  logic signed [27:0] product_ii_2;
-  logic signed [27:0] product_ri_2;
-  logic signed [27:0] product_ir_2;
+  // Each weight is split at bit 6 into a signed high part and an unsigned
+  // low part, so that no 17 x 12 multiply sits in one stage with the mode
+  // multiplexer. The partial products are added in the next stage.
+  logic signed [6:0]  weight_real_low;
+  logic signed [5:0]  weight_real_high;
+  logic signed [6:0]  weight_imag_low;
+  logic signed [5:0]  weight_imag_high;
+
+  assign weight_real_low  = $signed({1'b0, weight_real[5:0]});
+  assign weight_real_high = weight_real[11:6];
+  assign weight_imag_low  = $signed({1'b0, weight_imag[5:0]});
+  assign weight_imag_high = weight_imag[11:6];
+
+  logic signed [23:0] product_rr_low_2;
+  logic signed [22:0] product_rr_high_2;
+  logic signed [23:0] product_ii_low_2;
+  logic signed [22:0] product_ii_high_2;
+  logic signed [23:0] product_ri_low_2;
+  logic signed [22:0] product_ri_high_2;
+  logic signed [23:0] product_ir_low_2;
+  logic signed [22:0] product_ir_high_2;
   logic signed [15:0] even_real_2;
   logic signed [15:0] even_imag_2;
 
   always_ff @(posedge clk) begin
-    product_rr_2 <= 28'(difference_real_1) * 28'(weight_real);
-    product_ii_2 <= 28'(difference_imag_1) * 28'(weight_imag);
-    product_ri_2 <= 28'(difference_real_1) * 28'(weight_imag);
-    product_ir_2 <= 28'(difference_imag_1) * 28'(weight_real);
-    even_real_2  <= saturate17((sum_real_1 + 17'sd1) >>> 1);
-    even_imag_2  <= saturate17((sum_imag_1 + 17'sd1) >>> 1);
+    product_rr_low_2  <= 24'(difference_real_1) * 24'(weight_real_low);
+    product_rr_high_2 <= 23'(difference_real_1) * 23'(weight_real_high);
+    product_ii_low_2  <= 24'(difference_imag_1) * 24'(weight_imag_low);
+    product_ii_high_2 <= 23'(difference_imag_1) * 23'(weight_imag_high);
+    product_ri_low_2  <= 24'(difference_real_1) * 24'(weight_imag_low);
+    product_ri_high_2 <= 23'(difference_real_1) * 23'(weight_imag_high);
+    product_ir_low_2  <= 24'(difference_imag_1) * 24'(weight_real_low);
+    product_ir_high_2 <= 23'(difference_imag_1) * 23'(weight_real_high);
+    even_real_2       <= saturate17((sum_real_1 + 17'sd1) >>> 1);
+    even_imag_2       <= saturate17((sum_imag_1 + 17'sd1) >>> 1);
   end
 
   // ==========================================================================
@@ -135,8 +156,10 @@ module rishi_butterfly (
   logic signed [15:0] even_imag_3;
 
   always_ff @(posedge clk) begin
-    total_real_3 <= 29'(product_rr_2) - 29'(product_ii_2) + rounding;
-    total_imag_3 <= 29'(product_ri_2) + 29'(product_ir_2) + rounding;
+    total_real_3 <= (29'(product_rr_high_2) <<< 6) + 29'(product_rr_low_2)
+                  - (29'(product_ii_high_2) <<< 6) - 29'(product_ii_low_2) + rounding;
+    total_imag_3 <= (29'(product_ri_high_2) <<< 6) + 29'(product_ri_low_2)
+                  + (29'(product_ir_high_2) <<< 6) + 29'(product_ir_low_2) + rounding;
     even_real_3  <= even_real_2;
     even_imag_3  <= even_imag_2;
   end
