@@ -56,7 +56,17 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=accumulate",
+      "+test=saturate",
+      "+test=wrap",
+      "+test=fast",
+      "+test=backpressure",
+      "+test=registers +seed=3",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=bist",
+      "+test=overrun"
     ]
   },
   "spec": "doc/plan.rst",

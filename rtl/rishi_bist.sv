@@ -88,25 +88,32 @@ module rishi_bist (
   // Bank multiplexers
   // ==========================================================================
 
-  // The multiplexers and the functional hold both follow the registered
-  // bist_en, so an access never straddles the change of owner and no path
-  // runs from the port to the macro enables.
-  logic port_access;
+  // The multiplexers and the functional hold both follow bist_en registered
+  // at the port edge, so an access never straddles the change of owner and
+  // no path runs from the port to the macro enables. Each bank has its own
+  // select register, so that no single flop drives all 1,100 multiplexers.
+  logic       port_access;
+  logic [7:0] bank_select;
 
-  assign port_access     = port_men & (port_wen | port_ren);
+  assign port_access = port_men & (port_wen | port_ren);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_select <= 8'd0;
+    end else begin
+      bank_select <= {8{bist_en}} & (8'd1 << bist_sel);
+    end
+  end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    logic bist_enable;
-
-    assign bist_enable = port_access & (port_sel == 3'(bank));
 
     // Macros stay disabled while the scan chains shift
-    assign memory_enable[bank] = ~scan_en & (bist_active ? bist_enable : functional_enable[bank]);
+    assign memory_enable[bank] = ~scan_en & (bank_select[bank] ? port_access : functional_enable[bank] & ~bist_active);
 
-    assign memory_write[bank]                  = bist_active ? port_wen  : functional_write[bank];
-    assign memory_address[8*bank +: 8]         = bist_active ? port_addr : functional_address[8*bank +: 8];
-    assign memory_write_data[64*bank +: 64]    = bist_active ? port_din  : functional_write_data[64*bank +: 64];
-    assign memory_write_mask[64*bank +: 64]    = bist_active ? port_bm   : functional_write_mask[64*bank +: 64];
+    assign memory_write[bank]                  = bank_select[bank] ? port_wen  : functional_write[bank];
+    assign memory_address[8*bank +: 8]         = bank_select[bank] ? port_addr : functional_address[8*bank +: 8];
+    assign memory_write_data[64*bank +: 64]    = bank_select[bank] ? port_din  : functional_write_data[64*bank +: 64];
+    assign memory_write_mask[64*bank +: 64]    = bank_select[bank] ? port_bm   : functional_write_mask[64*bank +: 64];
   end
 
   // ==========================================================================

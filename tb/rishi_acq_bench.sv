@@ -1,0 +1,2246 @@
+// ============================================================================
+// rishi_acq_bench.sv  Stimulus, checks and tests for rishi_acq
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// The bench drives and samples on falling clock edges. Verilator lets a value
+// written by a suspended task at a rising edge reach flops on that same edge,
+// so nothing here is written or read at a rising edge of clk or pclk.
+
+module rishi_acq_bench #(
+  parameter int LANES = 2
+) (
+  output logic        clk,
+  output logic        rst_n,
+  output logic        s_axis_tvalid,
+  output logic [31:0] s_axis_tdata,
+  input  logic        report_valid,
+  input  logic [63:0] report_data,
+  input  logic        report_last,
+  output logic        report_ready,
+  output logic        pclk,
+  output logic        presetn,
+  output logic        apb_psel,
+  output logic        apb_penable,
+  output logic        apb_pwrite,
+  output logic [11:0] apb_paddr,
+  output logic [31:0] apb_pwdata,
+  input  logic [31:0] apb_prdata,
+  input  logic        apb_pready,
+  input  logic        apb_pslverr,
+  input  logic        irq,
+  output logic        scan_en,
+  output logic        test_mode,
+  output logic [7:0]  scan_in,
+  input  logic [7:0]  scan_out,
+  output logic        bist_en,
+  output logic [2:0]  bist_sel,
+  output logic        bist_men,
+  output logic        bist_wen,
+  output logic        bist_ren,
+  output logic [7:0]  bist_addr,
+  output logic [63:0] bist_din,
+  output logic [63:0] bist_bm,
+  input  logic [63:0] bist_dout
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_IRQ_STATUS    = 12'h004;
+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h008;
+  localparam logic [11:0] REG_LINK          = 12'h00C;
+  localparam logic [11:0] REG_CTRL          = 12'h100;
+  localparam logic [11:0] REG_DWELL         = 12'h104;
+  localparam logic [11:0] REG_NCO_STEP      = 12'h108;
+  localparam logic [11:0] REG_WINDOW        = 12'h10C;
+  localparam logic [11:0] REG_STATUS        = 12'h110;
+  localparam logic [11:0] REG_ACTIVE_WINDOW = 12'h114;
+  localparam logic [11:0] REG_BLOCK_CYCLES  = 12'h118;
+  localparam logic [11:0] REG_REPORT0_LO    = 12'h120;
+  localparam logic [11:0] REG_REPORT0_HI    = 12'h124;
+  localparam logic [11:0] REG_REPORT1_LO    = 12'h128;
+  localparam logic [11:0] REG_REPORT1_HI    = 12'h12C;
+  localparam logic [11:0] REG_REF_ADDR      = 12'h130;
+  localparam logic [11:0] REG_REF_DATA_LO   = 12'h134;
+  localparam logic [11:0] REG_REF_DATA_HI   = 12'h138;
+  localparam logic [11:0] REG_HYP_ADDR      = 12'h140;
+  localparam logic [11:0] REG_HYP_DATA_LO   = 12'h144;
+  localparam logic [11:0] REG_HYP_DATA_HI   = 12'h148;
+
+  localparam logic [31:0] CTRL_ENABLE         = 32'h0000_0001;
+  localparam logic [31:0] CTRL_RECENTER       = 32'h0000_0002;
+  localparam logic [31:0] STATUS_BUSY         = 32'h0000_0001;
+  localparam logic [31:0] STATUS_OVERRUN      = 32'h0000_0002;
+  localparam logic [31:0] STATUS_REPORT_DROP  = 32'h0000_0004;
+  localparam logic [31:0] STATUS_CONFIG_ERROR = 32'h0000_0008;
+  localparam logic [31:0] STATUS_DWELLS       = 32'h0000_FF00;
+  localparam logic [31:0] IRQ_DONE            = 32'h0000_0001;
+  localparam logic [31:0] IRQ_ERROR           = 32'h0000_0002;
+  localparam logic [31:0] IRQ_CORE_DOWN       = 32'h0000_0004;
+
+  localparam logic [31:0] ID_VALUE            = {16'h5241, 4'h0, 4'(LANES), 8'h01};
+  localparam logic [31:0] DWELL_MASK          = 32'h001F_1FFF;
+  localparam logic [31:0] DWELL_RESET         = {11'd0, 5'd16, 3'd0, 5'(8 * LANES), 8'd1};
+  localparam logic [31:0] NCO_STEP_MASK       = 32'h00FF_FFFF;
+  localparam logic [31:0] WINDOW_MASK         = 32'h00FF_03FF;
+  localparam logic [31:0] ALL_BITS            = 32'hFFFF_FFFF;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int BANK_SPECTRUM   = 1;
+  localparam int BANK_CAPTURE    = 6;
+
+  localparam int  BLOCK_SAMPLES   = 1024;
+  localparam int  APB_WAIT_LIMIT  = 400;
+  localparam int  ERROR_LIMIT     = 40;
+  localparam real RESET_MIN_NS    = 100.0;
+  localparam real EDGE_GUARD_NS   = 0.3;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef enum int {READY_LOW, READY_HIGH, READY_RANDOM, READY_FIRST_BEAT} ready_mode_t;
+
+  int          errors             = 0;
+  string       test_name          = "";
+  int          seed               = 1;
+  logic [31:0] random_state       = 32'h2545_F491;
+  real         clk_period_ns      = 7.3;
+  real         pclk_period_ns     = 20.0;
+  real         clk_start_ns       = 0.0;
+  real         pclk_start_ns      = 0.0;
+  int          pclk_slip_ps       = 0;
+  bit          clocks_running     = 1'b0;
+  bit          monitors_on        = 1'b0;
+  realtime     watchdog_deadline  = 2.0e6;
+  bit          figure_valid       = 1'b0;
+  int          figure_block_cycles = 0;
+
+  // ==========================================================================
+  // Reporting and random numbers
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %t  %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL (%0d errors, stopped)", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic logic [63:0] random_double();
+    return {random_word(), random_word()};
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  realtime last_clk_edge  = 0.0;
+  realtime last_clk_rise  = 0.0;
+  realtime last_pclk_edge = 0.0;
+  longint  clk_cycle      = 0;
+
+  initial begin : core_clock
+    clk = 1'b0;
+    wait (clocks_running);
+    #(clk_start_ns);
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // A slip stretches the high phase of pclk by at most 150 ps a period, which
+  // keeps every period within 1% of 20 ns while the phase against clk moves.
+  initial begin : apb_clock
+    int step;
+    pclk = 1'b0;
+    wait (clocks_running);
+    #(pclk_start_ns);
+    forever begin
+      #(pclk_period_ns / 2.0) pclk = 1'b1;
+      step = (pclk_slip_ps > 150) ? 150 : pclk_slip_ps;
+      pclk_slip_ps -= step;
+      #(pclk_period_ns / 2.0 + step / 1000.0) pclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge clk)   last_clk_edge  = $realtime;
+  always @(posedge pclk or negedge pclk) last_pclk_edge = $realtime;
+
+  task automatic slip_pclk(input int picoseconds);
+    pclk_slip_ps += picoseconds;
+  endtask
+
+  // Keep resets and other asynchronous events clear of every clock edge and
+  // of the APB sampling point, so that the bench's own view is never a race.
+  task automatic wait_off_edges();
+    realtime since_clk;
+    realtime since_pclk;
+    forever begin
+      since_clk  = $realtime - last_clk_edge;
+      since_pclk = $realtime - last_pclk_edge;
+      if (since_clk > EDGE_GUARD_NS && since_clk < clk_period_ns / 2.0 - EDGE_GUARD_NS &&
+          since_pclk > EDGE_GUARD_NS && since_pclk < pclk_period_ns / 2.0 - EDGE_GUARD_NS &&
+          (pclk || since_pclk < pclk_period_ns / 2.0 - 2.0 - EDGE_GUARD_NS ||
+           since_pclk > pclk_period_ns / 2.0 - 2.0 + EDGE_GUARD_NS))
+        break;
+      #0.1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin : watchdog
+    forever begin
+      #10000.0;
+      if ($realtime > watchdog_deadline) begin
+        $display("ERROR %t  watchdog expired in test %s", $realtime, test_name);
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    end
+  end
+
+  task automatic extend_watchdog(input real cycles);
+    watchdog_deadline = $realtime + cycles * clk_period_ns + 1.0e5;
+  endtask
+
+  // ==========================================================================
+  // Cycle log
+  // ==========================================================================
+
+  // Rising edges are numbered by clk_cycle. Bench outputs are stable at a
+  // rising edge, so this block may read them there.
+  bit     capture_log_on   = 1'b0;
+  longint log_first_cycle  = 0;
+  longint sample_rise [$];
+  bit     bist_en_log [$];
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    last_clk_rise = $realtime;
+    if (capture_log_on) begin
+      if (bist_en_log.size() == 0)
+        log_first_cycle = clk_cycle;
+      if (s_axis_tvalid)
+        sample_rise.push_back(clk_cycle);
+      bist_en_log.push_back(bist_en);
+    end
+  end
+
+  // ==========================================================================
+  // Reset bookkeeping
+  // ==========================================================================
+
+  int unsigned core_reset_count             = 0;
+  int unsigned apb_reset_count              = 0;
+  realtime     core_reset_time              = 0.0;
+  int unsigned core_accesses_since_apb_reset  = 0;
+  int unsigned core_accesses_since_core_reset = 0;
+
+  always @(negedge rst_n) begin
+    core_reset_count++;
+    core_reset_time = $realtime;
+    core_accesses_since_core_reset = 0;
+    #0.5;
+    if (monitors_on && report_valid)
+      fail("report_valid still high 0.5 ns after rst_n was asserted");
+  end
+
+  always @(negedge presetn) begin
+    apb_reset_count++;
+    core_accesses_since_apb_reset = 0;
+  end
+
+  task automatic assert_core_reset();
+    wait_off_edges();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    wait_off_edges();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_apb_reset();
+    wait_off_edges();
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    wait_off_edges();
+    presetn = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Report link monitor
+  // ==========================================================================
+
+  ready_mode_t ready_mode       = READY_HIGH;
+  bit          first_beat_stop  = 1'b0;
+  bit          beats_forbidden  = 1'b0;
+  logic [63:0] report_first  [$];
+  logic [63:0] report_second [$];
+  int unsigned beat_count       = 0;
+  int unsigned orphan_count     = 0;
+  longint      valid_rise_cycle = 0;
+  int unsigned valid_rise_count = 0;
+
+  bit          transfer_pending = 1'b0;
+  logic [63:0] pending_data     = '0;
+  bit          pending_last     = 1'b0;
+  bit          beat_held        = 1'b0;
+  logic [63:0] held_data        = '0;
+  bit          held_last        = 1'b0;
+  bit          second_expected  = 1'b0;
+  logic [63:0] first_beat       = '0;
+  bit          valid_before     = 1'b0;
+  int unsigned resets_seen      = 0;
+
+  function automatic void take_beat(logic [63:0] data, bit last);
+    beat_count++;
+    if (beats_forbidden)
+      fail($sformatf("unexpected report beat %016h", data));
+    if (!last) begin
+      if (second_expected)
+        fail($sformatf("first beat %016h taken while the second beat was due", data));
+      if (data[47:42] != 6'd0)
+        fail($sformatf("first beat %016h has bits 47:42 set", data));
+      first_beat      = data;
+      second_expected = 1'b1;
+    end else begin
+      if (!second_expected)
+        fail($sformatf("second beat %016h taken without a first beat", data));
+      else begin
+        if (data[62:56] != first_beat[62:56])
+          fail($sformatf("beats %016h and %016h carry different dwell numbers", first_beat, data));
+        if (data[55:48] != 8'd0)
+          fail($sformatf("second beat %016h has bits 55:48 set", data));
+        report_first.push_back(first_beat);
+        report_second.push_back(data);
+      end
+      second_expected = 1'b0;
+    end
+  endfunction
+
+  // Sampled at the falling edge, so a beat counts as taken at the next rising
+  // edge unless rst_n is asserted before that edge.
+  always @(negedge clk) begin
+    if (transfer_pending) begin
+      transfer_pending = 1'b0;
+      if (!(core_reset_count != resets_seen && core_reset_time < last_clk_rise))
+        take_beat(pending_data, pending_last);
+    end
+
+    if (!monitors_on) begin
+      report_ready = (ready_mode != READY_LOW);
+    end else if (!rst_n || core_reset_count != resets_seen) begin
+      if (!rst_n && report_valid)
+        fail("report_valid high while rst_n is asserted");
+      if (second_expected)
+        orphan_count++;
+      second_expected = 1'b0;
+      beat_held       = 1'b0;
+      valid_before    = 1'b0;
+      resets_seen     = core_reset_count;
+      report_ready    = (ready_mode != READY_LOW);
+    end else begin
+      if (beat_held) begin
+        if (!report_valid)
+          fail($sformatf("report_valid fell before beat %016h was taken", held_data));
+        else if (report_data !== held_data || report_last !== held_last)
+          fail($sformatf("beat %016h changed to %016h while report_ready was low", held_data, report_data));
+      end
+
+      if (report_valid && !valid_before) begin
+        valid_rise_cycle = clk_cycle;
+        valid_rise_count++;
+      end
+      valid_before = report_valid;
+
+      if (report_valid && report_data[63] !== report_last)
+        fail($sformatf("beat %016h: bit 63 differs from report_last", report_data));
+
+      case (ready_mode)
+        READY_LOW:        report_ready = 1'b0;
+        READY_HIGH:       report_ready = 1'b1;
+        READY_RANDOM:     report_ready = (random_word() % 4) != 0;
+        READY_FIRST_BEAT: report_ready = !first_beat_stop;
+        default:          report_ready = 1'b1;
+      endcase
+
+      if (report_valid && report_ready) begin
+        transfer_pending = 1'b1;
+        pending_data     = report_data;
+        pending_last     = report_last;
+        beat_held        = 1'b0;
+        if (ready_mode == READY_FIRST_BEAT && !report_last)
+          first_beat_stop = 1'b1;
+      end else if (report_valid) begin
+        beat_held = 1'b1;
+        held_data = report_data;
+        held_last = report_last;
+      end else begin
+        beat_held = 1'b0;
+      end
+    end
+  end
+
+  task automatic clear_reports();
+    report_first.delete();
+    report_second.delete();
+  endtask
+
+  // ==========================================================================
+  // APB monitor
+  // ==========================================================================
+
+  bit irq_forbidden = 1'b0;
+
+  always @(negedge pclk) begin
+    if (monitors_on) begin
+      if (!presetn && (apb_pready || apb_pslverr))
+        fail("apb_pready or apb_pslverr high while presetn is asserted");
+      if (!presetn && irq)
+        fail("irq high while presetn is asserted");
+      if (irq_forbidden && irq)
+        fail("irq raised with no enabled event");
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  bit          apb_locked          = 1'b0;
+  int          apb_stage           = 0;
+  bit          local_wait_allowed  = 1'b0;
+  realtime     apb_done_time       = 0.0;
+
+  int unsigned apb_requests        = 0;
+  int unsigned apb_responses       = 0;
+  bit          request_write       = 1'b0;
+  logic [11:0] request_address     = '0;
+  logic [31:0] request_data        = '0;
+  bit          request_immediate   = 1'b0;
+  bit          request_check       = 1'b0;
+  logic [31:0] request_expected    = '0;
+  logic [31:0] request_mask        = '0;
+  string       request_what        = "";
+  logic [31:0] response_data       = '0;
+  bit          response_error      = 1'b0;
+  int          response_waits      = 0;
+  bit          response_aborted    = 1'b0;
+
+  // Every transfer runs in this one process, which keeps the generated code
+  // small. With request_immediate set the setup phase is driven at once,
+  // without waiting for a falling edge, for accesses in the first cycle after
+  // a reset release.
+  initial begin : apb_master
+    int unsigned resets_at_ready;
+    forever begin
+      wait (apb_requests != apb_responses);
+      response_data    = '0;
+      response_error   = 1'b0;
+      response_waits   = 0;
+      response_aborted = 1'b0;
+      if (!request_immediate)
+        @(negedge pclk);
+
+      // Setup phase
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = request_write;
+      apb_paddr   = request_address;
+      apb_pwdata  = request_write ? request_data : random_word();
+      apb_stage   = 1;
+      @(posedge pclk);
+      @(negedge pclk);
+
+      // Access phase
+      apb_penable = 1'b1;
+      apb_stage   = 2;
+      forever begin
+        #(pclk_period_ns / 2.0 - 2.0);
+        if (!presetn) begin
+          response_aborted = 1'b1;
+          break;
+        end
+        if (apb_pready) begin
+          response_data  = apb_prdata;
+          response_error = apb_pslverr;
+          apb_stage      = 3;
+          break;
+        end
+        response_waits++;
+        if (response_waits > APB_WAIT_LIMIT) begin
+          fail($sformatf("access to 0x%03h got no apb_pready in %0d cycles", request_address, APB_WAIT_LIMIT));
+          response_aborted = 1'b1;
+          break;
+        end
+        @(negedge pclk);
+      end
+
+      // Completion edge
+      resets_at_ready = apb_reset_count;
+      @(negedge pclk);
+      if (!response_aborted && (apb_reset_count != resets_at_ready || !presetn))
+        response_aborted = 1'b1;
+      apb_done_time = $realtime;
+      apb_psel      = 1'b0;
+      apb_penable   = 1'b0;
+      apb_pwrite    = 1'b0;
+      apb_paddr     = 12'(random_word());
+      apb_pwdata    = random_word();
+      apb_stage     = 0;
+      if (!response_aborted && !response_error && request_address >= 12'h100) begin
+        core_accesses_since_apb_reset++;
+        core_accesses_since_core_reset++;
+      end
+      if (request_check) begin
+        check_access("read", request_address, response_error, response_waits, response_aborted);
+        if (!response_aborted && !response_error && (response_data & request_mask) !== (request_expected & request_mask))
+          fail($sformatf("%s: 0x%03h reads %08h, expected %08h (mask %08h)", request_what, request_address,
+                         response_data, request_expected, request_mask));
+      end
+      apb_responses = apb_requests;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit immediate, output logic [31:0] rdata, output bit error,
+                              output int waits, output bit aborted);
+    if (!immediate)
+      while (apb_locked)
+        @(negedge pclk);
+    apb_locked        = 1'b1;
+    request_write     = write;
+    request_address   = address;
+    request_data      = data;
+    request_immediate = immediate;
+    request_check     = 1'b0;
+    apb_requests++;
+    wait (apb_responses == apb_requests);
+    rdata      = response_data;
+    error      = response_error;
+    waits      = response_waits;
+    aborted    = response_aborted;
+    apb_locked = 1'b0;
+  endtask
+
+  function automatic void check_access(string kind, logic [11:0] address, bit error, int waits, bit aborted);
+    if (aborted)
+      fail($sformatf("%s of 0x%03h was cut off by presetn", kind, address));
+    else if (error)
+      fail($sformatf("%s of 0x%03h completed with apb_pslverr", kind, address));
+    else if (address < 12'h100 && waits != 0 && !local_wait_allowed)
+      fail($sformatf("%s of local register 0x%03h took %0d wait states", kind, address, waits));
+  endfunction
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    apb_transfer(1'b1, address, data, 1'b0, rdata, error, waits, aborted);
+    check_access("write", address, error, waits, aborted);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b0, address, 32'h0, 1'b0, data, error, waits, aborted);
+    check_access("read", address, error, waits, aborted);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    while (apb_locked)
+      @(negedge pclk);
+    apb_locked        = 1'b1;
+    request_write     = 1'b0;
+    request_address   = address;
+    request_immediate = 1'b0;
+    request_check     = 1'b1;
+    request_expected  = expected;
+    request_mask      = mask;
+    request_what      = what;
+    apb_requests++;
+    wait (apb_responses == apb_requests);
+    apb_locked = 1'b0;
+  endtask
+
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                               input int gap_cycles, input int limit, input string what);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      apb_read(address, value);
+      if ((value & mask) == (expected & mask))
+        return;
+      repeat (gap_cycles) @(negedge clk);
+    end
+    fail($sformatf("%s: 0x%03h still reads %08h, waiting for %08h (mask %08h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic wait_link_up();
+    #(5.0 * pclk_period_ns);
+    poll_register(REG_LINK, 32'h1, 32'h1, 2, 200, "LINK after reset");
+  endtask
+
+  task automatic sample_irq(output logic value);
+    @(negedge pclk);
+    #(pclk_period_ns / 2.0 - 2.0);
+    value = irq;
+  endtask
+
+  task automatic expect_irq(input logic expected, input string what);
+    logic value;
+    repeat (3) @(negedge pclk);
+    sample_irq(value);
+    if (value !== expected)
+      fail($sformatf("%s: irq is %b, expected %b", what, value, expected));
+  endtask
+
+  // ==========================================================================
+  // BIST access
+  // ==========================================================================
+
+  task automatic bist_enter();
+    @(negedge clk);
+    bist_en  = 1'b1;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic bist_exit();
+    @(negedge clk);
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    repeat (2) @(negedge clk);
+    bist_en = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // The ports are registered at the next rising edge, so everything but the
+  // select is scrambled right after it.
+  task automatic bist_write(input int bank, input logic [7:0] address, input logic [63:0] data,
+                            input logic [63:0] mask);
+    @(negedge clk);
+    bist_sel  = 3'(bank);
+    bist_men  = 1'b1;
+    bist_wen  = 1'b1;
+    bist_ren  = 1'b0;
+    bist_addr = address;
+    bist_din  = data;
+    bist_bm   = mask;
+    @(negedge clk);
+    bist_men  = 1'b0;
+    bist_wen  = 1'b0;
+    bist_addr = 8'(random_word());
+    bist_din  = random_double();
+    bist_bm   = random_double();
+  endtask
+
+  task automatic bist_read(input int bank, input logic [7:0] address, output logic [63:0] data);
+    @(negedge clk);
+    bist_sel  = 3'(bank);
+    bist_men  = 1'b1;
+    bist_wen  = 1'b0;
+    bist_ren  = 1'b1;
+    bist_addr = address;
+    @(negedge clk);
+    bist_men  = 1'b0;
+    bist_ren  = 1'b0;
+    bist_addr = 8'(random_word());
+    repeat (3) @(negedge clk);
+    data = bist_dout;
+  endtask
+
+  // One read a cycle. Word i is taken four falling edges after its request,
+  // which is right after edge E + 3 of that request.
+  task automatic bist_read_burst(ref int banks [$], ref logic [7:0] addresses [$], ref logic [63:0] words [$]);
+    int count = banks.size();
+    words.delete();
+    for (int step = 0; step < count + 4; step++) begin
+      @(negedge clk);
+      if (step >= 4)
+        words.push_back(bist_dout);
+      if (step < count) begin
+        bist_sel  = 3'(banks[step]);
+        bist_men  = 1'b1;
+        bist_wen  = 1'b0;
+        bist_ren  = 1'b1;
+        bist_addr = addresses[step];
+      end else begin
+        bist_men  = 1'b0;
+        bist_ren  = 1'b0;
+        bist_addr = 8'(random_word());
+      end
+    end
+  endtask
+
+  task automatic check_bank(input int bank, ref logic [63:0] expected [$], input string what);
+    int          banks [$];
+    logic [7:0]  addresses [$];
+    logic [63:0] words [$];
+    int          mismatches = 0;
+    for (int address = 0; address < 256; address++) begin
+      banks.push_back(bank);
+      addresses.push_back(8'(address));
+    end
+    bist_read_burst(banks, addresses, words);
+    for (int address = 0; address < 256; address++) begin
+      if (words[address] !== expected[address]) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("%s bank word %0d reads %016h, model %016h", what, address, words[address], expected[address]));
+      end
+    end
+    if (mismatches > 6)
+      fail($sformatf("%s bank: %0d of 256 words differ from the model", what, mismatches));
+  endtask
+
+  // ==========================================================================
+  // Test cases
+  // ==========================================================================
+
+  string       case_name         = "";
+  logic [63:0] hex_values      [$];
+  logic [31:0] case_params     [$];
+  logic [47:0] case_config     [$];
+  logic [63:0] case_reference  [$];
+  logic [31:0] case_samples    [$];
+  logic [63:0] case_reports    [$];
+  logic [63:0] case_hypothesis [$];
+  logic [63:0] case_capture    [$];
+  logic [63:0] case_spectrum   [$];
+  logic [31:0] case_windows    [$];
+  int          case_sample_count = 0;
+  int          case_spacing      = 0;
+  int          case_dwells       = 0;
+  int          case_hyp_words    = 0;
+  int          case_blocks       = 1;
+  int          case_bins         = 0;
+  logic [31:0] case_dwell_value  = '0;
+
+  function automatic int hex_digit(byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  // Reads one value a line. A line that is not plain hex of at most the
+  // file's width stops the read and fails the run.
+  task automatic read_hex(input string file, input int width);
+    int          handle;
+    string       line;
+    logic [63:0] value;
+    int          digits;
+    int          digit;
+    bit          ended;
+    bit          bad;
+    byte         character;
+    hex_values.delete();
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", file));
+      return;
+    end
+    while ($fgets(line, handle) > 0) begin
+      value  = '0;
+      digits = 0;
+      ended  = 1'b0;
+      bad    = 1'b0;
+      for (int i = 0; i < line.len(); i++) begin
+        character = line.getc(i);
+        digit     = hex_digit(character);
+        if (character == 8'h20 || character == 8'h09 || character == 8'h0A || character == 8'h0D) begin
+          ended = (digits != 0);
+        end else if (digit < 0 || ended) begin
+          bad = 1'b1;
+        end else begin
+          value = (value << 4) | 64'(digit);
+          digits++;
+        end
+      end
+      if (!bad && digits == 0)
+        continue;
+      if (bad || digits > width / 4) begin
+        fail($sformatf("%s line %0d cannot be read: %s", file, hex_values.size() + 1, line));
+        break;
+      end
+      hex_values.push_back(value);
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic expect_lines(input string file, input int actual, input int expected);
+    if (actual != expected)
+      fail($sformatf("tests/cases/%s/%s holds %0d values, expected %0d", case_name, file, actual, expected));
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    int    start_errors = errors;
+    logic [11:0] address;
+    case_name = name;
+    folder    = {"tests/cases/", name, "/"};
+
+    read_hex({folder, "params.hex"}, 32);
+    case_params.delete();
+    foreach (hex_values[i]) case_params.push_back(hex_values[i][31:0]);
+    if (case_params.size() < 5) begin
+      fail($sformatf("%sparams.hex holds %0d values, expected at least 5", folder, case_params.size()));
+      return;
+    end
+    case_sample_count = int'(case_params[0]);
+    case_spacing      = int'(case_params[1]);
+    case_dwells       = int'(case_params[2]);
+    case_hyp_words    = int'(case_params[3]);
+    if (case_params.size() > 6 && int'(case_params[6]) != LANES)
+      fail($sformatf("case %s is written for LANES = %0d, the design has %0d", name, case_params[6], LANES));
+
+    read_hex({folder, "config.hex"}, 48);
+    case_config.delete();
+    foreach (hex_values[i]) case_config.push_back(hex_values[i][47:0]);
+    expect_lines("config.hex", case_config.size(), int'(case_params[4]));
+
+    read_hex({folder, "reference.hex"}, 64);
+    case_reference = hex_values;
+    expect_lines("reference.hex", case_reference.size(), 256);
+
+    read_hex({folder, "samples.hex"}, 32);
+    case_samples.delete();
+    foreach (hex_values[i]) case_samples.push_back(hex_values[i][31:0]);
+    expect_lines("samples.hex", case_samples.size(), case_sample_count);
+
+    read_hex({folder, "reports.hex"}, 64);
+    case_reports = hex_values;
+    expect_lines("reports.hex", case_reports.size(), 2 * case_dwells);
+
+    read_hex({folder, "hypothesis.hex"}, 64);
+    case_hypothesis = hex_values;
+    expect_lines("hypothesis.hex", case_hypothesis.size(), case_hyp_words);
+
+    read_hex({folder, "capture.hex"}, 64);
+    case_capture = hex_values;
+    expect_lines("capture.hex", case_capture.size(), 256);
+
+    read_hex({folder, "spectrum.hex"}, 64);
+    case_spectrum = hex_values;
+    expect_lines("spectrum.hex", case_spectrum.size(), 256);
+
+    read_hex({folder, "windows.hex"}, 32);
+    case_windows.delete();
+    foreach (hex_values[i]) case_windows.push_back(hex_values[i][31:0]);
+    expect_lines("windows.hex", case_windows.size(), case_dwells);
+
+    // Settings that the bench needs from the register writes
+    case_dwell_value = DWELL_RESET;
+    foreach (case_config[i]) begin
+      address = case_config[i][43:32];
+      if (address == REG_DWELL)
+        case_dwell_value = case_config[i][31:0];
+    end
+    case_blocks = int'(case_dwell_value[7:0]);
+    case_bins   = int'(case_dwell_value[12:8]);
+    if (case_config.size() == 0 || case_config[case_config.size() - 1][43:32] != REG_CTRL)
+      fail($sformatf("the last write of %sconfig.hex is not to CTRL", folder));
+    if (case_spacing < 8)
+      fail($sformatf("case %s spaces samples %0d cycles apart", name, case_spacing));
+    if (case_sample_count != case_dwells * case_blocks * BLOCK_SAMPLES)
+      fail($sformatf("case %s: %0d samples do not make %0d dwells of %0d blocks",
+                     name, case_sample_count, case_dwells, case_blocks));
+    if (case_hyp_words != 16 * case_bins || case_hyp_words > 256)
+      fail($sformatf("case %s: %0d hypothesis words for %0d bins", name, case_hyp_words, case_bins));
+
+    if (errors == start_errors)
+      $display("case %s: %0d samples %0d cycles apart, %0d dwells of %0d blocks, %0d bins",
+               name, case_sample_count, case_spacing, case_dwells, case_blocks, case_bins);
+  endtask
+
+  // ==========================================================================
+  // Case stimulus
+  // ==========================================================================
+
+  int unsigned samples_sent      = 0;
+  longint      last_sample_rise  = 0;
+  bit          noise_on          = 1'b0;
+
+  task automatic send_samples(input int first, input int count, input int spacing);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = case_samples[first + i];
+      @(negedge clk);
+      last_sample_rise = clk_cycle;
+      samples_sent++;
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata  = random_word();
+      repeat (spacing - 2) @(negedge clk);
+    end
+  endtask
+
+  task automatic send_random_samples(input int count, input int spacing);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = random_word();
+      @(negedge clk);
+      last_sample_rise = clk_cycle;
+      samples_sent++;
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata  = random_word();
+      repeat (spacing - 2) @(negedge clk);
+    end
+  endtask
+
+  task automatic send_noise_samples(input int spacing);
+    while (noise_on) begin
+      @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = random_word();
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata  = random_word();
+      repeat (spacing - 2) @(negedge clk);
+    end
+  endtask
+
+  task automatic load_reference();
+    apb_write(REG_REF_ADDR, 32'h0);
+    for (int i = 0; i < 256; i++) begin
+      apb_write(REG_REF_DATA_LO, case_reference[i][31:0]);
+      apb_write(REG_REF_DATA_HI, case_reference[i][63:32]);
+    end
+    expect_register(REG_REF_ADDR, 32'h0, 32'hFF, "REF_ADDR after 256 reference words");
+  endtask
+
+  // The last write is CTRL. Its value passes through the two masks so that a
+  // test can change ENABLE or RECENTER.
+  task automatic apply_config(input logic [31:0] ctrl_clear, input logic [31:0] ctrl_set);
+    logic [31:0] data;
+    foreach (case_config[i]) begin
+      data = case_config[i][31:0];
+      if (i == case_config.size() - 1)
+        data = (data & ~ctrl_clear) | ctrl_set;
+      apb_write(case_config[i][43:32], data);
+    end
+  endtask
+
+  function automatic logic [31:0] case_register(logic [11:0] address, logic [31:0] reset_value);
+    logic [31:0] value = reset_value;
+    foreach (case_config[i])
+      if (case_config[i][43:32] == address)
+        value = case_config[i][31:0];
+    return value;
+  endfunction
+
+  task automatic read_hypothesis_word(output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_read(REG_HYP_DATA_LO, low);
+    apb_read(REG_HYP_DATA_HI, high);
+    word = {high, low};
+  endtask
+
+  task automatic check_hypothesis(input string what);
+    logic [63:0] word;
+    int          mismatches = 0;
+    apb_write(REG_HYP_ADDR, 32'h0);
+    for (int i = 0; i < case_hyp_words; i++) begin
+      read_hypothesis_word(word);
+      if (word !== case_hypothesis[i]) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("%s: hypothesis word %0d reads %016h, model %016h", what, i, word, case_hypothesis[i]));
+      end
+    end
+    if (mismatches > 6)
+      fail($sformatf("%s: %0d of %0d hypothesis words differ from the model", what, mismatches, case_hyp_words));
+    expect_register(REG_HYP_ADDR, 32'(case_hyp_words), 32'hFF, {what, ", HYP_ADDR after the read-out"});
+  endtask
+
+  function automatic logic [63:0] with_dwell(logic [63:0] beat, int dwell);
+    return {beat[63], 7'(dwell), beat[55:0]};
+  endfunction
+
+  task automatic check_report(input int index, input logic [63:0] first, input logic [63:0] second,
+                              input string what);
+    if (index >= report_first.size())
+      fail($sformatf("%s: report %0d never arrived", what, index));
+    else if (report_first[index] !== first || report_second[index] !== second)
+      fail($sformatf("%s: report %0d is %016h %016h, model %016h %016h",
+                     what, index, report_first[index], report_second[index], first, second));
+  endtask
+
+  task automatic check_report_registers(input logic [63:0] first, input logic [63:0] second,
+                                        input string what);
+    expect_register(REG_REPORT0_LO, first[31:0],   ALL_BITS, what);
+    expect_register(REG_REPORT0_HI, first[63:32],  ALL_BITS, what);
+    expect_register(REG_REPORT1_LO, second[31:0],  ALL_BITS, what);
+    expect_register(REG_REPORT1_HI, second[63:32], ALL_BITS, what);
+  endtask
+
+  task automatic wait_reports(input int count, input longint limit_cycles, input string what);
+    longint start = clk_cycle;
+    while (report_first.size() < count) begin
+      @(negedge clk);
+      if (clk_cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d of %0d reports after %0d cycles", what, report_first.size(), count, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_samples(input int count);
+    while (samples_sent < count)
+      @(negedge clk);
+  endtask
+
+  // The engine holds the window of a dwell from the start of its first block
+  // to its report, so ACTIVE_WINDOW is read early in the last block.
+  task automatic check_active_windows();
+    logic [31:0] value;
+    for (int dwell = 0; dwell < case_dwells; dwell++) begin
+      wait_samples((dwell + 1) * case_blocks * BLOCK_SAMPLES);
+      repeat (64) @(negedge clk);
+      apb_read(REG_ACTIVE_WINDOW, value);
+      if ((value & WINDOW_MASK) !== case_windows[dwell])
+        fail($sformatf("%s: ACTIVE_WINDOW of dwell %0d reads %08h, model %08h",
+                       case_name, dwell, value, case_windows[dwell]));
+    end
+  endtask
+
+  task automatic start_run();
+    assert_core_reset();
+    assert_apb_reset();
+    #1.0;
+    monitors_on = 1'b1;
+    #(2.0 * RESET_MIN_NS);
+    release_core_reset();
+    release_apb_reset();
+    wait_link_up();
+    clear_reports();
+    samples_sent = 0;
+  endtask
+
+  // Loads the reference and settings of a case, plays all its samples and
+  // checks reports, windows, hypothesis words and status against the model.
+  task automatic run_case(input string name, input ready_mode_t mode, input bit check_capture,
+                          input bit check_spectrum);
+    load_case(name);
+    if (errors != 0)
+      return;
+    extend_watchdog(real'(case_sample_count) * case_spacing + 200000.0 * (1 + case_dwells));
+    start_run();
+    ready_mode = mode;
+
+    load_reference();
+    apply_config(32'h0, 32'h0);
+    fork
+      send_samples(0, case_sample_count, case_spacing);
+      check_active_windows();
+    join
+    wait_reports(case_dwells, 200000, name);
+    ready_mode = READY_HIGH;
+    repeat (200) @(negedge clk);
+
+    if (report_first.size() != case_dwells)
+      fail($sformatf("%s: %0d reports, expected %0d", name, report_first.size(), case_dwells));
+    for (int dwell = 0; dwell < case_dwells; dwell++)
+      check_report(dwell, case_reports[2 * dwell], case_reports[2 * dwell + 1], name);
+    check_hypothesis(name);
+    check_report_registers(case_reports[2 * case_dwells - 2], case_reports[2 * case_dwells - 1],
+                           {name, ", report registers"});
+    expect_register(REG_STATUS, 32'((case_dwells % 256) << 8),
+                    STATUS_DWELLS | STATUS_OVERRUN | STATUS_REPORT_DROP | STATUS_CONFIG_ERROR,
+                    {name, ", STATUS after the last report"});
+    expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, {name, ", IRQ_STATUS after the last report"});
+
+    if (check_capture || check_spectrum) begin
+      apb_write(REG_CTRL, 32'h0);
+      repeat (20) @(negedge clk);
+      bist_enter();
+      if (check_capture)
+        check_bank(BANK_CAPTURE, case_capture, {name, ", capture"});
+      if (check_spectrum)
+        check_bank(BANK_SPECTRUM, case_spectrum, {name, ", spectrum"});
+      bist_exit();
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: workload, and the model cases
+  // ==========================================================================
+
+  task automatic read_block_cycles();
+    logic [31:0] cycles;
+    apb_read(REG_BLOCK_CYCLES, cycles);
+    if (cycles[31:17] != 0)
+      fail($sformatf("BLOCK_CYCLES reads %08h, bits 31:17 set", cycles));
+    if (cycles == 0)
+      fail("BLOCK_CYCLES reads 0 after the run");
+    figure_valid        = 1'b1;
+    figure_block_cycles = int'(cycles[16:0]);
+  endtask
+
+  // ==========================================================================
+  // Test: back-pressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    logic [63:0] first;
+    logic [63:0] second;
+    int          dwell_samples;
+
+    load_case("small");
+    if (errors != 0)
+      return;
+    dwell_samples = case_blocks * BLOCK_SAMPLES;
+    extend_watchdog(4.0 * dwell_samples * case_spacing + 300000.0);
+    start_run();
+    load_reference();
+    ready_mode = READY_LOW;
+
+    // Two dwells of the same samples and window give the same report
+    apply_config(CTRL_RECENTER, 32'h0);
+    fork
+      begin
+        send_samples(0, dwell_samples, case_spacing);
+        send_samples(0, dwell_samples, case_spacing);
+      end
+      begin
+        while (valid_rise_count == 0)
+          @(negedge clk);
+        poll_register(REG_STATUS, STATUS_DWELLS, 32'h0000_0100, 10, 100, "dwells reported after dwell 0");
+        check_report_registers(case_reports[0], case_reports[1], "report registers after dwell 0");
+        expect_register(REG_STATUS, 32'h0, STATUS_REPORT_DROP, "REPORT_DROP before the second report");
+      end
+    join
+
+    // The second report meets the first still on the link
+    poll_register(REG_STATUS, STATUS_DWELLS, 32'h0000_0200, 50, 400, "dwells reported after dwell 1");
+    expect_register(REG_STATUS, STATUS_REPORT_DROP, STATUS_REPORT_DROP | STATUS_OVERRUN | STATUS_CONFIG_ERROR,
+                    "STATUS after a report met a held one");
+    first  = with_dwell(case_reports[0], 1);
+    second = with_dwell(case_reports[1], 1);
+    check_report_registers(first, second, "report registers take the dropped report");
+    expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, "IRQ_STATUS after two reports");
+    @(negedge clk);
+    if (!report_valid || report_data !== case_reports[0] || report_last)
+      fail($sformatf("link no longer holds the first beat of dwell 0 (valid %b, %016h)", report_valid, report_data));
+    if (beat_count != 0)
+      fail($sformatf("%0d beats taken while report_ready was low", beat_count));
+
+    // Release the link
+    ready_mode = READY_HIGH;
+    wait_reports(1, 1000, "held report");
+    repeat (3000) @(negedge clk);
+    if (report_first.size() != 1 || beat_count != 2)
+      fail($sformatf("%0d reports in %0d beats after the link was released, expected 1 in 2",
+                     report_first.size(), beat_count));
+    check_report(0, case_reports[0], case_reports[1], "held report");
+    check_hypothesis("after the dropped report");
+
+    // Sticky flag
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    expect_register(REG_STATUS, 32'h0, STATUS_REPORT_DROP, "REPORT_DROP after ENABLE was set again");
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Test: register map
+  // ==========================================================================
+
+  task automatic check_read_write(input logic [11:0] address, input logic [31:0] mask,
+                                  input logic [31:0] restore, input string name);
+    logic [31:0] patterns [$];
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, random_word()};
+    foreach (patterns[i]) begin
+      apb_write(address, patterns[i]);
+      expect_register(address, patterns[i] & mask, ALL_BITS, {name, " read back"});
+    end
+    apb_write(address, restore);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    logic [11:0] addresses [$];
+    logic [31:0] values    [$];
+    logic [31:0] masks     [$];
+    addresses = '{REG_ID, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_LINK, REG_CTRL, REG_DWELL, REG_NCO_STEP,
+                  REG_WINDOW, REG_STATUS, REG_ACTIVE_WINDOW, REG_BLOCK_CYCLES, REG_REPORT0_LO,
+                  REG_REPORT0_HI, REG_REPORT1_LO, REG_REPORT1_HI, REG_REF_ADDR, REG_REF_DATA_LO,
+                  REG_REF_DATA_HI, REG_HYP_ADDR};
+    values    = '{ID_VALUE, 32'h0, 32'h0, 32'h1, 32'h0, DWELL_RESET, 32'h0,
+                  32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                  32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                  32'h0, 32'h0};
+    masks     = '{ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS,
+                  ALL_BITS, ALL_BITS, ~WINDOW_MASK, 32'hFFFE_0000, ALL_BITS,
+                  ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS,
+                  ALL_BITS, ALL_BITS};
+    foreach (addresses[i])
+      expect_register(addresses[i], values[i], masks[i], what);
+  endtask
+
+  task automatic check_register_map();
+    logic [11:0] read_only [$];
+    logic [11:0] unmapped [$];
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          waits;
+
+    check_reset_values("reset value");
+
+    // Read-write fields
+    check_read_write(REG_IRQ_ENABLE,  32'h0000_0007, 32'h0,       "IRQ_ENABLE");
+    check_read_write(REG_DWELL,       DWELL_MASK,    DWELL_RESET, "DWELL");
+    check_read_write(REG_NCO_STEP,    NCO_STEP_MASK, 32'h0,       "NCO_STEP");
+    check_read_write(REG_WINDOW,      WINDOW_MASK,   32'h0,       "WINDOW");
+    check_read_write(REG_REF_ADDR,    32'h0000_00FF, 32'h0,       "REF_ADDR");
+    check_read_write(REG_REF_DATA_LO, ALL_BITS,      32'h0,       "REF_DATA_LO");
+    check_read_write(REG_HYP_ADDR,    32'h0000_00FF, 32'h0,       "HYP_ADDR");
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, CTRL_RECENTER, ALL_BITS, "CTRL read back");
+    apb_write(REG_CTRL, 32'h0);
+    expect_register(REG_CTRL, 32'h0, ALL_BITS, "CTRL read back");
+    expect_irq(1'b0, "no event after IRQ_ENABLE writes");
+
+    // Read-only registers ignore writes
+    read_only = '{REG_ID, REG_LINK, REG_STATUS, REG_ACTIVE_WINDOW, REG_BLOCK_CYCLES,
+                  REG_REPORT0_LO, REG_REPORT0_HI, REG_REPORT1_LO, REG_REPORT1_HI};
+    foreach (read_only[i]) begin
+      apb_read(read_only[i], value);
+      apb_write(read_only[i], ~value);
+      apb_write(read_only[i], random_word());
+      expect_register(read_only[i], value, ALL_BITS, "read-only register after writes");
+    end
+    apb_write(REG_IRQ_STATUS, ALL_BITS);
+    expect_register(REG_IRQ_STATUS, 32'h0, ALL_BITS, "IRQ_STATUS after writing ones with nothing set");
+
+    // Bank windows
+    apb_write(REG_HYP_ADDR, 32'h05);
+    apb_write(REG_HYP_DATA_LO, ALL_BITS);
+    apb_write(REG_HYP_DATA_HI, ALL_BITS);
+    expect_register(REG_HYP_ADDR, 32'h05, ALL_BITS, "HYP_ADDR after writes to HYP_DATA");
+    apb_write(REG_REF_ADDR, 32'h09);
+    expect_register(REG_REF_DATA_HI, 32'h0, ALL_BITS, "REF_DATA_HI read");
+    expect_register(REG_REF_ADDR, 32'h09, ALL_BITS, "REF_ADDR after a REF_DATA_HI read");
+
+    // Addresses outside the map, including ones that differ from a register
+    // only in the upper address bits
+    apb_write(REG_NCO_STEP, 32'h0012_3456);
+    apb_write(REG_WINDOW, 32'h00A5_0155);
+    apb_write(REG_HYP_ADDR, 32'h43);
+    apb_write(REG_REF_ADDR, 32'h21);
+    unmapped = '{12'h010, 12'h014, 12'h080, 12'h0FC, 12'h11C, 12'h13C, 12'h14C, 12'h150,
+                 12'h1FC, 12'h200, 12'h504, 12'h50C, 12'h900, 12'h908, 12'hD00, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_transfer(1'b1, unmapped[i], ALL_BITS, 1'b0, rdata, error, waits, aborted);
+      if (aborted || !error || waits != 0)
+        fail($sformatf("write to unmapped 0x%03h: apb_pslverr %b after %0d wait states", unmapped[i], error, waits));
+      apb_transfer(1'b0, unmapped[i], 32'h0, 1'b0, rdata, error, waits, aborted);
+      if (aborted || !error || waits != 0)
+        fail($sformatf("read of unmapped 0x%03h: apb_pslverr %b after %0d wait states", unmapped[i], error, waits));
+    end
+    expect_register(REG_IRQ_ENABLE, 32'h0,         ALL_BITS, "IRQ_ENABLE after unmapped writes");
+    expect_register(REG_CTRL,       32'h0,         ALL_BITS, "CTRL after unmapped writes");
+    expect_register(REG_DWELL,      DWELL_RESET,   ALL_BITS, "DWELL after unmapped writes");
+    expect_register(REG_NCO_STEP,   32'h0012_3456, ALL_BITS, "NCO_STEP after unmapped writes");
+    expect_register(REG_WINDOW,     32'h00A5_0155, ALL_BITS, "WINDOW after unmapped writes");
+    expect_register(REG_REF_ADDR,   32'h21,        ALL_BITS, "REF_ADDR after unmapped writes");
+    expect_register(REG_HYP_ADDR,   32'h43,        ALL_BITS, "HYP_ADDR after unmapped writes");
+    apb_write(REG_NCO_STEP, 32'h0);
+    apb_write(REG_WINDOW, 32'h0);
+  endtask
+
+  task automatic check_config_errors();
+    logic [31:0] bad [$];
+    logic [31:0] good;
+    bad  = '{DWELL_RESET & ~32'h0000_00FF,
+             DWELL_RESET & ~32'h0000_1F00,
+             (DWELL_RESET & ~32'h0000_1F00) | 32'((8 * LANES + 1) << 8),
+             DWELL_RESET | 32'h0000_1F00};
+    good = (DWELL_RESET & ~32'h0000_1F00) | 32'((8 * LANES) << 8);
+
+    foreach (bad[i]) begin
+      apb_write(REG_CTRL, 32'h0);
+      apb_write(REG_DWELL, bad[i]);
+      apb_write(REG_IRQ_STATUS, ALL_BITS);
+      apb_write(REG_CTRL, CTRL_ENABLE);
+      expect_register(REG_STATUS, STATUS_CONFIG_ERROR, 32'h0000_FF0F,
+                      $sformatf("STATUS after ENABLE with DWELL %08h", bad[i]));
+      expect_register(REG_IRQ_STATUS, IRQ_ERROR, ALL_BITS,
+                      $sformatf("IRQ_STATUS after ENABLE with DWELL %08h", bad[i]));
+    end
+
+    // irq follows IRQ_STATUS and IRQ_ENABLE
+    expect_irq(1'b0, "ERROR set, not enabled");
+    apb_write(REG_IRQ_ENABLE, IRQ_ERROR);
+    expect_irq(1'b1, "ERROR set and enabled");
+    apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_CORE_DOWN);
+    expect_irq(1'b0, "ERROR set, other events enabled");
+    apb_write(REG_IRQ_ENABLE, IRQ_ERROR);
+    apb_write(REG_IRQ_STATUS, IRQ_DONE | IRQ_CORE_DOWN);
+    expect_irq(1'b1, "ERROR kept after clearing the other bits");
+    apb_write(REG_IRQ_STATUS, IRQ_ERROR);
+    expect_irq(1'b0, "ERROR cleared");
+    expect_register(REG_IRQ_STATUS, 32'h0, ALL_BITS, "IRQ_STATUS after clearing ERROR");
+
+    // A refused configuration takes no samples
+    samples_sent = 0;
+    send_samples(0, BLOCK_SAMPLES, case_spacing);
+    repeat (8000) @(negedge clk);
+    if (report_first.size() != 0 || beat_count != 0)
+      fail("report made after a configuration error");
+    expect_register(REG_STATUS, STATUS_CONFIG_ERROR, 32'h0000_FF0F, "STATUS after samples with a configuration error");
+
+    // A good configuration clears the flag
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_DWELL, good);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    expect_register(REG_STATUS, 32'h0, STATUS_CONFIG_ERROR | STATUS_OVERRUN, "STATUS after ENABLE with most bins");
+    expect_register(REG_IRQ_STATUS, 32'h0, ALL_BITS, "IRQ_STATUS after ENABLE with most bins");
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic check_core_down_event();
+    apb_write(REG_IRQ_ENABLE, IRQ_CORE_DOWN);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    wait_link_up();
+    expect_register(REG_IRQ_STATUS, IRQ_CORE_DOWN, ALL_BITS, "IRQ_STATUS after rst_n");
+    expect_irq(1'b1, "CORE_DOWN set and enabled");
+    apb_write(REG_IRQ_STATUS, IRQ_CORE_DOWN);
+    expect_irq(1'b0, "CORE_DOWN cleared");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Every hypothesis word of the second dwell is rewritten with the value it
+  // already holds, so a read at any time during processing must return the
+  // model's word. Reference words are rewritten with their own values.
+  task automatic access_banks_during_processing(input int dwell_samples);
+    logic [63:0] word;
+    int          index;
+    int          reads  = 0;
+    int          writes = 0;
+    wait_samples(2 * dwell_samples);
+    while (report_first.size() < 1)
+      @(negedge clk);
+    repeat (24) @(negedge clk);
+    while (report_first.size() < 2) begin
+      repeat (random_below(4)) @(negedge pclk);
+      if (random_below(4) == 0)
+        slip_pclk(random_below(3000));
+      index = random_below(case_hyp_words);
+      if (random_below(2) == 0) begin
+        apb_write(REG_HYP_ADDR, 32'(index));
+        read_hypothesis_word(word);
+        reads++;
+        if (word !== case_hypothesis[index])
+          fail($sformatf("hypothesis word %0d read during processing is %016h, model %016h",
+                         index, word, case_hypothesis[index]));
+      end else begin
+        index = random_below(256);
+        apb_write(REG_REF_ADDR, 32'(index));
+        apb_write(REG_REF_DATA_LO, case_reference[index][31:0]);
+        apb_write(REG_REF_DATA_HI, case_reference[index][63:32]);
+        writes++;
+      end
+    end
+    $display("bank accesses during processing: %0d hypothesis reads, %0d reference writes", reads, writes);
+    if (reads + writes < 12)
+      fail($sformatf("only %0d bank accesses overlapped processing", reads + writes));
+  endtask
+
+  function automatic logic [31:0] recentred_window(logic [63:0] beat, int bin_count);
+    logic [9:0] delay   = beat[41:32] - 10'd32;
+    logic [7:0] doppler = beat[55:48] - 8'(bin_count >> 1);
+    return {8'h00, doppler, 6'h00, delay};
+  endfunction
+
+  // Firmware WINDOW writes are placed around the measured report time of each
+  // dwell. Far from it the order is known; near it either value may stand,
+  // but the next dwell must use exactly the value that WINDOW then reads.
+  task automatic window_write_sweep(input int dwell_samples);
+    int          offsets [$];
+    longint      dwell_end [$];
+    logic [31:0] expected_active [$];
+    longint      processing = 0;
+    int          first_report;
+    int          dwells;
+    int          recentred_count = 0;
+    int          firmware_count  = 0;
+
+    offsets = '{-2000, -48, -36, -28, -22, -18, -14, -10, -6, -2, 4, 60};
+    dwells  = offsets.size() + 1;
+    first_report = report_first.size();
+    extend_watchdog(real'(dwells + 2) * dwell_samples * case_spacing + 100000.0);
+
+    apb_write(REG_CTRL, 32'h0);
+    apply_config(32'h0, CTRL_RECENTER);
+    samples_sent = 0;
+    fork
+      begin
+        for (int dwell = 0; dwell < dwells; dwell++) begin
+          send_samples(0, dwell_samples, case_spacing);
+          dwell_end.push_back(last_sample_rise);
+        end
+      end
+
+      begin : firmware_writes
+        logic [31:0] value;
+        logic [31:0] firmware;
+        logic [31:0] recentred;
+        longint      target;
+        wait_reports(first_report + 1, 100000, "first dwell of the window sweep");
+        processing = valid_rise_cycle - dwell_end[0];
+        check_report(first_report, case_reports[0], case_reports[1], "first dwell of the window sweep");
+        recentred = recentred_window(report_first[first_report], case_bins);
+        apb_read(REG_WINDOW, value);
+        if (value !== recentred)
+          fail($sformatf("WINDOW after re-centring reads %08h, expected %08h", value, recentred));
+        expected_active.push_back(case_register(REG_WINDOW, 32'h0) & WINDOW_MASK);
+        expected_active.push_back(value);
+
+        foreach (offsets[i]) begin
+          while (dwell_end.size() <= i + 1)
+            @(negedge clk);
+          target = dwell_end[i + 1] + processing + offsets[i];
+          if (clk_cycle > target)
+            fail($sformatf("window sweep: cycle %0d already past for offset %0d", target, offsets[i]));
+          while (clk_cycle < target)
+            @(negedge clk);
+          firmware = random_word() & WINDOW_MASK;
+          apb_write(REG_WINDOW, firmware);
+          wait_reports(first_report + i + 2, 100000, "window sweep");
+          recentred = recentred_window(report_first[first_report + i + 1], case_bins);
+          apb_read(REG_WINDOW, value);
+          if (offsets[i] <= -1000 && value !== recentred)
+            fail($sformatf("WINDOW written %0d cycles before the report reads %08h, re-centring gives %08h",
+                           -offsets[i], value, recentred));
+          else if (offsets[i] >= 50 && value !== firmware)
+            fail($sformatf("WINDOW written %0d cycles after the report reads %08h, firmware wrote %08h",
+                           offsets[i], value, firmware));
+          else if (value !== recentred && value !== firmware)
+            fail($sformatf("WINDOW reads %08h, neither re-centred %08h nor written %08h", value, recentred, firmware));
+          if (value === firmware)
+            firmware_count++;
+          else
+            recentred_count++;
+          expected_active.push_back(value);
+        end
+      end
+
+      begin : active_windows
+        logic [31:0] value;
+        for (int dwell = 1; dwell < dwells; dwell++) begin
+          while (dwell_end.size() <= dwell || expected_active.size() <= dwell)
+            @(negedge clk);
+          repeat (64) @(negedge clk);
+          apb_read(REG_ACTIVE_WINDOW, value);
+          if ((value & WINDOW_MASK) !== expected_active[dwell])
+            fail($sformatf("ACTIVE_WINDOW of sweep dwell %0d reads %08h, WINDOW held %08h",
+                           dwell, value, expected_active[dwell]));
+        end
+      end
+    join
+    $display("window sweep: %0d cycles from last sample to report, firmware value kept %0d times, re-centred %0d times",
+             processing, firmware_count, recentred_count);
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  task automatic test_registers();
+    int dwell_samples;
+
+    load_case("small");
+    if (errors != 0)
+      return;
+    dwell_samples = case_blocks * BLOCK_SAMPLES;
+    extend_watchdog(6.0 * dwell_samples * case_spacing + 400000.0);
+    start_run();
+
+    check_register_map();
+    check_config_errors();
+    check_core_down_event();
+    check_reset_values("after rst_n");
+
+    // Two dwells with accesses to the banks during the second
+    extend_watchdog(4.0 * dwell_samples * case_spacing + 400000.0);
+    load_reference();
+    apb_write(REG_IRQ_ENABLE, IRQ_DONE);
+    apply_config(CTRL_RECENTER, 32'h0);
+    samples_sent = 0;
+    fork
+      begin
+        send_samples(0, dwell_samples, case_spacing);
+        send_samples(0, dwell_samples, case_spacing);
+      end
+      begin
+        wait_reports(1, 200000, "first dwell");
+        check_report(0, case_reports[0], case_reports[1], "first dwell");
+        expect_irq(1'b1, "DONE set and enabled");
+        expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, "IRQ_STATUS after a report");
+        apb_write(REG_IRQ_STATUS, IRQ_DONE);
+        expect_irq(1'b0, "DONE cleared");
+      end
+      access_banks_during_processing(dwell_samples);
+    join
+    wait_reports(2, 200000, "second dwell");
+    check_report(1, with_dwell(case_reports[0], 1), with_dwell(case_reports[1], 1), "second dwell");
+    check_hypothesis("after the second dwell");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_IRQ_STATUS, ALL_BITS);
+
+    window_write_sweep(dwell_samples);
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  // Phase 0 asserts the reset just after the setup edge, before the request
+  // can cross; phase 1 while the access waits; phase 2 at the acknowledge.
+  task automatic wait_access_phase(input int phase);
+    case (phase)
+      0: begin
+        while (apb_stage != 1)
+          #0.1;
+        @(posedge pclk);
+        #(0.5 + random_below(30) / 10.0);
+      end
+      1: begin
+        while (apb_stage != 2)
+          #0.1;
+        repeat (random_below(3)) @(negedge pclk);
+        #(random_below(180) / 10.0);
+      end
+      default: begin
+        while (apb_stage != 3)
+          #0.1;
+        if (random_below(2) == 0)
+          #0.6;
+        else
+          #2.6;
+      end
+    endcase
+  endtask
+
+  task automatic make_parity(input bit odd, input bit apb_side);
+    logic [31:0] value;
+    while ((apb_side ? core_accesses_since_apb_reset : core_accesses_since_core_reset) % 2 != odd)
+      apb_read(REG_NCO_STEP, value);
+  endtask
+
+  task automatic check_settings(input logic [31:0] settings [4], input string what);
+    expect_register(REG_CTRL,     settings[0], ALL_BITS, what);
+    expect_register(REG_DWELL,    settings[1], ALL_BITS, what);
+    expect_register(REG_NCO_STEP, settings[2], ALL_BITS, what);
+    expect_register(REG_WINDOW,   settings[3], ALL_BITS, what);
+  endtask
+
+  int in_flight_done    = 0;
+  int in_flight_refused = 0;
+  int in_flight_cut     = 0;
+  int first_done        = 0;
+  int first_refused     = 0;
+
+  task automatic count_outcome(input bit aborted, input bit error, input bit first);
+    if (first && error)
+      first_refused++;
+    else if (first)
+      first_done++;
+    else if (aborted)
+      in_flight_cut++;
+    else if (error)
+      in_flight_refused++;
+    else
+      in_flight_done++;
+  endtask
+
+  task automatic apb_reset_case(input bit odd, input int phase, input logic [31:0] settings [4]);
+    logic [31:0] old_address;
+    logic [31:0] new_address;
+    logic [31:0] first_value;
+    logic [31:0] rdata;
+    bit          victim_error;
+    bit          victim_aborted;
+    bit          first_error;
+    bit          first_aborted;
+    int          waits;
+    string       what;
+
+    what = $sformatf("presetn in phase %0d after %s accesses", phase, odd ? "odd" : "even");
+    old_address = 32'(random_below(256));
+    new_address = old_address ^ 32'h5A;
+    apb_write(REG_REF_ADDR, old_address);
+    apb_write(REG_IRQ_ENABLE, IRQ_ERROR | IRQ_CORE_DOWN);
+    make_parity(odd, 1'b1);
+
+    fork
+      apb_transfer(1'b1, REG_REF_ADDR, new_address, 1'b0, rdata, victim_error, waits, victim_aborted);
+      begin
+        wait_access_phase(phase);
+        assert_apb_reset();
+        #(RESET_MIN_NS);
+        while (apb_locked)
+          #1.0;
+        release_apb_reset();
+        local_wait_allowed = 1'b1;
+        apb_transfer(1'b0, REG_REF_ADDR, 32'h0, 1'b1, first_value, first_error, waits, first_aborted);
+        local_wait_allowed = 1'b0;
+      end
+    join
+
+    count_outcome(victim_aborted, victim_error, 1'b0);
+    count_outcome(first_aborted, first_error, 1'b1);
+    if (!victim_aborted && victim_error)
+      fail({what, ": access in flight completed with apb_pslverr"});
+    if (first_aborted || first_error)
+      fail({what, ": access in the first cycle after release did not complete normally"});
+    else if (first_value !== old_address && first_value !== new_address)
+      fail($sformatf("%s: REF_ADDR reads %08h, neither %08h nor %08h", what, first_value, old_address, new_address));
+    else if (!victim_aborted && first_value !== new_address)
+      fail($sformatf("%s: completed write lost, REF_ADDR reads %08h", what, first_value));
+    expect_register(REG_REF_ADDR, first_value, ALL_BITS, what);
+    expect_register(REG_IRQ_ENABLE, 32'h0, ALL_BITS, what);
+    expect_register(REG_IRQ_STATUS, 32'h0, ALL_BITS, what);
+    expect_register(REG_LINK, 32'h1, ALL_BITS, what);
+    check_settings(settings, what);
+  endtask
+
+  task automatic core_reset_case(input bit odd, input int phase);
+    logic [31:0] window;
+    logic [31:0] step;
+    logic [31:0] rdata;
+    bit          victim_error;
+    bit          victim_aborted;
+    bit          first_error;
+    bit          first_aborted;
+    int          waits;
+    int          victim_waits;
+    realtime     victim_done = 0.0;
+    realtime     asserted    = 0.0;
+    string       what;
+
+    what   = $sformatf("rst_n in phase %0d after %s accesses", phase, odd ? "odd" : "even");
+    window = random_word() & WINDOW_MASK;
+    step   = random_word() & NCO_STEP_MASK;
+    apply_config(CTRL_RECENTER, 32'h0);
+    apb_write(REG_IRQ_STATUS, ALL_BITS);
+    apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR | IRQ_CORE_DOWN);
+    repeat (random_below(200)) @(negedge clk);
+    make_parity(odd, 1'b0);
+
+    fork
+      begin
+        apb_transfer(1'b1, REG_WINDOW, window, 1'b0, rdata, victim_error, victim_waits, victim_aborted);
+        victim_done = apb_done_time;
+      end
+      begin
+        wait_access_phase(phase);
+        assert_core_reset();
+        asserted = $realtime;
+        #(RESET_MIN_NS);
+        while (apb_locked)
+          #1.0;
+        release_core_reset();
+        apb_transfer(1'b1, REG_NCO_STEP, step, 1'b1, rdata, first_error, waits, first_aborted);
+      end
+    join
+
+    count_outcome(victim_aborted, victim_error, 1'b0);
+    count_outcome(first_aborted, first_error, 1'b1);
+
+    // In phase 0 the core is reset before the request can cross, so it never
+    // acknowledges. Later, a waiting access sees the core go down within three
+    // pclk edges and completes at the next one.
+    if (victim_aborted)
+      fail({what, ": access in flight was cut off"});
+    else if (!victim_error && phase == 0)
+      fail({what, ": access refused by a core in reset completed without apb_pslverr"});
+    else if (!victim_error && victim_done > asserted + 5.0 * pclk_period_ns)
+      fail($sformatf("%s: access in flight completed without apb_pslverr %0.1f ns after rst_n (%0d wait states)",
+                     what, victim_done - asserted, victim_waits));
+    if (first_aborted)
+      fail({what, ": access in the first cycle after release was cut off"});
+
+    wait_link_up();
+    expect_register(REG_NCO_STEP, first_error ? 32'h0 : step, ALL_BITS,
+                    {what, first_error ? ", refused write to NCO_STEP" : ", accepted write to NCO_STEP"});
+    expect_register(REG_IRQ_STATUS, IRQ_CORE_DOWN, ALL_BITS, what);
+    expect_irq(1'b1, {what, ", CORE_DOWN enabled"});
+    apb_write(REG_IRQ_STATUS, IRQ_CORE_DOWN);
+    expect_irq(1'b0, {what, ", CORE_DOWN cleared"});
+    expect_register(REG_CTRL,   32'h0,       ALL_BITS, what);
+    expect_register(REG_DWELL,  DWELL_RESET, ALL_BITS, what);
+    expect_register(REG_WINDOW, 32'h0,       ALL_BITS, what);
+    expect_register(REG_STATUS, 32'h0,       ALL_BITS, what);
+    expect_register(REG_REPORT0_LO, 32'h0,   ALL_BITS, what);
+    expect_register(REG_REPORT1_HI, 32'h0,   ALL_BITS, what);
+  endtask
+
+  task automatic long_core_reset();
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          waits;
+
+    apb_write(REG_IRQ_STATUS, ALL_BITS);
+    assert_core_reset();
+    #(4.0 * pclk_period_ns);
+    apb_transfer(1'b0, REG_STATUS, 32'h0, 1'b0, rdata, error, waits, aborted);
+    if (aborted || !error || waits != 0)
+      fail($sformatf("read of STATUS during core reset: apb_pslverr %b after %0d wait states", error, waits));
+    apb_transfer(1'b1, REG_WINDOW, 32'h0012_0034, 1'b0, rdata, error, waits, aborted);
+    if (aborted || !error || waits != 0)
+      fail($sformatf("write of WINDOW during core reset: apb_pslverr %b after %0d wait states", error, waits));
+    apb_transfer(1'b1, REG_REF_DATA_HI, 32'h1234_5678, 1'b0, rdata, error, waits, aborted);
+    if (aborted || !error)
+      fail("write of REF_DATA_HI during core reset completed without apb_pslverr");
+    expect_register(REG_LINK, 32'h0, ALL_BITS, "LINK during core reset");
+    expect_register(REG_IRQ_STATUS, IRQ_CORE_DOWN, ALL_BITS, "IRQ_STATUS during core reset");
+    #(RESET_MIN_NS);
+    release_core_reset();
+    wait_link_up();
+    expect_register(REG_WINDOW, 32'h0, ALL_BITS, "WINDOW after a refused write");
+    expect_register(REG_REF_ADDR, 32'h0, ALL_BITS, "REF_ADDR after a refused reference write");
+    apb_write(REG_IRQ_STATUS, ALL_BITS);
+  endtask
+
+  task automatic both_reset_case(input bit core_first, input int phase);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    bit          first_error;
+    bit          first_aborted;
+    int          waits;
+    string       what;
+
+    what = $sformatf("both resets in phase %0d, %s released first", phase, core_first ? "rst_n" : "presetn");
+    apply_config(CTRL_RECENTER, 32'h0);
+    apb_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    fork
+      apb_transfer(1'b1, REG_NCO_STEP, 32'h00AB_CDEF, 1'b0, rdata, error, waits, aborted);
+      begin
+        wait_access_phase(phase);
+        if (random_below(2) == 0) begin
+          assert_core_reset();
+          #(random_below(40) / 10.0);
+          assert_apb_reset();
+        end else begin
+          assert_apb_reset();
+          #(random_below(40) / 10.0);
+          assert_core_reset();
+        end
+        #(RESET_MIN_NS);
+        while (apb_locked)
+          #1.0;
+        if (core_first) begin
+          release_core_reset();
+          #(random_below(600) / 10.0);
+          release_apb_reset();
+        end else begin
+          release_apb_reset();
+          #(random_below(600) / 10.0);
+          release_core_reset();
+        end
+        local_wait_allowed = 1'b1;
+        apb_transfer(1'b0, REG_CTRL, 32'h0, 1'b1, value, first_error, waits, first_aborted);
+        local_wait_allowed = 1'b0;
+      end
+    join
+
+    count_outcome(aborted, error, 1'b0);
+    count_outcome(first_aborted, first_error, 1'b1);
+    if (first_aborted)
+      fail({what, ": access in the first cycle after release was cut off"});
+    else if (!first_error && value !== 32'h0)
+      fail($sformatf("%s: CTRL reads %08h in the first cycle after release", what, value));
+    wait_link_up();
+    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_DONE | IRQ_ERROR, what);
+    expect_register(REG_IRQ_ENABLE, 32'h0, ALL_BITS, what);
+    expect_register(REG_NCO_STEP,   32'h0, ALL_BITS, what);
+    expect_register(REG_CTRL,       32'h0, ALL_BITS, what);
+    expect_register(REG_DWELL, DWELL_RESET, ALL_BITS, what);
+    expect_register(REG_STATUS,     32'h0, ALL_BITS, what);
+    expect_irq(1'b0, what);
+    apb_write(REG_IRQ_STATUS, ALL_BITS);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] settings [4];
+    int          dwell_samples;
+    int          reports_before;
+    int unsigned orphans_before;
+    int unsigned beats_before;
+
+    load_case("small");
+    if (errors != 0)
+      return;
+    dwell_samples = case_blocks * BLOCK_SAMPLES;
+    extend_watchdog(8.0 * dwell_samples * case_spacing + 600000.0);
+    start_run();
+    load_reference();
+
+    // presetn alone while a dwell runs
+    apply_config(CTRL_RECENTER, 32'h0);
+    apb_read(REG_CTRL,     settings[0]);
+    apb_read(REG_DWELL,    settings[1]);
+    apb_read(REG_NCO_STEP, settings[2]);
+    apb_read(REG_WINDOW,   settings[3]);
+    irq_forbidden = 1'b1;
+    fork
+      send_samples(0, dwell_samples, case_spacing);
+      begin
+        for (int odd = 0; odd < 2; odd++)
+          for (int phase = 0; phase < 3; phase++)
+            apb_reset_case(odd[0], phase, settings);
+      end
+    join
+    wait_reports(1, 200000, "dwell across APB resets");
+    irq_forbidden = 1'b0;
+    check_report(0, case_reports[0], case_reports[1], "dwell across APB resets");
+    check_hypothesis("dwell across APB resets");
+
+    // rst_n alone while samples arrive
+    beats_forbidden = 1'b1;
+    noise_on        = 1'b1;
+    fork
+      send_noise_samples(case_spacing);
+      begin
+        for (int odd = 0; odd < 2; odd++)
+          for (int phase = 0; phase < 3; phase++)
+            core_reset_case(odd[0], phase);
+        long_core_reset();
+        for (int phase = 0; phase < 3; phase++)
+          both_reset_case(phase[0], phase);
+        noise_on = 1'b0;
+      end
+    join
+    beats_forbidden = 1'b0;
+    $display("accesses in flight at a reset: %0d completed, %0d refused, %0d cut off by presetn",
+             in_flight_done, in_flight_refused, in_flight_cut);
+    $display("accesses in the first cycle after a release: %0d completed, %0d refused", first_done, first_refused);
+
+    // rst_n between the two beats of a report
+    clear_reports();
+    reports_before = report_first.size();
+    orphans_before = orphan_count;
+    apply_config(CTRL_RECENTER, 32'h0);
+    first_beat_stop = 1'b0;
+    ready_mode      = READY_FIRST_BEAT;
+    samples_sent    = 0;
+    send_samples(0, dwell_samples, case_spacing);
+    while (!first_beat_stop)
+      @(negedge clk);
+    repeat (3 + random_below(6)) @(negedge clk);
+    if (!report_valid || !report_last)
+      fail("second beat not waiting on the link");
+    if (first_beat !== case_reports[0])
+      fail($sformatf("first beat %016h, model %016h", first_beat, case_reports[0]));
+    noise_on = 1'b1;
+    fork
+      send_noise_samples(case_spacing);
+      begin
+        repeat (random_below(8)) @(negedge clk);
+        assert_core_reset();
+        #(RESET_MIN_NS);
+        release_core_reset();
+        ready_mode = READY_HIGH;
+        repeat (40) @(negedge clk);
+        noise_on = 1'b0;
+      end
+    join
+    beats_before = beat_count;
+    repeat (2000) @(negedge clk);
+    if (orphan_count != orphans_before + 1)
+      fail($sformatf("orphan first beats: %0d, expected %0d", orphan_count, orphans_before + 1));
+    if (beat_count != beats_before || report_first.size() != reports_before)
+      fail("a beat was sent after rst_n cut a report");
+
+    // A full dwell after all resets
+    wait_link_up();
+    apb_write(REG_IRQ_STATUS, ALL_BITS);
+    apply_config(CTRL_RECENTER, 32'h0);
+    samples_sent = 0;
+    send_samples(0, dwell_samples, case_spacing);
+    wait_reports(reports_before + 1, 200000, "dwell after the resets");
+    check_report(reports_before, case_reports[0], case_reports[1], "dwell after the resets");
+    check_hypothesis("dwell after the resets");
+    expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, "IRQ_STATUS after the last dwell");
+  endtask
+
+  // ==========================================================================
+  // Test: BIST
+  // ==========================================================================
+
+  task automatic check_macros();
+    logic [63:0] shadow [8][256];
+    logic [7:0]  addresses [$];
+    logic [63:0] masks [$];
+    logic [63:0] data;
+    logic [63:0] word;
+    logic [7:0]  address;
+    int          burst_banks [$];
+    logic [7:0]  burst_addresses [$];
+    logic [63:0] burst_words [$];
+
+    addresses = '{8'h00, 8'h01, 8'h02, 8'h55, 8'h7F, 8'h80, 8'hAA, 8'hFE, 8'hFF,
+                  8'(random_word()), 8'(random_word())};
+
+    // Whole words in every macro, then read back after all were written
+    for (int bank = 0; bank < 8; bank++)
+      foreach (addresses[i]) begin
+        data = random_double();
+        bist_write(bank, addresses[i], data, '1);
+        shadow[bank][addresses[i]] = data;
+      end
+    for (int bank = 0; bank < 8; bank++)
+      foreach (addresses[i]) begin
+        bist_read(bank, addresses[i], word);
+        if (word !== shadow[bank][addresses[i]])
+          fail($sformatf("BIST macro %0d word %0d reads %016h, wrote %016h",
+                         bank, addresses[i], word, shadow[bank][addresses[i]]));
+      end
+
+    // Bit masks
+    masks = '{64'h0, 64'h0000_0000_FFFF_FFFF, 64'hFFFF_FFFF_0000_0000, 64'h5555_5555_5555_5555,
+              64'hAAAA_AAAA_AAAA_AAAA, 64'h8000_0000_0000_0001, random_double()};
+    for (int bank = 0; bank < 8; bank++) begin
+      address = addresses[random_below(addresses.size())];
+      foreach (masks[i]) begin
+        data = random_double();
+        bist_write(bank, address, data, masks[i]);
+        shadow[bank][address] = (shadow[bank][address] & ~masks[i]) | (data & masks[i]);
+        bist_read(bank, address, word);
+        if (word !== shadow[bank][address])
+          fail($sformatf("BIST macro %0d word %0d with mask %016h reads %016h, expected %016h",
+                         bank, address, masks[i], word, shadow[bank][address]));
+      end
+    end
+
+    // Reads on consecutive cycles across macros fix the latency at three edges
+    for (int i = 0; i < 48; i++) begin
+      burst_banks.push_back(random_below(8));
+      burst_addresses.push_back(addresses[random_below(addresses.size())]);
+    end
+    bist_read_burst(burst_banks, burst_addresses, burst_words);
+    foreach (burst_words[i])
+      if (burst_words[i] !== shadow[burst_banks[i]][burst_addresses[i]])
+        fail($sformatf("BIST read %0d of a burst (macro %0d word %0d) returned %016h, expected %016h",
+                       i, burst_banks[i], burst_addresses[i], burst_words[i],
+                       shadow[burst_banks[i]][burst_addresses[i]]));
+  endtask
+
+  // bist_en is raised and lowered at 32 offsets against the capture writes of
+  // one block. A capture write is dropped when bist_en or its registered copy
+  // is high in its cycle, so one write latency must explain every word.
+  task automatic check_capture_against_bist_en();
+    int          banks [$];
+    logic [7:0]  addresses [$];
+    logic [63:0] words [$];
+    bit          dropped [256];
+    int          dropped_count = 0;
+    int          latencies [3] = '{0, 0, 0};
+    longint      first_rise;
+    bit          match;
+    longint      write_rise;
+    bit          predicted;
+
+    load_case("small");
+    if (errors != 0)
+      return;
+    bist_enter();
+    for (int address = 0; address < 256; address++)
+      bist_write(BANK_CAPTURE, 8'(address), ~case_capture[address], '1);
+    bist_exit();
+
+    apply_config(CTRL_RECENTER, 32'h0);
+    sample_rise.delete();
+    bist_en_log.delete();
+    capture_log_on = 1'b1;
+    samples_sent   = 0;
+    fork
+      send_samples(0, BLOCK_SAMPLES, case_spacing);
+      begin
+        longint rise_target;
+        longint fall_target;
+        while (sample_rise.size() == 0)
+          @(negedge clk);
+        first_rise = sample_rise[0];
+        for (int window = 0; window < 32; window++) begin
+          rise_target = first_rise + longint'(4 * (8 * window) + 3) * case_spacing + window;
+          fall_target = rise_target + 64 + (5 * window) % 32;
+          if (clk_cycle >= rise_target)
+            fail("bist_en window could not be placed");
+          while (clk_cycle < rise_target - 1)
+            @(negedge clk);
+          bist_en = 1'b1;
+          while (clk_cycle < fall_target - 1)
+            @(negedge clk);
+          bist_en = 1'b0;
+        end
+      end
+    join
+    repeat (200) @(negedge clk);
+    capture_log_on = 1'b0;
+
+    wait_reports(report_first.size() + 1, 200000, "block captured next to bist_en");
+    apb_write(REG_CTRL, 32'h0);
+    repeat (20) @(negedge clk);
+    bist_enter();
+    for (int address = 0; address < 256; address++) begin
+      banks.push_back(BANK_CAPTURE);
+      addresses.push_back(8'(address));
+    end
+    bist_read_burst(banks, addresses, words);
+    bist_exit();
+
+    for (int address = 0; address < 256; address++) begin
+      dropped[address] = (words[address] === ~case_capture[address]);
+      if (dropped[address])
+        dropped_count++;
+      else if (words[address] !== case_capture[address])
+        fail($sformatf("capture word %0d reads %016h, neither model %016h nor the old value",
+                       address, words[address], case_capture[address]));
+    end
+
+    // Rule 0 is the specified one. Rules 1 (bist_en alone) and 2 (its
+    // registered copy alone) only help to describe a failure.
+    for (int rule = 0; rule < 3; rule++)
+      for (int latency = 1; latency < 64; latency++) begin
+        match = 1'b1;
+        for (int address = 0; address < 256 && match; address++) begin
+          write_rise = sample_rise[4 * address + 3] + latency - log_first_cycle;
+          case (rule)
+            0:       predicted = bist_en_log[write_rise] || bist_en_log[write_rise - 1];
+            1:       predicted = bist_en_log[write_rise];
+            default: predicted = bist_en_log[write_rise - 1];
+          endcase
+          if (predicted != dropped[address])
+            match = 1'b0;
+        end
+        if (match)
+          latencies[rule] = latency;
+      end
+    if (latencies[0] != 0)
+      $display("capture writes %0d cycles after the fourth sample, %0d of 256 words dropped next to bist_en",
+               latencies[0], dropped_count);
+    else if (latencies[1] != 0)
+      fail($sformatf("%0d capture words dropped next to bist_en follow bist_en alone at write latency %0d, %s",
+                     dropped_count, latencies[1], "but a write must be dropped while either copy is high"));
+    else if (latencies[2] != 0)
+      fail($sformatf("%0d capture words dropped next to bist_en follow its registered copy alone at write latency %0d, %s",
+                     dropped_count, latencies[2], "but a write must be dropped while either copy is high"));
+    else
+      fail($sformatf("%0d capture words dropped next to bist_en, no single write latency explains them",
+                     dropped_count));
+  endtask
+
+  task automatic test_bist();
+    extend_watchdog(400000.0);
+    start_run();
+    bist_enter();
+    check_macros();
+    bist_exit();
+    check_capture_against_bist_en();
+  endtask
+
+  // ==========================================================================
+  // Test: overrun
+  // ==========================================================================
+
+  task automatic test_overrun();
+    logic [31:0] dwell;
+    extend_watchdog(3.0 * BLOCK_SAMPLES * 8 + 300000.0);
+    start_run();
+    dwell = {11'd0, 5'd16, 3'd0, 5'(8 * LANES), 8'd2};
+    apb_write(REG_DWELL, dwell);
+    apb_write(REG_IRQ_ENABLE, IRQ_ERROR);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    fork
+      send_random_samples(3 * BLOCK_SAMPLES, 8);
+      begin
+        wait_samples(BLOCK_SAMPLES);
+        repeat (200) @(negedge clk);
+        expect_register(REG_STATUS, STATUS_BUSY, STATUS_BUSY | STATUS_OVERRUN, "STATUS after the first block");
+        expect_irq(1'b0, "first block in time");
+        wait_samples(2 * BLOCK_SAMPLES);
+        repeat (200) @(negedge clk);
+        expect_register(REG_STATUS, STATUS_OVERRUN, STATUS_OVERRUN, "STATUS after the second block");
+        expect_register(REG_IRQ_STATUS, IRQ_ERROR, ALL_BITS, "IRQ_STATUS after an overrun");
+        expect_irq(1'b1, "overrun");
+      end
+    join
+
+    // Acquisition stops
+    poll_register(REG_STATUS, STATUS_BUSY | STATUS_OVERRUN, STATUS_OVERRUN, 500, 200, "BUSY after an overrun");
+    if (beat_count != 0)
+      fail("report made after an overrun");
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_CTRL, CTRL_ENABLE);
+    expect_register(REG_STATUS, 32'h0, STATUS_OVERRUN | STATUS_CONFIG_ERROR, "OVERRUN after ENABLE was set again");
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    rst_n         = 1'b1;
+    presetn       = 1'b1;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = '0;
+    report_ready  = 1'b0;
+    apb_psel      = 1'b0;
+    apb_penable   = 1'b0;
+    apb_pwrite    = 1'b0;
+    apb_paddr     = '0;
+    apb_pwdata    = '0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    bist_en       = 1'b0;
+    bist_sel      = '0;
+    bist_men      = 1'b0;
+    bist_wen      = 1'b0;
+    bist_ren      = 1'b0;
+    bist_addr     = '0;
+    bist_din      = '0;
+    bist_bm       = '0;
+
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 7.3;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    // Start phases of the two clocks follow the seed
+    random_state  = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    repeat (4) void'(random_word());
+    clk_start_ns  = random_below(7300) / 1000.0;
+    pclk_start_ns = random_below(20000) / 1000.0;
+    scan_in       = 8'(random_word());
+    $display("test %s, seed %0d, clk %0.3f ns, pclk starts %0.3f ns after clk",
+             test_name, seed, clk_period_ns, pclk_start_ns - clk_start_ns);
+    clocks_running = 1'b1;
+
+    tests_started = 1'b1;
+    if (!(test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "lanes1", "backpressure",
+                            "registers", "resets", "bist", "overrun"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_test();
+    end
+  end
+
+  // ==========================================================================
+  // Test processes
+  // ==========================================================================
+
+  // Each test runs in a process of its own. Verilator inlines every task, and
+  // one process holding all tests compiles for many minutes.
+  bit tests_started = 1'b0;
+
+  task automatic finish_test();
+    if (errors == 0 && figure_valid)
+      $display("FIGURE block_cycles %0d", figure_block_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  initial begin : case_tests
+    bit capture;
+    bit spectrum;
+    wait (tests_started);
+    if (test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "lanes1"}) begin
+      capture  = test_name inside {"saturate", "fast"};
+      spectrum = test_name == "saturate";
+      run_case(test_name, test_name inside {"workload", "lanes1"} ? READY_RANDOM : READY_HIGH, capture, spectrum);
+      if (errors == 0 && test_name inside {"workload", "lanes1"})
+        read_block_cycles();
+      finish_test();
+    end
+  end
+
+  initial begin : backpressure_test
+    wait (tests_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_test();
+    end
+  end
+
+  initial begin : registers_test
+    wait (tests_started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_test();
+    end
+  end
+
+  initial begin : resets_test
+    wait (tests_started);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_test();
+    end
+  end
+
+  initial begin : bist_test
+    wait (tests_started);
+    if (test_name == "bist") begin
+      test_bist();
+      finish_test();
+    end
+  end
+
+  initial begin : overrun_test
+    wait (tests_started);
+    if (test_name == "overrun") begin
+      test_overrun();
+      finish_test();
+    end
+  end
+
+endmodule
