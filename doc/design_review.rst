@@ -13,7 +13,8 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets, the clock and
 power plans, and the design's own hazards. A second reading of the plan and
 the requirements added cases S1 to S4. Each finding below was settled in the
-specification before the RTL was written. The last column names the test run
+specification before the RTL was written, except A1, which changed the
+BIST hold rule after the first placement and was reviewed the same way. The last column names the test run
 (``+test=`` of the top-level testbench) or the flow run that covers it.
 
 The findings are listed in the following table.
@@ -87,4 +88,10 @@ The findings are listed in the following table.
 |     | of settings, with no defined       |      | a dwell's first sample, the window|                             |
 |     | switching point.                   |      | when its first block starts       |                             |
 |     |                                    |      | processing.                       |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| A1  | Holding the functional enables on  | med. | The functional enables and the    | ``bist``, placed timing     |
+|     | the raw ``bist_en`` port puts the  |      | multiplexers both follow the copy |                             |
+|     | port, an OR and a 1 mm wire before |      | of ``bist_en`` registered at the  |                             |
+|     | the macros' enable setup of 0.85   |      | port edge, with one select        |                             |
+|     | ns: -0.69 ns at placement.         |      | register for each bank.           |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+

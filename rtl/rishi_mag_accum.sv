@@ -190,4 +190,8 @@ module rishi_mag_accum (
 
   assign hypothesis_write_data = accumulate_result;
 
+  // Write-back five cycles after the word's read
+  write_after_read : assert property (@(posedge clk)
+    hypothesis_enable && hypothesis_write |-> $past(hypothesis_enable && !hypothesis_write, 5) && $past(hypothesis_address, 5) == hypothesis_address);
+
 endmodule
