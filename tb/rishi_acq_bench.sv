@@ -1966,7 +1966,7 @@ module rishi_acq_bench #(
   endtask
 
   // bist_en is raised and lowered at 32 offsets against the capture writes of
-  // one block. A capture write is dropped when bist_en or its registered copy
+  // one block. A capture write is dropped exactly when the registered bist_en
   // is high in its cycle, so one write latency must explain every word.
   task automatic check_capture_against_bist_en();
     int          banks [$];
@@ -1975,6 +1975,9 @@ module rishi_acq_bench #(
     bit          dropped [256];
     int          dropped_count = 0;
     int          latencies [3] = '{0, 0, 0};
+    int          rule_matches = 0;
+    int          rise_writes  = 0;
+    int          fall_writes  = 0;
     longint      first_rise;
     bit          match;
     longint      write_rise;
@@ -2001,9 +2004,11 @@ module rishi_acq_bench #(
         while (sample_rise.size() == 0)
           @(negedge clk);
         first_rise = sample_rise[0];
+        // The fall offset grows by 6 a window, so that at 8-cycle spacing both
+        // edges meet every phase of the 32-cycle write period.
         for (int window = 0; window < 32; window++) begin
           rise_target = first_rise + longint'(4 * (8 * window) + 3) * case_spacing + window;
-          fall_target = rise_target + 64 + (5 * window) % 32;
+          fall_target = rise_target + 64 + (6 * window) % 32;
           if (clk_cycle >= rise_target)
             fail("bist_en window could not be placed");
           while (clk_cycle < rise_target - 1)
@@ -2038,33 +2043,57 @@ module rishi_acq_bench #(
                        address, words[address], case_capture[address]));
     end
 
-    // Rule 0 is the specified one. Rules 1 (bist_en alone) and 2 (its
-    // registered copy alone) only help to describe a failure.
+    // Rule 0 is the specified one. Rules 1 (either copy high) and 2 (both
+    // high) only help to describe a failure. The write latency is not
+    // specified and is found here. A design whose hold followed the port
+    // alone would match rule 0 one cycle later, which no bank read can tell.
     for (int rule = 0; rule < 3; rule++)
       for (int latency = 1; latency < 64; latency++) begin
         match = 1'b1;
         for (int address = 0; address < 256 && match; address++) begin
           write_rise = sample_rise[4 * address + 3] + latency - log_first_cycle;
           case (rule)
-            0:       predicted = bist_en_log[write_rise] || bist_en_log[write_rise - 1];
-            1:       predicted = bist_en_log[write_rise];
-            default: predicted = bist_en_log[write_rise - 1];
+            0:       predicted = bist_en_log[write_rise - 1];
+            1:       predicted = bist_en_log[write_rise] || bist_en_log[write_rise - 1];
+            default: predicted = bist_en_log[write_rise] && bist_en_log[write_rise - 1];
           endcase
           if (predicted != dropped[address])
             match = 1'b0;
         end
-        if (match)
+        if (match) begin
           latencies[rule] = latency;
+          if (rule == 0)
+            rule_matches++;
+        end
       end
-    if (latencies[0] != 0)
+
+    if (latencies[0] != 0) begin
+      if (rule_matches > 1)
+        fail($sformatf("%0d write latencies explain the capture words dropped next to bist_en", rule_matches));
+
+      // Writes in the cycle in which bist_en rises and in the one after it falls
+      for (int address = 0; address < 256; address++) begin
+        write_rise = sample_rise[4 * address + 3] + latencies[0] - log_first_cycle;
+        if (bist_en_log[write_rise] && !bist_en_log[write_rise - 1])
+          rise_writes++;
+        if (!bist_en_log[write_rise] && bist_en_log[write_rise - 1])
+          fall_writes++;
+      end
+      if (rise_writes == 0 || fall_writes == 0)
+        fail($sformatf("%0d capture writes fell in the cycle in which bist_en rises and %0d in the one after it falls",
+                       rise_writes, fall_writes));
       $display("capture writes %0d cycles after the fourth sample, %0d of 256 words dropped next to bist_en",
                latencies[0], dropped_count);
-    else if (latencies[1] != 0)
-      fail($sformatf("%0d capture words dropped next to bist_en follow bist_en alone at write latency %0d, %s",
-                     dropped_count, latencies[1], "but a write must be dropped while either copy is high"));
+      $display("%0d writes in the cycle in which bist_en rises done, %0d in the cycle after it falls dropped",
+               rise_writes, fall_writes);
+    end else if (latencies[1] != 0)
+      fail($sformatf("%0d capture words dropped next to bist_en follow either copy at write latency %0d, %s",
+                     dropped_count, latencies[1],
+                     "but a write in the cycle in which bist_en rises must be done"));
     else if (latencies[2] != 0)
-      fail($sformatf("%0d capture words dropped next to bist_en follow its registered copy alone at write latency %0d, %s",
-                     dropped_count, latencies[2], "but a write must be dropped while either copy is high"));
+      fail($sformatf("%0d capture words dropped next to bist_en follow both copies at write latency %0d, %s",
+                     dropped_count, latencies[2],
+                     "but a write in the cycle after bist_en falls must be dropped"));
     else
       fail($sformatf("%0d capture words dropped next to bist_en, no single write latency explains them",
                      dropped_count));
