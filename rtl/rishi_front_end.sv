@@ -279,10 +279,21 @@ module rishi_front_end (
       block_first        <= 1'b0;
       block_last         <= 1'b0;
     end else if (stage_valid[5]) begin
-      capture_write_data[16*sample_field +: 16] <= packed_sample;
-      capture_address                           <= sample_word;
-      block_first                               <= sample_block_first;
-      block_last                                <= sample_block_last;
+      if (sample_field == 2'd0) begin
+        capture_write_data[15:0] <= packed_sample;
+      end
+      if (sample_field == 2'd1) begin
+        capture_write_data[31:16] <= packed_sample;
+      end
+      if (sample_field == 2'd2) begin
+        capture_write_data[47:32] <= packed_sample;
+      end
+      if (sample_field == 2'd3) begin
+        capture_write_data[63:48] <= packed_sample;
+      end
+      capture_address <= sample_word;
+      block_first     <= sample_block_first;
+      block_last      <= sample_block_last;
     end
   end
 
