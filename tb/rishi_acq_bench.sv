@@ -305,6 +305,7 @@ module rishi_acq_bench #(
   int unsigned orphan_count     = 0;
   longint      valid_rise_cycle = 0;
   int unsigned valid_rise_count = 0;
+  longint      report_rise_log [$];
 
   bit          transfer_pending = 1'b0;
   logic [63:0] pending_data     = '0;
@@ -375,6 +376,8 @@ module rishi_acq_bench #(
       if (report_valid && !valid_before) begin
         valid_rise_cycle = clk_cycle;
         valid_rise_count++;
+        if (!report_last)
+          report_rise_log.push_back(clk_cycle);
       end
       valid_before = report_valid;
 
@@ -890,6 +893,7 @@ module rishi_acq_bench #(
 
   int unsigned samples_sent      = 0;
   longint      last_sample_rise  = 0;
+  longint      dwell_end_log [$];
   bit          noise_on          = 1'b0;
 
   task automatic send_samples(input int first, input int count, input int spacing);
@@ -900,6 +904,8 @@ module rishi_acq_bench #(
       @(negedge clk);
       last_sample_rise = clk_cycle;
       samples_sent++;
+      if (case_blocks > 0 && samples_sent % (case_blocks * BLOCK_SAMPLES) == 0)
+        dwell_end_log.push_back(clk_cycle);
       s_axis_tvalid = 1'b0;
       s_axis_tdata  = random_word();
       repeat (spacing - 2) @(negedge clk);
@@ -1048,12 +1054,14 @@ module rishi_acq_bench #(
     wait_link_up();
     clear_reports();
     samples_sent = 0;
+    report_rise_log.delete();
+    dwell_end_log.delete();
   endtask
 
   // Loads the reference and settings of a case, plays all its samples and
   // checks reports, windows, hypothesis words and status against the model.
   task automatic run_case(input string name, input ready_mode_t mode, input bit check_capture,
-                          input bit check_spectrum);
+                          input bit check_spectrum, input bit check_pairs);
     load_case(name);
     if (errors != 0)
       return;
@@ -1083,7 +1091,7 @@ module rishi_acq_bench #(
                     {name, ", STATUS after the last report"});
     expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, {name, ", IRQ_STATUS after the last report"});
 
-    if (check_capture || check_spectrum) begin
+    if (check_capture || check_spectrum || check_pairs) begin
       apb_write(REG_CTRL, 32'h0);
       repeat (20) @(negedge clk);
       bist_enter();
@@ -1091,16 +1099,145 @@ module rishi_acq_bench #(
         check_bank(BANK_CAPTURE, case_capture, {name, ", capture"});
       if (check_spectrum)
         check_bank(BANK_SPECTRUM, case_spectrum, {name, ", spectrum"});
+      if (check_pairs)
+        check_data_pairs(case_windows[case_dwells - 1], name);
       bist_exit();
     end
+  endtask
+
+  // ==========================================================================
+  // Inverse stage 7 in the data pairs
+  // ==========================================================================
+
+  localparam int BANK_DATA_A0 = 2;
+  localparam int BANK_DATA_B0 = 4;
+
+  function automatic int sine_of(int angle);
+    int quarter = (angle >> 8) & 3;
+    int rest    = angle & 255;
+    int index   = quarter[0] ? 256 - rest : rest;
+    int value   = int'($floor(2047.0 * $sin(3.141592653589793 * index / 512.0) + 0.5));
+    return quarter[1] ? -value : value;
+  endfunction
+
+  function automatic int sat16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  // Output half of inverse butterfly j of a stage, positions {Q16, I16}
+  function automatic logic [31:0] inverse_butterfly(int stage, int j, logic [31:0] a, logic [31:0] b,
+                                                     bit odd);
+    longint a_real = longint'($signed(a[15:0]));
+    longint a_imag = longint'($signed(a[31:16]));
+    longint b_real = longint'($signed(b[15:0]));
+    longint b_imag = longint'($signed(b[31:16]));
+    int     angle  = j & ~((1 << (stage - 1)) - 1);
+    longint cosine = sine_of((angle + 256) % 1024);
+    longint sine   = sine_of(angle);
+    longint v_real = a_real - b_real;
+    longint v_imag = a_imag - b_imag;
+    int     out_real;
+    int     out_imag;
+    if (!odd) begin
+      out_real = sat16((a_real + b_real + 1) >>> 1);
+      out_imag = sat16((a_imag + b_imag + 1) >>> 1);
+    end else begin
+      out_real = sat16((v_real * cosine - v_imag * sine + 2048) >>> 12);
+      out_imag = sat16((v_real * sine + v_imag * cosine + 2048) >>> 12);
+    end
+    return {16'(out_imag), 16'(out_real)};
+  endfunction
+
+  // After a dwell, pair A holds stage 6 but for the words that stage 8 wrote,
+  // and pair B holds stage 7 in the words it needed, stage 9 in its own
+  // words, and stage 5 elsewhere. Every stage 7 butterfly pair whose words
+  // are all still there must show its needed half and not its other half.
+  task automatic check_data_pairs(input logic [31:0] window, input string what);
+    int          banks [$];
+    logic [7:0]  addresses [$];
+    logic [63:0] words [$];
+    logic [63:0] pair_a [512];
+    logic [63:0] pair_b [512];
+    bit          stage8_word [512];
+    bit          stage9_word [512];
+    bit          needed_odd [64];
+    int          delay;
+    int          reversed;
+    int          checked = 0;
+    int          unneeded_equal = 0;
+    int          mismatches = 0;
+    logic [63:0] expected [2];
+
+    for (int pair = 0; pair < 2; pair++)
+      for (int word = 0; word < 512; word++) begin
+        banks.push_back((pair == 0 ? BANK_DATA_A0 : BANK_DATA_B0) + (word[0] ^ word[8]));
+        addresses.push_back(8'(word >> 1));
+      end
+    bist_read_burst(banks, addresses, words);
+    for (int word = 0; word < 512; word++) begin
+      pair_a[word] = words[word];
+      pair_b[word] = words[512 + word];
+    end
+
+    // Words of the pruned stages, from the window delays
+    for (int offset = 0; offset < 64; offset++) begin
+      delay = (int'(window[9:0]) + offset) % 1024;
+      reversed = 0;
+      for (int bit_index = 0; bit_index < 6; bit_index++)
+        reversed |= ((delay >> bit_index) & 1) << (5 - bit_index);
+      needed_odd[reversed] = delay[6];
+      reversed = 0;
+      for (int bit_index = 0; bit_index < 7; bit_index++)
+        reversed |= ((delay >> bit_index) & 1) << (6 - bit_index);
+      for (int high = 0; high < 2; high++)
+        stage8_word[2 * ((high << 7) | reversed) + delay[7]] = 1'b1;
+      reversed = 0;
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        reversed |= ((delay >> bit_index) & 1) << (7 - bit_index);
+      stage9_word[2 * reversed + delay[8]] = 1'b1;
+    end
+
+    for (int j = 0; j < 256; j++) begin
+      if (stage8_word[j] || stage8_word[j + 256] || stage9_word[2 * j] || stage9_word[2 * j + 1])
+        continue;
+      checked++;
+      for (int half = 0; half < 2; half++)
+        expected[half] = {inverse_butterfly(7, j + 256, pair_a[j + 256][31:0], pair_a[j + 256][63:32], half[0]),
+                          inverse_butterfly(7, j, pair_a[j][31:0], pair_a[j][63:32], half[0])};
+      if (pair_b[2 * j + needed_odd[j % 64]] !== expected[needed_odd[j % 64]]) begin
+        mismatches++;
+        if (mismatches <= 6)
+          fail($sformatf("%s: data pair B word %0d reads %016h, inverse stage 7 gives %016h", what,
+                         2 * j + needed_odd[j % 64], pair_b[2 * j + needed_odd[j % 64]],
+                         expected[needed_odd[j % 64]]));
+      end
+      if (pair_b[2 * j + 1 - needed_odd[j % 64]] === expected[1 - needed_odd[j % 64]])
+        unneeded_equal++;
+    end
+    if (checked < 64)
+      fail($sformatf("%s: only %0d stage 7 butterfly pairs left to check", what, checked));
+    if (unneeded_equal * 4 > checked)
+      fail($sformatf("%s: %0d of %0d unneeded stage 7 words hold the stage 7 result", what, unneeded_equal, checked));
+    $display("%s: %0d stage 7 butterfly pairs checked in the data pairs, %0d unneeded words hold the result",
+             what, checked, unneeded_equal);
   endtask
 
   // ==========================================================================
   // Test: workload, and the model cases
   // ==========================================================================
 
+  // BLOCK_CYCLES counts from the capture write that ends a block to the end
+  // of its processing, which for the last block of a dwell is its report.
+  // The slack covers the capture write and report latencies.
+  localparam longint BLOCK_CYCLES_SLACK = 16;
+
   task automatic read_block_cycles();
     logic [31:0] cycles;
+    longint      longest;
     apb_read(REG_BLOCK_CYCLES, cycles);
     if (cycles[31:17] != 0)
       fail($sformatf("BLOCK_CYCLES reads %08h, bits 31:17 set", cycles));
@@ -1108,6 +1245,21 @@ module rishi_acq_bench #(
       fail("BLOCK_CYCLES reads 0 after the run");
     figure_valid        = 1'b1;
     figure_block_cycles = int'(cycles[16:0]);
+
+    // Last block of each dwell, from its last sample to its report
+    if (report_rise_log.size() < case_dwells || dwell_end_log.size() < case_dwells) begin
+      fail($sformatf("%0d report starts and %0d dwell ends logged for %0d dwells",
+                     report_rise_log.size(), dwell_end_log.size(), case_dwells));
+      return;
+    end
+    longest = 0;
+    for (int dwell = 0; dwell < case_dwells; dwell++)
+      if (report_rise_log[dwell] - dwell_end_log[dwell] > longest)
+        longest = report_rise_log[dwell] - dwell_end_log[dwell];
+    if (longint'(cycles) > longest || longint'(cycles) < longest - BLOCK_CYCLES_SLACK)
+      fail($sformatf("BLOCK_CYCLES reads %0d, the longest last block ran %0d cycles from its last sample to its report",
+                     cycles, longest));
+    $display("BLOCK_CYCLES %0d, longest last block %0d cycles from last sample to report", cycles, longest);
   endtask
 
   // ==========================================================================
@@ -1952,6 +2104,19 @@ module rishi_acq_bench #(
       end
     end
 
+    // A write leaves bist_dout on the last word read, because bist_ren is low
+    for (int bank = 0; bank < 8; bank++) begin
+      address = addresses[random_below(addresses.size())];
+      bist_read(bank, address, word);
+      data = ~shadow[bank][address];
+      bist_write(bank, address, data, '1);
+      repeat (4) @(negedge clk);
+      if (bist_dout !== word)
+        fail($sformatf("BIST write to macro %0d word %0d changed bist_dout from %016h to %016h",
+                       bank, address, word, bist_dout));
+      shadow[bank][address] = data;
+    end
+
     // Reads on consecutive cycles across macros fix the latency at three edges
     for (int i = 0; i < 48; i++) begin
       burst_banks.push_back(random_below(8));
@@ -2225,7 +2390,8 @@ module rishi_acq_bench #(
     if (test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "lanes1"}) begin
       capture  = test_name inside {"saturate", "fast"};
       spectrum = test_name == "saturate";
-      run_case(test_name, test_name inside {"workload", "lanes1"} ? READY_RANDOM : READY_HIGH, capture, spectrum);
+      run_case(test_name, test_name inside {"workload", "lanes1"} ? READY_RANDOM : READY_HIGH, capture, spectrum,
+               test_name == "workload" && LANES == 2);
       if (errors == 0 && test_name inside {"workload", "lanes1"})
         read_block_cycles();
       finish_test();
