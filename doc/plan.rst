@@ -31,8 +31,9 @@ given in the interface document (Rishi-ACQ interface, sections 2 to 5). This
 document gives the function, the arithmetic, the memories, the cycle budget,
 the clocks and resets, the floorplan and the clock tree.
 
-The sizing parameter is ``LANES`` (1 or 2, default 2), the number of butterfly
-lanes. A block carries at most ``8 * LANES`` Doppler bins.
+The sizing parameter is ``LANES`` (1 or 2), the number of butterfly lanes. A
+block carries at most ``8 * LANES`` Doppler bins. The block is built with one
+lane, which comes nearest the planned size (section 9).
 
 2 Data path arithmetic
 ======================
@@ -321,7 +322,26 @@ with 16 bins at two lanes.
 +--------------------------------------------------+---------+
 
 The goal is below 53,000 cycles. With one lane, every pass but stage 10 takes
-twice as long, and eight bins take about 46,900 cycles. At 1.92 Msps a block
+twice as long. The following table gives the cycles of one block with 8 bins
+at one lane, the configuration that is built.
+
++--------------------------------------------------+---------+
+| step                                             | cycles  |
++==================================================+=========+
+| forward transform, 10 stages                     | 5,215   |
++--------------------------------------------------+---------+
+| each bin: multiply pass, 9 inverse stages and    | 5,155   |
+| stage 10                                         |         |
++--------------------------------------------------+---------+
+| 8 bins                                           | 41,240  |
++--------------------------------------------------+---------+
+| peak search and report                           | 272     |
++--------------------------------------------------+---------+
+| total                                            | 46,727  |
++--------------------------------------------------+---------+
+
+The forward and per-bin figures are those of the engine's own cycle count,
+and the testbench measures the whole block (``block_cycles``). At 1.92 Msps a block
 arrives in 73,066 cycles, so processing ends before the next block does.
 
 4.4 Pruning schedule
@@ -481,5 +501,18 @@ the macros are disabled.
 9 Status
 ========
 
-This section is updated at RTL freeze with the measured outline and cell
-count.
+The following table gives the size at the first synthesis of the full RTL
+(ORFS synthesis, slow corner). Logic cells are counted without buffers and
+ties, and the cell area includes the buffers that synthesis leaves.
+
++---------+-------------+------------------+----------------------------+
+| LANES   | logic cells | cell area (um2)  | bins a block               |
++=========+=============+==================+============================+
+| 1       | 30,410      | 507,252          | 8                          |
++---------+-------------+------------------+----------------------------+
+| 2       | 38,607      | 628,538          | 16                         |
++---------+-------------+------------------+----------------------------+
+
+One lane comes within 2% of the planned 31,000 cells and two lanes are 25%
+over it, so ``LANES`` is set to 1. The outline is derived from the one-lane
+netlist and is fixed at RTL freeze, which has not been declared yet.

@@ -102,8 +102,18 @@ def choose_mag_shift(words, nco_step, reference, delay_start, doppler_start, bin
 # Cases
 # ============================================================================
 
+# Engine cycles of one block by lane count: forward transform, each bin, and
+# the peak search and report after the last block
+BLOCK_BUDGET = {1: (5215, 5155, 300), 2: (2660, 2670, 300)}
+
+
+def block_cycles(lanes, bins):
+    forward, per_bin, report = BLOCK_BUDGET[lanes]
+    return forward + bins * per_bin + report
+
+
 class Case:
-    def __init__(self, name, description, bins, blocks, dwells, spacing, lanes=2,
+    def __init__(self, name, description, bins, blocks, dwells, spacing, lanes=1,
                  recenter=False, nco_step=0, window=(0, 0), mag_shift=None,
                  target=45000):
         self.name = name
@@ -143,8 +153,16 @@ def spread_case(case, seed, segments, amplitude, noise, spare=True):
 
 
 def workload():
-    case = Case("workload", "Sixteen bins, two dwells of two blocks, re-centring.",
-                bins=16, blocks=2, dwells=2, spacing=46, recenter=True,
+    case = Case("workload", "Eight bins, two dwells of two blocks, re-centring.",
+                bins=8, blocks=2, dwells=2, spacing=48, recenter=True,
+                nco_step=0x001A2B, window=(417, 0))
+    return spread_case(case, 101, [(437, 5), (437, 5)], amplitude=400, noise=400)
+
+
+def workload_lanes2():
+    case = Case("workload_lanes2",
+                "Sixteen bins at two lanes, two dwells of two blocks, re-centring.",
+                bins=16, blocks=2, dwells=2, spacing=46, lanes=2, recenter=True,
                 nco_step=0x001A2B, window=(417, 0))
     return spread_case(case, 101, [(437, 5), (437, 5)], amplitude=400, noise=400)
 
@@ -154,7 +172,7 @@ def accumulate():
     # so the four dwells start at 200 to 203, one of each alignment mod 4.
     case = Case("accumulate",
                 "Four bins, four dwells of two blocks, windows at every alignment mod 4.",
-                bins=4, blocks=2, dwells=4, spacing=16, recenter=True,
+                bins=4, blocks=2, dwells=4, spacing=28, recenter=True,
                 nco_step=0xFF8421, window=(200, -7), target=60000)
     segments = [(200 + dwell + 33, -5) for dwell in range(4)]
     return spread_case(case, 202, segments, amplitude=110, noise=480)
@@ -169,29 +187,24 @@ def wrap():
     return spread_case(case, 303, segments, amplitude=300, noise=300)
 
 
+# One bin takes about 10,700 cycles at one lane, so 11 cycles a sample
+# (11,264 a block) is the closest spacing that does not overrun.
 def fast():
-    case = Case("fast", "Two bins, samples at the minimum spacing of 8 cycles.",
-                bins=2, blocks=2, dwells=1, spacing=8, nco_step=0x000C35,
-                window=(690, 0))
+    case = Case("fast", "One bin, samples at the closest spacing one lane allows.",
+                bins=1, blocks=2, dwells=1, spacing=11, nco_step=0x000C35,
+                window=(690, 1))
     return spread_case(case, 404, [(700, 1)], amplitude=300, noise=300)
 
 
 def small():
     case = Case("small", "One bin, one block, for reset, register and BIST tests.",
-                bins=1, blocks=1, dwells=1, spacing=8, window=(100, 0))
+                bins=1, blocks=1, dwells=1, spacing=12, window=(100, 0))
     return spread_case(case, 505, [(130, 0)], amplitude=400, noise=200, spare=False)
-
-
-def lanes1():
-    case = Case("lanes1", "Eight bins at one lane, two dwells, re-centring.",
-                bins=8, blocks=1, dwells=2, spacing=52, lanes=1, recenter=True,
-                nco_step=0x02A3D7, window=(880, -6))
-    return spread_case(case, 606, [(900, -3), (900, -3)], amplitude=400, noise=400)
 
 
 def saturate():
     case = Case("saturate", "Full-scale front end and transforms, MAG_SHIFT 0.",
-                bins=2, blocks=2, dwells=1, spacing=16, nco_step=1 << 21,
+                bins=2, blocks=2, dwells=1, spacing=18, nco_step=1 << 21,
                 window=(0, 0), mag_shift=0)
     rng = random.Random(707)
 
@@ -226,7 +239,7 @@ def saturate():
     return case
 
 
-BUILDERS = [workload, accumulate, saturate, wrap, fast, small, lanes1]
+BUILDERS = [workload, accumulate, saturate, wrap, fast, small, workload_lanes2]
 
 
 # ============================================================================
@@ -251,6 +264,11 @@ def config_writes(case):
 
 
 def write_case(case, verbose):
+    budget = block_cycles(case.lanes, case.bins)
+    if case.bins > 8 * case.lanes or model.POINTS * case.spacing <= budget:
+        raise SystemExit("%s: %d bins at %d cycles a sample overrun %d lanes (%d of %d cycles)"
+                         % (case.name, case.bins, case.spacing, case.lanes,
+                            budget, model.POINTS * case.spacing))
     model.saturations.clear()
     writes = config_writes(case)
     config = dict(writes)
@@ -282,6 +300,8 @@ def write_case(case, verbose):
     lines.append("%-14s %d" % ("LANES", case.lanes))
     lines.append("%-14s %d" % ("NBINS", case.bins))
     lines.append("%-14s %d" % ("BLOCKS", case.blocks))
+    lines.append("%-14s %d" % ("SPACING", case.spacing))
+    lines.append("%-14s %d of %d" % ("BLOCK_BUDGET", budget, model.POINTS * case.spacing))
     lines.append("%-14s %d" % ("MAG_SHIFT", case.mag_shift))
     lines.append("%-14s 0x%06x" % ("NCO_STEP", case.nco_step))
     lines.append("%-14s %s" % ("RECENTER", "on" if case.recenter else "off"))
@@ -332,6 +352,9 @@ hypothesis.hex W hypothesis words after the last dwell
 capture.hex    256 capture words of the last block
 spectrum.hex   256 spectrum words of the last block
 windows.hex    D values of ACTIVE_WINDOW, one per dwell
+
+Every case is written for one lane except workload_lanes2, which needs a
+two-lane build and is run by tb/run_lanes2.sh.
 """
 
 

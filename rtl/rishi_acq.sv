@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rishi_acq #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -9,7 +9,7 @@
 // so nothing here is written or read at a rising edge of clk or pclk.
 
 module rishi_acq_bench #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   output logic        clk,
   output logic        rst_n,
@@ -2130,8 +2130,8 @@ module rishi_acq_bench #(
                        shadow[burst_banks[i]][burst_addresses[i]]));
   endtask
 
-  // bist_en is raised and lowered at 32 offsets against the capture writes of
-  // one block. A capture write is dropped exactly when the registered bist_en
+  // bist_en is raised and lowered once for every cycle of the capture write
+  // period, against the capture writes of one block. A capture write is dropped exactly when the registered bist_en
   // is high in its cycle, so one write latency must explain every word.
   task automatic check_capture_against_bist_en();
     int          banks [$];
@@ -2147,10 +2147,14 @@ module rishi_acq_bench #(
     bit          match;
     longint      write_rise;
     bit          predicted;
+    int          period;
 
     load_case("small");
     if (errors != 0)
       return;
+    period = 4 * case_spacing;
+    if (period > 64 || period % 7 == 0)
+      fail($sformatf("bist_en windows cannot cover a %0d-cycle capture write period", period));
     bist_enter();
     for (int address = 0; address < 256; address++)
       bist_write(BANK_CAPTURE, 8'(address), ~case_capture[address], '1);
@@ -2169,11 +2173,12 @@ module rishi_acq_bench #(
         while (sample_rise.size() == 0)
           @(negedge clk);
         first_rise = sample_rise[0];
-        // The fall offset grows by 6 a window, so that at 8-cycle spacing both
-        // edges meet every phase of the 32-cycle write period.
-        for (int window = 0; window < 32; window++) begin
-          rise_target = first_rise + longint'(4 * (8 * window) + 3) * case_spacing + window;
-          fall_target = rise_target + 64 + (6 * window) % 32;
+        // One window every four words, the rise moving by 1 and the fall by 7
+        // cycles a window. Since 7 is prime to the write period, both edges
+        // meet every phase of it.
+        for (int window = 0; window < period; window++) begin
+          rise_target = first_rise + longint'(4 * (4 * window) + 3) * case_spacing + window;
+          fall_target = rise_target + 64 + (6 * window) % period;
           if (clk_cycle >= rise_target)
             fail("bist_en window could not be placed");
           while (clk_cycle < rise_target - 1)
@@ -2358,8 +2363,8 @@ module rishi_acq_bench #(
     clocks_running = 1'b1;
 
     tests_started = 1'b1;
-    if (!(test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "lanes1", "backpressure",
-                            "registers", "resets", "bist", "overrun"})) begin
+    if (!(test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "workload_lanes2",
+                            "backpressure", "registers", "resets", "bist", "overrun"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -2384,15 +2389,16 @@ module rishi_acq_bench #(
   endtask
 
   initial begin : case_tests
+    bit workload;
     bit capture;
     bit spectrum;
     wait (tests_started);
-    if (test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "lanes1"}) begin
+    if (test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "workload_lanes2"}) begin
+      workload = test_name inside {"workload", "workload_lanes2"};
       capture  = test_name inside {"saturate", "fast"};
       spectrum = test_name == "saturate";
-      run_case(test_name, test_name inside {"workload", "lanes1"} ? READY_RANDOM : READY_HIGH, capture, spectrum,
-               test_name == "workload" && LANES == 2);
-      if (errors == 0 && test_name inside {"workload", "lanes1"})
+      run_case(test_name, workload ? READY_RANDOM : READY_HIGH, capture, spectrum, workload);
+      if (errors == 0 && workload)
         read_block_cycles();
       finish_test();
     end

@@ -41,6 +41,6 @@ module rishi_acq_tb;
 
   rishi_acq dut (.*);
 
-  rishi_acq_bench bench (.*);
+  rishi_acq_bench #(.LANES(1)) bench (.*);
 
 endmodule

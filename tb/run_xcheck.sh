@@ -20,10 +20,21 @@ for tool in iverilog vvp; do
   fi
 done
 
+# Icarus 13 cannot parse concurrent assertions that use $past, so each RTL
+# file is compiled from a copy without its assert property statements. They
+# have no bearing on the four-state check.
+sources=()
+mkdir -p "$build/rtl"
+for file in $(cat rtl/files.f); do
+  awk '/assert property/ { skip = 1 } !skip { print } skip && /;[[:space:]]*$/ { skip = 0 }' \
+    "$file" > "$build/rtl/$(basename "$file")"
+  sources+=("$build/rtl/$(basename "$file")")
+done
+
 # The SRAM model of the kit, our own model of the clock gate cell
 iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$build/xcheck.vvp" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  tb/clock_gate_model.v $(cat rtl/files.f) tb/xcheck_tb.sv \
+  tb/clock_gate_model.v "${sources[@]}" tb/xcheck_tb.sv \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -f "$build/xcheck.vvp" ]; then
   grep -v "sorry: constant selects" "$build/build.log" | head -n 20

@@ -1,10 +1,10 @@
 // ============================================================================
-// rishi_acq_lanes1_tb.sv  Testbench of rishi_acq built with one lane
+// rishi_acq_lanes2_tb.sv  Testbench of rishi_acq built with two lanes
 // ============================================================================
 
 `timescale 1ns/1ps
 
-module rishi_acq_lanes1_tb;
+module rishi_acq_lanes2_tb;
 
   logic        clk;
   logic        rst_n;
@@ -39,8 +39,8 @@ module rishi_acq_lanes1_tb;
   logic [63:0] bist_bm;
   logic [63:0] bist_dout;
 
-  rishi_acq #(.LANES(1)) dut (.*);
+  rishi_acq #(.LANES(2)) dut (.*);
 
-  rishi_acq_bench #(.LANES(1)) bench (.*);
+  rishi_acq_bench #(.LANES(2)) bench (.*);
 
 endmodule
