@@ -1,0 +1,210 @@
+# ============================================================================
+# place.tcl  Global placement, repair and trial global route
+# ============================================================================
+
+source flow/setup.tcl
+open_stage 2_3_pdn
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+# Only the read registers and the tie cells of the bank pins are fenced into
+# the channels at the floorplan. Logic that global placement leaves in a
+# channel moves out to its mouth, and the sample stream's port buffers, put
+# beside their pins over the capture bank, move to the east side of the
+# column. Repeaters that repair adds on the channel buses, and ties on the
+# read registers' reset pins, join the fenced cells.
+set channel_region [$block findRegion bank_channels]
+set channel_group  [lindex [$channel_region getGroups] 0]
+set fences         [$channel_region getBoundaries]
+set mouth          [tcl::mathfunc::max {*}[lmap box $fences {$box xMax}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set column_right [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box xMax}]]
+set core_box     [$block getCoreArea]
+
+proc inside {x y boxes} {
+    foreach box $boxes {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+
+proc settle_column {} {
+    global block channel_group fences mouth macro_boxes column_right core_box dbu
+    set joined 0
+    set moved  0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[inside $x $y $fences]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate|tie)} [[$inst getMaster] getName]]} {
+                $channel_group addInst $inst
+                incr joined
+            } else {
+                $inst setLocation [expr {$mouth + 2 * $dbu}] [$box yMin]
+                incr moved
+            }
+        } elseif {$x < [$core_box xMin] || [inside $x $y $macro_boxes]} {
+            $inst setLocation [expr {$column_right + 4 * $dbu}] [$box yMin]
+            incr moved
+        }
+    }
+    puts "channel fence: $joined repeaters and ties joined, $moved cells moved out of the column"
+}
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+settle_column
+estimate_parasitics -placement
+repair_design
+settle_column
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage 3_place
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+# Every endpoint constrained, no loop and no register without a clock. The
+# flops' scan inputs are open, so unconstrained, until the chains are stitched.
+set problems {}
+foreach finding [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+    set objects [lsearch -all -inline -not -glob [lrange $finding 1 end] */SCD]
+    if {[llength $objects] || [llength $finding] == 1} {
+        lappend problems "[lindex $finding 0] [lrange $objects 0 9]"
+    }
+}
+if {[llength $problems]} {
+    error "timing setup: [join $problems {; }]"
+}
+
+# Macros inside the core, on the manufacturing grid and clear of each other
+set core_box   [$block getCoreArea]
+set grid       [expr {round(0.005 * $dbu)}]
+set macro_list {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin]
+        || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        error "macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macro_list {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+    lappend macro_list $inst
+}
+
+# Every supply pin on a supply net, and each net in one piece
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] ni {POWER GROUND}} continue
+        if {[$pin getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$pin getMTerm] getName] is not connected"
+        }
+    }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Timing at placement
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report $flow_dir/reports/place_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $report
+report_checks -corner fast -path_delay min -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set stdcell_area 0.0
+set macro_area   0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set stdcell_area [expr {$stdcell_area + $area}]
+    }
+}
+set core_area [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
+
+set summary [open $flow_dir/reports/place.rpt w]
+puts $summary [format "%-24s %10.3f ns" "setup WNS (slow)" [sta::worst_slack -max -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
+puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]
+puts $summary [format "%-24s %10.2f um2" "standard cells" $stdcell_area]
+puts $summary [format "%-24s %10.2f %%" "utilization" [expr {100 * ($stdcell_area + $macro_area) / $core_area}]]
+close $summary
+
+# ----------------------------------------------------------------------------
+# Trial global route
+# ----------------------------------------------------------------------------
+# Metal2 under the cell pins gives up most of its capacity, the layers above
+# keep 85%. Metal3 keeps as much as Metal5 because the channels' buses run on
+# those two layers alone (with half of Metal3 cut, the trial overflowed 40k
+# against 25k). Ten rounds of rip-up are enough to show where the overflow
+# lies.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file $flow_dir/reports/congestion.rpt
+save_stage 3_groute
+
+# Overflow by area: over the macros, in the channels and in the logic region
+set overflow [dict create "over macros" 0 channels 0 "logic region" 0]
+set file [open $flow_dir/reports/congestion.rpt]
+set text [read $file]
+close $file
+foreach {-> amount x0 y0 x1 y1} [regexp -all -inline {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    set x [expr {round(($x0 + $x1) / 2 * $dbu)}]
+    set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
+    set area "logic region"
+    if {$x < $column_right} {
+        set area channels
+        foreach box $macro_boxes {
+            if {$y >= [$box yMin] && $y <= [$box yMax]} { set area "over macros" }
+        }
+    }
+    dict incr overflow $area $amount
+}
+
+estimate_parasitics -global_routing
+set summary [open $flow_dir/reports/place.rpt a]
+dict for {area amount} $overflow {
+    puts $summary [format "%-24s %10d" "GRT overflow, $area" $amount]
+}
+puts $summary [format "%-24s %10.3f ns" "setup WNS (slow, GRT)" [sta::worst_slack -max -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "setup TNS (slow, GRT)" [sta::total_negative_slack -max -corner slow]]
+close $summary
+puts [exec cat $flow_dir/reports/place.rpt]

@@ -1,0 +1,79 @@
+# ============================================================================
+# setup.tcl  Kit views, corners and stage helpers
+# ============================================================================
+
+set flow_dir     $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master  RM_IHPSG13_1P_256x64_c2_bm_bist
+
+set_thread_count $::env(NUM_CORES)
+file mkdir $flow_dir/reports
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a file
+# whose unit is the pF, a slip for the 64 fF where its tables end. Repair
+# stops on it (RSZ-0169), so the flow reads a run-time copy in pF.
+proc sram_liberty {corner} {
+    set source $::platform_dir/lib/${::sram_master}_$corner.lib
+    set target $::flow_dir/lib/[file tail $source]
+    set file [open $source]
+    set text [read $file]
+    close $file
+    if {[regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : "0.064"} text] != 1} {
+        error "$source no longer has the one A_DOUT max_capacitance of 6.4e-14"
+    }
+    file mkdir [file dirname $target]
+    set file [open $target w]
+    puts -nonewline $file $text
+    close $file
+    return $target
+}
+
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow [sram_liberty slow_1p08V_125C]
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast [sram_liberty fast_1p32V_m55C]
+
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
+# Wire models and the cells that the platform keeps out of repair
+proc setup_design {} {
+    source $::platform_dir/setRC.tcl
+    set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+}
+
+# OpenSTA only warns about a pattern that matches nothing. Here it stops the
+# stage, so that a constraint never goes missing unnoticed.
+proc read_constraints {file} {
+    set commands {get_ports get_pins get_cells get_nets get_clocks}
+    foreach command $commands {
+        rename ::$command ::unchecked_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [::unchecked_COMMAND {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "COMMAND $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set status [catch {read_sdc $file} message options]
+    foreach command $commands {
+        rename ::$command {}
+        rename ::unchecked_$command ::$command
+    }
+    return -options $options $message
+}
+
+proc open_stage {name} {
+    read_db $::flow_dir/$name.odb
+    setup_design
+}
+
+proc save_stage {name} {
+    write_db $::flow_dir/$name.odb.tmp
+    file rename -force $::flow_dir/$name.odb.tmp $::flow_dir/$name.odb
+}
