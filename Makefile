@@ -117,7 +117,7 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

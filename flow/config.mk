@@ -11,7 +11,7 @@ export FLOW_VARIANT       = base
 # Sources
 # ----------------------------------------------------------------------------
 export VERILOG_FILES      = $(RTL_FILES)
-export VERILOG_TOP_PARAMS = LANES 2
+export VERILOG_TOP_PARAMS = LANES 1
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Yosys's own reader stops on a return inside a function's if-else, which
