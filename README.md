@@ -1,0 +1,81 @@
+# Rishi-ACQ
+
+Rishi-ACQ is the Doppler-resolved acquisition engine of a LEO satellite-IoT
+terminal baseband: one flat macro in IHP SG13G2 at 137 MHz with about 30,000
+standard cells and eight 256x64 SRAMs. It mixes the incoming 1.92 Msps I/Q
+stream with a fine-Doppler NCO, runs a 1,024-point transform, correlates the
+spectrum with a reference for each Doppler bin of a programmed window, runs an
+inverse transform pruned to 64 delays, accumulates squared magnitudes into a
+hypothesis bank, and reports the strongest hypothesis and its neighbours on a
+64-bit valid/ready link. Firmware programs it over APB.
+
+![Placed block, run P4](runs/place.png)
+
+The block is **not signed off**. The RTL, the testbench and the flow through
+global placement are in place; clock tree, routing and GDS are not built yet.
+
+## Targets and results
+
+The following table gives each target of the specification against the
+latest measurement and the run that gave it. Figures are from commit
+`ef203ed` and later of this repository, and the runs are recorded in
+`runs/`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput, 1,024-sample block | below 53,000 cycles | 46,609 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
+| results against the model | bit-exact | bit-exact in all eleven bench runs | `make ci` |
+| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments | bench `+test=accumulate` |
+| size | about 31,000 cells | 30,445 logic cells (`LANES` = 1) | P4 |
+| outline | 1.2:1 landscape at 53% | 1,682.88 x 1,402.38 um die, 52.89% | P4 |
+| setup, slow corner with OCV, 7.30 ns | met | -1.054 ns at placement, not routed | P4 |
+| hold, fast corner | met | -0.172 ns at placement, not routed | P4 |
+| routing on Metal1 to Metal5 | no overflow | trial global route overflow 25,308 | P4 |
+| clock insertion delay | at most 2.7 ns | no clock tree yet | |
+| static IR drop | 3% per rail | not run | |
+| coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci` |
+| mutants | 85% all, 70% control | 96.7% (29 of 30), 85% (17 of 20) | `make ci` |
+| DRC, LVS | clean | no GDS yet | |
+
+Every open item is listed with its figure in `signoff/pending`. The design
+review and its cover are in `doc/design_review.rst`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table |
+| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
+| `model/` | bit-exact reference model, case generator, model checks |
+| `tests/cases/` | generated test cases (written by `model/gen_cases.py`) |
+| `tb/` | top-level testbench, two-lane run, four-state check |
+| `constraints/` | SDC for the functional and shift modes |
+| `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
+| `scripts/` | floorplan check, macro gap DRC trial, layout picture |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table, run records and the layout picture |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
+Only SIGNOFF PASS from `signoff` counts as signed off.
+
+## Commands
+
+The test command is `bash .ci/run`, which runs `make ci`: the sign-off
+checks on the sources (`signoff run signoff/rishi_acq.toml --only
+lock,design,bench,coverage,mutants`), synthesis and the flow through global
+placement with a trial global route, `signoff run --early` on the placed
+database, and the floorplan check. It takes about 15 minutes on 8 threads.
+
+| target | what it does |
+|---|---|
+| `make synth` / `floorplan` / `place` | one flow stage; a stage reruns only when its inputs' contents change |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | floorplan, pin, layer and scan targets of the placed block |
+| `make macro-gap-drc` | kit DRC of two macros placed back to back |
+| `make signoff` | the chain as far as it exists, then every sign-off check |
+| `python3 model/test_model.py` | the model's own checks |
+| `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
