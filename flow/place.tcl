@@ -67,11 +67,21 @@ proc settle_column {} {
     puts "channel fence: $joined repeaters and ties joined, $moved cells moved out of the column"
 }
 
+# Timing-driven placement keeps the repeaters of its virtual repair, which
+# left chains of a dozen sg13g2_buf_1 on the bank selects. They are removed
+# and the nets repaired afresh. No clock tree exists yet, so removing every
+# buffer is safe here.
+remove_buffers
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 settle_column
 estimate_parasitics -placement
 repair_design
+settle_column
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
 settle_column
 
 detailed_placement

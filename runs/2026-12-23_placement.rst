@@ -83,9 +83,40 @@ can be reduced or moved so that fewer distinct nets enter each channel, and
 the channels can be made taller within the fixed utilization only by a
 change of the plan's column.
 
-5 Not done
+5 P5, placement repair
+======================
+
+Timing-driven global placement keeps the repeaters of its virtual repair,
+and those made the chains of ``sg13g2_buf_1`` on the bank selects. The place
+stage now removes every buffer after global placement (no clock tree exists
+yet), then buffers the ports, repairs the nets and runs ``repair_timing`` with
+a 0.05 ns margin.
+
++----------------------+----------+----------+
+| figure               | P4       | P5       |
++======================+==========+==========+
+| setup WNS, slow      | -1.054   | -0.031   |
++----------------------+----------+----------+
+| setup TNS, slow      | -9.88    | -0.136   |
++----------------------+----------+----------+
+| hold WNS, fast       | -0.172   | -0.174   |
++----------------------+----------+----------+
+| cell area, um2       | 592,037  | 568,080  |
++----------------------+----------+----------+
+| utilization          | 58.40%   | 57.36%   |
++----------------------+----------+----------+
+| trial route overflow | 25,308   | 25,060   |
++----------------------+----------+----------+
+
+Placed timing is now within the step's target of -0.37 ns. The worst path
+runs in the engine's control, from ``u_engine.gather_count[2]`` through about
+20 levels to ``u_engine.offset[5]`` (6.76 ns of arrival). Hold misses by
+0.174 ns before the clock tree and hold repair. After the trial route setup
+reads -2.90 ns, because the overflowed routes detour. The overflow is the open
+item of section 4.
+
+6 Not done
 ==========
 
-No ``repair_timing``, scan stitching, clock tree, detailed routing or GDS has
-been run, so nothing here is a sign-off figure. The insertion delay has not
+No scan stitching, clock tree, detailed routing or GDS has been run, so nothing here is a sign-off figure. The insertion delay has not
 been estimated from a placement yet.

@@ -33,6 +33,11 @@ so there is no DRC count yet.
 |      |       | trial  |                |         |          |         |          |            |
 |      |       | route  |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P5   | 1     | place, | placement      | -0.031  | -0.14    | -0.174  | 25,060   | 568,080    |
+|      |       | trial  | buffers        |         |          |         |          |            |
+|      |       | route  | removed,       |         |          |         |          |            |
+|      |       |        | repair_timing  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of these runs are in ``2026-12-23_placement.rst``. The layout
-picture of P4 is ``place.png``.
+picture of P5 is ``place.png``.

@@ -9,7 +9,7 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Placed block, run P4](runs/place.png)
+![Placed block, run P5](runs/place.png)
 
 The block is **not signed off**. The RTL, the testbench and the flow through
 global placement are in place; clock tree, routing and GDS are not built yet.
@@ -28,9 +28,9 @@ latest measurement and the run that gave it. Figures are from commit
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments | bench `+test=accumulate` |
 | size | about 31,000 cells | 30,445 logic cells (`LANES` = 1) | P4 |
 | outline | 1.2:1 landscape at 53% | 1,682.88 x 1,402.38 um die, 52.89% | P4 |
-| setup, slow corner with OCV, 7.30 ns | met | -1.054 ns at placement, not routed | P4 |
-| hold, fast corner | met | -0.172 ns at placement, not routed | P4 |
-| routing on Metal1 to Metal5 | no overflow | trial global route overflow 25,308 | P4 |
+| setup, slow corner with OCV, 7.30 ns | met | -0.031 ns at placement, not routed | P5 |
+| hold, fast corner | met | -0.174 ns at placement, before the tree | P5 |
+| routing on Metal1 to Metal5 | no overflow | trial global route overflow 25,060 | P5 |
 | clock insertion delay | at most 2.7 ns | no clock tree yet | |
 | static IR drop | 3% per rail | not run | |
 | coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci` |
