@@ -115,8 +115,14 @@ runs in the engine's control, from ``u_engine.gather_count[2]`` through about
 reads -2.90 ns, because the overflowed routes detour. The overflow is the open
 item of section 4.
 
+The farthest clock sink of P5 (a lane register in the engine) lies 1,977 um
+of Manhattan distance from the ``clk`` pin, and the mean sink 1,023 um. Design
+review item R10 counted 2.69 ns of insertion for 2,540 um with buffer segments
+every 200 um, a clock gate and two leaf levels. Scaled by distance, the same
+count gives about 2.1 ns for 1,977 um, against the cap of 2.7 ns. This is an
+estimate from distances alone, with no tree built.
+
 6 Not done
 ==========
 
-No scan stitching, clock tree, detailed routing or GDS has been run, so nothing here is a sign-off figure. The insertion delay has not
-been estimated from a placement yet.
+No scan stitching, clock tree, detailed routing or GDS has been run, so nothing here is a sign-off figure. 

@@ -31,7 +31,7 @@ latest measurement and the run that gave it. Figures are from commit
 | setup, slow corner with OCV, 7.30 ns | met | -0.031 ns at placement, not routed | P5 |
 | hold, fast corner | met | -0.174 ns at placement, before the tree | P5 |
 | routing on Metal1 to Metal5 | no overflow | trial global route overflow 25,060 | P5 |
-| clock insertion delay | at most 2.7 ns | no clock tree yet | |
+| clock insertion delay | at most 2.7 ns | about 2.1 ns, estimated from sink distance (no tree yet) | P5 |
 | static IR drop | 3% per rail | not run | |
 | coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci` |
 | mutants | 85% all, 70% control | 96.7% (29 of 30), 85% (17 of 20) | `make ci` |
