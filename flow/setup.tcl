@@ -1,5 +1,5 @@
 # ============================================================================
-# setup.tcl  Kit views, corners and stage helpers
+# setup.tcl  Kit views, corners and stage procedures
 # ============================================================================
 
 set flow_dir     $::env(FLOW_DIR)
