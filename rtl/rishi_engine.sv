@@ -82,7 +82,7 @@ module rishi_engine #(
   localparam logic [63:0] ODD_BINS  = 64'hffff_0000_ffff_0000;
 
   // ==========================================================================
-  // Helpers
+  // Index functions
   // ==========================================================================
 
   function automatic logic [8:0] reverse9(input logic [8:0] value);
