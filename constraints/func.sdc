@@ -55,8 +55,10 @@ set_output_delay {*}$apb_clock -max 10.0 $apb_test_outputs
 set_output_delay {*}$apb_clock -min 0.00 $apb_test_outputs
 
 # SRAM BIST, test controls and the clk scan chains, south edge
-set core_test_inputs [get_ports -regexp {bist_(en|sel|men|wen|ren|addr|din|bm).*|scan_en|test_mode|scan_in\[[0-6]\]}]
-set core_test_outputs [get_ports -regexp {bist_dout.*|scan_out\[[0-6]\]}]
+set core_test_inputs [get_ports -regexp {bist_(en|sel|men|wen|ren|addr|din|bm).*|scan_en|test_mode}]
+lappend core_test_inputs {*}[get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_test_outputs [get_ports -regexp {bist_dout.*}]
+lappend core_test_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_clock -max 3.65 $core_test_inputs
 set_input_delay  {*}$core_clock -min 0.00 $core_test_inputs
 set_output_delay {*}$core_clock -max 3.65 $core_test_outputs

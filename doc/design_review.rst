@@ -13,8 +13,10 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets, the clock and
 power plans, and the design's own hazards. A second reading of the plan and
 the requirements added cases S1 to S4. Each finding below was settled in the
-specification before the RTL was written, except A1, which changed the
-BIST hold rule after the first placement and was reviewed the same way. The last column names the test run
+specification before the RTL was written, except A1 to A3, which followed
+placement runs and were reviewed the same way: A1 changed the BIST hold rule,
+A2 the write masks and the channel fences, and A3 records a case that the
+review of A2 raised. The last column names the test run
 (``+test=`` of the top-level testbench) or the flow run that covers it.
 
 The findings are listed in the following table.
@@ -84,8 +86,8 @@ The findings are listed in the following table.
 |     | upsets its live logic, and a core  |      | reset through a synchronized up   |                             |
 |     | in reset cannot acknowledge.       |      | flag.                             |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
-| S4  | Back-to-back dwells need two sets  | med. | NCO and block count are latched at| ``workload``, ``wrap``      |
-|     | of settings, with no defined       |      | a dwell's first sample, the window|                             |
+| S4  | Back-to-back dwells need two sets  | med. | NCO and block count are latched at| ``workload``, ``wrap``,     |
+|     | of settings, with no defined       |      | a dwell's first sample, the window| ``nco_change``              |
 |     | switching point.                   |      | when its first block starts       |                             |
 |     |                                    |      | processing.                       |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
@@ -94,4 +96,17 @@ The findings are listed in the following table.
 |     | port, an OR and a 1 mm wire before |      | of ``bist_en`` registered at the  |                             |
 |     | the macros' enable setup of 0.85   |      | port edge, with one select        |                             |
 |     | ns: -0.69 ns at placement.         |      | register for each bank.           |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| A2  | Every macro took 64 mask nets of   | high | Both banks of a pair share one    | trial global route of run   |
+|     | its own from the BIST multiplexer  |      | mask bus, the four data banks one | P7, ``registers``, ``bist`` |
+|     | and the placer put read registers  |      | mask register, an APB reference   |                             |
+|     | in other pairs' channels: about 426|      | write waits while the spectrum is |                             |
+|     | nets a channel, and the trial route|      | written, and each channel is a    |                             |
+|     | overflowed by 25,060 (run P5).     |      | region of its own pair.           |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| A3  | ``presetn`` while a reference write| med. | The core drops a waiting bank     | ``resets`` (not yet with a  |
+|     | waits behind the spectrum writes   |      | access when it sees the APB side  | write held by the spectrum) |
+|     | could let its late acknowledge     |      | go down, and the access takes its |                             |
+|     | answer the next APB access.        |      | data into core registers when it  |                             |
+|     |                                    |      | is taken; stated in the interface.|                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+

@@ -89,7 +89,10 @@ Registers are 32 bits, at word addresses in ``apb_paddr[11:0]``. Addresses
 below 0x100 are local to ``pclk`` and complete with no wait state. Core
 registers, from 0x100, cross to ``clk`` and back, so an access to them takes
 about eight ``pclk`` cycles, or more while the engine holds the bank that the
-access needs. An access to an address not in the map completes at once with
+access needs. A reference write also waits while the engine writes the
+spectrum bank, whose mask bus it shares. With one lane the longest wait is
+forward stage 10 followed by a multiply pass, about 1,600 ``clk`` cycles
+(11.7 us). An access to an address not in the map completes at once with
 ``apb_pslverr``. Writes to read-only registers are ignored. A core access
 while the core is in reset or not yet up completes with ``apb_pslverr``, and
 a write so refused has no effect.
@@ -207,6 +210,12 @@ is given in the following table.
 |                                     | the bank free; a reference write during  |
 |                                     | a multiply pass is seen by the products  |
 |                                     | read after it                            |
+| APB reference write and spectrum    | the reference write is done in the first |
+| write by forward stage 10           | cycle without a spectrum write or an     |
+|                                     | engine reference read (specification     |
+|                                     | section 3.5)                             |
+| ``presetn`` while a reference write | the write is dropped and never done; the |
+| or hypothesis read waits            | next access starts afresh                |
 | new report while the link still     | the new report is dropped from the link, |
 | holds one (``report_ready`` low)    | ``STATUS.REPORT_DROP`` is set, the report|
 |                                     | registers and re-centring still take it  |

@@ -271,6 +271,50 @@ block's last write, so the engine always reads the old block. When a front end
 write and an engine read fall in one cycle, the write is done and the read
 waits one cycle.
 
+3.5 Write masks
+---------------
+
+The two banks of a face-to-face pair share one 64-bit mask bus, because only
+one mask is needed in any cycle. With one lane every data bank written in a
+cycle takes the same half of its word (bits 31 to 0 or 63 to 32), so the four
+data banks share one mask register, which resets to 0 and holds the mask of
+the last data write. The capture and hypothesis banks write whole words. With
+one lane the spectrum bank writes fields 0 and 2 or fields 1 and 3 of a word
+(butterflies ``j`` and ``j + 256`` in different cycles), and with two lanes
+whole words. The reference bank writes whole words. An APB reference write
+therefore waits, at either lane count, in every cycle in which the engine
+writes the spectrum bank, and the north pair's bus carries the spectrum mask
+in those cycles and all ones in the others. In BIST the pair's bus carries
+``bist_bm`` through the multiplexer at the channel mouth, and only the
+selected bank of the pair is enabled.
+
+The nets that leave a pin channel eastwards are counted in the following
+table, for one pair.
+
++----------------------------------------+--------+
+| nets                                   | count  |
++========================================+========+
+| address, 2 x 8                         | 16     |
++----------------------------------------+--------+
+| write data, 2 x 64                     | 128    |
++----------------------------------------+--------+
+| write mask, shared                     | 64     |
++----------------------------------------+--------+
+| enable, write and read enable, 2 x 3   | 6      |
++----------------------------------------+--------+
+| registered read data, 2 x 64           | 128    |
++----------------------------------------+--------+
+| total                                  | 342    |
++----------------------------------------+--------+
+
+The registers in a channel add about 20 nets: at least 16 clock leaves of at
+most eight registers, the two macro clocks, and the scan and reset nets. A
+channel of 104.92 um holds 249 tracks on each of Metal3 and Metal5 at the
+0.42 um pitch, and no power strap runs in a channel (the Metal5 straps lie
+over the macros), so the pair's 362 nets take 73% of the 498 tracks. With a
+mask bus for each bank the count was 426 (86%), and the trial global route
+overflowed.
+
 4 Processing
 ============
 
@@ -469,6 +513,12 @@ across one pin channel. Back-to-back pairs stand at least 2 um apart, because
 the macros' Metal2 stubs end 0.025 um inside the back edge. The BIST ports
 reach the macros through multiplexers at the channel mouths, and the macros'
 own BIST pins are tied off.
+
+Each channel is an exclusive placement region that holds only its own pair's
+read registers, the tie cells of its macros' BIST pins and the repeaters on
+their nets. Every other cell stands east of the column, so the nets of
+section 3.5 are the only ones in a channel besides the clock, scan and reset
+nets of its registers.
 
 6.3 Logic regions
 -----------------

@@ -146,37 +146,51 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 
 # The channels hold only what has to sit beside the bank pins: the read data
 # registers, which take A_DOUT with no logic before them, and the tie cells
-# of the macros' unused BIST pins. An exclusive region over the whole
-# channel keeps every other cell out. The BIST multiplexers and the write
-# logic then stand at the channel mouths just east of the column, where
-# nets can reach them from three sides and one broadcast bus serves all
-# eight banks. Only the banks' own pins, about 200 nets a macro, enter a
-# channel and its 117 um of Metal3 and Metal5 tracks.
+# of the macros' unused BIST pins. The BIST multiplexers and the write logic
+# stand at the channel mouths just east of the column, where nets can reach
+# them from three sides. Each channel is an exclusive region of its own, and
+# a bank's registers and ties are fenced into its own pair's channel. With
+# one region over all four, the placer put the capture bank's read registers
+# in the pair B channel beside the engine, and their A_DOUT nets crossed two
+# channels (run P5).
 set column_right [expr {$column_x + $macro_width}]
-set channel_region [odb::dbRegion_create $block bank_channels]
-$channel_region setRegionType EXCLUSIVE
 foreach {upper lower} $bank_order {
-    odb::dbBox_create $channel_region $column_x [[$bank_inst($lower) getBBox] yMax] \
+    set region [odb::dbRegion_create $block channel_$upper]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $column_x [[$bank_inst($lower) getBBox] yMax] \
         $column_right [[$bank_inst($upper) getBBox] yMin]
+    set group [odb::dbGroup_create $region channel_${upper}_cells]
+    set channel_group($upper) $group
+    set channel_group($lower) $group
 }
-set channel_group [odb::dbGroup_create $channel_region bank_channel_cells]
 
-set bank_pins {}
+set channel_cells 0
 foreach bank $bank_order {
     foreach pin [$bank_inst($bank) getITerms] {
-        if {[$pin getNet] ne "NULL" && [$pin getSigType] eq "SIGNAL"} { lappend bank_pins $pin }
-    }
-}
-set channel_cells 0
-foreach pin $bank_pins {
-    foreach other [[$pin getNet] getITerms] {
-        set inst [$other getInst]
-        set master [[$inst getMaster] getName]
-        set read_register [expr {[$pin isOutputSignal] && [[$other getMTerm] getName] eq "D"}]
-        set tie [expr {[$pin isInputSignal] && [regexp {^sg13g2_tie(lo|hi)$} $master]}]
-        if {($read_register || $tie) && [$inst getGroup] eq "NULL"} {
-            $channel_group addInst $inst
-            incr channel_cells
+        if {[$pin getNet] eq "NULL" || [$pin getSigType] ne "SIGNAL"} continue
+        foreach other [[$pin getNet] getITerms] {
+            set inst [$other getInst]
+            set master [[$inst getMaster] getName]
+            set read_register [expr {[$pin isOutputSignal] && [[$other getMTerm] getName] eq "D"}]
+            set tie [expr {[$pin isInputSignal] && [regexp {^sg13g2_tie(lo|hi)$} $master]}]
+            if {($read_register || $tie) && [$inst getGroup] eq "NULL"} {
+                $channel_group($bank) addInst $inst
+                incr channel_cells
+            }
+
+            # The read registers have no reset, so each RESET_B has a tie
+            # cell of its own, which stays beside its register.
+            if {$read_register} {
+                set reset_net [[$inst findITerm RESET_B] getNet]
+                foreach driver [$reset_net getITerms] {
+                    set tie_cell [$driver getInst]
+                    if {[$driver isOutputSignal] && [$tie_cell getGroup] eq "NULL"
+                        && [regexp {^sg13g2_tie(lo|hi)$} [[$tie_cell getMaster] getName]]} {
+                        $channel_group($bank) addInst $tie_cell
+                        incr channel_cells
+                    }
+                }
+            }
         }
     }
 }

@@ -19,15 +19,23 @@ global_placement -timing_driven -density 0.60
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 # Only the read registers and the tie cells of the bank pins are fenced into
-# the channels at the floorplan. Logic that global placement leaves in a
+# their channels at the floorplan. Logic that global placement leaves in a
 # channel moves out to its mouth, and the sample stream's port buffers, put
 # beside their pins over the capture bank, move to the east side of the
 # column. Repeaters that repair adds on the channel buses, and ties on the
 # read registers' reset pins, join the fenced cells.
-set channel_region [$block findRegion bank_channels]
-set channel_group  [lindex [$channel_region getGroups] 0]
-set fences         [$channel_region getBoundaries]
-set mouth          [tcl::mathfunc::max {*}[lmap box $fences {$box xMax}]]
+set fences {}
+foreach region [$block getRegions] {
+    if {![string match channel_* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+        lappend fences $box
+        set fence_group($box) [lindex [$region getGroups] 0]
+    }
+}
+if {[llength $fences] != 4} {
+    error "expected four channel regions, found [llength $fences] fences"
+}
+set mouth [tcl::mathfunc::max {*}[lmap box $fences {$box xMax}]]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -37,13 +45,13 @@ set core_box     [$block getCoreArea]
 
 proc inside {x y boxes} {
     foreach box $boxes {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return $box }
     }
-    return 0
+    return ""
 }
 
 proc settle_column {} {
-    global block channel_group fences mouth macro_boxes column_right core_box dbu
+    global block fence_group fences mouth macro_boxes column_right core_box dbu
     set joined 0
     set moved  0
     foreach inst [$block getInsts] {
@@ -51,15 +59,16 @@ proc settle_column {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[inside $x $y $fences]} {
+        set fence [inside $x $y $fences]
+        if {$fence ne ""} {
             if {[regexp {^sg13g2_(buf|inv|dlygate|tie)} [[$inst getMaster] getName]]} {
-                $channel_group addInst $inst
+                $fence_group($fence) addInst $inst
                 incr joined
             } else {
                 $inst setLocation [expr {$mouth + 2 * $dbu}] [$box yMin]
                 incr moved
             }
-        } elseif {$x < [$core_box xMin] || [inside $x $y $macro_boxes]} {
+        } elseif {$x < [$core_box xMin] || [inside $x $y $macro_boxes] ne ""} {
             $inst setLocation [expr {$column_right + 4 * $dbu}] [$box yMin]
             incr moved
         }
@@ -210,6 +219,8 @@ foreach {-> amount x0 y0 x1 y1} [regexp -all -inline {overflow:(\d+)\s+bbox = \(
 }
 
 estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    > $flow_dir/reports/place_grt_timing.rpt
 set summary [open $flow_dir/reports/place.rpt a]
 dict for {area amount} $overflow {
     puts $summary [format "%-24s %10d" "GRT overflow, $area" $amount]

@@ -189,26 +189,23 @@ module rishi_acq #(
   logic        data_a0_write;
   logic [7:0]  data_a0_address;
   logic [63:0] data_a0_write_data;
-  logic [63:0] data_a0_write_mask;
   logic [63:0] data_a0_read_data;
   logic        data_a1_enable;
   logic        data_a1_write;
   logic [7:0]  data_a1_address;
   logic [63:0] data_a1_write_data;
-  logic [63:0] data_a1_write_mask;
   logic [63:0] data_a1_read_data;
   logic        data_b0_enable;
   logic        data_b0_write;
   logic [7:0]  data_b0_address;
   logic [63:0] data_b0_write_data;
-  logic [63:0] data_b0_write_mask;
   logic [63:0] data_b0_read_data;
   logic        data_b1_enable;
   logic        data_b1_write;
   logic [7:0]  data_b1_address;
   logic [63:0] data_b1_write_data;
-  logic [63:0] data_b1_write_mask;
   logic [63:0] data_b1_read_data;
+  logic [63:0] data_write_mask;
 
   // ==========================================================================
   // Processing units
@@ -290,26 +287,23 @@ module rishi_acq #(
     .data_a0_write       (data_a0_write),
     .data_a0_address     (data_a0_address),
     .data_a0_write_data  (data_a0_write_data),
-    .data_a0_write_mask  (data_a0_write_mask),
     .data_a0_read_data   (data_a0_read_data),
     .data_a1_enable      (data_a1_enable),
     .data_a1_write       (data_a1_write),
     .data_a1_address     (data_a1_address),
     .data_a1_write_data  (data_a1_write_data),
-    .data_a1_write_mask  (data_a1_write_mask),
     .data_a1_read_data   (data_a1_read_data),
     .data_b0_enable      (data_b0_enable),
     .data_b0_write       (data_b0_write),
     .data_b0_address     (data_b0_address),
     .data_b0_write_data  (data_b0_write_data),
-    .data_b0_write_mask  (data_b0_write_mask),
     .data_b0_read_data   (data_b0_read_data),
     .data_b1_enable      (data_b1_enable),
     .data_b1_write       (data_b1_write),
     .data_b1_address     (data_b1_address),
     .data_b1_write_data  (data_b1_write_data),
-    .data_b1_write_mask  (data_b1_write_mask),
     .data_b1_read_data   (data_b1_read_data),
+    .data_write_mask     (data_write_mask),
     .spectrum_enable     (spectrum_enable),
     .spectrum_write      (spectrum_write),
     .spectrum_address    (spectrum_address),
@@ -471,6 +465,7 @@ module rishi_acq #(
     .low_write       (1'b0),
     .low_address     (engine_capture_address),
     .low_write_data  (front_end_capture_write_data),
+    .low_hold        (1'b0),
     .low_grant       (capture_grant),
     .bank_enable     (capture_enable_bank),
     .bank_write      (capture_write),
@@ -478,6 +473,8 @@ module rishi_acq #(
     .bank_write_data (capture_write_data)
   );
 
+  // A reference write waits while the engine writes the spectrum bank, the
+  // other bank of its pair, because the two share one mask bus
   rishi_bank_arbiter u_reference_arbiter (
     .high_enable     (engine_reference_enable),
     .high_write      (1'b0),
@@ -487,6 +484,7 @@ module rishi_acq #(
     .low_write       (1'b1),
     .low_address     (regs_reference_address),
     .low_write_data  (regs_reference_write_data),
+    .low_hold        (spectrum_write),
     .low_grant       (reference_grant),
     .bank_enable     (reference_enable),
     .bank_write      (reference_write),
@@ -507,6 +505,7 @@ module rishi_acq #(
     .low_write       (1'b0),
     .low_address     (reader_address),
     .low_write_data  (accum_hypothesis_write_data),
+    .low_hold        (1'b0),
     .low_grant       (reader_grant),
     .bank_enable     (hypothesis_enable),
     .bank_write      (hypothesis_write),
@@ -526,12 +525,12 @@ module rishi_acq #(
   logic [7:0]   functional_write;
   logic [63:0]  functional_address;
   logic [511:0] functional_write_data;
-  logic [511:0] functional_write_mask;
+  logic [255:0] functional_write_mask;
   logic [7:0]   memory_enable;
   logic [7:0]   memory_write;
   logic [63:0]  memory_address;
   logic [511:0] memory_write_data;
-  logic [511:0] memory_write_mask;
+  logic [255:0] memory_write_mask;
   logic [511:0] memory_read_data;
 
   // Packed in bist_sel order
@@ -543,8 +542,10 @@ module rishi_acq #(
                                data_a1_address, data_a0_address, spectrum_address, reference_address};
   assign functional_write_data = {hypothesis_write_data, capture_write_data, data_b1_write_data, data_b0_write_data,
                                   data_a1_write_data, data_a0_write_data, spectrum_write_data, reference_write_data};
-  assign functional_write_mask = {FULL_MASK, FULL_MASK, data_b1_write_mask, data_b0_write_mask,
-                                  data_a1_write_mask, data_a0_write_mask, spectrum_write_mask, FULL_MASK};
+  // One mask bus for each face-to-face pair. A reference write never meets a
+  // spectrum write, so the north pair takes the spectrum's mask when it writes.
+  assign functional_write_mask = {FULL_MASK, data_write_mask, data_write_mask,
+                                  spectrum_write ? spectrum_write_mask : FULL_MASK};
 
   assign reference_read_data  = memory_read_data[64*0 +: 64];
   assign spectrum_read_data   = memory_read_data[64*1 +: 64];
@@ -597,7 +598,7 @@ module rishi_acq #(
     .write      (memory_write[1]),
     .address    (memory_address[8*1 +: 8]),
     .write_data (memory_write_data[64*1 +: 64]),
-    .write_mask (memory_write_mask[64*1 +: 64]),
+    .write_mask (memory_write_mask[64*0 +: 64]),
     .read_data  (memory_read_data[64*1 +: 64])
   );
 
@@ -607,7 +608,7 @@ module rishi_acq #(
     .write      (memory_write[2]),
     .address    (memory_address[8*2 +: 8]),
     .write_data (memory_write_data[64*2 +: 64]),
-    .write_mask (memory_write_mask[64*2 +: 64]),
+    .write_mask (memory_write_mask[64*1 +: 64]),
     .read_data  (memory_read_data[64*2 +: 64])
   );
 
@@ -617,7 +618,7 @@ module rishi_acq #(
     .write      (memory_write[3]),
     .address    (memory_address[8*3 +: 8]),
     .write_data (memory_write_data[64*3 +: 64]),
-    .write_mask (memory_write_mask[64*3 +: 64]),
+    .write_mask (memory_write_mask[64*1 +: 64]),
     .read_data  (memory_read_data[64*3 +: 64])
   );
 
@@ -627,7 +628,7 @@ module rishi_acq #(
     .write      (memory_write[4]),
     .address    (memory_address[8*4 +: 8]),
     .write_data (memory_write_data[64*4 +: 64]),
-    .write_mask (memory_write_mask[64*4 +: 64]),
+    .write_mask (memory_write_mask[64*2 +: 64]),
     .read_data  (memory_read_data[64*4 +: 64])
   );
 
@@ -637,7 +638,7 @@ module rishi_acq #(
     .write      (memory_write[5]),
     .address    (memory_address[8*5 +: 8]),
     .write_data (memory_write_data[64*5 +: 64]),
-    .write_mask (memory_write_mask[64*5 +: 64]),
+    .write_mask (memory_write_mask[64*2 +: 64]),
     .read_data  (memory_read_data[64*5 +: 64])
   );
 
@@ -647,7 +648,7 @@ module rishi_acq #(
     .write      (memory_write[6]),
     .address    (memory_address[8*6 +: 8]),
     .write_data (memory_write_data[64*6 +: 64]),
-    .write_mask (memory_write_mask[64*6 +: 64]),
+    .write_mask (memory_write_mask[64*3 +: 64]),
     .read_data  (memory_read_data[64*6 +: 64])
   );
 
@@ -657,7 +658,7 @@ module rishi_acq #(
     .write      (memory_write[7]),
     .address    (memory_address[8*7 +: 8]),
     .write_data (memory_write_data[64*7 +: 64]),
-    .write_mask (memory_write_mask[64*7 +: 64]),
+    .write_mask (memory_write_mask[64*3 +: 64]),
     .read_data  (memory_read_data[64*7 +: 64])
   );
 

@@ -11,6 +11,7 @@ module rishi_bank_arbiter (
   input  logic        low_write,
   input  logic [7:0]  low_address,
   input  logic [63:0] low_write_data,
+  input  logic        low_hold,
   output logic        low_grant,
   output logic        bank_enable,
   output logic        bank_write,
@@ -18,8 +19,8 @@ module rishi_bank_arbiter (
   output logic [63:0] bank_write_data
 );
 
-  assign low_grant       = ~high_enable;
-  assign bank_enable     = high_enable | low_enable;
+  assign low_grant       = ~high_enable & ~low_hold;
+  assign bank_enable     = high_enable | (low_enable & ~low_hold);
   assign bank_write      = high_enable ? high_write : low_write;
   assign bank_address    = high_enable ? high_address : low_address;
   assign bank_write_data = high_enable ? high_write_data : low_write_data;

@@ -23,13 +23,13 @@ module rishi_bist (
   input  logic [7:0]   functional_write,
   input  logic [63:0]  functional_address,
   input  logic [511:0] functional_write_data,
-  input  logic [511:0] functional_write_mask,
+  input  logic [255:0] functional_write_mask,
 
   output logic [7:0]   memory_enable,
   output logic [7:0]   memory_write,
   output logic [63:0]  memory_address,
   output logic [511:0] memory_write_data,
-  output logic [511:0] memory_write_mask,
+  output logic [255:0] memory_write_mask,
   input  logic [511:0] memory_read_data
 );
 
@@ -94,14 +94,17 @@ module rishi_bist (
   // select register, so that no single flop drives all 1,100 multiplexers.
   logic       port_access;
   logic [7:0] bank_select;
+  logic [3:0] pair_select;
 
   assign port_access = port_men & (port_wen | port_ren);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_select <= 8'd0;
+      pair_select <= 4'd0;
     end else begin
       bank_select <= {8{bist_en}} & (8'd1 << bist_sel);
+      pair_select <= {4{bist_en}} & (4'd1 << bist_sel[2:1]);
     end
   end
 
@@ -113,7 +116,12 @@ module rishi_bist (
     assign memory_write[bank]                  = bank_select[bank] ? port_wen  : functional_write[bank];
     assign memory_address[8*bank +: 8]         = bank_select[bank] ? port_addr : functional_address[8*bank +: 8];
     assign memory_write_data[64*bank +: 64]    = bank_select[bank] ? port_din  : functional_write_data[64*bank +: 64];
-    assign memory_write_mask[64*bank +: 64]    = bank_select[bank] ? port_bm   : functional_write_mask[64*bank +: 64];
+  end
+
+  // Both banks of a face-to-face pair share one mask bus. Only the selected
+  // bank is enabled, so the other ignores the mask.
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    assign memory_write_mask[64*pair +: 64] = pair_select[pair] ? port_bm : functional_write_mask[64*pair +: 64];
   end
 
   // ==========================================================================

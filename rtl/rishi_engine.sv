@@ -26,29 +26,26 @@ module rishi_engine #(
   output logic        data_a0_write,
   output logic [7:0]  data_a0_address,
   output logic [63:0] data_a0_write_data,
-  output logic [63:0] data_a0_write_mask,
   input  logic [63:0] data_a0_read_data,
 
   output logic        data_a1_enable,
   output logic        data_a1_write,
   output logic [7:0]  data_a1_address,
   output logic [63:0] data_a1_write_data,
-  output logic [63:0] data_a1_write_mask,
   input  logic [63:0] data_a1_read_data,
 
   output logic        data_b0_enable,
   output logic        data_b0_write,
   output logic [7:0]  data_b0_address,
   output logic [63:0] data_b0_write_data,
-  output logic [63:0] data_b0_write_mask,
   input  logic [63:0] data_b0_read_data,
 
   output logic        data_b1_enable,
   output logic        data_b1_write,
   output logic [7:0]  data_b1_address,
   output logic [63:0] data_b1_write_data,
-  output logic [63:0] data_b1_write_mask,
   input  logic [63:0] data_b1_read_data,
+  output logic [63:0] data_write_mask,
 
   output logic        spectrum_enable,
   output logic        spectrum_write,
@@ -650,7 +647,6 @@ module rishi_engine #(
   logic [3:0]       bank_write;
   logic [3:0][7:0]  bank_address;
   logic [3:0][63:0] bank_write_data;
-  logic [3:0][63:0] bank_write_mask;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -658,7 +654,6 @@ module rishi_engine #(
       bank_write      <= '0;
       bank_address    <= '0;
       bank_write_data <= '0;
-      bank_write_mask <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         if (abort) begin
@@ -669,7 +664,6 @@ module rishi_engine #(
           bank_write[bank]      <= 1'b1;
           bank_address[bank]    <= write_address[bank];
           bank_write_data[bank] <= write_word[bank];
-          bank_write_mask[bank] <= pair_mask;
         end else if (read_request[bank]) begin
           bank_enable[bank]  <= 1'b1;
           bank_write[bank]   <= 1'b0;
@@ -686,22 +680,28 @@ module rishi_engine #(
   assign data_a0_write      = bank_write[0];
   assign data_a0_address    = bank_address[0];
   assign data_a0_write_data = bank_write_data[0];
-  assign data_a0_write_mask = bank_write_mask[0];
   assign data_a1_enable     = bank_enable[1];
   assign data_a1_write      = bank_write[1];
   assign data_a1_address    = bank_address[1];
   assign data_a1_write_data = bank_write_data[1];
-  assign data_a1_write_mask = bank_write_mask[1];
   assign data_b0_enable     = bank_enable[2];
   assign data_b0_write      = bank_write[2];
   assign data_b0_address    = bank_address[2];
   assign data_b0_write_data = bank_write_data[2];
-  assign data_b0_write_mask = bank_write_mask[2];
   assign data_b1_enable     = bank_enable[3];
   assign data_b1_write      = bank_write[3];
   assign data_b1_address    = bank_address[3];
   assign data_b1_write_data = bank_write_data[3];
-  assign data_b1_write_mask = bank_write_mask[3];
+
+  // Every data bank written in a cycle takes the same half, so the four banks
+  // share one mask register and each pair one mask bus in its pin channel
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_write_mask <= '0;
+    end else if (!abort && |write_request) begin
+      data_write_mask <= pair_mask;
+    end
+  end
 
   // Spectrum and reference
   always_ff @(posedge gated_clk or negedge rst_n) begin
