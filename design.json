@@ -66,7 +66,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=bist",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=nco_change"
     ]
   },
   "spec": "doc/plan.rst",

@@ -130,6 +130,9 @@ class Case:
         self.target = target
         self.reference_words = None
         self.samples = []
+        self.writes = []
+        self.dwell_steps = ()
+        self.other_steps = ()
 
 
 def spread_case(case, seed, segments, amplitude, noise, spare=True):
@@ -239,7 +242,130 @@ def saturate():
     return case
 
 
-BUILDERS = [workload, accumulate, saturate, wrap, fast, small, workload_lanes2]
+# ============================================================================
+# NCO step change between back-to-back dwells
+# ============================================================================
+
+NCO_STEPS = (0x00A3D7, 0x05E9A1, 0xFE6B33)
+
+
+def nco_change():
+    """Two dwells of two blocks, with NCO_STEP and WINDOW rewritten in dwell 0.
+
+    The write of the third step completes just before the first sample of
+    dwell 1, and the second step is written in the first block of dwell 0.
+    """
+    first, interim, second = NCO_STEPS
+    case = Case("nco_change",
+                "NCO_STEP and WINDOW rewritten during dwell 0 for dwell 1, back to back.",
+                bins=2, blocks=2, dwells=2, spacing=32, nco_step=first,
+                window=(300, -1))
+    dwell_samples = model.POINTS * case.blocks
+    next_window = (705, 4)
+    case.writes = [
+        (300, "NCO_STEP", interim),
+        (dwell_samples - model.POINTS + 300, "WINDOW", model.pack_window(*next_window)),
+        (dwell_samples, "NCO_STEP", second),
+    ]
+    case.dwell_steps = (first, second)
+    case.other_steps = ((interim, second), (first, interim))
+
+    rng = random.Random(808)
+    code = spreading_code(rng)
+    _, reference = reference_spectrum(code)
+    case.reference_words = model.pack_bins(reference)
+    windows = (case.window, next_window)
+    segments = ((333, 0), (740, 4))
+    for dwell in range(case.dwells):
+        case.samples += signal_words(
+            rng, code, dwell * dwell_samples, dwell_samples, 300,
+            segments[dwell][0], segments[dwell][1] + nco_bins(case.dwell_steps[dwell]),
+            300, True, phase=rng.uniform(0, 2 * math.pi))
+
+    case.mag_shift = 0
+    for dwell in range(case.dwells):
+        delay_start, doppler_start = windows[dwell]
+        case.mag_shift = max(case.mag_shift, choose_mag_shift(
+            case.samples[dwell * dwell_samples:], case.dwell_steps[dwell], reference,
+            delay_start, doppler_start, case.bins, case.blocks, case.target))
+    return case
+
+
+BUILDERS = [workload, accumulate, saturate, wrap, fast, small, workload_lanes2, nco_change]
+
+
+# ============================================================================
+# Step checks for cases with timed writes
+# ============================================================================
+
+def dwell_results(case, config):
+    """Model results after each dwell, from the samples up to its end."""
+    dwell_samples = model.POINTS * case.blocks
+    results = []
+    for dwell in range(case.dwells):
+        results.append(model.run_acquisition(
+            config, case.reference_words, case.samples[:(dwell + 1) * dwell_samples],
+            lanes=case.lanes, writes=case.writes))
+    return results
+
+
+def step_phases(first, last, early_step, late_step, switch, single=False):
+    """Phase of samples first .. last - 1 of a dwell when increments from
+    switch on (only increment switch, with single set) use late_step."""
+    if single:
+        return [(early_step * n + (late_step - early_step) * (n > switch)) & 0xFFFFFF
+                for n in range(first, last)]
+    return [(early_step * min(n, switch) + late_step * max(0, n - switch)) & 0xFFFFFF
+            for n in range(first, last)]
+
+
+def changed_words(words, phases, expected, expected_angles):
+    """Capture words that change when the block is mixed at other phases."""
+    changed = set()
+    for n, (word, phase) in enumerate(zip(words, phases)):
+        if phase >> 14 != expected_angles[n] and n >> 2 not in changed:
+            if model.mix(*model.unpack_sample(word), phase) != expected[n]:
+                changed.add(n >> 2)
+    return len(changed)
+
+
+def check_steps(case, captures):
+    """Every front end that mixes any increment of a dwell with another
+    written step must change the dwell's checked capture words.
+
+    Returns the mutant count and the fewest capture words that one changes.
+    """
+    dwell_samples = model.POINTS * case.blocks
+    tail = dwell_samples - model.POINTS
+    count = 0
+    fewest = model.WORDS
+    for dwell in range(case.dwells):
+        step = case.dwell_steps[dwell]
+        words = case.samples[dwell * dwell_samples + tail:(dwell + 1) * dwell_samples]
+        phases = step_phases(tail, dwell_samples, step, step, 0)
+        expected = [model.mix(*model.unpack_sample(word), phase)
+                    for word, phase in zip(words, phases)]
+        if model.pack_capture(expected) != captures[dwell]:
+            raise SystemExit("%s: dwell %d capture is not mixed with step 0x%06x"
+                             % (case.name, dwell, step))
+        angles = [phase >> 14 for phase in phases]
+        for other in case.other_steps[dwell]:
+            for increment in range(dwell_samples - 1):
+                if dwell == 0:
+                    mutants = [step_phases(tail, dwell_samples, step, other, increment)]
+                else:
+                    mutants = [step_phases(tail, dwell_samples, other, step, increment + 1)]
+                mutants.append(step_phases(tail, dwell_samples, step, other, increment,
+                                           single=True))
+                for mutant in mutants:
+                    changed = changed_words(words, mutant, expected, angles)
+                    if changed == 0:
+                        raise SystemExit("%s: dwell %d with step 0x%06x at increment %d "
+                                         "gives the same capture words"
+                                         % (case.name, dwell, other, increment))
+                    count += 1
+                    fewest = min(fewest, changed)
+    return count, fewest
 
 
 # ============================================================================
@@ -263,6 +389,46 @@ def config_writes(case):
     ]
 
 
+def write_timed_files(case, config, folder, lines):
+    """Timed writes, and capture and hypothesis words of every dwell."""
+    saved = model.saturations.copy()
+    results = dwell_results(case, config)
+    model.saturations.clear()
+    model.saturations.update(saved)
+
+    words = case.bins * 16
+    captures = [result["capture"] for result in results]
+    write_hex(os.path.join(folder, "writes.hex"),
+              [(index << 48) | (model.ADDRESS[name] << 32) | (value & model.MASKS[name])
+               for index, name, value in case.writes], 16)
+    write_hex(os.path.join(folder, "dwell_capture.hex"),
+              [word for capture in captures for word in capture], 16)
+    write_hex(os.path.join(folder, "dwell_hypothesis.hex"),
+              [word for result in results for word in result["hypothesis"][:words]], 16)
+    mutants, fewest = check_steps(case, captures)
+
+    lines.append("")
+    lines.append("Writes during the run, each completed before the sample it names:")
+    lines.append("%-8s %-10s %s" % ("sample", "register", "value"))
+    for index, name, value in case.writes:
+        lines.append("%-8d %-10s 0x%06x" % (index, name, value))
+    lines.append("")
+    lines.append("Step of each dwell:")
+    for dwell, step in enumerate(case.dwell_steps):
+        lines.append("%-8d 0x%06x" % (dwell, step))
+    lines.append("")
+    lines.append("%d front ends that take another written step for any one increment,"
+                 % mutants)
+    lines.append("or from any increment on, change at least %d of the 256 capture words"
+                 % fewest)
+    lines.append("of the last block of the dwell.")
+    lines.append("")
+    lines.append("writes.hex            {sample[15:0], address[15:0], data[31:0]} a line,")
+    lines.append("                      count in params.hex line 7")
+    lines.append("dwell_capture.hex     256 capture words of the last block of each dwell")
+    lines.append("dwell_hypothesis.hex  W hypothesis words of each dwell, after its report")
+
+
 def write_case(case, verbose):
     budget = block_cycles(case.lanes, case.bins)
     if case.bins > 8 * case.lanes or model.POINTS * case.spacing <= budget:
@@ -273,7 +439,7 @@ def write_case(case, verbose):
     writes = config_writes(case)
     config = dict(writes)
     result = model.run_acquisition(config, case.reference_words, case.samples,
-                                   lanes=case.lanes)
+                                   lanes=case.lanes, writes=case.writes)
     if len(result["reports"]) != case.dwells:
         raise SystemExit("%s: %d dwells run, %d expected"
                          % (case.name, len(result["reports"]), case.dwells))
@@ -284,6 +450,8 @@ def write_case(case, verbose):
     os.makedirs(folder, exist_ok=True)
     params = [len(case.samples), case.spacing, case.dwells, words, len(writes), 1,
               case.lanes]
+    if case.writes:
+        params.append(len(case.writes))
     write_hex(os.path.join(folder, "params.hex"), params, 8)
     write_hex(os.path.join(folder, "config.hex"),
               [(model.ADDRESS[name] << 32) | value for name, value in writes], 12)
@@ -319,6 +487,8 @@ def write_case(case, verbose):
     lines.append("Saturation events in the model:")
     for place in ("mixer", "butterfly", "spectrum", "product", "magnitude", "accumulate"):
         lines.append("%-14s %d" % (place, model.saturations[place]))
+    if case.writes:
+        write_timed_files(case, config, folder, lines)
     with open(os.path.join(folder, "README.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

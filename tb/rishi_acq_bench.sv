@@ -2279,6 +2279,212 @@ module rishi_acq_bench #(
   endtask
 
   // ==========================================================================
+  // Test: NCO step change between back-to-back dwells
+  // ==========================================================================
+
+  logic [63:0] case_writes           [$];
+  logic [63:0] case_dwell_capture    [$];
+  logic [63:0] case_dwell_hypothesis [$];
+  int          write_cycles          = 24;
+  longint      write_done_cycle      = 0;
+  realtime     write_done_time       = 0.0;
+  int          write_lead_worst      = 0;
+
+  task automatic load_timed_writes();
+    if (case_params.size() < 8) begin
+      fail($sformatf("case %s: params.hex gives no count of timed writes", case_name));
+      return;
+    end
+    read_hex({"tests/cases/", case_name, "/writes.hex"}, 64);
+    case_writes = hex_values;
+    expect_lines("writes.hex", case_writes.size(), int'(case_params[7]));
+    read_hex({"tests/cases/", case_name, "/dwell_capture.hex"}, 64);
+    case_dwell_capture = hex_values;
+    expect_lines("dwell_capture.hex", case_dwell_capture.size(), 256 * case_dwells);
+    read_hex({"tests/cases/", case_name, "/dwell_hypothesis.hex"}, 64);
+    case_dwell_hypothesis = hex_values;
+    expect_lines("dwell_hypothesis.hex", case_dwell_hypothesis.size(), case_hyp_words * case_dwells);
+    for (int i = 1; i < case_writes.size(); i++)
+      if (case_writes[i][63:48] < case_writes[i - 1][63:48])
+        fail($sformatf("case %s: timed write %0d comes before the one above it", case_name, i));
+  endtask
+
+  // The bench holds the APB lock itself, so the completion edge it waits for
+  // is that of its own write.
+  task automatic timed_write(input logic [63:0] write, input longint target);
+    longint start;
+    while (clk_cycle < target || apb_locked)
+      @(negedge clk);
+    apb_locked        = 1'b1;
+    request_write     = 1'b1;
+    request_address   = write[43:32];
+    request_data      = write[31:0];
+    request_immediate = 1'b0;
+    request_check     = 1'b0;
+    start             = clk_cycle;
+    apb_requests++;
+    wait (apb_stage == 3 || apb_responses == apb_requests);
+    if (apb_stage == 3)
+      @(posedge pclk);
+    write_done_time  = $realtime;
+    write_done_cycle = clk_cycle;
+    write_cycles     = int'(write_done_cycle - start);
+  endtask
+
+  task automatic finish_timed_write(input logic [63:0] write);
+    wait (apb_responses == apb_requests);
+    check_access("timed write", write[43:32], response_error, response_waits, response_aborted);
+    apb_locked = 1'b0;
+  endtask
+
+  // A write named for sample n is started so that it completes about when
+  // sample n is due. Sample n is then driven at the first falling clk edge
+  // after the completion edge, so it is taken at the next rising edge.
+  task automatic send_samples_with_writes(input int first, input int count, input int spacing);
+    int     next = 0;
+    longint previous = clk_cycle;
+    longint earliest;
+    bit     written;
+    while (next < case_writes.size() && int'(case_writes[next][63:48]) < first)
+      next++;
+    for (int n = first; n <= first + count; n++) begin
+      written = 1'b0;
+      while (next < case_writes.size() && int'(case_writes[next][63:48]) == n) begin
+        timed_write(case_writes[next], previous + spacing - write_cycles);
+        if (n == first + count)
+          finish_timed_write(case_writes[next]);
+        else
+          written = 1'b1;
+        next++;
+      end
+      if (n == first + count)
+        break;
+
+      earliest = written ? previous + 8 : previous + spacing;
+      @(negedge clk);
+      while (clk_cycle < earliest - 1)
+        @(negedge clk);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = case_samples[n];
+      @(negedge clk);
+      previous         = clk_cycle;
+      last_sample_rise = clk_cycle;
+      samples_sent++;
+      if (samples_sent % (case_blocks * BLOCK_SAMPLES) == 0)
+        dwell_end_log.push_back(clk_cycle);
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata  = random_word();
+
+      if (written) begin
+        if (last_clk_rise <= write_done_time || last_clk_rise - write_done_time > 2.0 * clk_period_ns)
+          fail($sformatf("sample %0d taken %0.3f ns after the completion of its write", n,
+                         last_clk_rise - write_done_time));
+        if (int'(clk_cycle - write_done_cycle) > write_lead_worst)
+          write_lead_worst = int'(clk_cycle - write_done_cycle);
+        $display("write of %08h to 0x%03h completed %0.3f ns before sample %0d was taken",
+                 case_writes[next - 1][31:0], case_writes[next - 1][43:32],
+                 last_clk_rise - write_done_time, n);
+        finish_timed_write(case_writes[next - 1]);
+      end
+    end
+  endtask
+
+  task automatic dwell_words(ref logic [63:0] source [$], input int first, input int count,
+                             ref logic [63:0] words [$]);
+    words.delete();
+    for (int i = 0; i < count; i++)
+      words.push_back(source[first + i]);
+  endtask
+
+  // The hypothesis bank keeps dwell 0 from its report until the first block
+  // of dwell 1 starts processing, after that block's last sample.
+  task automatic read_first_dwell_hypothesis(input int dwell_samples);
+    logic [63:0] expected [$];
+    while (report_first.size() < 1)
+      @(negedge clk);
+    repeat (24) @(negedge clk);
+    dwell_words(case_dwell_hypothesis, 0, case_hyp_words, expected);
+    case_hypothesis = expected;
+    check_hypothesis({case_name, ", dwell 0 during dwell 1"});
+    if (samples_sent >= dwell_samples + BLOCK_SAMPLES)
+      fail($sformatf("%s: read-out of dwell 0 hypotheses ended after %0d samples, when dwell 1 had started processing",
+                     case_name, samples_sent));
+    $display("%s: dwell 0 hypotheses read out by sample %0d of %0d", case_name, samples_sent,
+             dwell_samples + BLOCK_SAMPLES);
+  endtask
+
+  task automatic check_dwell_capture(input int dwell, input string what);
+    logic [63:0] expected [$];
+    dwell_words(case_dwell_capture, 256 * dwell, 256, expected);
+    apb_write(REG_CTRL, 32'h0);
+    repeat (20) @(negedge clk);
+    bist_enter();
+    check_bank(BANK_CAPTURE, expected, what);
+    if (dwell == case_dwells - 1)
+      check_bank(BANK_SPECTRUM, case_spectrum, {case_name, ", spectrum"});
+    bist_exit();
+  endtask
+
+  // Dwell 0 cannot be read from the capture bank while dwell 1 follows, so
+  // it is played a second time, with the same writes, and then stopped.
+  task automatic test_nco_change();
+    int          dwell_samples;
+    logic [63:0] expected [$];
+    logic [31:0] last_step;
+
+    load_case("nco_change");
+    load_timed_writes();
+    if (errors != 0)
+      return;
+    dwell_samples = case_blocks * BLOCK_SAMPLES;
+    last_step = case_register(REG_NCO_STEP, 32'h0);
+    foreach (case_writes[i])
+      if (case_writes[i][43:32] == REG_NCO_STEP)
+        last_step = case_writes[i][31:0];
+    extend_watchdog(real'(case_sample_count) * (case_spacing + 8) + 200000.0 * (1 + case_dwells));
+    start_run();
+    load_reference();
+    apply_config(32'h0, 32'h0);
+
+    // Back-to-back dwells
+    fork
+      send_samples_with_writes(0, case_sample_count, case_spacing);
+      check_active_windows();
+      read_first_dwell_hypothesis(dwell_samples);
+    join
+    wait_reports(case_dwells, 200000, case_name);
+    repeat (200) @(negedge clk);
+    if (report_first.size() != case_dwells)
+      fail($sformatf("%s: %0d reports, expected %0d", case_name, report_first.size(), case_dwells));
+    for (int dwell = 0; dwell < case_dwells; dwell++)
+      check_report(dwell, case_reports[2 * dwell], case_reports[2 * dwell + 1], case_name);
+    dwell_words(case_dwell_hypothesis, (case_dwells - 1) * case_hyp_words, case_hyp_words, expected);
+    case_hypothesis = expected;
+    check_hypothesis({case_name, ", last dwell"});
+    check_report_registers(case_reports[2 * case_dwells - 2], case_reports[2 * case_dwells - 1],
+                           {case_name, ", report registers"});
+    expect_register(REG_STATUS, 32'((case_dwells % 256) << 8),
+                    STATUS_DWELLS | STATUS_OVERRUN | STATUS_REPORT_DROP | STATUS_CONFIG_ERROR,
+                    {case_name, ", STATUS after the last report"});
+    expect_register(REG_NCO_STEP, last_step, ALL_BITS, {case_name, ", NCO_STEP after the run"});
+    check_dwell_capture(case_dwells - 1, $sformatf("%s, dwell %0d capture", case_name, case_dwells - 1));
+
+    // Dwell 0 again, then stopped
+    extend_watchdog(real'(dwell_samples) * (case_spacing + 8) + 200000.0);
+    samples_sent = 0;
+    apply_config(32'h0, 32'h0);
+    send_samples_with_writes(0, dwell_samples, case_spacing);
+    wait_reports(case_dwells + 1, 200000, {case_name, ", dwell 0 again"});
+    check_report(case_dwells, case_reports[0], case_reports[1], {case_name, ", dwell 0 again"});
+    dwell_words(case_dwell_hypothesis, 0, case_hyp_words, expected);
+    case_hypothesis = expected;
+    check_hypothesis({case_name, ", dwell 0 again"});
+    check_dwell_capture(0, {case_name, ", dwell 0 capture"});
+    $display("%s: %0d timed writes of %0d cycles, each sample at most %0d cycles after its write completed",
+             case_name, case_writes.size(), write_cycles, write_lead_worst);
+  endtask
+
+  // ==========================================================================
   // Test: overrun
   // ==========================================================================
 
@@ -2364,7 +2570,7 @@ module rishi_acq_bench #(
 
     tests_started = 1'b1;
     if (!(test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "workload_lanes2",
-                            "backpressure", "registers", "resets", "bist", "overrun"})) begin
+                            "backpressure", "registers", "resets", "bist", "overrun", "nco_change"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -2440,6 +2646,14 @@ module rishi_acq_bench #(
     wait (tests_started);
     if (test_name == "overrun") begin
       test_overrun();
+      finish_test();
+    end
+  end
+
+  initial begin : nco_change_test
+    wait (tests_started);
+    if (test_name == "nco_change") begin
+      test_nco_change();
       finish_test();
     end
   end
