@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
+PYTHON_EXE  ?= /opt/eda/bin/python
 NUM_CORES   ?= 8
 RTL_LIST    ?= rtl/files.f
 FLOW_DIR    ?= build/flow_rishi_acq
@@ -23,9 +24,11 @@ LOGS        := $(FLOW_DIR)/logs
 MAKEOVERRIDES :=
 
 OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+               PDK_ROOT=$(PDK_ROOT) PYTHON_EXE=$(PYTHON_EXE) \
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place early check-floorplan signoff macro-gap-drc \
+.PHONY: all synth floorplan place stitch scan-flush cts grt route finish views early check-floorplan signoff \
+        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck macro-gap-drc \
         ci ci-steps ci-signoff clean-flow FORCE
 
 all: place
@@ -39,11 +42,23 @@ SUM_floorplan = $(FLOW_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl constrai
 SUM_scan      = $(FLOW_DIR)/2_1_floorplan.odb flow/setup.tcl flow/scan.tcl
 SUM_pdn       = $(FLOW_DIR)/2_2_scan.odb flow/setup.tcl flow/pdn.tcl
 SUM_place     = $(FLOW_DIR)/2_3_pdn.odb flow/setup.tcl flow/place.tcl constraints/func.sdc constraints/common.sdc
+SUM_stitch    = $(FLOW_DIR)/3_place.odb flow/setup.tcl flow/stitch.tcl constraints/func.sdc constraints/common.sdc
+SUM_cts       = $(FLOW_DIR)/3_1_stitch.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/common.sdc
+SUM_grt       = $(FLOW_DIR)/4_cts.odb flow/setup.tcl flow/grt.tcl constraints/func.sdc constraints/common.sdc
+SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/route.tcl
+SUM_finish    = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
+SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
 
 $(STAMPS)/floorplan.sum: $(FLOW_DIR)/1_synth.v
 $(STAMPS)/scan.sum:      $(FLOW_DIR)/2_1_floorplan.odb
 $(STAMPS)/pdn.sum:       $(FLOW_DIR)/2_2_scan.odb
 $(STAMPS)/place.sum:     $(FLOW_DIR)/2_3_pdn.odb
+$(STAMPS)/stitch.sum:    $(FLOW_DIR)/3_place.odb
+$(STAMPS)/cts.sum:       $(FLOW_DIR)/3_1_stitch.odb
+$(STAMPS)/grt.sum:       $(FLOW_DIR)/4_cts.odb
+$(STAMPS)/route.sum:     $(FLOW_DIR)/5_1_grt.odb
+$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_2_route.odb
+$(STAMPS)/views.sum:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -90,26 +105,96 @@ $(FLOW_DIR)/3_place.odb: $(STAMPS)/place.sum
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+stitch: $(FLOW_DIR)/3_1_stitch.odb
+
+$(FLOW_DIR)/3_1_stitch.odb: $(STAMPS)/stitch.sum
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/stitch.log
+
+scan-flush: $(FLOW_DIR)/3_1_stitch.odb
+	scripts/scan_flush.sh $(FLOW_DIR)/3_1_stitch.v $(FLOW_DIR)/reports/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and the final database
+# ----------------------------------------------------------------------------
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/cts.sum
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+grt: $(FLOW_DIR)/5_1_grt.odb
+
+$(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route.sum
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+finish: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/finish.sum
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+
+# Hand-off timing views and parasitics, one corner a session
+views: $(FLOW_DIR)/views.done
+
+$(FLOW_DIR)/views.done: $(STAMPS)/views.sum
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Own checks of the built block
+# ----------------------------------------------------------------------------
+insertion-delay: $(FLOW_DIR)/4_cts.odb
+	CTS_ODB=$(FLOW_DIR)/4_cts.odb $(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay.log
+
+insertion-delay-final: $(FLOW_DIR)/views.done
+	CTS_ODB=$(FLOW_DIR)/6_final.odb SPEF_SLOW=$(FLOW_DIR)/6_final_slow.spef \
+	    $(OPENROAD) scripts/insertion_delay.tcl 2>&1 | tee $(LOGS)/insertion_delay_final.log
+
+loop-paths: $(FLOW_DIR)/views.done
+	ROUTED_ODB=$(FLOW_DIR)/6_final.odb SPEF_SLOW=$(FLOW_DIR)/6_final_slow.spef \
+	    $(OPENROAD) scripts/loop_paths.tcl 2>&1 | tee $(LOGS)/loop_paths.log
+
+scan-flush-final: $(FLOW_DIR)/6_final.odb
+	scripts/scan_flush.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/3_place.odb
 
-check-floorplan: $(FLOW_DIR)/3_place.odb
+check-floorplan: $(FLOW_DIR)/3_1_stitch.odb
 	FLOORPLAN_ODB=$(FLOW_DIR)/2_1_floorplan.odb PLACED_ODB=$(FLOW_DIR)/3_place.odb \
+	    STITCHED_ODB=$(FLOW_DIR)/3_1_stitch.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 macro-gap-drc:
 	python3 scripts/macro_gap_drc.py --gap 2 --out build/flow_drc --threads $(NUM_CORES)
 
-# The full chain as far as the flow reaches, then every sign-off check.
-signoff: place check-floorplan
-	signoff run $(CONFIG)
+# The whole flow to GDS and views, every sign-off check, then the block's
+# own checks. A failed check does not stop the others.
+OWN_CHECKS := check-floorplan scan-flush-final insertion-delay-final loop-paths xcheck
+
+signoff: finish views
+	@failed=0; \
+	signoff run $(CONFIG) 2>&1 | tee $(LOGS)/signoff.log || { echo "failed: signoff"; failed=1; }; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; failed=1; }; \
+	done; exit $$failed
+
+xcheck:
+	bash tb/run_xcheck.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := ci-signoff place early check-floorplan
+CI_STEPS := ci-signoff place early stitch check-floorplan scan-flush
 
 ci: $(CI_STEPS)
 

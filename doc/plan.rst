@@ -516,9 +516,10 @@ own BIST pins are tied off.
 
 Each channel is an exclusive placement region that holds only its own pair's
 read registers, the tie cells of its macros' BIST pins and the repeaters on
-their nets. Every other cell stands east of the column, so the nets of
-section 3.5 are the only ones in a channel besides the clock, scan and reset
-nets of its registers.
+their nets. Each read register stands in one of the two rows nearest its macro's pin edge,
+centred on its ``A_DOUT`` pin. Every other cell stands east of the column, so
+the nets of section 3.5 are the only ones in a channel besides the clock,
+scan and reset nets of its registers.
 
 6.3 Logic regions
 -----------------
@@ -526,6 +527,9 @@ nets of its registers.
 The butterfly lanes and the twiddle table sit against the column between the
 pair A and pair B channels, the multiply pass beside the north channel, and
 the front end and the magnitude-accumulate unit beside the south channel. The
+accumulate loop stands at the south channel's mouth. Placed inside the
+channel beside the hypothesis pins, its gates took the channel's tracks and
+the global route after the clock tree overflowed by 732 (runs P8 and P9). The
 sequencer is in the middle, the peak detector and report registers along the
 east edge, the register file along the north edge and the BIST access along
 the south edge.

@@ -11,6 +11,63 @@ set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+# Each read register stands in one of the two rows nearest its macro's pin
+# edge, centred on its A_DOUT pin, so that nothing but a short stub lies
+# before it. The pins are 11.2 um apart and the scan flop is 16.8 um wide, so
+# neighbouring bits alternate between the two rows. Left to the placer, the
+# registers drifted towards the channel mouths and repair put buffers on
+# A_DOUT.
+set site_width [expr {round(0.48 * $dbu)}]
+set placed_registers 0
+foreach bank [$block getInsts] {
+    if {![[$bank getMaster] isBlock]} continue
+    set bank_box  [$bank getBBox]
+    set pin_below [expr {[$bank getOrient] eq "R0"}]
+
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= [$bank_box xMin] || [$box xMin] >= [$bank_box xMax]} continue
+        if {$pin_below && [$box yMax] <= [$bank_box yMin]} {
+            lappend rows [list [expr {[$bank_box yMin] - [$box yMax]}] $row]
+        } elseif {!$pin_below && [$box yMin] >= [$bank_box yMax]} {
+            lappend rows [list [expr {[$box yMin] - [$bank_box yMax]}] $row]
+        }
+    }
+    set rows [lmap entry [lrange [lsort -integer -index 0 $rows] 0 1] {lindex $entry 1}]
+    if {[llength $rows] != 2} {
+        error "no two rows beside the pins of [$bank getName]"
+    }
+
+    set bit 0
+    foreach pin [$bank getITerms] {
+        if {![regexp {^A_DOUT\[(\d+)\]$} [[$pin getMTerm] getName] -> bit]} continue
+        set register ""
+        foreach sink [[$pin getNet] getITerms] {
+            if {[[$sink getMTerm] getName] eq "D"} { set register [$sink getInst] }
+        }
+        if {$register eq ""} {
+            error "[$bank getName]/A_DOUT\[$bit\] drives no register"
+        }
+        set row    [lindex $rows [expr {$bit % 2}]]
+        set origin [[$row getBBox] xMin]
+        set width  [[$register getMaster] getWidth]
+        set pin_x  [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+        set x      [expr {$origin + round(double($pin_x - $width / 2 - $origin) / $site_width) * $site_width}]
+        $register setOrient [$row getOrient]
+        $register setLocation $x [[$row getBBox] yMin]
+        $register setPlacementStatus FIRM
+        incr placed_registers
+    }
+}
+puts "read registers placed beside their pins: $placed_registers"
+if {$placed_registers != 512} {
+    error "expected 512 read registers, placed $placed_registers"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density 0.60
@@ -20,10 +77,10 @@ global_placement -timing_driven -density 0.60
 # ----------------------------------------------------------------------------
 # Only the read registers and the tie cells of the bank pins are fenced into
 # their channels at the floorplan. Logic that global placement leaves in a
-# channel moves out to its mouth, and the sample stream's port buffers, put
-# beside their pins over the capture bank, move to the east side of the
-# column. Repeaters that repair adds on the channel buses, and ties on the
-# read registers' reset pins, join the fenced cells.
+# channel moves out to its mouth, and every other cell left in the column
+# (the sample stream's port buffers over the capture bank, or a repeater in a
+# back-to-back gap, which has no rows) moves to the east side of the column.
+# Repeaters that repair adds on the channel buses join the fenced cells.
 set fences {}
 foreach region [$block getRegions] {
     if {![string match channel_* [$region getName]]} continue
@@ -68,7 +125,7 @@ proc settle_column {} {
                 $inst setLocation [expr {$mouth + 2 * $dbu}] [$box yMin]
                 incr moved
             }
-        } elseif {$x < [$core_box xMin] || [inside $x $y $macro_boxes] ne ""} {
+        } elseif {$x < $column_right} {
             $inst setLocation [expr {$column_right + 4 * $dbu}] [$box yMin]
             incr moved
         }

@@ -65,7 +65,13 @@ proc read_constraints {file} {
         rename ::$command {}
         rename ::unchecked_$command ::$command
     }
-    return -options $options $message
+    if {$status} {
+        return -options $options $message
+    }
+
+    # The flow leaves scan_en free, so that repair buffers its net to every
+    # flop and the shift paths get hold repair. Sign-off holds it by mode.
+    unset_case_analysis [get_ports scan_en]
 }
 
 proc open_stage {name} {

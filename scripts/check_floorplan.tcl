@@ -133,31 +133,58 @@ if {$found eq [lsort $bank_order]} {
     }
     result [expr {![llength $intruders]}] "2 um keep-out around macros" "[llength $intruders] cells [lrange $intruders 0 4]"
 
-    # Channels: only the fenced read registers, ties and their repeaters
-    set region [$block findRegion bank_channels]
-    if {$region eq "NULL"} {
-        result 0 "channel fence" "no region bank_channels"
-    } else {
-        set boxes [$region getBoundaries]
+    # Channels: only the fenced read registers, ties and their repeaters, each
+    # bank's read registers in its own pair's channel
+    set fences {}
+    foreach {upper lower} $bank_order {
+        set region [$block findRegion channel_$upper]
+        if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE" || [llength [$region getBoundaries]] != 1} {
+            result 0 "channel fence $upper" "no exclusive region channel_$upper of one box"
+            continue
+        }
+        lappend fences $region [lindex [$region getBoundaries] 0]
+        set channel_of($upper) $region
+        set channel_of($lower) $region
+    }
+    if {[llength $fences] == 8} {
         set members 0
         set strangers {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
             set box [$inst getBBox]
-            set inside 0
-            foreach fence $boxes {
+            set inside NULL
+            foreach {region fence} $fences {
                 if {[$box xMin] < [$fence xMax] && [$box xMax] > [$fence xMin]
-                    && [$box yMin] < [$fence yMax] && [$box yMax] > [$fence yMin]} { set inside 1 }
+                    && [$box yMin] < [$fence yMax] && [$box yMax] > [$fence yMin]} { set inside $region }
             }
             set group [$inst getGroup]
-            if {$group ne "NULL" && [$group getRegion] eq $region} {
-                if {$inside} { incr members } else { lappend strangers "[$inst getName](outside)" }
-            } elseif {$inside} {
+            set own [expr {$group eq "NULL" ? "NULL" : [$group getRegion]}]
+            if {$own ne "NULL" && $own eq $inside} {
+                incr members
+            } elseif {$own ne "NULL" || $inside ne "NULL"} {
                 lappend strangers [$inst getName]
             }
         }
-        result [expr {[$region getRegionType] eq "EXCLUSIVE" && [llength $boxes] == 4 && $members > 0 && ![llength $strangers]}] \
-            "channel fence" [format "%d fenced cells, %d others %s" $members [llength $strangers] [lrange $strangers 0 3]]
+        result [expr {$members > 0 && ![llength $strangers]}] \
+            "channel fences" [format "%d fenced cells, %d others %s" $members [llength $strangers] [lrange $strangers 0 3]]
+
+        set misplaced {}
+        set registers 0
+        foreach name $bank_order {
+            foreach pin [$bank($name) getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+                foreach other [[$pin getNet] getITerms] {
+                    if {[[$other getMTerm] getName] ne "D"} continue
+                    incr registers
+                    set group [[$other getInst] getGroup]
+                    if {$group eq "NULL" || [$group getRegion] ne $channel_of($name)} {
+                        lappend misplaced [[$other getInst] getName]
+                    }
+                }
+            }
+        }
+        result [expr {$registers == 512 && ![llength $misplaced]}] \
+            "read registers in own channel" [format "%d registers, %d elsewhere %s" $registers [llength $misplaced] [lrange $misplaced 0 3]]
     }
 }
 
@@ -345,6 +372,176 @@ if {!$stitched} {
     }
     result [expr {$visited == [llength $scan_flops] && ![string match *open* $chains]}] "eight scan chains" \
         "[join $chains " "], [llength $scan_flops] scan flops"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Every chain is traced in the stitched database from scan_in[i] through SCD
+# and Q to scan_out[i]. A Q net can also feed functional buffers, so a buffer
+# is followed only when the scan path goes on through it.
+proc scan_clock {pin} {
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL"} { return undriven }
+        set master [[$driver getMaster] getName]
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return "$master output"
+        }
+    }
+    return unclocked
+}
+
+proc scan_successor {net chain depth} {
+    set found {}
+    foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getName] eq "SCD"} { lappend found [list flop [$pin getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} { lappend found [list port $bterm] }
+    }
+    if {![llength $found] && $depth < 4} {
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            set next [scan_successor $output $chain [expr {$depth + 1}]]
+            if {[llength $next]} { lappend found $next }
+        }
+    }
+    if {[llength $found] > 1} { return [list fork $net] }
+    return [lindex $found 0]
+}
+
+if {![info exists ::env(STITCHED_ODB)] || ![file readable $::env(STITCHED_ODB)]} {
+    result 0 "scan chains" "STITCHED_ODB is not set or not readable"
+} else {
+    set stitched_db [odb::dbDatabase_create]
+    odb::read_db $stitched_db $::env(STITCHED_ODB)
+    set stitched [[$stitched_db getChip] getBlock]
+    set stitched_die [$stitched getDieArea]
+
+    # Scan flops and plain flops
+    set stitched_flops {}
+    set unscanned {}
+    foreach inst [$stitched getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL"} continue
+        if {[$inst findITerm SCD] eq "NULL"} {
+            lappend unscanned [$inst getName]
+        } else {
+            lappend stitched_flops $inst
+        }
+    }
+
+    # Synchronizer first stages, by name and by Q driving the second stage's D
+    array unset sync_parts
+    foreach inst $stitched_flops {
+        if {[regexp {^(.*[./])(stage|q|released)(\$.*)?$} [$inst getName] -> prefix leaf]} {
+            lappend sync_parts($prefix) $leaf $inst
+        }
+    }
+    array unset first_stage
+    set lone_stages {}
+    foreach prefix [array names sync_parts] {
+        if {![dict exists $sync_parts($prefix) stage]} continue
+        set first [dict get $sync_parts($prefix) stage]
+        set partners [dict values [dict remove $sync_parts($prefix) stage]]
+        if {[llength $partners] == 1 && [[$first findITerm Q] getNet] eq [[[lindex $partners 0] findITerm D] getNet]} {
+            set first_stage($first) [lindex $partners 0]
+        } else {
+            lappend lone_stages [$first getName]
+        }
+    }
+
+    # Trace each chain
+    set lengths {}
+    set open_chains {}
+    set mixed {}
+    set bad_ends {}
+    array unset chain_of
+    set repeated {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set bterm [$stitched findBTerm "scan_in\[$chain\]"]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        set members {}
+        set ends 0
+        while {$net ne "NULL" && [llength $members] <= [llength $stitched_flops]} {
+            lassign [scan_successor $net $chain 0] kind object
+            if {$kind eq "port"} {
+                set ends 1
+                break
+            }
+            if {$kind ne "flop"} break
+            lappend members $object
+            set net [[$object findITerm Q] getNet]
+        }
+        lappend lengths [llength $members]
+        if {!$ends || ![llength $members]} { lappend open_chains $chain }
+        set wanted [expr {$chain < 7 ? "clk" : "pclk"}]
+        set clocks [lsort -unique [lmap inst $members {scan_clock [$inst findITerm CLK]}]]
+        if {[llength $members] && $clocks ne $wanted} { lappend mixed "$chain:[join $clocks /]" }
+        if {[llength $members] && [info exists first_stage([lindex $members end])]} { lappend bad_ends $chain }
+        foreach inst $members {
+            if {[info exists chain_of($inst)]} { lappend repeated [$inst getName] }
+            set chain_of($inst) $chain
+        }
+    }
+    set off_chain 0
+    foreach inst $stitched_flops {
+        if {![info exists chain_of($inst)]} { incr off_chain }
+    }
+
+    # First stages feeding anything but their second stage
+    set shared_stages {}
+    foreach first [array names first_stage] {
+        foreach pin [[[$first findITerm Q] getNet] getITerms] {
+            if {[$pin isInputSignal] && [$pin getInst] ne $first_stage($first)} {
+                lappend shared_stages [$first getName]
+                break
+            }
+        }
+    }
+
+    set clk_lengths [lrange $lengths 0 6]
+    set clk_spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
+
+    # Scan pins on the south edge
+    set off_south {}
+    foreach prefix {scan_in scan_out} {
+        for {set chain 0} {$chain < 8} {incr chain} {
+            set bterm [$stitched findBTerm "$prefix\[$chain\]"]
+            set south 0
+            if {$bterm ne "NULL"} {
+                foreach pin [$bterm getBPins] {
+                    foreach box [$pin getBoxes] {
+                        if {[$box yMin] <= [$stitched_die yMin]} { set south 1 }
+                    }
+                }
+            }
+            if {!$south} { lappend off_south "$prefix\[$chain\]" }
+        }
+    }
+
+    result [expr {![llength $open_chains]}] "eight chains to scan_out" "lengths $lengths, open [lrange $open_chains 0 7]"
+    result [expr {![llength $mixed] && ![llength $open_chains]}] "chains 0-6 on clk, 7 on pclk" "off [lrange $mixed 0 3]"
+    result [expr {$clk_spread <= 1 && [tcl::mathfunc::min {*}$clk_lengths] > 0}] "clk chains within one flop" "[tcl::mathfunc::min {*}$clk_lengths] to [tcl::mathfunc::max {*}$clk_lengths] flops"
+    result [expr {[llength $stitched_flops] && !$off_chain && ![llength $repeated] && ![llength $unscanned]}] "every scan flop on a chain" \
+        "[llength $stitched_flops] scan flops, $off_chain off, [llength $repeated] twice, [llength $unscanned] plain"
+    result [expr {[array size first_stage] && ![llength $lone_stages] && ![llength $bad_ends] && ![llength $shared_stages]}] \
+        "synchronizer first stages" \
+        "[array size first_stage] found, chains ending on one [lrange $bad_ends 0 3], feeding more than stage 2 [llength $shared_stages], unpaired [lrange $lone_stages 0 2]"
+    result [expr {![llength $off_south]}] "scan pins on the south edge" [lrange $off_south 0 5]
 }
 
 puts "$failures failed"
