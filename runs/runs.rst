@@ -12,8 +12,7 @@ Rishi-ACQ run table
 Every deciding run of the flow is listed in the following table. Timing is at
 the slow corner with 5% OCV and 0.2 ns setup uncertainty, with placement
 parasitics and ideal clocks, and hold at the fast corner. Overflow is the
-trial global route's total (GRT-0096). No run has reached detailed routing,
-so there is no DRC count yet.
+trial global route's total (GRT-0096).
 
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
 | run  | LANES | stage  | change         | WNS ns  | TNS ns   | hold ns | overflow | cell um2   |
@@ -38,6 +37,28 @@ so there is no DRC count yet.
 |      |       | route  | removed,       |         |          |         |          |            |
 |      |       |        | repair_timing  |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P6   | 1     | place, | shared mask    | -0.276  | -0.28    | -0.174  | 547      | 557,449    |
+|      |       | trial  | buses, one     |         |          |         |          |            |
+|      |       | route  | region a       |         |          |         |          |            |
+|      |       |        | channel        |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P7   | 1     | place, | read register  | -0.019  | -0.04    | -0.173  | 15       | 557,342    |
+|      |       | trial  | reset ties     |         |          |         |          |            |
+|      |       | route  | fenced         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P8   | 1     | clock  | read registers | -0.344  | -0.80    | +0.037  | 732      | not kept   |
+|      |       | tree,  | at their pins, |         |          |         | (GRT-0116|            |
+|      |       | global | loop in the    |         |          |         | stopped) |            |
+|      |       | route  | south channel  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P9   | 1     | clock  | loop at the    | -0.390  | -9.02    | +0.036  | 0        | 566,164    |
+|      |       | tree,  | channel mouth, |         |          |         |          | (placed)   |
+|      |       | global | no BufferMove  |         |          |         |          |            |
+|      |       | route  | in repair      |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
-The records of these runs are in ``2026-12-23_placement.rst``. The layout
-picture of P5 is ``place.png``.
+The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
+to P9 in ``2026-12-23_channels.rst``. The layout picture of P5 is
+``place.png``. From P8 on, the timing columns are after the clock tree
+(propagated clocks, placement parasitics) and the overflow is that of the
+global route after the tree.

@@ -12,26 +12,30 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 ![Placed block, run P5](runs/place.png)
 
 The block is **not signed off**. The RTL, the testbench and the flow through
-global placement are in place; clock tree, routing and GDS are not built yet.
+scan stitching, the clock tree and global routing are in place. Detailed
+routing, the GDS and the whole sign-off run have not passed yet, and the RTL
+is not frozen.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 latest measurement and the run that gave it. Figures are from commit
-`ef203ed` and later of this repository, and the runs are recorded in
-`runs/`.
+`ba4e0d0` and later of this repository, and the runs are recorded in
+`runs/`. Figures that rest on the SRAM's Liberty model are estimates until
+they are extracted from the routed block.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,609 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
-| results against the model | bit-exact | bit-exact in all eleven bench runs | `make ci` |
+| results against the model | bit-exact | bit-exact in all twelve bench runs | `make ci` |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments | bench `+test=accumulate` |
-| size | about 31,000 cells | 30,445 logic cells (`LANES` = 1) | P4 |
-| outline | 1.2:1 landscape at 53% | 1,682.88 x 1,402.38 um die, 52.89% | P4 |
-| setup, slow corner with OCV, 7.30 ns | met | -0.031 ns at placement, not routed | P5 |
-| hold, fast corner | met | -0.174 ns at placement, before the tree | P5 |
-| routing on Metal1 to Metal5 | no overflow | trial global route overflow 25,060 | P5 |
-| clock insertion delay | at most 2.7 ns | about 2.1 ns, estimated from sink distance (no tree yet) | P5 |
+| size | about 31,000 cells | 29,982 logic cells at the floorplan (`LANES` = 1) | P6 |
+| outline | 1.2:1 landscape at 53% | 1,678.56 x 1,398.60 um die, 53.03% | P6 |
+| setup, slow corner with OCV, 7.30 ns | met | -0.390 ns after the clock tree, placement parasitics, not routed | P9 |
+| hold, fast corner | met | +0.036 ns after the clock tree, placement parasitics | P9 |
+| routing on Metal1 to Metal5 | no overflow | global route after the tree: 0 overflow | P9 |
+| clock insertion delay | at most 2.7 ns | 1.71 to 2.26 ns at the slow corner, placement parasitics | P9, `make insertion-delay` |
+| scan chains | every flop, by domain | 8 chains, 4,012 flops, flush passes | `make ci` (`scan-flush`) |
 | static IR drop | 3% per rail | not run | |
 | coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci` |
 | mutants | 85% all, 70% control | 96.7% (29 of 30), 85% (17 of 20) | `make ci` |
@@ -51,7 +55,7 @@ review and its cover are in `doc/design_review.rst`.
 | `tb/` | top-level testbench, two-lane run, four-state check |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | floorplan check, macro gap DRC trial, layout picture |
+| `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, macro gap DRC trial, layout and congestion pictures |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and the layout picture |
 
@@ -68,14 +72,19 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 checks on the sources (`signoff run signoff/rishi_acq.toml --only
 lock,design,bench,coverage,mutants`), synthesis and the flow through global
 placement with a trial global route, `signoff run --early` on the placed
-database, and the floorplan check. It takes about 15 minutes on 8 threads.
+database, scan stitching, the floorplan and scan check, and the scan flush.
+It takes about 15 minutes on 8 threads.
 
 | target | what it does |
 |---|---|
-| `make synth` / `floorplan` / `place` | one flow stage; a stage reruns only when its inputs' contents change |
+| `make synth` / `floorplan` / `place` / `stitch` | one flow stage; a stage reruns only when its inputs' contents change |
+| `make cts` / `grt` / `route` / `finish` / `views` | clock tree, global route with repair, detailed route, fill and GDS, hand-off views (LEF, Liberty, SPEF, SDC, netlist) |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | floorplan, pin, layer and scan targets of the placed block |
+| `make check-floorplan` | floorplan, pin, layer and scan-chain targets of the placed and stitched block |
+| `make scan-flush`, `scan-flush-final` | scan shift simulation of every chain (Icarus) on the stitched or final netlist |
+| `make insertion-delay`, `insertion-delay-final` | insertion delay to every flop and SRAM clock pin against 2.7 ns |
+| `make loop-paths` | the accumulate loop paths of the routed block with their setup slack |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the chain as far as it exists, then every sign-off check |
+| `make signoff` | the whole flow to GDS and views, `signoff run`, then the block's own checks |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
