@@ -71,10 +71,11 @@ proc read_constraints {file} {
 
     # The flow leaves scan_en free, so that repair buffers its net to every
     # flop and the shift paths get hold repair. Sign-off holds it at 0 in func
-    # and at 1 in shift, so no path from the port is timed in either mode,
-    # and the flow does not time them either.
+    # and at 1 in shift, so no path from the port is timed in either mode.
+    # The flow times it with no input delay, so that repair leaves the scan
+    # enable tree alone once it is buffered.
     unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
+    set_input_delay 0.0 {*}[at_mean_arrival clk] [get_ports scan_en]
 }
 
 proc open_stage {name} {
