@@ -113,7 +113,7 @@ $(FLOW_DIR)/3_1_stitch.odb: $(STAMPS)/stitch.sum
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/stitch.log
 
 scan-flush: $(FLOW_DIR)/3_1_stitch.odb
-	scripts/scan_flush.sh $(FLOW_DIR)/3_1_stitch.v $(FLOW_DIR)/reports/scan_chains.txt
+	PDK_ROOT=$(PDK_ROOT) scripts/scan_flush.sh $(FLOW_DIR)/3_1_stitch.v $(FLOW_DIR)/reports/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and the final database
@@ -161,7 +161,7 @@ loop-paths: $(FLOW_DIR)/views.done
 	    $(OPENROAD) scripts/loop_paths.tcl 2>&1 | tee $(LOGS)/loop_paths.log
 
 scan-flush-final: $(FLOW_DIR)/6_final.odb
-	scripts/scan_flush.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
+	PDK_ROOT=$(PDK_ROOT) scripts/scan_flush.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
 
 # ----------------------------------------------------------------------------
 # Checks
