@@ -115,17 +115,11 @@ settle_column
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report
 
-# No margin on setup, because the global-route estimate already reads
-# slower than the extracted wires. The hold margin of 30 ps covers the
-# difference between the flow's two-corner session and sign-off's one
-# corner at a time.
-estimate_parasitics -global_routing
-repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
-repair_timing -hold -hold_margin 0.03
-settle_column
-
-detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report
+# Timing is repaired on the clock tree stage's placement parasitics and again
+# after detailed routing on extracted ones, not here. On global-route
+# parasitics the scan inputs of the channel registers read hold misses of
+# 1.27 ns, and their hold buffers could not be legalized in the fences
+# (DPL-0036, run P10).
 
 # Antenna diodes are added after detailed routing (route.tcl). Added here,
 # 15 of them beside the bank pins could not be legalized (DPL-0036).

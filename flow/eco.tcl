@@ -1,0 +1,134 @@
+# ============================================================================
+# eco.tcl  Timing repair on extracted parasitics of the routed block
+# ============================================================================
+
+source flow/setup.tcl
+open_stage 5_2_route
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit's extraction rules hold one model, so both corners read the same
+# parasitics.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $flow_dir/5_2_route.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set before_setup [sta::worst_slack -max -corner slow]
+set before_tns   [sta::total_negative_slack -max -corner slow]
+set before_hold  [sta::worst_slack -min -corner fast]
+puts [format "before: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $before_setup $before_tns $before_hold]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The channel fences are opened while repair adds cells, because a hold
+# buffer on a read register's scan input lands inside one. New cells in a
+# channel join its group before the fences close again.
+set opened {}
+foreach region [$block getRegions] {
+    if {[$region getRegionType] eq "EXCLUSIVE"} {
+        $region setRegionType INCLUSIVE
+        lappend opened $region
+    }
+}
+
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+
+# Wires of every net that a new, resized or moved cell touches are routed
+# again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]
+        && [dict get $old_cells $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+puts "nets touched by the repair: [dict size $touched]"
+
+foreach region $opened {
+    foreach box [$region getBoundaries] {
+        set group [lindex [$region getGroups] 0]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set cell [$inst getBBox]
+            set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                $group addInst $inst
+            }
+        }
+    }
+    $region setRegionType EXCLUSIVE
+}
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+set drc_report $flow_dir/reports/eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $flow_dir/reports/eco_timing.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 >> $flow_dir/reports/eco_timing.rpt
+
+set summary [open $flow_dir/reports/eco.rpt w]
+puts $summary [format "%-24s %10.3f ns" "setup WNS before" $before_setup]
+puts $summary [format "%-24s %10.3f ns" "setup TNS before" $before_tns]
+puts $summary [format "%-24s %10.3f ns" "hold WNS before" $before_hold]
+puts $summary [format "%-24s %10.3f ns" "setup WNS (slow)" [sta::worst_slack -max -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -corner slow]]
+puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
+puts $summary [format "%-24s %10d" "nets touched" [dict size $touched]]
+puts $summary [format "%-24s %10d" "router violations" $violations]
+close $summary
+puts [exec cat $flow_dir/reports/eco.rpt]
+
+if {$violations} {
+    error "$violations router violations after the repair, see $drc_report"
+}
+
+save_stage 5_3_eco
