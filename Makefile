@@ -27,7 +27,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                PDK_ROOT=$(PDK_ROOT) PYTHON_EXE=$(PYTHON_EXE) \
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place stitch scan-flush cts grt route eco finish views early check-floorplan signoff \
+.PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco finish views early check-floorplan signoff \
         insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck macro-gap-drc \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -46,8 +46,9 @@ SUM_stitch    = $(FLOW_DIR)/3_place.odb flow/setup.tcl flow/stitch.tcl constrain
 SUM_cts       = $(FLOW_DIR)/3_1_stitch.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/common.sdc
 SUM_grt       = $(FLOW_DIR)/4_cts.odb flow/setup.tcl flow/grt.tcl constraints/func.sdc constraints/common.sdc
 SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/route.tcl
-SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
-SUM_finish    = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
+SUM_antenna   = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/antenna.tcl
+SUM_eco       = $(FLOW_DIR)/5_3_antenna.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
+SUM_finish    = $(FLOW_DIR)/5_4_eco.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
 SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
 
 $(STAMPS)/floorplan.sum: $(FLOW_DIR)/1_synth.v
@@ -58,8 +59,9 @@ $(STAMPS)/stitch.sum:    $(FLOW_DIR)/3_place.odb
 $(STAMPS)/cts.sum:       $(FLOW_DIR)/3_1_stitch.odb
 $(STAMPS)/grt.sum:       $(FLOW_DIR)/4_cts.odb
 $(STAMPS)/route.sum:     $(FLOW_DIR)/5_1_grt.odb
-$(STAMPS)/eco.sum:       $(FLOW_DIR)/5_2_route.odb
-$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_3_eco.odb
+$(STAMPS)/antenna.sum:   $(FLOW_DIR)/5_2_route.odb
+$(STAMPS)/eco.sum:       $(FLOW_DIR)/5_3_antenna.odb
+$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_4_eco.odb
 $(STAMPS)/views.sum:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/%.sum: FORCE
@@ -135,10 +137,15 @@ route: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-# Timing repair on extracted parasitics, and the router on the changed nets
-eco: $(FLOW_DIR)/5_3_eco.odb
+antenna: $(FLOW_DIR)/5_3_antenna.odb
 
-$(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco.sum
+$(FLOW_DIR)/5_3_antenna.odb: $(STAMPS)/antenna.sum
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/antenna.log
+
+# Timing repair on extracted parasitics, and the router on the changed nets
+eco: $(FLOW_DIR)/5_4_eco.odb
+
+$(FLOW_DIR)/5_4_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 finish: $(FLOW_DIR)/6_final.odb

@@ -568,32 +568,34 @@ ties, and the cell area includes the buffers that synthesis leaves.
 +---------+-------------+------------------+----------------------------+
 
 One lane comes within 2% of the planned 31,000 cells and two lanes are 25%
-over it, so ``LANES`` is set to 1. The outline is derived from the one-lane
-netlist and is fixed at RTL freeze, which has not been declared yet.
+over it, so ``LANES`` is set to 1. The shared mask buses of section 3.5 later
+removed 428 cells, which leaves 29,982 logic cells at the floorplan. The
+outline is derived from the one-lane netlist and is fixed at RTL freeze,
+which has not been declared yet.
 
-The one-lane netlist has 465,838 um2 of standard cells once the synthesis
+The one-lane netlist has 462,558 um2 of standard cells once the synthesis
 buffers are removed, and the macros take 745,444 um2. At 53% the core needs
-2.286 mm2, which the floorplan rounds to the row and site grid as given in the
+2.279 mm2, which the floorplan rounds to the row and site grid as given in the
 following table.
 
 +-----------------------------+----------------------+
 | item (um unless stated)     | value                |
 +=============================+======================+
-| die                         | 1,682.88 x 1,402.38  |
+| die                         | 1,678.56 x 1,398.60  |
 +-----------------------------+----------------------+
-| core                        | 1,659.84 x 1,379.70  |
+| core                        | 1,655.52 x 1,375.92  |
 +-----------------------------+----------------------+
 | margin, west and east       | 11.52                |
 +-----------------------------+----------------------+
 | margin, south and north     | 11.34                |
 +-----------------------------+----------------------+
-| utilization at floorplan    | 52.89%               |
+| utilization at floorplan    | 53.03%               |
 +-----------------------------+----------------------+
-| pin channel height          | 105.86               |
+| pin channel height          | 104.92               |
 +-----------------------------+----------------------+
 | back-to-back macro gap      | 2.00                 |
 +-----------------------------+----------------------+
 
 Each channel height is the core height less eight macro heights and three
-gaps, shared by four channels: (1,379.70 - 8 x 118.78 - 3 x 2) / 4 = 105.86
+gaps, shared by four channels: (1,375.92 - 8 x 118.78 - 3 x 2) / 4 = 104.92
 um.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
-open_stage 5_2_route
+open_stage 5_3_antenna
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 # parasitics.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $flow_dir/5_2_route.spef
+set spef $flow_dir/5_4_eco.spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -52,7 +52,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split"
+# UnbufferMove crashed in estimateSlewsAfterBufferRemoval on the extracted
+# parasitics (signal 11, run P10), so the routed repair leaves it out too.
+repair_timing -setup -sequence "sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 
@@ -69,6 +71,18 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
+# The signal nets of the antenna stage's last router violations are routed
+# again too. That stage writes no router report when it adds no diode.
+set antenna_drc $flow_dir/reports/antenna_drc.rpt
+if {[file exists $antenna_drc]} {
+    set file [open $antenna_drc]
+    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $name $net }
+    }
+    close $file
+}
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -131,4 +145,4 @@ if {$violations} {
     error "$violations router violations after the repair, see $drc_report"
 }
 
-save_stage 5_3_eco
+save_stage 5_4_eco

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl  Detailed route and antenna repair
+# route.tcl  Detailed route
 # ============================================================================
 
 source flow/setup.tcl
@@ -22,63 +22,6 @@ set router_options [list -output_drc $drc_report -output_maze $flow_dir/reports/
 
 file delete -force $drc_report
 detailed_route {*}$router_options
-
-# The routed database is kept before the antenna rounds, so that a failed
-# round does not cost the first route.
-save_stage 5_2_drt
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-# Each round reruns the router's first passes, so at most three are run.
-# Diodes for the bank pins go beside them in the channels, so the channel
-# fences are opened for the repair (with them closed, 118 diodes could not
-# be legalized, run P10). Every cell then standing in a channel joins that
-# channel's group before the fences close.
-proc open_fences {} {
-    set ::opened {}
-    foreach region [$::block getRegions] {
-        if {[$region getRegionType] eq "EXCLUSIVE"} {
-            $region setRegionType INCLUSIVE
-            lappend ::opened $region
-        }
-    }
-}
-
-proc close_fences {} {
-    foreach region $::opened {
-        set group [lindex [$region getGroups] 0]
-        foreach box [$region getBoundaries] {
-            foreach inst [$::block getInsts] {
-                if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-                set cell [$inst getBBox]
-                set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-                set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    $group addInst $inst
-                }
-            }
-        }
-        $region setRegionType EXCLUSIVE
-    }
-}
-
-set antenna_report $flow_dir/reports/route_antennas.rpt
-set antenna_nets [check_antennas -report_file $antenna_report]
-set first_antenna_nets $antenna_nets
-set rounds 0
-while {$antenna_nets > 0 && $rounds < 3} {
-    incr rounds
-    open_fences
-    set repaired [repair_antennas sg13g2_antennanp -iterations 1]
-    close_fences
-    if {!$repaired} break
-    check_placement -verbose
-    global_connect
-    file delete -force $drc_report
-    detailed_route {*}$router_options
-    set antenna_nets [check_antennas -report_file $antenna_report]
-}
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -104,21 +47,13 @@ foreach net [$block getNets] {
     incr wire_length [$wire getLength]
 }
 
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { incr diodes }
-}
-
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 set summary [open $flow_dir/reports/route.rpt w]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "unrouted nets" [llength $unrouted]]
-puts $summary [format "%-24s %10d" "antenna nets first" $first_antenna_nets]
-puts $summary [format "%-24s %10d" "antenna nets" $antenna_nets]
-puts $summary [format "%-24s %10d" "antenna rounds" $rounds]
-puts $summary [format "%-24s %10d" "antenna diodes" $diodes]
+puts $summary [format "%-24s %10d" "antenna nets" [check_antennas -report_file $flow_dir/reports/route_antennas.rpt]]
 puts $summary [format "%-24s %10.0f um" "wire length" [expr {double($wire_length) / $dbu}]]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]
 close $summary
@@ -131,9 +66,6 @@ if {$violations} {
 }
 if {[llength $unrouted]} {
     lappend problems "[llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"
-}
-if {$antenna_nets} {
-    lappend problems "$antenna_nets nets break the antenna rules, see $antenna_report"
 }
 if {[llength $problems]} {
     error [join $problems "; "]
