@@ -34,16 +34,58 @@ puts [format "before: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $before_setup $b
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The channel fences are opened while repair adds cells, because a hold
-# buffer on a read register's scan input lands inside one. New cells in a
-# channel join its group before the fences close again.
-set opened {}
-foreach region [$block getRegions] {
-    if {[$region getRegionType] eq "EXCLUSIVE"} {
-        $region setRegionType INCLUSIVE
-        lappend opened $region
+# The channel regions are lifted while repair adds cells, because a hold
+# buffer on a read register's scan input lands inside one, and the legalizer
+# keeps every other cell out of a region, exclusive or inclusive (DPL-0036,
+# run P10). They are made again with their members and every new cell in
+# them, as in the antenna stage.
+proc lift_regions {} {
+    set ::lifted {}
+    foreach region [$::block getRegions] {
+        set group   [lindex [$region getGroups] 0]
+        set members [lmap inst [$group getInsts] {$inst getName}]
+        set boxes   [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        lappend ::lifted [list [$region getName] [$region getRegionType] [$group getName] $boxes $members]
+        foreach name $members {
+            $group removeInst [$::block findInst $name]
+        }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
     }
 }
+
+proc restore_regions {} {
+    foreach entry $::lifted {
+        lassign $entry region_name type group_name boxes members
+        set region [odb::dbRegion_create $::block $region_name]
+        $region setRegionType $type
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region $group_name]
+        foreach name $members {
+            $group addInst [$::block findInst $name]
+        }
+        # A new cell across the channel's east end moves just out of it
+        set site [expr {round(0.48 * [$::block getDbUnitsPerMicron])}]
+        foreach inst [$::block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set cell [$inst getBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+                if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1} {
+                    $group addInst $inst
+                } else {
+                    $inst setLocation [expr {($x1 + $site - 1) / $site * $site}] [$cell yMin]
+                }
+            }
+        }
+    }
+    detailed_placement
+}
+
+lift_regions
 
 set old_cells [dict create]
 foreach inst [$block getInsts] {
@@ -89,21 +131,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "nets touched by the repair: [dict size $touched]"
 
-foreach region $opened {
-    foreach box [$region getBoundaries] {
-        set group [lindex [$region getGroups] 0]
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-            set cell [$inst getBBox]
-            set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-            set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                $group addInst $inst
-            }
-        }
-    }
-    $region setRegionType EXCLUSIVE
-}
+restore_regions
 check_placement -verbose
 global_connect
 

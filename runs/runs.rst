@@ -56,9 +56,15 @@ trial global route's total (GRT-0096).
 |      |       | global | no BufferMove  |         |          |         |          |            |
 |      |       | route  | in repair      |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P10  | 1     | routed,| full rebuild,  | -2.177  | -247.4   | -0.841  | 0        | not kept   |
+|      |       | antenna| detailed route,|         |          |         |          |            |
+|      |       | rounds | antennas       |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
-to P9 in ``2026-12-23_channels.rst``. The layout picture of P5 is
+to P9 in ``2026-12-23_channels.rst``, and P10 in ``2026-12-23_routing.rst``.
+P10's timing is extracted from the routed block before the ECO, and it has
+6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree
 (propagated clocks, placement parasitics) and the overflow is that of the
 global route after the tree.

@@ -12,15 +12,15 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 ![Placed block, run P5](runs/place.png)
 
 The block is **not signed off**. The RTL, the testbench and the flow through
-scan stitching, the clock tree and global routing are in place. Detailed
-routing, the GDS and the whole sign-off run have not passed yet, and the RTL
-is not frozen.
+scan stitching, the clock tree, global and detailed routing, antenna repair
+and a timing ECO on extracted parasitics are in place. Routed timing misses
+(run P10), the whole sign-off run has not passed, and the RTL is not frozen.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 latest measurement and the run that gave it. Figures are from commit
-`ba4e0d0` and later of this repository, and the runs are recorded in
+`4733457` and later of this repository, and the runs are recorded in
 `runs/`. Figures that rest on the SRAM's Liberty model are estimates until
 they are extracted from the routed block.
 
@@ -31,15 +31,16 @@ they are extracted from the routed block.
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments | bench `+test=accumulate` |
 | size | about 31,000 cells | 29,982 logic cells at the floorplan (`LANES` = 1) | P6 |
 | outline | 1.2:1 landscape at 53% | 1,678.56 x 1,398.60 um die, 53.03% | P6 |
-| setup, slow corner with OCV, 7.30 ns | met | -0.390 ns after the clock tree, placement parasitics, not routed | P9 |
-| hold, fast corner | met | +0.036 ns after the clock tree, placement parasitics | P9 |
-| routing on Metal1 to Metal5 | no overflow | global route after the tree: 0 overflow | P9 |
-| clock insertion delay | at most 2.7 ns | 1.71 to 2.26 ns at the slow corner, placement parasitics | P9, `make insertion-delay` |
+| setup, slow corner with OCV, 7.30 ns | met | -2.177 ns routed, extracted, before the ECO; -0.446 ns after the clock tree on placement parasitics | P10 |
+| hold, fast corner | met | -0.841 ns routed, extracted, before the ECO; +0.038 ns after the clock tree | P10 |
+| routing on Metal1 to Metal5 | no overflow, no violations | global route 0 overflow; detailed route 0 violations, 6 Metal4 spacing markers after the antenna rounds | P10 |
+| clock insertion delay | at most 2.7 ns | 1.67 to 2.21 ns at the slow corner, placement parasitics | P10, `make insertion-delay` |
 | scan chains | every flop, by domain | 8 chains, 4,012 flops, flush passes | `make ci` (`scan-flush`) |
 | static IR drop | 3% per rail | not run | |
 | coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci` |
 | mutants | 85% all, 70% control | 96.7% (29 of 30), 85% (17 of 20) | `make ci` |
-| DRC, LVS | clean | no GDS yet | |
+| antennas | none | 411 nets after the route, 0 after three rounds (691 diodes) | P10 |
+| DRC, LVS | clean | not run on a GDS yet | |
 
 Every open item is listed with its figure in `signoff/pending`. The design
 review and its cover are in `doc/design_review.rst`.
