@@ -99,6 +99,7 @@ global_route -start_incremental
 repair_timing -setup -sequence "sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.03
 detailed_placement
+restore_regions
 
 # Wires of every net that a new, resized or moved cell touches are routed
 # again
@@ -131,7 +132,6 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "nets touched by the repair: [dict size $touched]"
 
-restore_regions
 check_placement -verbose
 global_connect
 

@@ -92,3 +92,36 @@ without that move. These figures are about 1.7 ns worse than those of the
 clock tree stage, so the placement estimate is optimistic for the long bank
 nets, and the repair of the lane's inputs and the stage-3 sum is the next
 work.
+
+4 P10, the ECO stage
+====================
+
+The ECO stage lifts the channel regions, repairs setup with sizing, pin
+swaps, cloning and load splitting only, then hold with a 30 ps margin, and
+routes the touched nets again. On the extracted parasitics, setup repair
+took the worst slack from -2.177 ns to -0.394 ns (165 cells resized, 78 pin
+swaps), and hold repair took it from -0.841 ns to +0.030 ns with 332
+buffers. The first attempt stopped at DPL-0036, because the hold buffers on
+the channel registers' scan inputs could not enter the closed regions, which
+the stage now lifts as the antenna stage does.
+
+The incremental route of the 3,005 touched nets then stopped at the
+router's first pass with DRT-1010, for example:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1678.08, 703.5)
+                    end=(1662.72, 703.92), layer Metal3 on net report_data[42]
+
+The nets named are port and bank nets whose cells were resized or moved by
+the repair. The cause was not found in this run. The next attempt routes the
+whole block again after the repair, which costs about 12 minutes, instead of
+the incremental route. Until then there is no final database, GDS or
+sign-off run, and the figures of P10 are the flow's own.
+
+5 Not done
+==========
+
+No final database, GDS, extraction by sign-off, DRC, LVS, power or IR drop
+run exists yet. The routed layout picture ``route.png`` is of the antenna
+stage's database (6 router markers, timing before the ECO).

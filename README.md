@@ -9,12 +9,14 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Placed block, run P5](runs/place.png)
+![Routed block before the timing ECO, run P10](runs/route.png)
 
 The block is **not signed off**. The RTL, the testbench and the flow through
 scan stitching, the clock tree, global and detailed routing, antenna repair
-and a timing ECO on extracted parasitics are in place. Routed timing misses
-(run P10), the whole sign-off run has not passed, and the RTL is not frozen.
+and a timing ECO on extracted parasitics are written. The ECO's incremental
+route stopped (DRT-1010, run P10), so no final database, GDS or whole
+sign-off run exists yet, routed timing misses before the ECO, and the RTL is
+not frozen.
 
 ## Targets and results
 
