@@ -372,16 +372,16 @@ at one lane, the configuration that is built.
 +--------------------------------------------------+---------+
 | step                                             | cycles  |
 +==================================================+=========+
-| forward transform, 10 stages                     | 5,215   |
+| forward transform, 10 stages                     | 5,225   |
 +--------------------------------------------------+---------+
-| each bin: multiply pass, 9 inverse stages and    | 5,155   |
+| each bin: multiply pass, 9 inverse stages and    | 5,166   |
 | stage 10                                         |         |
 +--------------------------------------------------+---------+
-| 8 bins                                           | 41,240  |
+| 8 bins                                           | 41,328  |
 +--------------------------------------------------+---------+
 | peak search and report                           | 272     |
 +--------------------------------------------------+---------+
-| total                                            | 46,727  |
+| total                                            | 46,825  |
 +--------------------------------------------------+---------+
 
 The forward and per-bin figures are those of the engine's own cycle count,
@@ -540,8 +540,10 @@ the south edge.
 ``clk`` enters at the south edge just east of the column. A buffered trunk
 runs to the sink centroid and branches into a balanced tree with at most eight
 sinks a leaf. Clock gates sit at the first levels, one for each unit or
-register group. The eight SRAM clock pins are balanced with the registers.
-Insertion delay is at most 2.7 ns to every flop and SRAM clock pin.
+register group. Each gate is closed while its unit or group is idle, and the
+gates in the ``clk`` domain are open while that domain is held in reset. The
+eight SRAM clock pins are balanced with the registers. Insertion delay is at
+most 2.7 ns to every flop and SRAM clock pin.
 
 8 Test
 ======

@@ -44,13 +44,13 @@ module rishi_butterfly (
   // Mode pipeline
   // ==========================================================================
 
-  logic [3:0] multiply_stage;
+  logic [4:0] multiply_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_stage <= '0;
     end else begin
-      multiply_stage <= {multiply_stage[2:0], multiply};
+      multiply_stage <= {multiply_stage[3:0], multiply};
     end
   end
 
@@ -142,26 +142,47 @@ module rishi_butterfly (
   end
 
   // ==========================================================================
+  // Partial sums
+  // ==========================================================================
+
+  // The five-operand sum of each part took one 29-bit stage and missed the
+  // clock by 0.37 ns after routing. The high and low partial products are
+  // combined first, and shifted together in the next stage.
+  logic signed [23:0] high_real_3;
+  logic signed [24:0] low_real_3;
+  logic signed [23:0] high_imag_3;
+  logic signed [24:0] low_imag_3;
+  logic signed [15:0] even_real_3;
+  logic signed [15:0] even_imag_3;
+
+  always_ff @(posedge clk) begin
+    high_real_3 <= 24'(product_rr_high_2) - 24'(product_ii_high_2);
+    low_real_3  <= 25'(product_rr_low_2) - 25'(product_ii_low_2);
+    high_imag_3 <= 24'(product_ri_high_2) + 24'(product_ir_high_2);
+    low_imag_3  <= 25'(product_ri_low_2) + 25'(product_ir_low_2);
+    even_real_3 <= even_real_2;
+    even_imag_3 <= even_imag_2;
+  end
+
+  // ==========================================================================
   // Complex sum with rounding
   // ==========================================================================
 
   // Rounding, none in the multiply pass
   logic signed [28:0] rounding;
 
-  assign rounding = multiply_stage[2] ? 29'sd0 : 29'sd2048;
+  assign rounding = multiply_stage[3] ? 29'sd0 : 29'sd2048;
 
-  logic signed [28:0] total_real_3;
-  logic signed [28:0] total_imag_3;
-  logic signed [15:0] even_real_3;
-  logic signed [15:0] even_imag_3;
+  logic signed [28:0] total_real_4;
+  logic signed [28:0] total_imag_4;
+  logic signed [15:0] even_real_4;
+  logic signed [15:0] even_imag_4;
 
   always_ff @(posedge clk) begin
-    total_real_3 <= (29'(product_rr_high_2) <<< 6) + 29'(product_rr_low_2)
-                  - (29'(product_ii_high_2) <<< 6) - 29'(product_ii_low_2) + rounding;
-    total_imag_3 <= (29'(product_ri_high_2) <<< 6) + 29'(product_ri_low_2)
-                  + (29'(product_ir_high_2) <<< 6) + 29'(product_ir_low_2) + rounding;
-    even_real_3  <= even_real_2;
-    even_imag_3  <= even_imag_2;
+    total_real_4 <= (29'(high_real_3) <<< 6) + 29'(low_real_3) + rounding;
+    total_imag_4 <= (29'(high_imag_3) <<< 6) + 29'(low_imag_3) + rounding;
+    even_real_4  <= even_real_3;
+    even_imag_4  <= even_imag_3;
   end
 
   // ==========================================================================
@@ -171,14 +192,14 @@ module rishi_butterfly (
   logic signed [28:0] scaled_real;
   logic signed [28:0] scaled_imag;
 
-  assign scaled_real = multiply_stage[3] ? total_real_3 : (total_real_3 >>> 12);
-  assign scaled_imag = multiply_stage[3] ? total_imag_3 : (total_imag_3 >>> 12);
+  assign scaled_real = multiply_stage[4] ? total_real_4 : (total_real_4 >>> 12);
+  assign scaled_imag = multiply_stage[4] ? total_imag_4 : (total_imag_4 >>> 12);
 
   always_ff @(posedge clk) begin
     odd_real  <= saturate29(scaled_real);
     odd_imag  <= saturate29(scaled_imag);
-    even_real <= even_real_3;
-    even_imag <= even_imag_3;
+    even_real <= even_real_4;
+    even_imag <= even_imag_4;
   end
 
 endmodule
