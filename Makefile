@@ -46,9 +46,9 @@ SUM_stitch    = $(FLOW_DIR)/3_place.odb flow/setup.tcl flow/stitch.tcl constrain
 SUM_cts       = $(FLOW_DIR)/3_1_stitch.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/common.sdc
 SUM_grt       = $(FLOW_DIR)/4_cts.odb flow/setup.tcl flow/grt.tcl constraints/func.sdc constraints/common.sdc
 SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/route.tcl
-SUM_antenna   = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/antenna.tcl
-SUM_eco       = $(FLOW_DIR)/5_3_antenna.odb flow/setup.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
-SUM_finish    = $(FLOW_DIR)/5_4_eco.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
+SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
+SUM_antenna   = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/antenna.tcl
+SUM_finish    = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
 SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
 
 $(STAMPS)/floorplan.sum: $(FLOW_DIR)/1_synth.v
@@ -59,9 +59,9 @@ $(STAMPS)/stitch.sum:    $(FLOW_DIR)/3_place.odb
 $(STAMPS)/cts.sum:       $(FLOW_DIR)/3_1_stitch.odb
 $(STAMPS)/grt.sum:       $(FLOW_DIR)/4_cts.odb
 $(STAMPS)/route.sum:     $(FLOW_DIR)/5_1_grt.odb
-$(STAMPS)/antenna.sum:   $(FLOW_DIR)/5_2_route.odb
-$(STAMPS)/eco.sum:       $(FLOW_DIR)/5_3_antenna.odb
-$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_4_eco.odb
+$(STAMPS)/eco.sum:       $(FLOW_DIR)/5_2_route.odb
+$(STAMPS)/antenna.sum:   $(FLOW_DIR)/5_3_eco.odb
+$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_4_antenna.odb
 $(STAMPS)/views.sum:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/%.sum: FORCE
@@ -137,16 +137,16 @@ route: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-antenna: $(FLOW_DIR)/5_3_antenna.odb
+# Repair on extracted parasitics, then the whole block routed again
+eco: $(FLOW_DIR)/5_3_eco.odb
 
-$(FLOW_DIR)/5_3_antenna.odb: $(STAMPS)/antenna.sum
-	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/antenna.log
-
-# Timing repair on extracted parasitics, and the router on the changed nets
-eco: $(FLOW_DIR)/5_4_eco.odb
-
-$(FLOW_DIR)/5_4_eco.odb: $(STAMPS)/eco.sum
+$(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+antenna: $(FLOW_DIR)/5_4_antenna.odb
+
+$(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna.sum
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/antenna.log
 
 finish: $(FLOW_DIR)/6_final.odb
 

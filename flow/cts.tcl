@@ -125,6 +125,27 @@ foreach net [$block getNets] {
     }
     puts "clock net [$net getName]: [llength $loads] loads split into groups of eight"
 }
+
+# The tree's root stands near the sinks' centre, so the port's driving cell
+# (sg13g2_buf_4) drove 0.27 pF of wire to it, 0.37 to 0.41 ns of every
+# insertion delay (run P10, extracted). A sg13g2_buf_16 beside the pin now
+# drives that wire.
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+set entry      [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_entry_buffer]
+set entry_net  [odb::dbNet_create $block clk_entry]
+$entry_net setSigType CLOCK
+foreach pin [$port_net getITerms] {
+    $pin disconnect
+    $pin connect $entry_net
+}
+[$entry findITerm A] connect $port_net
+[$entry findITerm X] connect $entry_net
+set pin_box [$clock_port getBBox]
+set core    [$block getCoreArea]
+$entry setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
+$entry setPlacementStatus PLACED
+
 join_fences
 
 # Port budgets now count from the mean arrival of the built tree

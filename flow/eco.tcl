@@ -1,9 +1,10 @@
 # ============================================================================
-# eco.tcl  Timing repair on extracted parasitics of the routed block
+# eco.tcl  Repair on extracted parasitics and a new route
 # ============================================================================
 
 source flow/setup.tcl
-open_stage 5_3_antenna
+source flow/regions.tcl
+open_stage 5_2_route
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
@@ -15,147 +16,101 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Parasitics of the first route
 # ----------------------------------------------------------------------------
 # The kit's extraction rules hold one model, so both corners read the same
 # parasitics.
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $flow_dir/5_4_eco.spef
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+set spef $flow_dir/5_3_eco.spef
 
+proc read_extracted {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::spef
+    read_spef -corner slow $::spef
+    read_spef -corner fast $::spef
+}
+
+read_extracted
 set before_setup [sta::worst_slack -max -corner slow]
 set before_tns   [sta::total_negative_slack -max -corner slow]
 set before_hold  [sta::worst_slack -min -corner fast]
 puts [format "before: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $before_setup $before_tns $before_hold]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_electrical_before.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The channel regions are lifted while repair adds cells, because a hold
-# buffer on a read register's scan input lands inside one, and the legalizer
-# keeps every other cell out of a region, exclusive or inclusive (DPL-0036,
-# run P10). They are made again with their members and every new cell in
-# them, as in the antenna stage.
-proc lift_regions {} {
-    set ::lifted {}
-    foreach region [$::block getRegions] {
-        set group   [lindex [$region getGroups] 0]
-        set members [lmap inst [$group getInsts] {$inst getName}]
-        set boxes   [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-        lappend ::lifted [list [$region getName] [$region getRegionType] [$group getName] $boxes $members]
-        foreach name $members {
-            $group removeInst [$::block findInst $name]
-        }
-        odb::dbGroup_destroy $group
-        odb::dbRegion_destroy $region
-    }
-}
-
-proc restore_regions {} {
-    foreach entry $::lifted {
-        lassign $entry region_name type group_name boxes members
-        set region [odb::dbRegion_create $::block $region_name]
-        $region setRegionType $type
-        foreach box $boxes {
-            odb::dbBox_create $region {*}$box
-        }
-        set group [odb::dbGroup_create $region $group_name]
-        foreach name $members {
-            $group addInst [$::block findInst $name]
-        }
-        # A new cell across the channel's east end moves just out of it
-        set site [expr {round(0.48 * [$::block getDbUnitsPerMicron])}]
-        foreach inst [$::block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-            set cell [$inst getBBox]
-            foreach box $boxes {
-                lassign $box x0 y0 x1 y1
-                if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
-                if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1} {
-                    $group addInst $inst
-                } else {
-                    $inst setLocation [expr {($x1 + $site - 1) / $site * $site}] [$cell yMin]
-                }
-            }
-        }
-    }
-    detailed_placement
-}
-
+# The routed wires carry up to three times the capacitance that placement
+# estimated (run P10), so slew and capacitance are repaired again first.
+# UnbufferMove crashed in estimateSlewsAfterBufferRemoval on extracted
+# parasitics (signal 11, run P10), and BufferMove strung up to 40 buffers on
+# one path, so neither is used.
 lift_regions
-
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-# UnbufferMove crashed in estimateSlewsAfterBufferRemoval on the extracted
-# parasitics (signal 11, run P10), so the routed repair leaves it out too.
+repair_design
 repair_timing -setup -sequence "sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.03
-detailed_placement
+clear_column
 restore_regions
+check_placement -verbose
 
-# Wires of every net that a new, resized or moved cell touches are routed
-# again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $old_cells $name]
-        && [dict get $old_cells $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
+# ----------------------------------------------------------------------------
+# New route
+# ----------------------------------------------------------------------------
+# Rerouting only the changed nets stopped on wires that the router itself
+# could not read (DRT-1010, non-orthogonal wires on untouched nets, run
+# P10), so every signal wire is removed and the block is routed again.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-# The signal nets of the antenna stage's last router violations are routed
-# again too. That stage writes no router report when it adds no diode.
-set antenna_drc $flow_dir/reports/antenna_drc.rpt
-if {[file exists $antenna_drc]} {
-    set file [open $antenna_drc]
-    foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $name $net }
+global_connect
+
+# The repair's buffers crowd the channel mouths at the column's east edge,
+# where a few gcells kept an overflow of one (GRT-0116, run P11). The
+# detailed router is left to settle those, and the stage fails on any
+# violation that it leaves.
+set congestion_report $flow_dir/reports/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion
+set overflow 0
+if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    foreach {-> amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+        incr overflow $amount
     }
     close $file
 }
+puts "global route overflow after the repair: $overflow"
 
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-puts "nets touched by the repair: [dict size $touched]"
-
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------------
-# Detailed route of the changed nets
-# ----------------------------------------------------------------------------
 set drc_report $flow_dir/reports/eco_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
+if {![file exists $drc_report]} {
+    error "the router wrote no violation report ($drc_report)"
+}
 set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 
+if {$violations} {
+    error "$violations router violations after the repair, see $drc_report"
+}
+
+# Extraction rewrites every wire in the order of its connections, in a form
+# that the router then cannot read (DRT-1010, non-orthogonal wires at the
+# bank pins, runs P10 and P11). The database is therefore saved before the
+# parasitics of the report are extracted.
+save_stage 5_3_eco
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_extracted
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $flow_dir/reports/eco_timing.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 >> $flow_dir/reports/eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_electrical.rpt
 
 set summary [open $flow_dir/reports/eco.rpt w]
 puts $summary [format "%-24s %10.3f ns" "setup WNS before" $before_setup]
@@ -164,13 +119,8 @@ puts $summary [format "%-24s %10.3f ns" "hold WNS before" $before_hold]
 puts $summary [format "%-24s %10.3f ns" "setup WNS (slow)" [sta::worst_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
-puts $summary [format "%-24s %10d" "nets touched" [dict size $touched]]
+puts $summary [format "%-24s %10d" "GRT overflow" $overflow]
 puts $summary [format "%-24s %10d" "router violations" $violations]
+puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]
 close $summary
 puts [exec cat $flow_dir/reports/eco.rpt]
-
-if {$violations} {
-    error "$violations router violations after the repair, see $drc_report"
-}
-
-save_stage 5_4_eco

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
-open_stage 5_4_eco
+open_stage 5_4_antenna
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]

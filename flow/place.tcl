@@ -146,8 +146,11 @@ estimate_parasitics -placement
 repair_design
 settle_column
 
+# BufferMove strung 37 sg13g2_buf_1 in a row on one lane path once the
+# wire model carried the routed capacitance (run P12, -1.57 ns), as it did
+# after the tree (run P9). Long wires are buffered by repair_design above.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,clone,split"
 settle_column
 
 detailed_placement

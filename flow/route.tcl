@@ -7,7 +7,6 @@ open_stage 5_1_grt
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global routes"
@@ -36,15 +35,12 @@ close $file
 set violations [regexp -all -line {^\s*violation type:} $violation_text]
 
 set unrouted {}
-set wire_length 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
-        continue
     }
-    incr wire_length [$wire getLength]
 }
 
 # ----------------------------------------------------------------------------
@@ -54,7 +50,6 @@ set summary [open $flow_dir/reports/route.rpt w]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "unrouted nets" [llength $unrouted]]
 puts $summary [format "%-24s %10d" "antenna nets" [check_antennas -report_file $flow_dir/reports/route_antennas.rpt]]
-puts $summary [format "%-24s %10.0f um" "wire length" [expr {double($wire_length) / $dbu}]]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]
 close $summary
 puts [exec cat $flow_dir/reports/route.rpt]

@@ -43,6 +43,13 @@ read_liberty -corner fast [sram_liberty fast_1p32V_m55C]
 # Wire models and the cells that the platform keeps out of repair
 proc setup_design {} {
     source $::platform_dir/setRC.tcl
+
+    # Over 986 sampled nets of the routed block the extracted wire
+    # capacitance was 1.28 times the placement estimate, and 1.46 times on
+    # the 42 nets longer than 400 um, which set the timing (run P10). Both
+    # wire models take that factor.
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.53E-04
+    set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 2.11E-04
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
@@ -76,6 +83,18 @@ proc read_constraints {file} {
     # enable tree alone once it is buffered.
     unset_case_analysis [get_ports scan_en]
     set_input_delay 0.0 {*}[at_mean_arrival clk] [get_ports scan_en]
+
+    # scan_en is constant in func and changes only at the 40 ns shift clock,
+    # so the flow gives its paths five core periods (36.5 ns). Timed in one
+    # period, its paths through the bank enables read up to -2.0 ns and
+    # drew repair away from real paths (run P10).
+    set_multicycle_path 5 -setup -from [get_ports scan_en]
+    set_multicycle_path 4 -hold -from [get_ports scan_en]
+
+    # Setup repair does not add buffers, so repair_design buffers every long
+    # net. At the kit's 2.5 ns limit a lane input from a spectrum read
+    # register crossed 1.6 mm behind one sg13g2_inv_1 (2.3 ns slew, run P10).
+    set_max_transition 1.0 [current_design]
 }
 
 proc open_stage {name} {
