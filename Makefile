@@ -28,7 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco finish views early check-floorplan signoff \
-        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck macro-gap-drc \
+        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
         ci ci-steps ci-signoff clean-flow FORCE
 
 all: place
@@ -206,10 +206,13 @@ signoff: finish views
 xcheck:
 	bash tb/run_xcheck.sh
 
+gates:
+	bash tb/run_gates.sh
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := ci-signoff place early stitch check-floorplan scan-flush
+CI_STEPS := ci-signoff gates place early stitch check-floorplan scan-flush
 
 ci: $(CI_STEPS)
 

@@ -265,9 +265,12 @@ read meets a write of the previous stage.
 The capture bank has one port. The front end writes word ``k`` of the next
 block after sample ``4k + 3`` of that block. The first forward stage reads word
 ``k`` within ``4 (k mod 64) + (k >> 6) + 16`` cycles of the last write of the
-block, plus one cycle for every front end write that it meets. With samples at
-least 8 cycles apart, word 0 is rewritten no earlier than 32 cycles after the
-block's last write, so the engine always reads the old block. When a front end
+block, plus one cycle for every front end write that it meets. These are the
+read times of two lanes. With one lane the stage reads at half the rate, and
+its last read comes 511 cycles after the block's last write. With samples at
+least 8 cycles apart, word ``k`` is rewritten no earlier than ``32 (k + 1)``
+cycles after the block's last write, so at either lane count the engine reads
+the old block. When a front end
 write and an engine read fall in one cycle, the write is done and the read
 waits one cycle.
 

@@ -1,0 +1,56 @@
+#!/bin/bash
+# ============================================================================
+# run_gates.sh  Stream clock gate check of rishi_acq
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build/tb_gates}
+sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+log=$build/run.log
+mkdir -p "$build"
+
+if ! command -v verilator > /dev/null; then
+  echo "verilator not found"
+  echo "BENCH FAIL"
+  exit 1
+fi
+
+# The kit cells are not part of the RTL file list
+rm -f "$build/obj/sim"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps \
+  --top-module rishi_acq_gates_tb -j 4 --Mdir "$build/obj" -o sim \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  tb/clock_gate_model.v $(cat rtl/files.f) tb/rishi_acq_bench.sv tb/rishi_acq_gates_tb.sv \
+  > "$build/build.log" 2>&1
+if [ ! -x "$build/obj/sim" ]; then
+  grep -m 20 "%Error" "$build/build.log"
+  echo "BENCH FAIL"
+  exit 1
+fi
+
+# The gate check prints its verdict after the bench's own, so any BENCH FAIL
+# in the log fails the run
+status=0
+: > "$log"
+for plusargs in "+test=fast" "+test=resets +seed=1"; do
+  read -ra arguments <<< "$plusargs"
+  timeout 300 "$build/obj/sim" "${arguments[@]}" +period_ns=7.3 > "$build/last.log" 2>&1
+  code=$?
+  cat "$build/last.log" >> "$log"
+  result=$(grep -E "^BENCH (PASS|FAIL)" "$build/last.log" | tail -n 1)
+  printf '%-24s %s\n' "$plusargs" "${result:-no verdict (exit $code)}"
+  grep "^stream gate:" "$build/last.log"
+  if [ $code -ne 0 ] || ! grep -q "^BENCH PASS" "$build/last.log" ||
+     grep -q "BENCH FAIL\|%Error" "$build/last.log"; then
+    status=1
+  fi
+done
+
+if [ $status -eq 0 ]; then
+  echo "BENCH PASS"
+else
+  echo "BENCH FAIL"
+fi
+exit $status

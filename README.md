@@ -40,7 +40,7 @@ they are extracted from the routed block.
 | scan chains | every flop, by domain | 8 chains, 4,012 flops, flush passes | `make ci` (`scan-flush`) |
 | static IR drop | 3% per rail | not run | |
 | coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci` |
-| mutants | 85% all, 70% control | 96.7% (29 of 30), 85% (17 of 20) | `make ci` |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, two equal at the ports | `make ci` |
 | antennas | none | 411 nets after the route, 0 after three rounds (691 diodes) | P10 |
 | DRC, LVS | clean | not run on a GDS yet | |
 
@@ -73,7 +73,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 checks on the sources (`signoff run signoff/rishi_acq.toml --only
-lock,design,bench,coverage,mutants`), synthesis and the flow through global
+lock,design,bench,coverage,mutants`), the stream clock gate check
+(`make gates`), synthesis and the flow through global
 placement with a trial global route, `signoff run --early` on the placed
 database, scan stitching, the floorplan and scan check, and the scan flush.
 It takes about 15 minutes on 8 threads.
@@ -91,3 +92,4 @@ It takes about 15 minutes on 8 threads.
 | `make signoff` | the whole flow to GDS and views, `signoff run`, then the block's own checks |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
+| `make gates` | the bench with a check on the accumulate unit's stream clock gate |
