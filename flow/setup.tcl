@@ -91,10 +91,13 @@ proc read_constraints {file} {
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold -from [get_ports scan_en]
 
-    # Setup repair does not add buffers, so repair_design buffers every long
-    # net. At the kit's 2.5 ns limit a lane input from a spectrum read
+    # Setup repair does not add buffers, so repair_design buffers the long
+    # nets. At the kit's 2.5 ns limit a lane input from a spectrum read
     # register crossed 1.6 mm behind one sg13g2_inv_1 (2.3 ns slew, run P10).
-    set_max_transition 1.0 [current_design]
+    # At 1.0 ns placement repair added 6,644 buffers, 1,258 of them over the
+    # macros, which then stood at the column's edge and overflowed the global
+    # route there (run P13).
+    set_max_transition 1.5 [current_design]
 }
 
 proc open_stage {name} {
