@@ -1,5 +1,5 @@
 # ============================================================================
-# regions.tcl  Channel regions lifted and restored around a repair
+# regions.tcl  Channel regions and router markers around a repair
 # ============================================================================
 
 # The legalizer keeps every cell that is not a group member out of a region,
@@ -88,4 +88,40 @@ proc restore_regions {} {
         }
     }
     detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+# Markers that a route leaves are cleared by removing the wires of their
+# signal nets and routing those again, at most twice. A short of a write
+# mask to VDD beside a bank pin stayed through 64 passes (run P14).
+proc count_markers {report} {
+    if {![file exists $report]} { error "the router wrote no violation report ($report)" }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+proc clear_markers {report router_options} {
+    set markers [count_markers $report]
+    for {set round 0} {$markers && $round < 2} {incr round} {
+        set file [open $report]
+        set text [read $file]
+        close $file
+        set nets {}
+        foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$::block findNet [string map {\\ ""} $name]]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            lappend nets [$net getName]
+        }
+        puts "router markers: $markers, nets routed again: [lsort -unique $nets]"
+        if {![llength $nets]} break
+        file delete -force $report
+        detailed_route {*}$router_options
+        set markers [count_markers $report]
+    }
+    return $markers
 }

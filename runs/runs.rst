@@ -60,9 +60,22 @@ trial global route's total (GRT-0096).
 |      |       | antenna| detailed route,|         |          |         |          |            |
 |      |       | rounds | antennas       |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P11  | 1     | ECO,   | repair on      | -2.254  | -36.7    | -0.302  | 0        | not kept   |
+|      |       | routed | extracted      |         |          |         |          |            |
+|      |       | again  | parasitics,    |         |          |         |          |            |
+|      |       |        | whole new route|         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P12  | 1     | clock  | wire models    | -1.050  | -40.0    | +0.039  | not run  | 609,940    |
+|      |       | tree   | x1.46, 1.0 ns  |         |          |         |          | (placed)   |
+|      |       |        | transitions,   |         |          |         |          |            |
+|      |       |        | clock entry    |         |          |         |          |            |
+|      |       |        | buffer         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
-to P9 in ``2026-12-23_channels.rst``, and P10 in ``2026-12-23_routing.rst``.
+to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
+P11 and P12 in ``2026-12-24_eco.rst``. P11's timing is extracted after its
+new route, and its antenna stage stopped (DRT-1010).
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree
