@@ -112,7 +112,8 @@ proc clear_markers {report router_options} {
         close $file
         set nets {}
         foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-            set net [$::block findNet [string map {\\ ""} $name]]
+            set net [$::block findNet $name]
+            if {$net eq "NULL"} { set net [$::block findNet [string map {\\ ""} $name]] }
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             lappend nets [$net getName]
