@@ -375,16 +375,16 @@ at one lane, the configuration that is built.
 +--------------------------------------------------+---------+
 | step                                             | cycles  |
 +==================================================+=========+
-| forward transform, 10 stages                     | 5,225   |
+| forward transform, 10 stages                     | 5,235   |
 +--------------------------------------------------+---------+
-| each bin: multiply pass, 9 inverse stages and    | 5,166   |
+| each bin: multiply pass, 9 inverse stages and    | 5,177   |
 | stage 10                                         |         |
 +--------------------------------------------------+---------+
-| 8 bins                                           | 41,328  |
+| 8 bins                                           | 41,416  |
 +--------------------------------------------------+---------+
 | peak search and report                           | 272     |
 +--------------------------------------------------+---------+
-| total                                            | 46,825  |
+| total                                            | 46,923  |
 +--------------------------------------------------+---------+
 
 The forward and per-bin figures are those of the engine's own cycle count,

@@ -19,9 +19,15 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Parasitics of the first route
 # ----------------------------------------------------------------------------
 # The kit's extraction rules hold one model, so both corners read the same
-# parasitics.
+# parasitics. Those of the first route come from a session of their own,
+# because extraction rewrites the wires that the router later keeps.
 define_process_corner -ext_model_index 0 nominal
 set spef $flow_dir/5_3_eco.spef
+
+exec env EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
 proc read_extracted {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -30,7 +36,6 @@ proc read_extracted {} {
     read_spef -corner fast $::spef
 }
 
-read_extracted
 set before_setup [sta::worst_slack -max -corner slow]
 set before_tns   [sta::total_negative_slack -max -corner slow]
 set before_hold  [sta::worst_slack -min -corner fast]
@@ -45,10 +50,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 # UnbufferMove crashed in estimateSlewsAfterBufferRemoval on extracted
 # parasitics (signal 11, run P10), and BufferMove strung up to 40 buffers on
 # one path, so neither is used.
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
 lift_regions
 repair_design
 repair_timing -setup -sequence "sizeup,swap,clone,split"
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 clear_column
 restore_regions
 check_placement -verbose
@@ -56,14 +66,34 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # New route
 # ----------------------------------------------------------------------------
-# Rerouting only the changed nets stopped on wires that the router itself
-# could not read (DRT-1010, non-orthogonal wires on untouched nets, run
-# P10), so every signal wire is removed and the block is routed again.
+# Every signal wire is removed and the block is routed again, because the
+# router can rework a changed net only with its neighbours. The clock nets
+# keep their wires, which repair does not touch. Routed anew in run P14,
+# they moved hold by up to 0.28 ns (+0.030 to -0.255 ns).
+# A clock net is routed again where legalization moved one of its cells.
+proc cell_moved {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::old_cells $name] || [dict get $::old_cells $name]
+                  ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
+}
+set kept_clock_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+        set moved 0
+        foreach pin [$net getITerms] {
+            if {[cell_moved [$pin getInst]]} { set moved 1; break }
+        }
+        if {!$moved} {
+            incr kept_clock_nets
+            continue
+        }
+    }
+    odb::dbWire_destroy $wire
 }
+puts "clock nets that keep their wires: $kept_clock_nets"
 global_connect
 
 # The repair's buffers crowd the channel mouths at the column's east edge,

@@ -544,9 +544,9 @@ module rishi_engine #(
   // Lane tags
   // ==========================================================================
 
-  logic [5:0]      lane_valid;
-  logic [5:0][9:0] lane_index;
-  logic [5:0]      lane_half;
+  logic [6:0]      lane_valid;
+  logic [6:0][9:0] lane_index;
+  logic [6:0]      lane_half;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -556,9 +556,9 @@ module rishi_engine #(
     end else if (abort) begin
       lane_valid <= '0;
     end else begin
-      lane_valid <= {lane_valid[4:0], stage_valid};
-      lane_index <= {lane_index[4:0], stage_index};
-      lane_half  <= {lane_half[4:0], operand_half};
+      lane_valid <= {lane_valid[5:0], stage_valid};
+      lane_index <= {lane_index[5:0], stage_index};
+      lane_half  <= {lane_half[5:0], operand_half};
     end
   end
 
@@ -570,9 +570,9 @@ module rishi_engine #(
   logic [9:0] write_index;
   logic       write_half;
 
-  assign write_valid = lane_valid[5];
-  assign write_index = lane_index[5];
-  assign write_half  = lane_half[5];
+  assign write_valid = lane_valid[6];
+  assign write_index = lane_index[6];
+  assign write_half  = lane_half[6];
 
   logic [63:0] even_word;
   logic [63:0] odd_word;

@@ -143,3 +143,12 @@ input_ns  = [0.0, 10.0]
 name      = "presetn"
 modes     = ["shift"]
 input_ns  = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
+          "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "the sample word carries I in bits 11:0 and Q in bits 27:16; bits 15:12 and 31:28 are unused by the stream format"

@@ -28,7 +28,7 @@ they are extracted from the routed block.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, 1,024-sample block | below 53,000 cycles | 46,707 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
+| throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
 | results against the model | bit-exact | bit-exact in all twelve bench runs | `make ci` |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments | bench `+test=accumulate` |
 | size | about 31,000 cells | 29,982 logic cells at the floorplan (`LANES` = 1) | P6 |
