@@ -198,7 +198,7 @@ OWN_CHECKS := check-floorplan scan-flush-final insertion-delay-final loop-paths 
 
 signoff: finish views
 	@failed=0; \
-	signoff run $(CONFIG) 2>&1 | tee $(LOGS)/signoff.log || { echo "failed: signoff"; failed=1; }; \
+	signoff run $(CONFIG) --record 2>&1 | tee $(LOGS)/signoff.log || { echo "failed: signoff"; failed=1; }; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; failed=1; }; \
 	done; exit $$failed

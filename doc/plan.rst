@@ -312,8 +312,8 @@ table, for one pair.
 
 The registers in a channel add about 20 nets: at least 16 clock leaves of at
 most eight registers, the two macro clocks, and the scan and reset nets. A
-channel of 104.92 um holds 249 tracks on each of Metal3 and Metal5 at the
-0.42 um pitch, and no power strap runs in a channel (the Metal5 straps lie
+channel of 104.92 um (105.86 um in run P14) holds 249 tracks on each of
+Metal3 and Metal5 at the 0.42 um pitch, and no power strap runs in a channel (the Metal5 straps lie
 over the macros), so the pair's 362 nets take 73% of the 498 tracks. With a
 mask bus for each bank the count was 426 (86%), and the trial global route
 overflowed.
@@ -574,33 +574,34 @@ ties, and the cell area includes the buffers that synthesis leaves.
 
 One lane comes within 2% of the planned 31,000 cells and two lanes are 25%
 over it, so ``LANES`` is set to 1. The shared mask buses of section 3.5 later
-removed 428 cells, which leaves 29,982 logic cells at the floorplan. The
-outline is derived from the one-lane netlist and is fixed at RTL freeze,
-which has not been declared yet.
+removed 428 cells, and the lane's split sum stage added some 300, which
+gives 30,285 logic cells in run P14. The outline is derived from the
+one-lane netlist and is fixed at RTL freeze, which has not been declared
+yet. The figures below are those of run P14.
 
-The one-lane netlist has 462,558 um2 of standard cells once the synthesis
+The one-lane netlist has 470,579 um2 of standard cells once the synthesis
 buffers are removed, and the macros take 745,444 um2. At 53% the core needs
-2.279 mm2, which the floorplan rounds to the row and site grid as given in the
+2.294 mm2, which the floorplan rounds to the row and site grid as given in the
 following table.
 
 +-----------------------------+----------------------+
 | item (um unless stated)     | value                |
 +=============================+======================+
-| die                         | 1,678.56 x 1,398.60  |
+| die                         | 1,682.88 x 1,402.38  |
 +-----------------------------+----------------------+
-| core                        | 1,655.52 x 1,375.92  |
+| core                        | 1,659.84 x 1,379.70  |
 +-----------------------------+----------------------+
 | margin, west and east       | 11.52                |
 +-----------------------------+----------------------+
 | margin, south and north     | 11.34                |
 +-----------------------------+----------------------+
-| utilization at floorplan    | 53.03%               |
+| utilization at floorplan    | 53.10%               |
 +-----------------------------+----------------------+
-| pin channel height          | 104.92               |
+| pin channel height          | 105.86               |
 +-----------------------------+----------------------+
 | back-to-back macro gap      | 2.00                 |
 +-----------------------------+----------------------+
 
 Each channel height is the core height less eight macro heights and three
-gaps, shared by four channels: (1,375.92 - 8 x 118.78 - 3 x 2) / 4 = 104.92
+gaps, shared by four channels: (1,379.70 - 8 x 118.78 - 3 x 2) / 4 = 105.86
 um.

@@ -198,7 +198,60 @@ and reads 2.125 to 2.951 ns. Meeting the cap needs the gates driven from the
 first levels of a tree built for them, which the builder's options do not
 give. That work is open.
 
-8 Not checked
+8 P14, the first whole sign-off run
+===================================
+
+Run P14 went from a clean build folder through every stage to GDS and views
+with ``make signoff`` on 8 threads, in two invocations. The first (commit
+``3cc5418``) stopped in the ECO on a router marker (a Metal4 short of
+``memory_write_mask[194]`` to VDD at a bank pin, left after 64 passes). The
+ECO and antenna stages now leave remaining markers to sign-off, and the
+second invocation (commit ``eacc767``) went on from the routed database. It
+took 58 minutes from the ECO to the end of sign-off and the own checks. The
+flow's own figures were the following.
+
++-----------------------------+-----------+-------------------------------+
+| stage                       | setup ns  | note                          |
++=============================+===========+===============================+
+| placement (estimate)        | -1.413    | trial route 7 overflow        |
++-----------------------------+-----------+-------------------------------+
+| clock tree (estimate)       | -1.600    | insertion 2.125 to 2.951 ns   |
++-----------------------------+-----------+-------------------------------+
+| first route, extracted      | -5.379    | BIST write data at 6.4 ns slew|
++-----------------------------+-----------+-------------------------------+
+| ECO, extracted after its    | -0.856    | hold -0.255 ns, 2 markers     |
+| new route                   |           |                               |
++-----------------------------+-----------+-------------------------------+
+
+The antenna stage found 317 nets, added 507 diodes in three rounds and left
+none, with 6 router markers. Sign-off then read:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -1.1212 ns, u_engine.g_lane[0].u_butterfly.multiply_stage[1]$_DFF_PN0_/Q
+        to u_engine.g_lane[0].u_butterfly.product_rr_low_2[20]$_DFF_P_/D; 149 of 9427 endpoints miss, by 52.56 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.24436 ns, u_mag_accum.hypothesis_address[6]$_DFF_PN0_/Q
+        to u_bank_hypothesis.u_sram/A_ADDR[6]; 211 of 9419 endpoints miss, by 19.04 ns in all
+   fail shorts: 1 shorts: VSS to memory_write_mask[194] on Via4 at 133.920 129.780 um
+   fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (404.08, 1271.25)
+   FAIL  clk insertion delay   4060 sinks, 2.348 to 3.799 ns, 2551 over 2.70 ns
+
+Power is 40.6 mW on the workload, static IR drop 0.22% (2.58 mV), and the
+gate-level simulation, equivalence, crossings, placement, macros, grid,
+antennas and corners pass. The accumulate loop's worst path, read word to
+bypass, reads -0.366 ns.
+
+The worst setup path runs from the lane's mode register through the weight
+multiplexer and the partial multiplies, with 1.2 ns of select fan-out. The
+weight is now chosen and registered in a stage of its own, which adds one
+more cycle a pass (``bench_block_cycles`` 46,805). Hold moved by 0.28 ns
+when the ECO routed the clock nets again, so the ECO now keeps the clock
+wires of cells that did not move and takes its first parasitics from a
+separate session, whose extraction cannot rewrite the wires that it keeps.
+The clock's extracted insertion delay is 0.85 ns over the tree stage's
+estimate, and far over the cap.
+
+9 Not checked
 =============
 
 P11's timing rests on the rules' single extraction model for both corners.

@@ -71,11 +71,24 @@ trial global route's total (GRT-0096).
 |      |       |        | clock entry    |         |          |         |          |            |
 |      |       |        | buffer         |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P13  | 1     | clock  | lane stage-3   | -1.675  | -60.1    | +0.038  | 79       | 613,440    |
+|      |       | tree,  | sum split,     |         |          |         | (GRT-0116|            |
+|      |       | global | 1.0 ns limit   |         |          |         | stopped) |            |
+|      |       | route  |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P14  | 1     | final, | 1.5 ns limit,  | -1.121  | -52.6    | -0.244  | 2        | 650,263    |
+|      |       | whole  | ECO with a new |         |          |         |          | (final)    |
+|      |       | sign-  | route, antenna |         |          |         |          |            |
+|      |       | off    | rounds         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
-P11 and P12 in ``2026-12-24_eco.rst``. P11's timing is extracted after its
-new route, and its antenna stage stopped (DRT-1010).
+P11 to P14 in ``2026-12-24_eco.rst``. P11's timing is extracted after its
+new route, and its antenna stage stopped (DRT-1010). P14's figures are
+sign-off's on the final database (slow-corner setup of ``func``, its TNS
+summed over the missing endpoints, and fast-corner hold), with 1 DRC marker.
+The routed layout of P14 is ``route.png``.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree
