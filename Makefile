@@ -45,7 +45,7 @@ SUM_place     = $(FLOW_DIR)/2_3_pdn.odb flow/setup.tcl flow/place.tcl constraint
 SUM_stitch    = $(FLOW_DIR)/3_place.odb flow/setup.tcl flow/stitch.tcl constraints/func.sdc constraints/common.sdc
 SUM_cts       = $(FLOW_DIR)/3_1_stitch.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/common.sdc
 SUM_grt       = $(FLOW_DIR)/4_cts.odb flow/setup.tcl flow/grt.tcl constraints/func.sdc constraints/common.sdc
-SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/route.tcl
+SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/regions.tcl flow/route.tcl
 SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_antenna   = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/antenna.tcl
 SUM_finish    = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
@@ -204,10 +204,10 @@ signoff: finish views
 	done; exit $$failed
 
 xcheck:
-	bash tb/run_xcheck.sh
+	PDK_ROOT=$(PDK_ROOT) bash tb/run_xcheck.sh
 
 gates:
-	bash tb/run_gates.sh
+	PDK_ROOT=$(PDK_ROOT) bash tb/run_gates.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration
