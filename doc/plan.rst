@@ -312,7 +312,7 @@ table, for one pair.
 
 The registers in a channel add about 20 nets: at least 16 clock leaves of at
 most eight registers, the two macro clocks, and the scan and reset nets. A
-channel of 104.92 um (105.86 um in run P14) holds 249 tracks on each of
+channel of 104.92 um (106.81 um in run P15) holds 249 tracks on each of
 Metal3 and Metal5 at the 0.42 um pitch, and no power strap runs in a channel (the Metal5 straps lie
 over the macros), so the pair's 362 nets take 73% of the 498 tracks. With a
 mask bus for each bank the count was 426 (86%), and the trial global route
@@ -574,34 +574,34 @@ ties, and the cell area includes the buffers that synthesis leaves.
 
 One lane comes within 2% of the planned 31,000 cells and two lanes are 25%
 over it, so ``LANES`` is set to 1. The shared mask buses of section 3.5 later
-removed 428 cells, and the lane's split sum stage added some 300, which
-gives 30,285 logic cells in run P14. The outline is derived from the
-one-lane netlist and is fixed at RTL freeze, which has not been declared
-yet. The figures below are those of run P14.
+removed 428 cells, and the lane's split sum and weight stages added some
+450, which gives 30,429 logic cells in run P15. The outline is derived from
+the one-lane netlist and is fixed at RTL freeze, which has not been declared
+yet. The figures below are those of run P15.
 
-The one-lane netlist has 470,579 um2 of standard cells once the synthesis
+The one-lane netlist has 476,694 um2 of standard cells once the synthesis
 buffers are removed, and the macros take 745,444 um2. At 53% the core needs
-2.294 mm2, which the floorplan rounds to the row and site grid as given in the
+2.306 mm2, which the floorplan rounds to the row and site grid as given in the
 following table.
 
 +-----------------------------+----------------------+
 | item (um unless stated)     | value                |
 +=============================+======================+
-| die                         | 1,682.88 x 1,402.38  |
+| die                         | 1,687.20 x 1,406.16  |
 +-----------------------------+----------------------+
-| core                        | 1,659.84 x 1,379.70  |
+| core                        | 1,664.16 x 1,383.48  |
 +-----------------------------+----------------------+
 | margin, west and east       | 11.52                |
 +-----------------------------+----------------------+
 | margin, south and north     | 11.34                |
 +-----------------------------+----------------------+
-| utilization at floorplan    | 53.10%               |
+| utilization at floorplan    | 53.08%               |
 +-----------------------------+----------------------+
-| pin channel height          | 105.86               |
+| pin channel height          | 106.81               |
 +-----------------------------+----------------------+
 | back-to-back macro gap      | 2.00                 |
 +-----------------------------+----------------------+
 
 Each channel height is the core height less eight macro heights and three
-gaps, shared by four channels: (1,379.70 - 8 x 118.78 - 3 x 2) / 4 = 105.86
+gaps, shared by four channels: (1,383.48 - 8 x 118.78 - 3 x 2) / 4 = 106.81
 um.

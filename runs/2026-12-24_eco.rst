@@ -251,8 +251,52 @@ separate session, whose extraction cannot rewrite the wires that it keeps.
 The clock's extracted insertion delay is 0.85 ns over the tree stage's
 estimate, and far over the cap.
 
-9 Not checked
-=============
+9 P15, the weight stage
+=======================
+
+Run P15 rebuilt the block from an empty folder with the lane's weight
+registered in a stage of its own and with the ECO keeping the clock wires of
+cells that did not move. ``make signoff`` ran in two invocations, 35 and 89
+minutes on 8 threads. The first (commit ``61c5533``) stopped in the route
+stage on two shorts of ``net785`` to VSS at a bank pin (348.13, 129.64 um),
+which two rounds of routing the net again did not clear. The route stage now
+leaves such markers to the ECO's new route, and the second invocation
+(commit ``69bfc48``) went on from there.
+
+::
+
+   before: setup -2.276 ns, TNS -9.287 ns, hold -0.422 ns
+   setup WNS (slow)             -1.526 ns
+   hold WNS (fast)              -0.138 ns
+   clock nets that keep their wires: 893
+   router violations                 0
+
+The antenna stage found 405 nets and added 775 diodes in three rounds, with
+no antenna net and no router marker left. Sign-off then read:
+
+::
+
+   SIGNOFF FAIL rishi_acq (not signed off): 23 passed; failed: routing, drc, lvs, record;
+       open: slack, clocks, electrical
+   fail setup/func/slow_1p08V_125C: -2.2915 ns, u_bist.port_din[63]$_DFF_P_/Q to
+        u_bank_data_a0.u_sram/A_DIN[63]; 88 of 9633 endpoints miss, by 37.27 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.25326 ns, u_engine.data_b1_write_data[47]$_DFFE_PN0P_/Q to
+        u_bank_data_b1.u_sram/A_DIN[47]; 81 of 9625 endpoints miss, by 4.732 ns in all
+   FAIL  clk insertion delay   4163 sinks, 1.985 to 2.920 ns, 4 over 2.70 ns
+
+Routing, DRC and LVS failed only because their open items were still
+listed while nothing failed under them, and the record item because
+``runs/signoff.csv`` had not been committed. The lane no longer appears among
+the worst paths. The worst setup path is now the BIST write data, one
+register that drives the ``A_DIN`` pins of all eight banks, 1.06 to 1.74 ns of
+slew at the pins, and it calls for a register at each channel mouth. The
+worst hold paths are the data banks' own write data. The clock's latest
+sink arrives at 2.92 ns, against 3.80 ns in P14, with a tree that the
+builder made differently from the same settings. Power is 40.6 mW and the
+static IR drop 0.11%.
+
+10 Not checked
+==============
 
 P11's timing rests on the rules' single extraction model for both corners.
 P12 was not routed, so its clock figures are estimates from placement

@@ -81,6 +81,11 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | route, antenna |         |          |         |          |            |
 |      |       | off    | rounds         |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P15  | 1     | final, | weight stage,  | -2.292  | -37.3    | -0.253  | 34       | 667,188    |
+|      |       | whole  | ECO keeps the  |         |          |         |          | (final)    |
+|      |       | sign-  | clock wires    |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -88,7 +93,9 @@ P11 to P14 in ``2026-12-24_eco.rst``. P11's timing is extracted after its
 new route, and its antenna stage stopped (DRT-1010). P14's figures are
 sign-off's on the final database (slow-corner setup of ``func``, its TNS
 summed over the missing endpoints, and fast-corner hold), with 1 DRC marker.
-The routed layout of P14 is ``route.png``.
+P15's are of the same kind, with no DRC marker. The routed layout of P15 is
+``route.png``, and ``signoff.csv`` holds the figures that its sign-off run
+recorded.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree
