@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/regions.tcl
+source flow/sram_clock.tcl
 open_stage 5_2_route
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -18,23 +19,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 # ----------------------------------------------------------------------------
 # Parasitics of the first route
 # ----------------------------------------------------------------------------
-# The kit's extraction rules hold one model, so both corners read the same
-# parasitics. Those of the first route come from a session of their own,
+# The parasitics of the first route come from a session of their own,
 # because extraction rewrites the wires that the router later keeps.
-define_process_corner -ext_model_index 0 nominal
 set spef $flow_dir/5_3_eco.spef
-
 exec env EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract.tcl >@ stdout 2>@ stderr
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-proc read_extracted {} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::spef
-    read_spef -corner slow $::spef
-    read_spef -corner fast $::spef
-}
+read_corner_parasitics $spef
 
 set before_setup [sta::worst_slack -max -corner slow]
 set before_tns   [sta::total_negative_slack -max -corner slow]
@@ -54,6 +44,8 @@ set old_cells [dict create]
 foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+set trimmed [trim_sram_clocks]
 
 lift_regions
 repair_design
@@ -134,7 +126,10 @@ save_stage 5_3_eco
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-read_extracted
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_corner_parasitics $spef
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $flow_dir/reports/eco_timing.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 >> $flow_dir/reports/eco_timing.rpt
@@ -147,6 +142,7 @@ puts $summary [format "%-24s %10.3f ns" "hold WNS before" $before_hold]
 puts $summary [format "%-24s %10.3f ns" "setup WNS (slow)" [sta::worst_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
+puts $summary [format "%-24s %10d" "SRAM clock buffers out" [llength $trimmed]]
 puts $summary [format "%-24s %10d" "GRT overflow" $overflow]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]

@@ -48,8 +48,12 @@ proc setup_design {} {
     # capacitance was 1.28 times the placement estimate, and 1.46 times on
     # the 42 nets longer than 400 um, which set the timing (run P10). Both
     # wire models take that factor.
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.53E-04
-    set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 2.11E-04
+    # Sign-off then scales the extracted capacitance by 1.12 at the slow
+    # corner and by 0.88 at the fast one, so the models do too.
+    set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
+    set_wire_rc -corner slow -clock  -resistance 2.48603E-03 -capacitance 2.363E-04
+    set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
+    set_wire_rc -corner fast -clock  -resistance 2.48603E-03 -capacitance 1.857E-04
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
@@ -98,6 +102,27 @@ proc read_constraints {file} {
     # macros, which then stood at the column's edge and overflowed the global
     # route there (run P13).
     set_max_transition 1.5 [current_design]
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# Sign-off reads the nominal extraction with its capacitance unit set to
+# 1.12 pF at the slow corner and 0.88 pF at the fast one. The flow reads its
+# own extraction the same way. Nets that repair changes then get placement
+# estimates, since with no estimate source they would count pin loads only
+# (EST-0027). A hold buffer so placed drove 0.50 pF at a 2.6 ns slew and
+# cost 2.3 ns of setup on the BIST write data (run P15).
+proc read_corner_parasitics {spef} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled [file rootname $spef]_$corner.spef
+        exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+        if {[catch {exec grep -m1 -c "^\\*C_UNIT $scale PF\$" $scaled}]} {
+            error "$spef has no capacitance unit of 1 PF to scale"
+        }
+        read_spef -corner $corner $scaled
+    }
+    est::set_parasitics_src placement
 }
 
 proc open_stage {name} {

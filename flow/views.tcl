@@ -38,14 +38,22 @@ set design [$block getName]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The platform's rules hold a single model, so both corners are extracted
-# with the same nominal wires.
+# The platform's rules hold a single nominal model. As in sign-off, the
+# capacitance unit of its extraction is then set to 1.12 pF at the slow
+# corner and 0.88 pF at the fast one (the kit's max and min RC).
 set rules $platform_dir/rcx_patterns.rules
 if {![file exists $rules]} { error "extraction rules $rules are missing" }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-set spef $flow_dir/6_final_$corner.spef
-write_spef $spef
+set nominal $flow_dir/6_final_nominal.spef
+write_spef $nominal
+set scale [dict get {slow 1.12 fast 0.88} $corner]
+set spef  $flow_dir/6_final_$corner.spef
+exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $spef
+if {[catch {exec grep -m1 -c "^\\*C_UNIT $scale PF\$" $spef}]} {
+    error "$nominal has no capacitance unit of 1 PF to scale"
+}
+file delete $nominal
 read_spef -corner $corner $spef
 
 # ----------------------------------------------------------------------------

@@ -44,8 +44,6 @@ module rishi_bist (
   logic        port_wen;
   logic        port_ren;
   logic [7:0]  port_addr;
-  logic [63:0] port_din;
-  logic [63:0] port_bm;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,8 +78,6 @@ module rishi_bist (
 
   always_ff @(posedge port_clk) begin
     port_addr <= bist_addr;
-    port_din  <= bist_din;
-    port_bm   <= bist_bm;
   end
 
   // ==========================================================================
@@ -115,13 +111,25 @@ module rishi_bist (
 
     assign memory_write[bank]                  = bank_select[bank] ? port_wen  : functional_write[bank];
     assign memory_address[8*bank +: 8]         = bank_select[bank] ? port_addr : functional_address[8*bank +: 8];
-    assign memory_write_data[64*bank +: 64]    = bank_select[bank] ? port_din  : functional_write_data[64*bank +: 64];
   end
 
-  // Both banks of a face-to-face pair share one mask bus. Only the selected
-  // bank is enabled, so the other ignores the mask.
+  // Each face-to-face pair registers its own copy of the write data and mask
+  // at its channel mouth. From one register the data crossed the column to
+  // all eight banks, and its hold buffers drove the whole net (setup
+  // -2.29 ns, run P15). The pair modules are kept whole in synthesis, so
+  // that the copies are not merged.
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-    assign memory_write_mask[64*pair +: 64] = pair_select[pair] ? port_bm : functional_write_mask[64*pair +: 64];
+    rishi_bist_pair u_pair (
+      .port_clk              (port_clk),
+      .bist_din              (bist_din),
+      .bist_bm               (bist_bm),
+      .bank_select           (bank_select[2*pair +: 2]),
+      .pair_select           (pair_select[pair]),
+      .functional_write_data (functional_write_data[128*pair +: 128]),
+      .functional_write_mask (functional_write_mask[64*pair +: 64]),
+      .memory_write_data     (memory_write_data[128*pair +: 128]),
+      .memory_write_mask     (memory_write_mask[64*pair +: 64])
+    );
   end
 
   // ==========================================================================

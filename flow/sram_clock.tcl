@@ -1,0 +1,110 @@
+# ============================================================================
+# sram_clock.tcl  Delay buffers taken out of the SRAM clock branches
+# ============================================================================
+
+# The tree builder pads the SRAM clock pins with chains of sg13g2_buf_16 to
+# match the deepest gated register tree. Placement estimates put the pins at
+# 2.22 ns, but their chains cross the column, and extracted they reached
+# 2.92 ns against the 2.7 ns limit (run P15). An early SRAM clock also gives
+# the read paths and the write data hold more room, at the cost of write
+# setup, which has over 1 ns to spare. Delay buffers whose sinks are all
+# such pins are therefore removed until no bank clock is later than the
+# mean arrival of the clk registers. The hypothesis bank keeps its clock,
+# because the accumulate loop ends at its write port.
+
+proc clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} { error "no clock arrival at [get_full_name $pin]" }
+    return [expr {[$path arrival] * 1e9}]
+}
+
+proc output_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { return [$pin getNet] }
+    }
+    return "NULL"
+}
+
+# SRAM clock pins and clock gates below a clock buffer, through the tree
+proc clock_cone {inst} {
+    set sinks {}
+    set net [output_net $inst]
+    if {$net eq "NULL"} { return $sinks }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set load   [$pin getInst]
+        set master [[$load getMaster] getName]
+        if {$master eq "sg13g2_antennanp"} continue
+        if {[regexp {^sg13g2_buf_} $master]} {
+            lappend sinks {*}[clock_cone $load]
+        } else {
+            lappend sinks "[$load getName]/[[$pin getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc trim_sram_clocks {} {
+    set block [ord::get_db_block]
+    set register_times {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property [$pin instance] ref_name] eq $::sram_master} continue
+        if {[sta::get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+        lappend register_times [clock_arrival $pin]
+    }
+    set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        if {[string match *hypothesis* [$inst getName]]} continue
+        lappend banks "[$inst getName]/A_CLK"
+    }
+
+    set removed {}
+    while 1 {
+        # Queries of single pins do not update the graph after an edit
+        sta::worst_slack -max -corner slow
+        set late {}
+        foreach bank $banks {
+            set time [clock_arrival [get_pins $bank]]
+            if {$time > $target} { lappend late $bank }
+            puts [format "  %-32s %6.3f ns" $bank $time]
+        }
+        if {![llength $late]} break
+
+        # The delay buffer that serves the most late banks and nothing else
+        set best ""
+        set best_count 0
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} continue
+            set cone [clock_cone $inst]
+            if {![llength $cone]} continue
+            set count 0
+            foreach sink $cone {
+                if {$sink ni $late} { set count -1; break }
+                incr count
+            }
+            if {$count > $best_count} {
+                set best $inst
+                set best_count $count
+            }
+        }
+        if {$best eq ""} break
+
+        # The loads move to the buffer's input net, whose wire is then void
+        set input  [[$best findITerm A] getNet]
+        set output [output_net $best]
+        foreach pin [$output getITerms] {
+            if {[$pin isOutputSignal]} continue
+            $pin disconnect
+            $pin connect $input
+        }
+        lappend removed [$best getName]
+        odb::dbInst_destroy $best
+        odb::dbNet_destroy $output
+        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    }
+    puts [format "SRAM clock target %.3f ns, delay buffers removed: %s" $target $removed]
+    return $removed
+}
