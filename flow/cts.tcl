@@ -126,6 +126,71 @@ foreach net [$block getNets] {
     puts "clock net [$net getName]: [llength $loads] loads split into groups of eight"
 }
 
+# The tree builder hangs a few registers straight on branch nets, up to
+# 640 um from their buffer. A read register in the hypothesis channel so
+# clocked saw 302 ps of clock slew at the typical corner, against 150 ps
+# (run P15). Each register over 150 um from its buffer moves to the nearest
+# leaf net of the same tree with room under the fanout limit of 8.
+proc tree_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc pin_distance {a b} {
+    lassign [$a getAvgXY] found xa ya
+    lassign [$b getAvgXY] found xb yb
+    return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double([$::block getDbUnitsPerMicron])}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    set leaf 1
+    foreach pin [$net getITerms] {
+        if {$pin ne $driver && [[$pin getInst] findITerm X] ne "NULL"
+            && [[[$pin getInst] findITerm X] getNet] ne "NULL"} {
+            set leaf 0
+            break
+        }
+    }
+    if {$leaf} { dict lappend leaves [tree_root $net] $net }
+}
+
+set rehung 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach pin [$net getITerms] {
+        if {$pin eq $driver || ![regexp {^sg13g2_sdf} [[[$pin getInst] getMaster] getName]]} continue
+        set distance [pin_distance $pin $driver]
+        if {$distance <= 150} continue
+        set root [tree_root $net]
+        if {![dict exists $leaves $root]} continue
+        set best ""
+        foreach leaf [dict get $leaves $root] {
+            if {$leaf eq $net || [$leaf getITermCount] > 8} continue
+            set gap [pin_distance $pin [$leaf getFirstOutput]]
+            if {$gap < $distance} {
+                set best $leaf
+                set distance $gap
+            }
+        }
+        if {$best eq ""} continue
+        $pin disconnect
+        $pin connect $best
+        incr rehung
+    }
+}
+puts "clock sinks moved to a nearer leaf: $rehung"
+
 # The tree's root stands near the sinks' centre, so the port's driving cell
 # (sg13g2_buf_4) drove 0.27 pF of wire to it, 0.37 to 0.41 ns of every
 # insertion delay (run P10, extracted). A sg13g2_buf_16 beside the pin now

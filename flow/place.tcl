@@ -256,15 +256,20 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+file delete -force $flow_dir/reports/congestion.rpt
 global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $flow_dir/reports/congestion.rpt
 save_stage 3_groute
 
 # Overflow by area: over the macros, in the channels and in the logic region
 set overflow [dict create "over macros" 0 channels 0 "logic region" 0]
-set file [open $flow_dir/reports/congestion.rpt]
-set text [read $file]
-close $file
+# The router writes the report only where overflow remains
+set text ""
+if {[file exists $flow_dir/reports/congestion.rpt]} {
+    set file [open $flow_dir/reports/congestion.rpt]
+    set text [read $file]
+    close $file
+}
 foreach {-> amount x0 y0 x1 y1} [regexp -all -inline {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
     set x [expr {round(($x0 + $x1) / 2 * $dbu)}]
     set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
