@@ -95,6 +95,14 @@ proc read_constraints {file} {
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold -from [get_ports scan_en]
 
+    # In shift, test_mode routes each reset port straight to its registers,
+    # and sign-off times the ports there as inputs with no hold exception.
+    # The flow checks their removal the same way, which missed by 0.084 ns
+    # at the core reset synchronizer in shift (run P15).
+    unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+    set_input_delay 0.0 {*}[at_mean_arrival clk] [get_ports rst_n]
+    set_input_delay 0.0 {*}[at_mean_arrival pclk] [get_ports presetn]
+
     # Setup repair does not add buffers, so repair_design buffers the long
     # nets. At the kit's 2.5 ns limit a lane input from a spectrum read
     # register crossed 1.6 mm behind one sg13g2_inv_1 (2.3 ns slew, run P10).
