@@ -27,7 +27,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                PDK_ROOT=$(PDK_ROOT) PYTHON_EXE=$(PYTHON_EXE) \
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco incremental finish views early check-floorplan signoff \
+.PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 finish views early check-floorplan signoff \
         insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -47,8 +47,8 @@ SUM_cts       = $(FLOW_DIR)/3_1_stitch.odb flow/setup.tcl flow/cts.tcl constrain
 SUM_grt       = $(FLOW_DIR)/4_cts.odb flow/setup.tcl flow/grt.tcl constraints/func.sdc constraints/common.sdc
 SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/regions.tcl flow/route.tcl
 SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/sram_clock.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
-SUM_incremental = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/incremental.tcl constraints/func.sdc constraints/common.sdc
-SUM_antenna   = $(FLOW_DIR)/5_3_incremental.odb flow/setup.tcl flow/regions.tcl flow/antenna.tcl
+SUM_eco2      = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/sram_clock.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
+SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/antenna.tcl
 SUM_finish    = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
 SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
 
@@ -61,8 +61,8 @@ $(STAMPS)/cts.sum:       $(FLOW_DIR)/3_1_stitch.odb
 $(STAMPS)/grt.sum:       $(FLOW_DIR)/4_cts.odb
 $(STAMPS)/route.sum:     $(FLOW_DIR)/5_1_grt.odb
 $(STAMPS)/eco.sum:       $(FLOW_DIR)/5_2_route.odb
-$(STAMPS)/incremental.sum: $(FLOW_DIR)/5_3_eco.odb
-$(STAMPS)/antenna.sum:   $(FLOW_DIR)/5_3_incremental.odb
+$(STAMPS)/eco2.sum:      $(FLOW_DIR)/5_3_eco.odb
+$(STAMPS)/antenna.sum:   $(FLOW_DIR)/5_3_eco2.odb
 $(STAMPS)/finish.sum:    $(FLOW_DIR)/5_4_antenna.odb
 $(STAMPS)/views.sum:     $(FLOW_DIR)/6_final.odb
 
@@ -139,17 +139,15 @@ route: $(FLOW_DIR)/5_2_route.odb
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/route.sum
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-# Repair on extracted parasitics, then the whole block routed again
+# Repair on extracted parasitics, then the whole block routed again, twice
 eco: $(FLOW_DIR)/5_3_eco.odb
+eco2: $(FLOW_DIR)/5_3_eco2.odb
 
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco.sum
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-# Repair on the new route's parasitics, routing only the nets that changed
-incremental: $(FLOW_DIR)/5_3_incremental.odb
-
-$(FLOW_DIR)/5_3_incremental.odb: $(STAMPS)/incremental.sum
-	$(OPENROAD) flow/incremental.tcl 2>&1 | tee $(LOGS)/incremental.log
+$(FLOW_DIR)/5_3_eco2.odb: $(STAMPS)/eco2.sum
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
 
 antenna: $(FLOW_DIR)/5_4_antenna.odb
 

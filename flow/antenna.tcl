@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/regions.tcl
-open_stage 5_3_incremental
+open_stage 5_3_eco2
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]

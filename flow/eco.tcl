@@ -2,10 +2,18 @@
 # eco.tcl  Repair on extracted parasitics and a new route
 # ============================================================================
 
+# The stage runs twice. The first round repairs on the parasitics of the
+# first route, and the second on those of the first round's new route. After
+# one round, 125 slew and 41 capacitance misses and 2.3 ns of setup were left
+# at sign-off (run P15). Routing only the changed nets in the second round
+# stalled at 161 router markers after 15 passes, so it routes anew too.
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
 source flow/setup.tcl
 source flow/regions.tcl
 source flow/sram_clock.tcl
-open_stage 5_2_route
+open_stage $input
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
@@ -17,12 +25,12 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ----------------------------------------------------------------------------
-# Parasitics of the first route
+# Parasitics of the input route
 # ----------------------------------------------------------------------------
-# The parasitics of the first route come from a session of their own,
-# because extraction rewrites the wires that the router later keeps.
-set spef $flow_dir/5_3_eco.spef
-exec env EXTRACT_STAGE=5_2_route EXTRACT_SPEF=$spef \
+# The parasitics come from a session of their own, because extraction
+# rewrites the wires that the router later keeps.
+set spef $flow_dir/$output.spef
+exec env EXTRACT_STAGE=$input EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract.tcl >@ stdout 2>@ stderr
 read_corner_parasitics $spef
 
@@ -30,7 +38,7 @@ set before_setup [sta::worst_slack -max -corner slow]
 set before_tns   [sta::total_negative_slack -max -corner slow]
 set before_hold  [sta::worst_slack -min -corner fast]
 puts [format "before: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $before_setup $before_tns $before_hold]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/${output}_electrical_before.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -92,7 +100,7 @@ global_connect
 # where a few gcells kept an overflow of one (GRT-0116, run P11). The
 # detailed router is left to settle those, and the stage fails on any
 # violation that it leaves.
-set congestion_report $flow_dir/reports/eco_congestion.rpt
+set congestion_report $flow_dir/reports/${output}_congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion
 set overflow 0
@@ -105,7 +113,7 @@ if {[file exists $congestion_report]} {
 }
 puts "global route overflow after the repair: $overflow"
 
-set drc_report $flow_dir/reports/eco_drc.rpt
+set drc_report $flow_dir/reports/${output}_drc.rpt
 set router_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 file delete -force $drc_report
 detailed_route {*}$router_options
@@ -121,7 +129,7 @@ if {$violations} {
 # that the router then cannot read (DRT-1010, non-orthogonal wires at the
 # bank pins, runs P10 and P11). The database is therefore saved before the
 # parasitics of the report are extracted.
-save_stage 5_3_eco
+save_stage $output
 
 # ----------------------------------------------------------------------------
 # Report
@@ -131,11 +139,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_corner_parasitics $spef
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-    > $flow_dir/reports/eco_timing.rpt
-report_checks -corner fast -path_delay min -group_path_count 5 >> $flow_dir/reports/eco_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_electrical.rpt
+    > $flow_dir/reports/${output}_timing.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 >> $flow_dir/reports/${output}_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/${output}_electrical.rpt
 
-set summary [open $flow_dir/reports/eco.rpt w]
+set summary [open $flow_dir/reports/$output.rpt w]
 puts $summary [format "%-24s %10.3f ns" "setup WNS before" $before_setup]
 puts $summary [format "%-24s %10.3f ns" "setup TNS before" $before_tns]
 puts $summary [format "%-24s %10.3f ns" "hold WNS before" $before_hold]
@@ -147,4 +155,4 @@ puts $summary [format "%-24s %10d" "GRT overflow" $overflow]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]
 close $summary
-puts [exec cat $flow_dir/reports/eco.rpt]
+puts [exec cat $flow_dir/reports/$output.rpt]
