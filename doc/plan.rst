@@ -516,7 +516,8 @@ across one pin channel. Back-to-back pairs stand at least 2 um apart, because
 the macros' Metal2 stubs end 0.025 um inside the back edge. The BIST ports
 reach the macros through multiplexers at the channel mouths, and the macros'
 own BIST pins are tied off. Each pair registers its own copy of ``bist_din``
-and ``bist_bm`` at the port edge, so that no register drives all eight banks.
+and ``bist_bm`` at the port edge, behind a clock gate of its own, so that no
+register drives all eight banks and no gated tree spans the column.
 
 Each channel is an exclusive placement region that holds only its own pair's
 read registers, the tie cells of its macros' BIST pins and the repeaters on

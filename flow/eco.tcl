@@ -12,7 +12,7 @@ set output $::env(ECO_OUTPUT)
 
 source flow/setup.tcl
 source flow/regions.tcl
-source flow/sram_clock.tcl
+source flow/clock_trim.tcl
 open_stage $input
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -53,7 +53,10 @@ foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Clock latency against the 2.7 ns limit, with 0.08 ns left for the new
+# route, and a floor 0.75 ns under the limit
 set trimmed [trim_sram_clocks]
+lappend trimmed {*}[trim_register_clocks 2.62 1.95]
 
 lift_regions
 repair_design
@@ -150,7 +153,7 @@ puts $summary [format "%-24s %10.3f ns" "hold WNS before" $before_hold]
 puts $summary [format "%-24s %10.3f ns" "setup WNS (slow)" [sta::worst_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
-puts $summary [format "%-24s %10d" "SRAM clock buffers out" [llength $trimmed]]
+puts $summary [format "%-24s %10d" "clock delay buffers out" [llength $trimmed]]
 puts $summary [format "%-24s %10d" "GRT overflow" $overflow]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]

@@ -53,11 +53,15 @@ module rishi_bist (
     end
   end
 
-  // Both gates are open during reset, so that the reset reaches their registers
-  // in a two-state simulation in which it is asserted from power-up
+  // The port gates are open during reset, so that the reset reaches their
+  // registers in a two-state simulation in which it is asserted from power-up
+  logic port_enable;
+
+  assign port_enable = bist_en | ~rst_n;
+
   rishi_clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (bist_en | ~rst_n),
+    .enable    (port_enable),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
@@ -120,7 +124,9 @@ module rishi_bist (
   // that the copies are not merged.
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     rishi_bist_pair u_pair (
-      .port_clk              (port_clk),
+      .clk                   (clk),
+      .port_enable           (port_enable),
+      .scan_en               (scan_en),
       .bist_din              (bist_din),
       .bist_bm               (bist_bm),
       .bank_select           (bank_select[2*pair +: 2]),

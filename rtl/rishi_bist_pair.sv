@@ -3,7 +3,9 @@
 // ============================================================================
 
 module rishi_bist_pair (
-  input  logic         port_clk,
+  input  logic         clk,
+  input  logic         port_enable,
+  input  logic         scan_en,
   input  logic [63:0]  bist_din,
   input  logic [63:0]  bist_bm,
 
@@ -17,9 +19,18 @@ module rishi_bist_pair (
   output logic [63:0]  memory_write_mask
 );
 
-  // Port copies
+  // Port copies, gated at the pair so that each gated tree stays at its
+  // channel mouth
+  logic        port_clk;
   logic [63:0] port_din;
   logic [63:0] port_bm;
+
+  rishi_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_enable),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
 
   always_ff @(posedge port_clk) begin
     port_din <= bist_din;

@@ -1,5 +1,5 @@
 # ============================================================================
-# sram_clock.tcl  Delay buffers taken out of the SRAM clock branches
+# clock_trim.tcl  Delay buffers taken out of late clock branches
 # ============================================================================
 
 # The tree builder pads the SRAM clock pins with chains of sg13g2_buf_16 to
@@ -25,7 +25,8 @@ proc output_net {inst} {
     return "NULL"
 }
 
-# SRAM clock pins and clock gates below a clock buffer, through the tree
+# Sinks below a clock buffer, through the tree and the clock gates. Dummy
+# loads and antenna diodes are left out.
 proc clock_cone {inst} {
     set sinks {}
     set net [output_net $inst]
@@ -35,7 +36,7 @@ proc clock_cone {inst} {
         set load   [$pin getInst]
         set master [[$load getMaster] getName]
         if {$master eq "sg13g2_antennanp"} continue
-        if {[regexp {^sg13g2_buf_} $master]} {
+        if {[regexp {^sg13g2_(buf|inv)_} $master] || [$load findITerm GCLK] ne "NULL"} {
             lappend sinks {*}[clock_cone $load]
         } else {
             lappend sinks "[$load getName]/[[$pin getMTerm] getName]"
@@ -106,5 +107,63 @@ proc trim_sram_clocks {} {
         if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
     }
     puts [format "SRAM clock target %.3f ns, delay buffers removed: %s" $target $removed]
+    return $removed
+}
+
+# The tree builder also pads whole register trees with delay buffers at
+# their roots, up to eight sg13g2_buf_16 (0.85 ns), to match the deepest
+# gated tree. Long branches to the channel registers then ended at up to
+# 2.93 ns (run P16, placement estimates). A delay buffer is removed where
+# the sinks below it include some over the limit, none would fall under the
+# floor, and the hypothesis bank's clock is not among them. The floor keeps
+# the skew between trees within what repair can absorb.
+proc trim_register_clocks {limit floor} {
+    set block [ord::get_db_block]
+    set removed {}
+    while 1 {
+        sta::worst_slack -max -corner slow
+        set arrival [dict create]
+        foreach pin [sta::all_registers -clock_pins] {
+            dict set arrival [get_full_name $pin] [clock_arrival $pin]
+        }
+
+        set best ""
+        set best_count 0
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} continue
+            set name  [$inst getName]
+            set delay [expr {[clock_arrival [get_pins $name/X]] - [clock_arrival [get_pins $name/A]]}]
+            set count 0
+            foreach sink [clock_cone $inst] {
+                if {[string match *hypothesis*A_CLK $sink] || ![dict exists $arrival $sink]} { set count -1; break }
+                set time [dict get $arrival $sink]
+                if {$time - $delay < $floor} { set count -1; break }
+                if {$time > $limit} { incr count }
+            }
+            if {$count > $best_count} {
+                set best $inst
+                set best_count $count
+            }
+        }
+        if {$best eq ""} break
+
+        set input  [[$best findITerm A] getNet]
+        set output [output_net $best]
+        foreach pin [$output getITerms] {
+            if {[$pin isOutputSignal]} continue
+            $pin disconnect
+            $pin connect $input
+        }
+        puts "removed [$best getName], $best_count sinks over [format %.2f $limit] ns below it"
+        lappend removed [$best getName]
+        odb::dbInst_destroy $best
+        odb::dbNet_destroy $output
+        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    }
+    set late 0
+    dict for {sink time} $arrival {
+        if {$time > $limit} { incr late }
+    }
+    puts "register clock trim: $late sinks over [format %.2f $limit] ns remain, delay buffers removed: $removed"
     return $removed
 }
