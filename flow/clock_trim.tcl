@@ -93,18 +93,8 @@ proc trim_sram_clocks {} {
         }
         if {$best eq ""} break
 
-        # The loads move to the buffer's input net, whose wire is then void
-        set input  [[$best findITerm A] getNet]
-        set output [output_net $best]
-        foreach pin [$output getITerms] {
-            if {[$pin isOutputSignal]} continue
-            $pin disconnect
-            $pin connect $input
-        }
         lappend removed [$best getName]
-        odb::dbInst_destroy $best
-        odb::dbNet_destroy $output
-        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+        bypass_buffer $best
     }
     puts [format "SRAM clock target %.3f ns, delay buffers removed: %s" $target $removed]
     return $removed
@@ -147,18 +137,9 @@ proc trim_register_clocks {limit floor} {
         }
         if {$best eq ""} break
 
-        set input  [[$best findITerm A] getNet]
-        set output [output_net $best]
-        foreach pin [$output getITerms] {
-            if {[$pin isOutputSignal]} continue
-            $pin disconnect
-            $pin connect $input
-        }
         puts "removed [$best getName], $best_count sinks over [format %.2f $limit] ns below it"
         lappend removed [$best getName]
-        odb::dbInst_destroy $best
-        odb::dbNet_destroy $output
-        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+        bypass_buffer $best
     }
     set late 0
     dict for {sink time} $arrival {

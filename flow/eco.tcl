@@ -58,6 +58,21 @@ foreach inst [$block getInsts] {
 set trimmed [trim_sram_clocks]
 lappend trimmed {*}[trim_register_clocks 2.62 1.95]
 
+# Hold buffers from earlier stages that now sit on failing setup paths come
+# out before repair, and hold repair then works on the new parasitics with
+# setup protected. Two of them put 1.46 ns on the accumulate loop at its
+# hypothesis bank write port (-0.46 ns, run P16, first round).
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold\d+$} [$inst getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/X] slack_max]
+    if {$slack ne "" && $slack < 0} { lappend hold_buffers $inst }
+}
+foreach inst $hold_buffers {
+    bypass_buffer $inst
+}
+puts "hold buffers on failing setup paths removed: [llength $hold_buffers]"
+
 lift_regions
 repair_design
 repair_timing -setup -sequence "sizeup,swap,clone,split"
@@ -154,6 +169,7 @@ puts $summary [format "%-24s %10.3f ns" "setup WNS (slow)" [sta::worst_slack -ma
 puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
 puts $summary [format "%-24s %10d" "clock delay buffers out" [llength $trimmed]]
+puts $summary [format "%-24s %10d" "hold buffers out" [llength $hold_buffers]]
 puts $summary [format "%-24s %10d" "GRT overflow" $overflow]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]

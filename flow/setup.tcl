@@ -133,6 +133,25 @@ proc read_corner_parasitics {spef} {
     est::set_parasitics_src placement
 }
 
+# A buffer taken out by hand: its loads move to its input net, whose wire is
+# then void. remove_buffers with an empty list strips every buffer, the clock
+# tree too, so single cells go this way.
+proc bypass_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output "NULL"
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} { set output [$pin getNet] }
+    }
+    foreach pin [$output getITerms] {
+        if {[$pin isOutputSignal]} continue
+        $pin disconnect
+        $pin connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+}
+
 proc open_stage {name} {
     read_db $::flow_dir/$name.odb
     setup_design
