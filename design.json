@@ -16,6 +16,7 @@
     "rtl/rishi_peak.sv",
     "rtl/rishi_core_regs.sv",
     "rtl/rishi_apb.sv",
+    "rtl/rishi_bist_pair.sv",
     "rtl/rishi_bist.sv",
     "rtl/rishi_acq.sv"
   ],

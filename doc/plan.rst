@@ -547,8 +547,18 @@ runs to the sink centroid and branches into a balanced tree with at most eight
 sinks a leaf. Clock gates sit at the first levels, one for each unit or
 register group. Each gate is closed while its unit or group is idle, and the
 gates in the ``clk`` domain are open while that domain is held in reset. The
-eight SRAM clock pins are balanced with the registers. Insertion delay is at
-most 2.7 ns to every flop and SRAM clock pin.
+SRAM clock pins arrive inside the registers' range and no later than their
+mean, which gives the read paths and the write data hold more room. The
+hypothesis bank's pin is left where the tree puts it, because the accumulate
+loop ends at its write port. Insertion delay is at most 2.7 ns to every flop
+and SRAM clock pin.
+
+The tree builder pads the SRAM branches and the register trees with delay
+buffers to the deepest gated tree, and its estimates read up to 0.7 ns low
+for branches that cross the macro column. The ECO stage therefore takes delay
+buffers out on extracted parasitics: those whose sinks are all SRAM clock pins
+later than the registers' mean, and those above register trees with sinks
+later than 2.62 ns where no sink would fall under 1.95 ns.
 
 8 Test
 ======

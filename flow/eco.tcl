@@ -73,9 +73,12 @@ foreach inst $hold_buffers {
 }
 puts "hold buffers on failing setup paths removed: [llength $hold_buffers]"
 
+# Slew, capacitance and setup are repaired with margins, because the new
+# route moves them again. After two rounds without, 3 pins stood 0.01 ns over
+# the kit's 2.507 ns slew limit at sign-off (run P16).
 lift_regions
-repair_design
-repair_timing -setup -sequence "sizeup,swap,clone,split"
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split"
 repair_timing -hold -hold_margin 0.05
 clear_column
 restore_regions

@@ -140,9 +140,12 @@ foreach bank $bank_order {
 # ----------------------------------------------------------------------------
 # Rows and keep-outs
 # ----------------------------------------------------------------------------
-# Rows stop 2 um short of every macro. That clears the back-to-back gaps and
-# leaves the pin edges free for the bank buses to drop onto Metal3.
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Rows stop short of every macro. That clears the back-to-back gaps and
+# leaves the pin edges free for the bank buses to drop onto Metal3. Above
+# and below, 2 um left 1.565 um of PWell between a row's NWell and the
+# macro's, under the kit's 1.8 um (NW.b1, runs P14 and P16), so rows stop
+# 2.5 um short there.
+cut_rows -halo_width_x 2 -halo_width_y 2.5
 
 # The channels hold only what has to sit beside the bank pins: the read data
 # registers, which take A_DOUT with no logic before them, and the tie cells

@@ -284,6 +284,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
+# Sign-off wants a buffer between every switching port and its logic, so a
+# scan port without one gets a sg13g2_buf_4 beside its pin (10 ports had
+# none, run P16). The buffer drives the port's net, or takes it as input.
+proc port_buffer {bterm} {
+    global block
+    incr ::port_buffers
+    set name   "scan_port_buffer_$::port_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set pin  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # A port buffer on scan_in is passed, so the first flop hangs on its output.
 proc scan_input_net {chain} {
     global block
@@ -293,11 +309,24 @@ proc scan_input_net {chain} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $bterm connect $net
     }
+    set buffered 0
     while {[llength [$net getITerms]] == 1} {
         set inst [[lindex [$net getITerms] 0] getInst]
         if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
         set output [[$inst findITerm X] getNet]
         if {$output eq "NULL"} break
+        set net $output
+        set buffered 1
+    }
+    if {!$buffered} {
+        set buffer [port_buffer $bterm]
+        set output [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+        foreach pin [$net getITerms] {
+            $pin disconnect
+            $pin connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
         set net $output
     }
     return $net
@@ -307,7 +336,8 @@ proc scan_input_net {chain} {
 # port buffers to the tie cell, which is removed once it drives nothing else.
 proc attach_scan_output {chain net} {
     global block removed_ties
-    set load [$block findBTerm "scan_out\[$chain\]"]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set load $port
     set tie_net [$load getNet]
     while {$tie_net ne "NULL"} {
         set driver NULL
@@ -333,12 +363,21 @@ proc attach_scan_output {chain net} {
             odb::dbNet_destroy $tie_net
         }
     }
-    $load connect $net
+    if {$load ne $port} {
+        $load connect $net
+        return
+    }
+    set buffer [port_buffer $port]
+    set output [odb::dbNet_create $block "scan_out_buffered\[$chain\]"]
+    $port connect $output
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm A] connect $net
 }
 
 # Connect each chain
 set removed_ties 0
 set created_nets 0
+set port_buffers 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [scan_input_net $chain]
     foreach inst [lindex $chains $chain] {
@@ -485,6 +524,7 @@ puts $summary [format "%-24s %10d" "scan flops" [llength $flops]]
 puts $summary [format "%-24s %10d" "synchronizer pairs" [array size second_stage]]
 puts $summary [format "%-24s %10.1f um" "scan wire estimate" $total_wire]
 puts $summary [format "%-24s %10d" "tie cells removed" $removed_ties]
+puts $summary [format "%-24s %10d" "scan port buffers" $port_buffers]
 
 # Timing after stitching
 estimate_parasitics -placement
