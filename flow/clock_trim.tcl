@@ -25,6 +25,19 @@ proc output_net {inst} {
     return "NULL"
 }
 
+# Loads that the buffer's input net would carry without it. The kit's
+# fanout limit of 8 holds on clock nets too, and a removed buffer once left
+# nine loads on a leaf (run P16).
+proc merged_fanout {inst} {
+    set count 0
+    foreach net [list [[$inst findITerm A] getNet] [output_net $inst]] {
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} { incr count }
+        }
+    }
+    return [expr {$count - 1}]
+}
+
 # Sinks below a clock buffer, through the tree and the clock gates. Dummy
 # loads and antenna diodes are left out.
 proc clock_cone {inst} {
@@ -78,7 +91,7 @@ proc trim_sram_clocks {} {
         set best ""
         set best_count 0
         foreach inst [$block getInsts] {
-            if {![string match delaybuf_* [$inst getName]]} continue
+            if {![string match delaybuf_* [$inst getName]] || [merged_fanout $inst] > 8} continue
             set cone [clock_cone $inst]
             if {![llength $cone]} continue
             set count 0
@@ -120,7 +133,7 @@ proc trim_register_clocks {limit floor} {
         set best ""
         set best_count 0
         foreach inst [$block getInsts] {
-            if {![string match delaybuf_* [$inst getName]]} continue
+            if {![string match delaybuf_* [$inst getName]] || [merged_fanout $inst] > 8} continue
             set name  [$inst getName]
             set delay [expr {[clock_arrival [get_pins $name/X]] - [clock_arrival [get_pins $name/A]]}]
             set count 0

@@ -79,7 +79,10 @@ puts "hold buffers on failing setup paths removed: [llength $hold_buffers]"
 lift_regions
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split"
-repair_timing -hold -hold_margin 0.05
+# Antenna diodes and fill come after this stage, and with a margin of
+# 0.05 ns the data bank address hold still missed by 0.10 ns at sign-off
+# (run P16), so the margin is 0.1 ns.
+repair_timing -hold -hold_margin 0.1
 clear_column
 restore_regions
 check_placement -verbose
