@@ -125,9 +125,12 @@ proc trim_register_clocks {limit floor} {
     set removed {}
     while 1 {
         sta::worst_slack -max -corner slow
+        # Keyed by the database's names, as the cones are
         set arrival [dict create]
         foreach pin [sta::all_registers -clock_pins] {
-            dict set arrival [get_full_name $pin] [clock_arrival $pin]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            dict set arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [clock_arrival $pin]
         }
 
         set best ""
@@ -160,4 +163,86 @@ proc trim_register_clocks {limit floor} {
     }
     puts "register clock trim: $late sinks over [format %.2f $limit] ns remain, delay buffers removed: $removed"
     return $removed
+}
+
+# Registers that stay over the limit move to a leaf net of the same tree
+# within 200 um whose sinks all arrive at least 0.1 ns under it and that has
+# room under the fanout limit. The south channel's read registers stood
+# 0.08 ns over at the end of a long branch (run P17).
+proc leaf_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc move_late_registers {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    sta::worst_slack -max -corner slow
+
+    # Leaf nets: driven by a buffer, loaded by registers only
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        set latest 0.0
+        set loads 0
+        set leaf 1
+        foreach pin [$net getITerms] {
+            if {$pin eq $driver} continue
+            set master [[[$pin getInst] getMaster] getName]
+            if {$master eq "sg13g2_antennanp"} continue
+            incr loads
+            if {![regexp {^sg13g2_sdf} $master]} {
+                if {[$pin getNet] ne "NULL" && [regexp {^sg13g2_(buf|inv)_} $master]
+                    && [output_net [$pin getInst]] eq "NULL"} continue
+                set leaf 0
+                break
+            }
+            set latest [expr {max($latest, [clock_arrival [get_pins "[[$pin getInst] getName]/CLK"]])}]
+        }
+        if {$leaf && $loads} {
+            lassign [$driver getAvgXY] found x y
+            lappend leaves [list $net [leaf_root $net] $latest $loads $x $y]
+        }
+    }
+
+    set moved 0
+    foreach pin [sta::all_registers -clock_pins] {
+        set time [clock_arrival $pin]
+        if {$time <= $limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || ![regexp {^sg13g2_sdf} [[[$iterm getInst] getMaster] getName]]} continue
+        set net  [$iterm getNet]
+        set root [leaf_root $net]
+        lassign [$iterm getAvgXY] found px py
+        set best -1
+        set best_distance 0
+        for {set index 0} {$index < [llength $leaves]} {incr index} {
+            lassign [lindex $leaves $index] leaf leaf_root latest loads x y
+            if {$leaf eq $net || $leaf_root ne $root || $loads >= 8 || $latest > $limit - 0.1} continue
+            set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+            if {$distance > 200} continue
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} continue
+        set entry [lindex $leaves $best]
+        $iterm disconnect
+        $iterm connect [lindex $entry 0]
+        lset leaves $best 3 [expr {[lindex $entry 3] + 1}]
+        foreach changed [list $net [lindex $entry 0]] {
+            if {[$changed getWire] ne "NULL"} { odb::dbWire_destroy [$changed getWire] }
+        }
+        incr moved
+    }
+    puts "registers over [format %.2f $limit] ns moved to an earlier leaf: $moved"
+    return $moved
 }

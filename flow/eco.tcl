@@ -54,9 +54,11 @@ foreach inst [$block getInsts] {
 }
 
 # Clock latency against the 2.7 ns limit, with 0.08 ns left for the new
-# route, and a floor 0.75 ns under the limit
+# route. The floor lets a register tree move 0.1 to 0.2 ns earlier than its
+# earliest sink of run P17 (1.865 ns), whose latest sinks stood 0.08 ns over.
 set trimmed [trim_sram_clocks]
-lappend trimmed {*}[trim_register_clocks 2.62 1.95]
+lappend trimmed {*}[trim_register_clocks 2.62 1.70]
+set moved_registers [move_late_registers 2.62]
 
 # Hold buffers from earlier stages that now sit on failing setup paths come
 # out before repair, and hold repair then works on the new parasitics with
@@ -176,6 +178,7 @@ puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_
 puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
 puts $summary [format "%-24s %10d" "clock delay buffers out" [llength $trimmed]]
 puts $summary [format "%-24s %10d" "hold buffers out" [llength $hold_buffers]]
+puts $summary [format "%-24s %10d" "registers to earlier leaf" $moved_registers]
 puts $summary [format "%-24s %10d" "GRT overflow" $overflow]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]
