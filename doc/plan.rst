@@ -558,7 +558,9 @@ buffers to the deepest gated tree, and its estimates read up to 0.7 ns low
 for branches that cross the macro column. The ECO stage therefore takes delay
 buffers out on extracted parasitics: those whose sinks are all SRAM clock pins
 later than the registers' mean, and those above register trees with sinks
-later than 2.62 ns where no sink would fall under 1.95 ns.
+later than 2.62 ns where no sink would fall under 1.70 ns. A register still
+later than 2.62 ns then moves to a leaf of its tree within 200 um whose
+sinks arrive at least 0.1 ns earlier.
 
 8 Test
 ======
@@ -586,34 +588,39 @@ ties, and the cell area includes the buffers that synthesis leaves.
 
 One lane comes within 2% of the planned 31,000 cells and two lanes are 25%
 over it, so ``LANES`` is set to 1. The shared mask buses of section 3.5 later
-removed 428 cells, and the lane's split sum and weight stages added some
-450, which gives 30,429 logic cells in run P15. The outline is derived from
-the one-lane netlist and is fixed at RTL freeze, which has not been declared
-yet. The figures below are those of run P15.
+removed 428 cells, the lane's split sum and weight stages added some 450,
+and each bank pair's copy of the BIST write data and mask added 384 flops in
+all. Synthesis of the frozen RTL gives 31,835 logic cells.
 
-The one-lane netlist has 476,694 um2 of standard cells once the synthesis
+The RTL is frozen, and the outline below is fixed with it. It is derived
+from the frozen one-lane netlist (run P18). From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test.
+
+The frozen netlist has 505,795 um2 of standard cells once the synthesis
 buffers are removed, and the macros take 745,444 um2. At 53% the core needs
-2.306 mm2, which the floorplan rounds to the row and site grid as given in the
+2.361 mm2, which the floorplan rounds to the row and site grid as given in the
 following table.
 
 +-----------------------------+----------------------+
 | item (um unless stated)     | value                |
 +=============================+======================+
-| die                         | 1,687.20 x 1,406.16  |
+| die                         | 1,710.24 x 1,425.06  |
 +-----------------------------+----------------------+
-| core                        | 1,664.16 x 1,383.48  |
+| die area                    | 2,437,195 um2        |
++-----------------------------+----------------------+
+| core                        | 1,687.20 x 1,402.38  |
 +-----------------------------+----------------------+
 | margin, west and east       | 11.52                |
 +-----------------------------+----------------------+
 | margin, south and north     | 11.34                |
 +-----------------------------+----------------------+
-| utilization at floorplan    | 53.08%               |
+| utilization at floorplan    | 52.88%               |
 +-----------------------------+----------------------+
-| pin channel height          | 106.81               |
+| pin channel height          | 111.53               |
 +-----------------------------+----------------------+
 | back-to-back macro gap      | 2.00                 |
 +-----------------------------+----------------------+
 
 Each channel height is the core height less eight macro heights and three
-gaps, shared by four channels: (1,383.48 - 8 x 118.78 - 3 x 2) / 4 = 106.81
+gaps, shared by four channels: (1,402.38 - 8 x 118.78 - 3 x 2) / 4 = 111.53
 um.
