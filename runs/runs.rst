@@ -86,6 +86,27 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | clock wires    |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P16  | 1     | final, | pair copies of | -0.316  | -0.90    | -0.101  | 0        | 704,210    |
+|      |       | whole  | BIST data,     |         |          |         |          | (final)    |
+|      |       | sign-  | sign-off's RC  |         |          |         |          |            |
+|      |       | off    | corners, two   |         |          |         |          |            |
+|      |       |        | ECO rounds     |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P17  | 1     | final, | a clock gate   | -0.441  | -0.67    | -0.038  | 0        | 700,199    |
+|      |       | whole  | for each pair  |         |          |         |          | (final)    |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P18  | 1     | final, | scan port      | -0.116  | -0.12    | -0.055  | 0        | 714,034    |
+|      |       | whole  | buffers, row   |         |          |         |          | (final)    |
+|      |       | sign-  | halo, repair   |         |          |         |          |            |
+|      |       | off    | margins        |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P19  | 1     | final, | register tree  | -0.139  | -0.27    | -0.152  | 0        | 715,168    |
+|      |       | whole  | trim, from     |         |          |         |          | (final)    |
+|      |       | sign-  | P18's route    |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -93,7 +114,9 @@ P11 to P14 in ``2026-12-24_eco.rst``. P11's timing is extracted after its
 new route, and its antenna stage stopped (DRT-1010). P14's figures are
 sign-off's on the final database (slow-corner setup of ``func``, its TNS
 summed over the missing endpoints, and fast-corner hold), with 1 DRC marker.
-P15's are of the same kind, with no DRC marker. The routed layout of P15 is
+P15's are of the same kind, with no DRC marker. P16 to P19 are recorded in
+``2026-12-24_closure.rst``, with sign-off's figures of the same kind and the
+overflow of the tree stage's global route. The routed layout of P19 is
 ``route.png``, and ``signoff.csv`` holds the figures that its sign-off run
 recorded.
 P10's timing is extracted from the routed block before the ECO, and it has

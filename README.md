@@ -1,7 +1,7 @@
 # Rishi-ACQ
 
 Rishi-ACQ is the Doppler-resolved acquisition engine of a LEO satellite-IoT
-terminal baseband: one flat macro in IHP SG13G2 at 137 MHz with about 30,000
+terminal baseband: one flat macro in IHP SG13G2 at 137 MHz with about 32,000
 standard cells and eight 256x64 SRAMs. It mixes the incoming 1.92 Msps I/Q
 stream with a fine-Doppler NCO, runs a 1,024-point transform, correlates the
 spectrum with a reference for each Doppler bin of a programmed window, runs an
@@ -9,42 +9,43 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed block, run P15](runs/route.png)
+![Routed block, run P19](runs/route.png)
 
 The block is **not signed off**. The flow runs from synthesis through scan
-stitching, the clock tree, global and detailed routing, a timing ECO on
-extracted parasitics with a new route, antenna repair, fill, GDS and the
-hand-off views, and `make signoff` ends in a whole sign-off run. In the
-latest whole run (P15) routing, antennas, DRC and LVS are clean, setup misses
-by 2.29 ns on the BIST write data and hold by 0.25 ns, and 4 clock sinks
-arrive after 2.7 ns. The RTL is not frozen, because the BIST write data path
-calls for another change.
+stitching, the clock tree, global and detailed routing, two rounds of timing
+ECO on extracted parasitics with a new route each, antenna repair, fill, GDS
+and the hand-off views, and `make signoff` ends in a whole sign-off run. The
+RTL is frozen, with the outline below. In the latest run (P19) DRC, LVS and
+routing are clean, setup misses by 0.14 ns in the accumulate loop and hold by
+0.15 ns at the capture bank's address, two SRAM clock pins are 0.02 ns over
+their slew limit, three nets break the antenna rule, and one clock sink (the
+hypothesis bank) arrives 0.11 ns after the 2.7 ns cap.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
 latest measurement and the run that gave it. The runs are recorded in
-`runs/`, and P15's figures are those of its sign-off run on the final
-database (commit `69bfc48`), with extracted parasitics.
+`runs/`, and P19's figures are those of its sign-off run on the final
+database (commit `ae522d0`), with extracted parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
-| results against the model | bit-exact | bit-exact in all twelve bench runs, and in sign-off's gate-level runs | `make ci`, P15 |
+| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P19 |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments | bench `+test=accumulate` |
-| size | about 31,000 cells | 30,429 logic cells (`LANES` = 1) | P15 |
-| outline | 1.2:1 landscape at 53% | 1,687.20 x 1,406.16 um die (2,372,473 um2), core 1,664.16 x 1,383.48 um, 53.08% at the floorplan, 61.4% final | P15 |
-| setup, slow corner with OCV, 7.30 ns | met | -2.292 ns `func` (BIST write data), -0.258 ns `shift` | P15 |
-| hold, fast corner | met | -0.253 ns `func`, -0.084 ns `shift` | P15 |
-| accumulate loop paths | one cycle | read word to bypass -0.151 ns, read word to write port -0.078 ns | P15, `make loop-paths` |
-| routing on Metal1 to Metal5 | no violations | clean | P15 |
-| clock insertion delay | at most 2.7 ns | 1.985 to 2.920 ns, 4 of 4,163 sinks over | P15, `make insertion-delay-final` |
-| scan chains | every flop, by domain | 8 chains, 4,256 flops, flush passes on the final netlist | P15, `make scan-flush-final` |
-| static IR drop | 3% per rail | 0.11% (1.32 mV) at 40.6 mW | P15 |
-| coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci` |
-| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, two equal at the ports | `make ci` |
-| antennas | none | 405 nets after the route, 0 after three rounds (775 diodes) | P15 |
-| DRC, LVS | clean | clean | P15 |
+| size | about 31,000 cells | 31,835 logic cells (`LANES` = 1) | P18, P19 |
+| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.88% at the floorplan, 61.7% final | P18, P19 |
+| setup, slow corner with OCV, 7.30 ns | met | -0.139 ns `func` (2 endpoints, accumulate loop select), +0.459 ns `shift` | P19 |
+| hold, fast corner | met | -0.152 ns `func` (14 endpoints, capture bank address), +0.063 ns `shift` | P19 |
+| accumulate loop paths | one cycle | read word to write port +0.086 ns, read word to bypass +0.316 ns; the select register to the write port -0.139 ns in sign-off | P19, `make loop-paths` |
+| routing on Metal1 to Metal5 | no violations | clean | P19 |
+| clock insertion delay | at most 2.7 ns | 1.913 to 2.814 ns, 1 of 4,547 sinks over (hypothesis bank clock pin) | P19, `make insertion-delay-final` |
+| scan chains | every flop, by domain | 8 chains, 4,640 flops, flush passes on the final netlist | P19, `make scan-flush-final` |
+| static IR drop | 3% per rail | 0.15% (1.81 mV) at 40.6 mW | P19 |
+| coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci`, P19 |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, two equal at the ports | `make ci`, P19 |
+| antennas | none | 357 nets after the route, 3 after three rounds (695 diodes) | P19 |
+| DRC, LVS | clean | clean | P19 |
 
 Every open item is listed with its figure in `signoff/pending`. The design
 review and its cover are in `doc/design_review.rst`.
@@ -84,14 +85,14 @@ It takes about 15 minutes on 8 threads.
 | target | what it does |
 |---|---|
 | `make synth` / `floorplan` / `place` / `stitch` | one flow stage; a stage reruns only when its inputs' contents change |
-| `make cts` / `grt` / `route` / `eco` / `antenna` / `finish` / `views` | clock tree, global route with repair, detailed route, repair on extracted parasitics with a new route, antenna diodes, fill and GDS, hand-off views (LEF, Liberty, SPEF, SDC, netlist) |
+| `make cts` / `grt` / `route` / `eco` / `eco2` / `antenna` / `finish` / `views` | clock tree, global route with repair, detailed route, two rounds of clock trims and repair on extracted parasitics with a new route, antenna diodes, fill and GDS, hand-off views (LEF, Liberty, SPEF, SDC, netlist) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, pin, layer and scan-chain targets of the placed and stitched block |
 | `make scan-flush`, `scan-flush-final` | scan shift simulation of every chain (Icarus) on the stitched or final netlist |
 | `make insertion-delay`, `insertion-delay-final` | insertion delay to every flop and SRAM clock pin against 2.7 ns |
 | `make loop-paths` | the accumulate loop paths of the routed block with their setup slack |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about two hours on 8 threads, run P15) |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 105 minutes on 8 threads beside other runs, run P18) |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
