@@ -502,7 +502,10 @@ With ``test_mode`` high, each reset port reaches its registers directly.
 
 The die is a 1.2:1 landscape rectangle. Its core, inside a uniform margin,
 holds the synthesized cells and the macros at 53% utilization. The outline is
-measured at the first synthesis and fixed at RTL freeze (section 9).
+measured at the first synthesis and fixed at RTL freeze (section 9). From
+then on the floorplan takes the frozen core of 371 rows of 3,515 sites as a
+fixed figure, so a later netlist change moves the utilization and never the
+outline.
 
 6.2 Macro column
 ----------------

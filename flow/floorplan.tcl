@@ -24,18 +24,25 @@ remove_buffers
 # ----------------------------------------------------------------------------
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
-set utilization 0.53
-set aspect      1.2
 set site_width  0.48
 set row_height  3.78
 
-# The margin is three rows. Sideways it is rounded up to the site grid, so
-# the core lies on the row, site and track grids on every side.
+# The outline was fixed at RTL freeze from the frozen netlist at 53%, as
+# derived in the specification. A later netlist change moves utilization,
+# never the outline. The margin is three rows, rounded sideways to the site
+# grid, so the core lies on the row, site and track grids on every side.
+set rows        371
+set sites       3515
 set margin_y    [expr {3 * $row_height}]
 set margin_x    [expr {ceil($margin_y / $site_width) * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$sites * $site_width}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
 
 set stdcell_area 0.0
 set macro_area   0.0
+set logic_cells  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -43,6 +50,8 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    if {![regexp {^sg13g2_(tie|buf_)} [$master getName]]} { incr logic_cells }
+
     # Every tied pin gets a tie cell of its own below, counted here already.
     if {[regexp {^sg13g2_tie(lo|hi)$} [$master getName]]} {
         set tied 1
@@ -55,24 +64,6 @@ foreach inst [$block getInsts] {
     }
     set stdcell_area [expr {$stdcell_area + $area}]
 }
-set core_target [expr {($stdcell_area + $macro_area) / $utilization}]
-set logic_cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![regexp {^sg13g2_(tie|buf_)} [$master getName]]} { incr logic_cells }
-}
-
-# Die height from (aspect * H - 2 * margin_x) * (H - 2 * margin_y) = core area
-set linear      [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
-set constant    [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height  [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
-
-set rows        [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set sites       [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \

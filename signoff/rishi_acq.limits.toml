@@ -63,3 +63,9 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 52999
+
+# Outline fixed at RTL freeze: 1,710.24 x 1,425.06 um, 1.2:1 at 53% of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 2437000
+max = 2437400
