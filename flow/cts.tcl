@@ -69,153 +69,30 @@ proc join_fences {} {
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# Trunk buffers go every 300 um, near the repeater optimum
-# sqrt(2 Rb Cin / (r c)) = 320 um for sg13g2_buf_8 (0.55 kOhm slow, 8 fF)
-# on Metal4 and Metal5 (0.66 Ohm/um, 0.13 fF/um).
-# Leaves take at most eight sinks because the kit's fanout limit of 8 holds
-# on clock nets too. The tree gets no non-default rule, since repair_timing
-# on such a tree stops with ODB-0445 and global routing with GRT-0183.
+# pclk serves the register file's 101 sinks near the north edge and takes
+# the tree builder as it stands. Leaves take at most eight sinks because
+# the kit's fanout limit of 8 holds on clock nets too.
 clock_tree_synthesis \
+    -clk_nets                     {pclk u_apb.access_clk} \
     -buf_list                     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf                     sg13g2_buf_16 \
     -distance_between_buffers     300 \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 60 \
-    -repair_clock_nets \
     -apply_ndr                    none
 
-# Below 300 um a small gated tree gets no branch buffers, so its root buffer
-# drove up to 32 leaf buffers. Each eight of them, in order of x, get a
-# sg13g2_buf_8 of their own at their centre, which keeps every clock net
-# within the fanout limit at the cost of one level on those trees. The
-# buffers are made in odb, because insert_buffer crashed on these nets.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set split 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getITermCount] <= 9} continue
-    set inst [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-    if {![sta::is_clock [get_pins [$inst getName]/A]]} continue
-
-    set loads {}
-    foreach pin [$net getITerms] {
-        if {$pin eq $driver} continue
-        lassign [$pin getAvgXY] found x y
-        lappend loads [list $x $y $pin]
-    }
-    set loads [lsort -integer -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-        set group [lrange $loads $first [expr {$first + 7}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-        incr split
-        set buffer [odb::dbInst_create $block $buffer_master clkbuf_fanout_$split]
-        set branch [odb::dbNet_create $block clknet_fanout_$split]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        foreach load $group {
-            [lindex $load 2] disconnect
-            [lindex $load 2] connect $branch
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    }
-    puts "clock net [$net getName]: [llength $loads] loads split into groups of eight"
-}
-
-# The tree builder hangs a few registers straight on branch nets, up to
-# 640 um from their buffer. A read register in the hypothesis channel so
-# clocked saw 302 ps of clock slew at the typical corner, against 150 ps
-# (run P15). Each register over 150 um from its buffer moves to the nearest
-# leaf net of the same tree with room under the fanout limit of 8.
-proc tree_root {net} {
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-proc pin_distance {a b} {
-    lassign [$a getAvgXY] found xa ya
-    lassign [$b getAvgXY] found xb yb
-    return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double([$::block getDbUnitsPerMicron])}]
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-    set leaf 1
-    foreach pin [$net getITerms] {
-        if {$pin ne $driver && [[$pin getInst] findITerm X] ne "NULL"
-            && [[[$pin getInst] findITerm X] getNet] ne "NULL"} {
-            set leaf 0
-            break
-        }
-    }
-    if {$leaf} { dict lappend leaves [tree_root $net] $net }
-}
-
-set rehung 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    foreach pin [$net getITerms] {
-        if {$pin eq $driver || ![regexp {^sg13g2_sdf} [[[$pin getInst] getMaster] getName]]} continue
-        set distance [pin_distance $pin $driver]
-        if {$distance <= 150} continue
-        set root [tree_root $net]
-        if {![dict exists $leaves $root]} continue
-        set best ""
-        foreach leaf [dict get $leaves $root] {
-            if {$leaf eq $net || [$leaf getITermCount] > 8} continue
-            set gap [pin_distance $pin [$leaf getFirstOutput]]
-            if {$gap < $distance} {
-                set best $leaf
-                set distance $gap
-            }
-        }
-        if {$best eq ""} continue
-        $pin disconnect
-        $pin connect $best
-        incr rehung
-    }
-}
-puts "clock sinks moved to a nearer leaf: $rehung"
-
-# The tree's root stands near the sinks' centre, so the port's driving cell
-# (sg13g2_buf_4) drove 0.27 pF of wire to it, 0.37 to 0.41 ns of every
-# insertion delay (run P10, extracted). A sg13g2_buf_16 beside the pin now
-# drives that wire.
-set clock_port [$block findBTerm clk]
-set port_net   [$clock_port getNet]
-set entry      [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_entry_buffer]
-set entry_net  [odb::dbNet_create $block clk_entry]
-$entry_net setSigType CLOCK
-foreach pin [$port_net getITerms] {
-    $pin disconnect
-    $pin connect $entry_net
-}
-[$entry findITerm A] connect $port_net
-[$entry findITerm X] connect $entry_net
-set pin_box [$clock_port getBBox]
-set core    [$block getCoreArea]
-$entry setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
-$entry setPlacementStatus PLACED
-
+# clk takes the designed distribution of the specification's clock tree
+# section: trunk, hub, gates, H to the tap cells and the column branch.
+source flow/clock_tree.tcl
 join_fences
+detailed_placement
 
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+balance_clock_tree
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

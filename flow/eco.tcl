@@ -12,7 +12,6 @@ set output $::env(ECO_OUTPUT)
 
 source flow/setup.tcl
 source flow/regions.tcl
-source flow/clock_trim.tcl
 open_stage $input
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -52,13 +51,6 @@ set old_cells [dict create]
 foreach inst [$block getInsts] {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-
-# Clock latency against the 2.7 ns limit, with 0.08 ns left for the new
-# route. The floor lets a register tree move 0.1 to 0.2 ns earlier than its
-# earliest sink of run P17 (1.865 ns), whose latest sinks stood 0.08 ns over.
-set trimmed [trim_sram_clocks]
-lappend trimmed {*}[trim_register_clocks 2.62 1.70]
-set moved_registers [move_late_registers 2.62]
 
 # Hold buffers from earlier stages that now sit on failing setup paths come
 # out before repair, and hold repair then works on the new parasitics with
@@ -176,9 +168,7 @@ puts $summary [format "%-24s %10.3f ns" "hold WNS before" $before_hold]
 puts $summary [format "%-24s %10.3f ns" "setup WNS (slow)" [sta::worst_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max -corner slow]]
 puts $summary [format "%-24s %10.3f ns" "hold WNS (fast)" [sta::worst_slack -min -corner fast]]
-puts $summary [format "%-24s %10d" "clock delay buffers out" [llength $trimmed]]
 puts $summary [format "%-24s %10d" "hold buffers out" [llength $hold_buffers]]
-puts $summary [format "%-24s %10d" "registers to earlier leaf" $moved_registers]
 puts $summary [format "%-24s %10d" "GRT overflow" $overflow]
 puts $summary [format "%-24s %10d" "router violations" $violations]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]

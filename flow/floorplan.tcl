@@ -205,10 +205,13 @@ proc ports_matching {pattern} {
 set column_right_um [expr {double($column_right) / $dbu}]
 set capture_bottom  [expr {double([[$bank_inst(capture) getBBox] yMin]) / $dbu}]
 
-# The clock enters on the south edge just east of the column, which keeps
-# the farthest sinks within reach of the insertion-delay cap. The reset
-# stands beside it.
-set clock_x [expr {round(($column_right_um + 55.0) / $site_width) * $site_width}]
+# The clock enters on the south edge below the centre of the logic region,
+# where the tree's hub stands, so the trunk runs straight north to it. From
+# the column's edge the trunk was 400 um longer, one repeater and about
+# 0.17 ns of every insertion delay at the slow corner. The reset stands
+# beside it.
+set logic_centre [expr {($column_right_um + double([$core_box xMax]) / $dbu) / 2}]
+set clock_x [expr {round($logic_centre / $site_width) * $site_width}]
 place_pin -pin_name clk   -layer Metal2 -location [list $clock_x 0] -pin_size {0.20 0.80} -force_to_die_boundary
 place_pin -pin_name rst_n -layer Metal2 -location [list [expr {$clock_x + 4 * $site_width}] 0] -pin_size {0.20 0.80} -force_to_die_boundary
 
@@ -223,13 +226,14 @@ foreach name [ports_matching {s_axis_tvalid|s_axis_tdata\[\d+\]}] {
 
 # The other pins by edge, clear of the column
 set edge_margin 20.0
-set_io_pin_constraint -region bottom:[expr {$clock_x + 10.0}]-[expr {$die_width - $edge_margin}] \
+set_io_pin_constraint -region bottom:[expr {$column_right_um + $edge_margin}]-[expr {$die_width - $edge_margin}] \
     -pin_names [ports_matching {irq|scan_\w+(\[\d+\])?|test_mode|bist_\w+(\[\d+\])?}]
 set_io_pin_constraint -region top:[expr {$column_right_um + $edge_margin}]-[expr {$die_width - $edge_margin}] \
     -pin_names [ports_matching {pclk|presetn|apb_\w+(\[\d+\])?}]
 set_io_pin_constraint -region right:$edge_margin-[expr {$die_height - $edge_margin}] \
     -pin_names [ports_matching {report_\w+(\[\d+\])?}]
-place_pins -hor_layers Metal3 -ver_layers Metal2
+place_pins -hor_layers Metal3 -ver_layers Metal2 \
+    -exclude bottom:[expr {$clock_x - 10.0}]-[expr {$clock_x + 12.0}]
 
 # ----------------------------------------------------------------------------
 # Report

@@ -237,9 +237,10 @@ result [expr {![llength $over_column]}] "north and south pins east of column" [l
 set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set clock_x [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 if {[info exists column_right]} {
-    set clock_offset [expr {$clock_x - [microns $column_right]}]
-    result [expr {[pin_side [$block findBTerm clk]] eq "south" && $clock_offset > 0 && $clock_offset <= 100}] \
-        "clk just east of the column" [format "x = %.2f um, %.2f um east of it" $clock_x $clock_offset]
+    set logic_centre [expr {([microns $column_right] + [microns [[$block getCoreArea] xMax]]) / 2}]
+    set clock_offset [expr {$clock_x - $logic_centre}]
+    result [expr {[pin_side [$block findBTerm clk]] eq "south" && abs($clock_offset) <= 10}] \
+        "clk below the logic region's centre" [format "x = %.2f um, %.2f um from the centre" $clock_x $clock_offset]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,370 @@
+# ============================================================================
+# clock_tree.tcl  Designed clk distribution from entry to leaves
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Cells and nets
+# ----------------------------------------------------------------------------
+set clock_cells 0
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+proc clock_buffer {master name x y input} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    set master_box [$inst getMaster]
+    $inst setLocation [expr {[um $x] - [$master_box getWidth] / 2}] [expr {[um $y] - [$master_box getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr ::clock_cells
+    return $output
+}
+
+proc pin_xy {pin} {
+    lassign [$pin getAvgXY] found x y
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Items are {x y payload}. They are split at the median of the longer side
+# until no group holds more than the limit, which keeps groups compact and
+# about equal in size.
+proc bisect {items limit} {
+    if {[llength $items] <= $limit} { return [list $items] }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+# Two levels under every tap: leaves of up to eight sinks, and mid buffers
+# of up to eight leaves. Sinks listed as single stand alone on a leaf of
+# their own.
+proc tap_levels {name input sinks single} {
+    set leaves {}
+    foreach group [bisect [lmap pin $sinks {concat [pin_xy $pin] $pin}] 8] {
+        lappend leaves [concat [centroid $group] [list [lmap item $group {lindex $item 2}]]]
+    }
+    foreach pin $single {
+        lappend leaves [concat [pin_xy $pin] [list [list $pin]]]
+    }
+    set mid 0
+    foreach group [bisect $leaves 8] {
+        set mid_net [clock_buffer sg13g2_buf_8 ${name}_mid$mid {*}[centroid $group] $input]
+        set leaf 0
+        foreach item $group {
+            set leaf_net [clock_buffer sg13g2_buf_4 ${name}_mid${mid}_leaf$leaf [lindex $item 0] [lindex $item 1] $mid_net]
+            foreach pin [lindex $item 2] {
+                $pin disconnect
+                $pin connect $leaf_net
+            }
+            incr leaf
+        }
+        incr mid
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks by net
+# ----------------------------------------------------------------------------
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+set core       [$block getCoreArea]
+
+set column_right 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_right [expr {max($column_right, [[$inst getBBox] xMax])}]
+    }
+}
+set logic_west  [expr {double($column_right) / $dbu + 2.0}]
+set logic_east  [expr {double([$core xMax]) / $dbu}]
+set logic_south [expr {double([$core yMin]) / $dbu}]
+set logic_north [expr {double([$core yMax]) / $dbu}]
+set hub_x       [expr {($logic_west + $logic_east) / 2}]
+set hub_y       [expr {($logic_south + $logic_north) / 2}]
+
+# Clock gates on the port net each head a tree of their own. Registers
+# east of the column share one more, and the SRAM clock pins and the channel
+# read registers form the column branch.
+set gates        {}
+set logic_sinks  {}
+set column_sinks {}
+set sram_pins    {}
+foreach pin [$port_net getITerms] {
+    set inst [$pin getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend gates $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend sram_pins $pin
+    } elseif {[lindex [pin_xy $pin] 0] < $logic_west} {
+        lappend column_sinks $pin
+    } else {
+        lappend logic_sinks $pin
+    }
+}
+puts "clk: [llength $gates] clock gates, [llength $logic_sinks] registers in the logic region, [llength $column_sinks] in the channels, [llength $sram_pins] SRAM clock pins"
+
+# ----------------------------------------------------------------------------
+# Entry and trunk
+# ----------------------------------------------------------------------------
+# The port's net reaches only the entry buffer. The trunk runs north from
+# it to the hub with a buffer every 300 um, the repeater spacing of the
+# cts stage.
+set port_box [$clock_port getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set entry    [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_entry_buffer]
+[$entry findITerm A] connect $port_net
+set net [odb::dbNet_create $block clk_entry]
+$net setSigType CLOCK
+[$entry findITerm X] connect $net
+$entry setLocation [expr {[um $port_x] - [[$entry getMaster] getWidth] / 2}] [$core yMin]
+$entry setPlacementStatus PLACED
+
+set trunk_length [expr {abs($hub_x - $port_x) + ($hub_y - $logic_south)}]
+set trunk_steps  [expr {int(ceil($trunk_length / 300.0))}]
+for {set step 1} {$step < $trunk_steps} {incr step} {
+    set along [expr {$trunk_length * $step / $trunk_steps}]
+    set rise  [expr {$hub_y - $logic_south}]
+    if {$along <= $rise} {
+        set x $port_x
+        set y [expr {$logic_south + $along}]
+    } else {
+        set x [expr {$port_x + ($hub_x > $port_x ? 1 : -1) * ($along - $rise)}]
+        set y $hub_y
+    }
+    set net [clock_buffer sg13g2_buf_16 clock_trunk$step $x $y $net]
+}
+
+# Two drivers at the hub, each with up to eight loads, take the clock gates
+# and the two ungated branches' level cells.
+set roots [concat $gates logic column]
+set drivers [expr {int(ceil([llength $roots] / 8.0))}]
+for {set index 0} {$index < $drivers} {incr index} {
+    set hub_driver($index) [clock_buffer sg13g2_buf_16 clock_hub$index $hub_x [expr {$hub_y + 8.0 * ($index - 0.5)}] $net]
+}
+
+# ----------------------------------------------------------------------------
+# Gate level
+# ----------------------------------------------------------------------------
+# Every gate moves to the hub, so each gated tree starts from the same point
+# and one level below the hub drivers. The ungated branches get a buffer at
+# that level instead.
+set index 0
+set tree_roots {}
+foreach root $roots {
+    set input $hub_driver([expr {$index / 8}])
+    set x [expr {$hub_x - 40.0 + 10.0 * ($index % 8)}]
+    set y [expr {$hub_y + ($index < 8 ? -20.0 : 20.0)}]
+    if {$root in {logic column}} {
+        set level_net [clock_buffer sg13g2_buf_2 clock_${root}_level $x $y $input]
+        lappend tree_roots $root $level_net
+    } else {
+        [$root findITerm CLK] disconnect
+        [$root findITerm CLK] connect $input
+        set master [$root getMaster]
+        $root setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
+        $root setPlacementStatus PLACED
+        lappend tree_roots [$root getName] [[$root findITerm GCLK] getNet]
+    }
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Logic region trees
+# ----------------------------------------------------------------------------
+# The logic region east of the column is cut into four quadrants and each
+# quadrant into four tap cells. Every tree below a gate, and the ungated
+# registers' tree, runs the same H from a root buffer at the hub to the
+# quadrant centres and on to the tap cell centres, so each sink sees the
+# same wire from the hub to its tap.
+set cell_width  [expr {($logic_east - $logic_west) / 4}]
+set cell_height [expr {($logic_north - $logic_south) / 4}]
+
+proc tap_cell {x y} {
+    set column [expr {min(3, max(0, int(($x - $::logic_west) / $::cell_width)))}]
+    set row    [expr {min(3, max(0, int(($y - $::logic_south) / $::cell_height)))}]
+    return [list $column $row]
+}
+
+set tree 0
+foreach {root gated_net} $tree_roots {
+    if {$root eq "column"} continue
+    if {$root eq "logic"} {
+        set sinks $logic_sinks
+    } else {
+        set sinks {}
+        foreach pin [$gated_net getITerms] {
+            if {[[$pin getMTerm] getIoType] eq "INPUT"} { lappend sinks $pin }
+        }
+    }
+
+    set by_cell [dict create]
+    foreach pin $sinks {
+        dict lappend by_cell [tap_cell {*}[pin_xy $pin]] $pin
+    }
+
+    set net [clock_buffer sg13g2_buf_16 clock_tree${tree}_root $hub_x [expr {$hub_y - 30.0 - 4.0 * $tree}] $gated_net]
+
+    # Quadrant and tap buffers, with the tap cells' own two levels below
+    set quadrant_nets [dict create]
+    foreach cell [lsort [dict keys $by_cell]] {
+        lassign $cell column row
+        set quadrant [list [expr {$column / 2}] [expr {$row / 2}]]
+        if {![dict exists $quadrant_nets $quadrant]} {
+            set qx [expr {$logic_west  + (2 * [lindex $quadrant 0] + 1) * $cell_width}]
+            set qy [expr {$logic_south + (2 * [lindex $quadrant 1] + 1) * $cell_height}]
+            dict set quadrant_nets $quadrant [clock_buffer sg13g2_buf_16 clock_tree${tree}_q[join $quadrant ""] $qx $qy $net]
+        }
+        set tx [expr {$logic_west  + ($column + 0.5) * $cell_width}]
+        set ty [expr {$logic_south + ($row + 0.5) * $cell_height}]
+        set name clock_tree${tree}_t$column$row
+        set tap_net [clock_buffer sg13g2_buf_8 $name $tx $ty [dict get $quadrant_nets $quadrant]]
+        tap_levels $name $tap_net [dict get $by_cell $cell] {}
+    }
+    puts [format "clock tree %2d %-40s %5d sinks %2d tap cells" $tree $root [llength $sinks] [dict size $by_cell]]
+    incr tree
+}
+
+# ----------------------------------------------------------------------------
+# Column branch
+# ----------------------------------------------------------------------------
+# A spine just east of the column feeds one tap at the centre of each pin
+# channel, which lies beside the SRAM clock pins. Each channel's read
+# registers then take the same two levels as a tap cell, and each SRAM clock
+# pin a leaf buffer of its own at the same depth.
+set column_net [dict get $tree_roots column]
+set channels {}
+foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} continue
+    foreach box [$region getBoundaries] {
+        lappend channels [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$box yMin] [$box yMax]]
+    }
+}
+set channels [lsort -real -index 1 $channels]
+if {[llength $channels] != 4} { error "expected four pin channels, found [llength $channels]" }
+
+set spine_x [expr {$logic_west + 20.0}]
+set root_net [clock_buffer sg13g2_buf_16 clock_column_root $hub_x [expr {$hub_y + 30.0}] $column_net]
+foreach half {south north} pair {{0 1} {2 3}} {
+    set ys [lmap channel [lmap index $pair {lindex $channels $index}] {lindex $channel 1}]
+    set spine_net [clock_buffer sg13g2_buf_16 clock_column_$half $spine_x [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}] $root_net]
+    foreach index $pair {
+        lassign [lindex $channels $index] cx cy low high
+        set registers {}
+        foreach pin $column_sinks {
+            lassign [$pin getAvgXY] found x y
+            if {$y >= $low && $y <= $high} { lappend registers $pin }
+        }
+        set srams {}
+        foreach pin $sram_pins {
+            lassign [$pin getAvgXY] found x y
+            if {$y >= $low - 2 * $dbu && $y <= $high + 2 * $dbu} { lappend srams $pin }
+        }
+        set name clock_channel$index
+        set tap_net [clock_buffer sg13g2_buf_16 $name $cx $cy $spine_net]
+        tap_levels $name $tap_net $registers $srams
+        puts [format "clock channel %d: %d read registers, %d SRAM clock pins" $index [llength $registers] [llength $srams]]
+    }
+}
+
+if {[$port_net getITermCount] != 1} {
+    error "[expr {[$port_net getITermCount] - 1}] clock sinks still hang on the port net"
+}
+puts "clk tree: $clock_cells buffers placed"
+
+# ----------------------------------------------------------------------------
+# Balance by buffer size
+# ----------------------------------------------------------------------------
+# Called once the tree is legalized and has wire estimates. Level by level
+# from the roots down, a buffer whose sinks arrive on average more than
+# 30 ps before the mean of all clk sinks as first built steps down one size, and one whose
+# sinks arrive that much after it steps up. Leaves keep at least
+# sg13g2_buf_2, which holds a full leaf's slew.
+proc subtree_sinks {inst} {
+    set output [$inst findITerm X]
+    set sinks {}
+    foreach pin [[$output getNet] getITerms] {
+        if {$pin eq $output} continue
+        set load [$pin getInst]
+        if {[string match clock_* [$load getName]] && [$load findITerm X] ne "NULL"} {
+            lappend sinks {*}[subtree_sinks $load]
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# A swapped buffer's nets lose their wire estimates, so every measurement
+# estimates the wires again.
+proc sink_arrivals {} {
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set arrivals [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[sta::get_name [lindex [get_property $pin clocks] 0]] ne "clk"} continue
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} continue
+        dict set arrivals [sta::sta_to_db_pin $pin] [expr {[$path arrival] * 1e9}]
+    }
+    return $arrivals
+}
+
+proc balance_clock_tree {} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set levels {
+        {^clock_tree\d+_root$|^clock_column_root$}
+        {^clock_tree\d+_q\d+$|^clock_column_(north|south)$}
+        {^clock_tree\d+_t\d+$|^clock_channel\d$}
+        {_mid\d+$}
+        {_leaf\d+$}
+    }
+    set times  [dict values [sink_arrivals]]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        foreach level $levels {
+            set arrivals [sink_arrivals]
+            set down 0
+            set up   0
+            foreach inst [$::block getInsts] {
+                if {![regexp $level [$inst getName]]} continue
+                set sinks [subtree_sinks $inst]
+                set known [lmap pin $sinks {expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]}}]
+                if {![llength $known]} continue
+                set mean  [expr {[tcl::mathop::+ {*}$known] / [llength $known]}]
+                set size  [lsearch $sizes [[$inst getMaster] getName]]
+                set floor [expr {[string match *_leaf* [$inst getName]] ? 1 : 2}]
+                if {$mean < $target - 0.03 && $size > $floor} {
+                    $inst swapMaster [$::db findMaster [lindex $sizes $size-1]]
+                    incr down
+                } elseif {$mean > $target + 0.03 && $size < [llength $sizes] - 1} {
+                    $inst swapMaster [$::db findMaster [lindex $sizes $size+1]]
+                    incr up
+                }
+            }
+            set times [dict values $arrivals]
+            puts [format "clock balance pass %d %-48s mean %.3f spread %.3f, %d down %d up" $pass $level \
+                [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $down $up]
+        }
+    }
+}
