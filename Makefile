@@ -29,6 +29,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 finish views early check-floorplan signoff \
         insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
+        layout-picture \
         ci ci-steps ci-signoff clean-flow FORCE
 
 all: place
@@ -183,6 +184,19 @@ loop-paths: $(FLOW_DIR)/views.done
 
 scan-flush-final: $(FLOW_DIR)/6_final.odb
 	PDK_ROOT=$(PDK_ROOT) scripts/scan_flush.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# A missing database is reported by the script, so that a picture never
+# starts the flow.
+LAYOUT_ODB ?= $(FLOW_DIR)/6_final.odb
+LAYOUT_PNG ?= $(FLOW_DIR)/reports/route.png
+PICTURE    := openroad -python -no_splash -threads 1 -exit
+
+layout-picture:
+	@mkdir -p $(LOGS)
+	$(PICTURE) scripts/layout_picture.py $(LAYOUT_ODB) $(LAYOUT_PNG) 2>&1 | tee $(LOGS)/layout_picture.log
 
 # ----------------------------------------------------------------------------
 # Checks
