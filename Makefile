@@ -29,7 +29,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 finish views early check-floorplan signoff \
         insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
-        layout-picture \
+        layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
 
 all: place
@@ -190,13 +190,21 @@ scan-flush-final: $(FLOW_DIR)/6_final.odb
 # ----------------------------------------------------------------------------
 # A missing database is reported by the script, so that a picture never
 # starts the flow.
-LAYOUT_ODB ?= $(FLOW_DIR)/6_final.odb
-LAYOUT_PNG ?= $(FLOW_DIR)/reports/route.png
-PICTURE    := openroad -python -no_splash -threads 1 -exit
+LAYOUT_ODB     ?= $(FLOW_DIR)/6_final.odb
+LAYOUT_PNG     ?= $(FLOW_DIR)/reports/route.png
+CLOCK_TREE_ODB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_TREE_PNG ?= $(FLOW_DIR)/reports/clock_tree.png
+CLOCK_PORT     ?= clk
+PICTURE        := openroad -python -no_splash -threads 1 -exit
 
 layout-picture:
 	@mkdir -p $(LOGS)
 	$(PICTURE) scripts/layout_picture.py $(LAYOUT_ODB) $(LAYOUT_PNG) 2>&1 | tee $(LOGS)/layout_picture.log
+
+clock-tree-picture:
+	@mkdir -p $(LOGS)
+	$(PICTURE) scripts/clock_tree_picture.py $(CLOCK_TREE_ODB) $(CLOCK_TREE_PNG) $(CLOCK_PORT) 2>&1 \
+	    | tee $(LOGS)/clock_tree_picture.log
 
 # ----------------------------------------------------------------------------
 # Checks
