@@ -545,25 +545,123 @@ the south edge.
 7 Clock tree
 ============
 
-``clk`` enters at the south edge just east of the column. A buffered trunk
-runs to the sink centroid and branches into a balanced tree with at most eight
-sinks a leaf. Clock gates sit at the first levels, one for each unit or
-register group. Each gate is closed while its unit or group is idle, and the
-gates in the ``clk`` domain are open while that domain is held in reset. The
-SRAM clock pins arrive inside the registers' range and no later than their
-mean, which gives the read paths and the write data hold more room. The
-hypothesis bank's pin is left where the tree puts it, because the accumulate
-loop ends at its write port. Insertion delay is at most 2.7 ns to every flop
-and SRAM clock pin.
+7.1 Structure
+-------------
 
-The tree builder pads the SRAM branches and the register trees with delay
-buffers to the deepest gated tree, and its estimates read up to 0.7 ns low
-for branches that cross the macro column. The ECO stage therefore takes delay
-buffers out on extracted parasitics: those whose sinks are all SRAM clock pins
-later than the registers' mean, and those above register trees with sinks
-later than 2.62 ns where no sink would fall under 1.70 ns. A register still
-later than 2.62 ns then moves to a leaf of its tree within 200 um whose
-sinks arrive at least 0.1 ns earlier.
+``clk`` has 4,547 sinks: 4,539 flops and the eight SRAM clock pins. Of the
+flops, 512 are the bank read registers in the four pin channels, 281 are
+ungated registers east of the column and 3,746 sit below 14 clock gates. The
+tree is built by the project's own script from the sink map and has the
+same number of cells on every path from the port to a sink. It is given
+level by level in the following table.
+
++---------------+------------------------+--------------------------------------------+----------+
+| level         | cell                   | place                                      | fanout   |
++===============+========================+============================================+==========+
+| entry         | ``sg13g2_buf_16``      | at the port                                | 1        |
++---------------+------------------------+--------------------------------------------+----------+
+| trunk (2)     | ``sg13g2_buf_16``      | every 234 um north of the port             | 1        |
++---------------+------------------------+--------------------------------------------+----------+
+| hub (2)       | ``sg13g2_buf_16``      | hub, the centre of the logic region        | up to 8  |
++---------------+------------------------+--------------------------------------------+----------+
+| gate          | ``sg13g2_slgcp_1``, or | beside the hub                             | 1        |
+|               | ``sg13g2_buf_2`` for   |                                            |          |
+|               | an ungated branch      |                                            |          |
++---------------+------------------------+--------------------------------------------+----------+
+| root          | ``sg13g2_buf_16``      | hub                                        | up to 4  |
++---------------+------------------------+--------------------------------------------+----------+
+| quadrant      | ``sg13g2_buf_16``      | centre of a quadrant of the logic region,  | up to 4  |
+|               |                        | or a spine point of the column branch      |          |
++---------------+------------------------+--------------------------------------------+----------+
+| tap           | ``sg13g2_buf_8``, or   | centre of a tap cell, a sixteenth of the   | up to 8  |
+|               | ``sg13g2_buf_16`` in a | logic region (225 x 350 um), or the centre |          |
+|               | channel                | of a pin channel                           |          |
++---------------+------------------------+--------------------------------------------+----------+
+| mid           | ``sg13g2_buf_8``       | centroid of its leaves                     | up to 8  |
++---------------+------------------------+--------------------------------------------+----------+
+| leaf          | ``sg13g2_buf_4``       | centroid of its sinks                      | up to 8  |
++---------------+------------------------+--------------------------------------------+----------+
+
+The port stands on the south edge below the hub, so the trunk runs straight
+north for 701 um. At the column's edge, where the plan first put it, the
+trunk was about 400 um longer, which costs one repeater and about 0.17 ns of
+every insertion delay at the slow corner. Each clock gate stands beside the
+hub and heads a tree of its own, and so do the ungated registers of the logic
+region. Every such tree runs the same H from its root to the quadrant
+centres and on to the centres of the tap cells that hold its sinks, so every
+sink sees the same wire from the hub to its tap. Below each tap the sinks of
+one tree are split at the median of the longer side into leaves of up to
+eight, and the leaves into groups of up to eight under a mid buffer.
+
+The column branch serves the SRAM clock pins and the read registers. Its
+root at the hub drives two spine points 20 um east of the column, each
+midway between two pin channels, and each spine point drives the taps of its
+two channels. A channel tap stands at the channel's centre beside its two
+SRAM clock pins. The channel's 128 read registers take a mid and a leaf
+level as in a tap cell, and each SRAM clock pin takes a leaf buffer of its
+own at the same depth.
+
+``pclk`` has 101 sinks near the north edge and takes the tree builder's
+tree as it stands.
+
+7.2 Targets
+-----------
+
+Insertion delay is at most 2.55 ns at the slow corner on extracted
+parasitics to every flop and SRAM clock pin, which keeps 0.15 ns under the
+specification's 2.7 ns for the ECO and for the difference between estimated
+and extracted wires. The skew, the latest sink less the earliest, is at most
+0.35 ns. The SRAM clock pins lie inside that window at the registers' depth,
+with no offset.
+
+The following table gives the stage delays at the slow corner on placement
+estimates, from the tree stage of the trial on run P19's stitched netlist.
+
++---------------------------------------+----------------+
+| stage                                 | delay (ns)     |
++=======================================+================+
+| port and entry buffer                 | 0.16           |
++---------------------------------------+----------------+
+| two trunk repeaters                   | 0.34           |
++---------------------------------------+----------------+
+| hub driver                            | 0.12           |
++---------------------------------------+----------------+
+| clock gate (level buffer)             | 0.25 to 0.32   |
++---------------------------------------+----------------+
+| root                                  | 0.22 to 0.27   |
++---------------------------------------+----------------+
+| quadrant, with 581 um of wire to it   | 0.29 to 0.48   |
++---------------------------------------+----------------+
+| tap, mid and leaf                     | 0.45 to 0.65   |
++---------------------------------------+----------------+
+| total                                 | 1.95 to 2.40   |
++---------------------------------------+----------------+
+
+Before balancing the sinks spread over 0.52 ns, from three causes: the load
+on each root, which serves one to four quadrants, the wires and loads below
+each tap, with one to eight leaves and one to eight sinks a leaf, and the
+gate against the level buffer of the ungated trees. The skew limit counts
+0.10 ns for leaves, 0.08 ns for mids, 0.08 ns for taps and quadrants, 0.05 ns
+for the gate level and 0.04 ns for the change to extracted wires.
+
+7.3 Balance
+-----------
+
+Once the tree is placed and legalized, buffer sizes balance it on placement
+estimates. From the roots down, level by level, a buffer whose sinks arrive
+on average more than 30 ps before the mean of all ``clk`` sinks as first
+built steps down one size, and one whose sinks arrive that much later steps
+up one size. Two passes are made. Leaves keep at least ``sg13g2_buf_2``.
+On the trial the balance brought the sinks to 2.061 to 2.369 ns (skew
+0.308 ns), with the SRAM clock pins at 2.262 to 2.298 ns. Nothing in the
+tree is changed after the tree stage.
+
+7.4 Clock gates
+---------------
+
+Clock gates sit at the first level below the hub, one for each unit or
+register group. Each gate is closed while its unit or group is idle, and the
+gates in the ``clk`` domain are open while that domain is held in reset.
 
 8 Test
 ======

@@ -22,7 +22,8 @@ set flow_dir     $::env(FLOW_DIR)
 set flow_home    [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/ihp-sg13g2
 set database     [expr {[info exists ::env(CTS_ODB)] ? $::env(CTS_ODB) : "$flow_dir/4_cts.odb"}]
-set limit        [expr {[info exists ::env(INSERTION_LIMIT_NS)] ? $::env(INSERTION_LIMIT_NS) : 2.7}]
+set limit        [expr {[info exists ::env(INSERTION_LIMIT_NS)] ? $::env(INSERTION_LIMIT_NS) : 2.55}]
+set skew_limit   [expr {[info exists ::env(SKEW_LIMIT_NS)] ? $::env(SKEW_LIMIT_NS) : 0.35}]
 set sram_master  RM_IHPSG13_1P_256x64_c2_bm_bist
 
 set stdcell_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -31,6 +32,7 @@ foreach file [list $database $stdcell_liberty $sram_liberty $platform_dir/setRC.
     if {![file readable $file]} { stop "$file is missing" }
 }
 if {![string is double -strict $limit] || $limit <= 0} { stop "INSERTION_LIMIT_NS '$limit' is not a time" }
+if {![string is double -strict $skew_limit] || $skew_limit <= 0} { stop "SKEW_LIMIT_NS '$skew_limit' is not a time" }
 
 # ----------------------------------------------------------------------------
 # Slow corner alone
@@ -166,6 +168,7 @@ set report [open $flow_dir/reports/insertion_delay.rpt w]
 puts $report [format "%-24s %s" "database" $database]
 puts $report [format "%-24s %s" "parasitics" $parasitics]
 puts $report [format "%-24s %10.3f ns" "limit" $limit]
+puts $report [format "%-24s %10.3f ns" "skew limit" $skew_limit]
 
 foreach clock {clk pclk} {
     set times {}
@@ -191,16 +194,22 @@ foreach clock {clk pclk} {
     foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
         puts $report [format "  %-40s %10.3f ns" [lindex $entry 1] [lindex $entry 0]]
     }
+    puts $report [format "%-24s %10.3f ns" "$clock skew" [expr {$high - $low}]]
     result [expr {![llength $over]}] "$clock insertion delay" \
         [format "%d sinks, %.3f to %.3f ns, %d over %.2f ns" [llength $times] $low $high [llength $over] $limit]
+    result [expr {$high - $low <= $skew_limit}] "$clock skew" \
+        [format "%.3f ns, latest less earliest, against %.2f ns" [expr {$high - $low}] $skew_limit]
+    set clock_mean($clock) $mean
 }
 
 # SRAM clock pins against the registers of the same clock
 set sram_times {}
 foreach name [dict keys $latency] {
     if {[lsearch -exact $macros [get_full_name [[dict get $sink_pins $name] instance]]] >= 0} {
-        puts $report [format "  %-40s %10.3f ns" $name [lindex [dict get $latency $name] 1]]
-        lappend sram_times [lindex [dict get $latency $name] 1]
+        set time [lindex [dict get $latency $name] 1]
+        puts $report [format "  %-40s %10.3f ns" $name $time]
+        puts [format "INFO  %-34s %.3f ns, %+.3f ns from the clk mean" $name $time [expr {$time - $clock_mean(clk)}]]
+        lappend sram_times $time
     }
 }
 result [expr {[llength $sram_times] == [llength $macros] && [llength $macros] > 0}] "SRAM clock pins" \
