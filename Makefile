@@ -179,6 +179,7 @@ insertion-delay-final: $(FLOW_DIR)/views.done
 
 loop-paths: $(FLOW_DIR)/views.done
 	ROUTED_ODB=$(FLOW_DIR)/6_final.odb SPEF_SLOW=$(FLOW_DIR)/6_final_slow.spef \
+	    SPEF_FAST=$(FLOW_DIR)/6_final_fast.spef \
 	    $(OPENROAD) scripts/loop_paths.tcl 2>&1 | tee $(LOGS)/loop_paths.log
 
 scan-flush-final: $(FLOW_DIR)/6_final.odb
