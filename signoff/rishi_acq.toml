@@ -152,3 +152,14 @@ what   = "unread_input"
 names  = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
           "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "the sample word carries I in bits 11:0 and Q in bits 27:16; bits 15:12 and 31:28 are unused by the stream format"
+
+# ----------------------------------------------------------------------------
+# Faults of the block's own checks
+# ----------------------------------------------------------------------------
+# The loop path report at the slow corner, with the select and control
+# registers left out of its start groups
+[[fault]]
+name    = "loop_group_dropped"
+build   = "sed -i '/^    \"select and control\"  /d' scripts/loop_paths.tcl"
+command = "env LOOP_CORNER=slow FLOW_DIR=build/flow_rishi_acq NUM_CORES=2 openroad -no_init -no_splash -threads 2 -exit scripts/loop_paths.tcl"
+says    = "start points do not match its groups"
