@@ -56,18 +56,18 @@ proc bisect {items limit} {
 }
 
 # Two levels under every tap: leaves of up to eight sinks, and mid buffers
-# of up to eight leaves. Sinks listed as single stand alone on a leaf of
-# their own.
-proc tap_levels {name input sinks single} {
+# of up to eight leaves.
+proc tap_levels {name input sinks} {
     set leaves {}
     foreach group [bisect [lmap pin $sinks {concat [pin_xy $pin] $pin}] 8] {
         lappend leaves [concat [centroid $group] [list [lmap item $group {lindex $item 2}]]]
     }
-    foreach pin $single {
-        lappend leaves [concat [pin_xy $pin] [list [list $pin]]]
+    set groups [bisect $leaves 8]
+    if {[llength $groups] > 8} {
+        error "tap $name would drive [llength $groups] mid buffers from [llength $sinks] sinks"
     }
     set mid 0
-    foreach group [bisect $leaves 8] {
+    foreach group $groups {
         set mid_net [clock_buffer sg13g2_buf_8 ${name}_mid$mid {*}[centroid $group] $input]
         set leaf 0
         foreach item $group {
@@ -122,6 +122,18 @@ foreach pin [$port_net getITerms] {
     }
 }
 puts "clk: [llength $gates] clock gates, [llength $logic_sinks] registers in the logic region, [llength $column_sinks] in the channels, [llength $sram_pins] SRAM clock pins"
+if {[llength $sram_pins] != 8} { error "expected eight SRAM clock pins on clk, found [llength $sram_pins]" }
+
+# Only the read registers, which stand in the channels, may be west of the
+# logic region. A gated register there would get a leaf across the column's
+# edge.
+foreach gate $gates {
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[$pin getMTerm] getIoType] eq "INPUT" && [lindex [pin_xy $pin] 0] < $logic_west} {
+            error "[[$pin getInst] getName] below gate [$gate getName] stands west of the logic region"
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Entry and trunk
@@ -238,7 +250,7 @@ foreach {root gated_net} $tree_roots {
         set ty [expr {$logic_south + ($row + 0.5) * $cell_height}]
         set name clock_tree${tree}_t$column$row
         set tap_net [clock_buffer sg13g2_buf_8 $name $tx $ty [dict get $quadrant_nets $quadrant]]
-        tap_levels $name $tap_net [dict get $by_cell $cell] {}
+        tap_levels $name $tap_net [dict get $by_cell $cell]
     }
     puts [format "clock tree %2d %-40s %5d sinks %2d tap cells" $tree $root [llength $sinks] [dict size $by_cell]]
     incr tree
@@ -249,8 +261,13 @@ foreach {root gated_net} $tree_roots {
 # ----------------------------------------------------------------------------
 # A spine just east of the column feeds one tap at the centre of each pin
 # channel, which lies beside the SRAM clock pins. Each channel's read
-# registers then take the same two levels as a tap cell, and each SRAM clock
-# pin a leaf buffer of its own at the same depth.
+# registers then take the same two levels as a tap cell. Each SRAM clock pin
+# takes a buffer of its own straight from the channel tap, one level above
+# the registers, because the macro's input hold times (0.93 ns on A_DIN at
+# the slow corner, 0.36 ns at the fast one) exceed a flop's clock-to-output.
+# At the registers' depth, every bank input path needed hold buffers, and
+# those on the shared BIST write data put 1.4 ns into the accumulate loop
+# (run P19).
 set column_net [dict get $tree_roots column]
 set channels {}
 foreach region [$block getRegions] {
@@ -281,7 +298,12 @@ foreach half {south north} pair {{0 1} {2 3}} {
         }
         set name clock_channel$index
         set tap_net [clock_buffer sg13g2_buf_16 $name $cx $cy $spine_net]
-        tap_levels $name $tap_net $registers $srams
+        tap_levels $name $tap_net $registers
+        foreach pin $srams {
+            set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
+            $pin disconnect
+            $pin connect $sram_net
+        }
         puts [format "clock channel %d: %d read registers, %d SRAM clock pins" $index [llength $registers] [llength $srams]]
     }
 }
@@ -296,9 +318,10 @@ puts "clk tree: $clock_cells buffers placed"
 # ----------------------------------------------------------------------------
 # Called once the tree is legalized and has wire estimates. Level by level
 # from the roots down, a buffer whose sinks arrive on average more than
-# 30 ps before the mean of all clk sinks as first built steps down one size, and one whose
-# sinks arrive that much after it steps up. Leaves keep at least
-# sg13g2_buf_2, which holds a full leaf's slew.
+# 20 ps before the mean of all clk sinks as first built steps down one size,
+# and one whose sinks arrive that much after it steps up, in three passes.
+# Leaves keep at least sg13g2_buf_2, which holds a full leaf's slew. The
+# SRAM clock buffers are left out, so their offset stays.
 proc subtree_sinks {inst} {
     set output [$inst findITerm X]
     set sinks {}
@@ -340,7 +363,7 @@ proc balance_clock_tree {} {
     }
     set times  [dict values [sink_arrivals]]
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    for {set pass 1} {$pass <= 2} {incr pass} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
         foreach level $levels {
             set arrivals [sink_arrivals]
             set down 0
@@ -353,10 +376,10 @@ proc balance_clock_tree {} {
                 set mean  [expr {[tcl::mathop::+ {*}$known] / [llength $known]}]
                 set size  [lsearch $sizes [[$inst getMaster] getName]]
                 set floor [expr {[string match *_leaf* [$inst getName]] ? 1 : 2}]
-                if {$mean < $target - 0.03 && $size > $floor} {
+                if {$mean < $target - 0.02 && $size > $floor} {
                     $inst swapMaster [$::db findMaster [lindex $sizes $size-1]]
                     incr down
-                } elseif {$mean > $target + 0.03 && $size < [llength $sizes] - 1} {
+                } elseif {$mean > $target + 0.02 && $size < [llength $sizes] - 1} {
                     $inst swapMaster [$::db findMaster [lindex $sizes $size+1]]
                     incr up
                 }
