@@ -110,3 +110,48 @@ The findings are listed in the following table.
 |     | answer the next APB access.        |      | data into core registers when it  |                             |
 |     |                                    |      | is taken; stated in the interface.|                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
+
+2 Clock tree
+============
+
+The designed ``clk`` tree of the specification's clock tree section changed
+the architecture, so it was reviewed before it was built into a full run,
+from the requirements, the specification and the tree's script alone. The
+review built a block from the specification's figures and ran the script
+on it. Its findings are listed in the following table.
+
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| id  | failing case                       | sev. | fix                               | covered by                  |
++=====+====================================+======+===================================+=============================+
+| C1  | The channel buffers are not in     | high | None needed in the script: the    | tree stage of run P21,      |
+|     | their channel's exclusive group,   |      | tree stage joins every buffer in  | ``check_placement``         |
+|     | so 16 of 23 a channel cannot be    |      | a channel to its group and moves  |                             |
+|     | legalized, and SRAM leaves stand   |      | one over a macro into the channel |                             |
+|     | half over the macro.               |      | before legalizing.                |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C2  | The balance swaps buffers to larger| med. | The tree stage legalizes again    | tree stage of run P21,      |
+|     | sizes after legalization, 119      |      | after the balance, as the         | ``check_placement``         |
+|     | overlaps.                          |      | specification now says.           |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C3  | SRAM clock pins at the registers'  | med. | Each SRAM clock pin takes a buffer| hold repair counts of the   |
+|     | depth fail hold on every macro     |      | from its channel tap, one level   | tree stage (880 endpoints   |
+|     | input: A_DIN hold 0.93 ns slow and |      | above the registers, about 0.2 ns | to 719), sign-off hold of   |
+|     | 0.36 ns fast against 0.32 and      |      | before their mean and inside the  | run P21                     |
+|     | 0.14 ns clock-to-output.           |      | skew window.                      |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C4  | The 2.55 ns target ignores the 5%  | med. | None: the constraints carry the   | ``make insertion-delay``    |
+|     | late derate, 2.678 ns derated.     |      | derate, so the check measures     |                             |
+|     |                                    |      | derated arrivals against 2.55 ns. |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C5  | A tap cell with over 512 sinks of  | low  | The script stops on a tap with    | tree stage                  |
+|     | one tree needs nine mid buffers.   |      | more than eight mid buffers.      |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C6  | The stage table does not add up.   | low  | The table is taken from one run.  | specification 7.2           |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C7  | Counts are printed, not checked; a | low  | The script stops on SRAM clock    | tree stage                  |
+|     | gated register west of the logic   |      | pins other than eight and on a    |                             |
+|     | region would be clamped into a tap |      | gated register west of the logic  |                             |
+|     | cell; roots stacked 4 um apart     |      | region. The roots' offsets stay,  |                             |
+|     | differ in wire to their quadrants. |      | inside the skew budget's tap and  |                             |
+|     |                                    |      | quadrant share.                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+

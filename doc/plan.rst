@@ -598,8 +598,8 @@ root at the hub drives two spine points 20 um east of the column, each
 midway between two pin channels, and each spine point drives the taps of its
 two channels. A channel tap stands at the channel's centre beside its two
 SRAM clock pins. The channel's 128 read registers take a mid and a leaf
-level as in a tap cell, and each SRAM clock pin takes a leaf buffer of its
-own at the same depth.
+level as in a tap cell, and each SRAM clock pin takes a buffer of its
+own straight from the channel tap.
 
 ``pclk`` has 101 sinks near the north edge and takes the tree builder's
 tree as it stands.
@@ -611,8 +611,13 @@ Insertion delay is at most 2.55 ns at the slow corner on extracted
 parasitics to every flop and SRAM clock pin, which keeps 0.15 ns under the
 specification's 2.7 ns for the ECO and for the difference between estimated
 and extracted wires. The skew, the latest sink less the earliest, is at most
-0.35 ns. The SRAM clock pins lie inside that window at the registers' depth,
-with no offset.
+0.35 ns. The SRAM clock pins lie inside that window one level above the
+registers, about 0.2 ns before their mean at the slow corner, because the
+macro's input hold times (0.93 ns on ``A_DIN`` at the slow corner and
+0.36 ns at the fast one) exceed a flop's clock-to-output. The read data
+registers gain the same 0.2 ns, and the accumulate loop's write port loses
+it. The constraints carry the 5% late derate, so the arrivals checked
+against 2.55 ns are derated ones.
 
 The following table gives the stage delays at the slow corner on placement
 estimates, from the tree stage of the trial on run P19's stitched netlist.
@@ -649,12 +654,11 @@ for the gate level and 0.04 ns for the change to extracted wires.
 
 Once the tree is placed and legalized, buffer sizes balance it on placement
 estimates. From the roots down, level by level, a buffer whose sinks arrive
-on average more than 30 ps before the mean of all ``clk`` sinks as first
+on average more than 20 ps before the mean of all ``clk`` sinks as first
 built steps down one size, and one whose sinks arrive that much later steps
-up one size. Two passes are made. Leaves keep at least ``sg13g2_buf_2``.
-On the trial the balance brought the sinks to 2.061 to 2.369 ns (skew
-0.308 ns), with the SRAM clock pins at 2.262 to 2.298 ns. Nothing in the
-tree is changed after the tree stage.
+up one size. Three passes are made, and the block is legalized again after
+them. Leaves keep at least ``sg13g2_buf_2``, and the SRAM clock buffers
+keep their size. Nothing in the tree is changed after the tree stage.
 
 7.4 Clock gates
 ---------------
