@@ -581,6 +581,9 @@ level by level in the following table.
 +---------------+------------------------+--------------------------------------------+----------+
 | leaf          | ``sg13g2_buf_4``       | centroid of its sinks                      | up to 8  |
 +---------------+------------------------+--------------------------------------------+----------+
+| SRAM clock    | ``sg13g2_buf_8``       | beside the SRAM clock pin, in place of a   | 1        |
+|               |                        | mid and a leaf                             |          |
++---------------+------------------------+--------------------------------------------+----------+
 
 The port stands on the south edge below the hub, so the trunk runs straight
 north for 701 um. At the column's edge, where the plan first put it, the
