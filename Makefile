@@ -50,7 +50,7 @@ SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/e
 SUM_eco2      = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/antenna.tcl
 SUM_finish    = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
-SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
+SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 $(STAMPS)/floorplan.sum: $(FLOW_DIR)/1_synth.v
 $(STAMPS)/scan.sum:      $(FLOW_DIR)/2_1_floorplan.odb
@@ -159,12 +159,17 @@ finish: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish.sum
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
-# Hand-off timing views and parasitics, one corner a session
+# Hand-off views: parasitics and Liberty one corner a session, then the
+# abstract with the GDS check and manifest, then the SDC of each mode
+VIEW_STEPS := slow fast abstract func shift
+
 views: $(FLOW_DIR)/views.done
 
 $(FLOW_DIR)/views.done: $(STAMPS)/views.sum
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	@mkdir -p $(LOGS)
+	for step in $(VIEW_STEPS); do \
+	    VIEW_STEP=$$step $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$step.log || exit 1; \
+	done
 	touch $@
 
 # ----------------------------------------------------------------------------
