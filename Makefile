@@ -28,7 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 finish views early check-floorplan signoff \
-        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
+        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc view-check \
         ci ci-steps ci-signoff clean-flow FORCE
 
 all: place
@@ -171,6 +171,13 @@ $(FLOW_DIR)/views.done: $(STAMPS)/views.sum
 	    VIEW_STEP=$$step $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$step.log || exit 1; \
 	done
 	touch $@
+
+# The committed views against the routed block, one corner a session
+HANDOFF ?= handoff
+
+view-check: $(FLOW_DIR)/views.done
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+	    python3 scripts/view_check.py --views $(HANDOFF) 2>&1 | tee $(LOGS)/view_check.log
 
 # ----------------------------------------------------------------------------
 # Own checks of the built block
