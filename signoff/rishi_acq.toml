@@ -152,3 +152,26 @@ what   = "unread_input"
 names  = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
           "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "the sample word carries I in bits 11:0 and Q in bits 27:16; bits 15:12 and 31:28 are unused by the stream format"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/rishi_acq.lef"
+built     = "build/flow_rishi_acq/handoff/rishi_acq.lef"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_slow.lib"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_fast.lib"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_func.sdc"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_shift.sdc"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_shift.sdc"
