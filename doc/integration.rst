@@ -1,0 +1,370 @@
+.. ============================================================================
+.. integration.rst  Rishi-ACQ hand-off views and integration rules
+.. ============================================================================
+
+==============================
+Rishi-ACQ integration notes
+==============================
+
+1 Design
+========
+
+``rishi_acq`` is delivered as one hard macro in IHP SG13G2, 1,710.24 um wide
+and 1,425.06 um high, with its signal pins on all four edges and its supply
+pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
+both at 40 ns in scan shift. The block is **not signed off**, and its open
+items are listed in section 11.
+
+The views are built from the final database by ``make views`` and are listed
+in the following table. The abstract, the Liberty views and the constraints
+are kept in the repository under ``handoff/``, and sign-off compares them with
+each new build. The GDS, the netlist and the parasitics are built only, and
+the build writes their sizes and checksums to a manifest.
+
++---------------------------+---------------------------------------------+------------+
+| view                      | contents                                    | kept       |
++===========================+=============================================+============+
+| ``rishi_acq.lef``         | outline, pins, antenna areas, obstructions  | repository |
++---------------------------+---------------------------------------------+------------+
+| ``rishi_acq_slow.lib``    | timing at 1.08 V, 125 C, maximum RC         | repository |
++---------------------------+---------------------------------------------+------------+
+| ``rishi_acq_fast.lib``    | timing at 1.32 V, -40 C, minimum RC         | repository |
++---------------------------+---------------------------------------------+------------+
+| ``rishi_acq_func.sdc``    | functional mode constraints                 | repository |
++---------------------------+---------------------------------------------+------------+
+| ``rishi_acq_shift.sdc``   | scan shift mode constraints                 | repository |
++---------------------------+---------------------------------------------+------------+
+| ``6_final.gds``           | layout with fill cells                      | build      |
++---------------------------+---------------------------------------------+------------+
+| ``6_final.v``             | netlist without fill, tap or diode cells    | build      |
++---------------------------+---------------------------------------------+------------+
+| ``6_final_slow.spef``,    | extracted parasitics, capacitance scaled by | build      |
+| ``6_final_fast.spef``     | 1.12 (slow) and 0.88 (fast)                 |            |
++---------------------------+---------------------------------------------+------------+
+
+2 Pins
+======
+
+Every signal pin lies on the die edge. The following table groups them by
+bus. Positions are the pin centres along the edge, from the south-west
+corner, and the budgets are those of the functional mode, counted from the
+mean clock arrival at the block's registers (Rishi-ACQ interface, section 2).
+The table is written by ``scripts/pin_table.py`` from the abstract and the
+functional constraints, and must not be edited by hand.
+
+.. pin table, written by scripts/pin_table.py from the abstract and the functional constraints
+
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| pin                | dir | edge  | layer  | position (um)      | clock | budget (ns)  |
++====================+=====+=======+========+====================+=======+==============+
+| s_axis_tdata[31:0] | in  | west  | Metal5 | 253.68 to 279.72   | clk   | 2.90         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| s_axis_tvalid      | in  | west  | Metal5 | 280.56             | clk   | 2.90         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_pwdata[31:0]   | in  | north | Metal2 | 816.48 to 894.24   | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_prdata[31:0]   | out | north | Metal2 | 818.40 to 884.64   | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_paddr[11:0]    | in  | north | Metal2 | 819.36 to 895.20   | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| pclk               | in  | north | Metal2 | 835.68             | pclk  | period 20.00 |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_pready         | out | north | Metal2 | 844.32             | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_penable        | in  | north | Metal2 | 863.52             | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_psel           | in  | north | Metal2 | 871.20             | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_pwrite         | in  | north | Metal2 | 876.00             | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| apb_pslverr        | out | north | Metal2 | 885.60             | pclk  | 9.00         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| presetn            | in  | north | Metal2 | 886.56             | none  | asynchronous |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| report_last        | out | east  | Metal3 | 692.58             | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| report_data[63:0]  | out | east  | Metal3 | 693.42 to 748.02   | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| report_valid       | out | east  | Metal3 | 695.94             | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| report_ready       | in  | east  | Metal3 | 735.42             | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| clk                | in  | south | Metal2 | 851.04             | clk   | period 7.30  |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| rst_n              | in  | south | Metal2 | 852.96             | none  | asynchronous |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_addr[7:0]     | in  | south | Metal2 | 861.60 to 868.32   | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_bm[63:0]      | in  | south | Metal2 | 869.28 to 929.76   | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_din[63:0]     | in  | south | Metal2 | 930.72 to 991.20   | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_dout[63:0]    | out | south | Metal2 | 992.16 to 1052.64  | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| scan_out[6:0]      | out | south | Metal2 | 1053.60 to 1068.00 | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_wen           | in  | south | Metal2 | 1054.56            | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| scan_out[7]        | out | south | Metal2 | 1056.48            | pclk  | 10.00        |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_sel[2:0]      | in  | south | Metal2 | 1057.44 to 1064.16 | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_men           | in  | south | Metal2 | 1058.40            | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| irq                | out | south | Metal2 | 1060.32            | pclk  | 10.00        |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| test_mode          | in  | south | Metal2 | 1061.28            | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_ren           | in  | south | Metal2 | 1067.04            | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| scan_en            | in  | south | Metal2 | 1068.96            | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| bist_en            | in  | south | Metal2 | 1069.92            | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| scan_in[6:0]       | in  | south | Metal2 | 1070.88 to 1076.64 | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| scan_in[7]         | in  | south | Metal2 | 1077.60            | pclk  | 10.00        |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+
+.. end of pin table
+
+Eight sample bits (``s_axis_tdata[15:12]`` and ``s_axis_tdata[31:28]``) reach
+no cell and carry no antenna area. The sample pins are on Metal5 because
+they cross the macro column, over which Metal5 is the only signal layer.
+
+3 Timing views
+==============
+
+3.1 Liberty views
+-----------------
+
+Each Liberty view holds the block as one cell with scalar setup and hold
+values at its inputs, clock-to-output tables at its outputs and the clock
+tree latency of ``clk`` and ``pclk``. Each is written in a session that
+loads its own corner only, because with both corners loaded the fast view
+takes the slow clock-to-output.
+
+The values hold for the port environment of the constraints, in which an
+``sg13g2_buf_4`` drives every input, 10 fF loads every output, and cell and
+net delays are derated by 0.95 (early) and 1.05 (late). Setup and hold
+values already contain the block's own derate and count from the pin, so the
+chip's driver delay into the pin's capacitance comes on top of them. The
+clock-to-output tables carry no derate and must be derated by the chip like
+its own cells. The recovery values of ``rst_n`` and ``presetn`` are the
+timing model's, without derate, because these ports are bounded by a maximum
+delay and not by a register check.
+
+3.2 Check against the routed block
+----------------------------------
+
+``make view-check`` places each Liberty view in a wrapper with the port
+budgets and compares the worst setup and hold slack of every interface with
+that of the routed block, timed from the final database and its parasitics
+with one corner loaded. Any difference over 10 ps fails. The following table
+gives the block's figures (run P19). The views matched every one of them
+within 0.1 ps. A slow view written from run P19's database before antenna
+repair and fill differed by up to 133 ps and failed.
+
++------------------------+--------------+-------------+--------------+-------------+
+| interface              | setup slow   | hold slow   | setup fast   | hold fast   |
+|                        | (ns)         | (ns)        | (ns)         | (ns)        |
++========================+==============+=============+==============+=============+
+| sample stream in       | 2.442        | 0.600       | 3.516        | 0.213       |
++------------------------+--------------+-------------+--------------+-------------+
+| report ready in        | 0.268        | 0.716       | 2.194        | 0.265       |
++------------------------+--------------+-------------+--------------+-------------+
+| report out             | 2.253        | 0.540       | 2.994        | 0.124       |
++------------------------+--------------+-------------+--------------+-------------+
+| APB in                 | 7.037        | 0.362       | 9.326        | 0.103       |
++------------------------+--------------+-------------+--------------+-------------+
+| APB out                | 9.998        | 0.464       | 10.481       | 0.161       |
++------------------------+--------------+-------------+--------------+-------------+
+| ``irq``                | 8.264        | 1.255       | 9.205        | 0.460       |
++------------------------+--------------+-------------+--------------+-------------+
+| BIST in                | 0.746        | 0.393       | 2.289        | 0.063       |
++------------------------+--------------+-------------+--------------+-------------+
+| BIST out               | 1.792        | 0.891       | 2.816        | 0.333       |
++------------------------+--------------+-------------+--------------+-------------+
+| scan in, ``clk``       | 1.847        | 0.355       | 2.808        | 0.096       |
++------------------------+--------------+-------------+--------------+-------------+
+| scan out, ``clk``      | 1.675        | 0.590       | 2.768        | 0.163       |
++------------------------+--------------+-------------+--------------+-------------+
+| scan in, ``pclk``      | 8.764        | 0.584       | 9.390        | 0.203       |
++------------------------+--------------+-------------+--------------+-------------+
+| scan out, ``pclk``     | 8.224        | 1.279       | 9.154        | 0.492       |
++------------------------+--------------+-------------+--------------+-------------+
+
+3.3 Constraints
+---------------
+
+Each mode's SDC is the block's constraints written out whole, with the
+shared environment inlined. Each port budget is tied to one reference
+register whose clock arrival lies nearest the registers' mean at both
+corners, as the sign-off flow defines it. The following table gives that
+arrival (run P19). A chip that budgets its own paths to the block adds it to
+the budgets of section 2.
+
++-------+--------------------------------------+----------------+----------------+
+| clock | reference register (functional mode) | slow (ns)      | fast (ns)      |
+|       |                                      | early to late  | early to late  |
++=======+======================================+================+================+
+| clk   | ``u_bank_capture.read_data[11]``     | 2.100 to 2.321 | 0.946 to 1.046 |
++-------+--------------------------------------+----------------+----------------+
+| pclk  | ``u_apb.apb_prdata[31]``             | 0.799 to 0.883 | 0.359 to 0.397 |
++-------+--------------------------------------+----------------+----------------+
+
+4 Clock contract
+================
+
+``clk`` enters at the south edge on Metal2, 851.04 um from the west corner,
+and ``pclk`` at the north edge on Metal2, 835.68 um from the west corner. The
+neighbouring blocks assume an insertion delay of at most 2.7 ns from the
+``clk`` pin to every flop and SRAM clock pin. As built (run P19, slow
+corner, extracted), ``clk`` reaches its 4,547 sinks between 1.913 and
+2.814 ns with a mean of 2.331 ns, and one sink is over 2.7 ns, the clock pin
+of the hypothesis bank. ``pclk`` reaches its 101 sinks between 0.878 and
+0.930 ns. These figures will change with the open timing items.
+
+The Liberty views carry the registers' latency as clock tree paths, without
+derate, which the chip's clock tree can balance against. The slow view gives
+1.729 to 2.511 ns for ``clk`` and 0.666 to 0.733 ns for ``pclk`` (rising
+edge, run P19).
+
+5 Power
+=======
+
+The block's supply pins are its TopMetal1 straps, 4.00 um wide and
+75.60 um apart for each net, which run north to south over the core from
+y = 10.71 um to y = 1,414.35 um. ``VDD`` has 22 straps, the first at
+x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
+to the chip, which must join every strap from it. The SRAMs are fed inside
+the block over Metal5 straps.
+
+The block's own static drop is 0.15% (1.81 mV) at 40.6 mW, with ideal
+supplies on its TopMetal1 pins (run P19). Drops add, so the chip's grid may
+lose at most 2.85% (34.2 mV of 1.2 V) up to these pins, to keep the
+specification's 3% on each rail.
+
+6 Blockages and keep-outs
+=========================
+
+The abstract obstructs Metal1 to Metal5 over the whole outline, because the
+block routes on every one of them, with the pins inside that obstruction at
+the edge. TopMetal1 is free apart from the supply straps, and TopMetal2 is
+free. The chip must reach each pin on the pin's own layer from outside the
+outline. Each signal pin carries the gate area of the cells on its net and
+the diffusion area of its drivers and antenna diodes, taken from the kit's
+cell abstracts, so that the chip's router can protect the wires it brings
+to the pin. The outline has no halo of its own. The core lies 11.52 um
+inside the east and west edges and 11.34 um inside the north and south
+edges.
+
+7 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-flop synchronizer in
+its own domain, and either may be asserted alone or with the other, in any
+order (Rishi-ACQ specification, section 5.3). Each must be held for at
+least 100 ns, which covers two edges of the other domain's synchronizer and
+the reset synchronizers, so both clocks must run during a reset. Samples are ignored
+while ``rst_n`` is asserted and in the two cycles after its release, and an
+APB access that starts right after ``presetn`` is released waits until the
+APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
+``test_mode`` high, each reset port reaches its registers directly.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+Every flop is a scan flop. The chains are listed in the following table,
+from the final netlist's chain report (run P19). In shift mode
+(``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
+chain shifts in its own domain, and the macros are disabled. Every scan port
+has a budget of 10 ns of the shift period on the clock of its chain. In the
+functional mode ``scan_en`` and ``test_mode`` must be held low.
+
++---------+---------+--------+------------------------------+
+| chain   | domain  | flops  | ports                        |
++=========+=========+========+==============================+
+| 0 to 2  | ``clk`` | 649    | ``scan_in[n]``,              |
+|         |         |        | ``scan_out[n]``              |
++---------+---------+--------+------------------------------+
+| 3 to 6  | ``clk`` | 648    | ``scan_in[n]``,              |
+|         |         |        | ``scan_out[n]``              |
++---------+---------+--------+------------------------------+
+| 7       | ``pclk``| 101    | ``scan_in[7]``,              |
+|         |         |        | ``scan_out[7]``              |
++---------+---------+--------+------------------------------+
+
+The 4,640 flops thus take 649 shift cycles to load. The scan flush passes on
+the final netlist (run P19).
+
+8.2 SRAM BIST access
+--------------------
+
+With ``bist_en`` high, the ``bist_*`` ports drive the functional pins of the
+macro that ``bist_sel`` selects. The ports are registered at one ``clk``
+edge, the macro is accessed at the next, and its read word appears on
+``bist_dout`` three edges after the first (Rishi-ACQ interface, section 4).
+The BIST ports have a budget of 3.65 ns on ``clk`` and are used only while
+acquisition is disabled.
+
+9 SRAM tie-offs
+===============
+
+Each of the eight SRAMs has ``A_DLY`` tied high, as the macro's datasheet
+requires. Its own BIST pins (``A_BIST_CLK``, ``A_BIST_EN``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM``) are tied low, because BIST reaches the
+macros through the functional pins (section 8.2).
+
+10 Rebuilding the views
+=======================
+
+The views are rebuilt from the final database with the following steps.
+
+1. ``make views`` writes the parasitics and Liberty view of each corner,
+   each in its own session, then the abstract with the check of the GDS
+   fill and the manifest, then the SDC of each mode. It takes about three
+   minutes on three threads. The views go to ``build/flow_rishi_acq/handoff/``.
+2. ``make view-check`` compares the views in ``handoff/`` with the routed
+   block. ``HANDOFF=folder`` checks another copy.
+3. The built abstract, Liberty views and SDC files are copied to
+   ``handoff/``, and ``scripts/pin_table.py`` renews the table of section 2.
+4. ``signoff run signoff/rishi_acq.toml --only rebuilt`` confirms that the
+   committed views equal the built ones.
+
+A second build from the same database gives byte-identical Liberty, SDC and
+parasitics files, so the manifest's checksums change only with the layout.
+
+11 Open items
+=============
+
+The block is not signed off. The open items of its last sign-off run
+(run P19) are listed in the following table.
+
++------------------------+-----------------------------------------------------------+
+| item                   | state                                                     |
++========================+===========================================================+
+| setup                  | -0.139 ns in the functional mode at the slow corner, two  |
+|                        | endpoints in the accumulate loop                          |
++------------------------+-----------------------------------------------------------+
+| hold                   | -0.152 ns in the functional mode at the fast corner,      |
+|                        | 14 endpoints at the capture bank's address                |
++------------------------+-----------------------------------------------------------+
+| clock slew             | two SRAM clock pins 0.02 ns over the macro's limit        |
++------------------------+-----------------------------------------------------------+
+| antennas               | three Metal2 nets at BIST mask registers, ratio up to     |
+|                        | 335.8 against 200                                         |
++------------------------+-----------------------------------------------------------+
+| insertion delay        | one of 4,547 ``clk`` sinks 0.114 ns over 2.7 ns           |
++------------------------+-----------------------------------------------------------+
+| accumulate loop report | the report leaves out the loop's select registers         |
++------------------------+-----------------------------------------------------------+
+
+Each of these moves the Liberty views and the clock figures, so the views
+must be rebuilt and checked after every layout change. The GDS carries the
+fill cells only, and metal density fill is left to the chip.
