@@ -28,7 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 finish views early check-floorplan signoff \
-        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
+        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -51,7 +51,7 @@ SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/e
 SUM_eco2      = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/antenna.tcl
 SUM_finish    = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
-SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
+SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 $(STAMPS)/floorplan.sum: $(FLOW_DIR)/1_synth.v
 $(STAMPS)/scan.sum:      $(FLOW_DIR)/2_1_floorplan.odb
@@ -160,13 +160,25 @@ finish: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish.sum
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
-# Hand-off timing views and parasitics, one corner a session
+# Hand-off views: parasitics and Liberty one corner a session, then the
+# abstract with the GDS check and manifest, then the SDC of each mode
+VIEW_STEPS := slow fast abstract func shift
+
 views: $(FLOW_DIR)/views.done
 
 $(FLOW_DIR)/views.done: $(STAMPS)/views.sum
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	@mkdir -p $(LOGS)
+	for step in $(VIEW_STEPS); do \
+	    VIEW_STEP=$$step $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$step.log || exit 1; \
+	done
 	touch $@
+
+# The committed views against the routed block, one corner a session
+HANDOFF ?= handoff
+
+view-check: $(FLOW_DIR)/views.done
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+	    python3 scripts/view_check.py --views $(HANDOFF) 2>&1 | tee $(LOGS)/view_check.log
 
 # ----------------------------------------------------------------------------
 # Own checks of the built block
@@ -223,7 +235,7 @@ macro-gap-drc:
 
 # The whole flow to GDS and views, every sign-off check, then the block's
 # own checks. A failed check does not stop the others.
-OWN_CHECKS := check-floorplan scan-flush-final insertion-delay-final loop-paths xcheck
+OWN_CHECKS := check-floorplan scan-flush-final insertion-delay-final loop-paths view-check xcheck
 
 signoff: finish views
 	@failed=0; \
