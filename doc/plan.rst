@@ -436,6 +436,14 @@ edge ``c + 4``, five cycles after the read was issued. In the first block of a
 dwell the registered read word is replaced by zero. The bank sees one read and
 one write per word, on different cycles.
 
+The read select is registered a cycle ahead in eight copies, one for each byte
+of the word, and each copy drives the eight select gates of its byte, which is
+within the fanout limit. The bypass register is cleared as the first offset of
+a word enters the loop, so it needs no select. This replaces a read select and
+a bypass select that each drove all 64 bits through a buffer tree, because the
+worst setup path of run P19 ran from the bypass select to the hypothesis
+bank's ``A_DIN[15]`` with -0.139 ns of slack at the slow corner.
+
 5 Clocks, resets and crossings
 ==============================
 
@@ -597,7 +605,8 @@ all. Synthesis of the frozen RTL gives 31,835 logic cells.
 
 The RTL is frozen, and the outline below is fixed with it. It is derived
 from the frozen one-lane netlist (run P18). From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. The accumulate loop
+has changed since, for run P19's worst setup path (section 4.5).
 
 The frozen netlist has 505,795 um2 of standard cells once the synthesis
 buffers are removed, and the macros take 745,444 um2. At 53% the core needs

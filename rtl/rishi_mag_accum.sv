@@ -151,27 +151,46 @@ module rishi_mag_accum (
   // wrapper's read register is the registered read word, so the write lands
   // five cycles after the read is sampled.
   logic [63:0] accumulate_magnitude;
-  logic        select_read;
-  logic        select_bypass;
+  logic        word_start;
+
+  assign word_start = (magnitude_offset[1:0] == 2'd0);
 
   always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulate_magnitude <= 64'd0;
-      select_read          <= 1'b0;
-      select_bypass        <= 1'b0;
     end else begin
       accumulate_magnitude <= {48'd0, magnitude} << {magnitude_offset[1:0], 4'd0};
-      select_read          <= (magnitude_offset[1:0] == 2'd0) & ~first_block;
-      select_bypass        <= (magnitude_offset[1:0] != 2'd0);
+    end
+  end
+
+  // Read select, one copy a byte
+  // Each copy drives only the eight select gates of its byte, which is the
+  // kit's fanout limit, so no buffer tree stands between it and the adds.
+  // The keep attribute stops synthesis from merging the copies into one flop.
+  logic [7:0] select_read;
+
+  for (genvar part = 0; part < 8; part++) begin : g_select
+    (* keep *)
+    always_ff @(posedge stream_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_read[part] <= 1'b0;
+      end else begin
+        select_read[part] <= word_start & ~first_block;
+      end
     end
   end
 
   // Saturating adds
+  // The bypass is cleared as the first offset of a word enters, so it feeds
+  // the adds without a select. With the read select low (first block), the
+  // base is then zero.
   logic [63:0] accumulate_base;
   logic [63:0] accumulate_result;
   logic [63:0] accumulate_bypass;
 
-  assign accumulate_base = (hypothesis_read_data & {64{select_read}}) | (accumulate_bypass & {64{select_bypass}});
+  for (genvar part = 0; part < 8; part++) begin : g_base
+    assign accumulate_base[8*part +: 8] = (hypothesis_read_data[8*part +: 8] & {8{select_read[part]}}) | accumulate_bypass[8*part +: 8];
+  end
 
   for (genvar field = 0; field < 4; field++) begin : g_field
     logic [16:0] sum;
@@ -184,7 +203,7 @@ module rishi_mag_accum (
     if (!rst_n) begin
       accumulate_bypass <= 64'd0;
     end else begin
-      accumulate_bypass <= accumulate_result;
+      accumulate_bypass <= word_start ? 64'd0 : accumulate_result;
     end
   end
 
