@@ -152,3 +152,21 @@ what   = "unread_input"
 names  = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
           "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "the sample word carries I in bits 11:0 and Q in bits 27:16; bits 15:12 and 31:28 are unused by the stream format"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+[[fault]]
+name  = "no_accumulate_bypass"
+patch = "tests/faults/no_accumulate_bypass.patch"
+fails = "bench:run/test=accumulate"
+
+[[fault]]
+name  = "capture_read_wins"
+patch = "tests/faults/capture_read_wins.patch"
+fails = "bench:run/test=fast"
+
+[[fault]]
+name  = "bist_hold_from_port"
+patch = "tests/faults/bist_hold_from_port.patch"
+fails = "bench:run/test=bist"
