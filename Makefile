@@ -28,7 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 finish views early check-floorplan signoff \
-        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
+        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates equiv-mutants macro-gap-drc \
         ci ci-steps ci-signoff clean-flow FORCE
 
 all: place
@@ -214,6 +214,15 @@ xcheck:
 
 gates:
 	PDK_ROOT=$(PDK_ROOT) bash tb/run_gates.sh
+
+# Mutants proved equal to the RTL at the engine's ports
+EQUIV_PATCHES ?= formal/high_on_abort.patch
+
+equiv-mutants:
+	@failed=0; \
+	for patch in $(EQUIV_PATCHES); do \
+	    bash formal/equiv_engine.sh $$patch || failed=1; \
+	done; exit $$failed
 
 # ----------------------------------------------------------------------------
 # Continuous integration
