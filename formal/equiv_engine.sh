@@ -107,7 +107,8 @@ yosys -q -l "$build/miter.log" "$build/miter.ys" > /dev/null 2>&1 ||
 # ----------------------------------------------------------------------------
 # Sequential equivalence
 # ----------------------------------------------------------------------------
-timeout "$seconds" yosys-abc -c "read_aiger $build/miter.aig; print_stats; dprove -v -T 600" \
+# dprove leaves an undecided miter in its working folder
+(cd "$build" && timeout "$seconds" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v -T 600") \
   > "$build/dprove.log" 2>&1
 code=$?
 grep -E "^(Original miter|K-step|Networks are|Output .* asserted)" "$build/dprove.log" | sed 's/\x1b\[[0-9;]*m//g'
