@@ -186,3 +186,21 @@ built     = "build/flow_rishi_acq/handoff/rishi_acq_func.sdc"
 [[rebuilt]]
 committed = "handoff/rishi_acq_shift.sdc"
 built     = "build/flow_rishi_acq/handoff/rishi_acq_shift.sdc"
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+[[fault]]
+name  = "no_accumulate_bypass"
+patch = "tests/faults/no_accumulate_bypass.patch"
+fails = "bench:run/test=accumulate"
+
+[[fault]]
+name  = "capture_read_wins"
+patch = "tests/faults/capture_read_wins.patch"
+fails = "bench:run/test=fast"
+
+[[fault]]
+name  = "bist_hold_from_port"
+patch = "tests/faults/bist_hold_from_port.patch"
+fails = "bench:run/test=bist"
