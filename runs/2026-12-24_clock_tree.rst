@@ -1,0 +1,77 @@
+.. ============================================================================
+.. 2026-12-24_clock_tree.rst  Runs P20 and P21, the designed clock tree
+.. ============================================================================
+
+==================================================
+Designed clock tree of Rishi-ACQ
+==================================================
+
+1 What P19 left
+===============
+
+P19's sinks arrived from 1.913 to 2.814 ns at the slow corner, a spread of
+0.90 ns over 4,547 sinks. The tree builder balanced each gated tree to the
+deepest one with delay buffers and dummy loads (402 of them), its gate
+inputs arrived from 0.43 to 2.07 ns, and its estimates read up to 0.7 ns low
+on branches that crossed the column. The ECO then took delay buffers out on
+extracted parasitics, which left two SRAM clock pins over their slew limit,
+the capture bank's clock pin 0.18 ns after the registers' mean (the
+-0.152 ns hold at its address) and the hypothesis bank's at 2.814 ns. The
+insertion-delay check, now with the 2.55 ns target and the 0.35 ns skew
+limit, fails on P19's final database as it should:
+
+::
+
+   FAIL  clk insertion delay   4547 sinks, 1.913 to 2.814 ns, 106 over 2.55 ns
+   FAIL  clk skew              0.901 ns, latest less earliest, against 0.35 ns
+
+Sign-off's worst setup path of P19, from ``u_mag_accum.select_bypass`` to
+the hypothesis bank's ``A_DIN[15]`` at -0.139 ns, passed two hold buffers
+(0.620 and 0.781 ns) that hold repair had put on the BIST pair 3 write data
+multiplexer's output, which the loop shares. They were there because that
+bank's clock pin was late.
+
+2 The designed tree
+===================
+
+``flow/clock_tree.tcl`` builds the ``clk`` tree of the specification's clock
+tree section from the sink map. Every sink has ten cells between the port
+and its clock pin: entry, two trunk repeaters, a hub driver, the clock gate
+or a level buffer, a root, a quadrant, a tap, a mid and a leaf buffer. Each
+gated tree and the ungated registers run the same H from the hub to 16 tap
+cells, and a spine feeds the four pin channels. Buffer sizes then balance
+the levels on placement estimates. The port moved to the south edge below
+the hub (x 1,247.52 um), so the trunk runs 701 um straight north. The ECO's
+clock trims and the tree stage's register moves were removed.
+
+A first trial (P20, tree stage only, on P19's stitched netlist with the port
+moved in the session) put the SRAM clock pins at the registers' depth:
+
+::
+
+   clk insertion min/mean/max   2.138 / 2.278 / 2.388 ns   skew 0.250 ns
+   SRAM clock pins              2.285 to 2.315 ns
+   RSZ-0046 Found 880 endpoints with hold violations.
+   RSZ-0032 Inserted 1196 hold buffers.
+
+The review of the tree (design review, section 2) showed that the macro's
+input hold times (0.93 ns on ``A_DIN`` at the slow corner, 0.36 ns at the
+fast one) exceed a flop's clock-to-output, so at the registers' depth every
+bank input path needs hold buffers. Each SRAM clock pin now takes a buffer
+straight from its channel tap, one level above the registers. On the same
+netlist:
+
+::
+
+   clk insertion min/mean/max   2.081 / 2.289 / 2.393 ns   skew 0.313 ns
+   SRAM clock pins              2.081 to 2.100 ns
+   RSZ-0046 Found 719 endpoints with hold violations.
+   RSZ-0032 Inserted 803 hold buffers.
+
+A non-default rule with double spacing on Metal4 and Metal5 was tried on the
+63 trunk, hub, root and quadrant nets of P20's tree. Global routing and
+setup repair took it (no GRT-0183 or ODB-0445, which stopped the tree
+builder's rule in earlier runs), and the detailed router started normally
+(15,815 and then 4,111 markers in its first two passes, against 14,055 and
+3,866 without the rule in P18). It was stopped there for time, so the run
+of record routes the trunk without the rule.
