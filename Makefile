@@ -48,7 +48,7 @@ SUM_grt       = $(FLOW_DIR)/4_cts.odb flow/setup.tcl flow/grt.tcl constraints/fu
 SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/regions.tcl flow/route.tcl
 SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_eco2      = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
-SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/antenna.tcl
+SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/antenna.tcl
 SUM_finish    = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
 SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
 

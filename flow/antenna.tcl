@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/regions.tcl
+source flow/closure.tcl
 open_stage 5_3_eco2
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -17,31 +18,13 @@ set router_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 # Repair rounds
 # ----------------------------------------------------------------------------
 # Each round reruns the router's first passes, so at most three are run.
-set antenna_nets [check_antennas -report_file $antenna_report]
-set first_antenna_nets $antenna_nets
-set rounds 0
-while {$antenna_nets > 0 && $rounds < 3} {
-    incr rounds
-    lift_regions
-    set repaired [repair_antennas sg13g2_antennanp -iterations 1]
-    restore_regions
-    if {!$repaired} break
-    check_placement -verbose
-    global_connect
-    file delete -force $drc_report
-    detailed_route {*}$router_options
-    set antenna_nets [check_antennas -report_file $antenna_report]
-}
+lassign [antenna_rounds 3 $antenna_report $router_options] first_antenna_nets antenna_nets rounds
 
 set violations 0
 if {$rounds} {
     set violations [clear_markers $drc_report $router_options]
 }
-
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { incr diodes }
-}
+set diodes [count_diodes]
 
 # ----------------------------------------------------------------------------
 # Report
