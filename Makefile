@@ -27,7 +27,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                PDK_ROOT=$(PDK_ROOT) PYTHON_EXE=$(PYTHON_EXE) \
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 finish views early check-floorplan signoff \
+.PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
         insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates macro-gap-drc \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -49,7 +49,8 @@ SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/regions.tcl flow/rou
 SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_eco2      = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/clock_trim.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/antenna.tcl
-SUM_finish    = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
+SUM_hold      = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/extract.tcl flow/hold.tcl constraints/func.sdc constraints/common.sdc
+SUM_finish    = $(FLOW_DIR)/5_5_hold.odb flow/setup.tcl flow/closure.tcl flow/extract.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
 SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl
 
 $(STAMPS)/floorplan.sum: $(FLOW_DIR)/1_synth.v
@@ -63,7 +64,8 @@ $(STAMPS)/route.sum:     $(FLOW_DIR)/5_1_grt.odb
 $(STAMPS)/eco.sum:       $(FLOW_DIR)/5_2_route.odb
 $(STAMPS)/eco2.sum:      $(FLOW_DIR)/5_3_eco.odb
 $(STAMPS)/antenna.sum:   $(FLOW_DIR)/5_3_eco2.odb
-$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_4_antenna.odb
+$(STAMPS)/hold.sum:      $(FLOW_DIR)/5_4_antenna.odb
+$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_5_hold.odb
 $(STAMPS)/views.sum:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/%.sum: FORCE
@@ -153,6 +155,12 @@ antenna: $(FLOW_DIR)/5_4_antenna.odb
 
 $(FLOW_DIR)/5_4_antenna.odb: $(STAMPS)/antenna.sum
 	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/antenna.log
+
+# Hold repair on the parasitics of the diodes, routing only what it changes
+hold: $(FLOW_DIR)/5_5_hold.odb
+
+$(FLOW_DIR)/5_5_hold.odb: $(STAMPS)/hold.sum
+	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log
 
 finish: $(FLOW_DIR)/6_final.odb
 

@@ -1,6 +1,79 @@
 # ============================================================================
-# closure.tcl  Antenna rounds of the late stages
+# closure.tcl  Typical corner, parasitics and antenna rounds
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Typical corner
+# ----------------------------------------------------------------------------
+# Sign-off times a typical corner as well, on the nominal extraction, and its
+# hold missed by 0.051 ns at the capture bank (run P19). define_scene looks
+# its libraries up before they are read and warns (STA-1555), so the scene
+# is named first and then filled.
+proc add_typical_corner {} {
+    set libraries [list $::platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib [sram_liberty typ_1p20V_25C]]
+    suppress_message STA 1555
+    define_scene typ -liberty $libraries
+    unsuppress_message STA 1555
+    foreach file $libraries {
+        read_liberty -corner typ $file
+    }
+}
+
+# The slow corner's wire models without their factor of 1.12
+proc typical_wire_rc {} {
+    set_wire_rc -corner typ -signal -resistance 2.07259E-03 -capacitance 2.530E-04
+    set_wire_rc -corner typ -clock  -resistance 2.48603E-03 -capacitance 2.110E-04
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+proc extract_stage {stage spef} {
+    exec env EXTRACT_STAGE=$stage EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract.tcl >@ stdout 2>@ stderr
+}
+
+proc read_three_corners {spef} {
+    read_corner_parasitics $spef
+    read_spef -corner typ $spef
+}
+
+# Each port's delay counts from the register nearest the mean clock arrival,
+# picked from the arrivals at the time the constraints are read. Read ahead
+# of the parasitics, they picked a register 27 ps away from sign-off's on the
+# fast corner's port paths (run P19), so the parasitics come first, and again
+# after the constraints, in sign-off's order.
+proc read_timing {spef} {
+    read_three_corners $spef
+    read_constraints constraints/func.sdc
+    read_three_corners $spef
+}
+
+# ----------------------------------------------------------------------------
+# Timing at the three corners
+# ----------------------------------------------------------------------------
+proc corner_figures {file label} {
+    foreach corner {slow typ fast} {
+        puts $file [format "%-24s %10.3f ns" "setup WNS $label ($corner)" [sta::worst_slack -max -corner $corner]]
+        puts $file [format "%-24s %10.3f ns" "setup TNS $label ($corner)" [sta::total_negative_slack -max -corner $corner]]
+        puts $file [format "%-24s %10.3f ns" "hold WNS $label ($corner)" [sta::worst_slack -min -corner $corner]]
+        puts $file [format "%-24s %10.3f ns" "hold TNS $label ($corner)" [sta::total_negative_slack -min -corner $corner]]
+    }
+}
+
+# A repair after the last ECO round may not cost setup. A setup WNS more than
+# 0.01 ns worse than before it stops the flow.
+proc check_setup_kept {before after} {
+    if {$after < $before - 0.01} {
+        error [format "setup at the slow corner went from %.3f to %.3f ns in the repair" $before $after]
+    }
+}
+
+proc report_corner_paths {file} {
+    report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $file
+    report_checks -corner typ  -path_delay min -group_path_count 5 -format full_clock_expanded >> $file
+    report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $file
+}
 
 # ----------------------------------------------------------------------------
 # Antenna rounds

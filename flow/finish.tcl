@@ -3,9 +3,11 @@
 # ============================================================================
 
 source flow/setup.tcl
-open_stage 5_4_antenna
+source flow/closure.tcl
+add_typical_corner
+open_stage 5_5_hold
+typical_wire_rc
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set design [$block getName]
 
@@ -51,7 +53,6 @@ foreach inst [$block getInsts] {
 
 write_verilog -remove_cells $physical_only $flow_dir/6_final.v
 write_def $flow_dir/6_final.def
-write_sdc -no_timestamp $flow_dir/6_final.sdc
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -164,6 +165,18 @@ exec $::env(PYTHON_EXE) - $flow_dir/6_final.gds $flow_dir/6_final.def $design {*
 # ----------------------------------------------------------------------------
 write_abstract_lef -bloat_occupied_layers $flow_dir/$design.lef
 
+save_stage 6_final
+
+# ----------------------------------------------------------------------------
+# Timing of the final database
+# ----------------------------------------------------------------------------
+# Extracted from the saved database, as sign-off reads it, with fill
+set spef $flow_dir/6_final_report.spef
+extract_stage 6_final $spef
+read_timing $spef
+write_sdc -no_timestamp $flow_dir/6_final.sdc
+report_corner_paths $flow_dir/reports/finish_timing.rpt
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -173,7 +186,6 @@ puts $summary [format "%-24s %10.2f um2" "fill area" $fill_area]
 puts $summary [format "%-24s %10d" "instances" [llength [$block getInsts]]]
 puts $summary [format "%-24s %10d" "masters left out of .v" [llength $physical_only]]
 puts $summary [format "%-24s %10.1f MB" "GDS" [expr {[file size $flow_dir/6_final.gds] / 1e6}]]
+corner_figures $summary final
 close $summary
 puts [exec cat $flow_dir/reports/finish.rpt]
-
-save_stage 6_final

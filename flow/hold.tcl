@@ -1,0 +1,165 @@
+# ============================================================================
+# hold.tcl  Hold repair after the antenna diodes
+# ============================================================================
+
+# The ECO rounds repair before the antenna diodes. In P19 the antenna stage
+# put four diodes on the leaf clock net of the capture and data_a1 banks and
+# routed it again (243 to 285 fF), so the clock slew at the capture bank's
+# A_CLK went from 0.20 to 0.38 ns at the fast corner and the bank's hold
+# requirement from 0.41 to 0.55 ns. The neighbours that the stage routed
+# again moved 29 fF of coupling off the clock trunk, which launched the
+# address 0.04 ns earlier. Hold read +0.081 ns on that path after the ECO
+# and -0.152 ns at sign-off. This stage repairs on the antenna stage's
+# own extraction and routes only what it changes.
+source flow/setup.tcl
+source flow/regions.tcl
+source flow/closure.tcl
+add_typical_corner
+open_stage 5_4_antenna
+typical_wire_rc
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set drc_report     $flow_dir/reports/5_5_hold_drc.rpt
+set antenna_report $flow_dir/reports/5_5_hold_antenna.rpt
+set router_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the antenna stage
+# ----------------------------------------------------------------------------
+set spef $flow_dir/5_5_hold.spef
+extract_stage 5_4_antenna $spef
+read_timing $spef
+
+set summary [open $flow_dir/reports/5_5_hold.rpt w]
+corner_figures $summary before
+set setup_before [sta::worst_slack -max -corner slow]
+report_corner_paths $flow_dir/reports/5_5_hold_timing_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc cell_changed {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::old_cells $name] || [dict get $::old_cells $name]
+                  ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
+}
+
+# Hold slack by endpoint, to compare the repair's estimates with the
+# extraction after the new routes
+proc hold_slacks {corner} {
+    set slacks [dict create]
+    foreach end [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 5000 \
+                     -endpoint_path_count 1 -slack_max 0.3] {
+        dict set slacks [get_full_name [$end pin]] [expr {1e9 * [$end slack]}]
+    }
+    return $slacks
+}
+
+# Hold repair keeps setup. Only the new buffers are legalized, so that no
+# routed cell moves.
+# The margin covers what the new routes and diodes take back afterwards:
+# 0.009 ns at most at the fast corner on P19's database.
+global_route -start_incremental
+lift_regions
+repair_timing -hold -hold_margin 0.03
+clear_column
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+restore_regions
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set estimates [dict create fast [hold_slacks fast] typ [hold_slacks typ]]
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+set changed_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+    if {![cell_changed $inst]} continue
+    incr changed_cells
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend changed_nets [$net getName]
+    }
+}
+set changed_nets [lsort -unique $changed_nets]
+puts "cells added or changed: $changed_cells, nets routed again: [llength $changed_nets]"
+global_connect
+global_route -end_incremental
+
+file delete -force $drc_report
+detailed_route {*}$router_options
+set violations [clear_markers $drc_report $router_options]
+
+# The new routes can break the antenna rule again
+lassign [antenna_rounds 2 $antenna_report $router_options] first_antenna_nets antenna_nets rounds
+if {$rounds} {
+    set violations [clear_markers $drc_report $router_options]
+}
+
+save_stage 5_5_hold
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+# Extraction rewrites the wires, so it follows the save.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_three_corners $spef
+report_corner_paths $flow_dir/reports/5_5_hold_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_5_hold_electrical.rpt
+
+corner_figures $summary after
+
+# Largest loss of hold slack from the repair's estimate to the extraction
+foreach corner {fast typ} {
+    set extracted [hold_slacks $corner]
+    set residual 0.0
+    dict for {pin slack} [dict get $estimates $corner] {
+        if {[dict exists $extracted $pin]} {
+            set residual [expr {max($residual, $slack - [dict get $extracted $pin])}]
+        }
+    }
+    puts $summary [format "%-24s %10.3f ns" "hold residual ($corner)" $residual]
+}
+puts $summary [format "%-24s %10d" "cells added or changed" $changed_cells]
+puts $summary [format "%-24s %10d" "nets routed again" [llength $changed_nets]]
+puts $summary [format "%-24s %10d" "antenna nets found" $first_antenna_nets]
+puts $summary [format "%-24s %10d" "antenna nets after" $antenna_nets]
+puts $summary [format "%-24s %10d" "diodes" [count_diodes]]
+puts $summary [format "%-24s %10d" "router violations" $violations]
+close $summary
+puts [exec cat $flow_dir/reports/5_5_hold.rpt]
+
+if {$antenna_nets} {
+    puts "warning: $antenna_nets antenna nets remain, see $antenna_report"
+}
+if {$violations} {
+    puts "warning: $violations router markers remain, see $drc_report"
+}
+
+check_setup_kept $setup_before [sta::worst_slack -max -corner slow]
