@@ -105,29 +105,63 @@ proc has_diode {net} {
     return 0
 }
 
-# A diode that the router joins to the net through Metal3 does not count for
-# a gate on a Metal2 piece of its own. Pair 2's mask copies kept three such
-# nets, each with diodes beside a register, after three rounds (run P19). A
-# net that breaks the rule although it has a diode therefore loses its wires
-# and is routed again whole, with its diodes as pins of the new tree.
+# A net's vertical Metal2 guides move to Metal4, and every gcell that holds
+# a pin or the end of a run gets Metal2, Metal3 and Metal4, so that the
+# router climbs to Metal4 beside each pin
+proc lift_metal2_guides {net} {
+    set tech [ord::get_db_tech]
+    foreach name {Metal2 Metal3 Metal4} {
+        set layer($name) [$tech findLayer $name]
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [[$guide getLayer] getName] [$guide getViaLayer] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    $net clearGuides
+    foreach entry $guides {
+        lassign $entry name via x0 y0 x1 y1 congested
+        set box [odb::new_Rect $x0 $y0 $x1 $y1]
+        if {$name eq "Metal2" && $y1 - $y0 > $x1 - $x0} {
+            odb::dbGuide_create $net $layer(Metal4) $layer(Metal4) $box $congested
+            continue
+        }
+        odb::dbGuide_create $net [$tech findLayer $name] $via $box $congested
+        if {$name in {Metal1 Metal2}} {
+            odb::dbGuide_create $net $layer(Metal2) $layer(Metal3) $box $congested
+            odb::dbGuide_create $net $layer(Metal3) $layer(Metal4) $box $congested
+            odb::dbGuide_create $net $layer(Metal4) $layer(Metal4) $box $congested
+        }
+    }
+}
+
+# A diode protects a gate only where the router joins it on Metal2 or below.
+# Beside pair 2's mask copies at the east edge it joined them through
+# Metal3, and the copies' D pins stayed on Metal2 runs of 370 to 420 um
+# (ratio up to 418 against 200, three nets after three rounds, run P19).
+# Routed again whole, the nets came back the same. A net that still breaks
+# the rule with a diode on it therefore has its Metal2 runs lifted to Metal4
+# and is routed again, which leaves each gate a short Metal2 stub.
 proc antenna_rounds {limit report router_options} {
     set count [check_antennas -report_file $report]
     set first $count
     set rounds 0
     while {$count > 0 && $rounds < $limit} {
         incr rounds
-        set rerouted {}
+        set lifted {}
         foreach net [antenna_nets $report $count] {
-            if {[has_diode $net]} { lappend rerouted $net }
+            if {[has_diode $net]} { lappend lifted $net }
         }
         lift_regions
         set repaired [repair_antennas sg13g2_antennanp -iterations 1]
         restore_regions
-        foreach net $rerouted {
+        foreach net $lifted {
+            lift_metal2_guides $net
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        puts "antenna round $rounds: nets routed again whole: [lmap net $rerouted {$net getName}]"
-        if {!$repaired && ![llength $rerouted]} break
+        puts "antenna round $rounds: nets lifted to Metal4: [lmap net $lifted {$net getName}]"
+        if {!$repaired && ![llength $lifted]} break
         check_placement -verbose
         global_connect
         file delete -force [dict get $router_options -output_drc]
