@@ -20,6 +20,17 @@ typical_wire_rc
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
+# The flow's signal wire models carry the factor of 1.46 that the long
+# routed nets showed over the placement estimate (run P10). Repair
+# estimates every net that it examines again, and on the short nets of hold
+# paths that factor read 1.7 times the extracted capacitance: a BIST mask
+# copy's output looked 0.06 ns better for hold than extracted and kept its
+# miss (P19). Hold repair estimates without the factor, where short nets
+# extracted at 1.05 times the estimate (run P10).
+set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 1.938E-04
+set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 1.731E-04
+set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 1.523E-04
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.15
@@ -69,7 +80,8 @@ proc hold_slacks {corner} {
 # Hold repair keeps setup. Only the new buffers are legalized, so that no
 # routed cell moves.
 # The margin covers what the new routes and diodes take back afterwards:
-# 0.009 ns at most at the fast corner on P19's database.
+# 0.013 ns at most at the fast corner on endpoints that repair left alone
+# (P19's database).
 global_route -start_incremental
 lift_regions
 repair_timing -hold -hold_margin 0.03
@@ -135,17 +147,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 
 corner_figures $summary after
 
-# Largest loss of hold slack from the repair's estimate to the extraction
+# Loss of hold slack from the repair's estimate to the extraction
+set losses [open $flow_dir/reports/5_5_hold_residual.rpt w]
 foreach corner {fast typ} {
     set extracted [hold_slacks $corner]
-    set residual 0.0
+    set rows {}
     dict for {pin slack} [dict get $estimates $corner] {
         if {[dict exists $extracted $pin]} {
-            set residual [expr {max($residual, $slack - [dict get $extracted $pin])}]
+            lappend rows [list [expr {$slack - [dict get $extracted $pin]}] $pin $slack [dict get $extracted $pin]]
         }
     }
-    puts $summary [format "%-24s %10.3f ns" "hold residual ($corner)" $residual]
+    set rows [lsort -real -decreasing -index 0 $rows]
+    set worst [expr {[llength $rows] ? max(0.0, [lindex $rows 0 0]) : 0.0}]
+    puts $summary [format "%-24s %10.3f ns" "hold residual ($corner)" $worst]
+    foreach row [lrange $rows 0 9] {
+        lassign $row loss pin slack final
+        puts $losses [format "%-5s %-56s estimate %7.3f  extracted %7.3f  loss %7.3f" $corner $pin $slack $final $loss]
+    }
 }
+close $losses
 puts $summary [format "%-24s %10d" "cells added or changed" $changed_cells]
 puts $summary [format "%-24s %10d" "nets routed again" [llength $changed_nets]]
 puts $summary [format "%-24s %10d" "antenna nets found" $first_antenna_nets]
