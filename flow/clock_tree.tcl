@@ -316,7 +316,7 @@ puts "clk tree: $clock_cells buffers placed"
 # ----------------------------------------------------------------------------
 # Balance by buffer size
 # ----------------------------------------------------------------------------
-# Called once the tree is legalized and has wire estimates. Level by level
+# Called once the tree is legalized and globally routed. Level by level
 # from the roots down, a buffer whose sinks arrive on average more than
 # 20 ps before the mean of all clk sinks as first built steps down one size,
 # and one whose sinks arrive that much after it steps up, in three passes.
@@ -338,9 +338,9 @@ proc subtree_sinks {inst} {
 }
 
 # A swapped buffer's nets lose their wire estimates, so every measurement
-# estimates the wires again.
+# estimates the wires again, from the global route.
 proc sink_arrivals {} {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     sta::worst_slack -max
     set arrivals [dict create]
     foreach pin [sta::all_registers -clock_pins] {

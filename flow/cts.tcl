@@ -91,6 +91,15 @@ detailed_placement
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
+
+# The balance reads the global route's parasitics. Balanced on placement
+# estimates to a skew of 0.314 ns, the tree read 0.557 ns extracted, with
+# trees 0.2 ns apart that the estimates had put level (run P21).
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -allow_congestion
 balance_clock_tree
 detailed_placement
 

@@ -40,7 +40,7 @@ set groups {
     "read word"           {^u_bank_hypothesis\.read_data\[\d+\]}
     "bypass"              {^u_mag_accum\.accumulate_bypass\[\d+\]}
     "magnitude"           {^u_mag_accum\.accumulate_magnitude\[\d+\]}
-    "select and control"  {^u_mag_accum\.(select_read|select_bypass|hypothesis_enable|hypothesis_write)\M}
+    "select and control"  {^u_mag_accum\.(select_read|magnitude_offset|hypothesis_enable|hypothesis_write)\M}
     "address"             {^u_mag_accum\.hypothesis_address\[\d+\]}
     "peak and APB reads"  {^u_(peak|core_regs)\.hypothesis_(enable|request|address)\M}
     "BIST port"           {^u_bist\.}
