@@ -663,13 +663,16 @@ for the gate level and 0.04 ns for the change to extracted wires.
 7.3 Balance
 -----------
 
-Once the tree is placed and legalized, buffer sizes balance it on placement
-estimates. From the roots down, level by level, a buffer whose sinks arrive
+Once the tree is placed, legalized and globally routed, buffer sizes balance
+it on the global route's parasitics. Balanced on placement estimates to
+0.314 ns, the tree read 0.557 ns extracted in run P21, with trees 0.24 ns
+apart that the estimates had put level. From the roots down, level by level, a buffer whose sinks arrive
 on average more than 20 ps before the mean of all ``clk`` sinks as first
 built steps down one size, and one whose sinks arrive that much later steps
 up one size. Three passes are made, and the block is legalized again after
-them. Leaves keep at least ``sg13g2_buf_2``, and the SRAM clock buffers
-keep their size. Nothing in the tree is changed after the tree stage.
+them. Leaves keep at least ``sg13g2_buf_2``. The SRAM clock buffers aim at
+0.2 ns before the mean, since unaimed they ended 0.23 to 0.34 ns early in
+run P21. Nothing in the tree is changed after the tree stage.
 
 7.4 Clock gates
 ---------------
