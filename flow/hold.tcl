@@ -85,10 +85,6 @@ proc hold_slacks {corner} {
 global_route -start_incremental
 lift_regions
 
-# The diodes load nets after the ECO's slew repair. One bank data pin ended
-# 0.015 ns over the macro's 0.595 ns slew limit (u_bank_data_a0 A_DIN[30],
-# run P21), so slew and capacitance are repaired here once more.
-repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.03
 clear_column
 

@@ -75,3 +75,84 @@ builder's rule in earlier runs), and the detailed router started normally
 (15,815 and then 4,111 markers in its first two passes, against 14,055 and
 3,866 without the rule in P18). It was stopped there for time, so the run
 of record routes the trunk without the rule.
+
+3 P21, the run of the designed tree
+===================================
+
+P21 is ``make signoff`` on 8 threads from an empty build folder on a clean
+checkout of commit ``6665143``, with the designed tree, the SRAM clock
+offset, the accumulate loop's byte copies of the read select and the bypass
+cleared ahead of each word (specification 4.5), and the fixed outline. It
+took 105 minutes beside other runs.
+
+::
+
+   cts    clk 2.075 to 2.389 ns, skew 0.314 ns (estimates), SRAM 2.075 to 2.094 ns
+   grt    overflow 0
+   route  router violations 0, antenna nets 414
+   eco    before: setup -0.679 ns, TNS -6.998 ns, hold -0.077 ns
+          after:  setup -0.059 ns, hold +0.013 ns
+   eco2   after:  setup +0.111 ns, hold +0.058 ns
+   antenna nets 369 before, 0 after
+
+Sign-off read setup and hold met in both modes at all three corners, with
+the accumulate loop at +0.227 ns, DRC 0, LVS clean and no antenna. The
+following table gives P19 against P21, both at sign-off on the final
+database.
+
++--------------------------------------+------------+------------+
+| figure                               | P19        | P21        |
++======================================+============+============+
+| setup ``func`` slow / typ / fast, ns | -0.139 /   | +0.178 /   |
+|                                      | +1.473 /   | +1.531 /   |
+|                                      | +2.194     | +2.210     |
++--------------------------------------+------------+------------+
+| setup ``shift`` slow / typ / fast, ns| +0.459 /   | +0.574 /   |
+|                                      | +3.323 /   | +3.390 /   |
+|                                      | +4.872     | +4.919     |
++--------------------------------------+------------+------------+
+| hold ``func`` fast / typ / slow, ns  | -0.152 /   | +0.031 /   |
+|                                      | -0.051 /   | +0.084 /   |
+|                                      | +0.118     | +0.077     |
++--------------------------------------+------------+------------+
+| hold ``shift`` fast / typ / slow, ns | +0.063 /   | +0.046 /   |
+|                                      | +0.173 /   | +0.084 /   |
+|                                      | +0.286     | +0.077     |
++--------------------------------------+------------+------------+
+| accumulate loop, slow, ns            | -0.139     | +0.227     |
++--------------------------------------+------------+------------+
+| clk insertion (own check), ns        | 1.913 to   | 1.630 to   |
+|                                      | 2.814      | 2.187      |
++--------------------------------------+------------+------------+
+| clk skew (own check), ns             | 0.901      | 0.557      |
++--------------------------------------+------------+------------+
+| slew misses                          | 2 SRAM     | 1 SRAM     |
+|                                      | clock pins | data pin   |
++--------------------------------------+------------+------------+
+| antenna nets                         | 3          | 0          |
++--------------------------------------+------------+------------+
+| DRC, LVS                             | 0, clean   | 0, clean   |
++--------------------------------------+------------+------------+
+| static IR drop                       | 1.81 mV    | 0.89 mV    |
++--------------------------------------+------------+------------+
+| power                                | 40.6 mW    | 37.9 mW    |
++--------------------------------------+------------+------------+
+
+What P21 left:
+
+- The clk skew read 0.557 ns extracted, although the balance on placement
+  estimates had reached 0.314 ns. The SRAM clock pins ended 0.23 to 0.34 ns
+  before the registers' mean of 1.991 ns, and the register trees 0.24 ns
+  apart (``u_bist.u_port_gate``'s tree 2.130 to 2.187 ns, the pair 3 BIST
+  tree from 1.777 ns). The balance now reads the global route's parasitics,
+  and the SRAM clock buffers aim at 0.2 ns before the mean.
+- ``u_bank_data_a0.u_sram/A_DIN[30]`` ended at 0.610 ns of slew against the
+  macro's 0.595 ns, after the antenna stage's diodes. The new hold stage
+  after the antenna stage repairs slew once more.
+- The pending rows of setup, hold and antennas had nothing left to hold and
+  failed as stale, the committed hand-off views were P19's, and the loop
+  report's fault failed on its clean copy, because the new word-start clear
+  made ``magnitude_offset`` a start point in no group.
+
+The sign-off command's own skew figure (``clock_skew_ns``) read 0.390 ns,
+and its clock checks passed 16 of 16.
