@@ -155,3 +155,25 @@ on it. Its findings are listed in the following table.
 |     | differ in wire to their quadrants. |      | inside the skew budget's tap and  |                             |
 |     |                                    |      | quadrant share.                   |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
+
+3 Accumulate loop select
+========================
+
+The change to the accumulate loop's select (specification 4.5) was reviewed
+in the same way, from the requirements, the specification and the changed
+RTL. The review ran the old and the new unit side by side for about 1.59
+million cycles, with resets inside words, gate closures, first blocks and
+saturated fields, and found them equal on every output in every cycle. Its
+one finding is listed in the following table.
+
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| id  | failing case                       | sev. | fix                               | covered by                  |
++=====+====================================+======+===================================+=============================+
+| L1  | Each read select copy drives eight | med. | Not made: repair puts a           | loop path report of run     |
+|     | gates and the scan input of the    |      | ``sg13g2_buf_1`` after each copy, | P21, +0.227 ns at the slow  |
+|     | next flop, nine loads against the  |      | and the loop still closes. Sixteen| corner                      |
+|     | kit's limit of 8, so a buffer comes|      | copies of five loads each would   |                             |
+|     | back between select and adds.      |      | remove the buffer. The            |                             |
+|     |                                    |      | specification now states the nine |                             |
+|     |                                    |      | loads.                            |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+

@@ -437,8 +437,9 @@ dwell the registered read word is replaced by zero. The bank sees one read and
 one write per word, on different cycles.
 
 The read select is registered a cycle ahead in eight copies, one for each byte
-of the word, and each copy drives the eight select gates of its byte, which is
-within the fanout limit. The bypass register is cleared as the first offset of
+of the word, and each copy drives the eight select gates of its byte. With its
+scan output that is nine loads, one over the kit's fanout limit, so repair
+puts one buffer after each copy (run P21). The bypass register is cleared as the first offset of
 a word enters the loop, so it needs no select. This replaces a read select and
 a bypass select that each drove all 64 bits through a buffer tree, because the
 worst setup path of run P19 ran from the bypass select to the hypothesis

@@ -61,7 +61,9 @@ review and its cover are in `doc/design_review.rst`.
 | `tb/` | top-level testbench, two-lane run, four-state check |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, macro gap DRC trial, layout and congestion pictures |
+| `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
+| `handoff/` | abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
+| `formal/` | equivalence of a control mutant at the engine's ports |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and the layout picture |
 
@@ -85,14 +87,17 @@ It takes about 15 minutes on 8 threads.
 | target | what it does |
 |---|---|
 | `make synth` / `floorplan` / `place` / `stitch` | one flow stage; a stage reruns only when its inputs' contents change |
-| `make cts` / `grt` / `route` / `eco` / `eco2` / `antenna` / `finish` / `views` | clock tree, global route with repair, detailed route, two rounds of clock trims and repair on extracted parasitics with a new route, antenna diodes, fill and GDS, hand-off views (LEF, Liberty, SPEF, SDC, netlist) |
+| `make cts` / `grt` / `route` / `eco` / `eco2` / `antenna` / `hold` / `finish` / `views` | designed clock tree, global route with repair, detailed route, two rounds of repair on extracted parasitics with a new route, antenna diodes, hold repair after the diodes, fill and GDS, hand-off views (abstract LEF, Liberty, SPEF, SDC, netlist, manifest) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, pin, layer and scan-chain targets of the placed and stitched block |
 | `make scan-flush`, `scan-flush-final` | scan shift simulation of every chain (Icarus) on the stitched or final netlist |
-| `make insertion-delay`, `insertion-delay-final` | insertion delay to every flop and SRAM clock pin against 2.7 ns |
-| `make loop-paths` | the accumulate loop paths of the routed block with their setup slack |
+| `make insertion-delay`, `insertion-delay-final` | insertion delay to every flop and SRAM clock pin against the 2.55 ns target, and the clk skew against 0.35 ns |
+| `make loop-paths` | the accumulate loop paths of the routed block by start group, with their setup slack at each corner |
+| `make view-check` | each interface's worst slack through the committed Liberty views against the routed block, within 10 ps |
+| `make equiv-mutants` | formal proof that a mutant of the engine is equal at its ports |
+| `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 105 minutes on 8 threads beside other runs, run P18) |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 105 minutes on 8 threads beside other runs, run P21) |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
