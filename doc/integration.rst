@@ -57,73 +57,69 @@ functional constraints, and must not be edited by hand.
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
 | pin                | dir | edge  | layer  | position (um)      | clock | budget (ns)  |
 +====================+=====+=======+========+====================+=======+==============+
-| s_axis_tdata[31:0] | in  | west  | Metal5 | 253.68 to 279.72   | clk   | 2.90         |
+| s_axis_tdata[31:0] | in  | west  | Metal5 | 253.68 to 279.72   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| s_axis_tvalid      | in  | west  | Metal5 | 280.56             | clk   | 2.90         |
+| s_axis_tvalid      | in  | west  | Metal5 | 280.56             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pwdata[31:0]   | in  | north | Metal2 | 816.48 to 894.24   | pclk  | 9.00         |
+| apb_pwdata[31:0]   | in  | north | Metal2 | 816.48 to 894.24   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_prdata[31:0]   | out | north | Metal2 | 818.40 to 884.64   | pclk  | 9.00         |
+| apb_prdata[31:0]   | out | north | Metal2 | 818.40 to 884.64   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_paddr[11:0]    | in  | north | Metal2 | 819.36 to 895.20   | pclk  | 9.00         |
+| apb_paddr[11:0]    | in  | north | Metal2 | 819.36 to 895.20   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| pclk               | in  | north | Metal2 | 835.68             | pclk  | period 20.00 |
+| pclk               | in  | north | Metal2 | 835.68             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pready         | out | north | Metal2 | 844.32             | pclk  | 9.00         |
+| apb_pready         | out | north | Metal2 | 844.32             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_penable        | in  | north | Metal2 | 863.52             | pclk  | 9.00         |
+| apb_penable        | in  | north | Metal2 | 863.52             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_psel           | in  | north | Metal2 | 871.20             | pclk  | 9.00         |
+| apb_psel           | in  | north | Metal2 | 871.20             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pwrite         | in  | north | Metal2 | 876.00             | pclk  | 9.00         |
+| apb_pwrite         | in  | north | Metal2 | 876.00             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pslverr        | out | north | Metal2 | 885.60             | pclk  | 9.00         |
+| apb_pslverr        | out | north | Metal2 | 885.60             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
 | presetn            | in  | north | Metal2 | 886.56             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_last        | out | east  | Metal3 | 692.58             | clk   | 3.65         |
+| report_last        | out | east  | Metal3 | 692.58             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_data[63:0]  | out | east  | Metal3 | 693.42 to 748.02   | clk   | 3.65         |
+| report_data[63:0]  | out | east  | Metal3 | 693.42 to 748.02   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_valid       | out | east  | Metal3 | 695.94             | clk   | 3.65         |
+| report_valid       | out | east  | Metal3 | 695.94             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_ready       | in  | east  | Metal3 | 735.42             | clk   | 3.65         |
+| report_ready       | in  | east  | Metal3 | 735.42             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| clk                | in  | south | Metal2 | 851.04             | clk   | period 7.30  |
+| bist_addr[7:0]     | in  | south | Metal2 | 816.48 to 823.20   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| rst_n              | in  | south | Metal2 | 852.96             | none  | asynchronous |
+| bist_bm[63:0]      | in  | south | Metal2 | 824.16 to 884.64   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_addr[7:0]     | in  | south | Metal2 | 861.60 to 868.32   | clk   | 3.65         |
+| bist_din[63:0]     | in  | south | Metal2 | 885.60 to 946.08   | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_bm[63:0]      | in  | south | Metal2 | 869.28 to 929.76   | clk   | 3.65         |
+| bist_dout[63:0]    | out | south | Metal2 | 947.04 to 1007.52  | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_din[63:0]     | in  | south | Metal2 | 930.72 to 991.20   | clk   | 3.65         |
+| scan_out[7:0]      | out | south | Metal2 | 1008.48 to 1022.88 | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_dout[63:0]    | out | south | Metal2 | 992.16 to 1052.64  | clk   | 3.65         |
+| bist_wen           | in  | south | Metal2 | 1009.44            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_out[6:0]      | out | south | Metal2 | 1053.60 to 1068.00 | clk   | 3.65         |
+| bist_sel[2:0]      | in  | south | Metal2 | 1012.32 to 1019.04 | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_wen           | in  | south | Metal2 | 1054.56            | clk   | 3.65         |
+| bist_men           | in  | south | Metal2 | 1013.28            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_out[7]        | out | south | Metal2 | 1056.48            | pclk  | 10.00        |
+| irq                | out | south | Metal2 | 1015.20            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_sel[2:0]      | in  | south | Metal2 | 1057.44 to 1064.16 | clk   | 3.65         |
+| test_mode          | in  | south | Metal2 | 1016.16            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_men           | in  | south | Metal2 | 1058.40            | clk   | 3.65         |
+| bist_ren           | in  | south | Metal2 | 1021.92            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| irq                | out | south | Metal2 | 1060.32            | pclk  | 10.00        |
+| scan_en            | in  | south | Metal2 | 1023.84            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| test_mode          | in  | south | Metal2 | 1061.28            | clk   | 3.65         |
+| bist_en            | in  | south | Metal2 | 1024.80            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_ren           | in  | south | Metal2 | 1067.04            | clk   | 3.65         |
+| scan_in[7:0]       | in  | south | Metal2 | 1025.76 to 1032.48 | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_en            | in  | south | Metal2 | 1068.96            | clk   | 3.65         |
+| clk                | in  | south | Metal2 | 1247.52            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_en            | in  | south | Metal2 | 1069.92            | clk   | 3.65         |
-+--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_in[6:0]       | in  | south | Metal2 | 1070.88 to 1076.64 | clk   | 3.65         |
-+--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_in[7]         | in  | south | Metal2 | 1077.60            | pclk  | 10.00        |
+| rst_n              | in  | south | Metal2 | 1249.44            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
 
 .. end of pin table
@@ -161,37 +157,37 @@ delay and not by a register check.
 budgets and compares the worst setup and hold slack of every interface with
 that of the routed block, timed from the final database and its parasitics
 with one corner loaded. Any difference over 10 ps fails. The following table
-gives the block's figures (run P19). The views matched every one of them
+gives the block's figures (run P22). The views matched every one of them
 within 0.1 ps. A slow view written from run P19's database before antenna
-repair and fill differed by up to 133 ps and failed.
+repair and fill differed by up to 133 ps from that block and failed.
 
 +------------------------+--------------+-------------+--------------+-------------+
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.442        | 0.600       | 3.516        | 0.213       |
+| sample stream in       | 2.026        | 0.488       | 3.330        | 0.190       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.268        | 0.716       | 2.194        | 0.265       |
+| report ready in        | 0.380        | 0.595       | 2.195        | 0.257       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 2.253        | 0.540       | 2.994        | 0.124       |
+| report out             | 2.413        | 0.448       | 3.127        | 0.092       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 7.037        | 0.362       | 9.326        | 0.103       |
+| APB in                 | 7.085        | 0.334       | 9.352        | 0.095       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 9.998        | 0.464       | 10.481       | 0.161       |
+| APB out                | 10.030       | 0.485       | 10.501       | 0.169       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.264        | 1.255       | 9.205        | 0.460       |
+| ``irq``                | 8.236        | 1.280       | 9.180        | 0.483       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.746        | 0.393       | 2.289        | 0.063       |
+| BIST in                | 0.218        | 0.397       | 2.191        | 0.137       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 1.792        | 0.891       | 2.816        | 0.333       |
+| BIST out               | 2.061        | 0.672       | 2.927        | 0.214       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.847        | 0.355       | 2.808        | 0.096       |
+| scan in, ``clk``       | 1.587        | 0.612       | 2.702        | 0.275       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.675        | 0.590       | 2.768        | 0.163       |
+| scan out, ``clk``      | 1.609        | 0.344       | 2.662        | 0.084       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.764        | 0.584       | 9.390        | 0.203       |
+| scan in, ``pclk``      | 8.497        | 0.831       | 9.229        | 0.350       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 8.224        | 1.279       | 9.154        | 0.492       |
+| scan out, ``pclk``     | 8.257        | 1.240       | 9.180        | 0.470       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
@@ -201,34 +197,33 @@ Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
 register whose clock arrival lies nearest the registers' mean at both
 corners, as the sign-off flow defines it. The following table gives that
-arrival (run P19). A chip that budgets its own paths to the block adds it to
+arrival (run P22). A chip that budgets its own paths to the block adds it to
 the budgets of section 2.
 
-+-------+--------------------------------------+----------------+----------------+
-| clock | reference register (functional mode) | slow (ns)      | fast (ns)      |
-|       |                                      | early to late  | early to late  |
-+=======+======================================+================+================+
-| clk   | ``u_bank_capture.read_data[11]``     | 2.100 to 2.321 | 0.946 to 1.046 |
-+-------+--------------------------------------+----------------+----------------+
-| pclk  | ``u_apb.apb_prdata[31]``             | 0.799 to 0.883 | 0.359 to 0.397 |
-+-------+--------------------------------------+----------------+----------------+
++-------+-------------------------------------------+----------------+----------------+
+| clock | reference register (functional mode)      | slow (ns)      | fast (ns)      |
+|       |                                           | early to late  | early to late  |
++=======+===========================================+================+================+
+| clk   | ``u_core_regs.reference_data_high[23]``   | 1.815 to 2.007 | 0.803 to 0.887 |
++-------+-------------------------------------------+----------------+----------------+
+| pclk  | ``u_apb.u_core_up_sync/q``                | 0.831 to 0.918 | 0.365 to 0.403 |
++-------+-------------------------------------------+----------------+----------------+
 
 4 Clock contract
 ================
 
-``clk`` enters at the south edge on Metal2, 851.04 um from the west corner,
-and ``pclk`` at the north edge on Metal2, 835.68 um from the west corner. The
-neighbouring blocks assume an insertion delay of at most 2.7 ns from the
-``clk`` pin to every flop and SRAM clock pin. As built (run P19, slow
-corner, extracted), ``clk`` reaches its 4,547 sinks between 1.913 and
-2.814 ns with a mean of 2.331 ns, and one sink is over 2.7 ns, the clock pin
-of the hypothesis bank. ``pclk`` reaches its 101 sinks between 0.878 and
-0.930 ns. These figures will change with the open timing items.
+``clk`` enters at the south edge on Metal2, 1,247.52 um from the west corner,
+below the centre of the logic region where its tree's hub stands, and
+``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
+insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
+SRAM clock pin. As built (run P22, slow corner, extracted, with the 5% late
+derate), ``clk`` reaches its 4,553 sinks between 1.763 and 2.261 ns with a
+mean of 2.000 ns, and the SRAM clock pins between 1.798 and 1.964 ns.
+``pclk`` reaches its 101 sinks between 0.911 and 0.952 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-1.729 to 2.511 ns for ``clk`` and 0.666 to 0.733 ns for ``pclk`` (rising
-edge, run P19).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P22).
 
 5 Power
 =======
@@ -240,9 +235,9 @@ x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
 to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
-The block's own static drop is 0.15% (1.81 mV) at 40.6 mW, with ideal
-supplies on its TopMetal1 pins (run P19). Drops add, so the chip's grid may
-lose at most 2.85% (34.2 mV of 1.2 V) up to these pins, to keep the
+The block's own static drop is 0.08% (0.95 mV) at 36.6 mW, with ideal
+supplies on its TopMetal1 pins (run P22). Drops add, so the chip's grid may
+lose at most 2.92% (35.0 mV of 1.2 V) up to these pins, to keep the
 specification's 3% on each rail.
 
 6 Blockages and keep-outs
@@ -280,7 +275,7 @@ APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the final netlist's chain report (run P19). In shift mode
+from the final netlist's chain report (run P22). In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
 chain shifts in its own domain, and the macros are disabled. Every scan port
 has a budget of 10 ns of the shift period on the clock of its chain. In the
@@ -289,18 +284,18 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 +---------+---------+--------+------------------------------+
 | chain   | domain  | flops  | ports                        |
 +=========+=========+========+==============================+
-| 0 to 2  | ``clk`` | 649    | ``scan_in[n]``,              |
+| 0 and 1 | ``clk`` | 650    | ``scan_in[n]``,              |
 |         |         |        | ``scan_out[n]``              |
 +---------+---------+--------+------------------------------+
-| 3 to 6  | ``clk`` | 648    | ``scan_in[n]``,              |
+| 2 to 6  | ``clk`` | 649    | ``scan_in[n]``,              |
 |         |         |        | ``scan_out[n]``              |
 +---------+---------+--------+------------------------------+
 | 7       | ``pclk``| 101    | ``scan_in[7]``,              |
 |         |         |        | ``scan_out[7]``              |
 +---------+---------+--------+------------------------------+
 
-The 4,640 flops thus take 649 shift cycles to load. The scan flush passes on
-the final netlist (run P19).
+The 4,646 flops thus take 650 shift cycles to load. The scan flush passes on
+the final netlist (run P22).
 
 8.2 SRAM BIST access
 --------------------
@@ -343,26 +338,17 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-The block is not signed off. The open items of its last sign-off run
-(run P19) are listed in the following table.
+The block is not signed off. The open items of its run of record (run P22)
+are listed in the following table. Setup, hold, antennas, DRC and LVS pass.
 
 +------------------------+-----------------------------------------------------------+
 | item                   | state                                                     |
 +========================+===========================================================+
-| setup                  | -0.139 ns in the functional mode at the slow corner, two  |
-|                        | endpoints in the accumulate loop                          |
+| slew                   | ``u_bank_spectrum.u_sram/A_DIN[45]`` at 0.598 ns against  |
+|                        | the macro's 0.595 ns at the slow corner                   |
 +------------------------+-----------------------------------------------------------+
-| hold                   | -0.152 ns in the functional mode at the fast corner,      |
-|                        | 14 endpoints at the capture bank's address                |
-+------------------------+-----------------------------------------------------------+
-| clock slew             | two SRAM clock pins 0.02 ns over the macro's limit        |
-+------------------------+-----------------------------------------------------------+
-| antennas               | three Metal2 nets at BIST mask registers, ratio up to     |
-|                        | 335.8 against 200                                         |
-+------------------------+-----------------------------------------------------------+
-| insertion delay        | one of 4,547 ``clk`` sinks 0.114 ns over 2.7 ns           |
-+------------------------+-----------------------------------------------------------+
-| accumulate loop report | the report leaves out the loop's select registers         |
+| clock skew             | 0.498 ns against the 0.35 ns target of the clock tree;    |
+|                        | insertion delay is within 2.55 ns                         |
 +------------------------+-----------------------------------------------------------+
 
 Each of these moves the Liberty views and the clock figures, so the views

@@ -156,3 +156,106 @@ What P21 left:
 
 The sign-off command's own skew figure (``clock_skew_ns``) read 0.390 ns,
 and its clock checks passed 16 of 16.
+
+4 P22, balance on the global route
+==================================
+
+P22 is ``make signoff`` on 8 threads from an empty build folder on a clean
+checkout of commit ``367c19f``: P21's design with the tree balanced on the
+global route's parasitics, the SRAM clock buffers aimed at 0.2 ns before the
+mean, the antenna rounds that route a still-failing net again whole, and the
+hold stage after the antenna diodes. It is the run of record.
+
+::
+
+   cts    clk 2.026 to 2.453 ns on placement estimates (balanced on the global route)
+   grt    overflow 0, setup -0.402 ns, hold -0.073 ns
+   route  clk 1.757 to 2.231 ns extracted, skew 0.474 ns
+   eco    before: setup -0.738 ns, TNS -13.017 ns, hold -0.105 ns
+          after:  setup +0.096 ns, hold -0.001 ns
+   eco2   after:  setup +0.192 ns, hold -0.024 ns
+   hold   after:  setup +0.218 / +1.498 / +2.191 ns, hold +0.184 / +0.106 / +0.031 ns
+          (slow / typical / fast), 2 cells changed, 1 antenna net repaired
+
+Sign-off on the final database read setup and hold met in both modes at all
+three corners, DRC 0, LVS clean, routing clean, no antenna, faults 4 of 4,
+and one slew miss, ``u_bank_spectrum.u_sram/A_DIN[45]`` at 0.598 ns against
+0.595 ns. The hold stage's last report agreed with sign-off within 1 ps
+(slow setup +0.218 against +0.2182 ns, fast hold +0.031 against
++0.0305 ns). The following table gives P21 against P22.
+
++--------------------------------------+------------+------------+
+| figure                               | P21        | P22        |
++======================================+============+============+
+| setup ``func`` slow / typ / fast, ns | +0.178 /   | +0.218 /   |
+|                                      | +1.531 /   | +1.498 /   |
+|                                      | +2.210     | +2.191     |
++--------------------------------------+------------+------------+
+| setup ``shift`` slow / typ / fast, ns| +0.574 /   | +0.817 /   |
+|                                      | +3.390 /   | +3.502 /   |
+|                                      | +4.919     | +4.968     |
++--------------------------------------+------------+------------+
+| hold ``func`` fast / typ / slow, ns  | +0.031 /   | +0.031 /   |
+|                                      | +0.084 /   | +0.106 /   |
+|                                      | +0.077     | +0.184     |
++--------------------------------------+------------+------------+
+| hold ``shift`` fast / typ / slow, ns | +0.046 /   | +0.083 /   |
+|                                      | +0.084 /   | +0.158 /   |
+|                                      | +0.077     | +0.255     |
++--------------------------------------+------------+------------+
+| accumulate loop, slow, ns            | +0.227     | +0.266     |
++--------------------------------------+------------+------------+
+| clk insertion (own check), ns        | 1.630 to   | 1.763 to   |
+|                                      | 2.187      | 2.261      |
++--------------------------------------+------------+------------+
+| clk skew (own check), ns             | 0.557      | 0.498      |
++--------------------------------------+------------+------------+
+| SRAM clock pins from the clk mean, ns| -0.232 to  | -0.208 to  |
+|                                      | -0.344     | -0.042     |
++--------------------------------------+------------+------------+
+| slew misses                          | 1          | 1          |
++--------------------------------------+------------+------------+
+| static IR drop, power                | 0.89 mV,   | 0.95 mV,   |
+|                                      | 37.9 mW    | 36.6 mW    |
++--------------------------------------+------------+------------+
+
+The loop report of P22 by start group, at the slow corner, with typical and
+fast for information (ns):
+
+::
+
+   group               starts  worst start -> worst end                           slow    typ    fast
+   read word               64  read_data[48] -> accumulate_bypass[48]/D           0.266  2.898  4.369
+   bypass                  64  accumulate_bypass[48] -> A_DIN[59]                 0.885  3.360  4.704
+   magnitude               64  accumulate_magnitude[49] -> A_DIN[59]              0.708  3.237  4.620
+   select and control      12  select_read[6] -> A_DIN[59]                        0.385  3.056  4.526
+   address                  8  hypothesis_address[6] -> A_ADDR[6]                 4.688  5.713  6.284
+   peak and APB reads      18  u_peak.hypothesis_enable -> A_MEN                  2.592  4.527  5.579
+   BIST port              142  pair_select[3] -> A_BM[43]                         0.560  3.310  4.781
+
+The balance on the global route brought the skew from 0.557 to 0.498 ns,
+still over 0.35 ns. The logic trees now span 1.763 to 2.159 ns, and the
+south pair channels' read registers reach 2.261 ns: the column branch, with
+about 1.3 mm of spine and channel wire from the hub, reads some 0.2 ns later
+extracted than on the global route. The SRAM clock pins moved to 0.04 to
+0.21 ns before the mean. Two well-founded attempts (placement estimates,
+then the global route) have missed the 0.35 ns; the next is a balance on the
+extraction of a routed trial of the clock nets.
+
+The sign-off run of P22 failed the ``rebuilt`` item only, because the
+committed hand-off views were still P19's. The views that P22 built were
+then committed (commit ``48926be``, whose flow inputs are P22's). At that
+commit, on P22's build folder, ``signoff run --only rebuilt`` passed 5 of 5
+and ``make view-check`` passed at both corners.
+
+5 What was not done
+===================
+
+- The skew target (0.35 ns) is missed, as above.
+- One SRAM data pin is 0.003 ns over its slew limit. A slew repair in the hold
+  stage, with the routed cells locked, could not be legalized (DPL-0033 on
+  P21's database: new buffers and resized read registers in the channels
+  overlapped locked neighbours), so it was taken out.
+- The non-default rule on the trunk was not carried into a run.
+- The accumulate loop's select copies carry nine loads each with their scan
+  output, so repair put a buffer back after each (design review L1).

@@ -107,6 +107,20 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | P18's route    |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P20  | 1     | tree,  | designed tree, | -0.354  | -0.62    | -0.019  | 0        | not kept   |
+|      |       | global | trial on P19's | (grt)   | (grt)    | (grt)   |          |            |
+|      |       | route  | netlist        |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P21  | 1     | final, | designed tree, | +0.178  | 0        | +0.031  | 0        | 691,118    |
+|      |       | whole  | loop select    |         |          |         |          | (final)    |
+|      |       | sign-  | copies         |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P22  | 1     | final, | balance on the | +0.218  | 0        | +0.031  | 0        | 691,194    |
+|      |       | whole  | global route,  |         |          |         |          | (final)    |
+|      |       | sign-  | hold stage     |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -116,9 +130,11 @@ sign-off's on the final database (slow-corner setup of ``func``, its TNS
 summed over the missing endpoints, and fast-corner hold), with 1 DRC marker.
 P15's are of the same kind, with no DRC marker. P16 to P19 are recorded in
 ``2026-12-24_closure.rst``, with sign-off's figures of the same kind and the
-overflow of the tree stage's global route. The routed layout of P19 is
-``route.png``, and ``signoff.csv`` holds the figures that its sign-off run
-recorded.
+overflow of the tree stage's global route. P20 to P22 are recorded in
+``2026-12-24_clock_tree.rst``. P20's figures are those of its global route
+stage, and P21's and P22's are sign-off's, from empty build folders at
+commits ``6665143`` and ``367c19f``. P22 is the run of record; its layout is
+``route.png`` and its clock tree ``clock_tree.png``. ``signoff.csv`` holds the figures that P22's sign-off run recorded.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree

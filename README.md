@@ -9,43 +9,51 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed block, run P19](runs/route.png)
+![Routed block, run P22: macros by bank, cells coloured by unit](runs/route.png)
 
-The block is **not signed off**. The flow runs from synthesis through scan
-stitching, the clock tree, global and detailed routing, two rounds of timing
-ECO on extracted parasitics with a new route each, antenna repair, fill, GDS
-and the hand-off views, and `make signoff` ends in a whole sign-off run. The
-RTL is frozen, with the outline below. In the latest run (P19) DRC, LVS and
-routing are clean, setup misses by 0.14 ns in the accumulate loop and hold by
-0.15 ns at the capture bank's address, two SRAM clock pins are 0.02 ns over
-their slew limit, three nets break the antenna rule, and one clock sink (the
-hypothesis bank) arrives 0.11 ns after the 2.7 ns cap.
+The block is **not signed off**. In the run of record (P22, `make signoff`
+from an empty build folder on commit `367c19f`), sign-off met setup and hold
+in both modes at all three corners, with DRC, LVS, routing and antennas
+clean. Two items stay open: one SRAM data pin is 0.003 ns over the macro's
+slew limit, and the designed clock tree's skew is 0.498 ns against the
+0.35 ns target (its insertion delay, 1.763 to 2.261 ns, is within 2.55 ns).
+The committed hand-off views were regenerated from P22 at commit `48926be`,
+which changes no flow input. The RTL is frozen, with the outline below.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-latest measurement and the run that gave it. The runs are recorded in
-`runs/`, and P19's figures are those of its sign-off run on the final
-database (commit `ae522d0`), with extracted parasitics.
+latest measurement and the run that gave it. P22's figures are those of its
+sign-off run on the final database, with extracted parasitics and 5% OCV,
+and of the block's own checks on the same database. The runs are recorded
+in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
-| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P19 |
-| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments | bench `+test=accumulate` |
-| size | about 31,000 cells | 31,835 logic cells (`LANES` = 1) | P18, P19 |
-| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.88% at the floorplan, 61.7% final | P18, P19 |
-| setup, slow corner with OCV, 7.30 ns | met | -0.139 ns `func` (2 endpoints, accumulate loop select), +0.459 ns `shift` | P19 |
-| hold, fast corner | met | -0.152 ns `func` (14 endpoints, capture bank address), +0.063 ns `shift` | P19 |
-| accumulate loop paths | one cycle | read word to write port +0.086 ns, read word to bypass +0.316 ns; the select register to the write port -0.139 ns in sign-off | P19, `make loop-paths` |
-| routing on Metal1 to Metal5 | no violations | clean | P19 |
-| clock insertion delay | at most 2.7 ns | 1.913 to 2.814 ns, 1 of 4,547 sinks over (hypothesis bank clock pin) | P19, `make insertion-delay-final` |
-| scan chains | every flop, by domain | 8 chains, 4,640 flops, flush passes on the final netlist | P19, `make scan-flush-final` |
-| static IR drop | 3% per rail | 0.15% (1.81 mV) at 40.6 mW | P19 |
-| coverage | 90% lines and branches | 99.65% lines, 98.77% branches | `make ci`, P19 |
-| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, two equal at the ports | `make ci`, P19 |
-| antennas | none | 357 nets after the route, 3 after three rounds (695 diodes) | P19 |
-| DRC, LVS | clean | clean | P19 |
+| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P22 |
+| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P22 |
+| size | about 31,000 cells | 31,845 logic cells (`LANES` = 1) | P22 |
+| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.93% at the floorplan, 60.7% final | P22 |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.218 / +1.498 / +2.191 ns, `shift` +0.817 / +3.502 / +4.968 ns (slow / typical / fast) | P22 |
+| hold | met at the fast corner | `func` +0.031 / +0.106 / +0.184 ns, `shift` +0.083 / +0.158 / +0.255 ns (fast / typical / slow) | P22 |
+| accumulate loop paths | one cycle | +0.266 ns at worst (read word to bypass), by start group in `runs/2026-12-24_clock_tree.rst` | P22, `make loop-paths` |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.763 to 2.261 ns over 4,553 sinks, SRAM clock pins 1.798 to 1.964 ns | P22, `make insertion-delay-final` |
+| clock skew | target 0.35 ns | 0.498 ns (open) | P22, `make insertion-delay-final` |
+| slew, capacitance, fanout | kit and macro limits | 1 SRAM data pin at 0.598 ns against 0.595 ns (open) | P22 |
+| routing on Metal1 to Metal5 | no violations | clean | P22 |
+| antennas | none | none (382 nets at the antenna stage, 1 after its rounds, 0 after the hold stage) | P22 |
+| scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P22, `make scan-flush-final` |
+| static IR drop | 3% per rail | 0.08% (0.95 mV) at 36.6 mW | P22 |
+| coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P22 |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one open | `make ci`, P22 |
+| planted faults | caught | 4 of 4 | P22 |
+| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | `make view-check` at `48926be` on P22 |
+| DRC, LVS | clean | clean | P22 |
+
+The clock tree is designed by the project's own script (specification,
+clock tree section), and its picture over the floorplan is
+`runs/clock_tree.png`.
 
 Every open item is listed with its figure in `signoff/pending`. The design
 review and its cover are in `doc/design_review.rst`.
