@@ -58,6 +58,20 @@ clock tree section), and its picture over the floorplan is
 Every open item is listed with its figure in `signoff/pending`. The design
 review and its cover are in `doc/design_review.rst`.
 
+## Hand-off views
+
+`make views` builds the block's views from the final database: each
+corner's parasitics and Liberty view in a session of its own, the abstract
+LEF with each signal pin's antenna gate and diffusion areas, a check of the
+GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
+the SDC of each mode. The abstract, both Liberty views and both SDC files
+are kept in `handoff/`, and sign-off compares them with each build. The
+netlist, GDS and SPEF stay in the build folder. `make view-check` compares
+every interface's worst setup and hold slack through the Liberty views with
+the routed block at both corners, within 10 ps (all within 0.1 ps on run
+P22). The chip team's notes are in `doc/integration.rst`. Release 1.0 has
+not been made.
+
 ## Layout of the repository
 
 | folder | contents |
