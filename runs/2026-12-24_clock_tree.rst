@@ -246,7 +246,15 @@ The sign-off run of P22 failed the ``rebuilt`` item only, because the
 committed hand-off views were still P19's. The views that P22 built were
 then committed (commit ``48926be``, whose flow inputs are P22's). At that
 commit, on P22's build folder, ``signoff run --only rebuilt`` passed 5 of 5
-and ``make view-check`` passed at both corners.
+and ``make view-check`` passed at both corners. A whole ``signoff run`` at
+commit ``f9bee7d`` (P22's figures recorded in ``signoff.csv``), on P22's
+build folder, ended as follows.
+
+::
+
+   OPEN  electrical   17 of 19 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN rishi_acq (not signed off): 30 passed; open: electrical
 
 5 What was not done
 ===================

@@ -18,7 +18,8 @@ clean. Two items stay open: one SRAM data pin is 0.003 ns over the macro's
 slew limit, and the designed clock tree's skew is 0.498 ns against the
 0.35 ns target (its insertion delay, 1.763 to 2.261 ns, is within 2.55 ns).
 The committed hand-off views were regenerated from P22 at commit `48926be`,
-which changes no flow input. The RTL is frozen, with the outline below.
+which changes no flow input, and a whole sign-off run on P22's build at
+commit `f9bee7d` ends in SIGNOFF OPEN (30 passed, electrical open). The RTL is frozen, with the outline below.
 
 ## Targets and results
 
