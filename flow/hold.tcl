@@ -88,6 +88,36 @@ lift_regions
 repair_timing -hold -hold_margin 0.03
 clear_column
 
+# The antenna stage's diodes and new routes can take an SRAM input past the
+# macro's 0.5952 ns slew limit after the ECO has repaired it. The spectrum
+# bank's A_DIN[45] read 0.593 ns after the second ECO round and 0.598 ns at
+# sign-off (run P22). The driver of an SRAM input above 90% of the limit
+# steps up one size here, and it is legalized and routed with the hold
+# buffers. Registers keep their size, because the larger flops are not used.
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew < 0.9 * 0.5952} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            set cell [[sta::sta_to_db_pin $driver] getInst]
+            if {[cell_changed $cell] || [[$cell getMaster] isSequential]} continue
+            if {![regexp {^(.*_)(\d+)$} [[$cell getMaster] getName] -> family drive]} continue
+            for {set larger [expr {$drive + 1}]} {$larger <= 16} {incr larger} {
+                set master [[ord::get_db] findMaster $family$larger]
+                if {$master ne "NULL"} {
+                    puts [format "SRAM input %s at %.3f ns: %s to %s" [get_full_name $pin] $slew [$cell getName] [$master getName]]
+                    $cell swapMaster $master
+                    incr upsized
+                    break
+                }
+            }
+        }
+    }
+}
+puts "drivers of SRAM inputs sized up: $upsized"
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst]} {
@@ -167,6 +197,7 @@ foreach corner {fast typ} {
     }
 }
 close $losses
+puts $summary [format "%-24s %10d" "SRAM input drivers up" $upsized]
 puts $summary [format "%-24s %10d" "cells added or changed" $changed_cells]
 puts $summary [format "%-24s %10d" "nets routed again" [llength $changed_nets]]
 puts $summary [format "%-24s %10d" "antenna nets found" $first_antenna_nets]
