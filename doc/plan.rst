@@ -538,18 +538,49 @@ centred on its ``A_DOUT`` pin. Every other cell stands east of the column, so
 the nets of section 3.5 are the only ones in a channel besides the clock,
 scan and reset nets of its registers.
 
-6.3 Logic regions
------------------
+6.3 Logic region
+----------------
 
-The butterfly lanes and the twiddle table sit against the column between the
-pair A and pair B channels, the multiply pass beside the north channel, and
-the front end and the magnitude-accumulate unit beside the south channel. The
-accumulate loop stands at the south channel's mouth. Placed inside the
-channel beside the hypothesis pins, its gates took the channel's tracks and
-the global route after the clock tree overflowed by 732 (runs P8 and P9). The
-sequencer is in the middle, the peak detector and report registers along the
-east edge, the register file along the north edge and the BIST access along
-the south edge.
+The logic region east of the column is one placement region with no fences,
+and the placer arranges the units by their connections. The plan first put
+the butterfly lane and the twiddle table against the column between the
+pair A and pair B channels, and the accumulate loop inside the south
+channel beside the hypothesis pins. There the loop's gates took the
+channel's tracks, and the global route after the clock tree overflowed by
+732 (runs P8 and P9), so no unit is held to a place. The accumulate loop
+closes where it stands (section 4.5).
+
+The following table gives where each unit's named cells stand in run P22,
+as the median and the middle 80% of their positions, with x from the die's
+west edge and y from its south edge. The column's east edge is at x = 796 um.
+
++-------------------------+-------+------------------+------------------+------------------------------+
+| unit                    | cells | x (um)           | y (um)           | place                        |
++=========================+=======+==================+==================+==============================+
+| BIST access             | 4,645 | 881 (826-1,050)  | 578 (155-1,111)  | along the column's east edge |
++-------------------------+-------+------------------+------------------+------------------------------+
+| engine control          | 1,632 | 1,121 (957-1,531)| 507 (382-964)    | centre                       |
++-------------------------+-------+------------------+------------------+------------------------------+
+| butterfly lane          | 1,508 | 1,311            | 1,074            | north-east                   |
+|                         |       | (1,058-1,479)    | (926-1,308)      |                              |
++-------------------------+-------+------------------+------------------+------------------------------+
+| front end               | 684   | 1,270 (998-1,413)| 223 (83-438)     | south                        |
++-------------------------+-------+------------------+------------------+------------------------------+
+| magnitude-accumulate    | 550   | 1,392 (953-1,621)| 737 (170-922)    | east of centre               |
++-------------------------+-------+------------------+------------------+------------------------------+
+| peak detector           | 579   | 1,331            | 609 (525-688)    | centre, east                 |
+|                         |       | (1,131-1,536)    |                  |                              |
++-------------------------+-------+------------------+------------------+------------------------------+
+| sequencer               | 85    | 1,301            | 714 (593-771)    | centre                       |
+|                         |       | (1,204-1,404)    |                  |                              |
++-------------------------+-------+------------------+------------------+------------------------------+
+| core registers          | 325   | 1,120 (937-1,265)| 794 (631-1,202)  | centre                       |
++-------------------------+-------+------------------+------------------+------------------------------+
+| APB register file       | 153   | 934 (880-971)    | 1,259            | north, by the column         |
+|                         |       |                  | (1,119-1,361)    |                              |
++-------------------------+-------+------------------+------------------+------------------------------+
+
+Cells that synthesis named after no unit are left out of the table.
 
 7 Clock tree
 ============
