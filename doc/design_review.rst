@@ -158,7 +158,7 @@ on it. Its findings are listed in the following table.
 
 A later change, which balanced the tree again on each ECO round's
 extraction and put two buffers before each SRAM clock pin, got the same
-kind of review before it was adopted. Its nine findings, and why the change
+kind of review while its trial ran. Its nine findings, and why the change
 was left out after its trial run (P23), are in the run record "Last fixes
 and release 1.0 of Rishi-ACQ", section 2. The tree as built is the one
 reviewed above.
