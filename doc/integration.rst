@@ -157,7 +157,7 @@ delay and not by a register check.
 budgets and compares the worst setup and hold slack of every interface with
 that of the routed block, timed from the final database and its parasitics
 with one corner loaded. Any difference over 10 ps fails. The following table
-gives the block's figures (run P22). The views matched every one of them
+gives the block's figures (run P26). The views matched every one of them
 within 0.1 ps. A slow view written from run P19's database before antenna
 repair and fill differed by up to 133 ps from that block and failed.
 
@@ -197,7 +197,7 @@ Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
 register whose clock arrival lies nearest the registers' mean at both
 corners, as the sign-off flow defines it. The following table gives that
-arrival (run P22). A chip that budgets its own paths to the block adds it to
+arrival (run P26). A chip that budgets its own paths to the block adds it to
 the budgets of section 2.
 
 +-------+-------------------------------------------+----------------+----------------+
@@ -216,14 +216,14 @@ the budgets of section 2.
 below the centre of the logic region where its tree's hub stands, and
 ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P22, slow corner, extracted, with the 5% late
+SRAM clock pin. As built (run P26, slow corner, extracted, with the 5% late
 derate), ``clk`` reaches its 4,553 sinks between 1.763 and 2.261 ns with a
 mean of 2.000 ns, and the SRAM clock pins between 1.798 and 1.964 ns.
 ``pclk`` reaches its 101 sinks between 0.911 and 0.952 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-``clk`` and ``pclk`` latencies of the same build (rising edge, run P22).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P26).
 
 5 Power
 =======
@@ -236,7 +236,7 @@ to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
 The block's own static drop is 0.08% (0.95 mV) at 36.6 mW, with ideal
-supplies on its TopMetal1 pins (run P22). Drops add, so the chip's grid may
+supplies on its TopMetal1 pins (run P26). Drops add, so the chip's grid may
 lose at most 2.92% (35.0 mV of 1.2 V) up to these pins, to keep the
 specification's 3% on each rail.
 
@@ -275,7 +275,7 @@ APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the final netlist's chain report (run P22). In shift mode
+from the final netlist's chain report (run P26). In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
 chain shifts in its own domain, and the macros are disabled. Every scan port
 has a budget of 10 ns of the shift period on the clock of its chain. In the
@@ -295,7 +295,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 +---------+---------+--------+------------------------------+
 
 The 4,646 flops thus take 650 shift cycles to load. The scan flush passes on
-the final netlist (run P22).
+the final netlist (run P26).
 
 8.2 SRAM BIST access
 --------------------
@@ -338,19 +338,18 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-The block is not signed off. The open items of its run of record (run P22)
-are listed in the following table. Setup, hold, antennas, DRC and LVS pass.
+Release 1.0 (run P26) passes every sign-off check. The block is not signed
+off, because its own clock check misses one target of the specification's
+clock tree, given in the following table. Setup, hold, slew, antennas, DRC
+and LVS pass.
 
 +------------------------+-----------------------------------------------------------+
 | item                   | state                                                     |
 +========================+===========================================================+
-| slew                   | ``u_bank_spectrum.u_sram/A_DIN[45]`` at 0.598 ns against  |
-|                        | the macro's 0.595 ns at the slow corner                   |
-+------------------------+-----------------------------------------------------------+
 | clock skew             | 0.498 ns against the 0.35 ns target of the clock tree;    |
 |                        | insertion delay is within 2.55 ns                         |
 +------------------------+-----------------------------------------------------------+
 
-Each of these moves the Liberty views and the clock figures, so the views
+A fix of it moves the Liberty views and the clock figures, so the views
 must be rebuilt and checked after every layout change. The GDS carries the
 fill cells only, and metal density fill is left to the chip.

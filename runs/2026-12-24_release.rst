@@ -190,3 +190,54 @@ to P22's.
 +----------------------------------+------------------+------------------+
 | antenna nets, router markers     | 0, 0             | 0, 0             |
 +----------------------------------+------------------+------------------+
+
+5 P26, release 1.0
+==================
+
+P26 is ``make signoff`` on 8 threads from an empty build folder on a clean
+checkout of commit ``2e408ab``, followed by ``signoff run --release``. Every
+stage report from the tree stage to the finish stage equals P22's, and the
+hold and finish stages equal P25's, so the run repeats exactly at a fixed
+thread count. Its sign-off run passed every check.
+
+::
+
+   PASS  electrical   19 of 19 items passed, 80 s
+   PASS  slack        42 of 42 items passed, 82 s
+   PASS  clocks       16 of 16 items passed, 195 s
+   PASS  drc          3 of 3 items passed, 1278 s
+   SIGNOFF PASS rishi_acq: 31 passed; not applicable: frozen, levels, record
+
+Of the block's own checks only the insertion-delay check failed, on the
+skew.
+
+::
+
+   PASS  clk insertion delay   4553 sinks, 1.763 to 2.261 ns, 0 over 2.55 ns
+   FAIL  clk skew              0.498 ns, latest less earliest, against 0.35 ns
+
+The release run on the same build passed too, with the record compared
+against the figures that the first run wrote.
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rishi_acq: 32 passed; not applicable: frozen, levels
+
+The figures, the loop report and the built views' checksums are in the
+release notes, ``release_1.0.rst``.
+
+6 What was not done
+===================
+
+- The skew target is missed after three attempts. A balance that holds
+  would have to follow the last route of the clock nets and route only the
+  nets that it changes, which was not tried.
+- The non-default rule on the trunk was not carried into a run.
+- The control mutant with ``capture_enable`` stuck in ``capture_free`` is
+  neither killed nor proved equal.
+- P23's review finding S8 (the port reference register is chosen before
+  the balance) applies to the tree stage of the released flow too, and is
+  listed, not fixed. Finding S4 (hold buffers from the tree stage on loop
+  paths) was seen on P23 and was not checked on P26.
+

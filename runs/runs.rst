@@ -121,6 +121,23 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | hold stage     |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P23  | 1     | final, | balance on each| +0.038  | 0        | +0.038  | 0        | not        |
+|      |       | timing | ECO round's    |         |          |         |          | measured   |
+|      |       | groups | extraction     |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P24  | 1     | eco2,  | SRAM input     | -0.090  | -0.090   | +0.044  | 0        | not        |
+|      |       | stopped| drivers in the |         |          |         |          | measured   |
+|      |       |        | ECO            |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P25  | 1     | final, | SRAM input     | +0.218  | 0        | +0.031  | 0        | not        |
+|      |       | timing | driver in the  |         |          |         |          | measured   |
+|      |       | groups | hold stage     |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P26  | 1     | final, | release 1.0,   | +0.218  | 0        | +0.031  | 0        | 691,199    |
+|      |       | whole  | slew pin in the|         |          |         |          | (final)    |
+|      |       | sign-  | hold stage     |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -133,8 +150,14 @@ P15's are of the same kind, with no DRC marker. P16 to P19 are recorded in
 overflow of the tree stage's global route. P20 to P22 are recorded in
 ``2026-12-24_clock_tree.rst``. P20's figures are those of its global route
 stage, and P21's and P22's are sign-off's, from empty build folders at
-commits ``6665143`` and ``367c19f``. P22 is the run of record; its layout is
-``route.png`` and its clock tree ``clock_tree.png``. ``signoff.csv`` holds the figures that P22's sign-off run recorded.
+commits ``6665143`` and ``367c19f``. P23 to P26 are recorded in
+``2026-12-24_release.rst``. P23's and P25's figures are sign-off's timing
+groups on their final databases, and P24's are those of its second ECO
+round, where it was stopped. P26, from an empty build folder at commit
+``2e408ab``, is release 1.0 and the run of record; its release notes are
+``release_1.0.rst``, its layout is ``route.png`` and its clock tree
+``clock_tree.png``. ``signoff.csv`` holds the figures that P26's sign-off
+run recorded.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree

@@ -1,6 +1,6 @@
 name,figure,value
 rishi_acq,bench_block_cycles,46805
-rishi_acq,cell_area_um2,691194
+rishi_acq,cell_area_um2,691199
 rishi_acq,core_area_um2,2.3661e+06
 rishi_acq,die_area_um2,2.43719e+06
 rishi_acq,excepted_endpoints,896

@@ -9,48 +9,50 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed block, run P22: macros by bank, cells coloured by unit](runs/route.png)
+![Routed block, run P26: macros by bank, cells coloured by unit](runs/route.png)
 
-The block is **not signed off**. In the run of record (P22, `make signoff`
-from an empty build folder on commit `367c19f`), sign-off met setup and hold
-in both modes at all three corners, with DRC, LVS, routing and antennas
-clean. Two items stay open: one SRAM data pin is 0.003 ns over the macro's
-slew limit, and the designed clock tree's skew is 0.498 ns against the
-0.35 ns target (its insertion delay, 1.763 to 2.261 ns, is within 2.55 ns).
-The committed hand-off views were regenerated from P22 at commit `48926be`,
-which changes no flow input, and a whole sign-off run on P22's build at
-commit `f9bee7d` ends in SIGNOFF OPEN (30 passed, electrical open). The RTL is frozen, with the outline below.
+Release 1.0 is tagged `v1.0` on commit `2e408ab`. Its run of record (P26,
+`make signoff` from an empty build folder on a clean checkout of that
+commit) ends in SIGNOFF PASS from the `signoff` command, and so does
+`signoff run --release` on the same build: setup and hold
+are met in both modes at all three corners, and slew, DRC, LVS, routing and
+antennas are clean. The block is still **not signed off**, because the
+block's own insertion-delay check fails on the clock tree's skew target of
+the specification's clock tree section: 0.498 ns against 0.35 ns, after
+three attempts (its insertion delay, 1.763 to 2.261 ns, is within 2.55 ns
+and the specification's 2.7 ns limit). The release notes are in
+`runs/release_1.0.rst`. The RTL is frozen, with the outline below.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-latest measurement and the run that gave it. P22's figures are those of its
-sign-off run on the final database, with extracted parasitics and 5% OCV,
-and of the block's own checks on the same database. The runs are recorded
-in `runs/`.
+measurement of the release run and the run that gave it. P26's figures are
+those of its sign-off run on the final database, with extracted parasitics
+and 5% OCV, and of the block's own checks on the same database. The runs
+are recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
-| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P22 |
-| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P22 |
-| size | about 31,000 cells | 31,845 logic cells (`LANES` = 1) | P22 |
-| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.93% at the floorplan, 60.7% final | P22 |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.218 / +1.498 / +2.191 ns, `shift` +0.817 / +3.502 / +4.968 ns (slow / typical / fast) | P22 |
-| hold | met at the fast corner | `func` +0.031 / +0.106 / +0.184 ns, `shift` +0.083 / +0.158 / +0.255 ns (fast / typical / slow) | P22 |
-| accumulate loop paths | one cycle | +0.266 ns at worst (read word to bypass), by start group in `runs/2026-12-24_clock_tree.rst` | P22, `make loop-paths` |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.763 to 2.261 ns over 4,553 sinks, SRAM clock pins 1.798 to 1.964 ns | P22, `make insertion-delay-final` |
-| clock skew | target 0.35 ns | 0.498 ns (open) | P22, `make insertion-delay-final` |
-| slew, capacitance, fanout | kit and macro limits | 1 SRAM data pin at 0.598 ns against 0.595 ns (open) | P22 |
-| routing on Metal1 to Metal5 | no violations | clean | P22 |
-| antennas | none | none (382 nets at the antenna stage, 1 after its rounds, 0 after the hold stage) | P22 |
-| scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P22, `make scan-flush-final` |
-| static IR drop | 3% per rail | 0.08% (0.95 mV) at 36.6 mW | P22 |
-| coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P22 |
-| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one open | `make ci`, P22 |
-| planted faults | caught | 4 of 4 | P22 |
-| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | `make view-check` at `48926be` on P22 |
-| DRC, LVS | clean | clean | P22 |
+| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P26 |
+| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P26 |
+| size | about 31,000 cells | 31,845 logic cells (`LANES` = 1) | P26 |
+| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.93% at the floorplan, 60.7% final | P26 |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.218 / +1.498 / +2.191 ns, `shift` +0.817 / +3.502 / +4.968 ns (slow / typical / fast) | P26 |
+| hold | met at the fast corner | `func` +0.031 / +0.106 / +0.184 ns, `shift` +0.083 / +0.158 / +0.255 ns (fast / typical / slow) | P26 |
+| accumulate loop paths | one cycle | +0.266 ns at worst (read word to bypass), by start group in `runs/release_1.0.rst` | P26, `make loop-paths` |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.763 to 2.261 ns over 4,553 sinks, SRAM clock pins 1.798 to 1.964 ns | P26, `make insertion-delay-final` |
+| clock skew | target 0.35 ns | 0.498 ns (open after three attempts; 0.388 ns in P23, not adopted) | P26, `make insertion-delay-final` |
+| slew, capacitance, fanout | kit and macro limits | met; worst SRAM input 0.521 ns against 0.595 ns, worst capacitance 279 fF against 300 fF | P26 |
+| routing on Metal1 to Metal5 | no violations | clean | P26 |
+| antennas | none | none (382 nets at the antenna stage, 1 after its rounds, 0 after the hold stage) | P26 |
+| scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P26, `make scan-flush-final` |
+| static IR drop | 3% per rail | 0.08% (0.95 mV) at 36.6 mW | P26 |
+| coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P26 |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one open | `make ci`, P26 |
+| planted faults | caught | 4 of 4 | P26 |
+| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P26, `make view-check` |
+| DRC, LVS | clean | clean | P26 |
 
 The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
@@ -70,8 +72,9 @@ are kept in `handoff/`, and sign-off compares them with each build. The
 netlist, GDS and SPEF stay in the build folder. `make view-check` compares
 every interface's worst setup and hold slack through the Liberty views with
 the routed block at both corners, within 10 ps (all within 0.1 ps on run
-P22). The chip team's notes are in `doc/integration.rst`. Release 1.0 has
-not been made.
+P26). The chip team's notes are in `doc/integration.rst`. The GDS and SPEF
+of release 1.0, with their sizes and checksums, are listed in
+`runs/release_1.0.rst`.
 
 ## Layout of the repository
 
@@ -120,7 +123,7 @@ It takes about 15 minutes on 8 threads.
 | `make equiv-mutants` | formal proof that a mutant of the engine is equal at its ports |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 105 minutes on 8 threads beside other runs, run P21) |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 112 minutes on 8 threads beside other runs, run P26) |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
