@@ -50,7 +50,7 @@ SUM_route     = $(FLOW_DIR)/5_1_grt.odb flow/setup.tcl flow/regions.tcl flow/rou
 SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_eco2      = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/antenna.tcl
-SUM_hold      = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/extract.tcl flow/hold.tcl constraints/func.sdc constraints/common.sdc
+SUM_hold      = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl constraints/func.sdc constraints/common.sdc
 SUM_finish    = $(FLOW_DIR)/5_5_hold.odb flow/setup.tcl flow/closure.tcl flow/extract.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
 SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 

@@ -48,7 +48,20 @@ set spef $flow_dir/5_5_hold.spef
 extract_stage 5_4_antenna $spef
 read_timing $spef
 
+# ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# The ECO rounds route every signal net again, and each new route undid a
+# balance made before it (0.306 to 0.487 ns in run P23). The antenna stage
+# is the last to route clock nets, so the tree is levelled here, on its
+# extraction, and only the resized buffers' nets are routed again below.
+source flow/clock_balance.tcl
+lassign [balance_clock_tree] skew_extracted skew_balanced balanced_buffers
+
 set summary [open $flow_dir/reports/5_5_hold.rpt w]
+puts $summary [format "%-24s %10.3f ns" "clk skew before balance" $skew_extracted]
+puts $summary [format "%-24s %10.3f ns" "clk skew balanced" $skew_balanced]
+puts $summary [format "%-24s %10d" "clock buffers resized" $balanced_buffers]
 corner_figures $summary before
 set setup_before [sta::worst_slack -max -corner slow]
 report_corner_paths $flow_dir/reports/5_5_hold_timing_before.rpt
@@ -177,6 +190,8 @@ report_corner_paths $flow_dir/reports/5_5_hold_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_5_hold_electrical.rpt
 
 corner_figures $summary after
+set times [dict values [balance_arrivals]]
+puts $summary [format "%-24s %10.3f ns" "clk skew after route" [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 
 # Loss of hold slack from the repair's estimate to the extraction
 set losses [open $flow_dir/reports/5_5_hold_residual.rpt w]

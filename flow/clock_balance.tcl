@@ -1,0 +1,208 @@
+# ============================================================================
+# clock_balance.tcl  clk buffer sizes levelled on extracted parasitics
+# ============================================================================
+
+# The balance runs on the last extraction before the hold repair, so that
+# only the nets of the buffers that it resizes are routed again. A step
+# resizes one buffer by one size and is kept when it lowers the cost below,
+# which counts every sink outside a window of the target skew, placed where
+# it leaves the least outside. The entry and trunk buffers feed every sink
+# and stay as built.
+set balance_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set balance_fixed       {^clock_entry_buffer$ ^clock_trunk[0-9]+$}
+set balance_window      0.28
+set balance_slew_limit  0.135
+set balance_slew_inner  0.30
+set balance_setup_floor 0.15
+set balance_candidates  16
+set balance_steps       40
+
+# Register and SRAM clock pins on clk
+proc balance_sinks {} {
+    set pins [sta::all_registers -clock_pins]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins {*}[get_pins -quiet [$inst getName]/A_CLK]
+        }
+    }
+    set sinks {}
+    foreach pin $pins {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] && [sta::get_name [lindex $clocks 0]] eq "clk"} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# Latest rising arrival of each sink, in ns
+proc balance_arrivals {} {
+    sta::find_timing_cmd 0
+    set arrivals [dict create]
+    foreach pin $::balance_sink_pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} { error "no clk arrival at [get_full_name $pin]" }
+        dict set arrivals [sta::sta_to_db_pin $pin] [expr {[$path arrival] * 1e9}]
+    }
+    return $arrivals
+}
+
+# Squared distance outside the window, at the window's best position
+proc balance_cost {arrivals} {
+    set times [lsort -real [dict values $arrivals]]
+    set low  [lindex $times 0]
+    set high [lindex $times end]
+    set best ""
+    if {$high - $low <= $::balance_window} { return [list 0.0 $low] }
+    for {set start $low} {$start <= $high - $::balance_window + 1e-9} {set start [expr {$start + 0.005}]} {
+        set end [expr {$start + $::balance_window}]
+        set cost 0.0
+        foreach time $times {
+            if {$time < $start} {
+                set cost [expr {$cost + ($start - $time) ** 2}]
+            } elseif {$time > $end} {
+                set cost [expr {$cost + ($time - $end) ** 2}]
+            }
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $start] }
+    }
+    return $best
+}
+
+# Sink pins below a clock buffer or gate
+proc balance_subtree {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm GCLK] }
+    set sinks {}
+    foreach pin [[$output getNet] getITerms] {
+        if {[[$pin getMTerm] getIoType] ne "INPUT"} continue
+        set load [$pin getInst]
+        if {([string match clock_* [$load getName]] && [$load findITerm X] ne "NULL") || [$load findITerm GCLK] ne "NULL"} {
+            lappend sinks {*}[balance_subtree $load]
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# Worst slews at the typical corner on the nets in and out of a buffer,
+# at register and SRAM clock pins and at clock cell inputs
+proc balance_slew {inst} {
+    set scene [sta::find_scene typ]
+    set sink 0.0
+    set internal 0.0
+    foreach term {A X} {
+        set net [get_nets -of_objects [get_pins [$inst getName]/$term]]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set vertex [lindex [$pin vertices] 0]
+            set slew 0.0
+            foreach edge {rise fall} {
+                set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max 0 6])}]
+            }
+            if {[string match clock_* [get_name [get_cells -of_objects $pin]]] || [get_property $pin lib_pin_name] eq "CLK" && [llength [get_pins -quiet [get_name [get_cells -of_objects $pin]]/GCLK]]} {
+                set internal [expr {max($internal, $slew)}]
+            } else {
+                set sink [expr {max($sink, $slew)}]
+            }
+        }
+    }
+    return [list $sink $internal]
+}
+
+proc balance_step {inst step} {
+    set size [expr {[lsearch $::balance_sizes [[$inst getMaster] getName]] + $step}]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $::balance_sizes $size]]
+}
+
+proc balance_clock_tree {} {
+    set ::balance_sink_pins [balance_sinks]
+    set buffers {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![string match clock_* $name] || [[$inst getMaster] getName] ni $::balance_sizes} continue
+        set fixed 0
+        foreach pattern $::balance_fixed {
+            if {[regexp $pattern $name]} { set fixed 1 }
+        }
+        if {$fixed} continue
+        lappend buffers [list $inst [balance_subtree $inst]]
+    }
+
+    set arrivals [balance_arrivals]
+    lassign [balance_cost $arrivals] cost start
+    set times [dict values $arrivals]
+    set first_skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "clock balance start: %d sinks, %d buffers, skew %.3f ns, cost %.4f" \
+              [llength $times] [llength $buffers] $first_skew $cost]
+    set changed [dict create]
+    set rejected {}
+
+    for {set iteration 1} {$iteration <= $::balance_steps} {incr iteration} {
+        set times [dict values $arrivals]
+        set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        if {$skew <= $::balance_window} break
+        set end [expr {$start + $::balance_window}]
+
+        # Buffers whose sinks lie outside the window on one side only
+        set ranked {}
+        foreach entry $buffers {
+            lassign $entry inst sinks
+            if {$inst in $rejected} continue
+            set early 0.0
+            set late  0.0
+            foreach sink $sinks {
+                if {![dict exists $arrivals $sink]} continue
+                set time [dict get $arrivals $sink]
+                if {$time < $start} { set early [expr {$early + ($start - $time) ** 2}] }
+                if {$time > $end}   { set late  [expr {$late + ($time - $end) ** 2}] }
+            }
+            set size [lsearch $::balance_sizes [[$inst getMaster] getName]]
+            if {$late > 0 && $early == 0 && $size < [llength $::balance_sizes] - 1} {
+                lappend ranked [list $late $inst 1]
+            } elseif {$early > 0 && $late == 0 && $size > 0} {
+                lappend ranked [list $early $inst -1]
+            }
+        }
+        set ranked [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$::balance_candidates - 1}]]
+
+        # Each candidate tried alone
+        set best ""
+        foreach candidate $ranked {
+            lassign $candidate gain inst step
+            lassign [balance_slew $inst] sink_before inner_before
+            balance_step $inst $step
+            lassign [balance_cost [balance_arrivals]] new_cost
+            lassign [balance_slew $inst] sink_slew inner_slew
+            balance_step $inst [expr {-$step}]
+            set slew [expr {max($sink_slew, $inner_slew)}]
+            if {$sink_slew > max($::balance_slew_limit, $sink_before) ||
+                $inner_slew > max($::balance_slew_inner, $inner_before) || $new_cost >= $cost - 1e-6} continue
+            if {$best eq "" || $new_cost < [lindex $best 0]} { set best [list $new_cost $inst $step $slew] }
+        }
+        if {$best eq ""} break
+
+        lassign $best new_cost inst step slew
+        balance_step $inst $step
+        set setup [sta::worst_slack -max -corner slow]
+        if {$setup < $::balance_setup_floor} {
+            balance_step $inst [expr {-$step}]
+            lappend rejected $inst
+            puts [format "clock balance %2d: %s %+d taken back, setup %.3f ns" $iteration [$inst getName] $step $setup]
+            continue
+        }
+        set arrivals [balance_arrivals]
+        lassign [balance_cost $arrivals] cost start
+        dict incr changed [$inst getName] $step
+        set times [dict values $arrivals]
+        puts [format "clock balance %2d: %-36s %+d to %-13s skew %.3f ns, cost %.4f, slew %.3f ns, setup %.3f ns" \
+                  $iteration [$inst getName] $step [[$inst getMaster] getName] \
+                  [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $cost $slew $setup]
+    }
+
+    set times [dict values $arrivals]
+    set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "clock balance end: skew %.3f ns (%.3f to %.3f), %d buffers resized" \
+              $skew [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $changed]]
+    return [list $first_skew $skew [dict size $changed]]
+}
