@@ -110,6 +110,53 @@ proc balance_slew {inst} {
     return [list $sink $internal]
 }
 
+# Cells by row, so that a larger buffer can be given a free place. The
+# hold stage legalizes only the cells that it adds (run P27's first trial
+# left a buffer over a tie cell), so a buffer that grows must already fit.
+proc balance_rows {} {
+    set rows [dict create]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set ::balance_row_cells $rows
+}
+
+proc balance_fits {inst x0 x1} {
+    set core [$::block getCoreArea]
+    if {$x0 < [$core xMin] || $x1 > [$core xMax]} { return 0 }
+    foreach cell [dict get $::balance_row_cells [[$inst getBBox] yMin]] {
+        lassign $cell left right other
+        if {$other ne $inst && $left < $x1 && $right > $x0} { return 0 }
+    }
+    return 1
+}
+
+# A larger buffer keeps its left edge, or its right edge, or is refused
+proc balance_place {inst master} {
+    set box   [$inst getBBox]
+    set width [$master getWidth]
+    foreach x0 [list [$box xMin] [expr {[$box xMax] - $width}]] {
+        if {[balance_fits $inst $x0 [expr {$x0 + $width}]]} {
+            return $x0
+        }
+    }
+    return ""
+}
+
+proc balance_move {inst x0} {
+    set box [$inst getBBox]
+    set row [$box yMin]
+    set cells [lmap cell [dict get $::balance_row_cells $row] {
+        expr {[lindex $cell 2] eq $inst ? [continue] : $cell}
+    }]
+    $inst setLocation $x0 [lindex [$inst getLocation] 1]
+    set box [$inst getBBox]
+    lappend cells [list [$box xMin] [$box xMax] $inst]
+    dict set ::balance_row_cells $row $cells
+}
+
 proc balance_step {inst step} {
     set size [expr {[lsearch $::balance_sizes [[$inst getMaster] getName]] + $step}]
     $inst swapMaster [[ord::get_db] findMaster [lindex $::balance_sizes $size]]
@@ -117,6 +164,7 @@ proc balance_step {inst step} {
 
 proc balance_clock_tree {} {
     set ::balance_sink_pins [balance_sinks]
+    balance_rows
     set buffers {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -170,6 +218,12 @@ proc balance_clock_tree {} {
         set best ""
         foreach candidate $ranked {
             lassign $candidate gain inst step
+            set place ""
+            if {$step > 0} {
+                set larger [[ord::get_db] findMaster [lindex $::balance_sizes [expr {[lsearch $::balance_sizes [[$inst getMaster] getName]] + 1}]]]
+                set place [balance_place $inst $larger]
+                if {$place eq ""} continue
+            }
             lassign [balance_slew $inst] sink_before inner_before
             balance_step $inst $step
             lassign [balance_cost [balance_arrivals]] new_cost
@@ -178,15 +232,18 @@ proc balance_clock_tree {} {
             set slew [expr {max($sink_slew, $inner_slew)}]
             if {$sink_slew > max($::balance_slew_limit, $sink_before) ||
                 $inner_slew > max($::balance_slew_inner, $inner_before) || $new_cost >= $cost - 1e-6} continue
-            if {$best eq "" || $new_cost < [lindex $best 0]} { set best [list $new_cost $inst $step $slew] }
+            if {$best eq "" || $new_cost < [lindex $best 0]} { set best [list $new_cost $inst $step $slew $place] }
         }
         if {$best eq ""} break
 
-        lassign $best new_cost inst step slew
+        lassign $best new_cost inst step slew place
+        set origin [lindex [$inst getLocation] 0]
         balance_step $inst $step
+        if {$place ne ""} { balance_move $inst $place }
         set setup [sta::worst_slack -max -corner slow]
         if {$setup < $::balance_setup_floor} {
             balance_step $inst [expr {-$step}]
+            balance_move $inst $origin
             lappend rejected $inst
             puts [format "clock balance %2d: %s %+d taken back, setup %.3f ns" $iteration [$inst getName] $step $setup]
             continue
