@@ -55,6 +55,19 @@ read_timing $spef
 # balance made before it (0.306 to 0.487 ns in run P23). The antenna stage
 # is the last to route clock nets, so the tree is levelled here, on its
 # extraction, and only the resized buffers' nets are routed again below.
+
+# Cells as routed, so that every cell that the balance or the repair
+# changes has its nets routed again
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc cell_changed {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::old_cells $name] || [dict get $::old_cells $name]
+                  ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
+}
+
 source flow/clock_balance.tcl
 lassign [balance_clock_tree] skew_extracted skew_balanced balanced_buffers
 
@@ -69,15 +82,6 @@ report_corner_paths $flow_dir/reports/5_5_hold_timing_before.rpt
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc cell_changed {inst} {
-    set name [$inst getName]
-    return [expr {![dict exists $::old_cells $name] || [dict get $::old_cells $name]
-                  ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
-}
 
 # Hold slack by endpoint, to compare the repair's estimates with the
 # extraction after the new routes
