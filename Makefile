@@ -28,7 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
-        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates equiv-mutants macro-gap-drc view-check \
+        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -265,6 +265,15 @@ equiv-mutants:
 	@failed=0; \
 	for patch in $(EQUIV_PATCHES); do \
 	    bash formal/equiv_engine.sh $$patch || failed=1; \
+	done; exit $$failed
+
+# Mutants that change a port of the block without breaking the bench
+TRACE_PATCHES ?= formal/capture_free.patch
+
+mutant-trace:
+	@failed=0; \
+	for patch in $(TRACE_PATCHES); do \
+	    PDK_ROOT=$(PDK_ROOT) bash tb/run_mutant_trace.sh $$patch || failed=1; \
 	done; exit $$failed
 
 # ----------------------------------------------------------------------------
