@@ -79,13 +79,13 @@ module mutant_trace_tb;
   // Port comparison
   // ==========================================================================
 
-  longint cycle        = 0;
-  int trial             = 0;
-  int differing_cycles  = 0;
-  int differing_trials  = 0;
-  int trial_differs     = 0;
-  int printed           = 0;
-  int differing_offsets [$];
+  longint cycle             = 0;
+  int     trial             = 0;
+  int     differing_cycles  = 0;
+  int     differing_trials  = 0;
+  int     trial_differs     = 0;
+  int     printed           = 0;
+  int     differing_offsets [$];
 
   function automatic void note(string port, logic [63:0] rtl_value, logic [63:0] mutant_value);
     differing_cycles++;
@@ -163,7 +163,7 @@ module mutant_trace_tb;
   // Each trial sends one block and the start of the next, stops the engine
   // in its first forward stage with rst_n or CTRL.ENABLE, then enters BIST on
   // the capture bank without a read. The stop comes a swept number of cycles
-  // after the block's last sample.
+  // after the cycle of the block's last sample.
   int stop_by_enable = 0;
   int first_offset   = 0;
   int last_offset    = 599;
@@ -188,12 +188,19 @@ module mutant_trace_tb;
       apb_write(12'h100, 32'h1);
       repeat (20) @(negedge clk);
 
-      for (int index = 0; index < 1024; index++)
+      for (int index = 0; index < 1023; index++)
         send_sample(index);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata  = random_word();
+      @(negedge clk);
+      s_axis_tvalid = 1'b0;
 
       fork
-        for (int index = 1024; index < 1224; index++)
-          send_sample(index);
+        begin
+          repeat (7 + 1023 % 3) @(negedge clk);
+          for (int index = 1024; index < 1224; index++)
+            send_sample(index);
+        end
         begin
           repeat (offset) @(negedge clk);
           if (stop_by_enable)

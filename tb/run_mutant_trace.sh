@@ -24,7 +24,7 @@ name=$(basename "$patch_file" .patch)
 build=${BUILD_DIR:-build/mutant_trace}/$name
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-for tool in verilator patch sed timeout; do
+for tool in verilator patch diff sed awk timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
@@ -70,7 +70,8 @@ for plusargs in "+enable_stop=0" "+enable_stop=1"; do
   grep -m 2 "^DIFFER" "$log"
   grep "^TRACE OFFSETS" "$log"
   printf '%-16s %s\n' "$plusargs" "${result#TRACE DONE }"
-  read -r differing <<< "$(sed -E 's/.* differing ([0-9]+) .*/\1/' <<< "$result")"
+  differing=$(sed -nE 's/^TRACE DONE trials [0-9]+ differing ([0-9]+) cycles [0-9]+$/\1/p' <<< "$result")
+  [ -n "$differing" ] || fail "$plusargs: verdict line not understood: $result"
   [ "$differing" -gt 0 ] && seen=1
 done
 
