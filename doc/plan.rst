@@ -644,6 +644,17 @@ SRAM clock pins. The channel's 128 read registers take a mid and a leaf
 level as in a tap cell, and each SRAM clock pin takes a buffer of its
 own straight from the channel tap.
 
+The trunk and the column spine use the default wire width. A rule of twice
+the width and twice the spacing on Metal4 and Metal5 for those six nets was
+tried from the tree stage on (run P28). The tree stage's balance reads the
+global route's estimate, which does not see the rule, so on the first ECO
+round's extraction the column branch arrived up to 0.5 ns before the rest
+(the ``data_a0`` clock pin at 1.405 ns) and setup read -0.231 ns. The
+second ECO round then stopped in the detailed router (DRT-0206,
+checkConnectivity, pins not visited on ``clock_trunk1_net`` and
+``clock_column_south_net``). The default width stands in, with the second
+balance of section 7.3.
+
 ``pclk`` has 101 sinks near the north edge and takes the tree builder's
 tree as it stands.
 
@@ -704,7 +715,26 @@ built steps down one size, and one whose sinks arrive that much later steps
 up one size. Three passes are made, and the block is legalized again after
 them. Leaves keep at least ``sg13g2_buf_2``. The SRAM clock buffers aim at
 0.2 ns before the mean, since unaimed they ended 0.23 to 0.34 ns early in
-run P21. Nothing in the tree is changed after the tree stage.
+run P21.
+
+The global route's estimate still differs from the extraction. The column
+spine's buffer, sized down on that estimate, took 0.54 ns extracted, and the
+tree read 0.498 ns of skew at sign-off (run P26). A balance on each ECO
+round's extraction did not hold either, because the round's new routes undid
+it (0.306 to 0.487 ns in run P23). The tree is therefore balanced a second
+time in the hold stage, on the antenna stage's extraction, after the last
+route of the clock nets. One buffer is resized by one size at each step,
+and the step that most lowers the squared distance of the sinks outside a
+window of 0.28 ns is taken, the window being placed where that distance is
+least. A larger buffer must fit in its row beside its neighbours, because
+only new cells are legalized in that stage. A step is refused where a
+register or SRAM clock pin on the buffer's nets would exceed 0.135 ns at the
+typical corner (sign-off allows 150 ps), where a clock cell input would exceed
+0.30 ns there, or where setup at the slow corner would fall below 0.15 ns.
+Only the resized buffers' nets are routed again, with the hold buffers. In
+run P29 the balance took 19 steps on 17 buffers, from 0.498 to 0.304 ns on
+the antenna stage's extraction, and the tree read 0.315 ns after the new
+routes.
 
 7.4 Clock gates
 ---------------
