@@ -157,7 +157,7 @@ delay and not by a register check.
 budgets and compares the worst setup and hold slack of every interface with
 that of the routed block, timed from the final database and its parasitics
 with one corner loaded. Any difference over 10 ps fails. The following table
-gives the block's figures (run P26). The views matched every one of them
+gives the block's figures (run P30). The views matched every one of them
 within 0.1 ps. A slow view written from run P19's database before antenna
 repair and fill differed by up to 133 ps from that block and failed.
 
@@ -165,11 +165,11 @@ repair and fill differed by up to 133 ps from that block and failed.
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.026        | 0.488       | 3.330        | 0.190       |
+| sample stream in       | 2.016        | 0.498       | 3.326        | 0.193       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.380        | 0.595       | 2.195        | 0.257       |
+| report ready in        | 0.369        | 0.604       | 2.191        | 0.260       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 2.413        | 0.448       | 3.127        | 0.092       |
+| report out             | 2.424        | 0.438       | 3.131        | 0.088       |
 +------------------------+--------------+-------------+--------------+-------------+
 | APB in                 | 7.085        | 0.334       | 9.352        | 0.095       |
 +------------------------+--------------+-------------+--------------+-------------+
@@ -177,13 +177,13 @@ repair and fill differed by up to 133 ps from that block and failed.
 +------------------------+--------------+-------------+--------------+-------------+
 | ``irq``                | 8.236        | 1.280       | 9.180        | 0.483       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.218        | 0.397       | 2.191        | 0.137       |
+| BIST in                | 0.207        | 0.236       | 2.187        | 0.092       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.061        | 0.672       | 2.927        | 0.214       |
+| BIST out               | 2.072        | 0.662       | 2.931        | 0.210       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.587        | 0.612       | 2.702        | 0.275       |
+| scan in, ``clk``       | 1.577        | 0.621       | 2.698        | 0.279       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.609        | 0.344       | 2.662        | 0.084       |
+| scan out, ``clk``      | 1.570        | 0.545       | 2.654        | 0.147       |
 +------------------------+--------------+-------------+--------------+-------------+
 | scan in, ``pclk``      | 8.497        | 0.831       | 9.229        | 0.350       |
 +------------------------+--------------+-------------+--------------+-------------+
@@ -195,19 +195,23 @@ repair and fill differed by up to 133 ps from that block and failed.
 
 Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
-register whose clock arrival lies nearest the registers' mean at both
-corners, as the sign-off flow defines it. The following table gives that
-arrival (run P26). A chip that budgets its own paths to the block adds it to
-the budgets of section 2.
+register whose clock arrival lies nearest the registers' mean at the
+corner, as the sign-off flow defines it. The following table gives that
+register and its arrival (run P30). A chip that budgets its own paths to the
+block adds it to the budgets of section 2.
 
-+-------+-------------------------------------------+----------------+----------------+
-| clock | reference register (functional mode)      | slow (ns)      | fast (ns)      |
-|       |                                           | early to late  | early to late  |
-+=======+===========================================+================+================+
-| clk   | ``u_core_regs.reference_data_high[23]``   | 1.815 to 2.007 | 0.803 to 0.887 |
-+-------+-------------------------------------------+----------------+----------------+
-| pclk  | ``u_apb.u_core_up_sync/q``                | 0.831 to 0.918 | 0.365 to 0.403 |
-+-------+-------------------------------------------+----------------+----------------+
++-------+--------+----------------------------------------------------------+----------------+
+| clock | corner | reference register (functional mode)                     | early to late  |
+|       |        |                                                          | (ns)           |
++=======+========+==========================================================+================+
+| clk   | slow   | ``u_engine.gather_word[238]``                            | 1.825 to 2.017 |
++-------+--------+----------------------------------------------------------+----------------+
+| clk   | fast   | ``u_engine.g_lane[0].u_butterfly.product_rr_high_3[3]``  | 0.806 to 0.891 |
++-------+--------+----------------------------------------------------------+----------------+
+| pclk  | slow   | ``u_apb.u_core_up_sync/q``                               | 0.831 to 0.918 |
++-------+--------+----------------------------------------------------------+----------------+
+| pclk  | fast   | ``u_apb.access_write_data[31]``                          | 0.365 to 0.403 |
++-------+--------+----------------------------------------------------------+----------------+
 
 4 Clock contract
 ================
@@ -216,14 +220,14 @@ the budgets of section 2.
 below the centre of the logic region where its tree's hub stands, and
 ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P26, slow corner, extracted, with the 5% late
-derate), ``clk`` reaches its 4,553 sinks between 1.763 and 2.261 ns with a
-mean of 2.000 ns, and the SRAM clock pins between 1.798 and 1.964 ns.
+SRAM clock pin. As built (run P30, slow corner, extracted, with the 5% late
+derate), ``clk`` reaches its 4,553 sinks between 1.844 and 2.159 ns with a
+mean of 2.017 ns, and the SRAM clock pins between 1.844 and 1.871 ns.
 ``pclk`` reaches its 101 sinks between 0.911 and 0.952 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-``clk`` and ``pclk`` latencies of the same build (rising edge, run P26).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P30).
 
 5 Power
 =======
@@ -235,8 +239,8 @@ x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
 to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
-The block's own static drop is 0.08% (0.95 mV) at 36.6 mW, with ideal
-supplies on its TopMetal1 pins (run P26). Drops add, so the chip's grid may
+The block's own static drop is 0.08% (0.98 mV) at 36.6 mW, with ideal
+supplies on its TopMetal1 pins (run P30). Drops add, so the chip's grid may
 lose at most 2.92% (35.0 mV of 1.2 V) up to these pins, to keep the
 specification's 3% on each rail.
 
@@ -275,7 +279,7 @@ APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the final netlist's chain report (run P26). In shift mode
+from the final netlist's chain report (run P30). In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
 chain shifts in its own domain, and the macros are disabled. Every scan port
 has a budget of 10 ns of the shift period on the clock of its chain. In the
@@ -295,7 +299,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 +---------+---------+--------+------------------------------+
 
 The 4,646 flops thus take 650 shift cycles to load. The scan flush passes on
-the final netlist (run P26).
+the final netlist (run P30).
 
 8.2 SRAM BIST access
 --------------------
@@ -338,18 +342,15 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-Release 1.0 (run P26) passes every sign-off check. The block is not signed
-off, because its own clock check misses one target of the specification's
-clock tree, given in the following table. Setup, hold, slew, antennas, DRC
-and LVS pass.
+Release 1.1 (run P30) passes every sign-off check and every check of the
+block's own, so no item of the specification is open. Setup, hold, slew,
+clock insertion delay and skew, antennas, DRC and LVS pass.
 
-+------------------------+-----------------------------------------------------------+
-| item                   | state                                                     |
-+========================+===========================================================+
-| clock skew             | 0.498 ns against the 0.35 ns target of the clock tree;    |
-|                        | insertion delay is within 2.55 ns                         |
-+------------------------+-----------------------------------------------------------+
+One control mutant of the sign-off draw survives. It changes ``bist_dout``
+only in a cycle without a BIST read after the engine is stopped, a word that
+the interface leaves undefined (testbench notes, section 5.1), so it has no
+test from the interface and cannot be proved equal at the ports.
 
-A fix of it moves the Liberty views and the clock figures, so the views
+A layout change moves the Liberty views and the clock figures, so the views
 must be rebuilt and checked after every layout change. The GDS carries the
 fill cells only, and metal density fill is left to the chip.

@@ -666,11 +666,11 @@ parasitics to every flop and SRAM clock pin, which keeps 0.15 ns under the
 specification's 2.7 ns for the ECO and for the difference between estimated
 and extracted wires. The skew, the latest sink less the earliest, is at most
 0.35 ns. The SRAM clock pins lie inside that window one level above the
-registers, about 0.2 ns before their mean at the slow corner, because the
-macro's input hold times (0.93 ns on ``A_DIN`` at the slow corner and
-0.36 ns at the fast one) exceed a flop's clock-to-output. The read data
-registers gain the same 0.2 ns, and the accumulate loop's write port loses
-it. The constraints carry the 5% late derate, so the arrivals checked
+registers, 0.15 to 0.17 ns before their mean at the slow corner (run P30),
+because the macro's input hold times (0.93 ns on ``A_DIN`` at the slow
+corner and 0.36 ns at the fast one) exceed a flop's clock-to-output. The
+read data registers gain the same, and the accumulate loop's write port
+loses it. The constraints carry the 5% late derate, so the arrivals checked
 against 2.55 ns are derated ones.
 
 The following table gives the stage delays at the slow corner on placement

@@ -95,3 +95,71 @@ P29 repeated P27's hold stage and ran the finish stage and the views at
 8 threads, on a copy of P26's build, so that the committed views come from
 the thread count of the release run. The balance took the same 19 steps,
 and the stage's report equals P27's.
+
+5 P30, release 1.1
+==================
+
+P30 is ``make signoff`` on 8 threads from an empty build folder, on a clean
+checkout of commit ``7a880d5``, followed by ``signoff run --release`` on the
+same build. It took 93 minutes to the end of the block's own checks. Every
+stage report from the tree stage to the antenna stage equals P26's, and the
+hold stage's report equals P29's, and so do the netlist and SPEF checksums.
+``signoff run --record`` ended in SIGNOFF PASS (31 passed), every own
+check passed, and ``signoff run --release`` ended in SIGNOFF PASS (32
+passed, record 16 of 16).
+
+::
+
+   PASS  clk insertion delay                4553 sinks, 1.844 to 2.159 ns, 0 over 2.55 ns
+   PASS  clk skew                           0.315 ns, latest less earliest, against 0.35 ns
+   PASS  loop setup, slow corner            0.294 ns, select and control, u_mag_accum.select_read[6]$_DFF_PN0_/Q to u_bank_hypothesis.u_sram/A_DIN[59]
+   SIGNOFF PASS rishi_acq: 31 passed; not applicable: frozen, levels, record
+
+The figures before and after the balance are given in the following table,
+at the slow corner with extracted parasitics unless noted.
+
++-----------------------------------+---------------------------+---------------------------+
+| figure                            | P26 (release 1.0)         | P30 (release 1.1)         |
++===================================+===========================+===========================+
+| ``clk`` insertion delay           | 1.763 to 2.261 ns         | 1.844 to 2.159 ns         |
++-----------------------------------+---------------------------+---------------------------+
+| ``clk`` skew (own check)          | 0.498 ns, fails           | 0.315 ns, passes          |
++-----------------------------------+---------------------------+---------------------------+
+| ``clk`` skew (sign-off's figure)  | 0.474 ns                  | 0.261 ns                  |
++-----------------------------------+---------------------------+---------------------------+
+| SRAM clock pins                   | 1.798 to 1.964 ns         | 1.844 to 1.871 ns         |
++-----------------------------------+---------------------------+---------------------------+
+| port registers about the mean     | -0.209 to +0.136 ns       | -0.130 to +0.106 ns       |
++-----------------------------------+---------------------------+---------------------------+
+| clock pin slew, typical corner    | 121.7 ps                  | 116.8 ps                  |
++-----------------------------------+---------------------------+---------------------------+
+| setup ``func`` slow / typ / fast  | +0.218 / +1.498 / +2.191  | +0.208 / +1.492 / +2.187  |
++-----------------------------------+---------------------------+---------------------------+
+| hold ``func`` fast / typ / slow   | +0.031 / +0.106 / +0.184  | +0.048 / +0.080 / +0.138  |
++-----------------------------------+---------------------------+---------------------------+
+| loop paths, worst                 | +0.266 ns (read word)     | +0.294 ns (select)        |
++-----------------------------------+---------------------------+---------------------------+
+| cells added by the hold stage     | 3 changed, 6 nets routed  | 23 changed, 41 nets       |
++-----------------------------------+---------------------------+---------------------------+
+| cell area                         | 691,199 um2               | 691,114 um2               |
++-----------------------------------+---------------------------+---------------------------+
+| power, workload                   | 36.64 mW                  | 36.62 mW                  |
++-----------------------------------+---------------------------+---------------------------+
+
+The balance moved the hypothesis bank's clock pin from 1.949 to 1.844 ns, so
+the loop's select paths to its data inputs lost 0.09 ns (+0.385 to +0.294 ns),
+while the read word group, whose registers moved with the bank, gained.
+
+6 Not done
+==========
+
+- The trunk wire rule of P28 was not carried further. A second try would
+  need the tree stage's balance to see the rule's resistance, and a route
+  of the rule's nets in the ECO rounds that the router accepts.
+- The capture read mutant survives (testbench notes, section 5.1). A trace
+  shows it at ``bist_dout`` in a word that the interface leaves undefined,
+  and the proofs tried (PDR on a block miter and on an engine miter, and
+  k-induction) were stopped undecided.
+- The review findings S4 (tree-stage hold buffers on loop paths) and S8
+  (port reference registers chosen before the parasitics in the ECO rounds)
+  were not checked again on P30.

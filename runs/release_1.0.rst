@@ -161,3 +161,7 @@ The open items of release 1.0 are listed in the following table.
 | loop select fanout (review  | nine loads on each select copy, repair adds a buffer; listed,  |
 | finding L1)                 | not changed                                                    |
 +-----------------------------+----------------------------------------------------------------+
+
+The second row was found wrong after this release. A port trace shows the
+mutant at ``bist_dout``, in a word that the interface leaves undefined (see
+``release_1.1.rst``).

@@ -138,6 +138,21 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | hold stage     |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P27  | 1     | final, | clock balance  | +0.208  | 0        | +0.048  | 0        | not        |
+|      |       | timing | in the hold    |         |          |         |          | measured   |
+|      |       | groups | stage          |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P28  | 1     | eco2,  | trunk wire     | -0.231  | -0.540   | +0.043  | 0        | not        |
+|      |       | stopped| rule           |         |          |         |          | measured   |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P29  | 1     | views  | P27 at 8       | +0.207  | 0        | +0.048  | 0        | not        |
+|      |       |        | threads        |         |          |         |          | measured   |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P30  | 1     | final, | release 1.1    | +0.208  | 0        | +0.048  | 0        | 691,114    |
+|      |       | whole  |                |         |          |         |          | (final)    |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -156,8 +171,14 @@ groups on their final databases, and P24's are those of its second ECO
 round, where it was stopped. P26, from an empty build folder at commit
 ``2e408ab``, is release 1.0 and the run of record; its release notes are
 ``release_1.0.rst``, its layout is ``route.png`` and its clock tree
-``clock_tree.png``. ``signoff.csv`` holds the figures that P26's sign-off
-run recorded.
+``clock_tree.png`` until release 1.1. P27 to P30 are recorded in
+``2026-12-25_balance.rst``. P27's figures are sign-off's timing groups on its
+final database, P28's are those of its first ECO round (its second stopped
+in the router), and P29's are the finish stage's own. P30, from an empty
+build folder at commit ``7a880d5``, is release 1.1 and the run of record;
+its release notes are ``release_1.1.rst``, its layout is ``route.png`` and
+its clock tree ``clock_tree.png``. ``signoff.csv`` holds the figures that
+P30's sign-off run recorded.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree

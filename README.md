@@ -9,24 +9,27 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed block, run P26: macros by bank, cells coloured by unit](runs/route.png)
+![Routed block, run P30: macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.0 is tagged `v1.0` on commit `2e408ab`. Its run of record (P26,
+Release 1.1 is tagged `v1.1` on commit `7a880d5`. Its run of record (P30,
 `make signoff` from an empty build folder on a clean checkout of that
 commit) ends in SIGNOFF PASS from the `signoff` command, and so does
-`signoff run --release` on the same build: setup and hold
-are met in both modes at all three corners, and slew, DRC, LVS, routing and
-antennas are clean. The block is still **not signed off**, because the
-block's own insertion-delay check fails on the clock tree's skew target of
-the specification's clock tree section: 0.498 ns against 0.35 ns, after
-three attempts (its insertion delay, 1.763 to 2.261 ns, is within 2.55 ns
-and the specification's 2.7 ns limit). The release notes are in
-`runs/release_1.0.rst`. The RTL is frozen, with the outline below.
+`signoff run --release` on the same build. The block's own checks (floorplan
+and scan, scan flush, insertion delay and skew, loop paths, view check and
+four-state check) pass on the same build, so the block is signed off at the
+specification's targets. Setup and hold are met in both modes at all three
+corners, and slew, DRC, LVS, routing and antennas are clean. Sign-off notes
+that the kit's extra DRC rules were not run (the block has over 10,000
+cells) and that metal density was not checked, since density fill is left
+to the chip. The release notes are in `runs/release_1.1.rst`. The RTL is frozen, with the outline
+below. Release 1.0 (`v1.0`, run P26) missed the clock skew target
+(0.498 ns), which a second balance of the clock tree on the last extraction
+closed in 1.1.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of the release run and the run that gave it. P26's figures are
+measurement of the release run and the run that gave it. P30's figures are
 those of its sign-off run on the final database, with extracted parasitics
 and 5% OCV, and of the block's own checks on the same database. The runs
 are recorded in `runs/`.
@@ -34,31 +37,31 @@ are recorded in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
-| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P26 |
-| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P26 |
-| size | about 31,000 cells | 31,845 logic cells (`LANES` = 1) | P26 |
-| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.93% at the floorplan, 60.7% final | P26 |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.218 / +1.498 / +2.191 ns, `shift` +0.817 / +3.502 / +4.968 ns (slow / typical / fast) | P26 |
-| hold | met at the fast corner | `func` +0.031 / +0.106 / +0.184 ns, `shift` +0.083 / +0.158 / +0.255 ns (fast / typical / slow) | P26 |
-| accumulate loop paths | one cycle | +0.266 ns at worst (read word to bypass), by start group in `runs/release_1.0.rst` | P26, `make loop-paths` |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.763 to 2.261 ns over 4,553 sinks, SRAM clock pins 1.798 to 1.964 ns | P26, `make insertion-delay-final` |
-| clock skew | target 0.35 ns | 0.498 ns (open after three attempts; 0.388 ns in P23, not adopted) | P26, `make insertion-delay-final` |
-| slew, capacitance, fanout | kit and macro limits | met; worst SRAM input 0.521 ns against 0.595 ns, worst capacitance 279 fF against 300 fF | P26 |
-| routing on Metal1 to Metal5 | no violations | clean | P26 |
-| antennas | none | none (382 nets at the antenna stage, 1 after its rounds, 0 after the hold stage) | P26 |
-| scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P26, `make scan-flush-final` |
-| static IR drop | 3% per rail | 0.08% (0.95 mV) at 36.6 mW | P26 |
-| coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P26 |
-| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one open | `make ci`, P26 |
-| planted faults | caught | 4 of 4 | P26 |
-| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P26, `make view-check` |
-| DRC, LVS | clean | clean | P26 |
+| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P30 |
+| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P30 |
+| size | about 31,000 cells | 31,845 logic cells (`LANES` = 1) | P30 |
+| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.93% at the floorplan, 60.7% final | P30 |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.208 / +1.492 / +2.187 ns, `shift` +0.816 / +3.501 / +4.967 ns (slow / typical / fast) | P30 |
+| hold | met at the fast corner | `func` +0.048 / +0.080 / +0.138 ns, `shift` +0.083 / +0.143 / +0.236 ns (fast / typical / slow) | P30 |
+| accumulate loop paths | one cycle | +0.294 ns at worst (select register to the hypothesis bank's `A_DIN[59]`), by start group in `runs/release_1.1.rst` | P30, `make loop-paths` |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.844 to 2.159 ns over 4,553 sinks, SRAM clock pins 1.844 to 1.871 ns | P30, `make insertion-delay-final` |
+| clock skew | target 0.35 ns | 0.315 ns (0.498 ns in release 1.0) | P30, `make insertion-delay-final` |
+| slew, capacitance, fanout | kit and macro limits | met; worst SRAM input 0.521 ns against 0.595 ns, worst capacitance 279 fF against 300 fF, clock pins 117 ps against 150 ps at the typical corner | P30 |
+| routing on Metal1 to Metal5 | no violations | clean | P30 |
+| antennas | none | none (382 nets at the antenna stage, 1 after its rounds, 0 after the hold stage) | P30 |
+| scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P30, `make scan-flush-final` |
+| static IR drop | 3% per rail | 0.08% (0.98 mV) at 36.6 mW | P30 |
+| coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P30 |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` in a word that the interface leaves undefined (`make mutant-trace`), so it has no test | `make ci`, P30 |
+| planted faults | caught | 4 of 4 | P30 |
+| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P30, `make view-check` |
+| DRC, LVS | clean | clean | P30 |
 
 The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
 `runs/clock_tree.png`.
 
-Every open item is listed with its figure in `signoff/pending`. The design
+`signoff/pending` lists no open item. The design
 review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
@@ -72,9 +75,9 @@ are kept in `handoff/`, and sign-off compares them with each build. The
 netlist, GDS and SPEF stay in the build folder. `make view-check` compares
 every interface's worst setup and hold slack through the Liberty views with
 the routed block at both corners, within 10 ps (all within 0.1 ps on run
-P26). The chip team's notes are in `doc/integration.rst`. The GDS and SPEF
-of release 1.0, with their sizes and checksums, are listed in
-`runs/release_1.0.rst`.
+P30). The chip team's notes are in `doc/integration.rst`. The GDS and SPEF
+of release 1.1, with their sizes and checksums, are listed in
+`runs/release_1.1.rst`.
 
 ## Layout of the repository
 
@@ -89,7 +92,7 @@ of release 1.0, with their sizes and checksums, are listed in
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
 | `handoff/` | abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
-| `formal/` | equivalence of a control mutant at the engine's ports |
+| `formal/` | equivalence of a control mutant at the engine's ports, the patch of the capture read mutant |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and the layout picture |
 
@@ -121,9 +124,10 @@ It takes about 15 minutes on 8 threads.
 | `make loop-paths` | the accumulate loop paths of the routed block by start group, with their setup slack at each corner |
 | `make view-check` | each interface's worst slack through the committed Liberty views against the routed block, within 10 ps |
 | `make equiv-mutants` | formal proof that a mutant of the engine is equal at its ports |
+| `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 112 minutes on 8 threads beside other runs, run P26) |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 93 minutes on 8 threads, run P30) |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
