@@ -277,6 +277,39 @@ mutant-trace:
 	done; exit $$failed
 
 # ----------------------------------------------------------------------------
+# Window sum ECO on release 1.1
+# ----------------------------------------------------------------------------
+# The released sources stay as they are. The change is a pair of patches on
+# a copy of the RTL, bench, model and cases, and a script on the released
+# final database.
+ECO_SRC     := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_DIR     ?= build/eco_rishi_acq
+ECO_CONFIG  := signoff/rishi_acq_eco.toml
+
+eco-sources:
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
+
+# The patched RTL in full, the reference of the equivalence check
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/files.f synth
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+
+eco-lanes2: eco-sources
+	PDK_ROOT=$(PDK_ROOT) BUILD_DIR=$(CURDIR)/build/eco/tb_lanes2 bash $(ECO_SRC)/tb/run_lanes2.sh
+
+eco-xcheck: eco-sources
+	PDK_ROOT=$(PDK_ROOT) BUILD_DIR=$(CURDIR)/build/eco/tb_xcheck bash $(ECO_SRC)/tb/run_xcheck.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_STEPS := ci-signoff gates place early stitch check-floorplan scan-flush
