@@ -28,6 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
+        eco-sources eco-synth eco-flow eco-bench eco-check-floorplan eco-lanes2 eco-xcheck ci-eco-signoff \
         insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
@@ -149,8 +150,28 @@ eco2: $(FLOW_DIR)/5_3_eco2.odb
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco.sum
 	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
+ifndef ECO_FROM
 $(FLOW_DIR)/5_3_eco2.odb: $(STAMPS)/eco2.sum
 	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
+else
+# In an ECO build the change, inserted into the database of ECO_FROM, takes
+# the place of the second ECO round, and the stages after it run as they are.
+SUM_logic  = eco/rishi_window_sum_eco.sv eco/synth_eco.tcl eco/netlist_data.py
+SUM_insert = $(ECO_FROM)/6_final.odb $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/eco_logic.tcl flow/setup.tcl flow/regions.tcl \
+             flow/closure.tcl eco/insert.tcl
+
+$(STAMPS)/insert.sum: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/eco_logic.tcl
+
+$(FLOW_DIR)/eco_logic.tcl: $(STAMPS)/logic.sum
+	@mkdir -p $(LOGS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_NETLIST=$(FLOW_DIR)/eco_logic.json \
+	    yosys -c eco/synth_eco.tcl 2>&1 | tee $(LOGS)/eco_logic.log
+	python3 eco/netlist_data.py $(FLOW_DIR)/eco_logic.json $@ rishi_window_sum_eco
+
+$(FLOW_DIR)/5_3_eco2.odb: $(STAMPS)/insert.sum
+	@mkdir -p $(LOGS)
+	ECO_FROM=$(ECO_FROM) $(OPENROAD) eco/insert.tcl 2>&1 | tee $(LOGS)/eco_insert.log
+endif
 
 antenna: $(FLOW_DIR)/5_4_antenna.odb
 
@@ -243,13 +264,21 @@ macro-gap-drc:
 
 # The whole flow to GDS and views, every sign-off check, then the block's
 # own checks. A failed check does not stop the others.
-OWN_CHECKS := check-floorplan scan-flush-final insertion-delay-final loop-paths view-check xcheck
+# The released design is signed off again as the ECO's start, and the ECO
+# as release 1.2 with the block's own checks on its database.
+OWN_CHECKS     := check-floorplan scan-flush-final insertion-delay-final loop-paths view-check xcheck
+ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-lanes2
+ECO_DIR_CHECKS := scan-flush-final insertion-delay-final loop-paths view-check
 
-signoff: finish views
+signoff: finish views eco-flow
 	@failed=0; \
 	signoff run $(CONFIG) --record 2>&1 | tee $(LOGS)/signoff.log || { echo "failed: signoff"; failed=1; }; \
-	for check in $(OWN_CHECKS); do \
+	signoff run $(ECO_CONFIG) --record 2>&1 | tee $(ECO_DIR)/logs/signoff.log || { echo "failed: signoff of the ECO"; failed=1; }; \
+	for check in $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; failed=1; }; \
+	done; \
+	for check in $(ECO_DIR_CHECKS); do \
+	    $(ECO_MAKE) $$check || { echo "failed: $$check on the ECO"; failed=1; }; \
 	done; exit $$failed
 
 xcheck:
@@ -298,10 +327,23 @@ eco-sources:
 
 # The patched RTL in full, the reference of the equivalence check
 eco-synth: eco-sources
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/files.f synth
+	$(ECO_MAKE) synth
+
+ECO_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/files.f ECO_FROM=$(FLOW_DIR)
+
+# The frozen design's database, then the change on it through the views
+eco-flow: finish eco-sources
+	$(ECO_MAKE) finish views
 
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+
+# Floorplan and scan targets on the ECO's final database, against the
+# released floorplan
+eco-check-floorplan: eco-flow
+	FLOORPLAN_ODB=$(FLOW_DIR)/2_1_floorplan.odb PLACED_ODB=$(ECO_DIR)/6_final.odb \
+	    STITCHED_ODB=$(ECO_DIR)/6_final.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_DIR)/logs/check_floorplan.log
 
 eco-lanes2: eco-sources
 	PDK_ROOT=$(PDK_ROOT) BUILD_DIR=$(CURDIR)/build/eco/tb_lanes2 bash $(ECO_SRC)/tb/run_lanes2.sh
@@ -312,7 +354,7 @@ eco-xcheck: eco-sources
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := ci-signoff gates place early stitch check-floorplan scan-flush
+CI_STEPS := ci-signoff ci-eco-signoff gates place early stitch check-floorplan scan-flush
 
 ci: $(CI_STEPS)
 
@@ -321,6 +363,9 @@ ci-steps:
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-eco-signoff: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
