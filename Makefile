@@ -28,7 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
-        insertion-delay insertion-delay-final loop-paths scan-flush-final xcheck gates equiv-mutants mutant-trace macro-gap-drc view-check \
+        insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -202,6 +202,15 @@ loop-paths: $(FLOW_DIR)/views.done
 	ROUTED_ODB=$(FLOW_DIR)/6_final.odb SPEF_SLOW=$(FLOW_DIR)/6_final_slow.spef \
 	    SPEF_FAST=$(FLOW_DIR)/6_final_fast.spef \
 	    $(OPENROAD) scripts/loop_paths.tcl 2>&1 | tee $(LOGS)/loop_paths.log
+
+# Review findings S4 and S8 on a final database with its stage databases
+# and parasitics beside it. A missing database is reported by the script,
+# so that the queries never start the flow.
+REVIEW_ODB ?= $(FLOW_DIR)/6_final.odb
+
+review-queries:
+	@mkdir -p $(LOGS)
+	REVIEW_ODB=$(REVIEW_ODB) $(OPENROAD) scripts/review_queries.tcl 2>&1 | tee $(LOGS)/review_queries.log
 
 scan-flush-final: $(FLOW_DIR)/6_final.odb
 	PDK_ROOT=$(PDK_ROOT) scripts/scan_flush.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.txt

@@ -90,7 +90,7 @@ of release 1.1, with their sizes and checksums, are listed in
 | `tb/` | top-level testbench, two-lane run, four-state check |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
+| `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, review queries, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
 | `handoff/` | abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
 | `formal/` | equivalence of a control mutant at the engine's ports, the patch of the capture read mutant |
 | `signoff/` | sign-off configuration, locked limits, open items |
@@ -122,6 +122,7 @@ It takes about 15 minutes on 8 threads.
 | `make scan-flush`, `scan-flush-final` | scan shift simulation of every chain (Icarus) on the stitched or final netlist |
 | `make insertion-delay`, `insertion-delay-final` | insertion delay to every flop and SRAM clock pin against the 2.55 ns target, and the clk skew against 0.35 ns |
 | `make loop-paths` | the accumulate loop paths of the routed block by start group, with their setup slack at each corner |
+| `make review-queries` | review findings S4 and S8 on the final database given by `REVIEW_ODB` (default this build's), with its stage databases and parasitics beside it |
 | `make view-check` | each interface's worst slack through the committed Liberty views against the routed block, within 10 ps |
 | `make equiv-mutants` | formal proof that a mutant of the engine is equal at its ports |
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
