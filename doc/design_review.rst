@@ -163,6 +163,62 @@ was left out after its trial run (P23), are in the run record "Last fixes
 and release 1.0 of Rishi-ACQ", section 2. The tree as built is the one
 reviewed above.
 
+Two of those nine findings, S4 and S8, apply to the released flow as well.
+Both were checked by query on release 1.1's final database (run P30, whose
+netlist and parasitics have the checksums of the release notes) with
+``make review-queries``. It times the block one corner a session, as
+sign-off does, and takes the stage that added each hold buffer from the
+stage databases beside the final one. The two findings keep the run
+record's numbers and are listed in the following table.
+
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| id  | failing case                       | sev. | fix                               | covered by                  |
++=====+====================================+======+===================================+=============================+
+| S4  | Hold buffers from the tree stage   | med. | None needed in release 1.1. Of    | ``make review-queries`` on  |
+|     | lie on the accumulate loop's setup |      | its 1,252 hold buffers, all delay | release 1.1's final         |
+|     | paths. After the first ECO round   |      | cells, 257 lie on loop paths (210 | database (run P30), slow    |
+|     | of P23, 33 of the 64 worst setup   |      | from the tree stage, 31 and 16    | corner                      |
+|     | paths to the hypothesis bank's     |      | from the two ECO rounds, none     |                             |
+|     | A_DIN passed one (A_DIN[60] at     |      | from the hold stage), and 4 of    |                             |
+|     | +0.139 ns).                        |      | the 64 worst A_DIN paths pass     |                             |
+|     |                                    |      | one, all from the tree stage. The |                             |
+|     |                                    |      | worst loop path through one is    |                             |
+|     |                                    |      | +0.491 ns (A_DIN[62]), 0.197 ns   |                             |
+|     |                                    |      | above the loop's worst of +0.294  |                             |
+|     |                                    |      | ns, which passes none.            |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| S8  | The port budgets' reference        | low  | Not made. Read before the         | ``make review-queries`` on  |
+|     | register is picked when the        |      | parasitics at the slow corner,    | release 1.1's final         |
+|     | constraints are read. The ECO      |      | the clk budgets take              | database (run P30), slow    |
+|     | rounds read them before any        |      | u_engine.fill_word[12], 0.102 ns  | and fast corners, one       |
+|     | parasitics, so the register can    |      | before the mean, and read after   | corner a session            |
+|     | lie away from the mean of the      |      | them u_engine.gather_word[238],   |                             |
+|     | extracted arrivals (12 ps in P23). |      | on the mean. The clk port slacks  |                             |
+|     |                                    |      | then move by up to 0.107 ns       |                             |
+|     |                                    |      | (bist_en setup +0.314 ns before,  |                             |
+|     |                                    |      | +0.208 ns after). At the fast     |                             |
+|     |                                    |      | corner they move by 0.008 ns at   |                             |
+|     |                                    |      | most, and the pclk port slacks by |                             |
+|     |                                    |      | 0.004 ns at most.                 |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+
+In the output, the rows marked ``after`` (constraints read after the
+parasitics) follow sign-off's order and give release 1.1's figures. The ECO rounds
+load both corners at once, so the register that they pick is not exactly
+either corner's, and that case was not queried. The hold stage reads the
+parasitics first but keeps the register that it picked before its clock
+balance. The extraction that it picked it from is overwritten by the
+stage's own, so that choice was not checked either. The output of the run
+is kept in ``runs/review_queries_1.1.txt``.
+
+The queries stop with a non-zero exit when an input is missing, a session
+fails or a query finds nothing. Given a misspelt database path
+(``REVIEW_ODB=build/p30/flow_rishi_acq/6_fnal.odb``) they stopped at once
+with ``FAIL  build/p30/flow_rishi_acq/6_fnal.odb is missing``. With
+``REVIEW_HOLD_PATTERN='^hold_\d+$'``, which no cell name matches, the first
+stage session stopped with ``FAIL  no hold cell in
+build/p30/flow_rishi_acq/4_cts.odb``.
+
 3 Accumulate loop select
 ========================
 

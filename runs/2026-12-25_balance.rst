@@ -162,4 +162,5 @@ while the read word group, whose registers moved with the bank, gained.
   k-induction) were stopped undecided.
 - The review findings S4 (tree-stage hold buffers on loop paths) and S8
   (port reference registers chosen before the parasitics in the ECO rounds)
-  were not checked again on P30.
+  were not checked again on P30. They were checked later by query on P30's
+  final database (Rishi-ACQ design review, section 2).
