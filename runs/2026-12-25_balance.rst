@@ -101,7 +101,8 @@ and the stage's report equals P27's.
 
 P30 is ``make signoff`` on 8 threads from an empty build folder, on a clean
 checkout of commit ``7a880d5``, followed by ``signoff run --release`` on the
-same build. It took 93 minutes to the end of the block's own checks. Every
+same build. It took 93 minutes to the end of the block's own checks, a
+time that depends on the machine. Every
 stage report from the tree stage to the antenna stage equals P26's, and the
 hold stage's report equals P29's, and so do the netlist and SPEF checksums.
 ``signoff run --record`` ended in SIGNOFF PASS (31 passed), every own

@@ -9,7 +9,7 @@ Rishi-ACQ release 1.0
 1 Release
 =========
 
-Release 1.0 is the commit ``2e408ab``, tagged ``v1.0``. Its run of record
+Release 1.0 is commit ``2e408ab``. Its run of record
 is P26: ``make signoff`` on 8 threads from an empty build folder on a clean
 checkout of that commit, followed by ``signoff run signoff/rishi_acq.toml
 --release`` on the same build. The run took about 112 minutes beside other

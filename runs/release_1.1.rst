@@ -9,7 +9,7 @@ Rishi-ACQ release 1.1
 1 Release
 =========
 
-Release 1.1 is the commit ``7a880d5``, tagged ``v1.1``. It differs from
+Release 1.1 is commit ``7a880d5``. It differs from
 release 1.0 in one flow step: the hold stage balances the ``clk`` tree
 again on the antenna stage's extraction and routes only the resized
 buffers' nets (specification, section 7.3). The RTL, the constraints and
@@ -17,7 +17,10 @@ every stage before the hold stage are unchanged. Its run of record is P30:
 ``make signoff`` on 8 threads from an empty build folder on a clean checkout
 of that commit, followed by ``signoff run signoff/rishi_acq.toml --release``
 on the same build. The run took 93 minutes to the end of the block's own
-checks.
+checks. That time depends on the machine. A rerun of ``make signoff`` on
+another machine took 111 minutes with identical results: SIGNOFF PASS with
+31 passed, and the netlist and both SPEF files with the SHA-256 sums of
+section 4.
 
 The verdicts are given in the following table.
 

@@ -184,3 +184,26 @@ P10's timing is extracted from the routed block before the ECO, and it has
 ``place.png``. From P8 on, the timing columns are after the clock tree
 (propagated clocks, placement parasitics) and the overflow is that of the
 global route after the tree.
+
+2 Releases
+==========
+
+A release is named by its commit. The repository carries no tags, so a
+release is checked out by its commit, which ``git log`` shows in any clone.
+Its run of record is ``make signoff`` from an empty build folder on a clean
+checkout of that commit, followed by ``signoff run --release`` on the same
+build. The releases are listed in the following table.
+
++---------+-------------+---------------+------------------------------------------+------------------------------+
+| release | commit      | run of record | verdict                                  | release notes                |
++=========+=============+===============+==========================================+==============================+
+| 1.0     | ``2e408ab`` | P26           | SIGNOFF PASS (31 passed, and 32 with     | Rishi-ACQ release 1.0        |
+|         |             |               | ``--release``). Not signed off, because  | (``release_1.0.rst``)        |
+|         |             |               | the block's own insertion delay check    |                              |
+|         |             |               | fails on the ``clk`` skew (0.498 ns      |                              |
+|         |             |               | against 0.35 ns).                        |                              |
++---------+-------------+---------------+------------------------------------------+------------------------------+
+| 1.1     | ``7a880d5`` | P30           | SIGNOFF PASS (31 passed, and 32 with     | Rishi-ACQ release 1.1        |
+|         |             |               | ``--release``), and every own check      | (``release_1.1.rst``)        |
+|         |             |               | passes. Signed off.                      |                              |
++---------+-------------+---------------+------------------------------------------+------------------------------+

@@ -11,7 +11,7 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 
 ![Routed block, run P30: macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.1 is tagged `v1.1` on commit `7a880d5`. Its run of record (P30,
+Release 1.1 is commit `7a880d5`. Its run of record (P30,
 `make signoff` from an empty build folder on a clean checkout of that
 commit) ends in SIGNOFF PASS from the `signoff` command, and so does
 `signoff run --release` on the same build. The block's own checks (floorplan
@@ -21,10 +21,12 @@ specification's targets. Setup and hold are met in both modes at all three
 corners, and slew, DRC, LVS, routing and antennas are clean. Sign-off notes
 that the kit's extra DRC rules were not run (the block has over 10,000
 cells) and that metal density was not checked, since density fill is left
-to the chip. The release notes are in `runs/release_1.1.rst`. The RTL is frozen, with the outline
-below. Release 1.0 (`v1.0`, run P26) missed the clock skew target
-(0.498 ns), which a second balance of the clock tree on the last extraction
-closed in 1.1.
+to the chip. The RTL is frozen, with the outline below. Release 1.0
+(commit `2e408ab`, run P26) missed the clock skew target (0.498 ns), which a
+second balance of the clock tree on the last extraction closed in 1.1.
+Releases are named by commit, since a clone carries no tags. Each release's
+commit, run of record, verdict and release notes are listed in the run
+table (Rishi-ACQ run table, section 2).
 
 ## Targets and results
 
@@ -128,7 +130,7 @@ It takes about 15 minutes on 8 threads.
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 93 minutes on 8 threads, run P30) |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (93 minutes on 8 threads in run P30; the time depends on the machine) |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
