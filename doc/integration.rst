@@ -308,8 +308,9 @@ With ``bist_en`` high, the ``bist_*`` ports drive the functional pins of the
 macro that ``bist_sel`` selects. The ports are registered at one ``clk``
 edge, the macro is accessed at the next, and its read word appears on
 ``bist_dout`` three edges after the first (Rishi-ACQ interface, section 4).
-The BIST ports have a budget of 3.65 ns on ``clk`` and are used only while
-acquisition is disabled.
+Outside the window after a BIST read, ``bist_dout`` is not specified, so
+the chip's BIST controller samples it only in that window. The BIST ports have a budget of 3.65 ns on ``clk`` and
+are used only while acquisition is disabled.
 
 9 SRAM tie-offs
 ===============
@@ -347,9 +348,10 @@ block's own, so no item of the specification is open. Setup, hold, slew,
 clock insertion delay and skew, antennas, DRC and LVS pass.
 
 One control mutant of the sign-off draw survives. It changes ``bist_dout``
-only in a cycle without a BIST read after the engine is stopped, a word that
-the interface leaves undefined (testbench notes, section 5.1), so it has no
-test from the interface and cannot be proved equal at the ports.
+only in cycles without a BIST read after the engine is stopped, outside the
+window after a BIST read in which the Rishi-ACQ interface (section 4)
+specifies ``bist_dout``. It therefore has no test from the interface and
+cannot be proved equal at the ports (testbench notes, section 5.1).
 
 A layout change moves the Liberty views and the clock figures, so the views
 must be rebuilt and checked after every layout change. The GDS carries the

@@ -158,7 +158,7 @@ while the read word group, whose registers moved with the bank, gained.
   need the tree stage's balance to see the rule's resistance, and a route
   of the rule's nets in the ECO rounds that the router accepts.
 - The capture read mutant survives (testbench notes, section 5.1). A trace
-  shows it at ``bist_dout`` in a word that the interface leaves undefined,
+  shows it at ``bist_dout`` in a word that the interface leaves unspecified,
   and the proofs tried (PDR on a block miter and on an engine miter, and
   k-induction) were stopped undecided.
 - The review findings S4 (tree-stage hold buffers on loop paths) and S8

@@ -163,5 +163,5 @@ The open items of release 1.0 are listed in the following table.
 +-----------------------------+----------------------------------------------------------------+
 
 The second row was found wrong after this release. A port trace shows the
-mutant at ``bist_dout``, in a word that the interface leaves undefined (see
+mutant at ``bist_dout``, in a word that the interface leaves unspecified (see
 ``release_1.1.rst``).

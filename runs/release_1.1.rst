@@ -158,12 +158,13 @@ following items are listed for the chip team.
 | item                        | state                                                          |
 +=============================+================================================================+
 | control mutant,             | survives. It is not equal at the block's ports: ``make         |
-| ``capture_enable`` stuck    | mutant-trace`` sees ``bist_dout`` differ after a stop inside a |
-| in ``capture_free``         | delayed capture group, when BIST then selects the capture bank |
-|                             | without a read. The interface leaves that word undefined, so   |
-|                             | the bench has no test for it. Release 1.0's notes said its     |
-|                             | equality at the ports rested on the sample spacing, which the  |
-|                             | trace disproves.                                               |
+| ``capture_enable`` stuck in | mutant-trace`` sees ``bist_dout`` differ after a stop inside a |
+| ``capture_free``            | delayed capture group, when BIST then selects the capture bank |
+|                             | without a read. It changes ``bist_dout`` only outside the      |
+|                             | window after a BIST read, where the Rishi-ACQ interface        |
+|                             | (section 4) leaves it unspecified, so the bench has no test    |
+|                             | for it. Release 1.0's notes said its equality at the ports     |
+|                             | rested on the sample spacing, which the trace disproves.       |
 +-----------------------------+----------------------------------------------------------------+
 | trunk wire rule             | tried (run P28) and not used: the tree stage's balance does not|
 |                             | see it, and the second ECO round's router stopped on two of its|

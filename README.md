@@ -54,7 +54,7 @@ are recorded in `runs/`.
 | scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P30, `make scan-flush-final` |
 | static IR drop | 3% per rail | 0.08% (0.98 mV) at 36.6 mW | P30 |
 | coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P30 |
-| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` in a word that the interface leaves undefined (`make mutant-trace`), so it has no test | `make ci`, P30 |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` outside the window after a BIST read, where the interface leaves it unspecified (`make mutant-trace`), so it has no test | `make ci`, P30 |
 | planted faults | caught | 4 of 4 | P30 |
 | hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P30, `make view-check` |
 | DRC, LVS | clean | clean | P30 |
