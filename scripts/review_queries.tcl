@@ -232,10 +232,8 @@ if {$session eq ""} {
         }
     }
     puts $report ""
-    close $report
 
     # Whole list of the loop's hold cells, after the summary
-    set report [open $report_file a]
     puts $report "Every hold cell on a loop path, slow corner (ns)"
     puts $report ""
     foreach row $ranked {
