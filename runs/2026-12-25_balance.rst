@@ -101,7 +101,8 @@ and the stage's report equals P27's.
 
 P30 is ``make signoff`` on 8 threads from an empty build folder, on a clean
 checkout of commit ``7a880d5``, followed by ``signoff run --release`` on the
-same build. It took 93 minutes to the end of the block's own checks. Every
+same build. It took 93 minutes to the end of the block's own checks, a
+time that depends on the machine. Every
 stage report from the tree stage to the antenna stage equals P26's, and the
 hold stage's report equals P29's, and so do the netlist and SPEF checksums.
 ``signoff run --record`` ended in SIGNOFF PASS (31 passed), every own
@@ -157,9 +158,10 @@ while the read word group, whose registers moved with the bank, gained.
   need the tree stage's balance to see the rule's resistance, and a route
   of the rule's nets in the ECO rounds that the router accepts.
 - The capture read mutant survives (testbench notes, section 5.1). A trace
-  shows it at ``bist_dout`` in a word that the interface leaves undefined,
+  shows it at ``bist_dout`` in a word that the interface leaves unspecified,
   and the proofs tried (PDR on a block miter and on an engine miter, and
   k-induction) were stopped undecided.
 - The review findings S4 (tree-stage hold buffers on loop paths) and S8
   (port reference registers chosen before the parasitics in the ECO rounds)
-  were not checked again on P30.
+  were not checked again on P30. They were checked later by query on P30's
+  final database (Rishi-ACQ design review, section 2).

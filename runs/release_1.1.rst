@@ -9,7 +9,7 @@ Rishi-ACQ release 1.1
 1 Release
 =========
 
-Release 1.1 is the commit ``7a880d5``, tagged ``v1.1``. It differs from
+Release 1.1 is commit ``7a880d5``. It differs from
 release 1.0 in one flow step: the hold stage balances the ``clk`` tree
 again on the antenna stage's extraction and routes only the resized
 buffers' nets (specification, section 7.3). The RTL, the constraints and
@@ -17,7 +17,10 @@ every stage before the hold stage are unchanged. Its run of record is P30:
 ``make signoff`` on 8 threads from an empty build folder on a clean checkout
 of that commit, followed by ``signoff run signoff/rishi_acq.toml --release``
 on the same build. The run took 93 minutes to the end of the block's own
-checks.
+checks. That time depends on the machine. A rerun of ``make signoff`` on
+another machine took 111 minutes with identical results: SIGNOFF PASS with
+31 passed, and the netlist and both SPEF files with the SHA-256 sums of
+section 4.
 
 The verdicts are given in the following table.
 
@@ -155,12 +158,13 @@ following items are listed for the chip team.
 | item                        | state                                                          |
 +=============================+================================================================+
 | control mutant,             | survives. It is not equal at the block's ports: ``make         |
-| ``capture_enable`` stuck    | mutant-trace`` sees ``bist_dout`` differ after a stop inside a |
-| in ``capture_free``         | delayed capture group, when BIST then selects the capture bank |
-|                             | without a read. The interface leaves that word undefined, so   |
-|                             | the bench has no test for it. Release 1.0's notes said its     |
-|                             | equality at the ports rested on the sample spacing, which the  |
-|                             | trace disproves.                                               |
+| ``capture_enable`` stuck in | mutant-trace`` sees ``bist_dout`` differ after a stop inside a |
+| ``capture_free``            | delayed capture group, when BIST then selects the capture bank |
+|                             | without a read. It changes ``bist_dout`` only outside the      |
+|                             | window after a BIST read, where the Rishi-ACQ interface        |
+|                             | (section 4) leaves it unspecified, so the bench has no test    |
+|                             | for it. Release 1.0's notes said its equality at the ports     |
+|                             | rested on the sample spacing, which the trace disproves.       |
 +-----------------------------+----------------------------------------------------------------+
 | trunk wire rule             | tried (run P28) and not used: the tree stage's balance does not|
 |                             | see it, and the second ECO round's router stopped on two of its|

@@ -11,7 +11,7 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 
 ![Routed block, run P30: macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.1 is tagged `v1.1` on commit `7a880d5`. Its run of record (P30,
+Release 1.1 is commit `7a880d5`. Its run of record (P30,
 `make signoff` from an empty build folder on a clean checkout of that
 commit) ends in SIGNOFF PASS from the `signoff` command, and so does
 `signoff run --release` on the same build. The block's own checks (floorplan
@@ -21,10 +21,12 @@ specification's targets. Setup and hold are met in both modes at all three
 corners, and slew, DRC, LVS, routing and antennas are clean. Sign-off notes
 that the kit's extra DRC rules were not run (the block has over 10,000
 cells) and that metal density was not checked, since density fill is left
-to the chip. The release notes are in `runs/release_1.1.rst`. The RTL is frozen, with the outline
-below. Release 1.0 (`v1.0`, run P26) missed the clock skew target
-(0.498 ns), which a second balance of the clock tree on the last extraction
-closed in 1.1.
+to the chip. The RTL is frozen, with the outline below. Release 1.0
+(commit `2e408ab`, run P26) missed the clock skew target (0.498 ns), which a
+second balance of the clock tree on the last extraction closed in 1.1.
+Releases are named by commit, since a clone carries no tags. Each release's
+commit, run of record, verdict and release notes are listed in the run
+table (Rishi-ACQ run table, section 2).
 
 ## Targets and results
 
@@ -52,7 +54,7 @@ are recorded in `runs/`.
 | scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P30, `make scan-flush-final` |
 | static IR drop | 3% per rail | 0.08% (0.98 mV) at 36.6 mW | P30 |
 | coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P30 |
-| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` in a word that the interface leaves undefined (`make mutant-trace`), so it has no test | `make ci`, P30 |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` outside the window after a BIST read, where the interface leaves it unspecified (`make mutant-trace`), so it has no test | `make ci`, P30 |
 | planted faults | caught | 4 of 4 | P30 |
 | hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P30, `make view-check` |
 | DRC, LVS | clean | clean | P30 |
@@ -90,7 +92,7 @@ of release 1.1, with their sizes and checksums, are listed in
 | `tb/` | top-level testbench, two-lane run, four-state check |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
+| `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, review queries, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
 | `handoff/` | abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
 | `formal/` | equivalence of a control mutant at the engine's ports, the patch of the capture read mutant |
 | `signoff/` | sign-off configuration, locked limits, open items |
@@ -122,12 +124,13 @@ It takes about 15 minutes on 8 threads.
 | `make scan-flush`, `scan-flush-final` | scan shift simulation of every chain (Icarus) on the stitched or final netlist |
 | `make insertion-delay`, `insertion-delay-final` | insertion delay to every flop and SRAM clock pin against the 2.55 ns target, and the clk skew against 0.35 ns |
 | `make loop-paths` | the accumulate loop paths of the routed block by start group, with their setup slack at each corner |
+| `make review-queries` | review findings S4 and S8 on the final database given by `REVIEW_ODB` (default this build's), with its stage databases and parasitics beside it |
 | `make view-check` | each interface's worst slack through the committed Liberty views against the routed block, within 10 ps |
 | `make equiv-mutants` | formal proof that a mutant of the engine is equal at its ports |
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (about 93 minutes on 8 threads, run P30) |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (93 minutes on 8 threads in run P30; the time depends on the machine) |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
