@@ -14,7 +14,9 @@ sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # "released" is the RTL of release 1.1, where 0x11C is not mapped.
 faults=(
   "zero        1 +test=workload|+test=accumulate|+test=saturate|+test=wrap|+test=fast|+test=backpressure|+test=registers +seed=3|+test=resets +seed=1|+test=resets +seed=2|+test=nco_change"
+  "no_clear    1 +test=backpressure|+test=workload"
   "late        1 +test=backpressure"
+  "early       1 +test=backpressure"
   "continuous  1 +test=backpressure"
   "link_load   1 +test=backpressure"
   "abort_load  1 +test=backpressure"
