@@ -240,3 +240,100 @@ one finding is listed in the following table.
 |     |                                    |      | specification now states the nine |                             |
 |     |                                    |      | loads.                            |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
+
+4 Window sum register
+=====================
+
+The change that adds ``WINDOW_SUM`` in release 1.2 was reviewed before its
+RTL patch was written, from the requirements, the specification and the
+change alone (register, RTL cone and ECO method). The review worked the
+cases on paper, cycle by cycle where it mattered. Its findings are listed in
+the following table. C7 changed the RTL cone, and C6, C9, C14 to C16, C18
+and C28 changed the ECO script or the interface.
+
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| id  | failing case                       | sev. | fix                               | covered by                  |
++=====+====================================+======+===================================+=============================+
+| C2  | With one lane the sum stays below  | low  | None: the change asks for 26 bits | mutant run of the ECO       |
+|     | 2^25, so a mutant of bit 25 cannot |      | at every lane count. The two-lane | configuration (no new       |
+|     | be killed by the one-lane bench.   |      | run needs bit 25.                 | survivor), ``eco-lanes2``   |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C4  | An abort that leaves an earlier    | med. | Holds: an abort clears every read | ``backpressure`` (abort in  |
+|     | read tag set adds a stale word to  |      | tag and ``pair_valid``, so no word| the search), ``resets``     |
+|     | the next dwell's sum.              |      | survives into the next scan.      |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C5  | With two lanes and 16 bins the scan| med. | Holds: the clear needs state SCAN,| ``eco-lanes2``              |
+|     | address wraps to 0 while words are |      | which the scan leaves at its last | (``window_sum`` at 16 bins) |
+|     | in flight, clearing the sum.       |      | address.                          |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C6  | An OR term at the read data input  | med. | The term is qualified by the      | equivalence check of the    |
+|     | that is not tied to the take of    |      | access's take, as the read decode | ECO, ``backpressure`` (load |
+|     | the access changes a held response.|      | is.                               | cycle check)                |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C7  | The APB side decodes the core map  | med. | 0x11C joins the APB side's core   | ``resets`` (first cycle     |
+|     | itself and answers 0x11C at once   |      | decode. The ECO takes over the    | after ``rst_n``), fault     |
+|     | with ``apb_pslverr``; the planned  |      | next state of the four transfer   | ``local`` of the ECO bench, |
+|     | cone left that decode out.         |      | registers and the request clock   | equivalence check           |
+|     |                                    |      | gate's enable for it.             |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C8  | ID is unchanged, so firmware       | med. | None: the change keeps every other| none                        |
+|     | cannot tell release 1.2 from 1.1   |      | register as it is. The release    |                             |
+|     | without a read of 0x11C.           |      | notes name the change.            |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C9  | A report that lands between the    | low  | The interface gives the rule:     | ``registers``               |
+|     | five reads of a report and its sum |      | ``STATUS[15:8]`` read before and  |                             |
+|     | pairs two dwells unnoticed.        |      | after the five reads.             |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C13 | The adder inputs load the bank's   | med. | Each input joins the net of its   | loop path report on the ECO |
+|     | read registers, which start the    |      | signal with room that is nearest  | database                    |
+|     | accumulate loop.                   |      | the pair stage.                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C14 | Reset, clock, scan enable and data | med. | Every new pin joins a net under   | sign-off ``electrical`` on  |
+|     | pins on existing nets break the    |      | the kit's limit of eight, and new | the ECO database            |
+|     | kit's fanout limit of eight.       |      | buffers take the rest.            |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C15 | A reset taken from the synchronizer| med. | The new flops take the reset net  | scan flush of the ECO       |
+|     | output resets the new flops in     |      | of ``report_beat0``, after the    | database                    |
+|     | shift and breaks the chains.       |      | test mode multiplexer.            |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C16 | A new clock leaf that skips a level| med. | New leaves stand beside released  | insertion delay and skew    |
+|     | arrives early against 35 ps of     |      | leaves under their parent, or     | check on the ECO database   |
+|     | skew margin.                       |      | under a new branch beside a       |                             |
+|     |                                    |      | released one, so every sink keeps |                             |
+|     |                                    |      | its count of buffers.             |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C18 | 86 flops on the nearest chain make | low  | The new flops are spread over the | floorplan and scan check on |
+|     | it 13% longer than the others.     |      | seven ``clk`` chains, which stay  | the ECO database            |
+|     |                                    |      | within one flop.                  |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C19 | Fill removal and clock buffer      | low  | The frozen check excepts fill     | sign-off ``frozen`` of the  |
+|     | resizing fail a plain comparison   |      | cells, with its reason, and allows| ECO                         |
+|     | of the released placement.         |      | resizing. Its start is release    |                             |
+|     |                                    |      | 1.1's database, rebuilt to P30's  |                             |
+|     |                                    |      | checksums.                        |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C20 | The equivalence check needs scan   | low  | Scan is held off by the           | sign-off ``equiv`` of the   |
+|     | held off and matching register     |      | configuration's inserted scan, the| ECO                         |
+|     | names.                             |      | new flops take the names of the   |                             |
+|     |                                    |      | patched synthesis, and the read   |                             |
+|     |                                    |      | decode's default is 0.            |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C21 | The model has no window sum to     | med. | The model computes it, and every  | every run that reads the    |
+|     | check the register against.        |      | case holds the sum of each dwell. | report registers            |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C28 | The interface does not say that a  | low  | Added to interface section 3.1.   | ``registers``,              |
+|     | write to a read-only register ends |      |                                   | ``backpressure``            |
+|     | without ``apb_pslverr``.           |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| C30 | The OR gate adds one level to every| low  | None needed if the paths close.   | setup report of the ECO run |
+|     | path into the read data register.  |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+
+The other cases held: the sum's width at both lane counts (C1),
+back-to-back dwells (C3), a read in the cycle of the load (C10), adder
+timing at the slow corner (C11, C12), hold on the new short paths (C17),
+APB hypothesis reads and engine writes during the scan (C22), neighbour
+reads (C23), ``NBINS`` changes and the first dwell (C24), an all-zero window
+(C25), dropped and aborted reports (C26), resets in every phase (C27) and
+four-state values after reset (C29). Their tests are the bench runs of the
+ECO configuration and the four-state check.

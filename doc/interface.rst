@@ -93,7 +93,8 @@ access needs. A reference write also waits while the engine writes the
 spectrum bank, whose mask bus it shares. With one lane the longest wait is
 forward stage 10 followed by a multiply pass, about 1,600 ``clk`` cycles
 (11.7 us). An access to an address not in the map completes at once with
-``apb_pslverr``. Writes to read-only registers are ignored. A core access
+``apb_pslverr``. Writes to read-only registers are ignored and complete
+without ``apb_pslverr``. A core access
 while the core is in reset or not yet up completes with ``apb_pslverr``, and
 a write so refused has no effect.
 
@@ -125,6 +126,8 @@ The registers are listed in the following table. Fields not shown read 0.
 | 0x114 | ACTIVE_WINDOW  | RO  | window of the dwell being processed, as WINDOW|
 | 0x118 | BLOCK_CYCLES   | RO  | [16:0] cycles of the longest block since      |
 |       |                |     | ENABLE was set                                |
+| 0x11C | WINDOW_SUM     | RO  | [25:0] sum of the last reported window (0),   |
+|       |                |     | from release 1.2                              |
 | 0x120 | REPORT0_LO     | RO  | last report, first beat, bits 31:0            |
 | 0x124 | REPORT0_HI     | RO  | first beat, bits 63:32                        |
 | 0x128 | REPORT1_LO     | RO  | second beat, bits 31:0                        |
@@ -148,6 +151,23 @@ reset by ``rst_n``. ``IRQ_STATUS.DONE`` is set for every report made,
 ``CORE_DOWN`` when the APB side sees the core go into reset. ``irq`` is high
 while any bit of ``IRQ_STATUS`` is set with its enable. ``REF_DATA_HI`` reads
 0.
+
+``WINDOW_SUM`` holds the unsigned sum of the ``NBINS`` x 64 hypothesis values
+of the last reported dwell, as the peak detector scanned them (specification
+section 2.8). It is loaded at the same ``clk`` edge as the report registers,
+also for a report dropped from the link, and is reset to 0 by ``rst_n`` only.
+It therefore reads 0 before the first report, holds the previous dwell's sum
+while a dwell is processed, and keeps its value when ``CTRL.ENABLE`` is
+cleared before a dwell's report. A read taken in the cycle in which the
+report registers are loaded returns the previous sum, as a read of a report
+register does. Its largest value, 16 x 64 x 65,535 = 67,107,840, fits in 26
+bits, so the sum never saturates or wraps. With one lane bit 25 is always 0.
+Before release 1.2, 0x11C was not mapped and an access to it completed with
+``apb_pslverr``.
+
+A dwell's report and sum are read in five accesses. Firmware that reads
+``STATUS`` before and after them, and finds the same count of dwells reported
+in bits 15:8 both times, has read all five from one dwell.
 
 3.3 Report format
 -----------------
@@ -240,6 +260,9 @@ is given in the following table.
 |                                     | is performed or not                      |
 | both resets                         | everything cleared; the up flags return  |
 |                                     | after both releases                      |
+| core read of ``WINDOW_SUM`` or a    | the read returns the value before the    |
+| report register taken in the cycle  | load; a load while the response is held  |
+| in which a report is loaded         | does not change the held response        |
 | ``rst_n`` between two report beats  | the second beat is never sent; the next  |
 |                                     | report starts with beat 0                |
 | ``bist_en`` rising or falling next  | a functional access in a cycle where the |

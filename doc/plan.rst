@@ -175,6 +175,18 @@ is then rewritten so that the peak lies in the middle of the next window:
 
 The report format is in the interface document (section 3.3).
 
+From release 1.2 the scan also sums the window. Every word that the scan
+reads adds its four values, each pair in the cycle in which the pair is
+compared and the pair sums in the next, into a 26-bit accumulator that is
+cleared in the scan's first cycle:
+
+    WINDOW_SUM = sum of H[b][t] over b < NBINS and t < 64
+
+The neighbour reads are not added. The report registers and ``WINDOW_SUM``
+are loaded together (interface section 3.2). The largest sum, 16 x 64 x
+65,535 = 67,107,840, is below 2^26, and below 2^25 with one lane, so the
+sum never wraps.
+
 3 Memories
 ==========
 

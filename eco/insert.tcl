@@ -717,6 +717,62 @@ if {[tcl::mathfunc::max {*}$clk_after] - [tcl::mathfunc::min {*}$clk_after] > 1}
 # ----------------------------------------------------------------------------
 # Route of the changed nets
 # ----------------------------------------------------------------------------
+# Released wires on Metal1 to Metal2 over a new cell block its pins. Routed
+# around them, the router started from 17,883 violations and was stopped in
+# its second pass, so those nets are routed again as well.
+set bin [expr {20 * $dbu}]
+array unset cell_bins
+foreach inst $new_cells {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            lappend cell_bins($x,$y) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+proc over_new_cell {box} {
+    set bin $::bin
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            if {![info exists ::cell_bins($x,$y)]} continue
+            foreach cell $::cell_bins($x,$y) {
+                lassign $cell x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+set low_layers {Metal1 Via1 Metal2}
+set path_itr   [odb::new_dbWirePathItr]
+set wire_path  [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set blocking 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $touched [$net getName]]} continue
+    set hit 0
+    $path_itr begin $wire
+    while {!$hit && [$path_itr getNextPath $wire_path]} {
+        while {!$hit && [$path_itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                if {[[$via getBottomLayer] getName] in $low_layers && [over_new_cell [$shape getBox]]} { set hit 1 }
+            } elseif {[[$shape getTechLayer] getName] in $low_layers && [over_new_cell [$shape getBox]]} {
+                set hit 1
+            }
+        }
+    }
+    if {$hit} {
+        dict set touched [$net getName] 1
+        incr blocking
+    }
+}
+puts "released nets with wires over new cells: $blocking"
+write_db $flow_dir/5_3_eco2_placed.odb
+
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -729,27 +785,33 @@ file delete -force [dict get $router_options -output_drc]
 detailed_route {*}$router_options
 set violations [clear_markers [dict get $router_options -output_drc] $router_options]
 
-save_stage 5_3_eco2
-
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-set logic_cells [expr {[llength $eco_cells] - [llength $new_flops]}]
-set summary [open $flow_dir/reports/eco_insert.rpt w]
-puts $summary [format "%-28s %10d" "fill cells removed" $fill_removed]
-puts $summary [format "%-28s %10d" "new flops" [llength $new_flops]]
-puts $summary [format "%-28s %10d" "new logic cells" $logic_cells]
-dict for {master count} $added_buffers {
-    puts $summary [format "%-28s %10d" "buffers added ($master)" $count]
+if {[catch {
+    set logic_cells [expr {[llength $eco_cells] - [llength $new_flops]}]
+    set summary [open $flow_dir/reports/eco_insert.rpt w]
+    puts $summary [format "%-28s %10d" "fill cells removed" $fill_removed]
+    puts $summary [format "%-28s %10d" "new flops" [llength $new_flops]]
+    puts $summary [format "%-28s %10d" "new logic cells" $logic_cells]
+    dict for {master count} $added_buffers {
+        puts $summary [format "%-28s %10d" "buffers added ($master)" $count]
+    }
+    puts $summary [format "%-28s %10d" "cells added" [llength $new_cells]]
+    puts $summary [format "%-28s %10d" "nets over new cells" $blocking]
+    puts $summary [format "%-28s %10d" "nets routed again" [dict size $touched]]
+    puts $summary [format "%-28s %10d" "router violations" $violations]
+    puts $summary [format "%-28s %s" "chains before" $lengths_before]
+    puts $summary [format "%-28s %s" "chains after" $lengths_after]
+    puts $summary [format "%-28s %s" "splices" $spliced]
+    close $summary
+} message]} {
+    puts $::errorInfo
+    error "report: $message"
 }
-puts $summary [format "%-28s %10d" "cells added" [llength $new_cells]]
-puts $summary [format "%-28s %10d" "nets routed again" [dict size $touched]]
-puts $summary [format "%-28s %10d" "router violations" $violations]
-puts $summary [format "%-28s %s" "chains before" $lengths_before]
-puts $summary [format "%-28s %s" "chains after" $lengths_after]
-puts $summary [format "%-28s %s" "splices" $spliced]
-close $summary
 puts [exec cat $flow_dir/reports/eco_insert.rpt]
 if {$violations} {
     error "$violations router markers remain, see [dict get $router_options -output_drc]"
 }
+
+save_stage 5_3_eco2

@@ -168,7 +168,7 @@ reason = "the sample word carries I in bits 11:0 and Q in bits 27:16; bits 15:12
 # From the ECO's plan in the specification, section 9
 [[goal]]
 figure = "cells_added"
-max    = CELLS_ADDED
+max    = 2000
 
 [[goal]]
 figure = "cells_removed"
@@ -180,19 +180,30 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = CELLS_RESIZED
+max    = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max    = NETS_REROUTED
+max    = 3000
 
 # ----------------------------------------------------------------------------
 # Faults of the ECO
 # ----------------------------------------------------------------------------
+# Planted in the patched copy that the ECO's bench reads
 [[fault]]
 name  = "window_sum_not_loaded"
-build = "sed -i 's/window_sum             <= window_accumulator;/window_sum             <= window_sum;/' build/eco/src/rtl/rishi_peak.sv"
-fails = "bench"
+build = "patch -p1 -d build/eco/src < eco/faults/zero.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "window_sum_late"
+build = "patch -p1 -d build/eco/src < eco/faults/late.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name  = "window_sum_decoded_locally"
+build = "patch -p1 -d build/eco/src < eco/faults/local.patch"
+fails = "bench:run/test=resets +seed=1"
 
 [[fault]]
 name    = "loop_group_dropped"
