@@ -165,7 +165,7 @@ dict for {bit pins} $bit_pins {
     if {[dict exists $port_bits $bit]} continue
     set label n$bit
     if {[dict exists $bit_name $bit]} { set label [string map {[ _ ] ""} [dict get $bit_name $bit]] }
-    set net [odb::dbNet_create $block window_sum_eco.$label]
+    set net [odb::dbNet_create $block window_sum_eco.${label}_net]
     dict set bit_net $bit $net
     foreach pin $pins { connect $pin $net }
 }
@@ -415,7 +415,7 @@ proc attach_signal {pin nets} {
         }
     }
     set buffer [new_buffer sg13g2_buf_2 window_sum_eco.split$::split_number [center [$nearest getInst]]]
-    set output [odb::dbNet_create $::block window_sum_eco.split$::split_number]
+    set output [odb::dbNet_create $::block window_sum_eco.split${::split_number}_net]
     incr ::split_number
     connect $nearest $output
     connect [$buffer findITerm A] $net
@@ -430,7 +430,7 @@ dict for {bit net} $inputs {
 dict for {bit pin} $outputs {
     set pins [dict get $bit_pins $bit]
     if {[llength $pins] != 1} { error "output bit $bit of the new logic has [llength $pins] pins" }
-    set net [odb::dbNet_create $block window_sum_eco.[lindex [dict get $port_bits $bit] 0]_[lindex [dict get $port_bits $bit] 1]]
+    set net [odb::dbNet_create $block window_sum_eco.[lindex [dict get $port_bits $bit] 0]_[lindex [dict get $port_bits $bit] 1]_net]
     connect [lindex $pins 0] $net
     connect $pin $net
 }
@@ -494,7 +494,7 @@ proc new_clock_branch {leaves location} {
         error "no clock branch with room above it near $location"
     }
     set branch [new_buffer [[$nearest getMaster] getName] window_sum_eco.clock_branch$::branch_number $location]
-    set output [odb::dbNet_create $::block window_sum_eco.clock_branch$::branch_number]
+    set output [odb::dbNet_create $::block window_sum_eco.clock_branch${::branch_number}_net]
     incr ::branch_number
     connect [$branch findITerm A] [[$nearest findITerm A] getNet]
     connect [$branch findITerm X] $output
@@ -554,7 +554,7 @@ proc attach_tree {pins root reach kind} {
             if {$parent eq "NULL"} { error "no $kind net with room near $location" }
         }
         set buffer [new_buffer [[$sibling getMaster] getName] window_sum_eco.${kind}_leaf$::leaf_number $location]
-        set output [odb::dbNet_create $::block window_sum_eco.${kind}_leaf$::leaf_number]
+        set output [odb::dbNet_create $::block window_sum_eco.${kind}_leaf${::leaf_number}_net]
         incr ::leaf_number
         connect [$buffer findITerm A] $parent
         connect [$buffer findITerm X] $output
