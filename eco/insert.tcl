@@ -302,13 +302,16 @@ foreach inst $new_cells {
     }
     lappend neighbours [list $fixed $moving]
 }
-# Pins on ports of the new logic
+# Pins on ports of the new logic. The gate that now drives a released
+# register's D pin is drawn to that register four times as strongly, so
+# that it lands beside it as the last gate of the released path.
 dict for {bit pins} $bit_pins {
     if {![dict exists $anchors $bit]} continue
+    set weight [expr {[dict exists $outputs $bit] ? 4 : 1}]
     foreach pin $pins {
         set index [dict get $index_of [$pin getInst]]
         set entry [lindex $neighbours $index]
-        lset neighbours $index 0 [concat [lindex $entry 0] [list [dict get $anchors $bit]]]
+        lset neighbours $index 0 [concat [lindex $entry 0] [lrepeat $weight [dict get $anchors $bit]]]
     }
 }
 
@@ -391,41 +394,39 @@ proc new_buffer {master_name name location} {
 set split_number 0
 proc attach_signal {pin nets} {
     set location [center [$pin getInst]]
+
+    # The net whose nearest load is nearest to the pin carries the signal
+    # where the pin is
     set best NULL
+    set best_load NULL
     set best_distance 0
     foreach net $nets {
-        if {[load_count $net] >= $::max_fanout} continue
-        set source [driver $net]
-        set here [expr {$source eq "NULL" ? $location : [center $source]}]
-        if {$best eq "NULL" || [distance $here $location] < $best_distance} {
-            set best $net
-            set best_distance [distance $here $location]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [$load getInst] eq [$pin getInst]} continue
+            set gap [distance [center [$load getInst]] $location]
+            if {$best eq "NULL" || $gap < $best_distance} {
+                set best $net
+                set best_load $load
+                set best_distance $gap
+            }
         }
     }
-    if {$best ne "NULL"} {
+    if {$best eq "NULL"} { error "signal of [$pin getName] has no load to join" }
+    if {[load_count $best] < $::max_fanout} {
         connect $pin $best
         return
     }
-    set net [lindex $nets 0]
-    set nearest NULL
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        if {$nearest eq "NULL" || [distance [center [$load getInst]] $location] < [distance [center [$nearest getInst]] $location]} {
-            set nearest $load
-        }
-    }
-    set buffer [new_buffer sg13g2_buf_2 window_sum_eco.split$::split_number [center [$nearest getInst]]]
+    set buffer [new_buffer sg13g2_buf_2 window_sum_eco.split$::split_number [center [$best_load getInst]]]
     set output [odb::dbNet_create $::block window_sum_eco.split${::split_number}_net]
     incr ::split_number
-    connect $nearest $output
-    connect [$buffer findITerm A] $net
+    connect $best_load $output
+    connect [$buffer findITerm A] $best
     connect [$buffer findITerm X] $output
     connect $pin $output
 }
 
 dict for {bit net} $inputs {
-    set nets [signal_nets [signal_root $net]]
-    foreach pin [dict get $bit_pins $bit] { attach_signal $pin $nets }
+    foreach pin [dict get $bit_pins $bit] { attach_signal $pin [signal_nets [signal_root $net]] }
 }
 dict for {bit pin} $outputs {
     set pins [dict get $bit_pins $bit]
@@ -501,6 +502,23 @@ proc new_clock_branch {leaves location} {
     return [list $model $output]
 }
 
+# A new clock leaf takes the size that the released leaves of its tree
+# use most for the same number of sinks, so that its sinks see the same
+# slew and arrival as theirs
+proc leaf_master {leaves sinks} {
+    set votes [dict create]
+    foreach net $leaves {
+        set leaf [driver $net]
+        if {[string match window_sum_eco.* [$leaf getName]]} continue
+        set gap [expr {abs([load_count $net] - $sinks)}]
+        dict lappend votes $gap [[$leaf getMaster] getName]
+    }
+    set closest [lindex [lsort -integer [dict keys $votes]] 0]
+    set counts [dict create]
+    foreach master [dict get $votes $closest] { dict incr counts $master }
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
 set leaf_number 0
 proc attach_tree {pins root reach kind} {
     set nets [signal_nets $root]
@@ -553,7 +571,9 @@ proc attach_tree {pins root reach kind} {
             }
             if {$parent eq "NULL"} { error "no $kind net with room near $location" }
         }
-        set buffer [new_buffer [[$sibling getMaster] getName] window_sum_eco.${kind}_leaf$::leaf_number $location]
+        set master [[$sibling getMaster] getName]
+        if {$kind eq "clock"} { set master [leaf_master $leaves [llength $group]] }
+        set buffer [new_buffer $master window_sum_eco.${kind}_leaf$::leaf_number $location]
         set output [odb::dbNet_create $::block window_sum_eco.${kind}_leaf${::leaf_number}_net]
         incr ::leaf_number
         connect [$buffer findITerm A] $parent
@@ -572,22 +592,58 @@ dict for {bit root} $tree_ports {
 attach_tree [lmap flop $new_flops {$flop findITerm SCE}] $scan_enable_root [expr {150 * $dbu}] scan_enable
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Legalization and repair of the new logic
 # ----------------------------------------------------------------------------
-# Only the new cells move. Cells over the macro column go to its east side
-# first, as in the hold stage.
+# Only the new cells move. Legalized straight from the mean positions, the
+# 565 cells spread over some 200 um, and the accumulator's adder read
+# -5.3 ns at the slow corner on 0.5 ns slews. The detailed placer's
+# improvement pass therefore shortens their wires, and repair then sizes the
+# new logic alone, with every released cell and net kept as it is, before
+# the new cells are legalized again. Repair does not buffer: its buffers,
+# legalized apart, made chains of up to 40 cells (-5.6 ns).
+set new_set [dict create]
+foreach inst $new_cells { dict set new_set $inst 1 }
 lift_regions
 clear_column
-set locked {}
+set fixed {}
 foreach inst [$block getInsts] {
-    if {$inst in $new_cells} continue
+    if {[dict exists $new_set $inst]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend fixed $inst
     }
 }
+detailed_placement
+improve_placement
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+foreach inst $fixed { $inst setDoNotTouch 1 }
+set released_nets {}
+foreach net [$block getNets] {
+    if {![string match window_sum_eco.* [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend released_nets $net
+    }
+}
+estimate_parasitics -placement
+set setup_placed [sta::worst_slack -max -corner slow]
+repair_design
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_buffering
+set setup_repaired [sta::worst_slack -max -corner slow]
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} > $flow_dir/reports/eco_insert_timing.rpt
+foreach inst $fixed { $inst setDoNotTouch 0 }
+foreach net $released_nets { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+    if {![dict exists $new_set $inst] && [$inst getPlacementStatus] in {PLACED UNPLACED NONE}} {
+        lappend new_cells $inst
+        dict set new_set $inst 1
+        dict incr added_buffers [[$inst getMaster] getName]
+    }
+}
+
 restore_regions
-foreach inst $locked {
+foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -801,6 +857,8 @@ if {[catch {
     puts $summary [format "%-28s %10d" "nets over new cells" $blocking]
     puts $summary [format "%-28s %10d" "nets routed again" [dict size $touched]]
     puts $summary [format "%-28s %10d" "router violations" $violations]
+    puts $summary [format "%-28s %10.3f ns" "new logic setup, placed" $setup_placed]
+    puts $summary [format "%-28s %10.3f ns" "new logic setup, repaired" $setup_repaired]
     puts $summary [format "%-28s %s" "chains before" $lengths_before]
     puts $summary [format "%-28s %s" "chains after" $lengths_after]
     puts $summary [format "%-28s %s" "splices" $spliced]

@@ -7,7 +7,7 @@ set output  $::env(ECO_NETLIST)
 
 yosys read_slang eco/rishi_window_sum_eco.sv
 yosys hierarchy -check -top rishi_window_sum_eco
-yosys synth -top rishi_window_sum_eco -flatten
+yosys synth -top rishi_window_sum_eco -flatten -arith_tree -extra-map +/choices/kogge-stone.v
 
 # Flops as in the released netlist, where scan insertion swaps each for
 # sg13g2_sdfrbpq_1
