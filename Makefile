@@ -28,7 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
-        eco-sources eco-synth eco-flow eco-bench eco-check-floorplan eco-lanes2 eco-xcheck ci-eco-signoff \
+        eco-sources eco-synth eco-flow eco-bench eco-check-floorplan eco-lanes2 eco-xcheck ci-eco-signoff signoff-released signoff-eco \
         insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
@@ -279,9 +279,14 @@ OWN_CHECKS     := check-floorplan scan-flush-final insertion-delay-final loop-pa
 ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-lanes2
 ECO_DIR_CHECKS := scan-flush-final insertion-delay-final loop-paths view-check
 
-signoff: finish views eco-flow
+# With -j2 the released design's sign-off runs beside the ECO's stages.
+signoff: signoff-released signoff-eco
+
+signoff-released: finish views
+	signoff run $(CONFIG) --record 2>&1 | tee $(LOGS)/signoff.log
+
+signoff-eco: eco-flow
 	@failed=0; \
-	signoff run $(CONFIG) --record 2>&1 | tee $(LOGS)/signoff.log || { echo "failed: signoff"; failed=1; }; \
 	signoff run $(ECO_CONFIG) --record 2>&1 | tee $(ECO_DIR)/logs/signoff.log || { echo "failed: signoff of the ECO"; failed=1; }; \
 	for check in $(ECO_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; failed=1; }; \

@@ -175,10 +175,11 @@ is then rewritten so that the peak lies in the middle of the next window:
 
 The report format is in the interface document (section 3.3).
 
-From release 1.2 the scan also sums the window. Every word that the scan
-reads adds its four values, each pair in the cycle in which the pair is
-compared and the pair sums in the next, into a 26-bit accumulator that is
-cleared in the scan's first cycle:
+From release 1.2 the scan also sums the window. The four values of every
+word that the scan reads are reduced to a sum word and a carry word in the
+cycle in which the pairs are compared, added in the next cycle, and added
+into a 26-bit accumulator in the cycle in which the word's maximum meets the
+peak. The accumulator is cleared in the scan's first cycle:
 
     WINDOW_SUM = sum of H[b][t] over b < NBINS and t < 64
 
@@ -818,3 +819,54 @@ following table.
 Each channel height is the core height less eight macro heights and three
 gaps, shared by four channels: (1,402.38 - 8 x 118.78 - 3 x 2) / 4 = 111.53
 um.
+
+10 Window sum ECO
+=================
+
+Release 1.2 adds ``WINDOW_SUM`` (section 2.8) as an ECO on release 1.1's
+final database. The released RTL, flow scripts and constraints stay as they
+are, so that ``make`` still rebuilds release 1.1 to its checksums.
+
+10.1 Method
+-----------
+
+The RTL change is a patch (``eco/rtl.patch``) that ``make eco-sources``
+applies to a copy of the sources in the build folder, with the bench's
+patch. The patched RTL is synthesized in full only as the reference of the
+equivalence check. The physical change is the insertion stage
+(``eco/insert.tcl``), followed by the released antenna, hold, finish and view
+stages as they are. The insertion stage does the following:
+
+1. It removes the fill cells, whose sites the new cells, diodes and hold
+   buffers need. The finish stage fills the rows again.
+2. It creates the new logic, synthesized on its own against the kit
+   (``eco/rishi_window_sum_eco.sv``), with the released registers that the
+   logic reads as inputs. The new flops are ``sg13g2_sdfrbpq_1`` and take
+   the names that the full synthesis gives them.
+3. It finds each released signal by its register's name and binds it to the
+   new logic. The read data, error and four APB transfer registers keep their
+   released next state, which now passes through the new logic, and so does
+   the enable of the APB request clock gate.
+4. It joins each new pin to the net of its signal whose nearest load is
+   nearest, under the kit's fanout limit of eight, and splits that net with
+   a buffer where it is full.
+5. It places the new flops as an array, a row for each bit and a column for
+   each register, in the nearest 120 um square with at least 60% of its
+   sites free, since around the peak detector some 65% of the sites are
+   used in gaps of a few sites. The logic settles at the mean of the pins it
+   connects to. Each new cell then takes the free sites nearest to its place
+   (flops first, then the gates that drive a released register beside that
+   register, then the gates that drive a new flop), and no released cell
+   moves.
+6. It joins the flops to their clock trees. New clock leaves stand beside a
+   released leaf under its parent, or under a new branch beside a released
+   one, so that every sink keeps its count of buffers from the gate, and
+   take the size that released leaves with as many sinks use. Reset and
+   scan enable take new buffers where their trees are full.
+7. Repair sizes and buffers the new logic alone on placement estimates, with
+   every released cell and net kept, and its cells take the nearest free
+   sites again.
+8. It splices the new flops into the seven ``clk`` chains at the link nearest
+   to them, in the numbers that keep the chains within one flop.
+9. It routes the changed nets, and the released nets whose Metal1 or Metal2
+   wires cross a new cell, since those wires block the new pins.

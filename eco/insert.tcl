@@ -190,33 +190,42 @@ proc d_pin {register_name} { return [[register $register_name] findITerm D] }
 
 set inputs  [dict create]
 set outputs [dict create]
-proc bind_input {port index net} { dict set ::inputs [port_bit $port $index] $net }
+set input_home [dict create]
+proc bind_input {port index net {home ""}} {
+    dict set ::inputs [port_bit $port $index] $net
+    if {$home ne ""} { dict set ::input_home [port_bit $port $index] [register $home] }
+}
 proc bind_output {port index pin} { dict set ::outputs [port_bit $port $index] $pin }
 
+# Each input is placed by its released load nearest to the register that
+# it joins: the pair stage, the held response or the APB transfer control
+set peak_home "u_peak.pair_value\[0\]\[0\]"
+set core_home u_core_regs.access_error
+set apb_home  u_apb.apb_pready
 for {set bit 0} {$bit < 64} {incr bit} {
-    bind_input hypothesis_read_data $bit [register_q "u_bank_hypothesis.read_data\[$bit\]"]
+    bind_input hypothesis_read_data $bit [register_q "u_bank_hypothesis.read_data\[$bit\]"] $peak_home
 }
-bind_input pair_valid 0 [register_q u_peak.pair_valid]
-for {set bit 0} {$bit < 3} {incr bit} { bind_input state $bit [register_q "u_peak.state\[$bit\]"] }
-for {set bit 0} {$bit < 8} {incr bit} { bind_input scan_address $bit [register_q "u_peak.scan_address\[$bit\]"] }
-bind_input core_up            0 [register_q u_core_regs.core_up]
-bind_input apb_up_synced      0 [register_q u_core_regs.u_apb_up_sync/q]
-bind_input request_synced     0 [register_q u_core_regs.u_request_sync/q]
-bind_input access_acknowledge 0 [register_q u_core_regs.access_acknowledge]
-bind_input reference_request  0 [register_q u_core_regs.reference_request]
-bind_input hypothesis_request 0 [register_q u_core_regs.hypothesis_request]
-for {set bit 0} {$bit < 2} {incr bit} { bind_input hypothesis_wait $bit [register_q "u_core_regs.hypothesis_wait\[$bit\]"] }
+bind_input word_valid 0 [register_q u_peak.word_valid] $peak_home
+for {set bit 0} {$bit < 3} {incr bit} { bind_input state $bit [register_q "u_peak.state\[$bit\]"] $peak_home }
+for {set bit 0} {$bit < 8} {incr bit} { bind_input scan_address $bit [register_q "u_peak.scan_address\[$bit\]"] $peak_home }
+bind_input core_up            0 [register_q u_core_regs.core_up] $core_home
+bind_input apb_up_synced      0 [register_q u_core_regs.u_apb_up_sync/q] $core_home
+bind_input request_synced     0 [register_q u_core_regs.u_request_sync/q] $core_home
+bind_input access_acknowledge 0 [register_q u_core_regs.access_acknowledge] $core_home
+bind_input reference_request  0 [register_q u_core_regs.reference_request] $core_home
+bind_input hypothesis_request 0 [register_q u_core_regs.hypothesis_request] $core_home
+for {set bit 0} {$bit < 2} {incr bit} { bind_input hypothesis_wait $bit [register_q "u_core_regs.hypothesis_wait\[$bit\]"] $core_home }
 for {set bit 0} {$bit < 12} {incr bit} {
-    bind_input access_address $bit [register_q "u_apb.access_address\[$bit\]"]
-    bind_input apb_paddr      $bit [signal_port "apb_paddr\[$bit\]"]
+    bind_input access_address $bit [register_q "u_apb.access_address\[$bit\]"] $core_home
+    bind_input apb_paddr      $bit [signal_port "apb_paddr\[$bit\]"] $apb_home
 }
-bind_input apb_psel           0 [signal_port apb_psel]
-bind_input apb_pready         0 [register_q u_apb.apb_pready]
-bind_input settled            0 [register_q "u_apb.settle\[1\]"]
-bind_input pending            0 [register_q u_apb.pending]
-bind_input core_up_synced     0 [register_q u_apb.u_core_up_sync/q]
-bind_input apb_up             0 [register_q u_apb.apb_up]
-bind_input acknowledge_synced 0 [register_q u_apb.u_acknowledge_sync/q]
+bind_input apb_psel           0 [signal_port apb_psel] $apb_home
+bind_input apb_pready         0 [register_q u_apb.apb_pready] $apb_home
+bind_input settled            0 [register_q "u_apb.settle\[1\]"] $apb_home
+bind_input pending            0 [register_q u_apb.pending] $apb_home
+bind_input core_up_synced     0 [register_q u_apb.u_core_up_sync/q] $apb_home
+bind_input apb_up             0 [register_q u_apb.apb_up] $apb_home
+bind_input acknowledge_synced 0 [register_q u_apb.u_acknowledge_sync/q] $apb_home
 
 # Next-state pins that the new logic takes over
 proc take_over {next_port patched_port index pin} {
@@ -280,8 +289,27 @@ proc load_center {net} {
     if {!$count} { error "signal [$net getName] has no load" }
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
+proc load_near {net home} {
+    set target [center $home]
+    set best ""
+    foreach signal_net [signal_nets [signal_root $net]] {
+        foreach pin [$signal_net getITerms] {
+            if {![$pin isInputSignal] || [is_buffer [$pin getInst]] || [$pin getInst] in $::new_cells} continue
+            set here [center [$pin getInst]]
+            if {$best eq "" || [distance $here $target] < [distance $best $target]} { set best $here }
+        }
+    }
+    if {$best eq ""} { error "signal [$net getName] has no load" }
+    return $best
+}
 set anchors [dict create]
-dict for {bit net} $inputs { dict set anchors $bit [load_center $net] }
+dict for {bit net} $inputs {
+    if {[dict exists $input_home $bit]} {
+        dict set anchors $bit [load_near $net [dict get $input_home $bit]]
+    } else {
+        dict set anchors $bit [load_center $net]
+    }
+}
 dict for {bit pin} $outputs { dict set anchors $bit [center [$pin getInst]] }
 
 set net_bit [dict create]
@@ -315,36 +343,6 @@ dict for {bit pins} $bit_pins {
     }
 }
 
-# A flop is also drawn to the leaf buffers of its clock, three times as
-# strongly as to a data pin, so that it lands where its clock tree has
-# leaves
-proc leaf_center {root} {
-    set x 0
-    set y 0
-    set count 0
-    foreach net [signal_nets $root] {
-        set sinks_only 1
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [is_buffer [$load getInst]]} { set sinks_only 0 }
-        }
-        if {!$sinks_only} continue
-        lassign [center [driver $net]] px py
-        incr x $px
-        incr y $py
-        incr count
-    }
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-foreach clock_port {search_clk report_clk} {
-    set bit [port_bit $clock_port 0]
-    set point [leaf_center [dict get $tree_ports $bit]]
-    foreach pin [dict get $bit_pins $bit] {
-        set index [dict get $index_of [$pin getInst]]
-        set entry [lindex $neighbours $index]
-        lset neighbours $index 0 [concat [lindex $entry 0] [list $point $point $point]]
-    }
-}
-
 set sum_x 0
 set sum_y 0
 dict for {bit point} $anchors {
@@ -352,23 +350,159 @@ dict for {bit point} $anchors {
     incr sum_y [lindex $point 1]
 }
 set start [list [expr {$sum_x / [dict size $anchors]}] [expr {$sum_y / [dict size $anchors]}]]
-set positions [lrepeat [llength $new_cells] $start]
-for {set round 0} {$round < 60} {incr round} {
-    set next {}
-    foreach entry $neighbours position $positions {
-        lassign $entry fixed moving
-        set points [concat $fixed [lmap index $moving {lindex $positions $index}]]
-        if {![llength $points]} { lappend next $position; continue }
-        set x 0
-        set y 0
-        foreach point $points {
-            incr x [lindex $point 0]
-            incr y [lindex $point 1]
+proc settle {positions pinned rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set next {}
+        foreach entry $::neighbours position $positions index [lsearch -all $positions *] {
+            if {[dict exists $pinned $index]} {
+                lappend next [dict get $pinned $index]
+                continue
+            }
+            lassign $entry fixed moving
+            set points [concat $fixed [lmap other $moving {lindex $positions $other}]]
+            if {![llength $points]} { lappend next $position; continue }
+            set x 0
+            set y 0
+            foreach point $points {
+                incr x [lindex $point 0]
+                incr y [lindex $point 1]
+            }
+            lappend next [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
         }
-        lappend next [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        set positions $next
     }
-    set positions $next
+    return $positions
 }
+set positions [settle [lrepeat [llength $new_cells] $start] {} 60]
+
+# The mean positions pull the whole peak detector datapath to one point,
+# and legalized from there its cells scattered over 300 um (accumulator
+# -3.0 ns on estimates). Its registers are therefore set out bit by bit,
+# one row a bit and one column a register, around the flops' mean, and the
+# logic settles again between them.
+set flop_x 0
+set flop_y 0
+foreach flop $new_flops {
+    lassign [lindex $positions [dict get $index_of $flop]] x y
+    incr flop_x $x
+    incr flop_y $y
+}
+set flop_x [expr {$flop_x / [llength $new_flops]}]
+set flop_y [expr {$flop_y / [llength $new_flops]}]
+
+# Free sites of the released rows
+set occupancy_skip [dict create]
+foreach inst $new_cells { dict set occupancy_skip $inst 1 }
+set rows [$block getRows]
+set row_of_y [dict create]
+foreach row $rows {
+    lassign [$row getOrigin] row_x row_y
+    dict set row_of_y $row_y $row
+}
+set row_ys [lsort -integer [dict keys $row_of_y]]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+proc occupy {box} {
+    foreach row_y $::row_ys {
+        if {$row_y + $::row_height <= [lindex $box 1] || $row_y >= [lindex $box 3]} continue
+        lappend ::occupied($row_y) [list [lindex $box 0] [lindex $box 2]]
+    }
+}
+proc build_occupancy {skip} {
+    array unset ::occupied
+    foreach row_y $::row_ys { set ::occupied($row_y) {} }
+    foreach inst [$::block getInsts] {
+        if {[dict exists $skip $inst] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        occupy [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        occupy [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach region $::channels {
+        occupy $region
+    }
+    foreach row_y $::row_ys {
+        set ::occupied($row_y) [lsort -integer -index 0 $::occupied($row_y)]
+    }
+}
+# The bank channels carry the banks' pins, and with the array in one of
+# them the global router's maze stage ran for over 20 minutes, so no new
+# cell goes into a channel.
+set channels {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+build_occupancy $occupancy_skip
+
+# Around the peak detector some 65% of the sites are used, in gaps of a few
+# sites, and the adders' cells landed up to 400 um apart (word sum -8.6 ns
+# on estimates). The array therefore goes to the nearest 120 um square
+# with at least half of its sites free.
+proc used_fraction {x0 y0 size} {
+    set used 0
+    set total 0
+    foreach row_y $::row_ys {
+        if {$row_y < $y0 || $row_y >= $y0 + $size} continue
+        incr total $size
+        foreach interval $::occupied($row_y) {
+            lassign $interval a b
+            set overlap [expr {min($b, $x0 + $size) - max($a, $x0)}]
+            if {$overlap > 0} { incr used $overlap }
+        }
+    }
+    return [expr {$total ? double($used) / $total : 1.0}]
+}
+set window [expr {120 * $dbu}]
+set best_window ""
+set die [$block getCoreArea]
+# The square is kept within reach of the leaves of the peak detector's
+# clock. With the array 364 um north of them, the new branch put the new
+# flops' clock 0.5 ns late (skew 0.827 ns).
+set leaf_box {}
+foreach net [signal_nets [dict get $tree_ports [port_bit search_clk 0]]] {
+    set source [driver $net]
+    if {$source eq "NULL" || ![is_buffer $source]} continue
+    lassign [center $source] x y
+    if {![llength $leaf_box]} { set leaf_box [list $x $y $x $y] }
+    set leaf_box [list [expr {min($x, [lindex $leaf_box 0])}] [expr {min($y, [lindex $leaf_box 1])}] \
+                       [expr {max($x, [lindex $leaf_box 2])}] [expr {max($y, [lindex $leaf_box 3])}]]
+}
+set candidates {}
+for {set x [$die xMin]} {$x + $window <= [$die xMax]} {incr x [expr {20 * $dbu}]} {
+    for {set y [$die yMin]} {$y + $window <= [$die yMax]} {incr y [expr {20 * $dbu}]} {
+        lappend candidates [list [distance [list [expr {$x + $window / 2}] [expr {$y + $window / 2}]] [list $flop_x $flop_y]] $x $y]
+    }
+}
+foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate gap x y
+    lassign $leaf_box lx0 ly0 lx1 ly1
+    set cx [expr {$x + $window / 2}]
+    set cy [expr {$y + $window / 2}]
+    if {$cx < $lx0 - $window || $cx > $lx1 + $window || $cy < $ly0 - $window || $cy > $ly1 + $window} continue
+    if {[used_fraction $x $y $window] <= 0.5} {
+        set best_window [list $gap [expr {$x + $window / 2}] [expr {$y + $window / 2}]]
+        break
+    }
+}
+if {$best_window eq ""} { error "no 120 um square with half of its sites free near the peak detector's clock leaves" }
+puts "flop array at [lrange $best_window 1 2], [expr {[lindex $best_window 0] / $dbu}] um from the flops' mean"
+lassign $best_window -> flop_x flop_y
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set columns {field_sum 0 field_carry 1 word_sum 2 window_accumulator 3 window_sum 4}
+set pinned [dict create]
+foreach flop $new_flops {
+    set name [string map {\\ ""} [$flop getName]]
+    regexp {^u_peak\.([a-z_]+)((?:\[\d+\])+)} $name -> flop_register indices
+    set bit [lindex [regexp -all -inline {\d+} $indices] end]
+    set x [expr {$flop_x + round(([dict get $columns $flop_register] - 2) * 20 * $dbu)}]
+    set y [expr {$flop_y + round(($bit - 13) * $row_height)}]
+    dict set pinned [dict get $index_of $flop] [list $x $y]
+}
+set positions [settle $positions $pinned 60]
 foreach inst $new_cells position $positions {
     $inst setLocation {*}$position
     $inst setPlacementStatus PLACED
@@ -524,6 +658,7 @@ proc attach_tree {pins root reach kind} {
     set nets [signal_nets $root]
     set leaves {}
     foreach net $nets {
+        if {[driver $net] eq "NULL" || ![is_buffer [driver $net]]} continue
         set sinks_only 1
         foreach load [$net getITerms] {
             if {[$load isInputSignal] && [is_buffer [$load getInst]]} { set sinks_only 0 }
@@ -566,7 +701,7 @@ proc attach_tree {pins root reach kind} {
         if {[load_count $parent] >= $::max_fanout} {
             set parent NULL
             foreach net $nets {
-                if {[load_count $net] >= $::max_fanout} continue
+                if {[load_count $net] >= $::max_fanout || [driver $net] eq "NULL"} continue
                 if {$parent eq "NULL" || [distance [center [driver $net]] $location] < [distance [center [driver $parent]] $location]} { set parent $net }
             }
             if {$parent eq "NULL"} { error "no $kind net with room near $location" }
@@ -613,8 +748,86 @@ foreach inst [$block getInsts] {
         lappend fixed $inst
     }
 }
+# Each new cell takes the free sites nearest to its target, in order: the
+# flops at their places in the array, then the gates that drive a released
+# register beside that register, then the gates that drive a new flop
+# beside it, then the rest at their mean positions. The detailed placer
+# then only checks the result.
+proc place_near {inst target} {
+    lassign $target tx ty
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_cost 0
+    set nearest [expr {max(0, min([llength $::row_ys] - 1, ($ty - [lindex $::row_ys 0]) / $::row_height))}]
+    set order [list $nearest]
+    for {set step 1} {$step < [llength $::row_ys]} {incr step} {
+        if {$nearest - $step >= 0} { lappend order [expr {$nearest - $step}] }
+        if {$nearest + $step < [llength $::row_ys]} { lappend order [expr {$nearest + $step}] }
+    }
+    foreach index $order {
+        set row_y [lindex $::row_ys $index]
+        set dy [expr {abs($row_y - $ty)}]
+        if {$best ne "" && $dy > $best_cost + $::row_height} break
+        set row [dict get $::row_of_y $row_y]
+        lassign [$row getOrigin] row_x
+        set site [[$row getSite] getWidth]
+        set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+        set start $row_x
+        foreach interval [concat $::occupied($row_y) [list [list $row_end $row_end]]] {
+            lassign $interval x0 x1
+            set low  [expr {$row_x + (($start - $row_x + $site - 1) / $site) * $site}]
+            set high [expr {$row_x + (($x0 - $width - $row_x) / $site) * $site}]
+            if {$high >= $low} {
+                set x [expr {min(max($tx, $low), $high)}]
+                set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+                if {$x < $low} { set x $low }
+                set cost [expr {abs($x - $tx) + $dy}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best [list $x $row_y $row]
+                    set best_cost $cost
+                }
+            }
+            set start [expr {max($start, $x1)}]
+        }
+    }
+    if {$best eq ""} { error "no free site for [$inst getName]" }
+    lassign $best x y row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::occupied($y) [list $x [expr {$x + $width}]]
+    set ::occupied($y) [lsort -integer -index 0 $::occupied($y)]
+}
+
+set placed [dict create]
+foreach flop $new_flops {
+    place_near $flop [$flop getLocation]
+    dict set placed $flop 1
+}
+dict for {bit pin} $outputs {
+    foreach driver [dict get $bit_pins $bit] {
+        set inst [$driver getInst]
+        if {![dict exists $placed $inst]} {
+            place_near $inst [center [$pin getInst]]
+            dict set placed $inst 1
+        }
+    }
+}
+foreach flop $new_flops {
+    set net [[$flop findITerm D] getNet]
+    set source [driver $net]
+    if {$source ne "NULL" && [dict exists $new_set $source] && ![dict exists $placed $source]} {
+        place_near $source [$flop getLocation]
+        dict set placed $source 1
+    }
+}
+foreach inst $new_cells {
+    if {![dict exists $placed $inst]} {
+        place_near $inst [$inst getLocation]
+        dict set placed $inst 1
+    }
+}
 detailed_placement
-improve_placement
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -628,19 +841,34 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 set setup_placed [sta::worst_slack -max -corner slow]
+set sizes [dict create]
+foreach inst $new_cells { dict set sizes $inst [[$inst getMaster] getName] }
 repair_design
-repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_buffering
-set setup_repaired [sta::worst_slack -max -corner slow]
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} > $flow_dir/reports/eco_insert_timing.rpt
+repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 foreach inst $fixed { $inst setDoNotTouch 0 }
 foreach net $released_nets { $net setDoNotTouch 0 }
+
+# Buffers that repair added, and cells that it sized up, take the free
+# sites nearest to where repair put them
+set moved [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $new_set $inst] && [$inst getPlacementStatus] in {PLACED UNPLACED NONE}} {
         lappend new_cells $inst
         dict set new_set $inst 1
         dict incr added_buffers [[$inst getMaster] getName]
+        dict set moved $inst 1
+    } elseif {[dict exists $sizes $inst] && [dict get $sizes $inst] ne [[$inst getMaster] getName]} {
+        dict set moved $inst 1
     }
 }
+build_occupancy $moved
+foreach inst [dict keys $moved] {
+    place_near $inst [$inst getLocation]
+}
+detailed_placement
+estimate_parasitics -placement
+set setup_repaired [sta::worst_slack -max -corner slow]
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} > $flow_dir/reports/eco_insert_timing.rpt
 
 restore_regions
 foreach inst $fixed {
@@ -720,7 +948,7 @@ for {set chain 0} {$chain < 7} {incr chain} {
         set from [lindex $members $index]
         set to   [lindex $members [expr {$index + 1}]]
         if {[regexp {sync} [$from getName]] || [regexp {sync} [$to getName]]} continue
-        set gap [distance [center $from] $centre]
+        set gap [expr {[distance [center $from] $centre] + [distance [center $to] $centre]}]
         if {$best < 0 || $gap < $best_gap} {
             set best $index
             set best_gap $gap

@@ -12,7 +12,7 @@ module rishi_window_sum_eco (
   input  logic        rst_n,
 
   input  logic [63:0] hypothesis_read_data,
-  input  logic        pair_valid,
+  input  logic        word_valid,
   input  logic [2:0]  state,
   input  logic [7:0]  scan_address,
 
@@ -57,13 +57,31 @@ module rishi_window_sum_eco (
   // Peak detector
   // ==========================================================================
 
-  logic [16:0] pair_sum [0:1];
+  logic [17:0] field [0:3];
+  logic [17:0] first_sum;
+  logic [17:0] first_carry;
+  logic [17:0] second_sum;
+  logic [17:0] second_carry;
+  logic [17:0] field_sum;
+  logic [17:0] field_carry;
+  logic [17:0] word_sum;
   logic [25:0] window_accumulator;
   logic [25:0] window_sum;
 
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      field[index] = {2'b00, hypothesis_read_data[16*index +: 16]};
+    end
+    first_sum    = field[0] ^ field[1] ^ field[2];
+    first_carry  = ((field[0] & field[1]) | (field[0] & field[2]) | (field[1] & field[2])) << 1;
+    second_sum   = first_sum ^ first_carry ^ field[3];
+    second_carry = ((first_sum & first_carry) | (first_sum & field[3]) | (first_carry & field[3])) << 1;
+  end
+
   always_ff @(posedge search_clk) begin
-    pair_sum[0] <= {1'b0, hypothesis_read_data[15:0]} + {1'b0, hypothesis_read_data[31:16]};
-    pair_sum[1] <= {1'b0, hypothesis_read_data[47:32]} + {1'b0, hypothesis_read_data[63:48]};
+    field_sum   <= second_sum;
+    field_carry <= second_carry;
+    word_sum    <= field_sum + field_carry;
   end
 
   always_ff @(posedge search_clk or negedge rst_n) begin
@@ -71,8 +89,8 @@ module rishi_window_sum_eco (
       window_accumulator <= 26'd0;
     end else if (state == SCAN && scan_address == 8'd0) begin
       window_accumulator <= 26'd0;
-    end else if (pair_valid) begin
-      window_accumulator <= window_accumulator + {9'd0, pair_sum[0]} + {9'd0, pair_sum[1]};
+    end else if (word_valid) begin
+      window_accumulator <= window_accumulator + {8'd0, word_sum};
     end
   end
 

@@ -75,29 +75,65 @@ Applied with patch -p1 to a copy of rtl/ by make eco-sources.
  
    output logic        recenter_write,
    output logic [9:0]  recenter_delay_start,
-@@ -233,10 +234,13 @@
+@@ -233,17 +234,41 @@
      end
    end
  
-+  logic [16:0] pair_sum [0:1];
++  // The four values of a word are reduced to a sum and a carry word beside
++  // the pair compare, and added in the next stage, so that no carry chain
++  // follows the long read data path.
++  logic [17:0] field [0:3];
++  logic [17:0] first_sum;
++  logic [17:0] first_carry;
++  logic [17:0] second_sum;
++  logic [17:0] second_carry;
++  logic [17:0] field_sum;
++  logic [17:0] field_carry;
++
++  always_comb begin
++    for (int index = 0; index < 4; index++) begin
++      field[index] = {2'b00, word_field[index]};
++    end
++    first_sum    = field[0] ^ field[1] ^ field[2];
++    first_carry  = ((field[0] & field[1]) | (field[0] & field[2]) | (field[1] & field[2])) << 1;
++    second_sum   = first_sum ^ first_carry ^ field[3];
++    second_carry = ((first_sum & first_carry) | (first_sum & field[3]) | (first_carry & field[3])) << 1;
++  end
 +
    always_ff @(posedge search_clk) begin
      for (int pair = 0; pair < 2; pair++) begin
        pair_right[pair] <= (word_field[2*pair+1] > word_field[2*pair]);
        pair_value[pair] <= (word_field[2*pair+1] > word_field[2*pair]) ? word_field[2*pair+1] : word_field[2*pair];
-+      pair_sum[pair]   <= {1'b0, word_field[2*pair+1]} + {1'b0, word_field[2*pair]};
      end
      pair_address <= tag_address[3];
++    field_sum    <= second_sum;
++    field_carry  <= second_carry;
    end
-@@ -286,6 +290,24 @@
+ 
+   logic [15:0] word_value;
+   logic [1:0]  word_field_index;
+   logic [7:0]  word_address;
++  logic [17:0] word_sum;
+   logic        word_valid;
+ 
+   always_ff @(posedge search_clk) begin
+@@ -255,6 +280,7 @@
+       word_field_index <= {1'b0, pair_right[0]};
+     end
+     word_address <= pair_address;
++    word_sum     <= field_sum + field_carry;
+   end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -286,6 +312,24 @@
    end
  
    // ==========================================================================
 +  // Window sum
 +  // ==========================================================================
 +
-+  // Every scanned word is added once, in the cycle in which its pair values
-+  // are compared. Neighbour reads never set pair_valid.
++  // Every scanned word is added once, in the cycle in which its maximum is
++  // compared with the peak. Neighbour reads never set the valid flags.
 +  logic [25:0] window_accumulator;
 +
 +  always_ff @(posedge search_clk or negedge rst_n) begin
@@ -105,8 +141,8 @@ Applied with patch -p1 to a copy of rtl/ by make eco-sources.
 +      window_accumulator <= 26'd0;
 +    end else if (state == SCAN && scan_address == 8'd0) begin
 +      window_accumulator <= 26'd0;
-+    end else if (pair_valid) begin
-+      window_accumulator <= window_accumulator + {9'd0, pair_sum[0]} + {9'd0, pair_sum[1]};
++    end else if (word_valid) begin
++      window_accumulator <= window_accumulator + {8'd0, word_sum};
 +    end
 +  end
 +
@@ -114,7 +150,7 @@ Applied with patch -p1 to a copy of rtl/ by make eco-sources.
    // Neighbour values
    // ==========================================================================
  
-@@ -329,11 +351,13 @@
+@@ -329,11 +373,13 @@
      if (!rst_n) begin
        report_beat0           <= 64'd0;
        report_beat1           <= 64'd0;
