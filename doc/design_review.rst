@@ -306,11 +306,12 @@ and C28 changed the ECO script or the interface.
 |     | it 13% longer than the others.     |      | seven ``clk`` chains, which stay  | the ECO database            |
 |     |                                    |      | within one flop.                  |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
-| C19 | Fill removal and clock buffer      | low  | The frozen check excepts fill     | sign-off ``frozen`` of the  |
-|     | resizing fail a plain comparison   |      | cells, with its reason, and allows| ECO                         |
-|     | of the released placement.         |      | resizing. Its start is release    |                             |
-|     |                                    |      | 1.1's database, rebuilt to P30's  |                             |
-|     |                                    |      | checksums.                        |                             |
+| C19 | Fill removal and clock buffer      | low  | Holds: the frozen check counts no | sign-off ``frozen`` of the  |
+|     | resizing fail a plain comparison   |      | fill cell (an exception for them  | ECO (run P31)               |
+|     | of the released placement.         |      | matched no change in P31) and     |                             |
+|     |                                    |      | allows resizing. Its start is     |                             |
+|     |                                    |      | release 1.1's database, rebuilt to|                             |
+|     |                                    |      | P30's checksums.                  |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
 | C20 | The equivalence check needs scan   | low  | Scan is held off by the           | sign-off ``equiv`` of the   |
 |     | held off and matching register     |      | configuration's inserted scan, the| ECO                         |

@@ -12,8 +12,10 @@ Rishi-ACQ integration notes
 ``rishi_acq`` is delivered as one hard macro in IHP SG13G2, 1,710.24 um wide
 and 1,425.06 um high, with its signal pins on all four edges and its supply
 pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
-both at 40 ns in scan shift. The block is **not signed off**, and its open
-items are listed in section 11.
+both at 40 ns in scan shift. Release 1.1 is signed off, and these notes
+and the views in ``handoff/`` are its. Release 1.2 adds the read-only
+register ``WINDOW_SUM`` (Rishi-ACQ interface, section 3.2) as an ECO on this
+layout and is not signed off yet (section 11).
 
 The views are built from the final database by ``make views`` and are listed
 in the following table. The abstract, the Liberty views and the constraints
@@ -342,6 +344,12 @@ parasitics files, so the manifest's checksums change only with the layout.
 
 11 Open items
 =============
+
+Release 1.2 is open. Its ECO trials (runs P31 and P32) miss setup at the
+slow corner and the clock skew target, as the ECO configuration's pending
+rows give. Until it closes, the pins, timing and test figures of these notes
+stay release 1.1's. Release 1.2 keeps the pins and outline, and adds 103
+scan flops to the seven ``clk`` chains.
 
 Release 1.1 (run P30) passes every sign-off check and every check of the
 block's own, so no item of the specification is open. Setup, hold, slew,

@@ -870,3 +870,32 @@ stages as they are. The insertion stage does the following:
    to them, in the numbers that keep the chains within one flop.
 9. It routes the changed nets, and the released nets whose Metal1 or Metal2
    wires cross a new cell, since those wires block the new pins.
+
+10.2 Plan and targets
+---------------------
+
+The new logic synthesizes to 642 cells with 103 flops. The ECO's trial
+insertions added about 100 clock, reset, scan enable and split buffers and
+some 100 repair buffers, and the antenna and hold stages add diodes and
+delay cells for the new nets. The frozen check of the ECO configuration
+holds the change to the targets in the following table. The ECO removes
+the fill and the finish stage fills the rows again, and the check counts no
+fill cell (run P31).
+
++---------------------+--------+------------------------------------------------+
+| figure              | limit  | reason                                         |
++=====================+========+================================================+
+| cells added         | 1,000  | new logic, tree and repair buffers, diodes and |
+|                     |        | delay cells                                    |
++---------------------+--------+------------------------------------------------+
+| cells removed       | 0      | no released cell is removed                    |
++---------------------+--------+------------------------------------------------+
+| cells moved         | 0      | no released cell moves                         |
++---------------------+--------+------------------------------------------------+
+| cells resized       | 50     | the hold stage's clock balance and SRAM input  |
+|                     |        | drivers                                        |
++---------------------+--------+------------------------------------------------+
+| nets rerouted       | 2,500  | about 900 changed nets, 600 released nets      |
+|                     |        | across new cells, and the antenna and hold     |
+|                     |        | stages' routes                                 |
++---------------------+--------+------------------------------------------------+

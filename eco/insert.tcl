@@ -535,6 +535,8 @@ proc attach_signal {pin nets} {
     set best_load NULL
     set best_distance 0
     foreach net $nets {
+        # A port's own net feeds only its input buffer
+        if {[llength [$net getBTerms]]} continue
         foreach load [$net getITerms] {
             if {![$load isInputSignal] || [$load getInst] eq [$pin getInst]} continue
             set gap [distance [center [$load getInst]] $location]

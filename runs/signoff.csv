@@ -13,3 +13,5 @@ rishi_acq,setup_slack_ns,0.20755
 rishi_acq,synth_cells,39526
 rishi_acq,timed_endpoints,23340
 rishi_acq,wire_length_um,3.39177e+06
+rishi_acq_eco,bench_block_cycles,46805
+rishi_acq_eco,synth_cells,40157

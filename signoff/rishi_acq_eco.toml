@@ -16,8 +16,6 @@ gds   = "build/eco_rishi_acq/6_final.gds"
 [frozen]
 start  = "build/flow_rishi_acq/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO takes the fill cells out of the rows to free sites for its cells, diodes and hold buffers, and the finish stage fills the rows again"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -165,10 +163,10 @@ reason = "the sample word carries I in bits 11:0 and Q in bits 27:16; bits 15:12
 # ----------------------------------------------------------------------------
 # Targets of the ECO
 # ----------------------------------------------------------------------------
-# From the ECO's plan in the specification, section 9
+# From the ECO's plan in the specification, section 10.2
 [[goal]]
 figure = "cells_added"
-max    = 2000
+max    = 1000
 
 [[goal]]
 figure = "cells_removed"
@@ -180,11 +178,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 100
+max    = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 3000
+max    = 2500
 
 # ----------------------------------------------------------------------------
 # Faults of the ECO

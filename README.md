@@ -28,6 +28,15 @@ Releases are named by commit, since a clone carries no tags. Each release's
 commit, run of record, verdict and release notes are listed in the run
 table (Rishi-ACQ run table, section 2).
 
+Release 1.2 adds one read-only register, `WINDOW_SUM` at 0x11C, the sum of
+every hypothesis of the dwell's window, as an ECO on release 1.1's final
+database (specification section 10). It is **not signed off** yet. Its RTL
+and bench patches pass the sign-off checks on the sources, and the released
+design still rebuilds to P30's checksums, but the ECO's trials so far (runs
+P31 and P32, record "Window sum ECO on release 1.1, first trials") miss
+setup and the clock skew, as `signoff/pending` lists. The views in
+`handoff/` and every figure below are release 1.1's.
+
 ## Targets and results
 
 The following table gives each target of the specification against the
@@ -95,7 +104,8 @@ of release 1.1, with their sizes and checksums, are listed in
 | `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, review queries, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
 | `handoff/` | abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
 | `formal/` | equivalence of a control mutant at the engine's ports, the patch of the capture read mutant |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `eco/` | the window sum ECO: RTL and bench patches, the new logic and its synthesis, the insertion stage, the patched copy's design description, the bench patch's faults |
+| `signoff/` | sign-off configurations of the released design and of the ECO, locked limits, open items |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -109,7 +119,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 checks on the sources (`signoff run signoff/rishi_acq.toml --only
-lock,design,bench,coverage,mutants`), the stream clock gate check
+lock,design,bench,coverage,mutants`), the same checks of the ECO
+configuration on the patched copy of the sources, the stream clock gate check
 (`make gates`), synthesis and the flow through global
 placement with a trial global route, `signoff run --early` on the placed
 database, scan stitching, the floorplan and scan check, and the scan flush.
@@ -130,7 +141,10 @@ It takes about 15 minutes on 8 threads.
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record`, then the block's own checks (93 minutes on 8 threads in run P30; the time depends on the machine) |
+| `make -j2 signoff` | the whole flow to GDS and views, `signoff run --record` of the released design, then the ECO's stages, its `signoff run --record` and the block's own checks on its database (release 1.1 alone took 93 minutes on 8 threads in run P30; the time depends on the machine) |
+| `make eco-sources` | copies `rtl/`, `tb/`, `model/` and `tests/` to `build/eco/src` and applies `eco/rtl.patch` and `eco/bench.patch` there |
+| `make eco-synth`, `eco-flow` | the patched RTL's synthesis (the equivalence reference), and the ECO's insertion, antenna, hold, finish and view stages on the released database in `build/eco_rishi_acq` |
+| `make eco-bench`, `eco-lanes2`, `eco-xcheck`, `eco-check-floorplan` | the ECO configuration's source checks, the two-lane run and four-state check of the patched copy, the floorplan and scan check of the ECO's database |
 | `python3 model/test_model.py` | the model's own checks |
 | `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
