@@ -101,6 +101,57 @@ by the distance of its first flop alone. The read path into
    u_peak.window_accumulator[2] -> u_peak.window_accumulator[25]   -2.150
    u_apb.access_address[10]     -> u_core_regs.access_read_data[11] -0.442
 
+The ECO configuration's sign-off run on P31 (``signoff run
+signoff/rishi_acq_eco.toml``, 23 minutes at 6 threads) ended in SIGNOFF FAIL
+with 26 checks passed. The equivalence check proved the ECO'd netlist equal
+to the full synthesis of the patched RTL (6 of 6 items), and the RTL check
+matched it to the patched RTL (6 of 17,652 points on random cycles). The
+bench, coverage, mutants, gate-level simulation, crossings, structure,
+placement, routing, antennas, grid, IR drop, DRC and LVS passed. The frozen
+check found ports, pins, pin order, outline and the placement of every
+released cell unchanged, and failed only on its fill exception, which
+matched no change and has been dropped. Its figures and the other failures
+are given in the following table.
+
++------------------------------+-----------------+-----------------------------+
+| item                         | P31             | limit or P30                |
++==============================+=================+=============================+
+| cells added                  | 762             | 1,000                       |
++------------------------------+-----------------+-----------------------------+
+| cells removed, moved, resized| 0, 0, 0         | 0, 0, 50                    |
++------------------------------+-----------------+-----------------------------+
+| nets rerouted                | 2,610           | 2,500 (missed)              |
++------------------------------+-----------------+-----------------------------+
+| setup, func, slow            | -2.150 ns       | +0.208 ns (P30)             |
++------------------------------+-----------------+-----------------------------+
+| setup, shift, slow           | -0.442 ns       | +0.816 ns (P30)             |
++------------------------------+-----------------+-----------------------------+
+| hold, func, fast             | +0.035 ns       | +0.048 ns (P30)             |
++------------------------------+-----------------+-----------------------------+
+| power                        | 36.66 mW        | 36.62 mW (P30)              |
++------------------------------+-----------------+-----------------------------+
+| cell area                    | 704,760 um2     | 691,114 um2 (P30)           |
++------------------------------+-----------------+-----------------------------+
+| logic cells                  | 32,358          | 31,845 (P30)                |
++------------------------------+-----------------+-----------------------------+
+| electrical                   | slew 2.713 ns,  | 2.507 ns, 300 fF            |
+|                              | 355 fF, four    |                             |
+|                              | ``apb_paddr``   |                             |
+|                              | pins without    |                             |
+|                              | their buffer    |                             |
++------------------------------+-----------------+-----------------------------+
+
+The block's own checks on P31's database gave the following. The scan flush
+passed on all eight chains (chains 0 to 6 of 664 flops each, chain 7 of
+101). The ``clk`` skew read 0.827 ns and 69 sinks were over 2.55 ns, and
+the loop path report read -0.315 ns in the read word group
+(``u_bank_hypothesis.read_data[51]`` to the hypothesis bank's
+``A_DIN[59]``), since the new adder inputs load the read data nets, as
+finding C13 of the review foresaw. The fault ``window_sum_decoded_locally``
+failed the workload run rather than the resets run it was listed against,
+and is now listed against the workload run, where all four planted faults are caught (``signoff run --only faults``). A port's own net no longer
+takes a new pin.
+
 4 P32
 =====
 

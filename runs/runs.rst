@@ -153,6 +153,11 @@ trial global route's total (GRT-0096).
 |      |       | sign-  |                |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P31  | 1     | final, | window sum ECO | -2.150  | -27.40   | +0.035  | 0        | not        |
+|      |       | whole  | on P30         |         |          |         |          | measured   |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -178,7 +183,10 @@ in the router), and P29's are the finish stage's own. P30, from an empty
 build folder at commit ``7a880d5``, is release 1.1 and the run of record;
 its release notes are ``release_1.1.rst``, its layout is ``route.png`` and
 its clock tree ``clock_tree.png``. ``signoff.csv`` holds the figures that
-P30's sign-off run recorded.
+P30's sign-off run recorded. P31 and P32, the first trials of the window
+sum ECO on a copy of P30's build, are recorded in
+``2026-12-25_window_sum_eco.rst``; P31's figures are those of its sign-off
+run of the ECO configuration.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree
@@ -206,4 +214,8 @@ build. The releases are listed in the following table.
 | 1.1     | ``7a880d5`` | P30           | SIGNOFF PASS (31 passed, and 32 with     | Rishi-ACQ release 1.1        |
 |         |             |               | ``--release``), and every own check      | (``release_1.1.rst``)        |
 |         |             |               | passes. Signed off.                      |                              |
++---------+-------------+---------------+------------------------------------------+------------------------------+
+| 1.2     | not made    | none          | Open: the window sum ECO's trials miss   | none                         |
+|         |             |               | setup and the ``clk`` skew (runs P31 and |                              |
+|         |             |               | P32).                                    |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+

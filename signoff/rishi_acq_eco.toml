@@ -201,7 +201,7 @@ fails = "bench:run/test=backpressure"
 [[fault]]
 name  = "window_sum_decoded_locally"
 build = "patch -p1 -d build/eco/src < eco/faults/local.patch"
-fails = "bench:run/test=resets +seed=1"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name    = "loop_group_dropped"
