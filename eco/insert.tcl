@@ -73,8 +73,10 @@ proc load_count {net} {
     }
     return $count
 }
+# Hold delay cells are buffers too: the APB address ports, for one, enter
+# through sg13g2_dlygate4sd3_1
 proc is_buffer {inst} {
-    return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+    return [regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$inst getMaster] getName]]
 }
 
 # A signal and every net that a buffer repeats it on, from the net that a
