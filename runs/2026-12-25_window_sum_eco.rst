@@ -155,12 +155,44 @@ takes a new pin.
 4 P32
 =====
 
-P32 keeps the array within 120 um of the peak detector clock's leaves and
-splices each chain at the link whose both ends are nearest the new flops.
-Its results follow in section 5.
+P32 keeps the array within 120 um of the peak detector clock's leaves,
+splices each chain at the link whose both ends are nearest the new flops,
+keeps new pins off a port's own net, and counts hold delay cells as
+buffers, since the APB address ports enter through
+``sg13g2_dlygate4sd3_1`` (a first start of P32 stopped there). The array
+went to (1,291, 411) um. The insertion added 767 cells and routed 1,523
+nets again, with no router violations, and the antenna stage left no
+antenna net. The figures below are the hold stage's, on the antenna stage's
+extraction. P32 was stopped there, and had no sign-off run.
+
++------------------------------+-------------+-------------+-------------+
+| figure                       | P30 (1.1)   | P31         | P32         |
++==============================+=============+=============+=============+
+| setup WNS, slow              | +0.208 ns   | -2.150 ns   | -1.095 ns   |
++------------------------------+-------------+-------------+-------------+
+| read path into               | +0.82 ns    | -0.442 ns   | +0.171 ns   |
+| ``access_read_data``         |             |             |             |
++------------------------------+-------------+-------------+-------------+
+| ``clk`` skew                 | 0.315 ns    | 0.827 ns    | 0.446 ns    |
++------------------------------+-------------+-------------+-------------+
+
+The worst path is now inside the accumulator: from ``window_accumulator[0]``
+through 21 gates to ``window_accumulator[22]`` (-1.092 ns). Yosys with the
+Kogge-Stone map still gives the 26-bit add, with its enable and clear, as a
+chain of ``o21ai``/``a21oi`` stages here, and every stage is short. The
+skew is the new branch's, which the balance could not take on while setup
+stays below its 0.15 ns floor.
 
 5 Not done
 ==========
 
 Release 1.2 is not signed off, and no run of it is of record. The
-hand-off views in ``handoff/`` remain release 1.1's.
+hand-off views in ``handoff/`` remain release 1.1's, and the released
+design's configuration still claims them. The next steps follow from the
+figures above: split the accumulator into two 13-bit halves with the low
+half's carry registered and added a cycle later (the scan drains long
+before the report), or write its adder as an explicit prefix tree; then
+balance the new clock branch; then rerun the ECO and its sign-off, commit
+its views, and make release 1.2 from an empty build folder. The loop path
+loss of P31 (-0.315 ns in the read word group) must be checked on the next
+trial, since the adder inputs still load the read data nets.

@@ -153,10 +153,13 @@ trial global route's total (GRT-0096).
 |      |       | sign-  |                |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
-| P31  | 1     | final, | window sum ECO | -2.150  | -27.40   | +0.035  | 0        | not        |
-|      |       | whole  | on P30         |         |          |         |          | measured   |
+| P31  | 1     | final, | window sum ECO | -2.150  | -27.40   | +0.035  | 0        | 704,760    |
+|      |       | whole  | on P30         |         |          |         |          | (final)    |
 |      |       | sign-  |                |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P32  | 1     | hold,  | ECO array near | -1.095  | not      | not     | 0        | not        |
+|      |       | stopped| its clock      |         | measured | measured|          | measured   |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
@@ -186,7 +189,8 @@ its clock tree ``clock_tree.png``. ``signoff.csv`` holds the figures that
 P30's sign-off run recorded. P31 and P32, the first trials of the window
 sum ECO on a copy of P30's build, are recorded in
 ``2026-12-25_window_sum_eco.rst``; P31's figures are those of its sign-off
-run of the ECO configuration.
+run of the ECO configuration, and P32's are the
+hold stage's on the antenna stage's extraction.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree
