@@ -72,7 +72,9 @@ The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
 `runs/clock_tree.png`.
 
-`signoff/pending` lists no open item. The design
+`signoff/pending` lists no item of release 1.1. Its rows are those of the
+window sum ECO (release 1.2, configuration `signoff/rishi_acq_eco.toml`),
+each with its figure from run P31. The design
 review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
