@@ -840,9 +840,13 @@ stages as they are. The insertion stage does the following:
 1. It removes the fill cells, whose sites the new cells, diodes and hold
    buffers need. The finish stage fills the rows again.
 2. It creates the new logic, synthesized on its own against the kit
-   (``eco/rishi_window_sum_eco.sv``), with the released registers that the
-   logic reads as inputs. The new flops are ``sg13g2_sdfrbpq_1`` and take
-   the names that the full synthesis gives them.
+   (``eco/rishi_window_sum_eco.sv``, ``eco/synth_eco.tcl``), with the
+   released registers that the logic reads as inputs. Its adders are
+   Kogge-Stone prefix trees, mapped once for delay against the slow corner
+   at a 2 ns target; synthesis's own generic mapping, which has no delay
+   model, is left out, since it folded the trees back into carry chains.
+   The new flops are ``sg13g2_sdfrbpq_1`` and take the names that the full
+   synthesis gives them.
 3. It finds each released signal by its register's name and binds it to the
    new logic. The read data, error and four APB transfer registers keep their
    released next state, which now passes through the new logic, and so does
@@ -851,18 +855,23 @@ stages as they are. The insertion stage does the following:
    nearest, under the kit's fanout limit of eight, and splits that net with
    a buffer where it is full.
 5. It places the new flops as an array, a row for each bit and a column for
-   each register, in the nearest 120 um square with at least 60% of its
-   sites free, since around the peak detector some 65% of the sites are
-   used in gaps of a few sites. The logic settles at the mean of the pins it
+   each register, in the nearest 120 um square with at least half of its
+   sites free and within 120 um of the box of the peak detector clock's
+   buffers, since around the peak detector some 65% of the sites are used
+   in gaps of a few sites. The logic settles at the mean of the pins it
    connects to. Each new cell then takes the free sites nearest to its place
    (flops first, then the gates that drive a released register beside that
    register, then the gates that drive a new flop), and no released cell
    moves.
-6. It joins the flops to their clock trees. New clock leaves stand beside a
-   released leaf under its parent, or under a new branch beside a released
-   one, so that every sink keeps its count of buffers from the gate, and
-   take the size that released leaves with as many sinks use. Reset and
-   scan enable take new buffers where their trees are full.
+6. It joins the flops to their clock trees. A new clock leaf stands beside
+   a released leaf under its parent where that parent's driver is within
+   120 um, or else under a new branch buffer, and takes the size that
+   released leaves with as many sinks use. A new branch stands at the mean
+   of its leaves. Its parent (the net it first joined, or one of the two
+   above it in the tree) and its size are chosen by measurement on the
+   placement estimate: the pair whose sinks' mean clock arrival at the slow
+   corner comes nearest to that of the released ``clk`` registers. Reset
+   and scan enable take new buffers where their trees are full.
 7. Repair sizes and buffers the new logic alone on placement estimates, with
    every released cell and net kept, and its cells take the nearest free
    sites again.
@@ -874,7 +883,8 @@ stages as they are. The insertion stage does the following:
 10.2 Plan and targets
 ---------------------
 
-The new logic synthesizes to 642 cells with 103 flops. The ECO's trial
+The new logic synthesizes to 693 cells with 103 flops (642 with the
+carry chains of trials P31 and P32). The ECO's trial
 insertions added about 100 clock, reset, scan enable and split buffers and
 some 100 repair buffers, and the antenna and hold stages add diodes and
 delay cells for the new nets. The frozen check of the ECO configuration
