@@ -352,10 +352,11 @@ eco-flow: finish eco-sources
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Floorplan and scan targets on the ECO's final database, against the
-# released floorplan
+# Floorplan and scan targets on the ECO's placement and final database,
+# against the released floorplan. The placement is the inserted database,
+# before the finish stage fills the channels.
 eco-check-floorplan: eco-flow
-	FLOORPLAN_ODB=$(FLOW_DIR)/2_1_floorplan.odb PLACED_ODB=$(ECO_DIR)/6_final.odb \
+	FLOORPLAN_ODB=$(FLOW_DIR)/2_1_floorplan.odb PLACED_ODB=$(ECO_DIR)/5_3_eco2.odb \
 	    STITCHED_ODB=$(ECO_DIR)/6_final.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_DIR)/logs/check_floorplan.log
 

@@ -183,16 +183,15 @@ chain of ``o21ai``/``a21oi`` stages here, and every stage is short. The
 skew is the new branch's, which the balance could not take on while setup
 stays below its 0.15 ns floor.
 
-5 Not done
-==========
+5 Left for the next trials
+==========================
 
-Release 1.2 is not signed off, and no run of it is of record. The
-hand-off views in ``handoff/`` remain release 1.1's, and the released
-design's configuration still claims them. The next steps follow from the
-figures above: split the accumulator into two 13-bit halves with the low
-half's carry registered and added a cycle later (the scan drains long
-before the report), or write its adder as an explicit prefix tree; then
-balance the new clock branch; then rerun the ECO and its sign-off, commit
-its views, and make release 1.2 from an empty build folder. The loop path
-loss of P31 (-0.315 ns in the read word group) must be checked on the next
-trial, since the adder inputs still load the read data nets.
+At the end of these trials release 1.2 was not signed off. The hand-off
+views in ``handoff/`` were still release 1.1's, and the released design's
+configuration still claimed them. The next steps followed from the figures
+above: a shallower adder for the accumulator, a balanced clock branch for
+the new flops, a check of the loop paths, and then the ECO's sign-off and
+release 1.2 from an empty build folder. They were taken in runs P33 to
+P35, recorded in "Window sum ECO, closure and release 1.2". The adder
+turned out to be a mapping fault rather than a need for a second pipeline
+stage, so the RTL patch stayed as it was.

@@ -325,15 +325,24 @@ result [expr {[llength $scan_flops] && ![llength $plain_flops]}] "every flop a s
 
 # A chain runs from scan_in[i] through SCD and Q to scan_out[i]. Until the
 # chains are stitched every SCD is open, which is the state before global
-# placement has finished.
-proc next_in_chain {net} {
+# placement has finished. Once hold and repair buffers sit on the Q nets, the
+# first buffer of a net can lead into functional logic, so each buffer
+# branch is searched for the next SCD or scan_out.
+proc next_in_chain {net {depth 0}} {
     foreach pin [$net getITerms] {
         if {[[$pin getMTerm] getName] eq "SCD"} { return [list flop [$pin getInst]] }
     }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port $net] }
+    }
+    if {$depth >= 16} { return "" }
     foreach pin [$net getITerms] {
         set name [[[$pin getInst] getMaster] getName]
         if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $name]} {
-            return [list buffer [[$pin getInst] findITerm X]]
+            set output [[[$pin getInst] findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            set found [next_in_chain $output [expr {$depth + 1}]]
+            if {$found ne ""} { return $found }
         }
     }
     return ""
@@ -355,12 +364,12 @@ if {!$stitched} {
             set next [next_in_chain $net]
             if {$next eq ""} break
             lassign $next kind object
-            if {$kind eq "flop"} {
-                incr length
-                set net [[$object findITerm Q] getNet]
-            } else {
-                set net [$object getNet]
+            if {$kind eq "port"} {
+                set net $object
+                break
             }
+            incr length
+            set net [[$object findITerm Q] getNet]
         }
         set ends 0
         if {$net ne "NULL"} {
