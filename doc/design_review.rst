@@ -330,6 +330,20 @@ and C28 changed the ECO script or the interface.
 |     | path into the read data register.  |      |                                   |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
 
+In release 1.2's run (P35) the covers on the ECO database gave the
+following. The loop paths keep +0.218 ns at worst, and the read word group
++0.310 ns (C13). The electrical check, the scan flush and the floorplan
+and scan check pass, with the seven ``clk`` chains at 664 flops each (C14,
+C15, C18). The frozen and equivalence checks pass (C19, C20). The read
+data path that C30 names is the worst setup path, at +0.138 ns. For C16,
+the rule changed after trial P33, where three new leaves beside distant
+released leaves came up to 0.35 ns late: new leaves now go under new
+branch buffers whose parent and size are chosen by measured arrival
+(specification section 10.1). In P35 each new branch hangs on the output
+net of ``clock_tree1_t21`` or ``clock_tree2_t21``, beside the released
+branch buffers there, so every sink keeps its count of buffers, and the
+``clk`` skew is 0.318 ns.
+
 The other cases held: the sum's width at both lane counts (C1),
 back-to-back dwells (C3), a read in the cycle of the load (C10), adder
 timing at the slow corner (C11, C12), hold on the new short paths (C17),

@@ -161,6 +161,21 @@ trial global route's total (GRT-0096).
 | P32  | 1     | hold,  | ECO array near | -1.095  | not      | not     | 0        | not        |
 |      |       | stopped| its clock      |         | measured | measured|          | measured   |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P33  | 1     | final, | ECO logic      | +0.069  | 0        | +0.031  | 0        | 705,392    |
+|      |       | whole  | mapped for     |         |          |         |          | (final)    |
+|      |       | sign-  | delay          |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P34  | 1     | final, | ECO clock      | +0.124  | 0        | +0.032  | 0        | 705,363    |
+|      |       | whole  | branches by    |         |          |         |          | (final)    |
+|      |       | sign-  | measurement    |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P35  | 1     | final, | release 1.2    | +0.138  | 0        | +0.039  | 0        | 705,480    |
+|      |       | whole  |                |         |          |         |          | (final)    |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -184,13 +199,19 @@ round, where it was stopped. P26, from an empty build folder at commit
 final database, P28's are those of its first ECO round (its second stopped
 in the router), and P29's are the finish stage's own. P30, from an empty
 build folder at commit ``7a880d5``, is release 1.1 and the run of record;
-its release notes are ``release_1.1.rst``, its layout is ``route.png`` and
-its clock tree ``clock_tree.png``. ``signoff.csv`` holds the figures that
-P30's sign-off run recorded. P31 and P32, the first trials of the window
+its release notes are ``release_1.1.rst``, and its layout and clock tree
+were ``route.png`` and ``clock_tree.png`` until release 1.2. P31 and P32, the first trials of the window
 sum ECO on a copy of P30's build, are recorded in
 ``2026-12-25_window_sum_eco.rst``; P31's figures are those of its sign-off
 run of the ECO configuration, and P32's are the
-hold stage's on the antenna stage's extraction.
+hold stage's on the antenna stage's extraction. P33 to P35 are recorded in
+"Window sum ECO, closure and release 1.2", with the ECO configuration's
+sign-off figures on each final database. P33 and P34 ran on copies of P30's
+build. P35, in a clean clone whose build folder started empty, is release
+1.2 and the run of record; its release notes are "Rishi-ACQ release 1.2",
+its layout is ``route.png`` and its clock tree ``clock_tree.png``.
+``signoff.csv`` holds the figures that P35's sign-off runs recorded, for
+the released design (equal to P30's) and for the ECO.
 P10's timing is extracted from the routed block before the ECO, and it has
 6 router markers left after the antenna rounds. The layout picture of P5 is
 ``place.png``. From P8 on, the timing columns are after the clock tree
@@ -219,7 +240,9 @@ build. The releases are listed in the following table.
 |         |             |               | ``--release``), and every own check      | (``release_1.1.rst``)        |
 |         |             |               | passes. Signed off.                      |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
-| 1.2     | not made    | none          | Open: the window sum ECO's trials miss   | none                         |
-|         |             |               | setup and the ``clk`` skew (runs P31 and |                              |
-|         |             |               | P32).                                    |                              |
+| 1.2     | ``3764b49`` | P35           | SIGNOFF PASS of the ECO configuration    | Rishi-ACQ release 1.2        |
+|         |             |               | (32 passed, and 33 with ``--release``),  | (``release_1.2.rst``)        |
+|         |             |               | and every own check                      |                              |
+|         |             |               | passes on the ECO's database. Signed     |                              |
+|         |             |               | off.                                     |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+

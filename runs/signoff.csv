@@ -14,4 +14,16 @@ rishi_acq,synth_cells,39526
 rishi_acq,timed_endpoints,23340
 rishi_acq,wire_length_um,3.39177e+06
 rishi_acq_eco,bench_block_cycles,46805
+rishi_acq_eco,cell_area_um2,705484
+rishi_acq_eco,core_area_um2,2.3661e+06
+rishi_acq_eco,die_area_um2,2.43719e+06
+rishi_acq_eco,excepted_endpoints,896
+rishi_acq_eco,exceptions,10
+rishi_acq_eco,hold_slack_ns,0.03865
+rishi_acq_eco,max_delays_ns,7.3
+rishi_acq_eco,period_ns,7.3
+rishi_acq_eco,power_mw,36.6077
+rishi_acq_eco,setup_slack_ns,0.137663
 rishi_acq_eco,synth_cells,40157
+rishi_acq_eco,timed_endpoints,23856
+rishi_acq_eco,wire_length_um,3.49721e+06

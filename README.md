@@ -9,88 +9,86 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed block, run P30: macros by bank, cells coloured by unit](runs/route.png)
+![Routed block, release 1.2 (run P35): macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.1 is commit `7a880d5`. Its run of record (P30,
-`make signoff` from an empty build folder on a clean checkout of that
-commit) ends in SIGNOFF PASS from the `signoff` command, and so does
-`signoff run --release` on the same build. The block's own checks (floorplan
-and scan, scan flush, insertion delay and skew, loop paths, view check and
-four-state check) pass on the same build, so the block is signed off at the
-specification's targets. Setup and hold are met in both modes at all three
-corners, and slew, DRC, LVS, routing and antennas are clean. Sign-off notes
-that the kit's extra DRC rules were not run (the block has over 10,000
-cells) and that metal density was not checked, since density fill is left
-to the chip. The RTL is frozen, with the outline below. Release 1.0
-(commit `2e408ab`, run P26) missed the clock skew target (0.498 ns), which a
-second balance of the clock tree on the last extraction closed in 1.1.
-Releases are named by commit, since a clone carries no tags. Each release's
-commit, run of record, verdict and release notes are listed in the run
-table (Rishi-ACQ run table, section 2).
+Release 1.2 is commit `3764b49`. It adds one read-only core register,
+`WINDOW_SUM` at 0x11C, the sum of every hypothesis of the dwell's window,
+as an ECO on release 1.1's final database (specification section 10,
+interface section 3.2). Its run of record, P35, built release 1.1 from an
+empty build folder in a clean clone to P30's checksums, ran the ECO's
+stages on it and then `make -j2 signoff`. The ECO configuration
+(`signoff/rishi_acq_eco.toml`) ends in SIGNOFF PASS from the `signoff`
+command, with its frozen check against release 1.1 and the ECO's targets,
+and so do the released design's configuration and `signoff run --release`
+of the ECO. The block's own checks (floorplan and scan, scan flush,
+insertion delay and skew, loop paths, view check, four-state check and
+two-lane run) pass on the ECO's database, so release 1.2 is signed off at
+the specification's targets. Sign-off notes that the kit's extra DRC rules
+were not run (the block has over 10,000 cells) and that metal density was
+not checked, since density fill is left to the chip. The released RTL,
+flow scripts and constraints are frozen, and `make` still rebuilds
+release 1.1 from them. The release notes are `runs/release_1.2.rst`.
 
-Release 1.2 adds one read-only register, `WINDOW_SUM` at 0x11C, the sum of
-every hypothesis of the dwell's window, as an ECO on release 1.1's final
-database (specification section 10). It is **not signed off** yet. Its RTL
-and bench patches pass the sign-off checks on the sources, and the released
-design still rebuilds to P30's checksums, but the ECO's trials so far (runs
-P31 and P32, record "Window sum ECO on release 1.1, first trials") miss
-setup and the clock skew, as `signoff/pending` lists. The views in
-`handoff/` and every figure below are release 1.1's.
+Release 1.1 (commit `7a880d5`, run P30) was the first release to meet
+every target, after release 1.0 (commit `2e408ab`, run P26) missed the
+clock skew target (0.498 ns). Releases are named by commit, since a clone
+carries no tags. Each release's commit, run of record, verdict and release
+notes are listed in the run table (Rishi-ACQ run table, section 2).
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of the release run and the run that gave it. P30's figures are
-those of its sign-off run on the final database, with extracted parasitics
-and 5% OCV, and of the block's own checks on the same database. The runs
-are recorded in `runs/`.
+measurement of the release run and the run that gave it. P35's figures are
+those of the ECO configuration's sign-off run on the final database, with
+extracted parasitics and 5% OCV, and of the block's own checks on the same
+database. The runs are recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins, one lane) | `make ci`, bench `+test=workload` |
-| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P30 |
-| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P30 |
-| size | about 31,000 cells | 31,845 logic cells (`LANES` = 1) | P30 |
-| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.93% at the floorplan, 60.7% final | P30 |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.208 / +1.492 / +2.187 ns, `shift` +0.816 / +3.501 / +4.967 ns (slow / typical / fast) | P30 |
-| hold | met at the fast corner | `func` +0.048 / +0.080 / +0.138 ns, `shift` +0.083 / +0.143 / +0.236 ns (fast / typical / slow) | P30 |
-| accumulate loop paths | one cycle | +0.294 ns at worst (select register to the hypothesis bank's `A_DIN[59]`), by start group in `runs/release_1.1.rst` | P30, `make loop-paths` |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.844 to 2.159 ns over 4,553 sinks, SRAM clock pins 1.844 to 1.871 ns | P30, `make insertion-delay-final` |
-| clock skew | target 0.35 ns | 0.315 ns (0.498 ns in release 1.0) | P30, `make insertion-delay-final` |
-| slew, capacitance, fanout | kit and macro limits | met; worst SRAM input 0.521 ns against 0.595 ns, worst capacitance 279 fF against 300 fF, clock pins 117 ps against 150 ps at the typical corner | P30 |
-| routing on Metal1 to Metal5 | no violations | clean | P30 |
-| antennas | none | none (382 nets at the antenna stage, 1 after its rounds, 0 after the hold stage) | P30 |
-| scan chains | every flop, by domain | 8 chains, 4,646 flops, flush passes on the final netlist | P30, `make scan-flush-final` |
-| static IR drop | 3% per rail | 0.08% (0.98 mV) at 36.6 mW | P30 |
-| coverage | 90% lines and branches | 99.65% lines, 98.78% branches | `make ci`, P30 |
-| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` outside the window after a BIST read, where the interface leaves it unspecified (`make mutant-trace`), so it has no test | `make ci`, P30 |
-| planted faults | caught | 4 of 4 | P30 |
-| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P30, `make view-check` |
-| DRC, LVS | clean | clean | P30 |
+| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P35 |
+| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P35 |
+| size | about 31,000 cells | 32,358 logic cells (`LANES` = 1), 31,845 in release 1.1 | P35 |
+| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.93% at the floorplan, 61.3% final | P35 |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.138 / +1.459 / +2.164 ns, `shift` +0.138 / +3.122 / +4.750 ns (slow / typical / fast) | P35 |
+| hold | met at the fast corner | `func` +0.039 / +0.077 / +0.125 ns, `shift` +0.073 / +0.141 / +0.234 ns (fast / typical / slow) | P35 |
+| accumulate loop paths | one cycle | +0.218 ns at worst (select register to the hypothesis bank's `A_DIN[59]`), by start group in `runs/release_1.2.rst` | P35, `make loop-paths` |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.846 to 2.164 ns over 4,656 sinks, SRAM clock pins 1.846 to 1.890 ns | P35, `make insertion-delay-final` |
+| clock skew | target 0.35 ns | 0.318 ns (0.315 ns in release 1.1, 0.498 ns in release 1.0) | P35, `make insertion-delay-final` |
+| slew, capacitance, fanout | kit and macro limits | met; worst SRAM input 0.521 ns against 0.595 ns, worst capacitance 256 fF against 300 fF, clock pins 116 ps against 150 ps at the typical corner | P35 |
+| routing on Metal1 to Metal5 | no violations | clean | P35 |
+| antennas | none | none (41 nets at the ECO's antenna stage, 0 after its two rounds) | P35 |
+| scan chains | every flop, by domain | 8 chains, 4,749 flops (seven of 664 on `clk`, one of 101 on `pclk`), flush passes on the final netlist | P35, `make scan-flush-final` |
+| static IR drop | 3% per rail | 0.076% (0.91 mV) at 36.6 mW | P35 |
+| coverage | 90% lines and branches | 99.66% lines, 98.79% branches | `make ci`, P35 |
+| mutants | 85% all, 70% control | 100% (30 of 30), 85% (17 of 20); one control survivor caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` outside the window after a BIST read, where the interface leaves it unspecified (`make mutant-trace`), so it has no test | `make ci`, P35 |
+| planted faults | caught | 4 of 4 of the ECO, 4 of 4 of the released design | P35 |
+| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P35, `make view-check` |
+| DRC, LVS | clean | clean | P35 |
 
 The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
 `runs/clock_tree.png`.
 
-`signoff/pending` lists no item of release 1.1. Its rows are those of the
-window sum ECO (release 1.2, configuration `signoff/rishi_acq_eco.toml`),
-each with its figure from run P31. The design
-review and its cover are in `doc/design_review.rst`.
+`signoff/pending` is empty. The design review and its cover are in
+`doc/design_review.rst`.
 
 ## Hand-off views
 
-`make views` builds the block's views from the final database: each
+`make views` builds the block's views from the final database, and
+`make eco-flow` builds release 1.2's from the ECO's: each
 corner's parasitics and Liberty view in a session of its own, the abstract
 LEF with each signal pin's antenna gate and diffusion areas, a check of the
 GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
 the SDC of each mode. The abstract, both Liberty views and both SDC files
-are kept in `handoff/`, and sign-off compares them with each build. The
+are kept in `handoff/`. They are release 1.2's, and the ECO's
+configuration compares them with each build. The
 netlist, GDS and SPEF stay in the build folder. `make view-check` compares
 every interface's worst setup and hold slack through the Liberty views with
 the routed block at both corners, within 10 ps (all within 0.1 ps on run
-P30). The chip team's notes are in `doc/integration.rst`. The GDS and SPEF
-of release 1.1, with their sizes and checksums, are listed in
-`runs/release_1.1.rst`.
+P35). The chip team's notes are in `doc/integration.rst`. The GDS and SPEF
+of release 1.2, with their sizes and checksums, are listed in
+`runs/release_1.2.rst`, and those of release 1.1 in `runs/release_1.1.rst`.
 
 ## Layout of the repository
 
@@ -143,7 +141,7 @@ It takes about 15 minutes on 8 threads.
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make -j2 signoff` | the whole flow to GDS and views, `signoff run --record` of the released design, then the ECO's stages, its `signoff run --record` and the block's own checks on its database (release 1.1 alone took 93 minutes on 8 threads in run P30; the time depends on the machine) |
+| `make -j2 signoff` | the whole flow to GDS and views, `signoff run --record` of the released design, then the ECO's stages, its `signoff run --record` and the block's own checks on its database (release 1.1 alone took 93 minutes on 8 threads in run P30, and P35 took 79 minutes for the released design, 32 for the ECO's stages and 25 for both sign-off runs and the own checks; the time depends on the machine) |
 | `make eco-sources` | copies `rtl/`, `tb/`, `model/` and `tests/` to `build/eco/src` and applies `eco/rtl.patch` and `eco/bench.patch` there |
 | `make eco-synth`, `eco-flow` | the patched RTL's synthesis (the equivalence reference), and the ECO's insertion, antenna, hold, finish and view stages on the released database in `build/eco_rishi_acq` |
 | `make eco-bench`, `eco-lanes2`, `eco-xcheck`, `eco-check-floorplan` | the ECO configuration's source checks, the two-lane run and four-state check of the patched copy, the floorplan and scan check of the ECO's database |
