@@ -12,16 +12,17 @@ Rishi-ACQ integration notes
 ``rishi_acq`` is delivered as one hard macro in IHP SG13G2, 1,710.24 um wide
 and 1,425.06 um high, with its signal pins on all four edges and its supply
 pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
-both at 40 ns in scan shift. Release 1.1 is signed off, and these notes
-and the views in ``handoff/`` are its. Release 1.2 adds the read-only
-register ``WINDOW_SUM`` (Rishi-ACQ interface, section 3.2) as an ECO on this
-layout and is not signed off yet (section 11).
+both at 40 ns in scan shift. These notes and the views in ``handoff/``
+describe release 1.2. It adds the read-only register ``WINDOW_SUM``
+(Rishi-ACQ interface, section 3.2) as an ECO on release 1.1's layout, with
+the same pins and outline, and it passes sign-off (section 11).
 
-The views are built from the final database by ``make views`` and are listed
-in the following table. The abstract, the Liberty views and the constraints
-are kept in the repository under ``handoff/``, and sign-off compares them with
-each new build. The GDS, the netlist and the parasitics are built only, and
-the build writes their sizes and checksums to a manifest.
+The views are built from the ECO's final database by ``make eco-flow``
+(section 10) and are listed in the following table. The abstract, the
+Liberty views and the constraints are kept in the repository under
+``handoff/``, and sign-off compares them with each new build. The GDS, the
+netlist and the parasitics are built only, and the build writes their sizes
+and checksums to a manifest.
 
 +---------------------------+---------------------------------------------+------------+
 | view                      | contents                                    | kept       |
@@ -59,67 +60,71 @@ functional constraints, and must not be edited by hand.
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
 | pin                | dir | edge  | layer  | position (um)      | clock | budget (ns)  |
 +====================+=====+=======+========+====================+=======+==============+
-| s_axis_tdata[31:0] | in  | west  | Metal5 | 253.68 to 279.72   | none  | asynchronous |
+| s_axis_tdata[31:0] | in  | west  | Metal5 | 253.68 to 279.72   | clk   | 2.90         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| s_axis_tvalid      | in  | west  | Metal5 | 280.56             | none  | asynchronous |
+| s_axis_tvalid      | in  | west  | Metal5 | 280.56             | clk   | 2.90         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pwdata[31:0]   | in  | north | Metal2 | 816.48 to 894.24   | none  | asynchronous |
+| apb_pwdata[31:0]   | in  | north | Metal2 | 816.48 to 894.24   | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_prdata[31:0]   | out | north | Metal2 | 818.40 to 884.64   | none  | asynchronous |
+| apb_prdata[31:0]   | out | north | Metal2 | 818.40 to 884.64   | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_paddr[11:0]    | in  | north | Metal2 | 819.36 to 895.20   | none  | asynchronous |
+| apb_paddr[11:0]    | in  | north | Metal2 | 819.36 to 895.20   | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| pclk               | in  | north | Metal2 | 835.68             | none  | asynchronous |
+| pclk               | in  | north | Metal2 | 835.68             | pclk  | period 20.00 |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pready         | out | north | Metal2 | 844.32             | none  | asynchronous |
+| apb_pready         | out | north | Metal2 | 844.32             | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_penable        | in  | north | Metal2 | 863.52             | none  | asynchronous |
+| apb_penable        | in  | north | Metal2 | 863.52             | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_psel           | in  | north | Metal2 | 871.20             | none  | asynchronous |
+| apb_psel           | in  | north | Metal2 | 871.20             | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pwrite         | in  | north | Metal2 | 876.00             | none  | asynchronous |
+| apb_pwrite         | in  | north | Metal2 | 876.00             | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| apb_pslverr        | out | north | Metal2 | 885.60             | none  | asynchronous |
+| apb_pslverr        | out | north | Metal2 | 885.60             | pclk  | 9.00         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
 | presetn            | in  | north | Metal2 | 886.56             | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_last        | out | east  | Metal3 | 692.58             | none  | asynchronous |
+| report_last        | out | east  | Metal3 | 692.58             | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_data[63:0]  | out | east  | Metal3 | 693.42 to 748.02   | none  | asynchronous |
+| report_data[63:0]  | out | east  | Metal3 | 693.42 to 748.02   | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_valid       | out | east  | Metal3 | 695.94             | none  | asynchronous |
+| report_valid       | out | east  | Metal3 | 695.94             | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| report_ready       | in  | east  | Metal3 | 735.42             | none  | asynchronous |
+| report_ready       | in  | east  | Metal3 | 735.42             | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_addr[7:0]     | in  | south | Metal2 | 816.48 to 823.20   | none  | asynchronous |
+| bist_addr[7:0]     | in  | south | Metal2 | 816.48 to 823.20   | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_bm[63:0]      | in  | south | Metal2 | 824.16 to 884.64   | none  | asynchronous |
+| bist_bm[63:0]      | in  | south | Metal2 | 824.16 to 884.64   | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_din[63:0]     | in  | south | Metal2 | 885.60 to 946.08   | none  | asynchronous |
+| bist_din[63:0]     | in  | south | Metal2 | 885.60 to 946.08   | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_dout[63:0]    | out | south | Metal2 | 947.04 to 1007.52  | none  | asynchronous |
+| bist_dout[63:0]    | out | south | Metal2 | 947.04 to 1007.52  | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_out[7:0]      | out | south | Metal2 | 1008.48 to 1022.88 | none  | asynchronous |
+| scan_out[6:0]      | out | south | Metal2 | 1008.48 to 1022.88 | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_wen           | in  | south | Metal2 | 1009.44            | none  | asynchronous |
+| bist_wen           | in  | south | Metal2 | 1009.44            | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_sel[2:0]      | in  | south | Metal2 | 1012.32 to 1019.04 | none  | asynchronous |
+| scan_out[7]        | out | south | Metal2 | 1011.36            | pclk  | 10.00        |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_men           | in  | south | Metal2 | 1013.28            | none  | asynchronous |
+| bist_sel[2:0]      | in  | south | Metal2 | 1012.32 to 1019.04 | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| irq                | out | south | Metal2 | 1015.20            | none  | asynchronous |
+| bist_men           | in  | south | Metal2 | 1013.28            | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| test_mode          | in  | south | Metal2 | 1016.16            | none  | asynchronous |
+| irq                | out | south | Metal2 | 1015.20            | pclk  | 10.00        |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_ren           | in  | south | Metal2 | 1021.92            | none  | asynchronous |
+| test_mode          | in  | south | Metal2 | 1016.16            | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_en            | in  | south | Metal2 | 1023.84            | none  | asynchronous |
+| bist_ren           | in  | south | Metal2 | 1021.92            | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| bist_en            | in  | south | Metal2 | 1024.80            | none  | asynchronous |
+| scan_en            | in  | south | Metal2 | 1023.84            | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| scan_in[7:0]       | in  | south | Metal2 | 1025.76 to 1032.48 | none  | asynchronous |
+| bist_en            | in  | south | Metal2 | 1024.80            | clk   | 3.65         |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
-| clk                | in  | south | Metal2 | 1247.52            | none  | asynchronous |
+| scan_in[6:0]       | in  | south | Metal2 | 1025.76 to 1031.52 | clk   | 3.65         |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| scan_in[7]         | in  | south | Metal2 | 1032.48            | pclk  | 10.00        |
++--------------------+-----+-------+--------+--------------------+-------+--------------+
+| clk                | in  | south | Metal2 | 1247.52            | clk   | period 7.30  |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
 | rst_n              | in  | south | Metal2 | 1249.44            | none  | asynchronous |
 +--------------------+-----+-------+--------+--------------------+-------+--------------+
@@ -155,41 +160,42 @@ delay and not by a register check.
 3.2 Check against the routed block
 ----------------------------------
 
-``make view-check`` places each Liberty view in a wrapper with the port
-budgets and compares the worst setup and hold slack of every interface with
-that of the routed block, timed from the final database and its parasitics
-with one corner loaded. Any difference over 10 ps fails. The following table
-gives the block's figures (run P30). The views matched every one of them
-within 0.1 ps. A slow view written from run P19's database before antenna
-repair and fill differed by up to 133 ps from that block and failed.
+The view check (section 10) places each Liberty view in a wrapper with the
+port budgets and compares the worst setup and hold slack of every interface
+with that of the routed block, timed from the final database and its
+parasitics with one corner loaded. Any difference over 10 ps fails. The
+following table gives the block's figures (run P35). The views matched
+every one of them within 0.1 ps. A slow view written from run P19's database
+before antenna repair and fill differed by up to 133 ps from that block and
+failed.
 
 +------------------------+--------------+-------------+--------------+-------------+
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.016        | 0.498       | 3.326        | 0.193       |
+| sample stream in       | 1.997        | 0.509       | 3.305        | 0.208       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.369        | 0.604       | 2.191        | 0.260       |
+| report ready in        | 0.368        | 0.600       | 2.192        | 0.258       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 2.424        | 0.438       | 3.131        | 0.088       |
+| report out             | 2.420        | 0.442       | 3.129        | 0.090       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 7.085        | 0.334       | 9.352        | 0.095       |
+| APB in                 | 7.043        | 0.348       | 9.337        | 0.101       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 10.030       | 0.485       | 10.501       | 0.169       |
+| APB out                | 10.028       | 0.482       | 10.498       | 0.169       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.236        | 1.280       | 9.180        | 0.483       |
+| ``irq``                | 8.227        | 1.286       | 9.178        | 0.485       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.207        | 0.236       | 2.187        | 0.092       |
+| BIST in                | 0.144        | 0.234       | 2.164        | 0.091       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.072        | 0.662       | 2.931        | 0.210       |
+| BIST out               | 2.008        | 0.662       | 2.894        | 0.214       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.577        | 0.621       | 2.698        | 0.279       |
+| scan in, ``clk``       | 1.558        | 0.642       | 2.691        | 0.292       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.570        | 0.545       | 2.654        | 0.147       |
+| scan out, ``clk``      | 1.579        | 0.542       | 2.655        | 0.149       |
 +------------------------+--------------+-------------+--------------+-------------+
 | scan in, ``pclk``      | 8.497        | 0.831       | 9.229        | 0.350       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 8.257        | 1.240       | 9.180        | 0.470       |
+| scan out, ``pclk``     | 8.237        | 1.256       | 9.172        | 0.477       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
@@ -199,21 +205,27 @@ Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
 register whose clock arrival lies nearest the registers' mean at the
 corner, as the sign-off flow defines it. The following table gives that
-register and its arrival (run P30). A chip that budgets its own paths to the
+register and its arrival (run P35). A chip that budgets its own paths to the
 block adds it to the budgets of section 2.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.gather_word[238]``                            | 1.825 to 2.017 |
+| clk   | slow   | ``u_bist.g_pair[2].u_pair/port_bm[10]``                  | 1.833 to 2.026 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.g_lane[0].u_butterfly.product_rr_high_3[3]``  | 0.806 to 0.891 |
+| clk   | fast   | ``u_bist.bist_dout[53]``                                 | 0.808 to 0.893 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.u_core_up_sync/q``                               | 0.831 to 0.918 |
+| pclk  | slow   | ``u_apb.apb_prdata[12]``                                 | 0.830 to 0.917 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.access_write_data[31]``                          | 0.365 to 0.403 |
+| pclk  | fast   | ``u_apb.apb_prdata[11]``                                 | 0.364 to 0.403 |
 +-------+--------+----------------------------------------------------------+----------------+
+
+The SDC files themselves name one register for both corners, the one picked
+with both corners loaded (``u_bist.g_pair[1].u_pair/port_bm[34]`` on ``clk``
+and ``u_apb.apb_prdata[11]`` on ``pclk``). Their arrivals were not reported
+for run P35, apart from that of ``u_apb.apb_prdata[11]`` at the fast corner
+given in the table.
 
 4 Clock contract
 ================
@@ -222,14 +234,14 @@ block adds it to the budgets of section 2.
 below the centre of the logic region where its tree's hub stands, and
 ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P30, slow corner, extracted, with the 5% late
-derate), ``clk`` reaches its 4,553 sinks between 1.844 and 2.159 ns with a
-mean of 2.017 ns, and the SRAM clock pins between 1.844 and 1.871 ns.
-``pclk`` reaches its 101 sinks between 0.911 and 0.952 ns.
+SRAM clock pin. As built (run P35, slow corner, extracted, with the 5% late
+derate), ``clk`` reaches its 4,656 sinks between 1.846 and 2.164 ns with a
+mean of 2.026 ns, and the SRAM clock pins between 1.846 and 1.890 ns.
+``pclk`` reaches its 101 sinks between 0.909 and 0.952 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-``clk`` and ``pclk`` latencies of the same build (rising edge, run P30).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P35).
 
 5 Power
 =======
@@ -241,9 +253,9 @@ x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
 to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
-The block's own static drop is 0.08% (0.98 mV) at 36.6 mW, with ideal
-supplies on its TopMetal1 pins (run P30). Drops add, so the chip's grid may
-lose at most 2.92% (35.0 mV of 1.2 V) up to these pins, to keep the
+The block's own static drop is 0.08% (0.91 mV) at 36.6 mW, with ideal
+supplies on its TopMetal1 pins (run P35). Drops add, so the chip's grid may
+lose at most 2.92% (35.1 mV of 1.2 V) up to these pins, to keep the
 specification's 3% on each rail.
 
 6 Blockages and keep-outs
@@ -281,7 +293,8 @@ APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the final netlist's chain report (run P30). In shift mode
+from the ECO's chain report (run P35). The ECO adds 103 flops to the seven
+``clk`` chains and leaves chain 7 unchanged. In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
 chain shifts in its own domain, and the macros are disabled. Every scan port
 has a budget of 10 ns of the shift period on the clock of its chain. In the
@@ -290,18 +303,15 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 +---------+---------+--------+------------------------------+
 | chain   | domain  | flops  | ports                        |
 +=========+=========+========+==============================+
-| 0 and 1 | ``clk`` | 650    | ``scan_in[n]``,              |
-|         |         |        | ``scan_out[n]``              |
-+---------+---------+--------+------------------------------+
-| 2 to 6  | ``clk`` | 649    | ``scan_in[n]``,              |
+| 0 to 6  | ``clk`` | 664    | ``scan_in[n]``,              |
 |         |         |        | ``scan_out[n]``              |
 +---------+---------+--------+------------------------------+
 | 7       | ``pclk``| 101    | ``scan_in[7]``,              |
 |         |         |        | ``scan_out[7]``              |
 +---------+---------+--------+------------------------------+
 
-The 4,646 flops thus take 650 shift cycles to load. The scan flush passes on
-the final netlist (run P30).
+The 4,749 flops thus take 664 shift cycles to load. The scan flush passes on
+the final netlist (run P35).
 
 8.2 SRAM BIST access
 --------------------
@@ -326,18 +336,32 @@ macros through the functional pins (section 8.2).
 10 Rebuilding the views
 =======================
 
-The views are rebuilt from the final database with the following steps.
+Release 1.2's views are rebuilt from release 1.1's final database with the
+following steps, run in the repository's top folder.
 
-1. ``make views`` writes the parasitics and Liberty view of each corner,
-   each in its own session, then the abstract with the check of the GDS
-   fill and the manifest, then the SDC of each mode. It takes about three
-   minutes on three threads. The views go to ``build/flow_rishi_acq/handoff/``.
-2. ``make view-check`` compares the views in ``handoff/`` with the routed
-   block. ``HANDOFF=folder`` checks another copy.
+1. ``make eco-flow`` first builds release 1.1's final database in
+   ``build/flow_rishi_acq/`` if it is missing. It then patches a copy of the
+   sources into ``build/eco/src/``, synthesizes them and the new logic,
+   inserts the new logic into that database, and runs antenna repair, hold
+   repair, the finish and the views in ``build/eco_rishi_acq/``. Each view
+   step runs in its own session (parasitics and Liberty of each corner, the
+   abstract with the check of the GDS fill and the manifest, then the SDC of
+   each mode), and the views go to ``build/eco_rishi_acq/handoff/``.
+2. The following command compares the views in ``handoff/`` with the ECO's
+   routed block, and ``HANDOFF=folder`` checks another copy::
+
+      make FLOW_DIR=build/eco_rishi_acq RTL_LIST=build/eco/src/files.f \
+           ECO_FROM=build/flow_rishi_acq view-check
+
+   The three settings must be given together, because without them make
+   runs the released flow in the ECO folder, from synthesis on.
+   ``make signoff-eco`` runs the same check after the ECO's sign-off,
+   together with the block's own checks on the ECO database.
 3. The built abstract, Liberty views and SDC files are copied to
    ``handoff/``, and ``scripts/pin_table.py`` renews the table of section 2.
-4. ``signoff run signoff/rishi_acq.toml --only rebuilt`` confirms that the
-   committed views equal the built ones.
+4. ``signoff run signoff/rishi_acq_eco.toml --only rebuilt`` confirms that
+   the committed views equal the built ones. The released design's
+   configuration (``signoff/rishi_acq.toml``) no longer lists the views.
 
 A second build from the same database gives byte-identical Liberty, SDC and
 parasitics files, so the manifest's checksums change only with the layout.
@@ -345,15 +369,15 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-Release 1.2 is open. Its ECO trials (runs P31 and P32) miss setup at the
-slow corner and the clock skew target, as the ECO configuration's pending
-rows give. Until it closes, the pins, timing and test figures of these notes
-stay release 1.1's. Release 1.2 keeps the pins and outline, and adds 103
-scan flops to the seven ``clk`` chains.
-
-Release 1.1 (run P30) passes every sign-off check and every check of the
-block's own, so no item of the specification is open. Setup, hold, slew,
-clock insertion delay and skew, antennas, DRC and LVS pass.
+Release 1.2 (run P35) passes every check of the ECO's sign-off configuration
+and every check of the block's own (floorplan and scan chains, X
+propagation, the two-lane bench, scan flush, clock insertion delay, loop
+paths and views). Setup, hold, slew, clock insertion delay and skew,
+antennas, DRC and LVS pass. The ECO adds 781 cells and moves, removes or
+resizes no cell of release 1.1. The comparison with the RTL is made with
+``scan_en`` low only, and 6 of its 17,652 compare points rest on random
+simulation (20,000 cycles) rather than a proof. Release 1.1 (run P30)
+passed every sign-off check and every check of the block's own.
 
 One control mutant of the sign-off draw survives. It changes ``bist_dout``
 only in cycles without a BIST read after the engine is stopped, outside the
@@ -363,4 +387,5 @@ cannot be proved equal at the ports (testbench notes, section 5.1).
 
 A layout change moves the Liberty views and the clock figures, so the views
 must be rebuilt and checked after every layout change. The GDS carries the
-fill cells only, and metal density fill is left to the chip.
+fill cells only. Metal density was not checked, and density fill is left to
+the chip.
