@@ -37,8 +37,8 @@ to the release commit, where ``make -j2 signoff`` ran both configurations'
 sign-off with ``--record`` and the block's own checks on the ECO's database
 (25 minutes). The commits between ``3a2a2b5`` and the release change only
 the ECO's scripts (inputs of the ECO's stages alone, before they first
-ran), the committed views, documents, the floorplan and scan check and the
-sign-off files, so no stage ran twice, and ``make`` found every stage up to
+ran), the committed views, documents, the floorplan and scan check with
+its target in the Makefile, and the sign-off files, so no stage ran twice, and ``make`` found every stage up to
 date at the release commit. ``signoff run signoff/rishi_acq_eco.toml
 --release`` followed on the same build.
 
