@@ -58,8 +58,8 @@ the measurement moved a branch; they are now held only after it.
 The new sinks came at 1.800 to 2.148 ns, inside the released spread except
 for one branch. The branch of two leaves, as ``sg13g2_buf_4`` (the
 smallest size then tried, 0.16 ns before the registers' mean on the
-estimate), brought its 13 sinks to 1.800 to 1.849 ns, before the SRAM clock
-pins (1.844 ns), and the skew read 0.367 ns. The sizes now go down to
+estimate), brought its 13 sinks to 1.800 to 1.849 ns, the earliest of the tree, and
+the skew read 0.367 ns. The sizes now go down to
 ``sg13g2_buf_1``, and the nearest parent and the largest size come first,
 the first within 0.1 ns of the registers' mean being taken. On P34's
 placement this rule gives that branch ``sg13g2_buf_1`` at 0.06 ns from the
@@ -124,7 +124,8 @@ configurations end in SIGNOFF PASS (the ECO's with 32 checks passed), and
 every own check passes on the ECO's database. The first sign-off pass, at
 commit ``8d74edb``, failed the ECO's floorplan and scan check on two items
 that the check itself caused: it read the filled final database as the
-placement (20,316 fill cells in the channels), and its simple chain trace
+placement (20,316 cells in the channels outside their fences, the fill
+among them), and its simple chain trace
 followed a Q net's first buffer, a released hold cell, into functional
 logic (chain 2 stopped after 128 flops). The check now reads the inserted
 database as the placement and searches every buffer branch of a link, and
