@@ -52,7 +52,16 @@ check the inserted database as the placement and searches every buffer
 branch of a link. A chain cut at its 128th flop fails the new trace
 (``2:127(open)``).
 
-The verdicts are given in the following table.
+The release was then built once more in one command, as run P36:
+``make -j2 signoff`` on 8 threads from an empty build folder on a clean
+clone checked out at the release commit (108 minutes). Both configurations
+ended in SIGNOFF PASS (32 and 30 passed) and every own check passed on the
+ECO's database. The released design's netlist and slow parasitics have
+P30's SHA-256 sums, and the ECO's netlist and both SPEF files have P35's
+(section 5). Only the GDS checksum differs, as it does between any two
+builds.
+
+The verdicts of P35 are given in the following table.
 
 +------------------------------------------+-----------------------------------------+
 | run                                      | verdict                                 |

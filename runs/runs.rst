@@ -171,8 +171,13 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | measurement    |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
-| P35  | 1     | final, | release 1.2    | +0.138  | 0        | +0.039  | 0        | 705,480    |
+| P35  | 1     | final, | release 1.2    | +0.138  | 0        | +0.039  | 0        | 705,484    |
 |      |       | whole  |                |         |          |         |          | (final)    |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P36  | 1     | final, | release 1.2 in | +0.138  | 0        | +0.039  | 0        | 705,484    |
+|      |       | whole  | one command    |         |          |         |          | (final)    |
 |      |       | sign-  |                |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
@@ -209,7 +214,10 @@ hold stage's on the antenna stage's extraction. P33 to P35 are recorded in
 sign-off figures on each final database. P33 and P34 ran on copies of P30's
 build. P35, in a clean clone whose build folder started empty, is release
 1.2 and the run of record; its release notes are "Rishi-ACQ release 1.2",
-its layout is ``route.png`` and its clock tree ``clock_tree.png``.
+its layout is ``route.png`` and its clock tree ``clock_tree.png``. P36
+repeats it in one ``make -j2 signoff`` from an empty build folder on a
+clean checkout of the release commit, with the same verdicts and the same
+netlist and SPEF checksums.
 ``signoff.csv`` holds the figures that P35's sign-off runs recorded, for
 the released design (equal to P30's) and for the ECO.
 P10's timing is extracted from the routed block before the ECO, and it has

@@ -27,7 +27,10 @@ the specification's targets. Sign-off notes that the kit's extra DRC rules
 were not run (the block has over 10,000 cells) and that metal density was
 not checked, since density fill is left to the chip. The released RTL,
 flow scripts and constraints are frozen, and `make` still rebuilds
-release 1.1 from them. The release notes are `runs/release_1.2.rst`.
+release 1.1 from them. Run P36 repeated the release in one `make -j2
+signoff` from an empty build folder on a clean checkout of the release
+commit, with the same verdicts and the same netlist and SPEF checksums.
+The release notes are `runs/release_1.2.rst`.
 
 Release 1.1 (commit `7a880d5`, run P30) was the first release to meet
 every target, after release 1.0 (commit `2e408ab`, run P26) missed the
