@@ -28,8 +28,7 @@ OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
-        eco-sources eco-synth eco-flow eco-bench eco-check-floorplan eco-lanes2 eco-xcheck ci-eco-signoff signoff-released signoff-eco \
-        insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck gates equiv-mutants mutant-trace macro-gap-drc view-check \
+        insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck lanes2 gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -150,28 +149,8 @@ eco2: $(FLOW_DIR)/5_3_eco2.odb
 $(FLOW_DIR)/5_3_eco.odb: $(STAMPS)/eco.sum
 	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-ifndef ECO_FROM
 $(FLOW_DIR)/5_3_eco2.odb: $(STAMPS)/eco2.sum
 	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
-else
-# In an ECO build the change, inserted into the database of ECO_FROM, takes
-# the place of the second ECO round, and the stages after it run as they are.
-SUM_logic  = eco/rishi_window_sum_eco.sv eco/synth_eco.tcl eco/netlist_data.py
-SUM_insert = $(ECO_FROM)/6_final.odb $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/eco_logic.tcl flow/setup.tcl flow/regions.tcl \
-             flow/closure.tcl eco/insert.tcl
-
-$(STAMPS)/insert.sum: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/eco_logic.tcl
-
-$(FLOW_DIR)/eco_logic.tcl: $(STAMPS)/logic.sum
-	@mkdir -p $(LOGS)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_NETLIST=$(FLOW_DIR)/eco_logic.json \
-	    yosys -c eco/synth_eco.tcl 2>&1 | tee $(LOGS)/eco_logic.log
-	python3 eco/netlist_data.py $(FLOW_DIR)/eco_logic.json $@ rishi_window_sum_eco
-
-$(FLOW_DIR)/5_3_eco2.odb: $(STAMPS)/insert.sum
-	@mkdir -p $(LOGS)
-	ECO_FROM=$(ECO_FROM) $(OPENROAD) eco/insert.tcl 2>&1 | tee $(LOGS)/eco_insert.log
-endif
 
 antenna: $(FLOW_DIR)/5_4_antenna.odb
 
@@ -273,30 +252,20 @@ macro-gap-drc:
 
 # The whole flow to GDS and views, every sign-off check, then the block's
 # own checks. A failed check does not stop the others.
-# The released design is signed off again as the ECO's start, and the ECO
-# as release 1.2 with the block's own checks on its database.
-OWN_CHECKS     := check-floorplan scan-flush-final insertion-delay-final loop-paths view-check xcheck
-ECO_OWN_CHECKS := eco-check-floorplan eco-xcheck eco-lanes2
-ECO_DIR_CHECKS := scan-flush-final insertion-delay-final loop-paths view-check
+OWN_CHECKS := check-floorplan scan-flush-final insertion-delay-final loop-paths view-check xcheck lanes2
 
-# With -j2 the released design's sign-off runs beside the ECO's stages.
-signoff: signoff-released signoff-eco
-
-signoff-released: finish views
-	signoff run $(CONFIG) --record 2>&1 | tee $(LOGS)/signoff.log
-
-signoff-eco: eco-flow
+signoff: finish views
 	@failed=0; \
-	signoff run $(ECO_CONFIG) --record 2>&1 | tee $(ECO_DIR)/logs/signoff.log || { echo "failed: signoff of the ECO"; failed=1; }; \
-	for check in $(ECO_OWN_CHECKS); do \
+	signoff run $(CONFIG) --record 2>&1 | tee $(LOGS)/signoff.log || { echo "failed: signoff"; failed=1; }; \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "failed: $$check"; failed=1; }; \
-	done; \
-	for check in $(ECO_DIR_CHECKS); do \
-	    $(ECO_MAKE) $$check || { echo "failed: $$check on the ECO"; failed=1; }; \
 	done; exit $$failed
 
 xcheck:
 	PDK_ROOT=$(PDK_ROOT) bash tb/run_xcheck.sh
+
+lanes2:
+	PDK_ROOT=$(PDK_ROOT) bash tb/run_lanes2.sh
 
 gates:
 	PDK_ROOT=$(PDK_ROOT) bash tb/run_gates.sh
@@ -320,56 +289,9 @@ mutant-trace:
 	done; exit $$failed
 
 # ----------------------------------------------------------------------------
-# Window sum ECO on release 1.1
-# ----------------------------------------------------------------------------
-# The released sources stay as they are. The change is a pair of patches on
-# a copy of the RTL, bench, model and cases, and a script on the released
-# final database.
-ECO_SRC     := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_DIR     ?= build/eco_rishi_acq
-ECO_CONFIG  := signoff/rishi_acq_eco.toml
-
-eco-sources:
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files.f
-
-# The patched RTL in full, the reference of the equivalence check
-eco-synth: eco-sources
-	$(ECO_MAKE) synth
-
-ECO_MAKE := $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) RTL_LIST=$(ECO_SRC)/files.f ECO_FROM=$(FLOW_DIR)
-
-# The frozen design's database, then the change on it through the views
-eco-flow: finish eco-sources
-	$(ECO_MAKE) finish views
-
-eco-bench: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
-
-# Floorplan and scan targets on the ECO's placement and final database,
-# against the released floorplan. The placement is the inserted database,
-# before the finish stage fills the channels.
-eco-check-floorplan: eco-flow
-	FLOORPLAN_ODB=$(FLOW_DIR)/2_1_floorplan.odb PLACED_ODB=$(ECO_DIR)/5_3_eco2.odb \
-	    STITCHED_ODB=$(ECO_DIR)/6_final.odb \
-	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_DIR)/logs/check_floorplan.log
-
-eco-lanes2: eco-sources
-	PDK_ROOT=$(PDK_ROOT) BUILD_DIR=$(CURDIR)/build/eco/tb_lanes2 bash $(ECO_SRC)/tb/run_lanes2.sh
-
-eco-xcheck: eco-sources
-	PDK_ROOT=$(PDK_ROOT) BUILD_DIR=$(CURDIR)/build/eco/tb_xcheck bash $(ECO_SRC)/tb/run_xcheck.sh
-
-# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := ci-signoff ci-eco-signoff gates place early stitch check-floorplan scan-flush
+CI_STEPS := ci-signoff gates place early stitch check-floorplan scan-flush
 
 ci: $(CI_STEPS)
 
@@ -378,9 +300,6 @@ ci-steps:
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
-
-ci-eco-signoff: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -128,6 +128,7 @@ class Case:
         self.window = window
         self.mag_shift = mag_shift
         self.target = target
+        self.sums = ()
         self.reference_words = None
         self.samples = []
         self.writes = []
@@ -291,7 +292,51 @@ def nco_change():
     return case
 
 
-BUILDERS = [workload, accumulate, saturate, wrap, fast, small, workload_lanes2, nco_change]
+# ============================================================================
+# Window sum
+# ============================================================================
+
+# A flat reference gives every rotation the same products, and the inverse
+# then returns the captured block times 127/64. A full-scale sample at a
+# window delay gives |y| of about 356, which saturates the magnitude at
+# MAG_SHIFT 0. Each dwell fills the first given number of window offsets.
+WINDOW_SUM_OFFSETS = (64, 0, 16, 64, 0)
+
+
+def window_sum_case(name, lanes, spacing):
+    bins = 8 * lanes
+    case = Case(name,
+                "Flat reference, MAG_SHIFT 0, five dwells of one block filling 64, 0, 16,\n"
+                "64 and 0 window offsets at full scale. Dwells 0 and 3 saturate every\n"
+                "hypothesis, the largest window sum, and dwells 1 and 4 sum to 0.",
+                bins=bins, blocks=1, dwells=len(WINDOW_SUM_OFFSETS), spacing=spacing,
+                lanes=lanes, window=(600, 0), mag_shift=0)
+    full = bins * model.OFFSETS * 65535
+    case.sums = tuple({64: full, 0: 0}.get(count) for count in WINDOW_SUM_OFFSETS)
+    case.reference_words = model.pack_bins([(127, 0)] * model.POINTS)
+
+    rng = random.Random(900 + lanes)
+    delay_start = case.window[0]
+    for count in WINDOW_SUM_OFFSETS:
+        for n in range(model.POINTS):
+            if (n - delay_start) % model.POINTS < count:
+                case.samples.append(model.pack_sample(rng.choice((2047, -2048)),
+                                                      rng.choice((2047, -2048))))
+            else:
+                case.samples.append(0)
+    return case
+
+
+def window_sum():
+    return window_sum_case("window_sum", 1, 48)
+
+
+def window_sum_lanes2():
+    return window_sum_case("window_sum_lanes2", 2, 46)
+
+
+BUILDERS = [workload, accumulate, saturate, wrap, fast, small, workload_lanes2, nco_change,
+            window_sum, window_sum_lanes2]
 
 
 # ============================================================================
@@ -443,6 +488,10 @@ def write_case(case, verbose):
     if len(result["reports"]) != case.dwells:
         raise SystemExit("%s: %d dwells run, %d expected"
                          % (case.name, len(result["reports"]), case.dwells))
+    for dwell, expected in enumerate(case.sums):
+        if expected is not None and result["sums"][dwell] != expected:
+            raise SystemExit("%s: dwell %d sums to %d, expected %d"
+                             % (case.name, dwell, result["sums"][dwell], expected))
     words = case.bins * 16
     hypothesis = result["hypothesis"][:words]
 
@@ -463,6 +512,7 @@ def write_case(case, verbose):
     write_hex(os.path.join(folder, "capture.hex"), result["capture"], 16)
     write_hex(os.path.join(folder, "spectrum.hex"), result["spectrum"], 16)
     write_hex(os.path.join(folder, "windows.hex"), result["windows"], 8)
+    write_hex(os.path.join(folder, "sums.hex"), result["sums"], 8)
 
     lines = [GENERATED, "", case.description, ""]
     lines.append("%-14s %d" % ("LANES", case.lanes))
@@ -474,15 +524,15 @@ def write_case(case, verbose):
     lines.append("%-14s 0x%06x" % ("NCO_STEP", case.nco_step))
     lines.append("%-14s %s" % ("RECENTER", "on" if case.recenter else "off"))
     lines.append("")
-    lines.append("%-6s %-8s %-10s %-7s %-7s %s"
-                 % ("dwell", "window", "peak bin", "delay", "value", "neighbours"))
+    lines.append("%-6s %-8s %-10s %-7s %-7s %-10s %s"
+                 % ("dwell", "window", "peak bin", "delay", "value", "sum", "neighbours"))
     for dwell, (first, second) in enumerate(result["reports"]):
         delay_start, doppler_start = model.unpack_window(result["windows"][dwell])
-        lines.append("%-6d %-8s %-10d %-7d %-7d %d %d %d %d" % (
+        lines.append("%-6d %-8s %-10d %-7d %-7d %-10d %d %d %d %d" % (
             dwell, "%d/%d" % (delay_start, doppler_start),
             model.sign_extend(first >> 48, 8), (first >> 32) & 0x3FF,
-            (first >> 16) & 0xFFFF, first & 0xFFFF, (second >> 32) & 0xFFFF,
-            (second >> 16) & 0xFFFF, second & 0xFFFF))
+            (first >> 16) & 0xFFFF, result["sums"][dwell], first & 0xFFFF,
+            (second >> 32) & 0xFFFF, (second >> 16) & 0xFFFF, second & 0xFFFF))
     lines.append("")
     lines.append("Saturation events in the model:")
     for place in ("mixer", "butterfly", "spectrum", "product", "magnitude", "accumulate"):
@@ -522,9 +572,11 @@ hypothesis.hex W hypothesis words after the last dwell
 capture.hex    256 capture words of the last block
 spectrum.hex   256 spectrum words of the last block
 windows.hex    D values of ACTIVE_WINDOW, one per dwell
+sums.hex       D values of WINDOW_SUM, one per dwell
 
-Every case is written for one lane except workload_lanes2, which needs a
-two-lane build and is run by tb/run_lanes2.sh.
+Every case is written for one lane except workload_lanes2 and
+window_sum_lanes2, which need a two-lane build and are run by
+tb/run_lanes2.sh.
 """
 
 

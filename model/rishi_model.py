@@ -25,6 +25,7 @@ ADDRESS = {
     "STATUS":        0x110,
     "ACTIVE_WINDOW": 0x114,
     "BLOCK_CYCLES":  0x118,
+    "WINDOW_SUM":    0x11C,
     "REPORT0_LO":    0x120,
     "REPORT0_HI":    0x124,
     "REPORT1_LO":    0x128,
@@ -397,6 +398,11 @@ def report_beats(dwell, delay_start, doppler_start, hypotheses):
     return first, second
 
 
+def window_sum(hypotheses):
+    """Unsigned sum of every hypothesis of the window, WINDOW_SUM[25:0]."""
+    return sum(sum(row) for row in hypotheses)
+
+
 def recentre(delay_start, doppler_start, bins, hypotheses):
     b, t, _ = find_peak(hypotheses)
     return pack_window((delay_start + t - 32) % POINTS,
@@ -448,6 +454,7 @@ def run_acquisition(config, reference_words, samples, lanes=2, writes=()):
 
     result = {
         "reports": [],
+        "sums": [],
         "windows": [],
         "hypothesis": [None] * WORDS,
         "capture": None,
@@ -505,6 +512,7 @@ def run_acquisition(config, reference_words, samples, lanes=2, writes=()):
 
         result["reports"].append(report_beats(dwell, delay_start, doppler_start,
                                               hypotheses))
+        result["sums"].append(window_sum(hypotheses))
         if registers["CTRL"] & CTRL_RECENTER:
             recentred = recentre(delay_start, doppler_start, bins, hypotheses)
         dwell += 1

@@ -111,6 +111,7 @@ module rishi_acq #(
   logic        report_drop;
   logic [63:0] report_beat0;
   logic [63:0] report_beat1;
+  logic [25:0] window_sum;
   logic        recenter_write;
   logic [9:0]  recenter_delay_start;
   logic [7:0]  recenter_doppler_start;
@@ -362,6 +363,7 @@ module rishi_acq #(
     .report_drop            (report_drop),
     .report_beat0           (report_beat0),
     .report_beat1           (report_beat1),
+    .window_sum             (window_sum),
     .recenter_write         (recenter_write),
     .recenter_delay_start   (recenter_delay_start),
     .recenter_doppler_start (recenter_doppler_start)
@@ -407,6 +409,7 @@ module rishi_acq #(
     .window_doppler_start   (window_doppler_start),
     .report_beat0           (report_beat0),
     .report_beat1           (report_beat1),
+    .window_sum             (window_sum),
     .report_event           (report_event),
     .error_event            (error_event),
     .recenter_write         (recenter_write),

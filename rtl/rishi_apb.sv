@@ -105,7 +105,7 @@ module rishi_apb #(
   always_comb begin
     case (apb_paddr)
       12'h100, 12'h104, 12'h108, 12'h10C,
-      12'h110, 12'h114, 12'h118,
+      12'h110, 12'h114, 12'h118, 12'h11C,
       12'h120, 12'h124, 12'h128, 12'h12C,
       12'h130, 12'h134, 12'h138,
       12'h140, 12'h144, 12'h148: core_mapped = 1'b1;

@@ -43,6 +43,7 @@ module rishi_core_regs #(
   input  logic [7:0]  window_doppler_start,
   input  logic [63:0] report_beat0,
   input  logic [63:0] report_beat1,
+  input  logic [25:0] window_sum,
   input  logic        report_event,
   input  logic        error_event,
   input  logic        recenter_write,
@@ -67,6 +68,7 @@ module rishi_core_regs #(
   localparam logic [11:0] ADDRESS_STATUS        = 12'h110;
   localparam logic [11:0] ADDRESS_ACTIVE_WINDOW = 12'h114;
   localparam logic [11:0] ADDRESS_BLOCK_CYCLES  = 12'h118;
+  localparam logic [11:0] ADDRESS_WINDOW_SUM    = 12'h11C;
   localparam logic [11:0] ADDRESS_REPORT0_LO    = 12'h120;
   localparam logic [11:0] ADDRESS_REPORT0_HI    = 12'h124;
   localparam logic [11:0] ADDRESS_REPORT1_LO    = 12'h128;
@@ -154,6 +156,7 @@ module rishi_core_regs #(
       ADDRESS_STATUS:        read_value = status_value;
       ADDRESS_ACTIVE_WINDOW: read_value = {8'd0, window_doppler_start, 6'd0, window_delay_start};
       ADDRESS_BLOCK_CYCLES:  read_value = {15'd0, block_cycles};
+      ADDRESS_WINDOW_SUM:    read_value = {6'd0, window_sum};
       ADDRESS_REPORT0_LO:    read_value = report0_low;
       ADDRESS_REPORT0_HI:    read_value = report0_high;
       ADDRESS_REPORT1_LO:    read_value = report1_low;

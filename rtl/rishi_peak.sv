@@ -31,6 +31,7 @@ module rishi_peak (
   output logic        report_drop,
   output logic [63:0] report_beat0,
   output logic [63:0] report_beat1,
+  output logic [25:0] window_sum,
 
   output logic        recenter_write,
   output logic [9:0]  recenter_delay_start,
@@ -233,17 +234,41 @@ module rishi_peak (
     end
   end
 
+  // The four values of a word are reduced to a sum and a carry word beside
+  // the pair compare, and added in the next stage, so that no carry chain
+  // follows the long read data path.
+  logic [17:0] field [0:3];
+  logic [17:0] first_sum;
+  logic [17:0] first_carry;
+  logic [17:0] second_sum;
+  logic [17:0] second_carry;
+  logic [17:0] field_sum;
+  logic [17:0] field_carry;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      field[index] = {2'b00, word_field[index]};
+    end
+    first_sum    = field[0] ^ field[1] ^ field[2];
+    first_carry  = ((field[0] & field[1]) | (field[0] & field[2]) | (field[1] & field[2])) << 1;
+    second_sum   = first_sum ^ first_carry ^ field[3];
+    second_carry = ((first_sum & first_carry) | (first_sum & field[3]) | (first_carry & field[3])) << 1;
+  end
+
   always_ff @(posedge search_clk) begin
     for (int pair = 0; pair < 2; pair++) begin
       pair_right[pair] <= (word_field[2*pair+1] > word_field[2*pair]);
       pair_value[pair] <= (word_field[2*pair+1] > word_field[2*pair]) ? word_field[2*pair+1] : word_field[2*pair];
     end
     pair_address <= tag_address[3];
+    field_sum    <= second_sum;
+    field_carry  <= second_carry;
   end
 
   logic [15:0] word_value;
   logic [1:0]  word_field_index;
   logic [7:0]  word_address;
+  logic [17:0] word_sum;
   logic        word_valid;
 
   always_ff @(posedge search_clk) begin
@@ -255,6 +280,7 @@ module rishi_peak (
       word_field_index <= {1'b0, pair_right[0]};
     end
     word_address <= pair_address;
+    word_sum     <= field_sum + field_carry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -282,6 +308,24 @@ module rishi_peak (
       peak_value  <= word_value;
       peak_bin    <= word_address[7:4];
       peak_offset <= {word_address[3:0], word_field_index};
+    end
+  end
+
+  // ==========================================================================
+  // Window sum
+  // ==========================================================================
+
+  // Every scanned word is added once, in the cycle in which its maximum is
+  // compared with the peak. Neighbour reads never set the valid flags.
+  logic [25:0] window_accumulator;
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_accumulator <= 26'd0;
+    end else if (state == SCAN && scan_address == 8'd0) begin
+      window_accumulator <= 26'd0;
+    end else if (word_valid) begin
+      window_accumulator <= window_accumulator + {8'd0, word_sum};
     end
   end
 
@@ -329,11 +373,13 @@ module rishi_peak (
     if (!rst_n) begin
       report_beat0           <= 64'd0;
       report_beat1           <= 64'd0;
+      window_sum             <= 26'd0;
       recenter_delay_start   <= 10'd0;
       recenter_doppler_start <= 8'd0;
     end else begin
       report_beat0           <= beat0;
       report_beat1           <= beat1;
+      window_sum             <= window_accumulator;
       recenter_delay_start   <= peak_delay - 10'd32;
       recenter_doppler_start <= peak_doppler - {4'd0, nbins[4:1]};
     end

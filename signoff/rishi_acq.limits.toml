@@ -69,3 +69,8 @@ max = 52999
 figure = "die_area_um2"
 min = 2437000
 max = 2437400
+
+# Power on the workload run: release 1.3 recovers at least 15% of release 1.2's 36.61 mW
+[[goal]]
+figure = "power_mw"
+max = 31.0

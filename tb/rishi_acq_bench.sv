@@ -60,6 +60,7 @@ module rishi_acq_bench #(
   localparam logic [11:0] REG_STATUS        = 12'h110;
   localparam logic [11:0] REG_ACTIVE_WINDOW = 12'h114;
   localparam logic [11:0] REG_BLOCK_CYCLES  = 12'h118;
+  localparam logic [11:0] REG_WINDOW_SUM    = 12'h11C;
   localparam logic [11:0] REG_REPORT0_LO    = 12'h120;
   localparam logic [11:0] REG_REPORT0_HI    = 12'h124;
   localparam logic [11:0] REG_REPORT1_LO    = 12'h128;
@@ -439,6 +440,7 @@ module rishi_acq_bench #(
   int          apb_stage           = 0;
   bit          local_wait_allowed  = 1'b0;
   realtime     apb_done_time       = 0.0;
+  realtime     apb_setup_time      = 0.0;
 
   int unsigned apb_requests        = 0;
   int unsigned apb_responses       = 0;
@@ -477,6 +479,7 @@ module rishi_acq_bench #(
       apb_paddr   = request_address;
       apb_pwdata  = request_write ? request_data : random_word();
       apb_stage   = 1;
+      apb_setup_time = $realtime;
       @(posedge pclk);
       @(negedge pclk);
 
@@ -731,6 +734,7 @@ module rishi_acq_bench #(
   // Test cases
   // ==========================================================================
 
+  string       case_root         = "";
   string       case_name         = "";
   logic [63:0] hex_values      [$];
   logic [31:0] case_params     [$];
@@ -742,6 +746,7 @@ module rishi_acq_bench #(
   logic [63:0] case_capture    [$];
   logic [63:0] case_spectrum   [$];
   logic [31:0] case_windows    [$];
+  logic [31:0] case_sums       [$];
   int          case_sample_count = 0;
   int          case_spacing      = 0;
   int          case_dwells       = 0;
@@ -749,6 +754,17 @@ module rishi_acq_bench #(
   int          case_blocks       = 1;
   int          case_bins         = 0;
   logic [31:0] case_dwell_value  = '0;
+
+  // The cases are opened beside the bench's own copy of the project, found
+  // from this file's path, because a patched copy is built and run from the
+  // project's root while its cases differ from the released ones.
+  function automatic string bench_root();
+    string path   = `__FILE__;
+    string suffix = "tb/rishi_acq_bench.sv";
+    if (path.len() >= suffix.len() && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix)
+      return path.substr(0, path.len() - suffix.len() - 1);
+    return "";
+  endfunction
 
   function automatic int hex_digit(byte character);
     if (character >= "0" && character <= "9") return character - "0";
@@ -804,7 +820,8 @@ module rishi_acq_bench #(
 
   task automatic expect_lines(input string file, input int actual, input int expected);
     if (actual != expected)
-      fail($sformatf("tests/cases/%s/%s holds %0d values, expected %0d", case_name, file, actual, expected));
+      fail($sformatf("%stests/cases/%s/%s holds %0d values, expected %0d", case_root, case_name, file, actual,
+                     expected));
   endtask
 
   task automatic load_case(input string name);
@@ -812,7 +829,7 @@ module rishi_acq_bench #(
     int    start_errors = errors;
     logic [11:0] address;
     case_name = name;
-    folder    = {"tests/cases/", name, "/"};
+    folder    = {case_root, "tests/cases/", name, "/"};
 
     read_hex({folder, "params.hex"}, 32);
     case_params.delete();
@@ -862,6 +879,11 @@ module rishi_acq_bench #(
     case_windows.delete();
     foreach (hex_values[i]) case_windows.push_back(hex_values[i][31:0]);
     expect_lines("windows.hex", case_windows.size(), case_dwells);
+
+    read_hex({folder, "sums.hex"}, 32);
+    case_sums.delete();
+    foreach (hex_values[i]) case_sums.push_back(hex_values[i][31:0]);
+    expect_lines("sums.hex", case_sums.size(), case_dwells);
 
     // Settings that the bench needs from the register writes
     case_dwell_value = DWELL_RESET;
@@ -1024,6 +1046,40 @@ module rishi_acq_bench #(
     end
   endtask
 
+  task automatic check_window_sum(input logic [31:0] expected, input string what);
+    expect_register(REG_WINDOW_SUM, expected, ALL_BITS, what);
+  endtask
+
+  // Each report is followed by a read of WINDOW_SUM, long before the next
+  // dwell can end.
+  task automatic check_window_sums(input string what);
+    longint start;
+    longint limit = longint'(case_blocks) * BLOCK_SAMPLES * case_spacing + 200000;
+    for (int dwell = 0; dwell < case_dwells; dwell++) begin
+      start = clk_cycle;
+      while (report_rise_log.size() <= dwell) begin
+        @(negedge clk);
+        if (clk_cycle - start > limit) begin
+          fail($sformatf("%s: report %0d never came, WINDOW_SUM not read", what, dwell));
+          return;
+        end
+      end
+      check_window_sum(case_sums[dwell], $sformatf("%s, WINDOW_SUM after report %0d", what, dwell));
+    end
+  endtask
+
+  // Sum of the 16-bit hypotheses in the first case_hyp_words words
+  task automatic read_hypothesis_sum(output logic [31:0] total);
+    logic [63:0] word;
+    total = '0;
+    apb_write(REG_HYP_ADDR, 32'h0);
+    for (int i = 0; i < case_hyp_words; i++) begin
+      read_hypothesis_word(word);
+      for (int field = 0; field < 4; field++)
+        total += 32'(word[16 * field +: 16]);
+    end
+  endtask
+
   task automatic wait_samples(input int count);
     while (samples_sent < count)
       @(negedge clk);
@@ -1074,6 +1130,7 @@ module rishi_acq_bench #(
     fork
       send_samples(0, case_sample_count, case_spacing);
       check_active_windows();
+      check_window_sums(name);
     join
     wait_reports(case_dwells, 200000, name);
     ready_mode = READY_HIGH;
@@ -1086,6 +1143,7 @@ module rishi_acq_bench #(
     check_hypothesis(name);
     check_report_registers(case_reports[2 * case_dwells - 2], case_reports[2 * case_dwells - 1],
                            {name, ", report registers"});
+    check_window_sum(case_sums[case_dwells - 1], {name, ", WINDOW_SUM with the report registers"});
     expect_register(REG_STATUS, 32'((case_dwells % 256) << 8),
                     STATUS_DWELLS | STATUS_OVERRUN | STATUS_REPORT_DROP | STATUS_CONFIG_ERROR,
                     {name, ", STATUS after the last report"});
@@ -1292,6 +1350,7 @@ module rishi_acq_bench #(
           @(negedge clk);
         poll_register(REG_STATUS, STATUS_DWELLS, 32'h0000_0100, 10, 100, "dwells reported after dwell 0");
         check_report_registers(case_reports[0], case_reports[1], "report registers after dwell 0");
+        check_window_sum(case_sums[0], "WINDOW_SUM after dwell 0");
         expect_register(REG_STATUS, 32'h0, STATUS_REPORT_DROP, "REPORT_DROP before the second report");
       end
     join
@@ -1303,6 +1362,7 @@ module rishi_acq_bench #(
     first  = with_dwell(case_reports[0], 1);
     second = with_dwell(case_reports[1], 1);
     check_report_registers(first, second, "report registers take the dropped report");
+    check_window_sum(case_sums[0], "WINDOW_SUM after the dropped report");
     expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, "IRQ_STATUS after two reports");
     @(negedge clk);
     if (!report_valid || report_data !== case_reports[0] || report_last)
@@ -1328,6 +1388,305 @@ module rishi_acq_bench #(
   endtask
 
   // ==========================================================================
+  // Test: window sum
+  // ==========================================================================
+
+  // The search reads the dwell's NBINS x 16 hypothesis words through the
+  // bank's one port, so it covers at least the last NBINS x 16 cycles before
+  // the report. An access placed in that span meets the search.
+  task automatic search_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               input longint report_cycle, output logic [31:0] rdata,
+                               output longint start, output longint done);
+    bit error;
+    bit aborted;
+    int waits;
+    while (clk_cycle < report_cycle - 8 * case_bins - 40)
+      @(negedge clk);
+    start = clk_cycle;
+    apb_transfer(write, address, data, 1'b0, rdata, error, waits, aborted);
+    done = clk_cycle;
+    check_access(write ? "write" : "read", address, error, waits, aborted);
+    if (start < report_cycle - 16 * case_bins || done >= report_cycle)
+      fail($sformatf("access to 0x%03h in cycles %0d to %0d misses the search before the report in cycle %0d",
+                     address, start, done, report_cycle));
+  endtask
+
+  task automatic window_sum_after_report(input int dwell, input string what);
+    longint start = clk_cycle;
+    while (report_rise_log.size() <= dwell) begin
+      @(negedge clk);
+      if (clk_cycle - start > 200000) begin
+        fail($sformatf("%s: report %0d never came", what, dwell));
+        return;
+      end
+    end
+    check_window_sum(case_sums[dwell], what);
+  endtask
+
+  // Five dwells of one block: full window, zero, 16 offsets, full window,
+  // zero. Dwells 0 to 2 are reported, dwell 3 is dropped behind the held
+  // report of dwell 2, and dwell 4 is stopped by CTRL.ENABLE in its search.
+  task automatic test_window_sum();
+    string       name;
+    int          dwell_samples;
+    longint      processing = 0;
+    longint      predicted;
+    longint      start;
+    longint      done;
+    logic [31:0] value;
+    int          beats_before;
+    int          start_errors = errors;
+
+    // Runs after test_backpressure in the same run, so only its own errors
+    // stop it
+    name = (LANES == 1) ? "window_sum" : "window_sum_lanes2";
+    load_case(name);
+    if (errors != start_errors)
+      return;
+    if (case_dwells != 5 || case_blocks != 1 || case_bins != 8 * LANES)
+      fail($sformatf("case %s: %0d dwells of %0d blocks at %0d bins, expected 5 of 1 at %0d", name, case_dwells,
+                     case_blocks, case_bins, 8 * LANES));
+    if (case_sums[0] != 32'(case_bins * 64 * 65535) || case_sums[3] != case_sums[0] || case_sums[1] != 0 ||
+        case_sums[2] == 0 || case_sums[2] == case_sums[0])
+      fail($sformatf("case %s does not hold the full, zero and partial sums", name));
+    if (errors != start_errors)
+      return;
+    dwell_samples = BLOCK_SAMPLES;
+    extend_watchdog(7.0 * dwell_samples * case_spacing + 300000.0);
+    start_run();
+    beats_before = beat_count;
+    load_reference();
+    check_window_sum(32'h0, {name, ", WINDOW_SUM before the first report"});
+    ready_mode = READY_HIGH;
+    apply_config(32'h0, 32'h0);
+
+    fork
+      send_samples(0, case_sample_count, case_spacing);
+      begin
+        // Largest sum, then writes to the read-only register
+        window_sum_after_report(0, {name, ", WINDOW_SUM of a saturated window"});
+        processing = report_rise_log[0] - dwell_end_log[0];
+        apb_write(REG_WINDOW_SUM, ~case_sums[0]);
+        apb_write(REG_WINDOW_SUM, random_word());
+        check_window_sum(case_sums[0], {name, ", WINDOW_SUM after writes"});
+
+        // Previous sum during the search, then the zero window
+        while (dwell_end_log.size() < 2)
+          @(negedge clk);
+        search_access(1'b0, REG_WINDOW_SUM, 32'h0, dwell_end_log[1] + processing, value, start, done);
+        if (value !== case_sums[0])
+          fail($sformatf("%s: WINDOW_SUM reads %08h during the search of dwell 1, previous sum %08h", name, value,
+                         case_sums[0]));
+        window_sum_after_report(1, {name, ", WINDOW_SUM of a zero window"});
+        if (report_rise_log[1] - dwell_end_log[1] != processing)
+          fail($sformatf("%s: dwell 1 reported %0d cycles after its last sample, dwell 0 after %0d", name,
+                         report_rise_log[1] - dwell_end_log[1], processing));
+        $display("%s: search read in cycles %0d to %0d before the report", name,
+                 report_rise_log[1] - start, report_rise_log[1] - done);
+
+        // The link holds report 2 from here on
+        ready_mode = READY_LOW;
+        while (dwell_end_log.size() < 3)
+          @(negedge clk);
+        search_access(1'b0, REG_WINDOW_SUM, 32'h0, dwell_end_log[2] + processing, value, start, done);
+        if (value !== case_sums[1])
+          fail($sformatf("%s: WINDOW_SUM reads %08h during the search of dwell 2, previous sum %08h", name, value,
+                         case_sums[1]));
+        window_sum_after_report(2, {name, ", WINDOW_SUM of a partial window"});
+
+        // Dropped report, whose sum differs from the held one
+        while (dwell_end_log.size() < 4)
+          @(negedge clk);
+        predicted = dwell_end_log[3] + processing;
+        search_access(1'b0, REG_WINDOW_SUM, 32'h0, predicted, value, start, done);
+        if (value !== case_sums[2])
+          fail($sformatf("%s: WINDOW_SUM reads %08h during the search of dwell 3, previous sum %08h", name, value,
+                         case_sums[2]));
+        poll_register(REG_STATUS, STATUS_DWELLS | STATUS_REPORT_DROP, 32'h0000_0404, 10, 200,
+                      {name, ", dropped report of dwell 3"});
+        check_window_sum(case_sums[3], {name, ", WINDOW_SUM of the dropped report"});
+        check_report_registers(case_reports[6], case_reports[7], {name, ", report registers of the dropped report"});
+
+        // CTRL.ENABLE cleared in the search of dwell 4
+        while (dwell_end_log.size() < 5)
+          @(negedge clk);
+        predicted = dwell_end_log[4] + processing;
+        search_access(1'b1, REG_CTRL, 32'h0, predicted, value, start, done);
+        while (clk_cycle < predicted + 2000)
+          @(negedge clk);
+        expect_register(REG_STATUS, 32'h0000_0404, STATUS_DWELLS | STATUS_REPORT_DROP,
+                        {name, ", STATUS after the abort of dwell 4"});
+        check_window_sum(case_sums[3], {name, ", WINDOW_SUM after the abort of dwell 4"});
+        check_report_registers(case_reports[6], case_reports[7], {name, ", report registers after the abort"});
+      end
+    join
+
+    // The held report, and the sum across a new ENABLE
+    ready_mode = READY_HIGH;
+    wait_reports(3, 1000, {name, ", held report"});
+    repeat (200) @(negedge clk);
+    if (report_first.size() != 3 || beat_count != beats_before + 6)
+      fail($sformatf("%s: %0d reports in %0d beats, expected 3 in 6", name, report_first.size(),
+                     beat_count - beats_before));
+    for (int dwell = 0; dwell < 3; dwell++)
+      check_report(dwell, case_reports[2 * dwell], case_reports[2 * dwell + 1], name);
+    $display("%s: sums %0d, %0d, %0d and %0d reported, CTRL write of dwell 4 done %0d cycles before its report",
+             name, case_sums[0], case_sums[1], case_sums[2], case_sums[3], predicted - done);
+
+    apply_config(32'h0, 32'h0);
+    expect_register(REG_STATUS, 32'h0, STATUS_REPORT_DROP, {name, ", REPORT_DROP after ENABLE was set again"});
+    check_window_sum(case_sums[3], {name, ", WINDOW_SUM after ENABLE was set again"});
+    check_load_cycle(name, processing, done - start);
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Load cycle of WINDOW_SUM against the report registers
+  // ==========================================================================
+
+  function automatic realtime rise_time(longint cycle);
+    return last_clk_rise - real'(clk_cycle - cycle) * clk_period_ns;
+  endfunction
+
+  // pclk is slipped so that one of its falling edges lands on the given
+  // time, and the read's setup phase starts there.
+  task automatic read_at(input logic [11:0] address, input realtime setup, output logic [31:0] value,
+                         output realtime started);
+    int period_ps = int'(pclk_period_ns * 1000.0);
+    int slip_ps;
+    while ($realtime < setup - 4000.0)
+      @(negedge clk);
+    @(negedge pclk);
+    slip_ps = int'((setup - $realtime) * 1000.0) % period_ps;
+    slip_pclk(slip_ps);
+    while ($realtime < setup - 15.0)
+      @(negedge clk);
+    if (pclk_slip_ps != 0 || $realtime >= setup)
+      fail($sformatf("read of 0x%03h could not be placed at %0.3f ns", address, setup));
+    apb_read(address, value);
+    started = apb_setup_time;
+  endtask
+
+  // A read of a core register returns the new value when its setup phase
+  // starts more than a fixed time after the edge that loads the register.
+  // That time is found for REPORT0_HI, whose dwell number changes every
+  // dwell, to within 4 ns by bisection over one read a dwell. WINDOW_SUM
+  // read 1 ns after the bracket must be new and 1 ns before it old, which a
+  // load one clk cycle (7.3 ns) late or early would not give. A report can
+  // come a cycle off its predicted time, so a read that misses its span is
+  // made again in the next dwell.
+  task automatic check_load_cycle(input string name, input longint processing, input longint read_cycles);
+    localparam int REPORT_PROBES = 10;
+    localparam int SUM_TRIES     = 4;
+    realtime     lower;
+    realtime     upper;
+    realtime     target;
+    realtime     started;
+    realtime     offset;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [63:0] beat;
+    bit          old_seen = 1'b0;
+    bit          new_seen = 1'b0;
+    bit          done     = 1'b0;
+    int          phase    = 0;
+    int          tries    = 0;
+    int          dwells   = 0;
+    int          block;
+    longint      previous = processing;
+
+    lower = -real'(read_cycles) * clk_period_ns - 2.0 * pclk_period_ns;
+    upper = pclk_period_ns;
+    samples_sent = 0;
+    dwell_end_log.delete();
+    report_rise_log.delete();
+    clear_reports();
+    extend_watchdog(real'(REPORT_PROBES + 2 * SUM_TRIES + 3) * BLOCK_SAMPLES * case_spacing + 300000.0);
+
+    fork
+      while (!done && dwells < REPORT_PROBES + 2 * SUM_TRIES) begin
+        send_samples((dwells % case_dwells) * BLOCK_SAMPLES, BLOCK_SAMPLES, case_spacing);
+        dwells++;
+      end
+
+      for (int dwell = 0; !done; dwell++) begin
+        block = dwell % case_dwells;
+        if (phase == 0) begin
+          target    = (lower + upper) / 2.0;
+          beat      = with_dwell(case_reports[2 * block], dwell);
+          new_value = beat[63:32];
+          beat      = (dwell == 0) ? case_reports[6]
+                                   : with_dwell(case_reports[2 * ((dwell - 1) % case_dwells)], dwell - 1);
+          old_value = beat[63:32];
+        end else begin
+          target    = (phase == 1) ? upper + 1.0 : lower - 1.0;
+          new_value = case_sums[block];
+          old_value = case_sums[(dwell - 1) % case_dwells];
+        end
+
+        while (dwell_end_log.size() <= dwell)
+          @(negedge clk);
+        read_at(phase == 0 ? REG_REPORT0_HI : REG_WINDOW_SUM, rise_time(dwell_end_log[dwell] + previous) + target,
+                value, started);
+        while (report_rise_log.size() <= dwell)
+          @(negedge clk);
+        offset   = started - rise_time(report_rise_log[dwell]);
+        previous = report_rise_log[dwell] - dwell_end_log[dwell];
+        check_window_sum(case_sums[block], $sformatf("%s, WINDOW_SUM after load cycle dwell %0d", name, dwell));
+        $display("%s: load cycle dwell %0d, report %0d cycles after the last sample, %s read at %0.3f ns shows the %s value",
+                 name, dwell, previous, phase == 0 ? "REPORT0_HI" : "WINDOW_SUM", offset,
+                 value === new_value ? "new" : "old");
+
+        if (value !== new_value && value !== old_value) begin
+          fail($sformatf("%s: %s reads %08h at %0.3f ns, neither old %08h nor new %08h", name,
+                         phase == 0 ? "REPORT0_HI" : "WINDOW_SUM", value, offset, old_value, new_value));
+          done = 1'b1;
+        end else if (phase == 0) begin
+          if ((value === new_value && old_seen && offset <= lower) || (value === old_value && new_seen && offset >= upper))
+            fail($sformatf("%s: REPORT0_HI read at %0.3f ns disagrees with the reads before it", name, offset));
+          if (value === new_value && offset < upper) begin
+            upper    = offset;
+            new_seen = 1'b1;
+          end else if (value === old_value && offset > lower) begin
+            lower    = offset;
+            old_seen = 1'b1;
+          end
+          if (old_seen && new_seen && upper - lower <= 4.0) begin
+            $display("%s: REPORT0_HI changes between reads at %0.3f and %0.3f ns from the rise of report_valid", name,
+                     lower, upper);
+            phase = 1;
+          end else if (dwell + 1 == REPORT_PROBES) begin
+            fail($sformatf("%s: the report registers' load is bracketed only to %0.3f to %0.3f ns", name, lower,
+                           upper));
+            done = 1'b1;
+          end
+        end else if ((phase == 1 && offset > upper && offset < lower + clk_period_ns) ||
+                     (phase == 2 && offset < lower && offset > upper - clk_period_ns)) begin
+          if (phase == 1 && value !== new_value)
+            fail($sformatf("%s: WINDOW_SUM read at %0.3f ns shows the old sum, REPORT0_HI read at %0.3f ns the new report",
+                           name, offset, upper));
+          if (phase == 2 && value !== old_value)
+            fail($sformatf("%s: WINDOW_SUM read at %0.3f ns shows the new sum, REPORT0_HI read at %0.3f ns the old report",
+                           name, offset, lower));
+          phase = phase + 1;
+          tries = 0;
+          done  = (phase == 3);
+        end else if (++tries == SUM_TRIES) begin
+          fail($sformatf("%s: no WINDOW_SUM read landed %s the report registers' load in %0d dwells", name,
+                         phase == 1 ? "just after" : "just before", SUM_TRIES));
+          done = 1'b1;
+        end
+      end
+    join
+
+    wait_reports(dwells, 200000, {name, ", load cycle reports"});
+    for (int dwell = 0; dwell < dwells; dwell++)
+      check_report(dwell, with_dwell(case_reports[2 * (dwell % case_dwells)], dwell),
+                   with_dwell(case_reports[2 * (dwell % case_dwells) + 1], dwell), {name, ", load cycle"});
+  endtask
+
+  // ==========================================================================
   // Test: register map
   // ==========================================================================
 
@@ -1349,15 +1708,15 @@ module rishi_acq_bench #(
     addresses = '{REG_ID, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_LINK, REG_CTRL, REG_DWELL, REG_NCO_STEP,
                   REG_WINDOW, REG_STATUS, REG_ACTIVE_WINDOW, REG_BLOCK_CYCLES, REG_REPORT0_LO,
                   REG_REPORT0_HI, REG_REPORT1_LO, REG_REPORT1_HI, REG_REF_ADDR, REG_REF_DATA_LO,
-                  REG_REF_DATA_HI, REG_HYP_ADDR};
+                  REG_REF_DATA_HI, REG_HYP_ADDR, REG_WINDOW_SUM};
     values    = '{ID_VALUE, 32'h0, 32'h0, 32'h1, 32'h0, DWELL_RESET, 32'h0,
                   32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
                   32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
-                  32'h0, 32'h0};
+                  32'h0, 32'h0, 32'h0};
     masks     = '{ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS,
                   ALL_BITS, ALL_BITS, ~WINDOW_MASK, 32'hFFFE_0000, ALL_BITS,
                   ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS, ALL_BITS,
-                  ALL_BITS, ALL_BITS};
+                  ALL_BITS, ALL_BITS, ALL_BITS};
     foreach (addresses[i])
       expect_register(addresses[i], values[i], masks[i], what);
   endtask
@@ -1388,7 +1747,7 @@ module rishi_acq_bench #(
     expect_irq(1'b0, "no event after IRQ_ENABLE writes");
 
     // Read-only registers ignore writes
-    read_only = '{REG_ID, REG_LINK, REG_STATUS, REG_ACTIVE_WINDOW, REG_BLOCK_CYCLES,
+    read_only = '{REG_ID, REG_LINK, REG_STATUS, REG_ACTIVE_WINDOW, REG_BLOCK_CYCLES, REG_WINDOW_SUM,
                   REG_REPORT0_LO, REG_REPORT0_HI, REG_REPORT1_LO, REG_REPORT1_HI};
     foreach (read_only[i]) begin
       apb_read(read_only[i], value);
@@ -1414,7 +1773,7 @@ module rishi_acq_bench #(
     apb_write(REG_WINDOW, 32'h00A5_0155);
     apb_write(REG_HYP_ADDR, 32'h43);
     apb_write(REG_REF_ADDR, 32'h21);
-    unmapped = '{12'h010, 12'h014, 12'h080, 12'h0FC, 12'h11C, 12'h13C, 12'h14C, 12'h150,
+    unmapped = '{12'h010, 12'h014, 12'h080, 12'h0FC, 12'h91C, 12'h13C, 12'h14C, 12'h150,
                  12'h1FC, 12'h200, 12'h504, 12'h50C, 12'h900, 12'h908, 12'hD00, 12'hFFC};
     foreach (unmapped[i]) begin
       apb_transfer(1'b1, unmapped[i], ALL_BITS, 1'b0, rdata, error, waits, aborted);
@@ -1615,6 +1974,20 @@ module rishi_acq_bench #(
         end
       end
 
+      // The sweep windows are firmware values, for which the case has no
+      // model sum. WINDOW_SUM must then equal the sum of the hypothesis words
+      // read back before the next block starts to write them.
+      begin : window_sums
+        logic [31:0] total;
+        for (int dwell = 0; dwell < dwells; dwell++) begin
+          wait_reports(first_report + dwell + 1, 100000, "window sweep");
+          read_hypothesis_sum(total);
+          check_window_sum(total, $sformatf("WINDOW_SUM of sweep dwell %0d against its hypothesis words", dwell));
+          if (dwell == 0 && total !== case_sums[0])
+            fail($sformatf("hypothesis words of the first sweep dwell sum to %0d, model %0d", total, case_sums[0]));
+        end
+      end
+
       begin : active_windows
         logic [31:0] value;
         for (int dwell = 1; dwell < dwells; dwell++) begin
@@ -1662,6 +2035,7 @@ module rishi_acq_bench #(
       begin
         wait_reports(1, 200000, "first dwell");
         check_report(0, case_reports[0], case_reports[1], "first dwell");
+        check_window_sum(case_sums[0], "WINDOW_SUM after the first dwell");
         expect_irq(1'b1, "DONE set and enabled");
         expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, "IRQ_STATUS after a report");
         apb_write(REG_IRQ_STATUS, IRQ_DONE);
@@ -1671,6 +2045,7 @@ module rishi_acq_bench #(
     join
     wait_reports(2, 200000, "second dwell");
     check_report(1, with_dwell(case_reports[0], 1), with_dwell(case_reports[1], 1), "second dwell");
+    check_window_sum(case_sums[0], "WINDOW_SUM after the second dwell");
     check_hypothesis("after the second dwell");
     apb_write(REG_IRQ_ENABLE, 32'h0);
     apb_write(REG_IRQ_STATUS, ALL_BITS);
@@ -1861,6 +2236,7 @@ module rishi_acq_bench #(
     expect_register(REG_STATUS, 32'h0,       ALL_BITS, what);
     expect_register(REG_REPORT0_LO, 32'h0,   ALL_BITS, what);
     expect_register(REG_REPORT1_HI, 32'h0,   ALL_BITS, what);
+    expect_register(REG_WINDOW_SUM, 32'h0,   ALL_BITS, what);
   endtask
 
   task automatic long_core_reset();
@@ -1875,6 +2251,9 @@ module rishi_acq_bench #(
     apb_transfer(1'b0, REG_STATUS, 32'h0, 1'b0, rdata, error, waits, aborted);
     if (aborted || !error || waits != 0)
       fail($sformatf("read of STATUS during core reset: apb_pslverr %b after %0d wait states", error, waits));
+    apb_transfer(1'b0, REG_WINDOW_SUM, 32'h0, 1'b0, rdata, error, waits, aborted);
+    if (aborted || !error || waits != 0)
+      fail($sformatf("read of WINDOW_SUM during core reset: apb_pslverr %b after %0d wait states", error, waits));
     apb_transfer(1'b1, REG_WINDOW, 32'h0012_0034, 1'b0, rdata, error, waits, aborted);
     if (aborted || !error || waits != 0)
       fail($sformatf("write of WINDOW during core reset: apb_pslverr %b after %0d wait states", error, waits));
@@ -1985,6 +2364,7 @@ module rishi_acq_bench #(
     wait_reports(1, 200000, "dwell across APB resets");
     irq_forbidden = 1'b0;
     check_report(0, case_reports[0], case_reports[1], "dwell across APB resets");
+    check_window_sum(case_sums[0], "WINDOW_SUM after the dwell across APB resets");
     check_hypothesis("dwell across APB resets");
 
     // rst_n alone while samples arrive
@@ -2023,6 +2403,7 @@ module rishi_acq_bench #(
       fail("second beat not waiting on the link");
     if (first_beat !== case_reports[0])
       fail($sformatf("first beat %016h, model %016h", first_beat, case_reports[0]));
+    check_window_sum(case_sums[0], "WINDOW_SUM while the second beat waits");
     noise_on = 1'b1;
     fork
       send_noise_samples(case_spacing);
@@ -2045,14 +2426,47 @@ module rishi_acq_bench #(
 
     // A full dwell after all resets
     wait_link_up();
+    check_window_sum(32'h0, "WINDOW_SUM after rst_n cut a report");
     apb_write(REG_IRQ_STATUS, ALL_BITS);
     apply_config(CTRL_RECENTER, 32'h0);
     samples_sent = 0;
     send_samples(0, dwell_samples, case_spacing);
     wait_reports(reports_before + 1, 200000, "dwell after the resets");
     check_report(reports_before, case_reports[0], case_reports[1], "dwell after the resets");
+    check_window_sum(case_sums[0], "WINDOW_SUM after the dwell after the resets");
     check_hypothesis("dwell after the resets");
     expect_register(REG_IRQ_STATUS, IRQ_DONE, ALL_BITS, "IRQ_STATUS after the last dwell");
+
+    core_reset_before_report(dwell_samples);
+  endtask
+
+  // rst_n in the processing of a dwell, so that no report is made, and a
+  // read of WINDOW_SUM in the first cycle after the release
+  task automatic core_reset_before_report(input int dwell_samples);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    int          reports_before = report_first.size();
+
+    apply_config(CTRL_RECENTER, 32'h0);
+    samples_sent = 0;
+    send_samples(0, dwell_samples, case_spacing);
+    repeat (2000 + random_below(2000)) @(negedge clk);
+    assert_core_reset();
+    #(RESET_MIN_NS);
+    release_core_reset();
+    apb_transfer(1'b0, REG_WINDOW_SUM, 32'h0, 1'b1, rdata, error, waits, aborted);
+    if (aborted || !error)
+      fail($sformatf("read of WINDOW_SUM in the first cycle after rst_n: apb_pslverr %b, reads %08h", error, rdata));
+    wait_link_up();
+    check_window_sum(32'h0, "WINDOW_SUM after rst_n stopped a dwell");
+    expect_register(REG_REPORT0_LO, 32'h0, ALL_BITS, "REPORT0_LO after rst_n stopped a dwell");
+    expect_register(REG_STATUS, 32'h0, ALL_BITS, "STATUS after rst_n stopped a dwell");
+    repeat (20000) @(negedge clk);
+    if (report_first.size() != reports_before)
+      fail("report made after rst_n stopped its dwell");
+    check_window_sum(32'h0, "WINDOW_SUM long after rst_n stopped a dwell");
   endtask
 
   // ==========================================================================
@@ -2295,13 +2709,13 @@ module rishi_acq_bench #(
       fail($sformatf("case %s: params.hex gives no count of timed writes", case_name));
       return;
     end
-    read_hex({"tests/cases/", case_name, "/writes.hex"}, 64);
+    read_hex({case_root, "tests/cases/", case_name, "/writes.hex"}, 64);
     case_writes = hex_values;
     expect_lines("writes.hex", case_writes.size(), int'(case_params[7]));
-    read_hex({"tests/cases/", case_name, "/dwell_capture.hex"}, 64);
+    read_hex({case_root, "tests/cases/", case_name, "/dwell_capture.hex"}, 64);
     case_dwell_capture = hex_values;
     expect_lines("dwell_capture.hex", case_dwell_capture.size(), 256 * case_dwells);
-    read_hex({"tests/cases/", case_name, "/dwell_hypothesis.hex"}, 64);
+    read_hex({case_root, "tests/cases/", case_name, "/dwell_hypothesis.hex"}, 64);
     case_dwell_hypothesis = hex_values;
     expect_lines("dwell_hypothesis.hex", case_dwell_hypothesis.size(), case_hyp_words * case_dwells);
     for (int i = 1; i < case_writes.size(); i++)
@@ -2411,6 +2825,7 @@ module rishi_acq_bench #(
                      case_name, samples_sent));
     $display("%s: dwell 0 hypotheses read out by sample %0d of %0d", case_name, samples_sent,
              dwell_samples + BLOCK_SAMPLES);
+    check_window_sum(case_sums[0], {case_name, ", WINDOW_SUM of dwell 0 during dwell 1"});
   endtask
 
   task automatic check_dwell_capture(input int dwell, input string what);
@@ -2463,6 +2878,7 @@ module rishi_acq_bench #(
     check_hypothesis({case_name, ", last dwell"});
     check_report_registers(case_reports[2 * case_dwells - 2], case_reports[2 * case_dwells - 1],
                            {case_name, ", report registers"});
+    check_window_sum(case_sums[case_dwells - 1], {case_name, ", WINDOW_SUM of the last dwell"});
     expect_register(REG_STATUS, 32'((case_dwells % 256) << 8),
                     STATUS_DWELLS | STATUS_OVERRUN | STATUS_REPORT_DROP | STATUS_CONFIG_ERROR,
                     {case_name, ", STATUS after the last report"});
@@ -2476,6 +2892,7 @@ module rishi_acq_bench #(
     send_samples_with_writes(0, dwell_samples, case_spacing);
     wait_reports(case_dwells + 1, 200000, {case_name, ", dwell 0 again"});
     check_report(case_dwells, case_reports[0], case_reports[1], {case_name, ", dwell 0 again"});
+    check_window_sum(case_sums[0], {case_name, ", WINDOW_SUM of dwell 0 again"});
     dwell_words(case_dwell_hypothesis, 0, case_hyp_words, expected);
     case_hypothesis = expected;
     check_hypothesis({case_name, ", dwell 0 again"});
@@ -2515,6 +2932,7 @@ module rishi_acq_bench #(
     poll_register(REG_STATUS, STATUS_BUSY | STATUS_OVERRUN, STATUS_OVERRUN, 500, 200, "BUSY after an overrun");
     if (beat_count != 0)
       fail("report made after an overrun");
+    check_window_sum(32'h0, "WINDOW_SUM with no report made");
     apb_write(REG_CTRL, 32'h0);
     apb_write(REG_CTRL, CTRL_ENABLE);
     expect_register(REG_STATUS, 32'h0, STATUS_OVERRUN | STATUS_CONFIG_ERROR, "OVERRUN after ENABLE was set again");
@@ -2566,11 +2984,14 @@ module rishi_acq_bench #(
     scan_in       = 8'(random_word());
     $display("test %s, seed %0d, clk %0.3f ns, pclk starts %0.3f ns after clk",
              test_name, seed, clk_period_ns, pclk_start_ns - clk_start_ns);
+    case_root = bench_root();
+    $display("cases in %stests/cases", case_root);
     clocks_running = 1'b1;
 
     tests_started = 1'b1;
     if (!(test_name inside {"workload", "accumulate", "saturate", "wrap", "fast", "workload_lanes2",
-                            "backpressure", "registers", "resets", "bist", "overrun", "nco_change"})) begin
+                            "backpressure", "registers", "resets", "bist", "overrun", "nco_change",
+                            "window_sum"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_test();
     end
@@ -2614,6 +3035,15 @@ module rishi_acq_bench #(
     wait (tests_started);
     if (test_name == "backpressure") begin
       test_backpressure();
+      test_window_sum();
+      finish_test();
+    end
+  end
+
+  initial begin : window_sum_test
+    wait (tests_started);
+    if (test_name == "window_sum") begin
+      test_window_sum();
       finish_test();
     end
   end

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run_lanes2.sh  Two-lane build of rishi_acq on workload_lanes2
+# run_lanes2.sh  Two-lane build of rishi_acq on its 16-bin cases
 # ============================================================================
 
 set -u
@@ -31,7 +31,7 @@ fi
 
 status=0
 : > "$log"
-for plusargs in "+test=workload_lanes2" "+test=overrun"; do
+for plusargs in "+test=workload_lanes2" "+test=window_sum" "+test=overrun"; do
   read -ra arguments <<< "$plusargs"
   timeout 300 "$build/obj/sim" "${arguments[@]}" +period_ns=7.3 > "$build/last.log" 2>&1
   cat "$build/last.log" >> "$log"

@@ -1,233 +1,0 @@
-# ============================================================================
-# rishi_acq_eco.toml  Sign-off configuration of the window sum ECO
-# ============================================================================
-
-include = "signoff/rishi_acq.limits.toml"
-design  = "eco/design.json"
-
-[files]
-synth = "build/eco_rishi_acq/1_synth.v"
-odb   = "build/eco_rishi_acq/6_final.odb"
-gds   = "build/eco_rishi_acq/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Release 1.1 as the start
-# ----------------------------------------------------------------------------
-[frozen]
-start  = "build/flow_rishi_acq/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros and inserted test logic
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[timing.macro_pin]]
-name   = ["u_bank_*u_sram/A_DOUT"]
-reason = "the SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a file whose unit is the pF, a slip for the 64 fF where its load tables end; the SDC holds these pins to 0.064 pF"
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in before the power grid and stitched after global placement; scan_out is tied low in the RTL"
-
-# ----------------------------------------------------------------------------
-# Crossings between clk and pclk
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "presetn"]
-modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through the two-flop reset synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["access_request", "event_acknowledge", "apb_up", "access_acknowledge", "event_request", "core_up"]
-reason = "handshake request and acknowledge levels and each domain's reset state, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["access_write", "access_address", "access_write_data", "access_read_data", "access_error", "event_mask"]
-reason = "held stable by the sending domain from its request until the acknowledge returns, sampled under the synchronized request"
-
-# ----------------------------------------------------------------------------
-# The block's own port budgets
-# ----------------------------------------------------------------------------
-[timing]
-max_delay_ns = 7.30
-
-[[timing.port]]
-name      = "*"
-driver    = "sg13g2_buf_4"
-load_ff   = 10
-
-# Functional mode, south edge
-[[timing.port]]
-name      = "bist_*"
-modes     = ["func"]
-input_ns  = [0.0, 3.65]
-output_ns = [0.0, 3.65]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 3.65]
-output_ns = [0.0, 3.65]
-
-[[timing.port]]
-name      = "test_mode"
-modes     = ["func"]
-input_ns  = [0.0, 3.65]
-
-[[timing.port]]
-name      = "irq"
-modes     = ["func"]
-output_ns = [0.0, 10.0]
-
-# Shift mode, every port on the clock of its domain
-[[timing.port]]
-name      = "s_axis_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-
-[[timing.port]]
-name      = "report_ready"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-
-[[timing.port]]
-name      = "report_*"
-modes     = ["shift"]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name      = "apb_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name      = "irq"
-modes     = ["shift"]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name      = "test_mode"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-
-[[timing.port]]
-name      = "bist_*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name      = "rst_n"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-
-[[timing.port]]
-name      = "presetn"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-
-# ----------------------------------------------------------------------------
-# Allowed structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
-          "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
-reason = "the sample word carries I in bits 11:0 and Q in bits 27:16; bits 15:12 and 31:28 are unused by the stream format"
-
-# ----------------------------------------------------------------------------
-# Targets of the ECO
-# ----------------------------------------------------------------------------
-# From the ECO's plan in the specification, section 10.2
-[[goal]]
-figure = "cells_added"
-max    = 1000
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 50
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 2500
-
-# ----------------------------------------------------------------------------
-# Faults of the ECO
-# ----------------------------------------------------------------------------
-# Planted in the patched copy that the ECO's bench reads
-[[fault]]
-name  = "window_sum_not_loaded"
-build = "patch -p1 -d build/eco/src < eco/faults/zero.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name  = "window_sum_late"
-build = "patch -p1 -d build/eco/src < eco/faults/late.patch"
-fails = "bench:run/test=backpressure"
-
-[[fault]]
-name  = "window_sum_decoded_locally"
-build = "patch -p1 -d build/eco/src < eco/faults/local.patch"
-fails = "bench:run/test=workload"
-
-[[fault]]
-name    = "loop_group_dropped"
-build   = "sed -i '/^    \"select and control\"  /d' scripts/loop_paths.tcl"
-command = "env LOOP_CORNER=slow FLOW_DIR=build/eco_rishi_acq NUM_CORES=2 openroad -no_init -no_splash -threads 2 -exit scripts/loop_paths.tcl"
-says    = "start points do not match its groups"
-
-# ----------------------------------------------------------------------------
-# Hand-off views of release 1.2, committed and rebuilt by make eco-flow
-# ----------------------------------------------------------------------------
-[[rebuilt]]
-committed = "handoff/rishi_acq.lef"
-built     = "build/eco_rishi_acq/handoff/rishi_acq.lef"
-
-[[rebuilt]]
-committed = "handoff/rishi_acq_slow.lib"
-built     = "build/eco_rishi_acq/handoff/rishi_acq_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/rishi_acq_fast.lib"
-built     = "build/eco_rishi_acq/handoff/rishi_acq_fast.lib"
-
-[[rebuilt]]
-committed = "handoff/rishi_acq_func.sdc"
-built     = "build/eco_rishi_acq/handoff/rishi_acq_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/rishi_acq_shift.sdc"
-built     = "build/eco_rishi_acq/handoff/rishi_acq_shift.sdc"
