@@ -587,6 +587,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_reference (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[0]),
     .write      (memory_write[0]),
     .address    (memory_address[8*0 +: 8]),
@@ -597,6 +598,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_spectrum (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[1]),
     .write      (memory_write[1]),
     .address    (memory_address[8*1 +: 8]),
@@ -607,6 +609,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_data_a0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[2]),
     .write      (memory_write[2]),
     .address    (memory_address[8*2 +: 8]),
@@ -617,6 +620,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_data_a1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[3]),
     .write      (memory_write[3]),
     .address    (memory_address[8*3 +: 8]),
@@ -627,6 +631,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_data_b0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[4]),
     .write      (memory_write[4]),
     .address    (memory_address[8*4 +: 8]),
@@ -637,6 +642,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_data_b1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[5]),
     .write      (memory_write[5]),
     .address    (memory_address[8*5 +: 8]),
@@ -647,6 +653,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_capture (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[6]),
     .write      (memory_write[6]),
     .address    (memory_address[8*6 +: 8]),
@@ -657,6 +664,7 @@ module rishi_acq #(
 
   rishi_sram u_bank_hypothesis (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable[7]),
     .write      (memory_write[7]),
     .address    (memory_address[8*7 +: 8]),

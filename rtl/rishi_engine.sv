@@ -142,11 +142,14 @@ module rishi_engine #(
   // Clock gate
   // ==========================================================================
 
+  logic clock_enable;
   logic gated_clk;
+
+  assign clock_enable = start | busy | done | ~rst_n;
 
   rishi_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start | busy | done | ~rst_n),
+    .enable    (clock_enable),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -326,13 +329,38 @@ module rishi_engine #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (arrival_2) begin
-      fill_word[arrival_slot_2] <= capture_read_data;
+  // Fill and gather words load a few hundred cycles a block, so each slot
+  // and the gather word have a gate of their own. Each enable carries the
+  // engine's, as if the gate sat below the engine's gate.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_fill
+    logic        fill_clk;
+    logic [63:0] word;
+
+    rishi_clock_gate u_fill_gate (
+      .clk       (clk),
+      .enable    (clock_enable & arrival_2 & (arrival_slot_2 == 2'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      word <= capture_read_data;
     end
-    if (transfer) begin
-      gather_word <= fill_word;
-    end
+
+    assign fill_word[slot] = word;
+  end
+
+  logic gather_clk;
+
+  rishi_clock_gate u_gather_gate (
+    .clk       (clk),
+    .enable    (clock_enable & transfer),
+    .scan_en   (scan_en),
+    .gated_clk (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather_word <= fill_word;
   end
 
   // ==========================================================================
@@ -653,7 +681,6 @@ module rishi_engine #(
       bank_enable     <= '0;
       bank_write      <= '0;
       bank_address    <= '0;
-      bank_write_data <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         if (abort) begin
@@ -663,7 +690,6 @@ module rishi_engine #(
           bank_enable[bank]     <= 1'b1;
           bank_write[bank]      <= 1'b1;
           bank_address[bank]    <= write_address[bank];
-          bank_write_data[bank] <= write_word[bank];
         end else if (read_request[bank]) begin
           bank_enable[bank]  <= 1'b1;
           bank_write[bank]   <= 1'b0;
@@ -674,6 +700,29 @@ module rishi_engine #(
         end
       end
     end
+  end
+
+  // A bank's write word loads only with its write, behind a gate of its own
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write_word
+    logic        write_clk;
+    logic [63:0] word;
+
+    rishi_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (clock_enable & ~abort & write_request[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= write_word[bank];
+      end
+    end
+
+    assign bank_write_data[bank] = word;
   end
 
   assign data_a0_enable     = bank_enable[0];

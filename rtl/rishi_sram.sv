@@ -4,6 +4,7 @@
 
 module rishi_sram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -13,12 +14,18 @@ module rishi_sram (
 );
 
   logic [63:0] macro_read_data;
+  logic        read;
+  logic        read_issued;
+  logic        read_clk;
+
+  // Write and read enables stay low outside the cycles that use the macro
+  assign read = enable & ~write;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_sram (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (enable & ~write),
+    .A_WEN       (enable & write),
+    .A_REN       (read),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
@@ -34,8 +41,21 @@ module rishi_sram (
     .A_BIST_BM   (64'd0)
   );
 
-  // The macro output leaves about 1.6 ns, so nothing sits before this register
+  // The macro output changes only on a read, so the register is clocked
+  // only in the cycle after one
   always_ff @(posedge clk) begin
+    read_issued <= read;
+  end
+
+  rishi_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  // The macro output leaves about 1.6 ns, so nothing sits before this register
+  always_ff @(posedge read_clk) begin
     read_data <= macro_read_data;
   end
 
