@@ -104,15 +104,35 @@ set hub_y       [expr {($logic_south + $logic_north) / 2}]
 
 # Clock gates on the port net each head a tree of their own. Registers
 # east of the column share one more, and the SRAM clock pins and the channel
-# read registers form the column branch.
-set gates        {}
-set logic_sinks  {}
-set column_sinks {}
-set sram_pins    {}
+# read registers form the column branch. A bank's read gate, whose registers
+# stand in a pin channel, takes the place of a mid buffer there.
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[$pin getMTerm] getIoType] eq "INPUT"} { lappend sinks $pin }
+    }
+    return $sinks
+}
+
+set gates         {}
+set channel_gates {}
+set logic_sinks   {}
+set column_sinks  {}
+set sram_pins     {}
 foreach pin [$port_net getITerms] {
     set inst [$pin getInst]
     if {[$inst findITerm GCLK] ne "NULL"} {
-        lappend gates $inst
+        set west 0
+        foreach sink [gate_sinks $inst] {
+            if {[lindex [pin_xy $sink] 0] < $logic_west} { incr west }
+        }
+        if {$west == 0} {
+            lappend gates $inst
+        } elseif {$west == [llength [gate_sinks $inst]]} {
+            lappend channel_gates $inst
+        } else {
+            error "gate [$inst getName] has $west of [llength [gate_sinks $inst]] registers west of the logic region"
+        }
     } elseif {[[$inst getMaster] isBlock]} {
         lappend sram_pins $pin
     } elseif {[lindex [pin_xy $pin] 0] < $logic_west} {
@@ -121,19 +141,8 @@ foreach pin [$port_net getITerms] {
         lappend logic_sinks $pin
     }
 }
-puts "clk: [llength $gates] clock gates, [llength $logic_sinks] registers in the logic region, [llength $column_sinks] in the channels, [llength $sram_pins] SRAM clock pins"
+puts "clk: [llength $gates] clock gates, [llength $channel_gates] read gates in the channels, [llength $logic_sinks] registers in the logic region, [llength $column_sinks] in the channels, [llength $sram_pins] SRAM clock pins"
 if {[llength $sram_pins] != 8} { error "expected eight SRAM clock pins on clk, found [llength $sram_pins]" }
-
-# Only the read registers, which stand in the channels, may be west of the
-# logic region. A gated register there would get a leaf across the column's
-# edge.
-foreach gate $gates {
-    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[[$pin getMTerm] getIoType] eq "INPUT" && [lindex [pin_xy $pin] 0] < $logic_west} {
-            error "[[$pin getInst] getName] below gate [$gate getName] stands west of the logic region"
-        }
-    }
-}
 
 # ----------------------------------------------------------------------------
 # Entry and trunk
@@ -185,7 +194,7 @@ set tree_roots {}
 foreach root $roots {
     set input $hub_driver([expr {$index / 8}])
     set x [expr {$hub_x - 40.0 + 10.0 * ($index % 8)}]
-    set y [expr {$hub_y + ($index < 8 ? -20.0 : 20.0)}]
+    set y [expr {$hub_y + ($index / 8 % 2 ? 20.0 : -20.0) * (1 + $index / 16)}]
     if {$root in {logic column}} {
         set level_net [clock_buffer sg13g2_buf_2 clock_${root}_level $x $y $input]
         lappend tree_roots $root $level_net
@@ -280,6 +289,7 @@ set channels [lsort -real -index 1 $channels]
 if {[llength $channels] != 4} { error "expected four pin channels, found [llength $channels]" }
 
 set spine_x [expr {$logic_west + 20.0}]
+set gated_registers 0
 set root_net [clock_buffer sg13g2_buf_16 clock_column_root $hub_x [expr {$hub_y + 30.0}] $column_net]
 foreach half {south north} pair {{0 1} {2 3}} {
     set ys [lmap channel [lmap index $pair {lindex $channels $index}] {lindex $channel 1}]
@@ -298,16 +308,50 @@ foreach half {south north} pair {{0 1} {2 3}} {
         }
         set name clock_channel$index
         set tap_net [clock_buffer sg13g2_buf_16 $name $cx $cy $spine_net]
-        tap_levels $name $tap_net $registers
+        if {[llength $registers]} {
+            tap_levels $name $tap_net $registers
+        }
+
+        # Read gates at the mid level, each over the leaves of its bank
+        set gated 0
+        foreach gate $channel_gates {
+            set sinks [gate_sinks $gate]
+            lassign [pin_xy [lindex $sinks 0]] x y
+            if {$y * $dbu < $low || $y * $dbu > $high} continue
+            set gate_net [[$gate findITerm GCLK] getNet]
+            set leaves [bisect [lmap pin $sinks {concat [pin_xy $pin] $pin}] 8]
+            if {[llength $leaves] > 8} { error "read gate [$gate getName] would drive [llength $leaves] leaves" }
+            set gate_name ${name}_gate$gated
+            set leaf 0
+            foreach group $leaves {
+                set leaf_net [clock_buffer sg13g2_buf_4 ${gate_name}_leaf$leaf {*}[centroid $group] $gate_net]
+                foreach item $group {
+                    [lindex $item 2] disconnect
+                    [lindex $item 2] connect $leaf_net
+                }
+                incr leaf
+            }
+            lassign [centroid [lmap group $leaves {centroid $group}]] gx gy
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $tap_net
+            set master [$gate getMaster]
+            $gate setLocation [expr {[um $gx] - [$master getWidth] / 2}] [expr {[um $gy] - [$master getHeight] / 2}]
+            $gate setPlacementStatus PLACED
+            incr gated
+            incr gated_registers [llength $sinks]
+        }
         foreach pin $srams {
             set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
             $pin disconnect
             $pin connect $sram_net
         }
-        puts [format "clock channel %d: %d read registers, %d SRAM clock pins" $index [llength $registers] [llength $srams]]
+        puts [format "clock channel %d: %d read gates, %d ungated read registers, %d SRAM clock pins" $index $gated [llength $registers] [llength $srams]]
     }
 }
 
+if {$gated_registers != [tcl::mathop::+ 0 {*}[lmap gate $channel_gates {llength [gate_sinks $gate]}]]} {
+    error "only $gated_registers registers of the read gates found a channel"
+}
 if {[$port_net getITermCount] != 1} {
     error "[expr {[$port_net getITermCount] - 1}] clock sinks still hang on the port net"
 }
@@ -333,6 +377,16 @@ proc subtree_sinks {inst} {
         set load [$pin getInst]
         if {[string match clock_* [$load getName]] && [$load findITerm X] ne "NULL"} {
             lappend sinks {*}[subtree_sinks $load]
+        } elseif {[$load findITerm GCLK] ne "NULL"} {
+            foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+                if {[[$gated getMTerm] getIoType] ne "INPUT"} continue
+                set next [$gated getInst]
+                if {[string match clock_* [$next getName]]} {
+                    lappend sinks {*}[subtree_sinks $next]
+                } else {
+                    lappend sinks $gated
+                }
+            }
         } else {
             lappend sinks $pin
         }

@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 # trunks go on Metal4 and Metal5 and the leaf nets keep the signal layers.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# The bank channels are exclusive fences. Leaf, delay and hold buffers that
-# land in one serve the read registers there and join its group, because
+# The bank channels are exclusive fences. Leaf, delay and hold buffers and
+# read gates that land in one serve the read registers there and join its
+# group, because
 # detailed placement cannot move them the 400 um out to the channel mouth.
 # A tree buffer put over a macro moves into the channel beside it for the
 # same reason.
@@ -32,7 +33,7 @@ proc join_fences {} {
     set joined 0
     set moved  0
     foreach inst [$::block getInsts] {
-        if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+        if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -548,9 +548,24 @@ module rishi_engine #(
     .twiddle_imag (twiddle_imag)
   );
 
+  logic [6:0]      lane_valid;
+  logic [6:0][9:0] lane_index;
+  logic [6:0]      lane_half;
+
+  // The lanes run only while an operand is in flight. Their mode pipeline
+  // moves with the data, since a pass starts only on an empty pipeline.
+  logic lane_clk;
+
+  rishi_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (clock_enable & (stage_valid | (|lane_valid))),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rishi_butterfly u_butterfly (
-      .clk            (gated_clk),
+      .clk            (lane_clk),
       .rst_n          (rst_n),
       .multiply       (multiply_pass),
       .a_real         (a_real[lane]),
@@ -571,10 +586,6 @@ module rishi_engine #(
   // ==========================================================================
   // Lane tags
   // ==========================================================================
-
-  logic [6:0]      lane_valid;
-  logic [6:0][9:0] lane_index;
-  logic [6:0]      lane_half;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
