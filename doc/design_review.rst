@@ -339,7 +339,7 @@ data path that C30 names is the worst setup path, at +0.138 ns. For C16,
 the rule changed after trial P33, where three new leaves beside distant
 released leaves came up to 0.35 ns late: new leaves now go under new
 branch buffers whose parent and size are chosen by measured arrival
-(specification section 10.1). In P35 each new branch hangs on the output
+(Rishi-ACQ release 1.2, section 2). In P35 each new branch hangs on the output
 net of ``clock_tree1_t21`` or ``clock_tree2_t21``, beside the released
 branch buffers there, so every sink keeps its count of buffers, and the
 ``clk`` skew is 0.318 ns.

@@ -126,8 +126,7 @@ The registers are listed in the following table. Fields not shown read 0.
 | 0x114 | ACTIVE_WINDOW  | RO  | window of the dwell being processed, as WINDOW|
 | 0x118 | BLOCK_CYCLES   | RO  | [16:0] cycles of the longest block since      |
 |       |                |     | ENABLE was set                                |
-| 0x11C | WINDOW_SUM     | RO  | [25:0] sum of the last reported window (0),   |
-|       |                |     | from release 1.2                              |
+| 0x11C | WINDOW_SUM     | RO  | [25:0] sum of the last reported window (0)    |
 | 0x120 | REPORT0_LO     | RO  | last report, first beat, bits 31:0            |
 | 0x124 | REPORT0_HI     | RO  | first beat, bits 63:32                        |
 | 0x128 | REPORT1_LO     | RO  | second beat, bits 31:0                        |
@@ -162,8 +161,8 @@ cleared before a dwell's report. A read taken in the cycle in which the
 report registers are loaded returns the previous sum, as a read of a report
 register does. Its largest value, 16 x 64 x 65,535 = 67,107,840, fits in 26
 bits, so the sum never saturates or wraps. With one lane bit 25 is always 0.
-Before release 1.2, 0x11C was not mapped and an access to it completed with
-``apb_pslverr``.
+Releases before 1.2 do not map 0x11C and complete an access to it with
+``apb_pslverr``, so firmware can tell them apart by that read.
 
 A dwell's report and sum are read in five accesses. Firmware that reads
 ``STATUS`` before and after them, and finds the same count of dwells reported

@@ -23,8 +23,8 @@ multiplies the spectrum by the reference spectrum rotated by that bin, runs the
 inverse transform pruned to the window's 64 delays, and the
 magnitude-accumulate unit adds the squared magnitudes into the hypothesis bank.
 After the dwell's last block the peak detector finds the strongest hypothesis
-and its four neighbours, re-centres the next window and sends a two-beat
-report on the report link.
+and its four neighbours, sums the window, re-centres the next window and
+sends a two-beat report on the report link.
 
 Ports, registers and the outcome of every request that can meet another are
 given in the interface document (Rishi-ACQ interface, sections 2 to 5). This
@@ -175,11 +175,11 @@ is then rewritten so that the peak lies in the middle of the next window:
 
 The report format is in the interface document (section 3.3).
 
-From release 1.2 the scan also sums the window. The four values of every
-word that the scan reads are reduced to a sum word and a carry word in the
-cycle in which the pairs are compared, added in the next cycle, and added
-into a 26-bit accumulator in the cycle in which the word's maximum meets the
-peak. The accumulator is cleared in the scan's first cycle:
+The scan also sums the window. The four values of every word that the scan
+reads are reduced to a sum word and a carry word in the cycle in which the
+pairs are compared, added in the next cycle, and added into a 26-bit
+accumulator in the cycle in which the word's maximum meets the peak. The
+accumulator is cleared in the scan's first cycle:
 
     WINDOW_SUM = sum of H[b][t] over b < NBINS and t < 64
 
@@ -354,8 +354,8 @@ whose first block starts processing after dwell ``N``'s report.
 The engine starts a block within 16 cycles of its last capture write. It runs
 the forward transform, then for each bin the multiply pass, the inverse stages
 1 to 9 and stage 10 into the accumulate unit. After the last bin of the
-dwell's last block, the peak detector scans the hypothesis bank, builds the
-report and re-centres the window.
+dwell's last block, the peak detector scans the hypothesis bank, sums the
+window, builds the report and re-centres the window.
 
 4.3 Cycle budget
 ----------------
@@ -789,7 +789,8 @@ all. Synthesis of the frozen RTL gives 31,835 logic cells.
 The RTL is frozen, and the outline below is fixed with it. It is derived
 from the frozen one-lane netlist (run P18). From the freeze on, an RTL change
 needs a reason from a report, a review or a failing test. The accumulate loop
-has changed since, for run P19's worst setup path (section 4.5).
+has changed since, for run P19's worst setup path (section 4.5), and the
+window sum of section 2.8 was added for release 1.2.
 
 The frozen netlist has 505,795 um2 of standard cells once the synthesis
 buffers are removed, and the macros take 745,444 um2. At 53% the core needs
@@ -819,93 +820,3 @@ following table.
 Each channel height is the core height less eight macro heights and three
 gaps, shared by four channels: (1,402.38 - 8 x 118.78 - 3 x 2) / 4 = 111.53
 um.
-
-10 Window sum ECO
-=================
-
-Release 1.2 adds ``WINDOW_SUM`` (section 2.8) as an ECO on release 1.1's
-final database. The released RTL, flow scripts and constraints stay as they
-are, so that ``make`` still rebuilds release 1.1 to its checksums.
-
-10.1 Method
------------
-
-The RTL change is a patch (``eco/rtl.patch``) that ``make eco-sources``
-applies to a copy of the sources in the build folder, with the bench's
-patch. The patched RTL is synthesized in full only as the reference of the
-equivalence check. The physical change is the insertion stage
-(``eco/insert.tcl``), followed by the released antenna, hold, finish and view
-stages as they are. The insertion stage does the following:
-
-1. It removes the fill cells, whose sites the new cells, diodes and hold
-   buffers need. The finish stage fills the rows again.
-2. It creates the new logic, synthesized on its own against the kit
-   (``eco/rishi_window_sum_eco.sv``, ``eco/synth_eco.tcl``), with the
-   released registers that the logic reads as inputs. Its adders are
-   Kogge-Stone prefix trees, mapped once for delay against the slow corner
-   at a 2 ns target; synthesis's own generic mapping, which has no delay
-   model, is left out, since it folded the trees back into carry chains.
-   The new flops are ``sg13g2_sdfrbpq_1`` and take the names that the full
-   synthesis gives them.
-3. It finds each released signal by its register's name and binds it to the
-   new logic. The read data, error and four APB transfer registers keep their
-   released next state, which now passes through the new logic, and so does
-   the enable of the APB request clock gate.
-4. It joins each new pin to the net of its signal whose nearest load is
-   nearest, under the kit's fanout limit of eight, and splits that net with
-   a buffer where it is full.
-5. It places the new flops as an array, a row for each bit and a column for
-   each register, in the nearest 120 um square with at least half of its
-   sites free and within 120 um of the box of the peak detector clock's
-   buffers, since around the peak detector some 65% of the sites are used
-   in gaps of a few sites. The logic settles at the mean of the pins it
-   connects to. Each new cell then takes the free sites nearest to its place
-   (flops first, then the gates that drive a released register beside that
-   register, then the gates that drive a new flop), and no released cell
-   moves.
-6. It joins the flops to their clock trees. A new clock leaf stands beside
-   a released leaf under its parent where that parent's driver is within
-   120 um, or else under a new branch buffer, and takes the size that
-   released leaves with as many sinks use. A new branch stands at the mean
-   of its leaves. Its parent (the net it first joined, or one of the two
-   above it in the tree) and its size are chosen by measurement on the
-   placement estimate: the pair whose sinks' mean clock arrival at the slow
-   corner comes nearest to that of the released ``clk`` registers. Reset
-   and scan enable take new buffers where their trees are full.
-7. Repair sizes and buffers the new logic alone on placement estimates, with
-   every released cell and net kept, and its cells take the nearest free
-   sites again.
-8. It splices the new flops into the seven ``clk`` chains at the link nearest
-   to them, in the numbers that keep the chains within one flop.
-9. It routes the changed nets, and the released nets whose Metal1 or Metal2
-   wires cross a new cell, since those wires block the new pins.
-
-10.2 Plan and targets
----------------------
-
-The new logic synthesizes to 693 cells with 103 flops (642 with the
-carry chains of trials P31 and P32). The ECO's trial
-insertions added about 100 clock, reset, scan enable and split buffers and
-some 100 repair buffers, and the antenna and hold stages add diodes and
-delay cells for the new nets. The frozen check of the ECO configuration
-holds the change to the targets in the following table. The ECO removes
-the fill and the finish stage fills the rows again, and the check counts no
-fill cell (run P31).
-
-+---------------------+--------+------------------------------------------------+
-| figure              | limit  | reason                                         |
-+=====================+========+================================================+
-| cells added         | 1,000  | new logic, tree and repair buffers, diodes and |
-|                     |        | delay cells                                    |
-+---------------------+--------+------------------------------------------------+
-| cells removed       | 0      | no released cell is removed                    |
-+---------------------+--------+------------------------------------------------+
-| cells moved         | 0      | no released cell moves                         |
-+---------------------+--------+------------------------------------------------+
-| cells resized       | 50     | the hold stage's clock balance and SRAM input  |
-|                     |        | drivers                                        |
-+---------------------+--------+------------------------------------------------+
-| nets rerouted       | 2,500  | about 900 changed nets, 600 released nets      |
-|                     |        | across new cells, and the antenna and hold     |
-|                     |        | stages' routes                                 |
-+---------------------+--------+------------------------------------------------+

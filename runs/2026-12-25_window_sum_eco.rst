@@ -12,7 +12,7 @@ Window sum ECO on release 1.1, first trials
 Release 1.2 adds the read-only register ``WINDOW_SUM`` at 0x11C, the sum of
 every hypothesis of the dwell's window (specification section 2.8, interface
 section 3.2). It is made as an ECO on release 1.1's final database
-(specification section 10). The released RTL and flow stay as they are, and
+(Rishi-ACQ release 1.2, section 2). The released RTL and flow stay as they are, and
 a rebuild of release 1.1 from an empty build folder gave P30's netlist and
 parasitics again (``6_final.v`` 4d044778...1eba8, ``6_final_slow.spef``
 6610e7b7..., on a clean clone at commit 5f3b646).

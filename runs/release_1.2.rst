@@ -17,15 +17,15 @@ of reading the 128 hypothesis words. Ports, the other registers, the report
 format, cycle counts (46,805 for the workload block) and reset behaviour
 are unchanged.
 
-The change is an ECO on release 1.1's final database (specification,
-section 10). The released RTL, flow scripts and constraints are unchanged,
+The change is an ECO on release 1.1's final database (section 2). The
+released RTL, flow scripts and constraints are unchanged,
 and ``make`` rebuilds release 1.1 from them. The RTL and bench changes are
 patches in ``eco/`` that ``make eco-sources`` applies to a copy of the
 sources. The physical change is the insertion stage (``eco/insert.tcl``),
 followed by the released antenna, hold, finish and view stages. The ECO
 has its own sign-off configuration (``signoff/rishi_acq_eco.toml``) with the
 same locked limits, a frozen check against release 1.1's final database and
-the targets of specification section 10.2.
+the targets of section 3.
 
 Its run of record is P35, on 8 threads in a clean clone whose build folder
 started empty. The clone was made at commit ``3a2a2b5`` and ``make finish
@@ -58,7 +58,7 @@ clone checked out at the release commit (108 minutes). Both configurations
 ended in SIGNOFF PASS (32 and 30 passed) and every own check passed on the
 ECO's database. The released design's netlist and slow parasitics have
 P30's SHA-256 sums, and the ECO's netlist and both SPEF files have P35's
-(section 5). Only the GDS checksum differs, as it does between any two
+(section 6). Only the GDS checksum differs, as it does between any two
 builds.
 
 The verdicts of P35 are given in the following table.
@@ -92,31 +92,86 @@ synthesis to the patched RTL, with 6 of 17,652 compare points resting on
 Release 1.2 is signed off: every sign-off check and every own check passes
 at the specification's targets.
 
-2 The frozen check
+2 ECO method
+============
+
+The RTL patch was synthesized in full only as the reference of the
+equivalence check. On release 1.1's final database the insertion stage
+took the following steps, and the released antenna, hold, finish and view
+stages then ran as they were.
+
+1. The fill cells were removed, because the new cells, diodes and hold
+   buffers needed their sites. The finish stage filled the rows again.
+2. The new logic was synthesized on its own against the kit, with the
+   released registers that it reads as inputs. Its adders are Kogge-Stone
+   prefix trees, mapped once for delay against the slow corner at a 2 ns
+   target. The generic mapping of synthesis was left out, since it has no
+   delay model and folded the trees back into carry chains. The new flops
+   are ``sg13g2_sdfrbpq_1`` and carry the names of the full synthesis.
+3. Each released signal was found by its register's name and bound to the
+   new logic. The read data, error and four APB transfer registers kept
+   their released next state, which then passed through the new logic, and
+   so did the enable of the APB request clock gate.
+4. Each new pin joined the net of its signal whose nearest load was
+   nearest, under the kit's fanout limit of eight, and a full net was split
+   with a buffer.
+5. The new flops were placed as an array, a row for each bit and a column
+   for each register, in the nearest 120 um square with at least half of
+   its sites free and within 120 um of the peak detector clock's buffers.
+   Around the peak detector some 65% of the sites are used, in gaps of a
+   few sites. Each new cell then took the free sites nearest to its place,
+   and no released cell moved.
+6. The new flops joined their clock trees. A new leaf stands beside a
+   released leaf under its parent where that parent's driver is within
+   120 um, and otherwise under a new branch buffer. The branch's parent and
+   size were chosen on the placement estimate, as the pair whose sinks'
+   mean arrival at the slow corner came nearest that of the released
+   ``clk`` registers. Reset and scan enable took new buffers where their
+   trees were full.
+7. Repair sized and buffered the new logic alone on placement estimates,
+   with every released cell and net kept.
+8. The new flops were spliced into the seven ``clk`` chains at their
+   nearest links, in numbers that keep the chains within one flop.
+9. The changed nets were routed, and with them the released nets whose
+   Metal1 or Metal2 wires crossed a new cell, because those wires blocked
+   the new pins.
+
+The new logic synthesizes to 693 cells with 103 flops (642 with the carry
+chains of trials P31 and P32). The trial insertions added about 100 clock,
+reset, scan enable and split buffers and some 100 repair buffers, and the
+antenna and hold stages add diodes and delay cells for the new nets. The
+targets of section 3 were set from these counts.
+
+3 The frozen check
 ==================
 
 The frozen check compares the ECO's final database with release 1.1's
-(P30). Its items and figures are given in the following table, with the
-targets of specification section 10.2.
+(P30). It counts no fill cell, since the ECO removes the fill and the
+finish stage fills the rows again (run P31). Its items, P35's figures and
+the targets with their reasons are given in the following table.
 
-+------------------------------+-----------------+-----------+
-| item                         | P35             | target    |
-+==============================+=================+===========+
-| ports, pins, pin order,      | 0 changes       | kept      |
-| outline                      |                 |           |
-+------------------------------+-----------------+-----------+
-| placement of released cells  | 0 changes       | kept      |
-+------------------------------+-----------------+-----------+
-| cells added                  | 781             | 1,000     |
-+------------------------------+-----------------+-----------+
-| cells removed                | 0               | 0         |
-+------------------------------+-----------------+-----------+
-| cells moved                  | 0               | 0         |
-+------------------------------+-----------------+-----------+
-| cells resized                | 0               | 50        |
-+------------------------------+-----------------+-----------+
-| nets rerouted                | 2,199           | 2,500     |
-+------------------------------+-----------------+-----------+
++------------------------------+-----------+-----------+------------------------------------------+
+| item                         | P35       | target    | reason                                   |
++==============================+===========+===========+==========================================+
+| ports, pins, pin order,      | 0 changes | kept      | the released interface and outline       |
+| outline                      |           |           |                                          |
++------------------------------+-----------+-----------+------------------------------------------+
+| placement of released cells  | 0 changes | kept      | the released placement                   |
++------------------------------+-----------+-----------+------------------------------------------+
+| cells added                  | 781       | 1,000     | new logic, tree and repair buffers,      |
+|                              |           |           | diodes and delay cells                   |
++------------------------------+-----------+-----------+------------------------------------------+
+| cells removed                | 0         | 0         | no released cell is removed              |
++------------------------------+-----------+-----------+------------------------------------------+
+| cells moved                  | 0         | 0         | no released cell moves                   |
++------------------------------+-----------+-----------+------------------------------------------+
+| cells resized                | 0         | 50        | the hold stage's clock balance and SRAM  |
+|                              |           |           | input drivers                            |
++------------------------------+-----------+-----------+------------------------------------------+
+| nets rerouted                | 2,199     | 2,500     | about 900 changed nets, 600 released     |
+|                              |           |           | nets across new cells, and the routes of |
+|                              |           |           | the antenna and hold stages              |
++------------------------------+-----------+-----------+------------------------------------------+
 
 The insertion stage's own count is the same 781 cells: 103 flops, 590
 logic cells, and 88 clock, reset, scan enable, split and repair buffers. It
@@ -126,7 +181,7 @@ antenna stage's two rounds of diodes, and the hold stage changed no net. The new
 spliced into the seven ``clk`` chains, which now hold 664 flops each (650
 and 649 before), and chain 7 on ``pclk`` keeps its 101.
 
-3 Results
+4 Results
 =========
 
 The main figures of P35 are given in the following table against release
@@ -183,7 +238,7 @@ decode. It is timed in both modes, so the ``shift`` mode's worst setup
 equals it. Sign-off's own counts of logic cells stay at 32,358 for every
 ECO trial, and P30 read 31,845.
 
-4 Accumulate loop paths
+5 Accumulate loop paths
 =======================
 
 ``make loop-paths`` on the ECO's database reports the routed block's
@@ -213,7 +268,7 @@ in P30) and the read word group 0.061 ns (+0.371 ns), since the new adder
 inputs load the hypothesis read data nets. Every group keeps at least
 0.2 ns.
 
-5 Built views
+6 Built views
 =============
 
 The views kept in ``handoff/`` (abstract LEF, Liberty at the slow and fast
@@ -237,7 +292,7 @@ folder are listed in the following table, from P35's manifest.
 
 The GDS checksum differs between builds of the same layout.
 
-6 Open items
+7 Open items
 ============
 
 No item of the specification is open, and ``signoff/pending`` is empty. The
