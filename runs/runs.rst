@@ -254,3 +254,11 @@ build. The releases are listed in the following table.
 |         |             |               | passes on the ECO's database. Signed     |                              |
 |         |             |               | off.                                     |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
+
+Release 1.2 is rebuilt with ``make signoff`` on a clean checkout of
+``3764b49``. At that commit it builds release 1.1's design (to P30's
+checksums) and signs it off, then runs the ECO's stages on its final
+database and signs off the ECO with the block's own checks.
+Release 1.1 is rebuilt with ``make signoff`` on a clean checkout of
+``7a880d5``, and release 1.0 likewise at ``2e408ab``. Later commits hold
+the window sum in their sources and rebuild none of these releases.

@@ -12,31 +12,46 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 ![Routed block, release 1.2 (run P35): macros by bank, cells coloured by unit](runs/route.png)
 
 Release 1.2 is commit `3764b49`. It adds one read-only core register,
-`WINDOW_SUM` at 0x11C, the sum of every hypothesis of the dwell's window,
-as an ECO on release 1.1's final database (specification section 10,
-interface section 3.2). Its run of record, P35, built release 1.1 from an
-empty build folder in a clean clone to P30's checksums, ran the ECO's
-stages on it and then `make -j2 signoff`. The ECO configuration
-(`signoff/rishi_acq_eco.toml`) ends in SIGNOFF PASS from the `signoff`
-command, with its frozen check against release 1.1 and the ECO's targets,
-and so do the released design's configuration and `signoff run --release`
-of the ECO. The block's own checks (floorplan and scan, scan flush,
-insertion delay and skew, loop paths, view check, four-state check and
-two-lane run) pass on the ECO's database, so release 1.2 is signed off at
-the specification's targets. Sign-off notes that the kit's extra DRC rules
-were not run (the block has over 10,000 cells) and that metal density was
-not checked, since density fill is left to the chip. The released RTL,
-flow scripts and constraints are frozen, and `make` still rebuilds
-release 1.1 from them. Run P36 repeated the release in one `make -j2
-signoff` from an empty build folder on a clean checkout of the release
-commit, with the same verdicts and the same netlist and SPEF checksums.
-The release notes are `runs/release_1.2.rst`.
+`WINDOW_SUM` at 0x11C, the sum of every hypothesis of the dwell's window
+(interface section 3.2). Release 1.2 was built as an ECO on release 1.1's
+final database, and its release notes give the method and the targets.
+Its run of record, P35, built release 1.1 from an empty build folder in a
+clean clone to P30's checksums, ran the ECO's stages on it and then
+`make -j2 signoff`. The ECO's own sign-off configuration ends in SIGNOFF
+PASS from the `signoff` command, with its frozen check against release 1.1
+and the ECO's targets, and so do the released design's configuration and
+`signoff run --release` of the ECO. The block's own checks (floorplan and
+scan, scan flush, insertion delay and skew, loop paths, view check,
+four-state check and two-lane run) pass on the ECO's database, so release
+1.2 is signed off at the specification's targets. Sign-off notes that the
+kit's extra DRC rules were not run (the block has over 10,000 cells) and
+that metal density was not checked, since density fill is left to the
+chip. Run P36 repeated the release in one `make -j2 signoff` from an empty
+build folder on a clean checkout of the release commit, with the same
+verdicts and the same netlist and SPEF checksums. The release notes are
+`runs/release_1.2.rst`.
+
+The window sum is now part of the sources (RTL, bench, model and cases),
+and the ECO's patches, insertion stage, configuration and make targets are
+no longer in the tree. `make signoff` implements the block from RTL and
+runs the one sign-off configuration, `signoff/rishi_acq.toml`, with the
+block's own checks. The next release is built that way, and until then the
+figures below are release 1.2's.
 
 Release 1.1 (commit `7a880d5`, run P30) was the first release to meet
 every target, after release 1.0 (commit `2e408ab`, run P26) missed the
 clock skew target (0.498 ns). Releases are named by commit, since a clone
 carries no tags. Each release's commit, run of record, verdict and release
 notes are listed in the run table (Rishi-ACQ run table, section 2).
+
+A release is rebuilt from an empty build folder on a clean checkout of its
+commit. Release 1.2 is rebuilt at commit `3764b49` with `make signoff`,
+which there builds and signs off the released design of 1.1, then runs the
+ECO's stages on its final database and signs off the ECO with the block's
+own checks. With `-j2` the two sign-off runs go side by side (108 minutes
+on 8 threads in run P36). Release 1.1 is rebuilt at commit `7a880d5` with
+`make signoff`. Later commits rebuild neither release, because their
+sources contain the window sum.
 
 ## Targets and results
 
@@ -73,24 +88,24 @@ The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
 `runs/clock_tree.png`.
 
-`signoff/pending` is empty. The design review and its cover are in
-`doc/design_review.rst`.
+Sign-off's pending list is `tb/pending`, which was empty at release 1.2.
+The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
 
-`make views` builds the block's views from the final database, and
-`make eco-flow` builds release 1.2's from the ECO's: each
+`make views` builds the block's views from the final database: each
 corner's parasitics and Liberty view in a session of its own, the abstract
 LEF with each signal pin's antenna gate and diffusion areas, a check of the
 GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
 the SDC of each mode. The abstract, both Liberty views and both SDC files
-are kept in `handoff/`. They are release 1.2's, and the ECO's
-configuration compares them with each build. The
-netlist, GDS and SPEF stay in the build folder. `make view-check` compares
-every interface's worst setup and hold slack through the Liberty views with
-the routed block at both corners, within 10 ps (all within 0.1 ps on run
-P35). The chip team's notes are in `doc/integration.rst`. The GDS and SPEF
-of release 1.2, with their sizes and checksums, are listed in
+are kept in `handoff/`. They are release 1.2's, written from its ECO
+database in run P35, and the sign-off configuration does not compare them
+with a build until a release from RTL replaces them. The netlist, GDS and
+SPEF stay in the build folder. `make view-check` compares every
+interface's worst setup and hold slack through the Liberty views with the
+routed block at both corners, within 10 ps (all within 0.1 ps on run P35).
+The chip team's notes are in `doc/integration.rst`. The GDS and SPEF of
+release 1.2, with their sizes and checksums, are listed in
 `runs/release_1.2.rst`, and those of release 1.1 in `runs/release_1.1.rst`.
 
 ## Layout of the repository
@@ -101,14 +116,13 @@ of release 1.2, with their sizes and checksums, are listed in
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `model/` | bit-exact reference model, case generator, model checks |
 | `tests/cases/` | generated test cases (written by `model/gen_cases.py`) |
-| `tb/` | top-level testbench, two-lane run, four-state check |
+| `tb/` | top-level testbench, two-lane run, four-state check, sign-off's pending list |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, review queries, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
 | `handoff/` | abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
 | `formal/` | equivalence of a control mutant at the engine's ports, the patch of the capture read mutant |
-| `eco/` | the window sum ECO: RTL and bench patches, the new logic and its synthesis, the insertion stage, the patched copy's design description, the bench patch's faults |
-| `signoff/` | sign-off configurations of the released design and of the ECO, locked limits, open items |
+| `signoff/` | sign-off configuration and its locked limits |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -122,12 +136,12 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off
 checks on the sources (`signoff run signoff/rishi_acq.toml --only
-lock,design,bench,coverage,mutants`), the same checks of the ECO
-configuration on the patched copy of the sources, the stream clock gate check
-(`make gates`), synthesis and the flow through global
-placement with a trial global route, `signoff run --early` on the placed
-database, scan stitching, the floorplan and scan check, and the scan flush.
-It takes about 15 minutes on 8 threads.
+lock,design,bench,coverage,mutants`), the stream clock gate check
+(`make gates`), synthesis and the flow through global placement with a
+trial global route, `signoff run --early` on the placed database, scan
+stitching, the floorplan and scan check, and the scan flush. It took about
+15 minutes on 8 threads at release 1.2, when it also checked the ECO's
+patched copy of the sources.
 
 | target | what it does |
 |---|---|
@@ -144,10 +158,7 @@ It takes about 15 minutes on 8 threads.
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make -j2 signoff` | the whole flow to GDS and views, `signoff run --record` of the released design, then the ECO's stages, its `signoff run --record` and the block's own checks on its database (release 1.1 alone took 93 minutes on 8 threads in run P30, and P35 took 79 minutes for the released design, 32 for the ECO's stages and 25 for both sign-off runs and the own checks; the time depends on the machine) |
-| `make eco-sources` | copies `rtl/`, `tb/`, `model/` and `tests/` to `build/eco/src` and applies `eco/rtl.patch` and `eco/bench.patch` there |
-| `make eco-synth`, `eco-flow` | the patched RTL's synthesis (the equivalence reference), and the ECO's insertion, antenna, hold, finish and view stages on the released database in `build/eco_rishi_acq` |
-| `make eco-bench`, `eco-lanes2`, `eco-xcheck`, `eco-check-floorplan` | the ECO configuration's source checks, the two-lane run and four-state check of the patched copy, the floorplan and scan check of the ECO's database |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.1 took 93 minutes on 8 threads in run P30, and the time depends on the machine |
 | `python3 model/test_model.py` | the model's own checks |
-| `tb/run_lanes2.sh`, `tb/run_xcheck.sh` | two-lane run, four-state reset check |
+| `make lanes2`, `xcheck` | two-lane run with the window sum sequence (`tb/run_lanes2.sh`), four-state reset check (`tb/run_xcheck.sh`) |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
