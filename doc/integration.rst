@@ -13,14 +13,15 @@ Rishi-ACQ integration notes
 and 1,425.06 um high, with its signal pins on all four edges and its supply
 pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
 both at 40 ns in scan shift. These notes and the views in ``handoff/``
-describe release 1.2. It adds the read-only register ``WINDOW_SUM``
-(Rishi-ACQ interface, section 3.2) as an ECO on release 1.1's layout, with
-the same pins and outline, and it passes sign-off (section 11).
+describe release 1.2, which holds the read-only register ``WINDOW_SUM``
+(Rishi-ACQ interface, section 3.2) with release 1.1's pins and outline and
+passes sign-off (section 11). Its layout was made as an ECO on release
+1.1's (run P35).
 
-The views are built from the ECO's final database by ``make eco-flow``
-(section 10) and are listed in the following table. The abstract, the
-Liberty views and the constraints are kept in the repository under
-``handoff/``, and sign-off compares them with each new build. The GDS, the
+The views are built from the final database by ``make views`` (section 10)
+and are listed in the following table. The abstract, the Liberty views and
+the constraints are kept in the repository under ``handoff/``, and
+``make view-check`` compares them with the routed block. The GDS, the
 netlist and the parasitics are built only, and the build writes their sizes
 and checksums to a manifest.
 
@@ -293,8 +294,8 @@ APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the ECO's chain report (run P35). The ECO adds 103 flops to the seven
-``clk`` chains and leaves chain 7 unchanged. In shift mode
+from the chain report of run P35. Release 1.2 added 103 flops to the seven
+``clk`` chains of release 1.1 and left chain 7 unchanged. In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
 chain shifts in its own domain, and the macros are disabled. Every scan port
 has a budget of 10 ns of the shift period on the clock of its chain. In the
@@ -336,32 +337,29 @@ macros through the functional pins (section 8.2).
 10 Rebuilding the views
 =======================
 
-Release 1.2's views are rebuilt from release 1.1's final database with the
-following steps, run in the repository's top folder.
+The views are rebuilt from the RTL with the following steps, run in the
+repository's top folder.
 
-1. ``make eco-flow`` first builds release 1.1's final database in
-   ``build/flow_rishi_acq/`` if it is missing. It then patches a copy of the
-   sources into ``build/eco/src/``, synthesizes them and the new logic,
-   inserts the new logic into that database, and runs antenna repair, hold
-   repair, the finish and the views in ``build/eco_rishi_acq/``. Each view
-   step runs in its own session (parasitics and Liberty of each corner, the
-   abstract with the check of the GDS fill and the manifest, then the SDC of
-   each mode), and the views go to ``build/eco_rishi_acq/handoff/``.
-2. The following command compares the views in ``handoff/`` with the ECO's
-   routed block, and ``HANDOFF=folder`` checks another copy::
+1. ``make views`` runs every flow stage whose inputs have changed, from
+   synthesis to the final database in ``build/flow_rishi_acq/``, and then
+   the views. Each view step runs in its own session (parasitics and
+   Liberty of each corner, the abstract with the check of the GDS fill and
+   the manifest, then the SDC of each mode), and the views go to
+   ``build/flow_rishi_acq/handoff/``.
+2. The built abstract, Liberty views and SDC files are copied to
+   ``handoff/``, and ``scripts/pin_table.py`` renews the table of
+   section 2.
+3. ``make view-check`` compares the views in ``handoff/`` with the routed
+   block, and ``HANDOFF=folder`` checks another copy. ``make signoff`` runs
+   the same check after sign-off, together with the block's own checks.
 
-      make FLOW_DIR=build/eco_rishi_acq RTL_LIST=build/eco/src/files.f \
-           ECO_FROM=build/flow_rishi_acq view-check
-
-   The three settings must be given together, because without them make
-   runs the released flow in the ECO folder, from synthesis on.
-   ``make signoff-eco`` runs the same check after the ECO's sign-off,
-   together with the block's own checks on the ECO database.
-3. The built abstract, Liberty views and SDC files are copied to
-   ``handoff/``, and ``scripts/pin_table.py`` renews the table of section 2.
-4. ``signoff run signoff/rishi_acq_eco.toml --only rebuilt`` confirms that
-   the committed views equal the built ones. The released design's
-   configuration (``signoff/rishi_acq.toml``) no longer lists the views.
+The committed views are still release 1.2's, written from its ECO database
+in run P35, and a build of the current sources differs from that database.
+The sign-off configuration therefore lists no views to compare byte for
+byte with a build until views built from the RTL replace them. Release
+1.2's views are rebuilt with ``make signoff`` on a clean checkout of commit
+``3764b49``, whose ECO configuration found them equal to the built ones
+(run P35).
 
 A second build from the same database gives byte-identical Liberty, SDC and
 parasitics files, so the manifest's checksums change only with the layout.
@@ -373,8 +371,8 @@ Release 1.2 (run P35) passes every check of the ECO's sign-off configuration
 and every check of the block's own (floorplan and scan chains, X
 propagation, the two-lane bench, scan flush, clock insertion delay, loop
 paths and views). Setup, hold, slew, clock insertion delay and skew,
-antennas, DRC and LVS pass. The ECO adds 781 cells and moves, removes or
-resizes no cell of release 1.1. The comparison with the RTL is made with
+antennas, DRC and LVS pass. The ECO added 781 cells and moved, removed or
+resized no cell of release 1.1. The comparison with the RTL is made with
 ``scan_en`` low only, and 6 of its 17,652 compare points rest on random
 simulation (20,000 cycles) rather than a proof. Release 1.1 (run P30)
 passed every sign-off check and every check of the block's own.
