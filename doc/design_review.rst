@@ -249,20 +249,24 @@ RTL patch was written, from the requirements, the specification and the
 change alone (register, RTL cone and ECO method). The review worked the
 cases on paper, cycle by cycle where it mattered. Its findings are listed in
 the following table. C7 changed the RTL cone, and C6, C9, C14 to C16, C18
-and C28 changed the ECO script or the interface.
+and C28 changed the ECO script or the interface. The RTL change is now part
+of the sources, and its bench checks run in the sign-off bench and in
+``make lanes2``. The covers that name the ECO (its configuration, bench
+faults, database and checks) were run for release 1.2 and left the tree
+with it.
 
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
 | id  | failing case                       | sev. | fix                               | covered by                  |
 +=====+====================================+======+===================================+=============================+
 | C2  | With one lane the sum stays below  | low  | None: the change asks for 26 bits | mutant run of the ECO       |
 |     | 2^25, so a mutant of bit 25 cannot |      | at every lane count. The two-lane | configuration (no new       |
-|     | be killed by the one-lane bench.   |      | run needs bit 25.                 | survivor), ``eco-lanes2``   |
+|     | be killed by the one-lane bench.   |      | run needs bit 25.                 | survivor), ``make lanes2``  |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
 | C4  | An abort that leaves an earlier    | med. | Holds: an abort clears every read | ``backpressure`` (abort in  |
 |     | read tag set adds a stale word to  |      | tag and ``pair_valid``, so no word| the search), ``resets``     |
 |     | the next dwell's sum.              |      | survives into the next scan.      |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
-| C5  | With two lanes and 16 bins the scan| med. | Holds: the clear needs state SCAN,| ``eco-lanes2``              |
+| C5  | With two lanes and 16 bins the scan| med. | Holds: the clear needs state SCAN,| ``make lanes2``             |
 |     | address wraps to 0 while words are |      | which the scan leaves at its last | (``window_sum`` at 16 bins) |
 |     | in flight, clearing the sum.       |      | address.                          |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+

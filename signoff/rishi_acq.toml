@@ -167,9 +167,9 @@ says    = "start points do not match its groups"
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# make views still builds release 1.1's views in build/flow_rishi_acq/handoff,
-# but the committed views in handoff/ are release 1.2's, which the ECO's
-# configuration claims
+# make views builds the current sources' views in build/flow_rishi_acq/handoff.
+# The committed views in handoff/ are still release 1.2's, from its ECO
+# database, so no [[rebuilt]] entry lists them until views from RTL replace them.
 
 # ----------------------------------------------------------------------------
 # Planted faults
