@@ -188,3 +188,18 @@ fails = "bench:run/test=fast"
 name  = "bist_hold_from_port"
 patch = "tests/faults/bist_hold_from_port.patch"
 fails = "bench:run/test=bist"
+
+[[fault]]
+name  = "window_sum_not_loaded"
+patch = "tests/faults/window_sum_not_loaded.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name  = "window_sum_late"
+patch = "tests/faults/window_sum_late.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+name  = "window_sum_decoded_locally"
+patch = "tests/faults/window_sum_decoded_locally.patch"
+fails = "bench:run/test=workload"
