@@ -104,8 +104,8 @@ set hub_y       [expr {($logic_south + $logic_north) / 2}]
 
 # Clock gates on the port net each head a tree of their own. Registers
 # east of the column share one more, and the SRAM clock pins and the channel
-# read registers form the column branch. A bank's read gate, whose registers
-# stand in a pin channel, takes the place of a mid buffer there.
+# read registers form the column branch. The read gates, whose registers
+# stand in the pin channels, take the place of leaf buffers there.
 proc gate_sinks {gate} {
     set sinks {}
     foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -270,7 +270,8 @@ foreach {root gated_net} $tree_roots {
 # ----------------------------------------------------------------------------
 # A spine just east of the column feeds one tap at the centre of each pin
 # channel, which lies beside the SRAM clock pins. Each channel's read
-# registers then take the same two levels as a tap cell. Each SRAM clock pin
+# registers then take the same two levels as a tap cell, with the read gates,
+# one for each byte of a bank's register, as the leaves. Each SRAM clock pin
 # takes a buffer of its own straight from the channel tap, one level above
 # the registers, because the macro's input hold times (0.93 ns on A_DIN at
 # the slow corner, 0.36 ns at the fast one) exceed a flop's clock-to-output.
@@ -290,6 +291,7 @@ if {[llength $channels] != 4} { error "expected four pin channels, found [llengt
 
 set spine_x [expr {$logic_west + 20.0}]
 set gated_registers 0
+set read_registers  [tcl::mathop::+ 0 {*}[lmap gate $channel_gates {llength [gate_sinks $gate]}]]
 set root_net [clock_buffer sg13g2_buf_16 clock_column_root $hub_x [expr {$hub_y + 30.0}] $column_net]
 foreach half {south north} pair {{0 1} {2 3}} {
     set ys [lmap channel [lmap index $pair {lindex $channels $index}] {lindex $channel 1}]
@@ -312,45 +314,39 @@ foreach half {south north} pair {{0 1} {2 3}} {
             tap_levels $name $tap_net $registers
         }
 
-        # Read gates at the mid level, each over the leaves of its bank
-        set gated 0
+        # Read gates at the leaf level, each beside its byte of a read
+        # register, under mid buffers of their own
+        set items {}
         foreach gate $channel_gates {
             set sinks [gate_sinks $gate]
-            lassign [pin_xy [lindex $sinks 0]] x y
+            lassign [centroid [lmap pin $sinks {pin_xy $pin}]] x y
             if {$y * $dbu < $low || $y * $dbu > $high} continue
-            set gate_net [[$gate findITerm GCLK] getNet]
-            set leaves [bisect [lmap pin $sinks {concat [pin_xy $pin] $pin}] 8]
-            if {[llength $leaves] > 8} { error "read gate [$gate getName] would drive [llength $leaves] leaves" }
-            set gate_name ${name}_gate$gated
-            set leaf 0
-            foreach group $leaves {
-                set leaf_net [clock_buffer sg13g2_buf_4 ${gate_name}_leaf$leaf {*}[centroid $group] $gate_net]
-                foreach item $group {
-                    [lindex $item 2] disconnect
-                    [lindex $item 2] connect $leaf_net
-                }
-                incr leaf
-            }
-            lassign [centroid [lmap group $leaves {centroid $group}]] gx gy
-            [$gate findITerm CLK] disconnect
-            [$gate findITerm CLK] connect $tap_net
-            set master [$gate getMaster]
-            $gate setLocation [expr {[um $gx] - [$master getWidth] / 2}] [expr {[um $gy] - [$master getHeight] / 2}]
-            $gate setPlacementStatus PLACED
-            incr gated
+            if {[llength $sinks] > 8} { error "read gate [$gate getName] drives [llength $sinks] registers" }
+            lappend items [list $x $y $gate]
             incr gated_registers [llength $sinks]
         }
-        foreach pin $srams {
-            set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
-            $pin disconnect
-            $pin connect $sram_net
+        set groups [bisect $items 8]
+        if {[llength $groups] + [llength $srams] > 8} { error "channel $index would drive [llength $groups] read mids" }
+        set mid 0
+        foreach group $groups {
+            set mid_net [clock_buffer sg13g2_buf_8 ${name}_read_mid$mid {*}[centroid $group] $tap_net]
+            foreach item $group {
+                lassign $item x y gate
+                [$gate findITerm CLK] disconnect
+                [$gate findITerm CLK] connect $mid_net
+                set master [$gate getMaster]
+                $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
+                $gate setPlacementStatus PLACED
+            }
+            incr mid
         }
+        set gated [llength $items]
         puts [format "clock channel %d: %d read gates, %d ungated read registers, %d SRAM clock pins" $index $gated [llength $registers] [llength $srams]]
     }
 }
 
-if {$gated_registers != [tcl::mathop::+ 0 {*}[lmap gate $channel_gates {llength [gate_sinks $gate]}]]} {
-    error "only $gated_registers registers of the read gates found a channel"
+if {$gated_registers != $read_registers} {
+    error "only $gated_registers of the read gates' $read_registers registers found a channel"
 }
 if {[$port_net getITermCount] != 1} {
     error "[expr {[$port_net getITermCount] - 1}] clock sinks still hang on the port net"

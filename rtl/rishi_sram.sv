@@ -16,7 +16,6 @@ module rishi_sram (
   logic [63:0] macro_read_data;
   logic        read;
   logic        read_issued;
-  logic        read_clk;
 
   // Write and read enables stay low outside the cycles that use the macro
   assign read = enable & ~write;
@@ -47,16 +46,22 @@ module rishi_sram (
     read_issued <= read;
   end
 
-  rishi_clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (read_issued),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
+  // One gate for each byte, because the register spreads along the whole
+  // macro edge and each gate drives one clock leaf of eight flops there.
+  // The macro output leaves about 1.6 ns, so nothing sits before the register.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_read
+    logic read_clk;
 
-  // The macro output leaves about 1.6 ns, so nothing sits before this register
-  always_ff @(posedge read_clk) begin
-    read_data <= macro_read_data;
+    rishi_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_issued),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_data[8*slice +: 8] <= macro_read_data[8*slice +: 8];
+    end
   end
 
 endmodule
