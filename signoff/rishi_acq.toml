@@ -38,6 +38,16 @@ stage  = "layout"
 reason = "scan flops are swapped in before the power grid and stitched after global placement; scan_out is tied low in the RTL"
 
 # ----------------------------------------------------------------------------
+# Bench of the power clock gates
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top       = "rishi_acq_power_tb"
+files     = ["tb/rishi_acq_power_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=bist +seed=1", "+test=abort_enable +seed=2", "+test=abort_reset +seed=3",
+             "+test=restart +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Crossings between clk and pclk
 # ----------------------------------------------------------------------------
 [[crossing]]
