@@ -341,6 +341,11 @@ foreach half {south north} pair {{0 1} {2 3}} {
             incr mid
         }
         set gated [llength $items]
+        foreach pin $srams {
+            set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
+            $pin disconnect
+            $pin connect $sram_net
+        }
         puts [format "clock channel %d: %d read gates, %d ungated read registers, %d SRAM clock pins" $index $gated [llength $registers] [llength $srams]]
     }
 }
