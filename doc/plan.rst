@@ -820,3 +820,99 @@ following table.
 Each channel height is the core height less eight macro heights and three
 gaps, shared by four channels: (1,402.38 - 8 x 118.78 - 3 x 2) / 4 = 111.53
 um.
+
+10 Power
+========
+
+Power is measured by sign-off on the bench's ``workload`` run, over the
+whole run, at the typical corner with extracted parasitics. The run sends
+4,096 samples 48 cycles apart as two dwells of two blocks at eight bins, so
+the engine works on 187,000 of its 261,000 ``clk`` cycles. The target is at
+most 31.0 mW, at least 15% below release 1.2.
+
+10.1 Budget at release 1.2
+--------------------------
+
+The following table gives sign-off's groups on release 1.2's final database
+(run P36). Internal power is 27.53 mW of the total and switching power 9.07
+mW.
+
++------------------------+-----------+--------------------------------------------------+
+| group                  | mW        | main contributors                                |
++========================+===========+==================================================+
+| clock network          | 8.67      | 1,017 buffers, 14 gates, the wire of 16 trees    |
++------------------------+-----------+--------------------------------------------------+
+| sequential             | 14.57     | 4,749 flops; a clocked flop takes about 43 fJ a  |
+|                        |           | cycle with its data still                        |
++------------------------+-----------+--------------------------------------------------+
+| combinational          | 5.48      | lane, magnitude and peak logic, repair buffers   |
++------------------------+-----------+--------------------------------------------------+
+| SRAM macros            | 7.89      | data banks 6.68, reference 1.07                  |
++------------------------+-----------+--------------------------------------------------+
+| total                  | 36.61     |                                                  |
++------------------------+-----------+--------------------------------------------------+
+
+Three groups of registers were clocked far more often than they load. The
+512 bank read registers stood on the ungated column branch and took every
+``clk`` edge (2.89 mW), although a bank is read in at most 15% of the
+cycles. The 512 capture fill and gather registers load in the first forward
+stage alone, a few hundred cycles a block, but ran on the engine's gate
+(1.74 mW). The butterfly lane's 757 registers ran on the same gate while the
+lane idles between passes. The macros' power follows the duty of each
+enable pin, and the reference bank's write enable stayed high between
+accesses for 87% of the run, which alone gave that bank 0.95 mW.
+
+10.2 Measures
+-------------
+
+The measures of release 1.3 are given in the following table with the
+estimate of each from the figures above. A gate at the hub heads a tree of
+its own (section 7.1), whose upper levels toggle only while it is open, so
+a gate pays for its tree only in proportion to its duty.
+
++--------------------------------------+----------------------------------------------+----------+
+| measure                              | change                                       | estimate |
++======================================+==============================================+==========+
+| SRAM enables                         | write and read enables at the macro pins     | -1.0 mW  |
+|                                      | only together with the chip select           |          |
++--------------------------------------+----------------------------------------------+----------+
+| read registers                       | one gate for each byte of each bank's read   | -3.3 mW  |
+|                                      | register, enabled by a register of the read  |          |
+|                                      | request, at the leaf level of its channel    |          |
++--------------------------------------+----------------------------------------------+----------+
+| fill and gather words                | a gate for each fill slot and for the gather | -2.2 mW  |
+|                                      | word, enabled by its load                    |          |
++--------------------------------------+----------------------------------------------+----------+
+| write words                          | a gate for each data bank's write word       | -0.35 mW |
++--------------------------------------+----------------------------------------------+----------+
+| butterfly lane                       | a gate over the lanes, open while an operand | -0.9 mW  |
+|                                      | is in flight; the lane's inputs hold between |          |
+|                                      | passes, so its logic is still as well        |          |
++--------------------------------------+----------------------------------------------+----------+
+
+Every new gate's enable carries the engine's own enable, as if the gate sat
+below it, so each register loads in exactly the cycles it did before. The
+read register is the exception: it now holds its word instead of taking the
+macro's unchanged output again, and the macro's output changes only on a
+read. The lanes' mode pipeline moves with the data, since a pass starts only
+on an empty pipeline. Clock gates are open while ``scan_en`` is high.
+
+10.3 Targets by group
+---------------------
+
+The following table gives the target of each group, from section 10.1 less
+the estimates of section 10.2.
+
++------------------------+-----------+-----------+
+| group                  | 1.2 (mW)  | 1.3 (mW)  |
++========================+===========+===========+
+| clock network          | 8.67      | 7.2       |
++------------------------+-----------+-----------+
+| sequential             | 14.57     | 9.8       |
++------------------------+-----------+-----------+
+| combinational          | 5.48      | 5.1       |
++------------------------+-----------+-----------+
+| SRAM macros            | 7.89      | 6.9       |
++------------------------+-----------+-----------+
+| total                  | 36.61     | 29.0      |
++------------------------+-----------+-----------+
