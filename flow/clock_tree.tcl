@@ -269,9 +269,9 @@ foreach {root gated_net} $tree_roots {
 # Column branch
 # ----------------------------------------------------------------------------
 # A spine just east of the column feeds one tap at the centre of each pin
-# channel, which lies beside the SRAM clock pins. Each channel's read
-# registers then take the same two levels as a tap cell, with the read gates,
-# one for each byte of a bank's register, as the leaves. Each SRAM clock pin
+# channel, which lies beside the SRAM clock pins. The read gates, one for
+# each byte of a bank's register, stand at the mid level under tap buffers
+# of their own, up to eight to a tap, beside the channel tap. Each SRAM clock pin
 # takes a buffer of its own straight from the channel tap, one level above
 # the registers, because the macro's input hold times (0.93 ns on A_DIN at
 # the slow corner, 0.36 ns at the fast one) exceed a flop's clock-to-output.
@@ -314,8 +314,9 @@ foreach half {south north} pair {{0 1} {2 3}} {
             tap_levels $name $tap_net $registers
         }
 
-        # Read gates at the leaf level, each beside its byte of a read
-        # register, under mid buffers of their own
+        # Read gates at the mid level, each beside its byte of a read
+        # register, under tap buffers of their own beside the channel tap.
+        # A gate takes about as long as a mid and a leaf buffer together.
         set items {}
         foreach gate $channel_gates {
             set sinks [gate_sinks $gate]
@@ -326,19 +327,18 @@ foreach half {south north} pair {{0 1} {2 3}} {
             incr gated_registers [llength $sinks]
         }
         set groups [bisect $items 8]
-        if {[llength $groups] + [llength $srams] > 8} { error "channel $index would drive [llength $groups] read mids" }
-        set mid 0
+        set group_index 0
         foreach group $groups {
-            set mid_net [clock_buffer sg13g2_buf_8 ${name}_read_mid$mid {*}[centroid $group] $tap_net]
+            set read_net [clock_buffer sg13g2_buf_16 ${name}_read$group_index {*}[centroid $group] $spine_net]
             foreach item $group {
                 lassign $item x y gate
                 [$gate findITerm CLK] disconnect
-                [$gate findITerm CLK] connect $mid_net
+                [$gate findITerm CLK] connect $read_net
                 set master [$gate getMaster]
                 $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
                 $gate setPlacementStatus PLACED
             }
-            incr mid
+            incr group_index
         }
         set gated [llength $items]
         foreach pin $srams {
@@ -415,7 +415,7 @@ proc balance_clock_tree {} {
     set levels {
         {^clock_tree\d+_root$|^clock_column_root$}
         {^clock_tree\d+_q\d+$|^clock_column_(north|south)$}
-        {^clock_tree\d+_t\d+$|^clock_channel\d$}
+        {^clock_tree\d+_t\d+$|^clock_channel\d(_read\d+)?$}
         {_mid\d+$}
         {_leaf\d+$}
         {_sram\d+$}
