@@ -356,3 +356,135 @@ reads (C23), ``NBINS`` changes and the first dwell (C24), an all-zero window
 (C25), dropped and aborted reports (C26), resets in every phase (C27) and
 four-state values after reset (C29). Their tests are the bench runs of the
 ECO configuration and the four-state check.
+
+5 Release 1.3 power plan
+========================
+
+The power measures of release 1.3 (specification section 10.2) put new
+clock gates below the hub and at the leaf level of the pin channels, so
+they were reviewed in the same way, from the requirements, the
+specification, the changed RTL and the changed tree script, before any
+tree stage had run on them. Two kinds of run back the figures. Slews and
+delays come from OpenROAD's timer on the kit's Liberty at each corner, for
+a ``sg13g2_buf_8`` mid that drives either a ``sg13g2_buf_4`` leaf or a read
+gate, each over eight ``sg13g2_sdfrbpq_1`` and a lumped wire load. Gate
+duties come from the bench's workload run on the changed RTL, which passes
+at 46,805 cycles a block, with a monitor of the engine's and the lane
+gate's enables added for the review. No synthesis, tree stage, sign-off or
+power run was made. The findings are listed in the following table.
+
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| id  | failing case                       | sev. | fix                               | covered by                  |
++=====+====================================+======+===================================+=============================+
+| P1  | Each read gate, a sg13g2_slgcp_1   | high | A sg13g2_buf_4 leaf below each    | sign-off slew check at the  |
+|     | (the kit's only size), drives its  |      | gate, which then drives one input | typical corner after a tree |
+|     | eight read registers with no leaf  |      | (0.057 ns at the registers). The  | stage, to be run            |
+|     | buffer. A byte's A_DOUT pins span  |      | read mids hang on the spine net   |                             |
+|     | 79 um (bits 0 to 7 at x = 10.6 to  |      | beside the channel taps (six      |                             |
+|     | 89.6 um), so the leaf net carries  |      | loads), so every register keeps   |                             |
+|     | at least 11 fF of wire. The clock  |      | six cells below its hub driver,   |                             |
+|     | pins then see 0.16 ns of slew at   |      | and the taps keep only the SRAM   |                             |
+|     | the typical corner against         |      | clock buffers, one level above    |                             |
+|     | sign-off's 150 ps (0.113 ns with   |      | the registers.                    |                             |
+|     | no wire, 0.193 ns at 20 fF), where |      |                                   |                             |
+|     | a sg13g2_buf_4 leaf gives 0.05 to  |      |                                   |                             |
+|     | 0.06 ns. Neither balance checks    |      |                                   |                             |
+|     | slews below a gate, so all 512     |      |                                   |                             |
+|     | read register clock pins fail the  |      |                                   |                             |
+|     | slew check.                        |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| P2  | The hypothesis bank's read         | med. | P1's leaf below each gate, after  | ``make loop-paths`` and the |
+|     | register starts the loop's read    |      | which the balance levels the read | insertion delay and skew    |
+|     | word group, +0.310 ns at the slow  |      | registers with the other sinks as | check after the tree stage, |
+|     | corner in P35. Below a gate its    |      | before.                           | to be run                   |
+|     | clock pins arrive 0.12 ns later    |      |                                   |                             |
+|     | than below a sg13g2_buf_4 leaf (12 |      |                                   |                             |
+|     | fF of wire), and the 0.24 ns clock |      |                                   |                             |
+|     | slew adds 0.06 ns of               |      |                                   |                             |
+|     | clock-to-output, so Q comes 0.87   |      |                                   |                             |
+|     | ns after the mid's input instead   |      |                                   |                             |
+|     | of 0.69 ns. The group falls to     |      |                                   |                             |
+|     | about +0.13 ns, under the 0.2 ns   |      |                                   |                             |
+|     | that every group kept. Stepping    |      |                                   |                             |
+|     | the read mid up to sg13g2_buf_16   |      |                                   |                             |
+|     | wins back a few tens of ps at      |      |                                   |                             |
+|     | most, and the same 0.12 ns moves   |      |                                   |                             |
+|     | 512 sinks against a skew of 0.318  |      |                                   |                             |
+|     | ns (P35) under the 0.35 ns limit.  |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| P3  | On the bench's workload run        | med. | The lanes stay on the engine's    | sign-off power on the       |
+|     | (261,185 cycles) the engine's gate |      | gate, and the total target of     | workload run, with and      |
+|     | is open for 186,641 cycles and the |      | section 10.3 rises by 0.9 mW to   | without the lane gate, to   |
+|     | lane gate for 185,016. The lane    |      | 29.9 mW, with the lanes' share    | be run                      |
+|     | gate therefore removes 1,625 edges |      | taken out of its groups.          |                             |
+|     | from each of the 757 lane flops,   |      |                                   |                             |
+|     | 0.03 mW at 43 fJ an edge, against  |      |                                   |                             |
+|     | the estimate of 0.9 mW. The lanes' |      |                                   |                             |
+|     | new tree adds a root and up to     |      |                                   |                             |
+|     | four quadrant and sixteen tap      |      |                                   |                             |
+|     | buffers with their wire, which     |      |                                   |                             |
+|     | toggle in the same 185,016 cycles, |      |                                   |                             |
+|     | so the gate can raise the clock    |      |                                   |                             |
+|     | network's power. The margin of     |      |                                   |                             |
+|     | section 10.3 shrinks from 2.0 mW   |      |                                   |                             |
+|     | to 1.1 mW or less.                 |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| P4  | Section 7.4 keeps every clk gate   | low  | Add ~rst_n to the enables of the  | a two-state run with rst_n  |
+|     | open while rst_n is asserted, so   |      | lane and write gates, as the      | low from power-up and       |
+|     | that a two-state simulation that   |      | engine's gate has it. The read,   | random initial values, to   |
+|     | asserts the reset from power-up    |      | fill and gather registers have no | be run                      |
+|     | resets the registers through a     |      | reset and need nothing.           |                             |
+|     | clock edge. The lane gate and the  |      |                                   |                             |
+|     | four write word gates are closed   |      |                                   |                             |
+|     | in reset, because stage_valid,     |      |                                   |                             |
+|     | lane_valid and write_request reset |      |                                   |                             |
+|     | low. The lanes' multiply_stage and |      |                                   |                             |
+|     | the 256 write word flops, which    |      |                                   |                             |
+|     | have asynchronous resets, then see |      |                                   |                             |
+|     | no edge in reset and keep their    |      |                                   |                             |
+|     | initial values in such a           |      |                                   |                             |
+|     | simulation. Silicon is not         |      |                                   |                             |
+|     | affected.                          |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| P5  | Sections 7.1, 7.2 and 7.4 still    | low  | Section 7 restated for the        | specification section 7     |
+|     | give release 1.2's tree: 14 gates, |      | release 1.3 tree with P1's fix,   |                             |
+|     | two hub drivers, read registers    |      | once a tree stage has run.        |                             |
+|     | under mid and leaf buffers and     |      |                                   |                             |
+|     | gates only at the first level      |      |                                   |                             |
+|     | below the hub. Release 1.3 has 24  |      |                                   |                             |
+|     | gates and two level buffers on     |      |                                   |                             |
+|     | four hub drivers, and 64 read      |      |                                   |                             |
+|     | gates at the leaf level of the     |      |                                   |                             |
+|     | channels, for which the skew       |      |                                   |                             |
+|     | budget of section 7.2 has no       |      |                                   |                             |
+|     | share.                             |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+
+The other cases held. Every new gate's enable carries the engine's and the
+load condition of release 1.2, with the abort term for the write words, so
+the fill slots, the gather word and the write words load in the same
+cycles after ``rst_n``, after an abort by ``CTRL.ENABLE`` or by ``rst_n`` in
+mid-pass, and at pass and dwell boundaries. The lanes are clocked in every
+cycle from an operand's entry to its write, so the mode pipeline and the
+twiddle, which reaches the lane's weight stage from outside it, stay
+aligned when the mode changes between the forward, multiply, inverse and
+last inverse passes. The macro's output changes only on a read, because
+write-through needs ``A_REN`` together with ``A_WEN``, which is never
+asserted. ``read_issued`` follows the enables at the macro pins, BIST
+accesses and the capture bank's arbitration included, so the held read
+word equals the one that was reloaded before. ``read_issued`` has no reset,
+and a spurious load after a reset or a scan shift takes the same word
+again. Every new gate has its SCE on ``scan_en`` and the macros are
+disabled in shift, so the chains shift through the gated registers.
+
+The hub gates see the clock 1.2 to 1.5 ns before the registers that drive
+their enables (section 7.2 and P35's arrivals), which leaves more than 5 ns
+for enables a few gates deep, and a read gate's enable is launched after
+its own clock edge. The hub drivers, read mids, channel taps and gates
+drive at most eight loads each. ``read_issued`` drives eight gate enables
+and its scan output, nine loads, which repair buffers as in L1 with most of
+a cycle to spare. The 26 hub loads take four drivers, and the thirteenth
+root is placed at the same point as the fourth driver, which the legalizer
+separates. With 0.12 ns more on the read registers the insertion delay
+stays under 2.55 ns (2.164 ns at most in P35), and hold from ``A_DOUT``
+to the read registers gains the same 0.12 ns.
