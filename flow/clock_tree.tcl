@@ -315,8 +315,10 @@ foreach half {south north} pair {{0 1} {2 3}} {
         }
 
         # Read gates at the mid level, each beside its byte of a read
-        # register, under tap buffers of their own beside the channel tap.
-        # A gate takes about as long as a mid and a leaf buffer together.
+        # register with one leaf buffer below it, under tap buffers of their
+        # own beside the channel tap. A gate straight onto its eight
+        # registers gave them about 0.16 ns of slew at the typical corner,
+        # over sign-off's 150 ps.
         set items {}
         foreach gate $channel_gates {
             set sinks [gate_sinks $gate]
@@ -332,6 +334,13 @@ foreach half {south north} pair {{0 1} {2 3}} {
             set read_net [clock_buffer sg13g2_buf_16 ${name}_read$group_index {*}[centroid $group] $spine_net]
             foreach item $group {
                 lassign $item x y gate
+                set gate_net [[$gate findITerm GCLK] getNet]
+                set sinks [gate_sinks $gate]
+                set leaf_net [clock_buffer sg13g2_buf_4 ${name}_read${group_index}_leaf[lsearch $group $item] $x $y $gate_net]
+                foreach pin $sinks {
+                    $pin disconnect
+                    $pin connect $leaf_net
+                }
                 [$gate findITerm CLK] disconnect
                 [$gate findITerm CLK] connect $read_net
                 set master [$gate getMaster]

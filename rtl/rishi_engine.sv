@@ -552,20 +552,9 @@ module rishi_engine #(
   logic [6:0][9:0] lane_index;
   logic [6:0]      lane_half;
 
-  // The lanes run only while an operand is in flight. Their mode pipeline
-  // moves with the data, since a pass starts only on an empty pipeline.
-  logic lane_clk;
-
-  rishi_clock_gate u_lane_gate (
-    .clk       (clk),
-    .enable    (clock_enable & (stage_valid | (|lane_valid))),
-    .scan_en   (scan_en),
-    .gated_clk (lane_clk)
-  );
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     rishi_butterfly u_butterfly (
-      .clk            (lane_clk),
+      .clk            (gated_clk),
       .rst_n          (rst_n),
       .multiply       (multiply_pass),
       .a_real         (a_real[lane]),
