@@ -601,12 +601,13 @@ Cells that synthesis named after no unit are left out of the table.
 7.1 Structure
 -------------
 
-``clk`` has 4,547 sinks: 4,539 flops and the eight SRAM clock pins. Of the
-flops, 512 are the bank read registers in the four pin channels, 281 are
-ungated registers east of the column and 3,746 sit below 14 clock gates. The
-tree is built by the project's own script from the sink map and has the
-same number of cells on every path from the port to a sink. It is given
-level by level in the following table.
+``clk`` has 4,664 sinks: 4,656 flops and the eight SRAM clock pins. Of the
+flops, 512 are the bank read registers in the four pin channels, which sit
+below 64 read gates, one for each byte of a bank's register. 289 are
+ungated registers east of the column and 3,855 sit below 23 clock gates at
+the hub. The tree is built by the project's own script from the sink map
+and has the same number of cells on every path from the port to a sink,
+a gate counting as one. It is given level by level in the following table.
 
 +---------------+------------------------+--------------------------------------------+----------+
 | level         | cell                   | place                                      | fanout   |
@@ -615,7 +616,7 @@ level by level in the following table.
 +---------------+------------------------+--------------------------------------------+----------+
 | trunk (2)     | ``sg13g2_buf_16``      | every 234 um north of the port             | 1        |
 +---------------+------------------------+--------------------------------------------+----------+
-| hub (2)       | ``sg13g2_buf_16``      | hub, the centre of the logic region        | up to 8  |
+| hub (4)       | ``sg13g2_buf_16``      | hub, the centre of the logic region        | up to 8  |
 +---------------+------------------------+--------------------------------------------+----------+
 | gate          | ``sg13g2_slgcp_1``, or | beside the hub                             | 1        |
 |               | ``sg13g2_buf_2`` for   |                                            |          |
@@ -623,14 +624,15 @@ level by level in the following table.
 +---------------+------------------------+--------------------------------------------+----------+
 | root          | ``sg13g2_buf_16``      | hub                                        | up to 4  |
 +---------------+------------------------+--------------------------------------------+----------+
-| quadrant      | ``sg13g2_buf_16``      | centre of a quadrant of the logic region,  | up to 4  |
+| quadrant      | ``sg13g2_buf_16``      | centre of a quadrant of the logic region,  | up to 6  |
 |               |                        | or a spine point of the column branch      |          |
 +---------------+------------------------+--------------------------------------------+----------+
 | tap           | ``sg13g2_buf_8``, or   | centre of a tap cell, a sixteenth of the   | up to 8  |
-|               | ``sg13g2_buf_16`` in a | logic region (225 x 350 um), or the centre |          |
-|               | channel                | of a pin channel                           |          |
+|               | ``sg13g2_buf_16`` in a | logic region (225 x 350 um), or in a pin   |          |
+|               | channel                | channel                                    |          |
 +---------------+------------------------+--------------------------------------------+----------+
-| mid           | ``sg13g2_buf_8``       | centroid of its leaves                     | up to 8  |
+| mid           | ``sg13g2_buf_8``, or a | centroid of its leaves, or beside its byte | up to 8  |
+|               | read gate              | of a read register                         |          |
 +---------------+------------------------+--------------------------------------------+----------+
 | leaf          | ``sg13g2_buf_4``       | centroid of its sinks                      | up to 8  |
 +---------------+------------------------+--------------------------------------------+----------+
@@ -651,11 +653,15 @@ eight, and the leaves into groups of up to eight under a mid buffer.
 
 The column branch serves the SRAM clock pins and the read registers. Its
 root at the hub drives two spine points 20 um east of the column, each
-midway between two pin channels, and each spine point drives the taps of its
-two channels. A channel tap stands at the channel's centre beside its two
-SRAM clock pins. The channel's 128 read registers take a mid and a leaf
-level as in a tap cell, and each SRAM clock pin takes a buffer of its
-own straight from the channel tap.
+midway between two pin channels, and each spine point drives three taps in
+each of its two channels. The channel tap stands at the channel's centre
+beside its two SRAM clock pins, and each SRAM clock pin takes a buffer of
+its own straight from it. The two read taps each drive eight read gates at
+the mid level, and each gate drives one leaf beside its byte. A gate takes
+about as long as a mid buffer with its leaf, so a gate that drove its
+eight registers straight came out level with the other registers, but it
+gave them about 0.16 ns of slew at the typical corner, over sign-off's
+150 ps (design review P1).
 
 The trunk and the column spine use the default wire width. A rule of twice
 the width and twice the spacing on Metal4 and Metal5 for those six nets was
@@ -753,8 +759,13 @@ routes.
 ---------------
 
 Clock gates sit at the first level below the hub, one for each unit or
-register group. Each gate is closed while its unit or group is idle, and the
-gates in the ``clk`` domain are open while that domain is held in reset.
+register group, and the read gates at the mid level of the pin channels.
+Each gate is closed while its unit or group is idle. The unit gates in the
+``clk`` domain are open while that domain is held in reset. A gate over
+registers that load on a condition of their own (the fill and gather
+words, the write words and the read registers) opens only with that load,
+also in reset, since those registers either have an asynchronous reset or
+need none.
 
 8 Test
 ======
@@ -885,17 +896,17 @@ a gate pays for its tree only in proportion to its duty.
 +--------------------------------------+----------------------------------------------+----------+
 | write words                          | a gate for each data bank's write word       | -0.35 mW |
 +--------------------------------------+----------------------------------------------+----------+
-| butterfly lane                       | a gate over the lanes, open while an operand | -0.9 mW  |
-|                                      | is in flight; the lane's inputs hold between |          |
-|                                      | passes, so its logic is still as well        |          |
-+--------------------------------------+----------------------------------------------+----------+
 
 Every new gate's enable carries the engine's own enable, as if the gate sat
 below it, so each register loads in exactly the cycles it did before. The
 read register is the exception: it now holds its word instead of taking the
 macro's unchanged output again, and the macro's output changes only on a
-read. The lanes' mode pipeline moves with the data, since a pass starts only
-on an empty pipeline. Clock gates are open while ``scan_en`` is high.
+read. Clock gates are open while ``scan_en`` is high.
+
+A gate over the butterfly lane, open while an operand is in flight, was
+tried and left out. On the workload run it was open in 185,016 of the
+engine's 186,641 cycles, so it would have saved about 0.03 mW against the
+cost of a tree of its own (design review P3).
 
 10.3 Targets by group
 ---------------------
@@ -906,13 +917,13 @@ the estimates of section 10.2.
 +------------------------+-----------+-----------+
 | group                  | 1.2 (mW)  | 1.3 (mW)  |
 +========================+===========+===========+
-| clock network          | 8.67      | 7.2       |
+| clock network          | 8.67      | 7.4       |
 +------------------------+-----------+-----------+
-| sequential             | 14.57     | 9.8       |
+| sequential             | 14.57     | 10.3      |
 +------------------------+-----------+-----------+
-| combinational          | 5.48      | 5.1       |
+| combinational          | 5.48      | 5.3       |
 +------------------------+-----------+-----------+
 | SRAM macros            | 7.89      | 6.9       |
 +------------------------+-----------+-----------+
-| total                  | 36.61     | 29.0      |
+| total                  | 36.61     | 29.9      |
 +------------------------+-----------+-----------+
