@@ -268,16 +268,16 @@ foreach {root gated_net} $tree_roots {
 # ----------------------------------------------------------------------------
 # Column branch
 # ----------------------------------------------------------------------------
-# A spine just east of the column feeds one tap at the centre of each pin
-# channel, which lies beside the SRAM clock pins. The read gates, one for
-# each byte of a bank's register, stand at the mid level under tap buffers
-# of their own, up to eight to a tap, beside the channel tap. Each SRAM clock pin
-# takes a buffer of its own straight from the channel tap, one level above
-# the registers, because the macro's input hold times (0.93 ns on A_DIN at
-# the slow corner, 0.36 ns at the fast one) exceed a flop's clock-to-output.
-# At the registers' depth, every bank input path needed hold buffers, and
-# those on the shared BIST write data put 1.4 ns into the accumulate loop
-# (run P19).
+# A spine point just east of the column for each pin channel feeds one tap
+# at the centre of the channel, which lies beside the SRAM clock pins. The
+# read gates, one for each four bits of a bank's register, stand at the leaf
+# level under tap buffers of their own, up to eight to a tap, beside the
+# channel tap. Each SRAM clock pin takes a buffer of its own straight from
+# the channel tap, one level above the registers, because the macro's input
+# hold times (0.93 ns on A_DIN at the slow corner, 0.36 ns at the fast one)
+# exceed a flop's clock-to-output. At the registers' depth, every bank input
+# path needed hold buffers, and those on the shared BIST write data put
+# 1.4 ns into the accumulate loop (run P19).
 set column_net [dict get $tree_roots column]
 set channels {}
 foreach region [$block getRegions] {
@@ -293,70 +293,60 @@ set spine_x [expr {$logic_west + 20.0}]
 set gated_registers 0
 set read_registers  [tcl::mathop::+ 0 {*}[lmap gate $channel_gates {llength [gate_sinks $gate]}]]
 set root_net [clock_buffer sg13g2_buf_16 clock_column_root $hub_x [expr {$hub_y + 30.0}] $column_net]
-foreach half {south north} pair {{0 1} {2 3}} {
-    set ys [lmap channel [lmap index $pair {lindex $channels $index}] {lindex $channel 1}]
-    set spine_net [clock_buffer sg13g2_buf_16 clock_column_$half $spine_x [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}] $root_net]
-    foreach index $pair {
-        lassign [lindex $channels $index] cx cy low high
-        set registers {}
-        foreach pin $column_sinks {
-            lassign [$pin getAvgXY] found x y
-            if {$y >= $low && $y <= $high} { lappend registers $pin }
-        }
-        set srams {}
-        foreach pin $sram_pins {
-            lassign [$pin getAvgXY] found x y
-            if {$y >= $low - 2 * $dbu && $y <= $high + 2 * $dbu} { lappend srams $pin }
-        }
-        set name clock_channel$index
-        set tap_net [clock_buffer sg13g2_buf_16 $name $cx $cy $spine_net]
-        if {[llength $registers]} {
-            tap_levels $name $tap_net $registers
-        }
-
-        # Read gates at the mid level, each beside its byte of a read
-        # register with one leaf buffer below it, under tap buffers of their
-        # own beside the channel tap. A gate straight onto its eight
-        # registers gave them about 0.16 ns of slew at the typical corner,
-        # over sign-off's 150 ps.
-        set items {}
-        foreach gate $channel_gates {
-            set sinks [gate_sinks $gate]
-            lassign [centroid [lmap pin $sinks {pin_xy $pin}]] x y
-            if {$y * $dbu < $low || $y * $dbu > $high} continue
-            if {[llength $sinks] > 8} { error "read gate [$gate getName] drives [llength $sinks] registers" }
-            lappend items [list $x $y $gate]
-            incr gated_registers [llength $sinks]
-        }
-        set groups [bisect $items 8]
-        set group_index 0
-        foreach group $groups {
-            set read_net [clock_buffer sg13g2_buf_16 ${name}_read$group_index {*}[centroid $group] $spine_net]
-            foreach item $group {
-                lassign $item x y gate
-                set gate_net [[$gate findITerm GCLK] getNet]
-                set sinks [gate_sinks $gate]
-                set leaf_net [clock_buffer sg13g2_buf_4 ${name}_read${group_index}_leaf[lsearch $group $item] $x $y $gate_net]
-                foreach pin $sinks {
-                    $pin disconnect
-                    $pin connect $leaf_net
-                }
-                [$gate findITerm CLK] disconnect
-                [$gate findITerm CLK] connect $read_net
-                set master [$gate getMaster]
-                $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
-                $gate setPlacementStatus PLACED
-            }
-            incr group_index
-        }
-        set gated [llength $items]
-        foreach pin $srams {
-            set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
-            $pin disconnect
-            $pin connect $sram_net
-        }
-        puts [format "clock channel %d: %d read gates, %d ungated read registers, %d SRAM clock pins" $index $gated [llength $registers] [llength $srams]]
+foreach index {0 1 2 3} {
+    lassign [lindex $channels $index] cx cy low high
+    set spine_net [clock_buffer sg13g2_buf_16 clock_column_spine$index $spine_x $cy $root_net]
+    set registers {}
+    foreach pin $column_sinks {
+        lassign [$pin getAvgXY] found x y
+        if {$y >= $low && $y <= $high} { lappend registers $pin }
     }
+    set srams {}
+    foreach pin $sram_pins {
+        lassign [$pin getAvgXY] found x y
+        if {$y >= $low - 2 * $dbu && $y <= $high + 2 * $dbu} { lappend srams $pin }
+    }
+    set name clock_channel$index
+    set tap_net [clock_buffer sg13g2_buf_16 $name $cx $cy $spine_net]
+    if {[llength $registers]} {
+        tap_levels $name $tap_net $registers
+    }
+
+    # Read gates at the leaf level, each beside its four bits of a read
+    # register, under tap buffers of their own beside the channel tap.
+    # A gate over a byte needed a leaf buffer below it for the slew at
+    # its eight registers, and with the leaf the read registers arrived
+    # 0.2 ns after the mean and 0.4 ns after the SRAM clock.
+    set items {}
+    foreach gate $channel_gates {
+        set sinks [gate_sinks $gate]
+        lassign [centroid [lmap pin $sinks {pin_xy $pin}]] x y
+        if {$y * $dbu < $low || $y * $dbu > $high} continue
+        if {[llength $sinks] > 4} { error "read gate [$gate getName] drives [llength $sinks] registers" }
+        lappend items [list $x $y $gate]
+        incr gated_registers [llength $sinks]
+    }
+    set groups [bisect $items 8]
+    set group_index 0
+    foreach group $groups {
+        set read_net [clock_buffer sg13g2_buf_16 ${name}_read$group_index {*}[centroid $group] $spine_net]
+        foreach item $group {
+            lassign $item x y gate
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $read_net
+            set master [$gate getMaster]
+            $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
+            $gate setPlacementStatus PLACED
+        }
+        incr group_index
+    }
+    set gated [llength $items]
+    foreach pin $srams {
+        set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
+        $pin disconnect
+        $pin connect $sram_net
+    }
+    puts [format "clock channel %d: %d read gates, %d ungated read registers, %d SRAM clock pins" $index $gated [llength $registers] [llength $srams]]
 }
 
 if {$gated_registers != $read_registers} {
@@ -423,7 +413,7 @@ proc balance_clock_tree {} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set levels {
         {^clock_tree\d+_root$|^clock_column_root$}
-        {^clock_tree\d+_q\d+$|^clock_column_(north|south)$}
+        {^clock_tree\d+_q\d+$|^clock_column_spine\d$}
         {^clock_tree\d+_t\d+$|^clock_channel\d(_read\d+)?$}
         {_mid\d+$}
         {_leaf\d+$}

@@ -46,10 +46,11 @@ module rishi_sram (
     read_issued <= read;
   end
 
-  // One gate for each byte, because the register spreads along the whole
-  // macro edge and each gate drives one clock leaf of eight flops there.
-  // The macro output leaves about 1.6 ns, so nothing sits before the register.
-  for (genvar slice = 0; slice < 8; slice++) begin : g_read
+  // One gate for each four bits, because the register spreads along the
+  // whole macro edge and each gate drives its four flops there with no leaf
+  // buffer. The macro output leaves about 1.6 ns, so nothing sits before the
+  // register.
+  for (genvar slice = 0; slice < 16; slice++) begin : g_read
     logic read_clk;
 
     rishi_clock_gate u_read_gate (
@@ -60,7 +61,7 @@ module rishi_sram (
     );
 
     always_ff @(posedge read_clk) begin
-      read_data[8*slice +: 8] <= macro_read_data[8*slice +: 8];
+      read_data[4*slice +: 4] <= macro_read_data[4*slice +: 4];
     end
   end
 
