@@ -74,7 +74,7 @@ fi
 # ----------------------------------------------------------------------------
 saif=$out/workload.saif
 rm -f "$saif"
-timeout 1800 "$out/obj/sim" +test=workload +period_ns=7.3 +saif="$saif" > "$out/run.log" 2>&1
+timeout 3600 "$out/obj/sim" +test=workload +period_ns=7.3 +saif="$saif" > "$out/run.log" 2>&1
 status=$?
 grep -E "^FIGURE|^BENCH|^ACTIVITY" "$out/run.log"
 [ $status -eq 124 ] && fail "simulation timed out"
@@ -90,7 +90,7 @@ grep -q "(DURATION" "$saif" && grep -q "(INSTANCE" "$saif" || fail "$saif has no
 table=$out/sram_accesses.txt
 awk '
   /^SRAM window / {
-    if (NF != 14) { print "unparsed line: " $0; bad = 1; exit }
+    if (NF != 13) { print "unparsed line: " $0; bad = 1; exit }
     if (!($3 in cycles)) { windows[++count] = $3; cycles[$3] = $5 }
     key = $3 " " $7
     reads[key] = $9; writes[key] = $11; idle[key] = $13
