@@ -270,9 +270,38 @@ neither was traced further.
 ================
 
 PA4 ran the same bench on the stitched netlist, and PA5 the breakdown on the
-stitched database with the placement estimate.
+stitched database (placed, no clock tree) with the placement estimate. PA4
+ended in ``BENCH FAIL (3 errors)``, all three ``read of 0x11c completed with
+apb_pslverr``. The stitched netlist of the release's flow folder comes from
+before the window sum ECO, so it has no ``WINDOW_SUM`` register, which the
+bench now reads. The rest of the workload ran to its end (261,184 cycles),
+and the script refused the SAIF as it should. PA5 was run on that SAIF all
+the same, so its figure comes from a failing bench run and stands only as an
+estimate. It annotated 133,094 of 133,269 pins (99.9%). PA5 is compared
+with PA2 in the following table, in mW.
 
-PA5_RESULT
++----------------+--------+--------+------------------------------------------+
+| group          | PA5    | PA2    | difference                               |
++================+========+========+==========================================+
+| sequential     | 10.409 | 14.740 | -4.331, registers clocked at an ideal    |
+|                |        |        | slew                                     |
++----------------+--------+--------+------------------------------------------+
+| combinational  | 5.749  | 5.479  | +0.270                                   |
++----------------+--------+--------+------------------------------------------+
+| clock          | 0.258  | 8.747  | -8.489, the clock gates only, no tree    |
++----------------+--------+--------+------------------------------------------+
+| macro          | 7.883  | 7.881  | +0.002                                   |
++----------------+--------+--------+------------------------------------------+
+| total          | 24.298 | 36.846 | -12.548                                  |
++----------------+--------+--------+------------------------------------------+
+
+Before the tree, the figure therefore lacks the tree's 8.7 mW and about
+4.3 mW of register internal power, which depends on the clock slew at the
+register. With those two taken from PA2 the estimate reads 37.3 mW, 1.3%
+above PA2. In PA5 the ports drive the ``clk`` and ``pclk`` nets, and
+report_power leaves the switching of port-driven nets out, so the net
+switching summed by the script (6.285 mW) exceeds the tool's 5.778 mW by
+0.507 mW.
 
 7 Checks on bad inputs
 ======================
@@ -311,9 +340,12 @@ ungated bank read registers are the first places to look for savings.
 ==========
 
 - The 0.24 mW gap of PA2 to sign-off was not traced to its cause.
+- PA4 failed its bench on the three ``WINDOW_SUM`` reads, because the
+  stitched netlist predates the ECO. A stitched netlist of the folded RTL
+  was not available and was not made.
 - 926 pins stayed without activity in PA2, and they were not listed.
 - The extra data bank reads of the last window were not explained.
 - The activity comes from a run with zero cell delays, as sign-off's does,
   so glitch power is left out of both.
-- The global-route estimate was not tried, because the stitched database
-  has no route guides.
+- The global-route estimate was not tried, since the breakdown offers the
+  placement estimate only.
