@@ -365,7 +365,8 @@ puts "clk tree: $clock_cells buffers placed"
 # 20 ps before the mean of all clk sinks as first built steps down one size,
 # and one whose sinks arrive that much after it steps up, in three passes.
 # Leaves keep at least sg13g2_buf_2, which holds a full leaf's slew. The
-# SRAM clock buffers aim at 0.2 ns before the mean. With no aim they ended
+# SRAM clock buffers, and the channel taps that drive only them, aim at
+# 0.2 ns before the mean. With no aim they ended
 # 0.23 to 0.34 ns early (run P21), and with the registers' own spread that
 # put the skew over 0.35 ns.
 set sram_offset 0.2
@@ -432,7 +433,7 @@ proc balance_clock_tree {} {
                 set known [lmap pin $sinks {expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]}}]
                 if {![llength $known]} continue
                 set mean  [expr {[tcl::mathop::+ {*}$known] / [llength $known]}]
-                if {[string match *_sram* [$inst getName]]} {
+                if {[regexp {_sram\d+$|^clock_channel\d$} [$inst getName]]} {
                     set mean [expr {$mean + $::sram_offset}]
                 }
                 set size  [lsearch $sizes [[$inst getMaster] getName]]

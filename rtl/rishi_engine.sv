@@ -142,14 +142,14 @@ module rishi_engine #(
   // Clock gate
   // ==========================================================================
 
-  logic clock_enable;
+  logic active;
   logic gated_clk;
 
-  assign clock_enable = start | busy | done | ~rst_n;
+  assign active = start | busy | done;
 
   rishi_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (clock_enable),
+    .enable    (active | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
@@ -331,14 +331,16 @@ module rishi_engine #(
 
   // Fill and gather words load a few hundred cycles a block, so each slot
   // and the gather word have a gate of their own. Each enable carries the
-  // engine's, as if the gate sat below the engine's gate.
+  // engine's, as if the gate sat below the engine's gate, but not its reset
+  // term, because no load is asked for in reset and the synchronized reset
+  // reaches the gates too late for their early clock.
   for (genvar slot = 0; slot < 4; slot++) begin : g_fill
     logic        fill_clk;
     logic [63:0] word;
 
     rishi_clock_gate u_fill_gate (
       .clk       (clk),
-      .enable    (clock_enable & arrival_2 & (arrival_slot_2 == 2'(slot))),
+      .enable    (active & arrival_2 & (arrival_slot_2 == 2'(slot))),
       .scan_en   (scan_en),
       .gated_clk (fill_clk)
     );
@@ -354,7 +356,7 @@ module rishi_engine #(
 
   rishi_clock_gate u_gather_gate (
     .clk       (clk),
-    .enable    (clock_enable & transfer),
+    .enable    (active & transfer),
     .scan_en   (scan_en),
     .gated_clk (gather_clk)
   );
@@ -709,7 +711,7 @@ module rishi_engine #(
 
     rishi_clock_gate u_write_gate (
       .clk       (clk),
-      .enable    (clock_enable & ~abort & write_request[bank]),
+      .enable    (active & ~abort & write_request[bank]),
       .scan_en   (scan_en),
       .gated_clk (write_clk)
     );
