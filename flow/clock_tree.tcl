@@ -268,16 +268,18 @@ foreach {root gated_net} $tree_roots {
 # ----------------------------------------------------------------------------
 # Column branch
 # ----------------------------------------------------------------------------
-# A spine point just east of the column for each pin channel feeds one tap
-# at the centre of the channel, which lies beside the SRAM clock pins. The
-# read gates, one for each four bits of a bank's register, stand at the leaf
-# level under tap buffers of their own, up to eight to a tap, beside the
-# channel tap. Each SRAM clock pin takes a buffer of its own straight from
-# the channel tap, one level above the registers, because the macro's input
+# A spine point just east of the column for each pin channel feeds the
+# channel's read taps, and the read gates, one for each four bits of a
+# bank's register, stand at the leaf level below them, up to eight to a
+# tap. Each SRAM clock pin takes a buffer of its own straight from the
+# spine point, one level above the registers, because the macro's input
 # hold times (0.93 ns on A_DIN at the slow corner, 0.36 ns at the fast one)
 # exceed a flop's clock-to-output. At the registers' depth, every bank input
 # path needed hold buffers, and those on the shared BIST write data put
-# 1.4 ns into the accumulate loop (run P19).
+# 1.4 ns into the accumulate loop (run P19). Under a channel tap of their
+# own, level with the read taps, the SRAM clock pins were balanced 0.2 ns
+# early at the slow corner but arrived with the read registers at the fast
+# one, and hold repair put 2.2 ns of delay cells into the loop.
 set column_net [dict get $tree_roots column]
 set channels {}
 foreach region [$block getRegions] {
@@ -306,17 +308,15 @@ foreach index {0 1 2 3} {
         lassign [$pin getAvgXY] found x y
         if {$y >= $low - 2 * $dbu && $y <= $high + 2 * $dbu} { lappend srams $pin }
     }
-    set name clock_channel$index
-    set tap_net [clock_buffer sg13g2_buf_16 $name $cx $cy $spine_net]
     if {[llength $registers]} {
-        tap_levels $name $tap_net $registers
+        error "[llength $registers] read registers in channel $index stand below no read gate"
     }
+    set name clock_channel$index
 
     # Read gates at the leaf level, each beside its four bits of a read
-    # register, under tap buffers of their own beside the channel tap.
-    # A gate over a byte needed a leaf buffer below it for the slew at
-    # its eight registers, and with the leaf the read registers arrived
-    # 0.2 ns after the mean and 0.4 ns after the SRAM clock.
+    # register. A gate over a byte needed a leaf buffer below it for the
+    # slew at its eight registers, and with the leaf the read registers
+    # arrived 0.2 ns after the mean and 0.4 ns after the SRAM clock.
     set items {}
     foreach gate $channel_gates {
         set sinks [gate_sinks $gate]
@@ -342,11 +342,11 @@ foreach index {0 1 2 3} {
     }
     set gated [llength $items]
     foreach pin $srams {
-        set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
+        set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$spine_net getITerms]] {*}[pin_xy $pin] $spine_net]
         $pin disconnect
         $pin connect $sram_net
     }
-    puts [format "clock channel %d: %d read gates, %d ungated read registers, %d SRAM clock pins" $index $gated [llength $registers] [llength $srams]]
+    puts [format "clock channel %d: %d read gates, %d SRAM clock pins" $index $gated [llength $srams]]
 }
 
 if {$gated_registers != $read_registers} {
@@ -365,8 +365,7 @@ puts "clk tree: $clock_cells buffers placed"
 # 20 ps before the mean of all clk sinks as first built steps down one size,
 # and one whose sinks arrive that much after it steps up, in three passes.
 # Leaves keep at least sg13g2_buf_2, which holds a full leaf's slew. The
-# SRAM clock buffers, and the channel taps that drive only them, aim at
-# 0.2 ns before the mean. With no aim they ended
+# SRAM clock buffers aim at 0.2 ns before the mean. With no aim they ended
 # 0.23 to 0.34 ns early (run P21), and with the registers' own spread that
 # put the skew over 0.35 ns.
 set sram_offset 0.2
@@ -433,7 +432,7 @@ proc balance_clock_tree {} {
                 set known [lmap pin $sinks {expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : [continue]}}]
                 if {![llength $known]} continue
                 set mean  [expr {[tcl::mathop::+ {*}$known] / [llength $known]}]
-                if {[regexp {_sram\d+$|^clock_channel\d$} [$inst getName]]} {
+                if {[string match *_sram* [$inst getName]]} {
                     set mean [expr {$mean + $::sram_offset}]
                 }
                 set size  [lsearch $sizes [[$inst getMaster] getName]]
