@@ -187,15 +187,19 @@ for {set index 0} {$index < $drivers} {incr index} {
 # Gate level
 # ----------------------------------------------------------------------------
 # Every gate moves to the hub, so each gated tree starts from the same point
-# and one level below the hub drivers. The ungated branches get a buffer at
-# that level instead.
+# and one level below the hub drivers. The logic region's ungated branch gets
+# a buffer at that level instead. The column branch takes none, because its
+# read gates stand at the leaf level and take about as long as a leaf buffer
+# and the level buffer together.
 set index 0
 set tree_roots {}
 foreach root $roots {
     set input $hub_driver([expr {$index / 8}])
     set x [expr {$hub_x - 40.0 + 10.0 * ($index % 8)}]
     set y [expr {$hub_y + ($index / 8 % 2 ? 20.0 : -20.0) * (1 + $index / 16)}]
-    if {$root in {logic column}} {
+    if {$root eq "column"} {
+        lappend tree_roots $root $input
+    } elseif {$root eq "logic"} {
         set level_net [clock_buffer sg13g2_buf_2 clock_${root}_level $x $y $input]
         lappend tree_roots $root $level_net
     } else {
@@ -268,18 +272,18 @@ foreach {root gated_net} $tree_roots {
 # ----------------------------------------------------------------------------
 # Column branch
 # ----------------------------------------------------------------------------
-# A spine point just east of the column for each pin channel feeds the
-# channel's read taps, and the read gates, one for each four bits of a
-# bank's register, stand at the leaf level below them, up to eight to a
-# tap. Each SRAM clock pin takes a buffer of its own straight from the
-# spine point, one level above the registers, because the macro's input
+# A spine just east of the column feeds one tap at the centre of each pin
+# channel, which lies beside the SRAM clock pins. The channel's read gates,
+# one for each four bits of a bank's register, stand at the leaf level below
+# mid buffers. Each SRAM clock pin takes a buffer of its own straight from
+# the channel tap, one level above the registers, because the macro's input
 # hold times (0.93 ns on A_DIN at the slow corner, 0.36 ns at the fast one)
 # exceed a flop's clock-to-output. At the registers' depth, every bank input
 # path needed hold buffers, and those on the shared BIST write data put
-# 1.4 ns into the accumulate loop (run P19). Under a channel tap of their
-# own, level with the read taps, the SRAM clock pins were balanced 0.2 ns
-# early at the slow corner but arrived with the read registers at the fast
-# one, and hold repair put 2.2 ns of delay cells into the loop.
+# 1.4 ns into the accumulate loop (run P19). Level with the read gates' taps,
+# the SRAM clock pins were balanced 0.2 ns early at the slow corner but
+# arrived with the read registers at the fast one, and hold repair put
+# 2.2 ns of delay cells into the loop.
 set column_net [dict get $tree_roots column]
 set channels {}
 foreach region [$block getRegions] {
@@ -295,58 +299,59 @@ set spine_x [expr {$logic_west + 20.0}]
 set gated_registers 0
 set read_registers  [tcl::mathop::+ 0 {*}[lmap gate $channel_gates {llength [gate_sinks $gate]}]]
 set root_net [clock_buffer sg13g2_buf_16 clock_column_root $hub_x [expr {$hub_y + 30.0}] $column_net]
-foreach index {0 1 2 3} {
-    lassign [lindex $channels $index] cx cy low high
-    set spine_net [clock_buffer sg13g2_buf_16 clock_column_spine$index $spine_x $cy $root_net]
-    set registers {}
-    foreach pin $column_sinks {
-        lassign [$pin getAvgXY] found x y
-        if {$y >= $low && $y <= $high} { lappend registers $pin }
-    }
-    set srams {}
-    foreach pin $sram_pins {
-        lassign [$pin getAvgXY] found x y
-        if {$y >= $low - 2 * $dbu && $y <= $high + 2 * $dbu} { lappend srams $pin }
-    }
-    if {[llength $registers]} {
-        error "[llength $registers] read registers in channel $index stand below no read gate"
-    }
-    set name clock_channel$index
-
-    # Read gates at the leaf level, each beside its four bits of a read
-    # register. A gate over a byte needed a leaf buffer below it for the
-    # slew at its eight registers, and with the leaf the read registers
-    # arrived 0.2 ns after the mean and 0.4 ns after the SRAM clock.
-    set items {}
-    foreach gate $channel_gates {
-        set sinks [gate_sinks $gate]
-        lassign [centroid [lmap pin $sinks {pin_xy $pin}]] x y
-        if {$y * $dbu < $low || $y * $dbu > $high} continue
-        if {[llength $sinks] > 4} { error "read gate [$gate getName] drives [llength $sinks] registers" }
-        lappend items [list $x $y $gate]
-        incr gated_registers [llength $sinks]
-    }
-    set groups [bisect $items 8]
-    set group_index 0
-    foreach group $groups {
-        set read_net [clock_buffer sg13g2_buf_16 ${name}_read$group_index {*}[centroid $group] $spine_net]
-        foreach item $group {
-            lassign $item x y gate
-            [$gate findITerm CLK] disconnect
-            [$gate findITerm CLK] connect $read_net
-            set master [$gate getMaster]
-            $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
-            $gate setPlacementStatus PLACED
+foreach half {south north} pair {{0 1} {2 3}} {
+    set ys [lmap channel [lmap index $pair {lindex $channels $index}] {lindex $channel 1}]
+    set spine_net [clock_buffer sg13g2_buf_16 clock_column_$half $spine_x [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}] $root_net]
+    foreach index $pair {
+        lassign [lindex $channels $index] cx cy low high
+        foreach pin $column_sinks {
+            lassign [$pin getAvgXY] found x y
+            if {$y >= $low && $y <= $high} { error "read register [[$pin getInst] getName] stands below no read gate" }
         }
-        incr group_index
+        set srams {}
+        foreach pin $sram_pins {
+            lassign [$pin getAvgXY] found x y
+            if {$y >= $low - 2 * $dbu && $y <= $high + 2 * $dbu} { lappend srams $pin }
+        }
+        set name clock_channel$index
+        set tap_net [clock_buffer sg13g2_buf_16 $name $cx $cy $spine_net]
+
+        # Read gates at the leaf level, each beside its four bits of a read
+        # register, under mid buffers of their own. A gate over a byte gave
+        # its eight registers about 0.16 ns of slew at the typical corner,
+        # over sign-off's 150 ps, and with a leaf buffer below it the
+        # registers arrived 0.2 ns after the mean.
+        set items {}
+        foreach gate $channel_gates {
+            set sinks [gate_sinks $gate]
+            lassign [centroid [lmap pin $sinks {pin_xy $pin}]] x y
+            if {$y * $dbu < $low || $y * $dbu > $high} continue
+            if {[llength $sinks] > 4} { error "read gate [$gate getName] drives [llength $sinks] registers" }
+            lappend items [list $x $y $gate]
+            incr gated_registers [llength $sinks]
+        }
+        set groups [bisect $items 8]
+        if {[llength $groups] + [llength $srams] > 8} { error "channel $index would drive [llength $groups] read mids" }
+        set mid 0
+        foreach group $groups {
+            set mid_net [clock_buffer sg13g2_buf_8 ${name}_read_mid$mid {*}[centroid $group] $tap_net]
+            foreach item $group {
+                lassign $item x y gate
+                [$gate findITerm CLK] disconnect
+                [$gate findITerm CLK] connect $mid_net
+                set master [$gate getMaster]
+                $gate setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
+                $gate setPlacementStatus PLACED
+            }
+            incr mid
+        }
+        foreach pin $srams {
+            set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$tap_net getITerms]] {*}[pin_xy $pin] $tap_net]
+            $pin disconnect
+            $pin connect $sram_net
+        }
+        puts [format "clock channel %d: %d read gates under %d mids, %d SRAM clock pins" $index [llength $items] $mid [llength $srams]]
     }
-    set gated [llength $items]
-    foreach pin $srams {
-        set sram_net [clock_buffer sg13g2_buf_8 ${name}_sram[llength [$spine_net getITerms]] {*}[pin_xy $pin] $spine_net]
-        $pin disconnect
-        $pin connect $sram_net
-    }
-    puts [format "clock channel %d: %d read gates, %d SRAM clock pins" $index $gated [llength $srams]]
 }
 
 if {$gated_registers != $read_registers} {
@@ -413,8 +418,8 @@ proc balance_clock_tree {} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set levels {
         {^clock_tree\d+_root$|^clock_column_root$}
-        {^clock_tree\d+_q\d+$|^clock_column_spine\d$}
-        {^clock_tree\d+_t\d+$|^clock_channel\d(_read\d+)?$}
+        {^clock_tree\d+_q\d+$|^clock_column_(north|south)$}
+        {^clock_tree\d+_t\d+$|^clock_channel\d$}
         {_mid\d+$}
         {_leaf\d+$}
         {_sram\d+$}
