@@ -603,11 +603,12 @@ Cells that synthesis named after no unit are left out of the table.
 
 ``clk`` has 4,664 sinks: 4,656 flops and the eight SRAM clock pins. Of the
 flops, 512 are the bank read registers in the four pin channels, which sit
-below 64 read gates, one for each byte of a bank's register. 289 are
+below 128 read gates, one for each four bits of a bank's register. 289 are
 ungated registers east of the column and 3,855 sit below 23 clock gates at
-the hub. The tree is built by the project's own script from the sink map
-and has the same number of cells on every path from the port to a sink,
-a gate counting as one. It is given level by level in the following table.
+the hub. The tree is built by the project's own script from the sink map.
+Every path from the port to a register has the same number of cells, where
+a read gate counts for a leaf buffer and the hub's level buffer together.
+The tree is given level by level in the following table.
 
 +---------------+------------------------+--------------------------------------------+----------+
 | level         | cell                   | place                                      | fanout   |
@@ -618,23 +619,25 @@ a gate counting as one. It is given level by level in the following table.
 +---------------+------------------------+--------------------------------------------+----------+
 | hub (4)       | ``sg13g2_buf_16``      | hub, the centre of the logic region        | up to 8  |
 +---------------+------------------------+--------------------------------------------+----------+
-| gate          | ``sg13g2_slgcp_1``, or | beside the hub                             | 1        |
-|               | ``sg13g2_buf_2`` for   |                                            |          |
-|               | an ungated branch      |                                            |          |
+| gate          | ``sg13g2_slgcp_1``, or | beside the hub; none for the column        | 1        |
+|               | ``sg13g2_buf_2`` for   | branch                                     |          |
+|               | the logic region's     |                                            |          |
+|               | ungated branch         |                                            |          |
 +---------------+------------------------+--------------------------------------------+----------+
 | root          | ``sg13g2_buf_16``      | hub                                        | up to 4  |
 +---------------+------------------------+--------------------------------------------+----------+
-| quadrant      | ``sg13g2_buf_16``      | centre of a quadrant of the logic region,  | up to 6  |
+| quadrant      | ``sg13g2_buf_16``      | centre of a quadrant of the logic region,  | up to 4  |
 |               |                        | or a spine point of the column branch      |          |
 +---------------+------------------------+--------------------------------------------+----------+
 | tap           | ``sg13g2_buf_8``, or   | centre of a tap cell, a sixteenth of the   | up to 8  |
-|               | ``sg13g2_buf_16`` in a | logic region (225 x 350 um), or in a pin   |          |
-|               | channel                | channel                                    |          |
+|               | ``sg13g2_buf_16`` in a | logic region (225 x 350 um), or the centre |          |
+|               | channel                | of a pin channel                           |          |
 +---------------+------------------------+--------------------------------------------+----------+
-| mid           | ``sg13g2_buf_8``, or a | centroid of its leaves, or beside its byte | up to 8  |
-|               | read gate              | of a read register                         |          |
+| mid           | ``sg13g2_buf_8``       | centroid of its leaves or read gates       | up to 8  |
 +---------------+------------------------+--------------------------------------------+----------+
-| leaf          | ``sg13g2_buf_4``       | centroid of its sinks                      | up to 8  |
+| leaf          | ``sg13g2_buf_4``, or a | centroid of its sinks                      | up to 8, |
+|               | read gate in a channel |                                            | 4 for a  |
+|               |                        |                                            | gate     |
 +---------------+------------------------+--------------------------------------------+----------+
 | SRAM clock    | ``sg13g2_buf_8``       | beside the SRAM clock pin, in place of a   | 1        |
 |               |                        | mid and a leaf                             |          |
@@ -652,16 +655,23 @@ one tree are split at the median of the longer side into leaves of up to
 eight, and the leaves into groups of up to eight under a mid buffer.
 
 The column branch serves the SRAM clock pins and the read registers. Its
-root at the hub drives two spine points 20 um east of the column, each
-midway between two pin channels, and each spine point drives three taps in
-each of its two channels. The channel tap stands at the channel's centre
-beside its two SRAM clock pins, and each SRAM clock pin takes a buffer of
-its own straight from it. The two read taps each drive eight read gates at
-the mid level, and each gate drives one leaf beside its byte. A gate takes
-about as long as a mid buffer with its leaf, so a gate that drove its
-eight registers straight came out level with the other registers, but it
-gave them about 0.16 ns of slew at the typical corner, over sign-off's
-150 ps (design review P1).
+root hangs straight on a hub driver, since a read gate takes about as long
+as a leaf buffer and the level buffer together. The root drives two spine
+points 20 um east of the column, each midway between two pin channels, and
+each spine point drives the taps of its two channels. A channel tap stands
+at the channel's centre beside its two SRAM clock pins. It drives four mids
+over the channel's 32 read gates, and each SRAM clock pin takes a buffer of
+its own straight from the tap, one level above the registers.
+
+Three other shapes were tried at the tree stage (runs P37 to P42). A gate
+over a byte straight onto its eight registers gave them about 0.16 ns of
+slew at the typical corner, over sign-off's 150 ps (design review P1). A
+byte gate with a leaf buffer below it put the read registers 0.2 ns after
+the mean. Read gates under taps of their own beside an SRAM clock tap, or
+on a spine point of each channel, left the SRAM clock pins level with the
+read registers at the fast corner or only 0.1 ns before the mean, and hold
+repair on the macros' data inputs then took up to 1,579 delay cells, 2.2 ns
+of them in the accumulate loop.
 
 The trunk and the column spine use the default wire width. A rule of twice
 the width and twice the spacing on Metal4 and Metal5 for those six nets was
