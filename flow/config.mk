@@ -50,4 +50,9 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 # script, which maps for delay: about 1.25 ns better at 7 ns, for some 5% more
 # area. The buffers that ABC adds are removed again at the floorplan.
 export ABC_AREA           = 1
+# ABC alone folded the lane's product adders into ripple chains of up to 35
+# gates (-1.63 ns at placement, -0.88 ns after both repair rounds, run P43).
+# Wrapped operators map each wide adder as a prefix tree and each multiply
+# by its own architecture before ABC sees them (-0.45 ns at placement).
+export SYNTH_WRAPPED_OPERATORS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
