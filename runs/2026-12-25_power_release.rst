@@ -1,0 +1,127 @@
+.. ============================================================================
+.. 2026-12-25_power_release.rst  Runs P37 to P43, power measures of release 1.3
+.. ============================================================================
+
+==============================================
+Release 1.3 power measures, runs P37 to P43
+==============================================
+
+1 Starting point
+================
+
+Release 1.2 signs off at 36.61 mW on the bench's ``workload`` run (run P36).
+The breakdown of that run (runs PA1 and PA2, in the power analysis record)
+showed three register groups clocked far more often than they load: the 512
+bank read registers on the ungated column branch (2.94 mW), the 512 capture
+fill and gather registers on the engine's gate (about 2.8 mW of that gate's
+9.87 mW), and the reference bank's write enable held high between accesses
+for 87% of the run (0.95 mW of macro power). The measures of the
+specification's section 10.2 answer them. The RTL passed the bench at
+46,805 cycles a block after every change below.
+
+The runs are listed in the following table. P37 to P42 ran from synthesis
+to the tree stage, and P43 is the release run.
+
++------+-----------------------------------------+------------------------------------------------+
+| run  | change                                  | result at the tree stage                       |
++======+=========================================+================================================+
+| P37  | SRAM enables, one read gate for each    | read registers 1.2 ns late, clk skew 1.526 ns  |
+|      | bank at the mid level of its channel,   | (placement estimate), up to 3.283 ns insertion |
+|      | fill, gather, write word and lane gates |                                                |
++------+-----------------------------------------+------------------------------------------------+
+| P38  | one read gate for each byte, as a leaf  | read registers 0.25 ns after the other sinks,  |
+|      | under the channel mids                  | skew 0.413 ns; power estimate 29.00 mW         |
++------+-----------------------------------------+------------------------------------------------+
+| P39  | byte gates at the mid level under taps  | balance spread 0.33 ns, but 0.16 ns of clock   |
+|      | of their own, straight onto their eight | slew at the read registers at the typical      |
+|      | registers                               | corner (design review P1)                      |
++------+-----------------------------------------+------------------------------------------------+
+| P40  | a leaf below each byte gate; lane gate  | read registers 0.4 ns after the SRAM clock,    |
+|      | left out (design review P3)             | loop read word group -1.05 ns; stopped at the  |
+|      |                                         | global route                                   |
++------+-----------------------------------------+------------------------------------------------+
+| P41  | one gate for each four bits, straight   | balance spread 0.263 ns, but the SRAM clock    |
+|      | onto its registers, a spine point for   | pins at the mean and the reset term of the new |
+|      | each channel                            | enables 0.75 ns late at the gates              |
++------+-----------------------------------------+------------------------------------------------+
+| P42  | enables without the reset term, SRAM    | SRAM clock pins 0.07 to 0.11 ns before the     |
+|      | clock buffers on the spine points       | mean, 1,507 hold cells (817 in P36), 2.2 ns of |
+|      |                                         | them in the accumulate loop                    |
++------+-----------------------------------------+------------------------------------------------+
+| P43  | column branch as in release 1.2 with    | 727 hold cells, SRAM clock pins 0.21 ns before |
+|      | the read gates as its leaves, no level  | the mean, skew 0.379 ns before the hold stage's|
+|      | buffer at the hub                       | balance                                        |
++------+-----------------------------------------+------------------------------------------------+
+
+2 Read registers
+================
+
+A bank's read register stands along the whole 784 um of the macro's pin
+edge, beside its ``A_DOUT`` pins, because nothing may sit between the macro
+and the register. One gate for the whole register (P37) had to drive eight
+leaves along that edge, and the tree stage reported the following.
+
+::
+
+   FAIL  clk insertion delay                4664 sinks, 1.757 to 3.283 ns, 512 over 2.55 ns
+   FAIL  clk skew                           1.526 ns, latest less earliest, against 0.35 ns
+
+A gate for each byte (P38) is local, but a ``sg13g2_slgcp_1``, the kit's
+only clock gate with a test enable, is slower than the ``sg13g2_buf_4`` leaf
+it replaced, and the read registers arrived about 0.25 ns after the other
+sinks (skew 0.413 ns). The design review showed that a byte gate straight
+onto its eight registers, level with the rest once it took a mid's place
+(P39), gives them 0.16 ns of clock slew at the typical corner against
+sign-off's 150 ps. A leaf buffer below the gate (P40) fixed the slew but
+made the read registers late again, 0.4 ns after the SRAM clock, and the
+accumulate loop's read word group read -1.05 ns.
+
+The answer is a gate for each four bits, straight onto its four registers
+as a leaf of the channel's mids (P41 on). The 128 gates load the channel
+taps no more than the 64 leaves of release 1.2, since four mids serve each
+channel.
+
+3 SRAM clock pins and hold
+==========================
+
+The macros' input hold times (0.93 ns on ``A_DIN`` at the slow corner, 0.36
+ns at the fast one) need the SRAM clock pins a level above the registers,
+as the specification's section 7.1 gives. In P41 the channel tap drove only
+the two SRAM clock buffers, and the first balance, which aims the SRAM
+buffers 0.2 ns before the mean, stepped that tap down on its own
+early sinks until the SRAM clock pins reached the mean. With the SRAM
+buffers on a spine point of each channel (P42) they came 0.07 to 0.11 ns
+before the mean at the slow corner and level with the read registers at
+the fast one (0.47 against 0.48 ns, placement estimate), and hold repair
+took 1,507 delay cells, 1,196 of them on the BIST pair multiplexers into
+the macros, against 791 there in P36. Three of them, 2.16 ns together, sat
+in the accumulate loop's adders, because the least significant bits' short
+paths share the gates of the carry chain.
+
+P43 returns to release 1.2's column branch (two spines, a tap at each
+channel's centre, mids, and the SRAM clock buffers on the tap) with the read
+gates in place of the leaves, and drops the column branch's level buffer at
+the hub, because a gate takes about as long as a leaf and the level buffer
+together. The tree stage then gave the following.
+
+::
+
+   PASS  clk insertion delay                4664 sinks, 1.712 to 2.090 ns, 0 over 2.55 ns
+   FAIL  clk skew                           0.379 ns, latest less earliest, against 0.35 ns
+   INFO  u_bank_capture.u_sram/A_CLK        1.724 ns, -0.213 ns from the clk mean
+   [INFO RSZ-0032] Inserted 727 hold buffers.
+
+The skew at the tree stage is measured on placement estimates before the
+hold stage's balance, which in P36 took 0.290 ns there to 0.318 ns at
+sign-off.
+
+4 Enables
+=========
+
+The new gates' enables first carried the engine gate's whole enable,
+reset term included. The synchronized core reset reaches its registers
+through a deep buffer tree, and at the gates, whose clock arrives at the
+hub about 1.2 ns before the registers', it missed setup by 0.75 ns (P41).
+No load is asked for in reset (the arrival, transfer and write request
+registers are reset), so the enables now carry only the engine's activity
+term.
