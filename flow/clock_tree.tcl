@@ -41,18 +41,22 @@ proc centroid {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Items are {x y payload}. They are split at the median of the longer side
-# until no group holds more than the limit, which keeps groups compact and
-# about equal in size.
+# Items are {x y payload}. They are cut across the longer side into as few
+# groups as the limit allows, each cut in proportion to the groups on either
+# side, which keeps groups compact and full. Cut at the median, leaves held
+# six sinks on average (run P43), and each leaf buffer draws power whatever
+# its load.
 proc bisect {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
+    set count [llength $items]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    if {$groups <= 1} { return [list $items] }
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+    set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+    return [concat [bisect [lrange $sorted 0 $first-1] $limit] [bisect [lrange $sorted $first end] $limit]]
 }
 
 # Two levels under every tap: leaves of up to eight sinks, and mid buffers

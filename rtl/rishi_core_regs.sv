@@ -234,8 +234,17 @@ module rishi_core_regs #(
     end
   end
 
-  // Held response
-  always_ff @(posedge clk) begin
+  // Held response, clocked only when an access or a hypothesis read ends
+  logic response_clk;
+
+  rishi_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (take | hypothesis_done),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (take) begin
       access_read_data <= read_value;
       access_error     <= ~mapped;
