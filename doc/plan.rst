@@ -651,8 +651,10 @@ hub and heads a tree of its own, and so do the ungated registers of the logic
 region. Every such tree runs the same H from its root to the quadrant
 centres and on to the centres of the tap cells that hold its sinks, so every
 sink sees the same wire from the hub to its tap. Below each tap the sinks of
-one tree are split at the median of the longer side into leaves of up to
-eight, and the leaves into groups of up to eight under a mid buffer.
+one tree are cut across the longer side into as few leaves of up to eight as
+their count allows, each cut in proportion to the leaves on either side, and
+the leaves likewise into groups of up to eight under a mid buffer. Cut at the
+median, leaves held six sinks on average in run P43.
 
 The column branch serves the SRAM clock pins and the read registers. Its
 root hangs straight on a hub driver, since a read gate takes about as long
@@ -905,6 +907,13 @@ a gate pays for its tree only in proportion to its duty.
 |                                      | word, enabled by its load                    |          |
 +--------------------------------------+----------------------------------------------+----------+
 | write words                          | a gate for each data bank's write word       | -0.35 mW |
++--------------------------------------+----------------------------------------------+----------+
+| APB response                         | a gate over the held response register, open | -0.2 mW  |
+|                                      | when an access or a hypothesis read ends     |          |
++--------------------------------------+----------------------------------------------+----------+
+| clock leaves                         | leaves and mids cut into as few groups as    | -0.7 mW  |
+|                                      | eight loads allow (six sinks a leaf on       |          |
+|                                      | average before)                              |          |
 +--------------------------------------+----------------------------------------------+----------+
 
 Every new gate's enable carries the engine's own enable, as if the gate sat
