@@ -754,14 +754,33 @@ module rishi_engine #(
     end
   end
 
+  // The spectrum word loads only in the last forward stage, behind a gate
+  // of its own
+  logic spectrum_clk;
+
+  rishi_clock_gate u_spectrum_gate (
+    .clk       (clk),
+    .enable    (active & ~abort & write_valid & spectrum_pass),
+    .scan_en   (scan_en),
+    .gated_clk (spectrum_clk)
+  );
+
+  always_ff @(posedge spectrum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spectrum_write_data <= '0;
+      spectrum_write_mask <= '0;
+    end else begin
+      spectrum_write_data <= spectrum_word;
+      spectrum_write_mask <= spectrum_mask;
+    end
+  end
+
   // Spectrum and reference
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       spectrum_enable     <= 1'b0;
       spectrum_write      <= 1'b0;
       spectrum_address    <= '0;
-      spectrum_write_data <= '0;
-      spectrum_write_mask <= '0;
       reference_enable    <= 1'b0;
       reference_address   <= '0;
     end else if (abort) begin
@@ -773,8 +792,6 @@ module rishi_engine #(
         spectrum_enable     <= 1'b1;
         spectrum_write      <= 1'b1;
         spectrum_address    <= reverse8(write_index[7:0]);
-        spectrum_write_data <= spectrum_word;
-        spectrum_write_mask <= spectrum_mask;
       end else if (issue && multiply_pass) begin
         spectrum_enable  <= 1'b1;
         spectrum_write   <= 1'b0;
@@ -796,27 +813,42 @@ module rishi_engine #(
   // ==========================================================================
 
   logic [5:0] stream_offset;
+  logic       stream_clk;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      inverse_valid  <= 1'b0;
-      inverse_real   <= '0;
-      inverse_imag   <= '0;
-      inverse_offset <= '0;
-      inverse_bin    <= '0;
-      stream_offset  <= '0;
+      inverse_valid <= 1'b0;
+      stream_offset <= '0;
     end else if (abort) begin
       inverse_valid <= 1'b0;
       stream_offset <= '0;
     end else begin
       inverse_valid <= write_valid && stream_pass;
       if (write_valid && stream_pass) begin
-        inverse_real   <= write_half ? odd_real[0] : even_real[0];
-        inverse_imag   <= write_half ? odd_imag[0] : even_imag[0];
-        inverse_offset <= stream_offset;
-        inverse_bin    <= bin;
-        stream_offset  <= stream_offset + 6'd1;
+        stream_offset <= stream_offset + 6'd1;
       end
+    end
+  end
+
+  // The stream word loads only in the last inverse stage
+  rishi_clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (active & ~abort & write_valid & stream_pass),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inverse_real   <= '0;
+      inverse_imag   <= '0;
+      inverse_offset <= '0;
+      inverse_bin    <= '0;
+    end else begin
+      inverse_real   <= write_half ? odd_real[0] : even_real[0];
+      inverse_imag   <= write_half ? odd_imag[0] : even_imag[0];
+      inverse_offset <= stream_offset;
+      inverse_bin    <= bin;
     end
   end
 

@@ -422,11 +422,28 @@ module rishi_peak (
     if (!rst_n) begin
       report_valid <= 1'b0;
       report_last  <= 1'b0;
-      report_data  <= 64'd0;
     end else if (link_advance) begin
       report_valid <= report_valid ? ~report_last : link_load;
       report_last  <= report_valid & ~report_last;
-      report_data  <= report_valid ? link_second : beat0;
+    end
+  end
+
+  // The beat register is clocked only while a report is held or loaded.
+  // report_ready still reaches only the register's enable, not the gate.
+  logic beat_clk;
+
+  rishi_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (report_valid | link_load),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_data <= 64'd0;
+    end else if (link_advance) begin
+      report_data <= report_valid ? link_second : beat0;
     end
   end
 
