@@ -371,12 +371,15 @@ puts "clk tree: $clock_cells buffers placed"
 # ----------------------------------------------------------------------------
 # Called once the tree is legalized and globally routed. Level by level
 # from the roots down, a buffer whose sinks arrive on average more than
-# 20 ps before the mean of all clk sinks as first built steps down one size,
-# and one whose sinks arrive that much after it steps up, in three passes.
-# Leaves keep at least sg13g2_buf_2, which holds a full leaf's slew. The
-# SRAM clock buffers aim at 0.2 ns before the mean. With no aim they ended
-# 0.23 to 0.34 ns early (run P21), and with the registers' own spread that
-# put the skew over 0.35 ns.
+# 20 ps before the aim steps down one size, and one whose sinks arrive that
+# much after it steps up, in three passes. The aim is the arrival that 90%
+# of the clk sinks as first built reach, so that early branches are slowed
+# by smaller buffers rather than late ones sped up by larger. Aimed at the
+# mean, 133 of the 237 leaves of the engine's and the ungated trees ended
+# as sg13g2_buf_16 (run P43). Leaves keep at least sg13g2_buf_2, which
+# holds a full leaf's slew. The SRAM clock buffers aim at 0.2 ns before the
+# aim. With no aim they ended 0.23 to 0.34 ns early (run P21), and with the
+# registers' own spread that put the skew over 0.35 ns.
 set sram_offset 0.2
 proc subtree_sinks {inst} {
     set output [$inst findITerm X]
@@ -428,8 +431,8 @@ proc balance_clock_tree {} {
         {_leaf\d+$}
         {_sram\d+$}
     }
-    set times  [dict values [sink_arrivals]]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set times  [lsort -real [dict values [sink_arrivals]]]
+    set target [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
     for {set pass 1} {$pass <= 3} {incr pass} {
         foreach level $levels {
             set arrivals [sink_arrivals]
