@@ -421,6 +421,11 @@ proc sink_arrivals {} {
     return $arrivals
 }
 
+proc spread {arrivals} {
+    set times [dict values $arrivals]
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
 proc balance_clock_tree {} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set levels {
@@ -431,11 +436,12 @@ proc balance_clock_tree {} {
         {_leaf\d+$}
         {_sram\d+$}
     }
-    set times  [lsort -real [dict values [sink_arrivals]]]
+    set arrivals [sink_arrivals]
+    set times  [lsort -real [dict values $arrivals]]
     set target [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
     for {set pass 1} {$pass <= 3} {incr pass} {
         foreach level $levels {
-            set arrivals [sink_arrivals]
+            set swaps {}
             set down 0
             set up   0
             foreach inst [$::block getInsts] {
@@ -447,20 +453,38 @@ proc balance_clock_tree {} {
                 if {[string match *_sram* [$inst getName]]} {
                     set mean [expr {$mean + $::sram_offset}]
                 }
-                set size  [lsearch $sizes [[$inst getMaster] getName]]
+                set master [[$inst getMaster] getName]
+                set size  [lsearch $sizes $master]
                 set floor [expr {[string match *_leaf* [$inst getName]] ? 1 : 2}]
                 if {$mean < $target - 0.02 && $size > $floor} {
                     $inst swapMaster [$::db findMaster [lindex $sizes $size-1]]
+                    lappend swaps $inst $master
                     incr down
                 } elseif {$mean > $target + 0.02 && $size < [llength $sizes] - 1} {
                     $inst swapMaster [$::db findMaster [lindex $sizes $size+1]]
+                    lappend swaps $inst $master
                     incr up
                 }
             }
-            set times [dict values $arrivals]
-            puts [format "clock balance pass %d %-48s mean %.3f spread %.3f, %d down %d up" $pass $level \
-                [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-                [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $down $up]
+
+            # A level's step stands only if it leaves the spread no wider,
+            # because the steps work on the arrivals before it, and a third
+            # pass widened the spread from 0.494 to 0.740 ns (run P45).
+            set before [spread $arrivals]
+            set stepped [sink_arrivals]
+            set after [spread $stepped]
+            if {$after > $before + 0.005} {
+                foreach {inst master} $swaps {
+                    $inst swapMaster [$::db findMaster $master]
+                }
+                set verdict "undone"
+                set arrivals [sink_arrivals]
+            } else {
+                set verdict "kept"
+                set arrivals $stepped
+            }
+            puts [format "clock balance pass %d %-48s spread %.3f to %.3f, %d down %d up, %s" $pass $level \
+                $before $after $down $up $verdict]
         }
     }
 }
