@@ -46,13 +46,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 
-# ABC alone, with the area script that maps for delay on this kit, folded
-# the lane's product adders into ripple chains of up to 35 gates (-1.63 ns
-# at placement, -0.88 ns after both repair rounds, run P43). Wrapped
-# operators map each wide adder as a prefix tree and each multiply by its
-# own architecture before ABC sees them (-0.45 ns at placement), and ABC
-# then runs the flow's speed script, which ABC_AREA no longer selects. The
-# buffers that ABC adds are removed again at the floorplan.
+# On this kit the stock speed script gives slower logic than the area
+# script, which maps for delay: about 1.25 ns better at 7 ns, for some 5% more
+# area. The buffers that ABC adds are removed again at the floorplan.
 export ABC_AREA           = 1
-export SYNTH_WRAPPED_OPERATORS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
