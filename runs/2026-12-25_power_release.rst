@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 2026-12-25_power_release.rst  Runs P37 to P43, power measures of release 1.3
+.. 2026-12-25_power_release.rst  Runs P37 to P48, power measures of release 1.3
 .. ============================================================================
 
 ==============================================
-Release 1.3 power measures, runs P37 to P43
+Release 1.3 power measures, runs P37 to P48
 ==============================================
 
 1 Starting point
@@ -19,8 +19,9 @@ for 87% of the run (0.95 mW of macro power). The measures of the
 specification's section 10.2 answer them. The RTL passed the bench at
 46,805 cycles a block after every change below.
 
-The runs are listed in the following table. P37 to P42 ran from synthesis
-to the tree stage, and P43 is the release run.
+The runs are listed in the following table. P37 to P42 and P45 ran from
+synthesis to the tree stage, P40 on to the global route, and P43 and P44 to
+the final database.
 
 +------+-----------------------------------------+------------------------------------------------+
 | run  | change                                  | result at the tree stage                       |
@@ -51,6 +52,22 @@ to the tree stage, and P43 is the release run.
 | P43  | column branch as in release 1.2 with    | 727 hold cells, SRAM clock pins 0.21 ns before |
 |      | the read gates as its leaves, no level  | the mean, skew 0.379 ns before the hold stage's|
 |      | buffer at the hub                       | balance                                        |
++------+-----------------------------------------+------------------------------------------------+
+| P44  | wrapped arithmetic operators in         | setup +0.012 ns after both repair rounds, but  |
+|      | synthesis, leaves packed to eight, APB  | 55.16% utilization at the floorplan against    |
+|      | response gate, electrical repair in the | 53 +- 1% (the floorplan check in CI); stopped  |
+|      | hold stage                              | in the hold stage                              |
++------+-----------------------------------------+------------------------------------------------+
+| P45  | P44 with gates over the spectrum,       | balance aimed at the 90th percentile widened   |
+|      | stream and report beat words, balance   | the spread from 0.494 to 0.740 ns in its third |
+|      | aimed at the 90th percentile            | pass; stopped at the tree stage                |
++------+-----------------------------------------+------------------------------------------------+
+| P46  | P45 with each balance step kept only if | spread 0.436 ns after the balance; stopped     |
+|      | the spread does not widen               | with P44, since both exceed the utilization    |
++------+-----------------------------------------+------------------------------------------------+
+| P47  | P46 without wrapped operators           | see section 6                                  |
++------+-----------------------------------------+------------------------------------------------+
+| P48  | P47 with ABC mapping for 6.3 ns         | see section 6                                  |
 +------+-----------------------------------------+------------------------------------------------+
 
 2 Read registers
@@ -125,3 +142,72 @@ hub about 1.2 ns before the registers', it missed setup by 0.75 ns (P41).
 No load is asked for in reset (the arrival, transfer and write request
 registers are reset), so the enables now carry only the engine's activity
 term.
+
+5 Power and timing of P43, and what followed
+============================================
+
+P43 ran to the final database and sign-off, which gave the following
+(``signoff run``, no ``--record``).
+
+::
+
+   FAIL  electrical   15 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_bank_data_b1.read_data[52]$_DFF_P_/Q 312.8 fF (at most 300)
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_bist.bist_dout[3]$_DFF_PN0_/D 2.659 ns (at most 2.507)
+   FAIL  slack        40 of 42 items passed
+   FAIL  goals        3 of 4 items passed
+         fail power_mw: 31.485 (at most 31)
+   SIGNOFF FAIL rishi_acq (not signed off): 27 passed; failed: slack, electrical, goals, record
+
+Its groups against release 1.2 are given in the following table, in mW.
+
++----------------+---------+---------+---------+
+| group          | 1.2     | P43     | change  |
++================+=========+=========+=========+
+| clock network  | 8.671   | 8.205   | -0.466  |
++----------------+---------+---------+---------+
+| sequential     | 14.566  | 10.558  | -4.008  |
++----------------+---------+---------+---------+
+| combinational  | 5.479   | 5.784   | +0.305  |
++----------------+---------+---------+---------+
+| SRAM macros    | 7.892   | 6.939   | -0.953  |
++----------------+---------+---------+---------+
+| total          | 36.608  | 31.485  | -5.123  |
++----------------+---------+---------+---------+
+
+The registers and macros came down as section 10 of the specification
+estimated, but the clock network did not. Of the 237 leaves of the engine's
+and the ungated trees, 133 were ``sg13g2_buf_16`` and 53 ``sg13g2_buf_8``,
+because the tree stage's balance aimed at the mean and sped the later half
+of the leaves up, and the leaves held six sinks on average. The lane's
+product adders came out of ABC as ripple chains, 35 gates from
+``weight_real_2`` to ``product_ir_low_3[21]``, -1.63 ns at placement and
+-0.857 ns at sign-off. The two electrical misses appeared with the antenna
+diodes, after both repair rounds.
+
+P44 answered with wrapped arithmetic operators in synthesis (each adder of
+ten bits or more a prefix tree, each multiply mapped by its architecture,
+and the flow's speed script for ABC), with the leaves packed to eight, a
+gate over the held APB response, and electrical repair in the hold stage.
+Its setup read +0.045 ns after the first repair round, against -0.980 ns
+in P43. But its cell area grew by 7.6%, and the floorplan check in CI read
+the following, against the specification's 53% of the fixed outline.
+
+::
+
+   FAIL  utilization at floorplan           55.16 % (53 +- 1)
+
+The wrapped operators were therefore dropped again (P47), and P48 asks ABC
+for a 6.3 ns clock in their place. Synthesis with wrapped operators also
+logged an ABC abort (return code 134) while it mapped the top module for
+the choice of adder architectures, in every run; the mapped netlist that
+followed was complete.
+
+P45 added three more gates (the spectrum write word, the stream word into
+the accumulate unit and the report beat register, together some 0.55 mW at
+P43's figures) and aimed the balance at the arrival that 90% of the sinks
+reach, so that early branches slow down on smaller buffers. Its balance
+widened the spread in the third pass (0.494 to 0.740 ns), because each
+level's step works on the arrivals measured before the step. From P46 on,
+a step stands only if the spread does not widen, and P46 ended the balance
+at 0.436 ns.
