@@ -70,7 +70,10 @@ if {$placed_registers != 512} {
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density 0.60
+# Placement stops at 15% overflow, which the legalizer takes up. Held to
+# 10%, the last 60 iterations of run P47 kept the overflow near 0.11 while
+# the wirelength doubled (2.68 to 5.37 million um), and setup read -10.5 ns.
+global_placement -timing_driven -density 0.60 -overflow 0.15
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
