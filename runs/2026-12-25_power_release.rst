@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 2026-12-25_power_release.rst  Runs P37 to P48, power measures of release 1.3
+.. 2026-12-25_power_release.rst  Runs P37 to P49, power measures of release 1.3
 .. ============================================================================
 
 ==============================================
-Release 1.3 power measures, runs P37 to P48
+Release 1.3 power measures, runs P37 to P49
 ==============================================
 
 1 Starting point
@@ -65,9 +65,15 @@ the final database.
 | P46  | P45 with each balance step kept only if | spread 0.436 ns after the balance; stopped     |
 |      | the spread does not widen               | with P44, since both exceed the utilization    |
 +------+-----------------------------------------+------------------------------------------------+
-| P47  | P46 without wrapped operators           | see section 6                                  |
+| P47  | P46 without wrapped operators           | 52.97% at the floorplan, but global placement  |
+|      |                                         | ran on at 11% overflow while the wirelength    |
+|      |                                         | doubled; setup -10.5 ns at placement           |
 +------+-----------------------------------------+------------------------------------------------+
-| P48  | P47 with ABC mapping for 6.3 ns         | see section 6                                  |
+| P48  | P47 with ABC mapping for 6.3 ns         | the same netlist as P47, because the area      |
+|      |                                         | script does not read the target; stopped       |
++------+-----------------------------------------+------------------------------------------------+
+| P49  | P47 with global placement stopped at    | the release candidate, section 6               |
+|      | 15% overflow                            |                                                |
 +------+-----------------------------------------+------------------------------------------------+
 
 2 Read registers
@@ -197,8 +203,10 @@ the following, against the specification's 53% of the fixed outline.
 
    FAIL  utilization at floorplan           55.16 % (53 +- 1)
 
-The wrapped operators were therefore dropped again (P47), and P48 asks ABC
-for a 6.3 ns clock in their place. Synthesis with wrapped operators also
+The wrapped operators were therefore dropped again (P47). P48 asked ABC
+for a 6.3 ns clock in their place, but the area script that the flow runs
+does not read that target, and P48's netlist equalled P47's but for its
+source paths. Synthesis with wrapped operators also
 logged an ABC abort (return code 134) while it mapped the top module for
 the choice of adder architectures, in every run; the mapped netlist that
 followed was complete.
@@ -211,3 +219,10 @@ widened the spread in the third pass (0.494 to 0.740 ns), because each
 level's step works on the arrivals measured before the step. From P46 on,
 a step stands only if the spread does not widen, and P46 ended the balance
 at 0.436 ns.
+
+P47's global placement lowered its overflow to 0.14 by iteration 380 at
+2.78 million um of wirelength, then held it near 0.11 for 60 iterations
+while the wirelength grew to 5.37 million um before it reached the target
+of 0.10 (P43 reached it at iteration 410, at 3.68 million um). Setup read
+-10.49 ns at placement, on gates that each drove a long wire. From P49 on,
+placement stops at 15% overflow and the legalizer takes up the rest.
