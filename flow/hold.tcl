@@ -102,6 +102,10 @@ proc hold_slacks {corner} {
 global_route -start_incremental
 lift_regions
 
+# A third setup repair on the antenna stage's extraction, by sizing and pin
+# swaps alone, because the lane's product adders are the block's deepest
+# logic and two rounds left them at -0.857 ns in run P43.
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 
 # The antenna diodes load their nets after both repair rounds, and in run

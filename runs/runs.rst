@@ -181,6 +181,56 @@ trial global route's total (GRT-0096).
 |      |       | sign-  |                |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P37  | 1     | clock  | one read gate  | -2.004  | not kept | not kept| not kept | not kept   |
+|      |       | tree   | a bank         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P38  | 1     | clock  | byte read      | -1.610  | -11.9    | +0.048  | not kept | not kept   |
+|      |       | tree   | gates as       |         |          |         |          |            |
+|      |       |        | leaves         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P39  | 1     | clock  | byte gates at  | -1.582  | -52.2    | +0.049  | not kept | not kept   |
+|      |       | tree   | the mid level  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P40  | 1     | clock  | leaf below     | -1.052  | -60.4    | -0.075  | not kept | not kept   |
+|      |       | tree   | each byte      |         |          |         |          |            |
+|      |       |        | gate, lane     |         |          |         |          |            |
+|      |       |        | gate out       |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P41  | 1     | clock  | four-bit read  | -0.889  | -20.2    | +0.050  | not kept | not kept   |
+|      |       | tree   | gates          |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P42  | 1     | clock  | SRAM buffers   | -1.844  | -71.6    | +0.049  | not kept | not kept   |
+|      |       | tree   | on spine       |         |          |         |          |            |
+|      |       |        | points         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P43  | 1     | final, | read gates as  | -0.857  | -1.72    | +0.058  | 0        | 703,690    |
+|      |       | whole  | leaves of the  |         |          |         |          | (final)    |
+|      |       | sign-  | channel mids   |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P44  | 1     | hold   | wrapped        | +0.012  | 0        | +0.038  | 0        | not kept   |
+|      |       |        | operators      | (eco2)  |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P45  | 1     | clock  | balance aimed  | not     | not kept | not     | not kept | not kept   |
+|      |       | tree   | at the 90th    | kept    |          | kept    |          |            |
+|      |       |        | percentile     |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P46  | 1     | clock  | balance steps  | not     | not kept | not     | not kept | not kept   |
+|      |       | tree   | kept only if   | kept    |          | kept    |          |            |
+|      |       |        | the spread     |         |          |         |          |            |
+|      |       |        | does not widen |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P47  | 1     | place  | wrapped        | -10.490 | -1688    | -0.152  | 23,729   | 670,179    |
+|      |       |        | operators out  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P48  | 1     | place  | ABC clock      | -10.490 | -1688    | -0.152  | 23,729   | not kept   |
+|      |       |        | target 6.3 ns  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+@P49ROW@
+The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
+figures of P37 to P42 and P45 to P46 are those of their tree stage on
+placement estimates, P44's those of its second repair round on extracted
+parasitics, and P43's and P49's sign-off's on the final database.
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
