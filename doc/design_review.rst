@@ -497,19 +497,19 @@ release 1.3 power measures.
 | id  | fix taken                                           | covered by                              |
 +=====+=====================================================+=========================================+
 | P1  | One gate for each four bits of a read register,     | sign-off's clock slew check at the      |
-|     | straight onto its four flops as a leaf of the       | typical corner, run P44                 |
+|     | straight onto its four flops as a leaf of the       | typical corner, run P49                 |
 |     | channel's mids. The leaf below a byte gate that the |                                         |
 |     | finding proposed was tried in P40 and put the read  |                                         |
 |     | registers 0.4 ns after the SRAM clock.              |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | P2  | As P1, with the column branch of release 1.2 and no | ``make loop-paths`` and                 |
-|     | level buffer at the hub (specification 7.1)         | ``make insertion-delay-final``, run P44 |
+|     | level buffer at the hub (specification 7.1)         | ``make insertion-delay-final``, run P49 |
 +-----+-----------------------------------------------------+-----------------------------------------+
-| P3  | The lanes stay on the engine's gate, and the lane   | sign-off power, run P44                 |
+| P3  | The lanes stay on the engine's gate, and the lane   | sign-off power, run P49                 |
 |     | gate is described as left out (specification 10.2)  |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | P4  | Section 7.4 restated: the unit gates are open in    | sign-off's gate-level runs from random  |
-|     | reset, and the gates over conditional loads open    | starts, run P44                         |
+|     | reset, and the gates over conditional loads open    | starts, run P49                         |
 |     | only with their loads. The enables lost the reset   |                                         |
 |     | term, which reached the gates 0.75 ns late (P41).   |                                         |
 |     | The lane gate is gone, and the write words have     |                                         |

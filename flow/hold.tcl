@@ -108,11 +108,6 @@ lift_regions
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 
-# The antenna diodes load their nets after both repair rounds, and in run
-# P43 two read register outputs ended over the kit's 300 fF and two pins
-# behind them over its 2.507 ns slew at sign-off. Repair with no margin
-# touches only such nets.
-repair_design
 clear_column
 
 # The antenna stage's diodes and new routes can take an SRAM input past the
