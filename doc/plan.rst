@@ -946,3 +946,34 @@ the estimates of section 10.2.
 +------------------------+-----------+-----------+
 | total                  | 36.61     | 29.9      |
 +------------------------+-----------+-----------+
+
+10.4 Results
+------------
+
+The following table gives sign-off's groups on the workload run for
+release 1.2 and for the runs that reached sign-off since, in mW. P43 holds
+the measures of section 10.2 up to the write words, with leaves cut at the
+median and the tree stage's balance aimed at the mean. P49 adds the APB response gate, the spectrum, stream and report beat gates,
+leaves packed to eight and the balance aimed at the arrival that 90% of the
+sinks reach.
+
++------------------------+-----------+-----------+-----------+
+| group                  | 1.2 (P36) | P43       | P49       |
++========================+===========+===========+===========+
+| clock network          | 8.671     | 8.205     | 5.500     |
++------------------------+-----------+-----------+-----------+
+| sequential             | 14.566    | 10.558    | 9.814     |
++------------------------+-----------+-----------+-----------+
+| combinational          | 5.479     | 5.784     | 5.811     |
++------------------------+-----------+-----------+-----------+
+| SRAM macros            | 7.892     | 6.939     | 6.940     |
++------------------------+-----------+-----------+-----------+
+| total                  | 36.608    | 31.485    | 28.064    |
++------------------------+-----------+-----------+-----------+
+
+P49 meets the limit of 31.0 mW with 2.9 mW to spare, 23% below release
+1.2. Its clock network came down by 2.7 mW against P43, partly because the
+balance's aim left the leaves smaller, and that aim also put the tree's
+latest sinks at 2.585 ns, over the insertion delay target of section 7.2.
+Release 1.3 is not signed off on P49 (Rishi-ACQ run record of the release
+1.3 power measures, section 6).

@@ -226,3 +226,84 @@ while the wirelength grew to 5.37 million um before it reached the target
 of 0.10 (P43 reached it at iteration 410, at 3.68 million um). Setup read
 -10.49 ns at placement, on gates that each drove a long wire. From P49 on,
 placement stops at 15% overflow and the legalizer takes up the rest.
+
+6 Run P49
+=========
+
+P49 ran in a clean clone from an empty build folder at commit ``6f8b5e3``,
+whose placement was stopped and run again at ``f937b17`` (placement at 15%
+overflow), with the hold stage's setup repair pulled in at ``b50a4af``
+before that stage first ran. Its hold stage stopped at ``b50a4af`` in an
+electrical repair that the stage had gained for P43's two misses
+(RSZ-0074, no route tree for a net on the incremental global route), and
+ran again at ``ef64082`` without it. Every other stage ran once. The
+stages gave the following.
+
++--------------------------------+--------------------------------------------------+
+| stage                          | result                                           |
++================================+==================================================+
+| floorplan                      | 52.97% utilization                               |
++--------------------------------+--------------------------------------------------+
+| placement                      | setup -0.816 ns, lane product adders             |
++--------------------------------+--------------------------------------------------+
+| tree                           | balance spread 0.337 ns on the global route's    |
+|                                | estimate; insertion 2.249 to 2.800 ns (mean      |
+|                                | 2.486 ns) in the stage's report, against 2.026   |
+|                                | to 2.453 ns (mean 2.233 ns) in P36; 718 hold     |
+|                                | cells                                            |
++--------------------------------+--------------------------------------------------+
+| repair rounds                  | setup -1.539, -0.386 and -0.494 ns on each       |
+|                                | round's extraction; the last miss was the stage  |
+|                                | counter's fanout into the lane's operand         |
+|                                | multiplexers, on a chain of ``sg13g2_buf_1``     |
++--------------------------------+--------------------------------------------------+
+| hold stage                     | skew 0.654 ns (1.931 to 2.585 ns) on the         |
+|                                | antenna stage's extraction; the balance refused  |
+|                                | every step, because setup stood below its floor  |
+|                                | of 0.15 ns; setup -0.434 to +0.103 ns after the  |
+|                                | third repair (four cells sized up)               |
++--------------------------------+--------------------------------------------------+
+
+Aiming the tree stage's balance at the 90th percentile made the tree
+about 0.25 ns later throughout, and the first insertion delay target (2.55
+ns) is missed at 2.585 ns. The balance of the hold stage, which took P36
+from 0.498 to 0.304 ns, did not run, because its rule refuses any step
+while setup stands below 0.15 ns, and the third setup repair came after
+it. The next run needs the tree stage's balance aimed at the mean again,
+with the step rule of P46 and the packed leaves kept, the hold stage's
+setup repair ahead of its balance, and a balance rule that refuses only a
+step that lowers setup.
+
+Sign-off on P49's final database (``signoff run``, no ``--record``) gave
+the following.
+
+::
+
+   PASS  slack        42 of 42 items passed
+   FAIL  electrical   15 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_bank_data_b0.read_data[50]$_DFF_P_/Q 361.3 fF (at most 300), _54538_/Y 319.8 fF (at most 300)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 234.72 ps (at most 150), u_core_regs.access_read_data[0]$_DFFE_PP_/CLK; 6 of 4757 pins over
+   PASS  goals        4 of 4 items passed
+   FAIL  record       12 of 16 items passed
+         fail power_mw: 28.064, recorded as 36.617 (within 0.732)
+   SIGNOFF FAIL rishi_acq (not signed off): 28 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels
+
+``record`` compares with release 1.2's recorded figures, as a run without
+``--record`` does. The power groups are clock network 5.500, sequential
+9.814, combinational 5.811 and SRAM macros 6.940 mW, 28.064 mW in all,
+and the static IR drop is 0.094% (1.12 mV). The block's own checks on the
+same database gave the following.
+
+::
+
+   FAIL  clk insertion delay                4664 sinks, 1.931 to 2.585 ns, 119 over 2.55 ns
+   FAIL  clk skew                           0.654 ns, latest less earliest, against 0.35 ns
+   PASS  loop setup, slow corner            0.113 ns, read word, u_bank_hypothesis.read_data[33]$_DFF_P_/Q to u_mag_accum.accumulate_bypass[42]$_DFF_PN0_/D
+   PASS  eight chains to scan_out           lengths 666 665 665 665 665 665 665 101, open
+   SCAN FLUSH PASS
+   XCHECK PASS
+
+The floorplan and scan check passed every item. The view check was not
+run, because the committed views are release 1.2's and P49's are not a
+release. The two-lane run passed on the same RTL in its own build.

@@ -226,7 +226,12 @@ trial global route's total (GRT-0096).
 | P48  | 1     | place  | ABC clock      | -10.490 | -1688    | -0.152  | 23,729   | not kept   |
 |      |       |        | target 6.3 ns  |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
-@P49ROW@
+| P49  | 1     | final, | placement at   | +0.103  | 0        | +0.040  | 0        | see record |
+|      |       | whole  | 15% overflow,  |         |          |         |          |            |
+|      |       | sign-  | third setup    |         |          |         |          |            |
+|      |       | off    | repair         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
 placement estimates, P44's those of its second repair round on extracted

@@ -35,8 +35,46 @@ The window sum is now part of the sources (RTL, bench, model and cases),
 and the ECO's patches, insertion stage, configuration and make targets are
 no longer in the tree. `make signoff` implements the block from RTL and
 runs the one sign-off configuration, `signoff/rishi_acq.toml`, with the
-block's own checks. The next release is built that way, and until then the
-figures below are release 1.2's.
+block's own checks. The figures in the table below are release 1.2's.
+
+## Release 1.3 in progress
+
+Release 1.3 is a full implementation from RTL that recovers power at
+every target of release 1.2, against the specification's limit of 31.0 mW
+on the workload run (36.61 mW at release 1.2). It is not signed off. The
+measures are in the specification's section 10: the SRAM write and read
+enables follow the chip select, and the registers that load on a condition
+of their own are clocked only when they load (each SRAM's read register
+behind 16 gates of four bits, the capture fill and gather words, each data
+bank's write word, the spectrum and stream words, the report beat and the
+held APB response). The clock tree packs its leaves to eight sinks, and its
+balance keeps a step only if the spread does not widen. The runs are
+recorded in `runs/2026-12-25_power_release.rst`, with the power analysis of
+release 1.2 in `runs/2026-12-25_power_analysis.rst`.
+
+Its latest run, P49, in a clean clone whose build folder started empty, reads
+**28.06 mW** at sign-off on the workload run, 23% below release 1.2 and
+within the limit. Setup passes at every corner (`slack`, 42 of 42 items),
+and so do the bench, coverage, mutants, gate-level runs, equivalence,
+crossings, routing, antennas, IR drop, DRC, LVS, the planted faults, the
+floorplan and scan check, the scan flush and the loop paths (+0.113 ns,
+`make loop-paths`). Release 1.3 is not signed off, because P49 misses the
+following targets, each with its figure and cause. The pending list
+`tb/pending` is locked with a row that lets any item stand open during
+this work, so the items are listed here and in the run record.
+
+| item | figure (run P49) | cause |
+|---|---|---|
+| clock insertion delay, target 2.55 ns | 1.931 to 2.585 ns, 119 sinks over (`make insertion-delay-final`) | the tree stage's balance aimed at the 90th percentile of the arrivals, which made the tree about 0.25 ns later than release 1.2's |
+| clock skew, target 0.35 ns | 0.654 ns (`make insertion-delay-final`) | the hold stage's balance refused every step because setup stood below its 0.15 ns floor before the third setup repair |
+| clock pin slew, 150 ps at the typical corner | 234.7 ps at `u_core_regs.access_read_data[0]`, 6 of 4,757 pins (sign-off `clocks`) | leaves stepped down to `sg13g2_buf_2` by the same balance aim |
+| capacitance, 300 fF | 361.3 fF at `u_bank_data_b0.read_data[50]` and 319.8 fF at one gate behind it (sign-off `electrical`) | antenna diodes added after both repair rounds; an electrical repair in the hold stage stopped on the incremental global route (RSZ-0074) |
+
+The next run needs the tree stage's balance aimed at the mean again, with
+packed leaves and the rule that keeps a step only if the spread does not
+widen, and the hold stage's setup repair ahead of its balance with a
+balance rule that refuses only steps that lower setup. The figures in the
+table below remain release 1.2's, the signed-off release.
 
 Release 1.1 (commit `7a880d5`, run P30) was the first release to meet
 every target, after release 1.0 (commit `2e408ab`, run P26) missed the
