@@ -177,6 +177,31 @@ proc balance_clock_tree {} {
         lappend buffers [list $inst [balance_subtree $inst]]
     }
 
+    # A buffer whose register or SRAM clock pins see more than the slew
+    # limit of the balance at the typical corner steps up first, where it
+    # fits, whatever that does to the skew: sign-off's clock slew limit is
+    # 150 ps there, and a leaf left at sg13g2_buf_2 read 234.7 ps (run P49).
+    foreach entry $buffers {
+        set inst [lindex $entry 0]
+        set size [lsearch $::balance_sizes [[$inst getMaster] getName]]
+        if {$size >= [llength $::balance_sizes] - 1} continue
+        lassign [balance_slew $inst] sink_slew
+        if {$sink_slew <= $::balance_slew_limit} continue
+        set place [balance_place $inst [[ord::get_db] findMaster [lindex $::balance_sizes [expr {$size + 1}]]]]
+        if {$place eq ""} {
+            puts [format "clock balance slew: %s at %.3f ns has no room to grow" [$inst getName] $sink_slew]
+            continue
+        }
+        balance_step $inst 1
+        balance_move $inst $place
+        puts [format "clock balance slew: %s at %.3f ns to %s, now %.3f ns" [$inst getName] $sink_slew \
+                  [[$inst getMaster] getName] [lindex [balance_slew $inst] 0]]
+    }
+
+    # Setup as the balance finds it sets its floor where that is below 0.15 ns
+    set floor [expr {min($::balance_setup_floor, [sta::worst_slack -max -corner slow])}]
+    puts [format "clock balance setup floor %.3f ns" $floor]
+
     set arrivals [balance_arrivals]
     lassign [balance_cost $arrivals] cost start
     set times [dict values $arrivals]
@@ -241,7 +266,7 @@ proc balance_clock_tree {} {
         balance_step $inst $step
         if {$place ne ""} { balance_move $inst $place }
         set setup [sta::worst_slack -max -corner slow]
-        if {$setup < $::balance_setup_floor} {
+        if {$setup < $floor} {
             balance_step $inst [expr {-$step}]
             balance_move $inst $origin
             lappend rejected $inst

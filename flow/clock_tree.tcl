@@ -372,12 +372,19 @@ puts "clk tree: $clock_cells buffers placed"
 # Called once the tree is legalized and globally routed. Level by level
 # from the roots down, a buffer whose sinks arrive on average more than
 # 20 ps before the aim steps down one size, and one whose sinks arrive that
-# much after it steps up, in three passes. The aim is the arrival that 90%
-# of the clk sinks as first built reach, so that early branches are slowed
-# by smaller buffers rather than late ones sped up by larger. Aimed at the
-# mean, 133 of the 237 leaves of the engine's and the ungated trees ended
-# as sg13g2_buf_16 (run P43). Leaves keep at least sg13g2_buf_2, which
-# holds a full leaf's slew. The SRAM clock buffers aim at 0.2 ns before the
+# much after it steps up, in three passes. The aim is the mean arrival of
+# the clk sinks as first built. Aimed at the arrival that 90% of them
+# reach, the tree ended 0.25 ns later and its leaves too small: 2.585 ns
+# at the latest sink and 234.7 ps of clock slew at six register clock pins
+# behind an sg13g2_buf_2 leaf (run P49).
+# Roots and quadrant buffers drive nets of 800 to 2,100 um of routed wire.
+# Sized down to sg13g2_buf_4, they read 0.64 to 0.68 ns of slew and up to
+# 0.31 ns more delay extracted than estimated (run P49), so they keep at
+# least sg13g2_buf_8. A step down also stands only while the slew on the
+# buffer's own net stays within 0.18 ns at a register clock pin (about
+# 0.14 ns at the typical corner, where the limit is 150 ps) and within
+# 0.30 ns at a clock cell input; the buffers over it take their step back.
+# The SRAM clock buffers aim at 0.2 ns before the
 # aim. With no aim they ended 0.23 to 0.34 ns early (run P21), and with the
 # registers' own spread that put the skew over 0.35 ns.
 set sram_offset 0.2
@@ -421,6 +428,17 @@ proc sink_arrivals {} {
     return $arrivals
 }
 
+# Worst slew, over the corners, at the inputs on a buffer's own net
+proc output_slew {inst} {
+    set worst 0.0
+    set net [get_nets [[[$inst findITerm X] getNet] getName]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
 proc spread {arrivals} {
     set times [dict values $arrivals]
     return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
@@ -437,8 +455,9 @@ proc balance_clock_tree {} {
         {_sram\d+$}
     }
     set arrivals [sink_arrivals]
-    set times  [lsort -real [dict values $arrivals]]
-    set target [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
+    set times  [dict values $arrivals]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock balance aim %.3f ns over %d sinks" $target [llength $times]]
     for {set pass 1} {$pass <= 3} {incr pass} {
         foreach level $levels {
             set swaps {}
@@ -455,7 +474,8 @@ proc balance_clock_tree {} {
                 }
                 set master [[$inst getMaster] getName]
                 set size  [lsearch $sizes $master]
-                set floor [expr {[string match *_leaf* [$inst getName]] ? 1 : 2}]
+                set floor [expr {[string match *_leaf* [$inst getName]] ? 1 :
+                                 [regexp [lindex $levels 0]|[lindex $levels 1] [$inst getName]] ? 3 : 2}]
                 if {$mean < $target - 0.02 && $size > $floor} {
                     $inst swapMaster [$::db findMaster [lindex $sizes $size-1]]
                     lappend swaps $inst $master
@@ -472,6 +492,17 @@ proc balance_clock_tree {} {
             # pass widened the spread from 0.494 to 0.740 ns (run P45).
             set before [spread $arrivals]
             set stepped [sink_arrivals]
+            set slewed 0
+            foreach {inst master} $swaps {
+                if {[lsearch $sizes [[$inst getMaster] getName]] > [lsearch $sizes $master]} continue
+                if {[output_slew $inst] > [expr {[string match *_leaf* [$inst getName]] ? 0.18 : 0.30}]} {
+                    $inst swapMaster [$::db findMaster $master]
+                    incr slewed
+                }
+            }
+            if {$slewed} {
+                set stepped [sink_arrivals]
+            }
             set after [spread $stepped]
             if {$after > $before + 0.005} {
                 foreach {inst master} $swaps {
@@ -483,8 +514,8 @@ proc balance_clock_tree {} {
                 set verdict "kept"
                 set arrivals $stepped
             }
-            puts [format "clock balance pass %d %-48s spread %.3f to %.3f, %d down %d up, %s" $pass $level \
-                $before $after $down $up $verdict]
+            puts [format "clock balance pass %d %-48s spread %.3f to %.3f, %d down (%d back for slew) %d up, %s" $pass $level \
+                $before $after $down $slewed $up $verdict]
         }
     }
 }

@@ -101,6 +101,20 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion
+
+# The platform's layer capacitances, which the global route's estimate
+# reads, are 1.66e-4 pF/um on Metal4 and 0.86e-4 on Metal5. Fitted over
+# the 968 routed clock nets of run P49 against sign-off's slow-corner
+# extraction (which scales the kit's nominal rules by 1.12), the clock
+# wires on those layers carried 1.82e-4 and 1.92e-4 pF/um. Estimated with
+# the platform's values, the tree balanced to 0.26 ns read 0.65 ns
+# extracted, its longest roots, mostly on Metal5, up to 0.4 ns later
+# than estimated. The fitted values are set for the slow corner, and
+# scaled by 0.88/1.12 for the fast one, as sign-off scales extraction.
+foreach {corner scale} {slow 1.0 fast 0.7857} {
+    set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {1.815e-4 * $scale}]
+    set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {1.919e-4 * $scale}]
+}
 balance_clock_tree
 detailed_placement
 

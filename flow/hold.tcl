@@ -68,6 +68,17 @@ proc cell_changed {inst} {
                   ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
 }
 
+# Setup is repaired first, by sizing and pin swaps alone, because the
+# lane's product adders are the block's deepest logic and two repair rounds
+# left them at -0.857 ns in run P43. The balance then keeps what setup
+# there is: it refuses a step that takes setup below 0.15 ns, or below the
+# setup that it starts from where that is less. With setup at -0.434 ns
+# before this repair, a fixed floor of 0.15 ns refused every step and left
+# the skew at 0.654 ns (run P49).
+global_route -start_incremental
+lift_regions
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+
 source flow/clock_balance.tcl
 lassign [balance_clock_tree] skew_extracted skew_balanced balanced_buffers
 
@@ -99,13 +110,6 @@ proc hold_slacks {corner} {
 # The margin covers what the new routes and diodes take back afterwards:
 # 0.013 ns at most at the fast corner on endpoints that repair left alone
 # (P19's database).
-global_route -start_incremental
-lift_regions
-
-# A third setup repair on the antenna stage's extraction, by sizing and pin
-# swaps alone, because the lane's product adders are the block's deepest
-# logic and two rounds left them at -0.857 ns in run P43.
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 
 clear_column
@@ -139,6 +143,46 @@ foreach inst [$block getInsts] {
     }
 }
 puts "drivers of SRAM inputs sized up: $upsized"
+
+# The ECO rounds repair slew and capacitance and then route every signal
+# net again, and each new route left a register output of a data bank over
+# the 300 fF limit: u_bank_data_b1.read_data[50] at 0.38 pF before the
+# second round, u_bank_data_b0.read_data[50] at 0.36 pF after it, and one
+# gate output at 0.32 pF (run P49). This stage routes only what it
+# changes, so the driver of each slew or capacitance miss on this
+# extraction steps up one size here, registers included, and keeps its
+# route.
+set electrical_report $flow_dir/reports/5_5_hold_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $electrical_report
+set file [open $electrical_report]
+set electrical_text [read $file]
+close $file
+set electrical_drivers {}
+foreach line [split $electrical_text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell_name pin_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $cell_name]]
+    if {$inst eq "NULL"} { error "electrical report names $cell_name, which the block does not have" }
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getIoType] eq "OUTPUT"} { lappend electrical_drivers [$pin getInst] }
+    }
+}
+set electrical_upsized 0
+foreach cell [lsort -unique $electrical_drivers] {
+    if {[[$cell getMaster] isBlock] || [string match clock_* [$cell getName]]} continue
+    if {![regexp {^(.*_)(\d+)$} [[$cell getMaster] getName] -> family drive]} continue
+    for {set larger [expr {$drive + 1}]} {$larger <= 16} {incr larger} {
+        set master [[ord::get_db] findMaster $family$larger]
+        # sg13g2_dfrbp_2 is the one larger size that setup_design bars
+        if {$master ne "NULL" && [$master getName] ne "sg13g2_dfrbp_2"} {
+            puts [format "electrical miss: %s from %s to %s" [$cell getName] [[$cell getMaster] getName] [$master getName]]
+            $cell swapMaster $master
+            incr electrical_upsized
+            break
+        }
+    }
+}
+puts "drivers of slew and capacitance misses sized up: $electrical_upsized"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -222,6 +266,7 @@ foreach corner {fast typ} {
 }
 close $losses
 puts $summary [format "%-24s %10d" "SRAM input drivers up" $upsized]
+puts $summary [format "%-24s %10d" "electrical drivers up" $electrical_upsized]
 puts $summary [format "%-24s %10d" "cells added or changed" $changed_cells]
 puts $summary [format "%-24s %10d" "nets routed again" [llength $changed_nets]]
 puts $summary [format "%-24s %10d" "antenna nets found" $first_antenna_nets]
