@@ -197,10 +197,13 @@ for {set index 0} {$index < $drivers} {incr index} {
 # and the level buffer together.
 set index 0
 set tree_roots {}
+set root_places [dict create]
 foreach root $roots {
     set input $hub_driver([expr {$index / 8}])
     set x [expr {$hub_x - 40.0 + 10.0 * ($index % 8)}]
     set y [expr {$hub_y + ($index / 8 % 2 ? 20.0 : -20.0) * (1 + $index / 16)}]
+    set key [expr {$root in {column logic} ? $root : [$root getName]}]
+    dict set root_places $key [list $x [expr {$y - 3.78}]]
     if {$root eq "column"} {
         lappend tree_roots $root $input
     } elseif {$root eq "logic"} {
@@ -251,7 +254,12 @@ foreach {root gated_net} $tree_roots {
         dict lappend by_cell [tap_cell {*}[pin_xy $pin]] $pin
     }
 
-    set net [clock_buffer sg13g2_buf_16 clock_tree${tree}_root $hub_x [expr {$hub_y - 30.0 - 4.0 * $tree}] $gated_net]
+    # The root buffer stands one row below its gate or level buffer. In a
+    # column south of the hub, the roots of the later trees stood 170 to
+    # 190 um from their gates, and the BIST pairs' gates drove that wire
+    # with 0.37 ns of slew (run P49) and with 1.02 ns once their roots had
+    # grown to sg13g2_buf_16.
+    set net [clock_buffer sg13g2_buf_16 clock_tree${tree}_root {*}[dict get $root_places $root] $gated_net]
 
     # Quadrant and tap buffers, with the tap cells' own two levels below
     set quadrant_nets [dict create]
