@@ -184,9 +184,32 @@ foreach cell [lsort -unique $electrical_drivers] {
 }
 puts "drivers of slew and capacitance misses sized up: $electrical_upsized"
 
+# A cell that a grown cell now overlaps is left free as well, so that
+# legalization can move it: five read registers sized up to sg13g2_sdfrbpq_2
+# overlapped a tie cell or buffer beside them, which stayed locked, and the
+# placement check failed (DPL-0033, trial run after P51).
+set grown {}
+foreach inst [$block getInsts] {
+    if {[cell_changed $inst]} {
+        set box [$inst getBBox]
+        lappend grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc overlaps_grown {inst} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach other $::grown {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} { return 1 }
+    }
+    return 0
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst] && ![overlaps_grown $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
