@@ -624,7 +624,7 @@ The tree is given level by level in the following table.
 |               | the logic region's     |                                            |          |
 |               | ungated branch         |                                            |          |
 +---------------+------------------------+--------------------------------------------+----------+
-| root          | ``sg13g2_buf_16``      | hub                                        | up to 4  |
+| root          | ``sg13g2_buf_16``      | one row below its gate or level buffer     | up to 4  |
 +---------------+------------------------+--------------------------------------------+----------+
 | quadrant      | ``sg13g2_buf_16``      | centre of a quadrant of the logic region,  | up to 4  |
 |               |                        | or a spine point of the column branch      |          |
@@ -740,11 +740,28 @@ for the gate level and 0.04 ns for the change to extracted wires.
 Once the tree is placed, legalized and globally routed, buffer sizes balance
 it on the global route's parasitics. Balanced on placement estimates to
 0.314 ns, the tree read 0.557 ns extracted in run P21, with trees 0.24 ns
-apart that the estimates had put level. From the roots down, level by level, a buffer whose sinks arrive
+apart that the estimates had put level. The estimate takes the wire
+capacitance of Metal4 and Metal5, the clock layers, from a fit of the
+extracted capacitance of run P49's 968 routed clock nets against their
+routed length by layer: 1.82e-4 pF/um on Metal4 and 1.92e-4 pF/um on
+Metal5 at the slow corner, where the platform's values are 1.66e-4 and
+0.86e-4, scaled by 0.88/1.12 at the fast corner as sign-off scales the
+extraction. On the platform's values the tree balanced to 0.26 ns read
+0.65 ns extracted in P49, its longest roots up to 0.4 ns later than
+estimated. From the roots down, level by level, a buffer whose sinks arrive
 on average more than 20 ps before the mean of all ``clk`` sinks as first
 built steps down one size, and one whose sinks arrive that much later steps
-up one size. Three passes are made, and the block is legalized again after
-them. Leaves keep at least ``sg13g2_buf_2``. The SRAM clock buffers aim at
+up one size. A level's steps stand only if they leave the spread no wider.
+Three passes are made, and the block is legalized again after them. Roots
+and quadrant buffers, which drive 800 to 2,100 um of routed wire, keep at
+least ``sg13g2_buf_8``; at ``sg13g2_buf_4`` they read 0.64 to 0.68 ns of
+slew extracted in P49. Leaves keep at least ``sg13g2_buf_2``, and a step
+down is taken back where the buffer's own net then shows more than
+0.18 ns of slew at a register clock pin at the slow corner (about 0.14 ns
+at the typical corner) or 0.30 ns at a clock cell input. Aimed at the
+arrival that 90% of the sinks reach instead of the mean, the balance made
+the tree about 0.25 ns later and left a leaf at ``sg13g2_buf_2`` with
+234.7 ps of slew at its registers (P49). The SRAM clock buffers aim at
 0.2 ns before the mean, since unaimed they ended 0.23 to 0.34 ns early in
 run P21.
 
@@ -761,8 +778,18 @@ least. A larger buffer must fit in its row beside its neighbours, because
 only new cells are legalized in that stage. A step is refused where a
 register or SRAM clock pin on the buffer's nets would exceed 0.135 ns at the
 typical corner (sign-off allows 150 ps), where a clock cell input would exceed
-0.30 ns there, or where setup at the slow corner would fall below 0.15 ns.
-Only the resized buffers' nets are routed again, with the hold buffers. In
+0.30 ns there, or where setup at the slow corner would fall below 0.15 ns,
+or below the setup that the balance starts from where that is lower. The
+stage repairs setup by sizing and pin swaps before the balance, and a
+buffer whose register or SRAM clock pins exceed 0.135 ns steps up first
+where it fits. In P49 the setup repair came after the balance, which then
+found setup at -0.434 ns and refused every step.
+Only the resized buffers' nets are routed again, with the hold buffers.
+The stage runs in rounds of setup repair, balance, hold repair and new
+routes, each on the last one's extraction, until setup and hold are met
+and the skew is within 0.34 ns, or three rounds have run: in the trial
+after run P51 the first round's new routes took setup from +0.064 to
+-0.086 ns and the skew from 0.346 to 0.372 ns. In
 run P29 the balance took 19 steps on 17 buffers, from 0.498 to 0.304 ns on
 the antenna stage's extraction, and the tree read 0.315 ns after the new
 routes.
