@@ -115,6 +115,16 @@ for {set round 1} {$round <= 3} {incr round} {
     # the skew at 0.654 ns (run P49).
     global_route -start_incremental
     lift_regions
+    #
+    # Setup repair estimates the nets of the cells that it resizes with the
+    # flow's signal wire models, which carry the factor of 1.46 of long
+    # routed nets, and hold repair with the lower ones below. Estimated with
+    # the lower ones, a lane product path repaired to +0.05 ns read
+    # -0.04 ns once its resized cells were routed, about 0.01 ns more at
+    # each of nine cells (second round of the trial after P51).
+    set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
+    set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 2.530E-04
+    set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
     lassign [balance_clock_tree] skew_extracted skew_balanced balanced_buffers
@@ -137,6 +147,9 @@ for {set round 1} {$round <= 3} {incr round} {
     # The margin covers what the new routes and diodes take back afterwards:
     # 0.013 ns at most at the fast corner on endpoints that repair left alone
     # (P19's database).
+    set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 1.938E-04
+    set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 1.731E-04
+    set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 1.523E-04
     repair_timing -hold -hold_margin 0.03
 
     clear_column
