@@ -106,7 +106,7 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
 
-    # Setup is repaired first, by sizing and pin swaps alone, because the
+    # Setup is repaired first, by sizing alone, because the
     # lane's product adders are the block's deepest logic and two repair rounds
     # left them at -0.857 ns in run P43. The balance then keeps what setup
     # there is: it refuses a step that takes setup below 0.15 ns, or below the
@@ -125,7 +125,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
     set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 2.530E-04
     set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
-    repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+    # Sizing alone, with a margin of 0.1 ns: pin swaps on three cells of a
+    # lane product path gained 0.137 ns on the estimate and gave it back
+    # once the swapped nets were routed again (trial after P51, second
+    # round, -0.086 to +0.051 and back to -0.040 ns).
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup"
 
     lassign [balance_clock_tree] skew_extracted skew_balanced balanced_buffers
 
