@@ -128,8 +128,9 @@ for {set round 1} {$round <= 3} {incr round} {
     # Sizing alone, with a margin of 0.1 ns: pin swaps on three cells of a
     # lane product path gained 0.137 ns on the estimate and gave it back
     # once the swapped nets were routed again (trial after P51, second
-    # round, -0.086 to +0.051 and back to -0.040 ns).
-    repair_timing -setup -setup_margin 0.1 -sequence "sizeup"
+    # round, -0.086 to +0.051 and back to -0.040 ns). With the sequence
+    # alone, the repair's last phase still swapped pins on five cells.
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -skip_pin_swap
 
     lassign [balance_clock_tree] skew_extracted skew_balanced balanced_buffers
 
