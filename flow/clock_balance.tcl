@@ -288,3 +288,89 @@ proc balance_clock_tree {} {
               $skew [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $changed]]
     return [list $first_skew $skew [dict size $changed]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock skew for setup
+# ----------------------------------------------------------------------------
+# Where setup still fails after the repair and the balance, the worst path's
+# capture leaf steps down one size, or its launch leaf up one size, where
+# that raises the worst setup slack at the slow corner without taking hold
+# at the fast or typical corner below zero (or below where it stands) or a
+# register clock pin past the slew limit. The lane's product adders are the
+# block's deepest logic, and on the antenna stage's extraction the worst of
+# them missed by 0.039 ns with its capture leaf 0.09 ns before its launch
+# leaf, where neither sizing nor pin swaps found a repair that held (trial
+# after P51).
+proc clock_leaf {register} {
+    set pin [get_pins -quiet $register/CLK]
+    if {![llength $pin]} { return "" }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[string match clock_* [$inst getName]] && [[$inst getMaster] getName] in $::balance_sizes} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc hold_now {} {
+    return [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typ])}]
+}
+
+proc skew_for_setup {steps target} {
+    set taken 0
+    for {set step 1} {$step <= $steps} {incr step} {
+        set setup [sta::worst_slack -max -corner slow]
+        if {$setup >= $target} break
+        set hold_floor [expr {min([hold_now], 0.0)}]
+        set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 \
+                                  -endpoint_path_count 1 -sort_by_slack] 0]
+        set capture [get_full_name [[$path_end pin] instance]]
+        set launch ""
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] eq "output" && [llength [get_pins -quiet [get_full_name [$pin instance]]/CLK]]} {
+                set launch [get_full_name [$pin instance]]
+                break
+            }
+        }
+        set candidates {}
+        set leaf [clock_leaf $capture]
+        if {$leaf ne "" && [lsearch $::balance_sizes [[$leaf getMaster] getName]] > 1} {
+            lappend candidates [list $leaf -1 ""]
+        }
+        if {$launch ne ""} {
+            set leaf [clock_leaf $launch]
+            if {$leaf ne ""} {
+                set size [lsearch $::balance_sizes [[$leaf getMaster] getName]]
+                if {$size < [llength $::balance_sizes] - 1} {
+                    set place [balance_place $leaf [[ord::get_db] findMaster [lindex $::balance_sizes [expr {$size + 1}]]]]
+                    if {$place ne ""} { lappend candidates [list $leaf 1 $place] }
+                }
+            }
+        }
+        set best ""
+        foreach candidate $candidates {
+            lassign $candidate inst direction place
+            lassign [balance_slew $inst] sink_before
+            balance_step $inst $direction
+            set new_setup [sta::worst_slack -max -corner slow]
+            set new_hold  [hold_now]
+            lassign [balance_slew $inst] sink_slew
+            balance_step $inst [expr {-$direction}]
+            if {$new_setup <= $setup + 0.003 || $new_hold < $hold_floor ||
+                $sink_slew > max($::balance_slew_limit, $sink_before)} continue
+            if {$best eq "" || $new_setup > [lindex $best 0]} { set best [list $new_setup $inst $direction $place] }
+        }
+        if {$best eq ""} {
+            puts [format "clock skew for setup: no step helps %s (setup %.3f ns)" $capture $setup]
+            break
+        }
+        lassign $best new_setup inst direction place
+        balance_step $inst $direction
+        if {$place ne ""} { balance_move $inst $place }
+        incr taken
+        puts [format "clock skew for setup %2d: %-36s %+d to %-13s setup %.3f to %.3f ns, hold %.3f ns" $step \
+                  [$inst getName] $direction [[$inst getMaster] getName] $setup $new_setup [hold_now]]
+    }
+    return $taken
+}

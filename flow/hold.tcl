@@ -133,11 +133,13 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -skip_pin_swap
 
     lassign [balance_clock_tree] skew_extracted skew_balanced balanced_buffers
+    set skewed_leaves [skew_for_setup 12 0.05]
 
     puts $summary "round $round"
     puts $summary [format "%-24s %10.3f ns" "clk skew before balance" $skew_extracted]
     puts $summary [format "%-24s %10.3f ns" "clk skew balanced" $skew_balanced]
     puts $summary [format "%-24s %10d" "clock buffers resized" $balanced_buffers]
+    puts $summary [format "%-24s %10d" "leaves sized for setup" $skewed_leaves]
     corner_figures $summary before
     if {$round == 1} { set setup_before [sta::worst_slack -max -corner slow] }
     report_corner_paths $flow_dir/reports/5_5_hold_timing_before_$round.rpt
