@@ -13,10 +13,11 @@ Rishi-ACQ integration notes
 and 1,425.06 um high, with its signal pins on all four edges and its supply
 pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
 both at 40 ns in scan shift. These notes and the views in ``handoff/``
-describe release 1.2, which holds the read-only register ``WINDOW_SUM``
-(Rishi-ACQ interface, section 3.2) with release 1.1's pins and outline and
-passes sign-off (section 11). Its layout was made as an ECO on release
-1.1's (run P35).
+describe release 1.3, a full implementation from RTL that recovers power
+(28.88 mW on the workload run, against 36.61 mW at release 1.2). It holds
+the read-only register ``WINDOW_SUM`` (Rishi-ACQ interface, section 3.2)
+with release 1.2's pins, pin order and outline, and passes sign-off
+(section 11). Its run of record is P53.
 
 The views are built from the final database by ``make views`` (section 10)
 and are listed in the following table. The abstract, the Liberty views and
@@ -165,7 +166,7 @@ The view check (section 10) places each Liberty view in a wrapper with the
 port budgets and compares the worst setup and hold slack of every interface
 with that of the routed block, timed from the final database and its
 parasitics with one corner loaded. Any difference over 10 ps fails. The
-following table gives the block's figures (run P35). The views matched
+following table gives the block's figures (run P53). The views matched
 every one of them within 0.1 ps. A slow view written from run P19's database
 before antenna repair and fill differed by up to 133 ps from that block and
 failed.
@@ -174,29 +175,29 @@ failed.
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 1.997        | 0.509       | 3.305        | 0.208       |
+| sample stream in       | 2.387        | 0.530       | 3.481        | 0.201       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.368        | 0.600       | 2.192        | 0.258       |
+| report ready in        | 0.591        | 0.467       | 2.286        | 0.200       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 2.420        | 0.442       | 3.129        | 0.090       |
+| report out             | 2.064        | 0.508       | 2.948        | 0.127       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 7.043        | 0.348       | 9.337        | 0.101       |
+| APB in                 | 6.910        | 0.381       | 9.282        | 0.102       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 10.028       | 0.482       | 10.498       | 0.169       |
+| APB out                | 9.993        | 0.499       | 10.498       | 0.167       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.227        | 1.286       | 9.178        | 0.485       |
+| ``irq``                | 8.186        | 1.322       | 9.153        | 0.507       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.144        | 0.234       | 2.164        | 0.091       |
+| BIST in                | 0.167        | 0.332       | 2.153        | 0.126       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.008        | 0.662       | 2.894        | 0.214       |
+| BIST out               | 2.049        | 0.583       | 2.950        | 0.192       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.558        | 0.642       | 2.691        | 0.292       |
+| scan in, ``clk``       | 1.830        | 0.288       | 2.801        | 0.102       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.579        | 0.542       | 2.655        | 0.149       |
+| scan out, ``clk``      | 1.497        | 0.517       | 2.635        | 0.148       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.497        | 0.831       | 9.229        | 0.350       |
+| scan in, ``pclk``      | 8.780        | 0.563       | 9.408        | 0.179       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 8.237        | 1.256       | 9.172        | 0.477       |
+| scan out, ``pclk``     | 8.101        | 1.364       | 9.123        | 0.514       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
@@ -206,27 +207,44 @@ Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
 register whose clock arrival lies nearest the registers' mean at the
 corner, as the sign-off flow defines it. The following table gives that
-register and its arrival (run P35). A chip that budgets its own paths to the
+register and its arrival (run P53). A chip that budgets its own paths to the
 block adds it to the budgets of section 2.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_bist.g_pair[2].u_pair/port_bm[10]``                  | 1.833 to 2.026 |
+| clk   | slow   | ``u_engine.gather_word[102]``                            | 1.800 to 1.989 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_bist.bist_dout[53]``                                 | 0.808 to 0.893 |
+| clk   | fast   | ``u_engine.fill_group[0]``                               | 0.787 to 0.870 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.apb_prdata[12]``                                 | 0.830 to 0.917 |
+| pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.apb_prdata[11]``                                 | 0.364 to 0.403 |
+| pclk  | fast   | ``u_apb.apb_prdata[10]``                                 | 0.410 to 0.453 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files themselves name one register for both corners, the one picked
-with both corners loaded (``u_bist.g_pair[1].u_pair/port_bm[34]`` on ``clk``
-and ``u_apb.apb_prdata[11]`` on ``pclk``). Their arrivals were not reported
-for run P35, apart from that of ``u_apb.apb_prdata[11]`` at the fast corner
-given in the table.
+with both corners loaded: ``u_engine.gather_word[22]`` on ``clk`` and
+``u_apb.apb_prdata[15]`` on ``pclk``. Their arrivals, each timed with one
+corner loaded on P53's final database and parasitics, are given in the
+following table.
+
++-------+--------+----------------------------------------------------------+----------------+
+| clock | corner | reference register of the SDC files                      | early to late  |
+|       |        |                                                          | (ns)           |
++=======+========+==========================================================+================+
+| clk   | slow   | ``u_engine.gather_word[22]``                             | 1.801 to 1.990 |
++-------+--------+----------------------------------------------------------+----------------+
+| clk   | fast   | ``u_engine.gather_word[22]``                             | 0.789 to 0.872 |
++-------+--------+----------------------------------------------------------+----------------+
+| pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
++-------+--------+----------------------------------------------------------+----------------+
+| pclk  | fast   | ``u_apb.apb_prdata[15]``                                 | 0.405 to 0.448 |
++-------+--------+----------------------------------------------------------+----------------+
+
+At each corner the SDC's register lies within 2 ps of the one that
+sign-off picks at that corner alone on ``clk``, and within 5 ps on
+``pclk``.
 
 4 Clock contract
 ================
@@ -235,14 +253,14 @@ given in the table.
 below the centre of the logic region where its tree's hub stands, and
 ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P35, slow corner, extracted, with the 5% late
-derate), ``clk`` reaches its 4,656 sinks between 1.846 and 2.164 ns with a
-mean of 2.026 ns, and the SRAM clock pins between 1.846 and 1.890 ns.
-``pclk`` reaches its 101 sinks between 0.909 and 0.952 ns.
+SRAM clock pin. As built (run P53, slow corner, extracted, with the 5% late
+derate), ``clk`` reaches its 4,664 sinks between 1.754 and 2.133 ns with a
+mean of 1.989 ns, and the SRAM clock pins between 1.754 and 1.845 ns.
+``pclk`` reaches its 101 sinks between 0.986 and 1.070 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-``clk`` and ``pclk`` latencies of the same build (rising edge, run P35).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P53).
 
 5 Power
 =======
@@ -254,9 +272,9 @@ x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
 to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
-The block's own static drop is 0.08% (0.91 mV) at 36.6 mW, with ideal
-supplies on its TopMetal1 pins (run P35). Drops add, so the chip's grid may
-lose at most 2.92% (35.1 mV of 1.2 V) up to these pins, to keep the
+The block's own static drop is 0.085% (1.02 mV) at 28.9 mW, with ideal
+supplies on its TopMetal1 pins (run P53). Drops add, so the chip's grid may
+lose at most 2.91% (34.98 mV of 1.2 V) up to these pins, to keep the
 specification's 3% on each rail.
 
 6 Blockages and keep-outs
@@ -294,8 +312,9 @@ APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the chain report of run P35. Release 1.2 added 103 flops to the seven
-``clk`` chains of release 1.1 and left chain 7 unchanged. In shift mode
+from the chain report of run P53. Release 1.3 has 4,757 flops, eight more
+than release 1.2: the read request registers of the eight banks' read
+gates. In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
 chain shifts in its own domain, and the macros are disabled. Every scan port
 has a budget of 10 ns of the shift period on the clock of its chain. In the
@@ -304,15 +323,17 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 +---------+---------+--------+------------------------------+
 | chain   | domain  | flops  | ports                        |
 +=========+=========+========+==============================+
-| 0 to 6  | ``clk`` | 664    | ``scan_in[n]``,              |
+| 0 to 6  | ``clk`` | 666,   | ``scan_in[n]``,              |
+|         |         | 665    |                              |
 |         |         |        | ``scan_out[n]``              |
 +---------+---------+--------+------------------------------+
 | 7       | ``pclk``| 101    | ``scan_in[7]``,              |
 |         |         |        | ``scan_out[7]``              |
 +---------+---------+--------+------------------------------+
 
-The 4,749 flops thus take 664 shift cycles to load. The scan flush passes on
-the final netlist (run P35).
+Chain 0 holds 666 flops and chains 1 to 6 hold 665 each. The 4,757 flops
+thus take 666 shift cycles to load. The scan flush passes on the final
+netlist (run P53).
 
 8.2 SRAM BIST access
 --------------------
@@ -353,13 +374,10 @@ repository's top folder.
    block, and ``HANDOFF=folder`` checks another copy. ``make signoff`` runs
    the same check after sign-off, together with the block's own checks.
 
-The committed views are still release 1.2's, written from its ECO database
-in run P35, and a build of the current sources differs from that database.
-The sign-off configuration therefore lists no views to compare byte for
-byte with a build until views built from the RTL replace them. Release
-1.2's views are rebuilt with ``make signoff`` on a clean checkout of commit
-``3764b49``, whose ECO configuration found them equal to the built ones
-(run P35).
+The committed views are release 1.3's, written in run P53, and sign-off's
+``rebuilt`` check compares each of them byte for byte with the build (5 of
+5 equal in P53's ``--release`` run). Release 1.2's views are rebuilt with
+``make signoff`` on a clean checkout of commit ``3764b49``.
 
 A second build from the same database gives byte-identical Liberty, SDC and
 parasitics files, so the manifest's checksums change only with the layout.
@@ -367,15 +385,16 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-Release 1.2 (run P35) passes every check of the ECO's sign-off configuration
-and every check of the block's own (floorplan and scan chains, X
-propagation, the two-lane bench, scan flush, clock insertion delay, loop
-paths and views). Setup, hold, slew, clock insertion delay and skew,
-antennas, DRC and LVS pass. The ECO added 781 cells and moved, removed or
-resized no cell of release 1.1. The comparison with the RTL is made with
-``scan_en`` low only, and 6 of its 17,652 compare points rest on random
-simulation (20,000 cycles) rather than a proof. Release 1.1 (run P30)
-passed every sign-off check and every check of the block's own.
+Release 1.3 (run P53) passes every sign-off check, with ``--record`` and
+with ``--release``, and every check of the block's own but one: the clock
+skew, the latest ``clk`` sink less the earliest, is 0.379 ns against the
+block's target of 0.35 ns. The spectrum and reference banks' SRAM clock
+pins arrive 0.235 ns before the mean, on purpose for the macros' input
+hold times, and the bank read registers behind their read gates up to
+0.14 ns after it. Insertion delay (2.133 ns at most against 2.7 ns) and
+sign-off's port skew (0.147 ns from the mean at most) pass, so the
+neighbours' budgets hold. The comparison with the RTL is made with
+``scan_en`` low only.
 
 One control mutant of the sign-off draw survives. It changes ``bist_dout``
 only in cycles without a BIST read after the engine is stopped, outside the

@@ -789,7 +789,14 @@ The stage runs in rounds of setup repair, balance, hold repair and new
 routes, each on the last one's extraction, until setup and hold are met
 and the skew is within 0.34 ns, or three rounds have run: in the trial
 after run P51 the first round's new routes took setup from +0.064 to
--0.086 ns and the skew from 0.346 to 0.372 ns. In
+-0.086 ns and the skew from 0.346 to 0.372 ns. The setup repair sizes
+cells only: pin swaps gained up to 0.137 ns on the estimate and lost it
+once the swapped nets were routed. Where setup still fails after the
+balance, the worst path's capture leaf steps down one size, or its launch
+leaf up one size, while that raises setup without taking hold below zero
+or a clock pin past the slew limit. In release 1.3 (run P53) four such
+steps took a lane product path from -0.034 to +0.078 ns, and it read
++0.065 ns at sign-off. In
 run P29 the balance took 19 steps on 17 buffers, from 0.498 to 0.304 ns on
 the antenna stage's extraction, and the tree read 0.315 ns after the new
 routes.
@@ -980,27 +987,34 @@ the estimates of section 10.2.
 The following table gives sign-off's groups on the workload run for
 release 1.2 and for the runs that reached sign-off since, in mW. P43 holds
 the measures of section 10.2 up to the write words, with leaves cut at the
-median and the tree stage's balance aimed at the mean. P49 adds the APB response gate, the spectrum, stream and report beat gates,
-leaves packed to eight and the balance aimed at the arrival that 90% of the
-sinks reach.
+median and the tree stage's balance aimed at the mean. P49 adds the APB
+response gate, the spectrum, stream and report beat gates, leaves packed
+to eight and the balance aimed at the arrival that 90% of the sinks reach.
+P53, release 1.3, has P49's measures with the balance of section 7.3.
 
-+------------------------+-----------+-----------+-----------+
-| group                  | 1.2 (P36) | P43       | P49       |
-+========================+===========+===========+===========+
-| clock network          | 8.671     | 8.205     | 5.500     |
-+------------------------+-----------+-----------+-----------+
-| sequential             | 14.566    | 10.558    | 9.814     |
-+------------------------+-----------+-----------+-----------+
-| combinational          | 5.479     | 5.784     | 5.811     |
-+------------------------+-----------+-----------+-----------+
-| SRAM macros            | 7.892     | 6.939     | 6.940     |
-+------------------------+-----------+-----------+-----------+
-| total                  | 36.608    | 31.485    | 28.064    |
-+------------------------+-----------+-----------+-----------+
++------------------------+-----------+-----------+-----------+-----------+
+| group                  | 1.2 (P36) | P43       | P49       | 1.3 (P53) |
++========================+===========+===========+===========+===========+
+| clock network          | 8.671     | 8.205     | 5.500     | 6.289     |
++------------------------+-----------+-----------+-----------+-----------+
+| sequential             | 14.566    | 10.558    | 9.814     | 9.842     |
++------------------------+-----------+-----------+-----------+-----------+
+| combinational          | 5.479     | 5.784     | 5.811     | 5.809     |
++------------------------+-----------+-----------+-----------+-----------+
+| SRAM macros            | 7.892     | 6.939     | 6.940     | 6.939     |
++------------------------+-----------+-----------+-----------+-----------+
+| total                  | 36.608    | 31.485    | 28.064    | 28.879    |
++------------------------+-----------+-----------+-----------+-----------+
 
-P49 meets the limit of 31.0 mW with 2.9 mW to spare, 23% below release
-1.2. Its clock network came down by 2.7 mW against P43, partly because the
-balance's aim left the leaves smaller, and that aim also put the tree's
-latest sinks at 2.585 ns, over the insertion delay target of section 7.2.
-Release 1.3 is not signed off on P49 (Rishi-ACQ run record of the release
-1.3 power measures, section 6).
+Release 1.3 meets the limit of 31.0 mW with 2.1 mW to spare, 21.1% below
+release 1.2, and 1.0 mW below the target of section 10.3. Its clock
+network is 0.79 mW above P49's, whose balance had left roots, quadrants
+and leaves smaller at the cost of 234.7 ps of clock slew at six register
+clock pins and 2.585 ns of insertion delay; with the roots and quadrant
+buffers at ``sg13g2_buf_8`` or more and the leaves sized to the mean,
+P53 meets both. Against section 10.3, the clock network and the
+sequential group are below their targets, the SRAM macros 0.04 mW over
+theirs and the combinational group 0.51 mW over. In the breakdown by unit
+(release notes of release 1.3, section 2) the lane gained 0.13 mW and the
+bank inputs 0.06 mW against release 1.2; the rest of the combinational
+gain was not separated.

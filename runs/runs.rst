@@ -231,11 +231,41 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | third setup    |         |          |         |          |            |
 |      |       | off    | repair         |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P50  | 1     | cts    | clock wire C   | -0.792  | -10.17   | +0.042  | not run  | not kept   |
+|      |       |        | fitted, mean   |         |          |         |          |            |
+|      |       |        | aim, root floor|         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P51  | 1     | cts    | roots beside   | -0.857  | -10.49   | +0.049  | not run  | not kept   |
+|      |       |        | their gates    |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P52  | 1     | hold   | P51 on, hold   | -0.086  | -0.135   | +0.037  | 0        | not kept   |
+|      |       |        | stage forms a  |         |          |         |          |            |
+|      |       |        | to e           |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P53  | 1     | final, | release 1.3    | +0.065  | 0        | +0.042  | 0        | 701,467    |
+|      |       | whole  |                |         |          |         |          |            |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P54  | 1     | final  | SRAM clocks    | +0.088  | 0        | +0.012  | 0        | not kept   |
+|      |       |        | aimed 0.12 ns  |         |          |         |          |            |
+|      |       |        | early (trial)  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
 placement estimates, P44's those of its second repair round on extracted
 parasitics, and P43's and P49's sign-off's on the final database.
+The records of P50 to P54 are in ``2026-12-26_clock_balance.rst``. P50's
+and P51's figures are those of their tree stage on placement estimates,
+P52's those of form b of its hold stage on the stage's extraction,
+P53's sign-off's on the final database, and P54's those of its finish
+stage, without sign-off. P53, in a clean clone whose build
+folder started empty, is release 1.3 and the run of record; its release
+notes are "Rishi-ACQ release 1.3" (``release_1.3.rst``), and its layout
+and clock tree are ``route.png`` and ``clock_tree.png``. PB1, the power
+breakdown of P53's final database, is recorded in the release notes,
+section 2.
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -269,8 +299,8 @@ hold stage's on the antenna stage's extraction. P33 to P35 are recorded in
 sign-off figures on each final database. P33 and P34 ran on copies of P30's
 build. P35, in a clean clone whose build folder started empty, is release
 1.2 and the run of record; its release notes are "Rishi-ACQ release 1.2",
-its layout is ``route.png`` and its clock tree ``clock_tree.png``. P36
-repeats it in one ``make -j2 signoff`` from an empty build folder on a
+its layout and clock tree were ``route.png`` and ``clock_tree.png`` until
+release 1.3. P36 repeats it in one ``make -j2 signoff`` from an empty build folder on a
 clean checkout of the release commit, with the same verdicts and the same
 netlist and SPEF checksums.
 ``signoff.csv`` holds the figures that P35's sign-off runs recorded, for
@@ -309,8 +339,15 @@ build. The releases are listed in the following table.
 |         |             |               | passes on the ECO's database. Signed     |                              |
 |         |             |               | off.                                     |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
+| 1.3     | ``c0bec2e`` | P53           | SIGNOFF PASS (30 passed, and 32 with     | Rishi-ACQ release 1.3        |
+|         |             |               | ``--release``), 28.88 mW. Every own      | (``release_1.3.rst``)        |
+|         |             |               | check passes but the ``clk`` skew        |                              |
+|         |             |               | (0.379 ns against 0.35 ns), which stays  |                              |
+|         |             |               | open.                                    |                              |
++---------+-------------+---------------+------------------------------------------+------------------------------+
 
-Release 1.2 is rebuilt with ``make signoff`` on a clean checkout of
+Release 1.3 is rebuilt with ``make signoff`` on a clean checkout of
+``c0bec2e`` (107 minutes on 8 threads in P53). Release 1.2 is rebuilt with ``make signoff`` on a clean checkout of
 ``3764b49``. At that commit it builds release 1.1's design (to P30's
 checksums) and signs it off, then runs the ECO's stages on its final
 database and signs off the ECO with the block's own checks.
