@@ -490,26 +490,28 @@ stays under 2.55 ns (2.164 ns at most in P35), and hold from ``A_DOUT``
 to the read registers gains the same 0.12 ns.
 
 The fixes taken for release 1.3 and the runs that cover them are given in
-the following table. Runs P37 to P43 are recorded in the run record of the
-release 1.3 power measures.
+the following table. Runs P37 to P49 are recorded in the run record of the
+release 1.3 power measures, and P50 to P54 in that of the release 1.3
+clock balance. P49 failed the clock slew check (234.7 ps behind a leaf
+that its balance had sized down), and P53, release 1.3, passes it.
 
 +-----+-----------------------------------------------------+-----------------------------------------+
 | id  | fix taken                                           | covered by                              |
 +=====+=====================================================+=========================================+
 | P1  | One gate for each four bits of a read register,     | sign-off's clock slew check at the      |
-|     | straight onto its four flops as a leaf of the       | typical corner, run P49                 |
-|     | channel's mids. The leaf below a byte gate that the |                                         |
+|     | straight onto its four flops as a leaf of the       | typical corner, run P53 (127.2 ps at    |
+|     | channel's mids. The leaf below a byte gate that the | most, against 150 ps)                   |
 |     | finding proposed was tried in P40 and put the read  |                                         |
 |     | registers 0.4 ns after the SRAM clock.              |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | P2  | As P1, with the column branch of release 1.2 and no | ``make loop-paths`` and                 |
-|     | level buffer at the hub (specification 7.1)         | ``make insertion-delay-final``, run P49 |
+|     | level buffer at the hub (specification 7.1)         | ``make insertion-delay-final``, run P53 |
 +-----+-----------------------------------------------------+-----------------------------------------+
-| P3  | The lanes stay on the engine's gate, and the lane   | sign-off power, run P49                 |
+| P3  | The lanes stay on the engine's gate, and the lane   | sign-off power, run P53                 |
 |     | gate is described as left out (specification 10.2)  |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | P4  | Section 7.4 restated: the unit gates are open in    | sign-off's gate-level runs from random  |
-|     | reset, and the gates over conditional loads open    | starts, run P49                         |
+|     | reset, and the gates over conditional loads open    | starts, run P53                         |
 |     | only with their loads. The enables lost the reset   |                                         |
 |     | term, which reached the gates 0.75 ns late (P41).   |                                         |
 |     | The lane gate is gone, and the write words have     |                                         |
