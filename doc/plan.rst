@@ -603,9 +603,9 @@ Cells that synthesis named after no unit are left out of the table.
 
 ``clk`` has 4,664 sinks: 4,656 flops and the eight SRAM clock pins. Of the
 flops, 512 are the bank read registers in the four pin channels, which sit
-below 128 read gates, one for each four bits of a bank's register. 289 are
-ungated registers east of the column and 3,855 sit below 23 clock gates at
-the hub. The tree is built by the project's own script from the sink map.
+below 128 read gates, one for each four bits of a bank's register. 192 are
+ungated registers east of the column and 3,952 sit below 27 clock gates at
+the hub (tree stage of run P53). The tree is built by the project's own script from the sink map.
 Every path from the port to a register has the same number of cells, where
 a read gate counts for a leaf buffer and the hub's level buffer together.
 The tree is given level by level in the following table.
