@@ -10,20 +10,32 @@ FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
 PYTHON_EXE  ?= /opt/eda/bin/python
 NUM_CORES   ?= 8
+
+# The one-lane block, rishi_acq, or the two-lane derivative, rishi_acq_l2.
+# Each has its own sources list, build folder and sign-off configuration.
+DESIGN      ?= rishi_acq
+ifeq ($(DESIGN),rishi_acq)
 RTL_LIST    ?= rtl/files.f
-FLOW_DIR    ?= build/flow_rishi_acq
-CONFIG      ?= signoff/rishi_acq.toml
+LANES       := 1
+else ifeq ($(DESIGN),rishi_acq_l2)
+RTL_LIST    ?= rtl/files_l2.f
+LANES       := 2
+else
+$(error DESIGN is rishi_acq or rishi_acq_l2, not $(DESIGN))
+endif
+FLOW_DIR    ?= build/flow_$(DESIGN)
+CONFIG      ?= signoff/$(DESIGN).toml
 
 RTL_FILES   := $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 ORFS_DIR    := $(FLOW_DIR)/orfs
-ORFS_NETLIST = $(CURDIR)/$(ORFS_DIR)/results/ihp-sg13g2/rishi_acq/base/1_2_yosys.v
+ORFS_NETLIST = $(CURDIR)/$(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/base/1_2_yosys.v
 STAMPS      := $(FLOW_DIR)/stamps
 LOGS        := $(FLOW_DIR)/logs
 
 # Keep this Makefile's command-line settings out of the ORFS sub-make.
 MAKEOVERRIDES :=
 
-OPENROAD    := FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+OPENROAD    := DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
                PDK_ROOT=$(PDK_ROOT) PYTHON_EXE=$(PYTHON_EXE) \
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -38,7 +50,7 @@ all: place
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stage reruns when the checksum of its inputs changes, whatever their dates.
-SUM_synth     = $(RTL_LIST) $(RTL_FILES) flow/config.mk flow/synth_keep.tcl
+SUM_synth     = $(RTL_LIST) $(RTL_FILES) rtl/rishi_acq.sv flow/config.mk flow/synth_keep.tcl
 SUM_floorplan = $(FLOW_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl constraints/func.sdc constraints/common.sdc
 SUM_scan      = $(FLOW_DIR)/2_1_floorplan.odb flow/setup.tcl flow/scan.tcl
 SUM_pdn       = $(FLOW_DIR)/2_2_scan.odb flow/setup.tcl flow/pdn.tcl
@@ -86,8 +98,9 @@ $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.sum
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
 	    PROJECT_ROOT=$(CURDIR) RTL_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES) \
+	    DESIGN=$(DESIGN) LANES=$(LANES) \
 	    $(ORFS_NETLIST) 2>&1 | tee $(LOGS)/synth.log
-	cp $(ORFS_DIR)/reports/ihp-sg13g2/rishi_acq/base/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
+	cp $(ORFS_DIR)/reports/ihp-sg13g2/$(DESIGN)/base/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
 	cp $(ORFS_NETLIST) $@
 
 # ----------------------------------------------------------------------------

@@ -3,7 +3,9 @@
 # ============================================================================
 # PROJECT_ROOT, RTL_FILES and WORK_HOME come from the Makefile at the root.
 
-export DESIGN_NAME        = rishi_acq
+# DESIGN and LANES come from the Makefile: rishi_acq with one lane, or the
+# two-lane derivative rishi_acq_l2.
+export DESIGN_NAME        = $(DESIGN)
 export PLATFORM           = ihp-sg13g2
 export FLOW_VARIANT       = base
 
@@ -11,7 +13,8 @@ export FLOW_VARIANT       = base
 # Sources
 # ----------------------------------------------------------------------------
 export VERILOG_FILES      = $(RTL_FILES)
-export VERILOG_TOP_PARAMS = LANES 1
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Yosys's own reader stops on a return inside a function's if-else, which

@@ -11,7 +11,7 @@ read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/$sram_master.lef
 read_verilog $flow_dir/1_synth.v
-link_design rishi_acq
+link_design $design
 read_constraints constraints/func.sdc
 setup_design
 
@@ -27,12 +27,17 @@ set dbu         [$block getDbUnitsPerMicron]
 set site_width  0.48
 set row_height  3.78
 
-# The outline was fixed at RTL freeze from the frozen netlist at 53%, as
-# derived in the specification. A later netlist change moves utilization,
-# never the outline. The margin is three rows, rounded sideways to the site
-# grid, so the core lies on the row, site and track grids on every side.
-set rows        371
-set sites       3515
+# Each outline was fixed from its design's netlist at 53%, as derived in
+# the specification (one lane at RTL freeze, section 6.1; the two-lane
+# derivative at its first synthesis, section 11). A later netlist change
+# moves utilization, never the outline. The margin is three rows, rounded
+# sideways to the site grid, so the core lies on the row, site and track
+# grids on every side.
+array set core_grid {
+    rishi_acq    {371 3515}
+    rishi_acq_l2 {388 3678}
+}
+lassign $core_grid($design) rows sites
 set margin_y    [expr {3 * $row_height}]
 set margin_x    [expr {ceil($margin_y / $site_width) * $site_width}]
 set core_height [expr {$rows * $row_height}]

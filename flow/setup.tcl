@@ -3,6 +3,7 @@
 # ============================================================================
 
 set flow_dir     $::env(FLOW_DIR)
+set design       [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "rishi_acq"}]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master  RM_IHPSG13_1P_256x64_c2_bm_bist
 
