@@ -273,9 +273,21 @@ foreach {root gated_net} $tree_roots {
         }
         set tx [expr {$logic_west  + ($column + 0.5) * $cell_width}]
         set ty [expr {$logic_south + ($row + 0.5) * $cell_height}]
-        set name clock_tree${tree}_t$column$row
-        set tap_net [clock_buffer sg13g2_buf_8 $name $tx $ty [dict get $quadrant_nets $quadrant]]
-        tap_levels $name $tap_net [dict get $by_cell $cell]
+
+        # A tap reaches 512 sinks through its two levels. With two lanes, a
+        # lane's registers crowd one tap cell (639 in the derivative's first
+        # tree stage), so such a cell takes a tap for each part of its sinks,
+        # a row apart on the same wire from the quadrant.
+        set cell_sinks [dict get $by_cell $cell]
+        set parts [expr {([llength $cell_sinks] + 511) / 512}]
+        set limit [expr {([llength $cell_sinks] + $parts - 1) / $parts}]
+        set part 0
+        foreach group [bisect [lmap pin $cell_sinks {concat [pin_xy $pin] $pin}] $limit] {
+            set name clock_tree${tree}_t$column$row[expr {$parts > 1 ? $part : ""}]
+            set tap_net [clock_buffer sg13g2_buf_8 $name $tx [expr {$ty - 3.78 * $part}] [dict get $quadrant_nets $quadrant]]
+            tap_levels $name $tap_net [lmap item $group {lindex $item 2}]
+            incr part
+        }
     }
     puts [format "clock tree %2d %-40s %5d sinks %2d tap cells" $tree $root [llength $sinks] [dict size $by_cell]]
     incr tree
