@@ -40,7 +40,7 @@ OPENROAD    := DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
-        insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck lanes2 gates equiv-mutants mutant-trace macro-gap-drc view-check \
+        insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck lanes2 l2-top gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff clean-flow FORCE
 
@@ -50,7 +50,7 @@ all: place
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stage reruns when the checksum of its inputs changes, whatever their dates.
-SUM_synth     = $(RTL_LIST) $(RTL_FILES) rtl/rishi_acq.sv flow/config.mk flow/synth_keep.tcl
+SUM_synth     = $(RTL_LIST) $(RTL_FILES) flow/config.mk flow/synth_keep.tcl
 SUM_floorplan = $(FLOW_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl constraints/func.sdc constraints/common.sdc
 SUM_scan      = $(FLOW_DIR)/2_1_floorplan.odb flow/setup.tcl flow/scan.tcl
 SUM_pdn       = $(FLOW_DIR)/2_2_scan.odb flow/setup.tcl flow/pdn.tcl
@@ -277,6 +277,10 @@ signoff: finish views
 xcheck:
 	PDK_ROOT=$(PDK_ROOT) bash tb/run_xcheck.sh
 
+# The derivative's top level against a fresh copy of the one-lane one
+l2-top:
+	bash scripts/gen_l2_top.sh --check
+
 lanes2:
 	PDK_ROOT=$(PDK_ROOT) bash tb/run_lanes2.sh
 
@@ -304,7 +308,7 @@ mutant-trace:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := ci-signoff gates place early stitch check-floorplan scan-flush
+CI_STEPS := l2-top ci-signoff gates place early stitch check-floorplan scan-flush
 
 ci: $(CI_STEPS)
 

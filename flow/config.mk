@@ -14,7 +14,6 @@ export FLOW_VARIANT       = base
 # ----------------------------------------------------------------------------
 export VERILOG_FILES      = $(RTL_FILES)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
-export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Yosys's own reader stops on a return inside a function's if-else, which

@@ -1,4 +1,4 @@
-# Two-lane derivative: rishi_acq_l2.sv includes rishi_acq.sv from rtl/
+# Two-lane derivative: rishi_acq_l2.sv is generated from rishi_acq.sv
 rtl/rishi_sync.sv
 rtl/rishi_reset_sync.sv
 rtl/rishi_clock_gate.sv

@@ -2,15 +2,8 @@
 // rishi_acq.sv  Doppler-resolved acquisition engine, top level
 // ============================================================================
 
-// The two-lane derivative, rtl/rishi_acq_l2.sv, reads this file with its
-// own module name and lane count; built alone, it is the one-lane block.
-`ifndef RISHI_ACQ_NAME
-`define RISHI_ACQ_NAME  rishi_acq
-`define RISHI_ACQ_LANES 1
-`endif
-
-module `RISHI_ACQ_NAME #(
-  parameter int LANES = `RISHI_ACQ_LANES
+module rishi_acq #(
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -681,6 +674,3 @@ module `RISHI_ACQ_NAME #(
   );
 
 endmodule
-
-`undef RISHI_ACQ_NAME
-`undef RISHI_ACQ_LANES
