@@ -134,6 +134,7 @@ class Case:
         self.writes = []
         self.dwell_steps = ()
         self.other_steps = ()
+        self.alignments = False
 
 
 def spread_case(case, seed, segments, amplitude, noise, spare=True):
@@ -171,15 +172,27 @@ def workload_lanes2():
     return spread_case(case, 101, [(437, 5), (437, 5)], amplitude=400, noise=400)
 
 
-def accumulate():
-    # Re-centring moves DELAY_START by one sample a dwell (peak at offset 33)
-    # so the four dwells start at 200 to 203, one of each alignment mod 4.
-    case = Case("accumulate",
-                "Four bins, four dwells of two blocks, windows at every alignment mod 4.",
-                bins=4, blocks=2, dwells=4, spacing=28, recenter=True,
-                nco_step=0xFF8421, window=(200, -7), target=60000)
+# Re-centring moves DELAY_START by one sample a dwell (peak at offset 33)
+# so the four dwells start at 200 to 203, one of each alignment mod 4.
+def accumulate_case(name, description, bins, lanes):
+    case = Case(name, description, bins=bins, blocks=2, dwells=4, spacing=28, lanes=lanes,
+                recenter=True, nco_step=0xFF8421, window=(200, -7), target=60000)
+    case.alignments = True
     segments = [(200 + dwell + 33, -5) for dwell in range(4)]
     return spread_case(case, 202, segments, amplitude=110, noise=480)
+
+
+def accumulate():
+    return accumulate_case(
+        "accumulate", "Four bins, four dwells of two blocks, windows at every alignment mod 4.",
+        4, 1)
+
+
+def accumulate_lanes2():
+    return accumulate_case(
+        "accumulate_lanes2",
+        "Eight bins at two lanes, four dwells of two blocks, windows at every alignment mod 4.",
+        8, 2)
 
 
 def wrap():
@@ -188,6 +201,18 @@ def wrap():
                 bins=4, blocks=1, dwells=3, spacing=32, recenter=True,
                 nco_step=-5000, window=(1000, 126))
     segments = [((1000 + 40) % 1024, 129), ((1008 + 50) % 1024, 130), (12, -126)]
+    return spread_case(case, 303, segments, amplitude=300, noise=300)
+
+
+# Re-centring puts DOPPLER_START four bins below the peak at eight bins, so
+# peaks at +131 and +132 take it from 126 to 127 and then to -128.
+def wrap_lanes2():
+    case = Case("wrap_lanes2",
+                "Eight bins at two lanes, delay window across 1023 and rotations past +127\n"
+                "and down to -128.",
+                bins=8, blocks=1, dwells=3, spacing=32, lanes=2, recenter=True,
+                nco_step=-5000, window=(1000, 126))
+    segments = [((1000 + 40) % 1024, 131), ((1008 + 50) % 1024, 132), (12, -126)]
     return spread_case(case, 303, segments, amplitude=300, noise=300)
 
 
@@ -200,16 +225,32 @@ def fast():
     return spread_case(case, 404, [(700, 1)], amplitude=300, noise=300)
 
 
+# One bin takes about 5,600 cycles at two lanes, so the interface's least
+# spacing of 8 cycles (8,192 a block) sets the pace.
+def fast_lanes2():
+    case = Case("fast_lanes2",
+                "One bin at two lanes, samples at the least spacing of the interface.",
+                bins=1, blocks=2, dwells=1, spacing=8, lanes=2, nco_step=0x000C35,
+                window=(690, 1))
+    return spread_case(case, 404, [(700, 1)], amplitude=300, noise=300)
+
+
 def small():
     case = Case("small", "One bin, one block, for reset, register and BIST tests.",
                 bins=1, blocks=1, dwells=1, spacing=12, window=(100, 0))
     return spread_case(case, 505, [(130, 0)], amplitude=400, noise=200, spare=False)
 
 
-def saturate():
-    case = Case("saturate", "Full-scale front end and transforms, MAG_SHIFT 0.",
-                bins=2, blocks=2, dwells=1, spacing=18, nco_step=1 << 21,
-                window=(0, 0), mag_shift=0)
+def small_lanes2():
+    case = Case("small_lanes2",
+                "Two bins at two lanes, one block, for reset, register and BIST tests.",
+                bins=2, blocks=1, dwells=1, spacing=12, lanes=2, window=(100, 0))
+    return spread_case(case, 505, [(130, 0)], amplitude=400, noise=200, spare=False)
+
+
+def saturate_case(name, description, bins, lanes):
+    case = Case(name, description, bins=bins, blocks=2, dwells=1, spacing=18, lanes=lanes,
+                nco_step=1 << 21, window=(0, 0), mag_shift=0)
     rng = random.Random(707)
 
     # Reference at full scale, with bin 0 at -128 - 128i
@@ -243,6 +284,16 @@ def saturate():
     return case
 
 
+def saturate():
+    return saturate_case("saturate", "Full-scale front end and transforms, MAG_SHIFT 0.", 2, 1)
+
+
+def saturate_lanes2():
+    return saturate_case("saturate_lanes2",
+                         "Four bins at two lanes, full-scale front end and transforms, MAG_SHIFT 0.",
+                         4, 2)
+
+
 # ============================================================================
 # NCO step change between back-to-back dwells
 # ============================================================================
@@ -250,17 +301,15 @@ def saturate():
 NCO_STEPS = (0x00A3D7, 0x05E9A1, 0xFE6B33)
 
 
-def nco_change():
+def nco_change_case(name, description, bins, lanes):
     """Two dwells of two blocks, with NCO_STEP and WINDOW rewritten in dwell 0.
 
     The write of the third step completes just before the first sample of
     dwell 1, and the second step is written in the first block of dwell 0.
     """
     first, interim, second = NCO_STEPS
-    case = Case("nco_change",
-                "NCO_STEP and WINDOW rewritten during dwell 0 for dwell 1, back to back.",
-                bins=2, blocks=2, dwells=2, spacing=32, nco_step=first,
-                window=(300, -1))
+    case = Case(name, description, bins=bins, blocks=2, dwells=2, spacing=32, lanes=lanes,
+                nco_step=first, window=(300, -1))
     dwell_samples = model.POINTS * case.blocks
     next_window = (705, 4)
     case.writes = [
@@ -290,6 +339,20 @@ def nco_change():
             case.samples[dwell * dwell_samples:], case.dwell_steps[dwell], reference,
             delay_start, doppler_start, case.bins, case.blocks, case.target))
     return case
+
+
+def nco_change():
+    return nco_change_case(
+        "nco_change", "NCO_STEP and WINDOW rewritten during dwell 0 for dwell 1, back to back.",
+        2, 1)
+
+
+def nco_change_lanes2():
+    return nco_change_case(
+        "nco_change_lanes2",
+        "Four bins at two lanes, NCO_STEP and WINDOW rewritten during dwell 0 for dwell 1,\n"
+        "back to back.",
+        4, 2)
 
 
 # ============================================================================
@@ -336,7 +399,8 @@ def window_sum_lanes2():
 
 
 BUILDERS = [workload, accumulate, saturate, wrap, fast, small, workload_lanes2, nco_change,
-            window_sum, window_sum_lanes2]
+            window_sum, window_sum_lanes2, accumulate_lanes2, saturate_lanes2, wrap_lanes2,
+            fast_lanes2, small_lanes2, nco_change_lanes2]
 
 
 # ============================================================================
@@ -492,6 +556,11 @@ def write_case(case, verbose):
         if expected is not None and result["sums"][dwell] != expected:
             raise SystemExit("%s: dwell %d sums to %d, expected %d"
                              % (case.name, dwell, result["sums"][dwell], expected))
+    if case.alignments:
+        starts = [window & 0x3FF for window in result["windows"]]
+        if sorted(start % 4 for start in starts) != [0, 1, 2, 3]:
+            raise SystemExit("%s: dwells start at delays %s, not at every alignment mod 4"
+                             % (case.name, starts))
     words = case.bins * 16
     hypothesis = result["hypothesis"][:words]
 
