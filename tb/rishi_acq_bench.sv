@@ -824,6 +824,17 @@ module rishi_acq_bench #(
                      expected));
   endtask
 
+  // A two-lane bench plays the two-lane copy of each case, so that its tests
+  // keep the one-lane names
+  function automatic string lane_case(string name);
+    string suffix = "_lanes2";
+    if (LANES == 1)
+      return name;
+    if (name.len() > suffix.len() && name.substr(name.len() - suffix.len(), name.len() - 1) == suffix)
+      return name;
+    return {name, suffix};
+  endfunction
+
   task automatic load_case(input string name);
     string folder;
     int    start_errors = errors;
@@ -1329,7 +1340,7 @@ module rishi_acq_bench #(
     logic [63:0] second;
     int          dwell_samples;
 
-    load_case("small");
+    load_case(lane_case("small"));
     if (errors != 0)
       return;
     dwell_samples = case_blocks * BLOCK_SAMPLES;
@@ -1439,7 +1450,7 @@ module rishi_acq_bench #(
 
     // Runs after test_backpressure in the same run, so only its own errors
     // stop it
-    name = (LANES == 1) ? "window_sum" : "window_sum_lanes2";
+    name = lane_case("window_sum");
     load_case(name);
     if (errors != start_errors)
       return;
@@ -2009,7 +2020,7 @@ module rishi_acq_bench #(
   task automatic test_registers();
     int dwell_samples;
 
-    load_case("small");
+    load_case(lane_case("small"));
     if (errors != 0)
       return;
     dwell_samples = case_blocks * BLOCK_SAMPLES;
@@ -2338,7 +2349,7 @@ module rishi_acq_bench #(
     int unsigned orphans_before;
     int unsigned beats_before;
 
-    load_case("small");
+    load_case(lane_case("small"));
     if (errors != 0)
       return;
     dwell_samples = case_blocks * BLOCK_SAMPLES;
@@ -2563,7 +2574,7 @@ module rishi_acq_bench #(
     bit          predicted;
     int          period;
 
-    load_case("small");
+    load_case(lane_case("small"));
     if (errors != 0)
       return;
     period = 4 * case_spacing;
@@ -2847,7 +2858,7 @@ module rishi_acq_bench #(
     logic [63:0] expected [$];
     logic [31:0] last_step;
 
-    load_case("nco_change");
+    load_case(lane_case("nco_change"));
     load_timed_writes();
     if (errors != 0)
       return;
@@ -3024,7 +3035,7 @@ module rishi_acq_bench #(
       workload = test_name inside {"workload", "workload_lanes2"};
       capture  = test_name inside {"saturate", "fast"};
       spectrum = test_name == "saturate";
-      run_case(test_name, workload ? READY_RANDOM : READY_HIGH, capture, spectrum, workload);
+      run_case(lane_case(test_name), workload ? READY_RANDOM : READY_HIGH, capture, spectrum, workload);
       if (errors == 0 && workload)
         read_block_cycles();
       finish_test();
