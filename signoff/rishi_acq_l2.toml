@@ -47,9 +47,12 @@ reason = "scan flops are swapped in before the power grid and stitched after glo
 # ----------------------------------------------------------------------------
 # Bench of the power clock gates
 # ----------------------------------------------------------------------------
+# RISHI_ACQ_L2 puts rishi_acq_l2 in the bench and selects the two-lane cases
+# and abort times
 [[extra_bench]]
 top       = "rishi_acq_power_tb"
 files     = ["tb/rishi_acq_power_tb.sv"]
+defines   = ["RISHI_ACQ_L2"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=bist +seed=1", "+test=abort_enable +seed=2", "+test=abort_reset +seed=3",
              "+test=restart +seed=2"]

@@ -42,7 +42,14 @@ module rishi_acq_power_tb;
   logic [63:0] bist_bm;
   logic [63:0] bist_dout;
 
+  // The two-lane derivative's sign-off defines RISHI_ACQ_L2
+`ifdef RISHI_ACQ_L2
+  localparam int LANES = 2;
+  rishi_acq_l2 dut (.*);
+`else
+  localparam int LANES = 1;
   rishi_acq dut (.*);
+`endif
 
   // ==========================================================================
   // Register map
@@ -531,18 +538,23 @@ module rishi_acq_power_tb;
       fail($sformatf("tests/cases/%s/%s holds %0d values, expected %0d", case_name, file, hex_values.size(), lines));
   endtask
 
+  // Each case has a copy for two lanes, named with _lanes2
+  function automatic string lane_case(string name);
+    return (LANES == 1) ? name : {name, "_lanes2"};
+  endfunction
+
   task automatic load_case(input string name);
     logic [31:0] params [$];
     logic [31:0] dwell;
-    case_name = name;
+    case_name = lane_case(name);
     read_hex("params.hex", 32, -1);
     foreach (hex_values[i]) params.push_back(hex_values[i][31:0]);
     if (params.size() < 7) begin
-      fail($sformatf("tests/cases/%s/params.hex holds %0d values", name, params.size()));
+      fail($sformatf("tests/cases/%s/params.hex holds %0d values", case_name, params.size()));
       return;
     end
-    if (params[6] != 1)
-      fail($sformatf("case %s is written for %0d lanes", name, params[6]));
+    if (params[6] != LANES)
+      fail($sformatf("case %s is written for %0d lanes, the design has %0d", case_name, params[6], LANES));
     case_sample_count = int'(params[0]);
     case_spacing      = int'(params[1]);
     case_dwells       = int'(params[2]);
@@ -836,7 +848,9 @@ module rishi_acq_power_tb;
   // With one lane, the small case's block runs forward stage 1 from 11 to
   // 539 cycles after its last sample, stage 5 from 2,108 to 2,631, the
   // multiply pass from 5,246 to 6,281 and inverse stage 10 from 10,348 to
-  // 10,423. A CTRL write takes effect 5 to 10 cycles after it starts.
+  // 10,423. With two lanes and two bins the same passes run from 11 to 282,
+  // 1,084 to 1,350, 2,686 to 3,208 (bin 0) and 7,973 to 8,047 (bin 1). A
+  // CTRL write takes effect 5 to 10 cycles after it starts.
   typedef struct {
     string name;
     int    samples;
@@ -845,13 +859,22 @@ module rishi_acq_power_tb;
     string place;
   } abort_point_t;
 
-  abort_point_t abort_points [6] = '{
+  abort_point_t one_lane_points [6] = '{
     '{"small",  624,     20,    20, "capture"},
     '{"small",  1024,   250,   260, "forward stage 1"},
     '{"fast",   1048,    10,    10, "forward stage 1, next block captured"},
     '{"small",  1024,  2360,  2370, "forward stage 5"},
     '{"small",  1024,  5750,  5760, "multiply pass"},
     '{"small",  1024, 10375, 10384, "inverse stage 10"}
+  };
+
+  abort_point_t two_lane_points [6] = '{
+    '{"small",  624,     20,    20, "capture"},
+    '{"small",  1024,   130,   140, "forward stage 1"},
+    '{"fast",   1040,    10,    10, "forward stage 1, next block captured"},
+    '{"small",  1024,  1200,  1210, "forward stage 5"},
+    '{"small",  1024,  2930,  2940, "multiply pass"},
+    '{"small",  1024,  8000,  8009, "inverse stage 10"}
   };
 
   logic [31:0] last_sum = '0;
@@ -861,7 +884,7 @@ module rishi_acq_power_tb;
     logic [31:0] sum;
     int          cycles = by_reset ? point.reset_cycles : point.enable_cycles;
 
-    if (point.name != case_name) begin
+    if (lane_case(point.name) != case_name) begin
       load_case(point.name);
       load_reference();
     end
@@ -912,8 +935,8 @@ module rishi_acq_power_tb;
     apply_config();
     send_samples(0, BLOCK_SAMPLES);
     check_dwell("first dwell", 1'b1);
-    foreach (abort_points[i])
-      abort_dwell(by_reset, abort_points[i]);
+    for (int i = 0; i < 6; i++)
+      abort_dwell(by_reset, (LANES == 1) ? one_lane_points[i] : two_lane_points[i]);
   endtask
 
   // ==========================================================================
