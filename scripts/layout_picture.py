@@ -185,7 +185,8 @@ class Picture:
 # ----------------------------------------------------------------------------
 UNITS = [
     ("engine",                r"u_engine$",        "#1f77b4"),
-    ("butterfly lane",        r"u_engine\.g_lane", "#17becf"),
+    ("butterfly lane",        r"u_engine\.g_lane\\?\[0", "#17becf"),
+    ("second lane",           r"u_engine\.g_lane\\?\[1", "#0b4f6c"),
     ("front end",             r"u_front_end$",     "#2ca02c"),
     ("magnitude accumulate",  r"u_mag_accum$",     "#d62728"),
     ("peak",                  r"u_peak$",          "#ff7f0e"),
@@ -201,7 +202,7 @@ OTHER_COLOUR = "#c7c7c7"
 
 def unit_of(name):
     top = re.split(r"[./]", name, maxsplit=1)[0]
-    lane = re.match(r"(u_engine\.g_lane)", name)
+    lane = re.match(r"(u_engine\.g_lane\\?\[\d+)", name)
     key = lane.group(1) if lane else top
     for label, pattern, colour in UNITS:
         if re.match(pattern, key):
