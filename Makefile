@@ -42,7 +42,7 @@ OPENROAD    := DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_
 .PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
         insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck lanes2 l2-top gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
-        ci ci-steps ci-signoff clean-flow FORCE
+        ci ci-steps ci-signoff ci-l2-signoff l2-top clean-flow FORCE
 
 all: place
 
@@ -308,7 +308,7 @@ mutant-trace:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_STEPS := l2-top ci-signoff gates place early stitch check-floorplan scan-flush
+CI_STEPS := l2-top ci-signoff ci-l2-signoff gates place early stitch check-floorplan scan-flush
 
 ci: $(CI_STEPS)
 
@@ -317,6 +317,9 @@ ci-steps:
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-l2-signoff:
+	signoff run signoff/rishi_acq_l2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_l2
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
