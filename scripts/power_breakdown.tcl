@@ -190,8 +190,6 @@ lassign $group_power(total) design_internal design_switching design_leakage desi
 # ----------------------------------------------------------------------------
 # Instance power
 # ----------------------------------------------------------------------------
-set file [open $out/instances.tsv w]
-puts $file "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set name [string map {\\ {}} [$inst getName]]
@@ -199,9 +197,7 @@ foreach cell [get_cells *] {
     set power($name) [sta::instance_power $cell $scene]
     set db_inst($name) $inst
     set sta_cell($name) $cell
-    puts $file "$name\t$master($name)\t[join $power($name) \t]"
 }
-close $file
 
 # ----------------------------------------------------------------------------
 # Cell classes
@@ -347,6 +343,13 @@ foreach name [array names class] {
 
 proc mw {watts} { return [format %.3f [expr {$watts * 1e3}]] }
 
+set file [open $out/instances.tsv w]
+puts $file "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclass\tunit"
+foreach name [lsort [array names unit]] {
+    puts $file "$name\t$master($name)\t[join $power($name) \t]\t$class($name)\t$unit($name)"
+}
+close $file
+
 set units {}
 foreach name [array names unit] {
     lassign $power($name) internal switching leakage total
@@ -384,6 +387,57 @@ foreach row [lsort -real -decreasing -index 5 $rows] {
 }
 puts $file [format "%-32s %9s %9s %12s %12s %10s" "sum of instances" "" "" "" "" [mw $assigned]]
 puts $file [format "%-32s %9s %9s %12s %12s %10s" "report_power total" "" "" "" "" [mw $design_total]]
+close $file
+
+# ----------------------------------------------------------------------------
+# Logic by unit and kind
+# ----------------------------------------------------------------------------
+# Buffers that the resizer adds carry its name prefixes. Everything else is
+# synthesized logic, of which adder and XOR cells are counted apart.
+proc logic_kind {name cell} {
+    if {[regexp {^(wire|fanout|load_slew|max_cap|max_length|rebuffer|split|clone)[0-9]+$} $name]} { return repair }
+    if {[regexp {^(hold[0-9]+|delaybuf_[0-9]+_)$} $name]} { return hold }
+    if {[regexp {^(input|output)[0-9]+$} $name]} { return port }
+    if {[regexp {^sg13g2_(fa|ha|xor|xnor)[0-9]*_} $cell]} { return arithmetic }
+    return gates
+}
+
+set kinds {arithmetic gates repair hold port}
+foreach kind [list {*}$kinds total] { set kind_sum($kind) 0.0 }
+foreach name [array names unit] {
+    if {$class($name) ne "logic"} continue
+    set key $unit($name)
+    if {![info exists logic_cells($key)]} {
+        set logic_cells($key) 0
+        foreach kind [list {*}$kinds total] { set logic_power($key,$kind) 0.0 }
+    }
+    set total [lindex $power($name) 3]
+    set kind [logic_kind $name $master($name)]
+    incr logic_cells($key)
+    foreach part [list $kind total] {
+        set logic_power($key,$part) [expr {$logic_power($key,$part) + $total}]
+        set kind_sum($part) [expr {$kind_sum($part) + $total}]
+    }
+}
+
+set file [open $out/logic.txt w]
+puts $file "# Logic cells by unit and kind, $parasitics"
+puts $file "# repair is the resizer's wire, fanout, load_slew, max_cap and split buffers,"
+puts $file "# hold the hold repair's buffers, port the port buffers, arithmetic the full"
+puts $file "# and half adders and XOR cells of synthesis, gates the rest of synthesis."
+puts $file [format "%-32s %7s %10s %10s %10s %10s %10s %10s" unit cells {*}$kinds total_mw]
+set rows {}
+foreach key [array names logic_cells] { lappend rows [list $key $logic_power($key,total)] }
+foreach row [lsort -real -decreasing -index 1 $rows] {
+    set key [lindex $row 0]
+    set line [format "%-32s %7d" $key $logic_cells($key)]
+    foreach kind [list {*}$kinds total] { append line [format " %10s" [mw $logic_power($key,$kind)]] }
+    puts $file $line
+}
+set line [format "%-32s %7s" "all logic cells" ""]
+foreach kind [list {*}$kinds total] { append line [format " %10s" [mw $kind_sum($kind)]] }
+puts $file $line
+puts $file [format "%-32s %7s %54s %10s" "combinational in report_power" "" "" [mw [lindex $group_power(combinational) 3]]]
 close $file
 
 # ----------------------------------------------------------------------------
