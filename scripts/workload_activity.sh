@@ -3,9 +3,9 @@
 # workload_activity.sh  Gate-level workload run with activity dump
 # ============================================================================
 
-# Usage: scripts/workload_activity.sh NETLIST OUT_DIR
-# Writes OUT_DIR/workload.saif (scope rishi_acq_tb/dut) and
-# OUT_DIR/sram_accesses.txt.
+# Usage: [DESIGN=rishi_acq_l2] scripts/workload_activity.sh NETLIST OUT_DIR
+# Writes OUT_DIR/workload.saif (scope rishi_acq_tb/dut, or rishi_acq_l2_tb/dut)
+# and OUT_DIR/sram_accesses.txt.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -22,6 +22,16 @@ out=${2:-}
 [ -r "$netlist" ] || fail "netlist $netlist is not readable"
 mkdir -p "$out" || fail "cannot create $out"
 netlist=$(realpath "$netlist")
+
+# Bench and case of each design
+design=${DESIGN:-rishi_acq}
+case $design in
+  rishi_acq)    bench=rishi_acq_tb;    test=workload ;;
+  rishi_acq_l2) bench=rishi_acq_l2_tb; test=workload_lanes2 ;;
+  *)            fail "DESIGN is rishi_acq or rishi_acq_l2, not $design" ;;
+esac
+[ -r "tb/$bench.sv" ] || fail "bench tb/$bench.sv is not readable"
+grep -q "^module $design[ (]" "$netlist" || fail "netlist $netlist has no module $design"
 
 for tool in verilator timeout awk; do
   command -v $tool > /dev/null || fail "$tool not found"
@@ -57,10 +67,10 @@ grep -q "^[[:space:]]*not (int_fwire_[rs], delayed_" "$out/sg13g2_stdcell.v" &&
 # ----------------------------------------------------------------------------
 rm -f "$out/obj/sim"
 timeout 1500 verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --timescale 1ns/1ps --top-module rishi_acq_tb -j "${JOBS:-4}" --Mdir "$out/obj" -o sim \
+  --timescale 1ns/1ps --top-module $bench -DWORKLOAD_BENCH=$bench -j "${JOBS:-4}" --Mdir "$out/obj" -o sim \
   "$cells/sg13g2_udp.v" "$out/sg13g2_stdcell.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$netlist" tb/rishi_acq_bench.sv tb/rishi_acq_tb.sv tb/workload_activity.sv \
+  "$netlist" tb/rishi_acq_bench.sv "tb/$bench.sv" tb/workload_activity.sv \
   > "$out/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$out/obj/sim" ]; then
@@ -74,7 +84,7 @@ fi
 # ----------------------------------------------------------------------------
 saif=$out/workload.saif
 rm -f "$saif"
-timeout 3600 "$out/obj/sim" +test=workload +period_ns=7.3 +saif="$saif" > "$out/run.log" 2>&1
+timeout 3600 "$out/obj/sim" +test=$test +period_ns=7.3 +saif="$saif" > "$out/run.log" 2>&1
 status=$?
 grep -E "^FIGURE|^BENCH|^ACTIVITY" "$out/run.log"
 [ $status -eq 124 ] && fail "simulation timed out"

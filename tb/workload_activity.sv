@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef WORKLOAD_BENCH
+`define WORKLOAD_BENCH rishi_acq_tb
+`endif
+
 module workload_activity;
 
   localparam int BANKS         = 8;
@@ -30,7 +34,7 @@ module workload_activity;
       $finish;
     end
     $dumpfile(saif_file);
-    $dumpvars(0, rishi_acq_tb.dut);
+    $dumpvars(0, `WORKLOAD_BENCH.dut);
   end
 
   // ==========================================================================
@@ -39,32 +43,32 @@ module workload_activity;
 
   // A_WEN with A_REN is a write through, counted as a write. A_MEN with
   // neither is counted apart, because the macro still takes its clock.
-  assign enable[0] = rishi_acq_tb.dut.\u_bank_capture.u_sram .A_MEN;
-  assign enable[1] = rishi_acq_tb.dut.\u_bank_data_a0.u_sram .A_MEN;
-  assign enable[2] = rishi_acq_tb.dut.\u_bank_data_a1.u_sram .A_MEN;
-  assign enable[3] = rishi_acq_tb.dut.\u_bank_data_b0.u_sram .A_MEN;
-  assign enable[4] = rishi_acq_tb.dut.\u_bank_data_b1.u_sram .A_MEN;
-  assign enable[5] = rishi_acq_tb.dut.\u_bank_spectrum.u_sram .A_MEN;
-  assign enable[6] = rishi_acq_tb.dut.\u_bank_reference.u_sram .A_MEN;
-  assign enable[7] = rishi_acq_tb.dut.\u_bank_hypothesis.u_sram .A_MEN;
+  assign enable[0] = `WORKLOAD_BENCH.dut.\u_bank_capture.u_sram .A_MEN;
+  assign enable[1] = `WORKLOAD_BENCH.dut.\u_bank_data_a0.u_sram .A_MEN;
+  assign enable[2] = `WORKLOAD_BENCH.dut.\u_bank_data_a1.u_sram .A_MEN;
+  assign enable[3] = `WORKLOAD_BENCH.dut.\u_bank_data_b0.u_sram .A_MEN;
+  assign enable[4] = `WORKLOAD_BENCH.dut.\u_bank_data_b1.u_sram .A_MEN;
+  assign enable[5] = `WORKLOAD_BENCH.dut.\u_bank_spectrum.u_sram .A_MEN;
+  assign enable[6] = `WORKLOAD_BENCH.dut.\u_bank_reference.u_sram .A_MEN;
+  assign enable[7] = `WORKLOAD_BENCH.dut.\u_bank_hypothesis.u_sram .A_MEN;
 
-  assign write[0] = rishi_acq_tb.dut.\u_bank_capture.u_sram .A_WEN;
-  assign write[1] = rishi_acq_tb.dut.\u_bank_data_a0.u_sram .A_WEN;
-  assign write[2] = rishi_acq_tb.dut.\u_bank_data_a1.u_sram .A_WEN;
-  assign write[3] = rishi_acq_tb.dut.\u_bank_data_b0.u_sram .A_WEN;
-  assign write[4] = rishi_acq_tb.dut.\u_bank_data_b1.u_sram .A_WEN;
-  assign write[5] = rishi_acq_tb.dut.\u_bank_spectrum.u_sram .A_WEN;
-  assign write[6] = rishi_acq_tb.dut.\u_bank_reference.u_sram .A_WEN;
-  assign write[7] = rishi_acq_tb.dut.\u_bank_hypothesis.u_sram .A_WEN;
+  assign write[0] = `WORKLOAD_BENCH.dut.\u_bank_capture.u_sram .A_WEN;
+  assign write[1] = `WORKLOAD_BENCH.dut.\u_bank_data_a0.u_sram .A_WEN;
+  assign write[2] = `WORKLOAD_BENCH.dut.\u_bank_data_a1.u_sram .A_WEN;
+  assign write[3] = `WORKLOAD_BENCH.dut.\u_bank_data_b0.u_sram .A_WEN;
+  assign write[4] = `WORKLOAD_BENCH.dut.\u_bank_data_b1.u_sram .A_WEN;
+  assign write[5] = `WORKLOAD_BENCH.dut.\u_bank_spectrum.u_sram .A_WEN;
+  assign write[6] = `WORKLOAD_BENCH.dut.\u_bank_reference.u_sram .A_WEN;
+  assign write[7] = `WORKLOAD_BENCH.dut.\u_bank_hypothesis.u_sram .A_WEN;
 
-  assign read[0]  = rishi_acq_tb.dut.\u_bank_capture.u_sram .A_REN;
-  assign read[1]  = rishi_acq_tb.dut.\u_bank_data_a0.u_sram .A_REN;
-  assign read[2]  = rishi_acq_tb.dut.\u_bank_data_a1.u_sram .A_REN;
-  assign read[3]  = rishi_acq_tb.dut.\u_bank_data_b0.u_sram .A_REN;
-  assign read[4]  = rishi_acq_tb.dut.\u_bank_data_b1.u_sram .A_REN;
-  assign read[5]  = rishi_acq_tb.dut.\u_bank_spectrum.u_sram .A_REN;
-  assign read[6]  = rishi_acq_tb.dut.\u_bank_reference.u_sram .A_REN;
-  assign read[7]  = rishi_acq_tb.dut.\u_bank_hypothesis.u_sram .A_REN;
+  assign read[0]  = `WORKLOAD_BENCH.dut.\u_bank_capture.u_sram .A_REN;
+  assign read[1]  = `WORKLOAD_BENCH.dut.\u_bank_data_a0.u_sram .A_REN;
+  assign read[2]  = `WORKLOAD_BENCH.dut.\u_bank_data_a1.u_sram .A_REN;
+  assign read[3]  = `WORKLOAD_BENCH.dut.\u_bank_data_b0.u_sram .A_REN;
+  assign read[4]  = `WORKLOAD_BENCH.dut.\u_bank_data_b1.u_sram .A_REN;
+  assign read[5]  = `WORKLOAD_BENCH.dut.\u_bank_spectrum.u_sram .A_REN;
+  assign read[6]  = `WORKLOAD_BENCH.dut.\u_bank_reference.u_sram .A_REN;
+  assign read[7]  = `WORKLOAD_BENCH.dut.\u_bank_hypothesis.u_sram .A_REN;
 
   // ==========================================================================
   // Counts by window
@@ -85,10 +89,10 @@ module workload_activity;
     window_start = cycle;
   endtask
 
-  always @(negedge rishi_acq_tb.clk) begin
-    if (rishi_acq_tb.bench.samples_sent / BLOCK_SAMPLES != window) begin
+  always @(negedge `WORKLOAD_BENCH.clk) begin
+    if (`WORKLOAD_BENCH.bench.samples_sent / BLOCK_SAMPLES != window) begin
       print_window();
-      window = rishi_acq_tb.bench.samples_sent / BLOCK_SAMPLES;
+      window = `WORKLOAD_BENCH.bench.samples_sent / BLOCK_SAMPLES;
     end
     for (int bank = 0; bank < BANKS; bank++)
       if (enable[bank] === 1'b1) begin
@@ -106,4 +110,4 @@ module workload_activity;
 
 endmodule
 
-bind rishi_acq_tb workload_activity activity ();
+bind `WORKLOAD_BENCH workload_activity activity ();
