@@ -68,12 +68,125 @@ if {$placed_registers != 512} {
 }
 
 # ----------------------------------------------------------------------------
+# Lane guides
+# ----------------------------------------------------------------------------
+# Each lane reads one bank of a pair and writes one of the other pair in
+# every cycle. Left to the placer, the derivative's two lanes filled the
+# north of the logic region, one in a strip 850 um long, and a product path
+# ran 370 um out and back (-2.16 ns at the tree stage). For global placement
+# only, each lane's cells stand in a square guide of their own east of the
+# column, the two stacked about the point midway between the pair A and
+# pair B channels. A cell belongs to the lane that its name gives, or that
+# most of its neighbours on nets of up to 24 pins belong to.
+proc lane_of {name} {
+    if {[regexp {^u_engine\.g_lane\\?\[([0-9]+)} $name -> lane]} { return lane$lane }
+    if {[regexp {^(u_[a-z_0-9]+)} $name -> unit]} { return $unit }
+    return ""
+}
+
+set open_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    set unit [lane_of [$inst getName]]
+    foreach pin [$inst getITerms] {
+        if {$unit ne ""} break
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set unit [lane_of [[$pin getNet] getName]] }
+    }
+    if {$unit ne ""} {
+        set cell_unit([$inst getName]) $unit
+    } else {
+        lappend open_cells $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
+    set members [lmap pin [$net getITerms] {[$pin getInst] getName}]
+    foreach member $members { lappend neighbours($member) {*}$members }
+}
+while {[llength $open_cells]} {
+    set found {}
+    set still_open {}
+    foreach inst $open_cells {
+        array unset votes
+        set name [$inst getName]
+        if {[info exists neighbours($name)]} {
+            foreach other $neighbours($name) {
+                if {[info exists cell_unit($other)]} { incr votes($cell_unit($other)) }
+            }
+        }
+        set best ""
+        set most 0
+        foreach {unit count} [array get votes] {
+            if {$count > $most} { set best $unit; set most $count }
+        }
+        if {$best eq ""} { lappend still_open $inst } else { lappend found $name $best }
+    }
+    if {![llength $found]} break
+    foreach {name unit} $found { set cell_unit($name) $unit }
+    set open_cells $still_open
+}
+
+set lanes [lsort -unique [lsearch -all -inline -regexp [lmap {name unit} [array get cell_unit] {set unit}] {^lane}]]
+if {[llength $lanes] > 1} {
+    set lane_area [dict create]
+    foreach {name unit} [array get cell_unit] {
+        if {![string match lane* $unit]} continue
+        set master [[$block findInst $name] getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        dict set lane_area $unit [expr {([dict exists $lane_area $unit] ? [dict get $lane_area $unit] : 0.0) + $area}]
+    }
+    set column_edge 0
+    set channel_ys {}
+    foreach region [$block getRegions] {
+        if {![string match channel_* [$region getName]]} continue
+        foreach box [$region getBoundaries] {
+            set column_edge [expr {max($column_edge, [$box xMax])}]
+            dict set channel_ys [$region getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+    }
+    set middle [expr {([dict get $channel_ys channel_data_a0] + [dict get $channel_ys channel_data_b0]) / 2.0}]
+    set guide_x [expr {double($column_edge) / $dbu + 200.0}]
+    set guide_y $middle
+    foreach lane $lanes {
+        set side [expr {sqrt([dict get $lane_area $lane] / 0.60)}]
+        set y0 [expr {$lane eq "lane0" ? $middle : $middle - $side}]
+        set region [odb::dbRegion_create $block guide_$lane]
+        odb::dbBox_create $region [expr {round($guide_x * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round(($guide_x + $side) * $dbu)}] [expr {round(($y0 + $side) * $dbu)}]
+        set group [odb::dbGroup_create $region guide_${lane}_cells]
+        set members 0
+        foreach {name unit} [array get cell_unit] {
+            if {$unit eq $lane} { $group addInst [$block findInst $name]; incr members }
+        }
+        puts [format "lane guide %s: %d cells, %.0f um2, box %.1f %.1f side %.1f um" $lane $members \
+                  [dict get $lane_area $lane] $guide_x $y0 $side]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # Placement stops at 15% overflow, which the legalizer takes up. Held to
 # 10%, the last 60 iterations of run P47 kept the overflow near 0.11 while
 # the wirelength doubled (2.68 to 5.37 million um), and setup read -10.5 ns.
-global_placement -timing_driven -density 0.60 -overflow 0.15
+# With the lane guides, the timing-driven mode's virtual repair stopped on
+# a net between a guide and the rest (RSZ-2008, wire step options empty),
+# so the derivative is placed by wirelength alone.
+if {[llength [lsearch -all -glob [lmap region [$block getRegions] {$region getName}] guide_*]]} {
+    global_placement -density 0.60 -overflow 0.15
+} else {
+    global_placement -timing_driven -density 0.60 -overflow 0.15
+}
+
+# The lane guides steer global placement only
+foreach region [$block getRegions] {
+    if {![string match guide_* [$region getName]]} continue
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
