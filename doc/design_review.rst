@@ -519,3 +519,152 @@ that its balance had sized down), and P53, release 1.3, passes it.
 +-----+-----------------------------------------------------+-----------------------------------------+
 | P5  | Section 7 restated for the tree as built            | specification 7.1 and 7.4               |
 +-----+-----------------------------------------------------+-----------------------------------------+
+
+6 Two-lane derivative
+=====================
+
+The plan of the two-lane derivative (specification section 11) was
+reviewed in the same way, from the requirements, the specification, the
+RTL at ``LANES`` = 2 and the flow scripts, against two trial runs. P55
+left the lanes to the placer and reached the detailed route and the first
+extraction of the ECO stage. P56 placed the lanes in their guides and
+reached the stitched netlist. Its tree and global route reports were still
+those of P55 and were not used. Two kinds of run back the figures. Clock
+arrivals, slews, slacks and cell positions come from OpenROAD's timer on
+the kit's Liberty at the slow and fast corners with the functional
+constraints and their 5% derate, on P55's tree stage database with the
+flow's wire models, and on P55's routed database with the parasitics that
+its ECO stage extracted. The script of ``make loop-paths`` was run on the
+same routed database. The same queries on release 1.3's tree stage and
+routed databases give the comparisons. No flow stage, bench, sign-off or
+power run was made. The findings are listed in the following table.
+
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| id  | failing case                       | sev. | fix                               | covered by                  |
++=====+====================================+======+===================================+=============================+
+| L1  | At the first trial's tree stage    | high | The south spine is balanced to    | ``make                      |
+|     | (P55) the clk sinks spread over    |      | the north one, and the channel    | insertion-delay-final`` on  |
+|     | 0.525 ns, from data_a1's write     |      | taps are sized so that the read   | the derivative's run of     |
+|     | word registers (1.916 ns) to the   |      | registers arrive at most 0.15 ns  | record                      |
+|     | channel read registers (2.344 to   |      | after the clk mean. Section 11.4  |                             |
+|     | 2.441 ns). Release 1.3 read 0.390  |      | lists the skew as open until a    |                             |
+|     | ns at the same stage and ended at  |      | hold stage has run on the         |                             |
+|     | 0.379 ns, over the 0.35 ns target. |      | derivative.                       |                             |
+|     | The SRAM clock pins (2.014 to      |      |                                   |                             |
+|     | 2.109 ns) and the read registers   |      |                                   |                             |
+|     | alone span 0.427 ns, against 0.360 |      |                                   |                             |
+|     | ns in release 1.3. The read        |      |                                   |                             |
+|     | registers of the two south         |      |                                   |                             |
+|     | channels arrive 0.06 ns after      |      |                                   |                             |
+|     | those of the north channels,       |      |                                   |                             |
+|     | behind clock_column_south, a       |      |                                   |                             |
+|     | sg13g2_buf_8 on 0.39 pF. Section   |      |                                   |                             |
+|     | 11.4 checks the insertion delay    |      |                                   |                             |
+|     | only.                              |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| L2  | At two lanes every data write is a | med. | At LANES = 2 the data and         | sign-off ``timing`` on the  |
+|     | whole word, so synthesis merges    |      | spectrum masks are tied to all    | derivative's run of record, |
+|     | the 64 flops of data_write_mask    |      | ones in the RTL, so each pair's   | the A_BM pins by name       |
+|     | into one (release 1.3 kept two).   |      | mask multiplexer reduces to       |                             |
+|     | That sg13g2_sdfrbpq_1 drives the   |      | port_bm or not pair_select.       |                             |
+|     | mask inputs of both data pairs     |      | Section 3.5 states it.            |                             |
+|     | through two sg13g2_buf_1 fanout    |      |                                   |                             |
+|     | levels, with 2.56 ns of slew on    |      |                                   |                             |
+|     | 0.41 pF. On P55's routed           |      |                                   |                             |
+|     | extraction the path ends at        |      |                                   |                             |
+|     | data_b1's A_BM[35] with -0.444 ns  |      |                                   |                             |
+|     | of setup slack at the slow corner, |      |                                   |                             |
+|     | where every SRAM input of release  |      |                                   |                             |
+|     | 1.3 had at least +0.563 ns at the  |      |                                   |                             |
+|     | same stage. spectrum_write_mask is |      |                                   |                             |
+|     | merged to one flop in the same     |      |                                   |                             |
+|     | way.                               |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| L3  | port_men, port_wen, port_ren,      | med. | Each pair registers its own copy  | ``make loop-paths`` (BIST   |
+|     | port_addr and bist_active are      |      | of the five BIST controls at its  | port group) and sign-off    |
+|     | single flops, and each reaches the |      | channel mouth, beside its         | ``timing`` on the           |
+|     | control pins of all eight macros   |      | port_din and port_bm. The copies  | derivative's run of record  |
+|     | over the 1,467 um column. On P55's |      | load from the same ports in the   |                             |
+|     | routed extraction port_wen reaches |      | same cycle, so the BIST timing at |                             |
+|     | data_a1's A_WEN with -0.564 ns of  |      | the ports is unchanged.           |                             |
+|     | setup slack at the slow corner,    |      |                                   |                             |
+|     | through a sg13g2_inv_1 on 0.48 pF  |      |                                   |                             |
+|     | with 2.86 ns of slew. bist_active  |      |                                   |                             |
+|     | reaches the hypothesis bank's      |      |                                   |                             |
+|     | A_MEN with +0.008 ns, through a    |      |                                   |                             |
+|     | sg13g2_buf_1 on 0.31 pF, in the    |      |                                   |                             |
+|     | loop report's BIST port group      |      |                                   |                             |
+|     | (+0.776 ns in release 1.3's final  |      |                                   |                             |
+|     | database).                         |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| L4  | The BIST read select takes all 512 | med. | Each pair selects between its two | max slew report of the      |
+|     | registered read bits, from         |      | banks at its channel mouth in the | global route stage and      |
+|     | channels 1,100 um apart, into 64   |      | pair's module, so 256 read nets   | sign-off ``electrical`` on  |
+|     | bist_dout registers. In P55 the    |      | run along the column instead of   | the derivative's run of     |
+|     | last stage of bit 17's select (a   |      | 512 and the four-way select       | record                      |
+|     | sg13g2_a22oi_1 at x = 877, y = 737 |      | stands beside the bist_dout       |                             |
+|     | um) drives 315 um of wire to its   |      | registers. The global route stage |                             |
+|     | register at y = 484 um. The trial  |      | must leave no slew above 1.5 ns.  |                             |
+|     | global route left 5.51 ns of slew  |      |                                   |                             |
+|     | on bit 27's _72713_/Y after its    |      |                                   |                             |
+|     | repair, and the first ECO          |      |                                   |                             |
+|     | extraction 4.45 ns at              |      |                                   |                             |
+|     | bist_dout[17]/D, against the 1.5   |      |                                   |                             |
+|     | ns limit. Release 1.3 had 3.57 ns  |      |                                   |                             |
+|     | at most there before its ECO.      |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| L5  | ``make insertion-delay`` on a tree | low  | The check takes the fitted clock  | ``make insertion-delay`` on |
+|     | stage database reads the           |      | wire values when it is given no   | the derivative's tree       |
+|     | platform's wire values, 0.86e-4    |      | parasitics, and prints which      | stage, equal to the stage's |
+|     | pF/um on Metal5. On P55's          |      | model it used.                    | report within 10 ps         |
+|     | 4_cts.odb it passes with 1.685 to  |      |                                   |                             |
+|     | 2.021 ns and 0.336 ns of skew,     |      |                                   |                             |
+|     | while the tree stage's own report, |      |                                   |                             |
+|     | on the fitted values of section    |      |                                   |                             |
+|     | 7.3, reads 1.916 to 2.441 ns and   |      |                                   |                             |
+|     | 0.525 ns.                          |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+| L6  | Two figures of section 11 disagree | low  | Both figures are corrected in     | specification sections 11.3 |
+|     | with the trial. An 800 um bus      |      | sections 11.3 and 11.5.           | and 11.5                    |
+|     | carries 0.227 pF at the flow's     |      |                                   |                             |
+|     | slow-corner signal wire model      |      |                                   |                             |
+|     | (2.834e-4 pF/um), not 0.15 pF,     |      |                                   |                             |
+|     | which is the fitted clock layer    |      |                                   |                             |
+|     | value. P55's power grid report     |      |                                   |                             |
+|     | gives 23 TopMetal1 straps of VDD   |      |                                   |                             |
+|     | and 24 of VSS, against 22 and 23   |      |                                   |                             |
+|     | in release 1.3, not 24 of each     |      |                                   |                             |
+|     | against 23.                        |      |                                   |                             |
++-----+------------------------------------+------+-----------------------------------+-----------------------------+
+
+The other cases held. A channel of 127.60 um holds 303 tracks on each of
+Metal3 and Metal5 at the 0.42 um pitch, and a second lane adds no net to a
+channel, so a pair's 362 nets take 60% of its 606 tracks. P56's trial
+global route has no overflow in the channels and five single-net overflows
+at the column's east edge (x = 792 to 799 um), against three in the
+channels in P55. At the two-lane read rate the first forward stage reads
+capture word 0 in cycle 16 after the block's last write and word 255 in
+cycle 271, while the front end rewrites them no earlier than cycles 32
+and 8,192. Its first write comes no earlier than cycle 32, and each write
+delays the reads after it by one cycle only. On P55's routed extraction the
+accumulate loop's read word group keeps +0.531 ns and the bypass group
++1.338 ns at the slow corner.
+
+The engine's tree split its fullest tap cell into two taps of 320 and 319
+sinks (``clock_tree10_t120`` and ``t121``), so their quadrant drives five
+taps. Their sinks arrive at 2.225 to 2.277 ns, inside the engine tree's
+2.127 to 2.288 ns. P55 and P56 stitch 798 and six times 797 flops on
+``clk`` and 101 on ``pclk``, within the one flop that the floorplan check
+allows. The worst hold slack at a macro input on P55's routed extraction
+is -0.321 ns at the fast corner (``A_DIN[3]`` of ``data_a0``), against
+-0.358 ns for release 1.3 at the same stage, which its hold stage
+repaired. The register copies of L3 stand beside ``port_din`` and take
+their hold buffers in the same way. Static IR drop scales with power, and
+40.1 mW is 1.39 times release 1.3's 28.9 mW at 1.02 mV. The lanes' 13.5 mW
+of the placement estimate in two guides of 450 um a side is about twice
+the block's mean density, which still leaves the drop far below 3%. The
+size, outline, channel height and insertion delays of section 11 agree
+with P55's floorplan and tree stage reports.
+
+The bench was not run for this review. Timing in shift mode, the power
+budget of section 11.6 and P56's tree and route were not checked.
