@@ -1141,8 +1141,8 @@ lanes left to the placer and for the guides' centres.
 | lane 1 to pair B  | 815                 | 468                 |
 +-------------------+---------------------+---------------------+
 
-A bus of 800 um carries about 0.15 pF of wire at the slow corner's fitted
-capacitance and needs one or two repeaters, which repair places. The
+A bus of 800 um carries about 0.23 pF of wire with the flow's slow-corner
+signal wire model and needs one or two repeaters, which repair places. The
 accumulate loop keeps its place of section 4.5 beside the hypothesis bank's
 channel, and its paths are reported by start group on the routed block.
 
@@ -1175,8 +1175,8 @@ unchanged: 2.55 ns at every sink and 0.35 ns of skew.
 
 The grid of ``rishi_acq`` is used as it stands: Metal1 rails under the rows,
 TopMetal1 straps 4 um wide at a pitch of 75.6 um, and the Metal5 straps
-over the macros. The larger outline gives 24 TopMetal1 straps of each net
-against 23. Release 1.3 dropped 1.02 mV (0.085%) at 28.9 mW, so even twice
+over the macros. The larger outline gives 23 TopMetal1 straps of VDD and 24
+of VSS, against 22 and 23. Release 1.3 dropped 1.02 mV (0.085%) at 28.9 mW, so even twice
 that power and the longer straps leave the drop far below 3%.
 
 11.6 Power budget
