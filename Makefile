@@ -198,7 +198,7 @@ $(FLOW_DIR)/views.done: $(STAMPS)/views.sum
 HANDOFF ?= handoff
 
 view-check: $(FLOW_DIR)/views.done
-	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
+	DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) \
 	    python3 scripts/view_check.py --views $(HANDOFF) 2>&1 | tee $(LOGS)/view_check.log
 
 # ----------------------------------------------------------------------------
@@ -275,7 +275,7 @@ signoff: finish views
 	done; exit $$failed
 
 xcheck:
-	PDK_ROOT=$(PDK_ROOT) bash tb/run_xcheck.sh
+	DESIGN=$(DESIGN) PDK_ROOT=$(PDK_ROOT) bash tb/run_xcheck.sh
 
 # The derivative's top level against a fresh copy of the one-lane one
 l2-top:

@@ -10,7 +10,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-DESIGN = "rishi_acq"
+DESIGN = os.environ.get("DESIGN", "rishi_acq")
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 SESSION_SECONDS = 1200
@@ -167,7 +167,7 @@ def parse_results(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="handoff", help="folder of the Liberty views and the abstract")
-    parser.add_argument("--flow-dir", default=os.environ.get("FLOW_DIR", "build/flow_rishi_acq"))
+    parser.add_argument("--flow-dir", default=os.environ.get("FLOW_DIR", f"build/flow_{DESIGN}"))
     parser.add_argument("--out", default=None, help="folder for wrapper, logs and results")
     parser.add_argument("--tolerance-ps", type=float, default=10.0)
     options = parser.parse_args()

@@ -1,14 +1,21 @@
 #!/bin/bash
 # ============================================================================
-# run_xcheck.sh  Icarus four-state check of rishi_acq after reset
+# run_xcheck.sh  Icarus four-state check of either design after reset
 # ============================================================================
 
 # Extra arguments go to the simulation, for example +undriven=presetn.
+# DESIGN=rishi_acq_l2 checks the two-lane derivative.
 
 set -u
 cd "$(dirname "$0")/.."
 
-build=${BUILD_DIR:-build/tb_xcheck}
+design=${DESIGN:-rishi_acq}
+case $design in
+  rishi_acq)    files=rtl/files.f;    defines=() ;;
+  rishi_acq_l2) files=rtl/files_l2.f; defines=(-DRISHI_ACQ_L2) ;;
+  *) echo "unknown design $design"; echo "XCHECK FAIL"; exit 1 ;;
+esac
+build=${BUILD_DIR:-build/tb_xcheck_$design}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -25,14 +32,14 @@ done
 # have no bearing on the four-state check.
 sources=()
 mkdir -p "$build/rtl"
-for file in $(cat rtl/files.f); do
+for file in $(sed -e 's/#.*//' "$files"); do
   awk '/assert property/ { skip = 1 } !skip { print } skip && /;[[:space:]]*$/ { skip = 0 }' \
     "$file" > "$build/rtl/$(basename "$file")"
   sources+=("$build/rtl/$(basename "$file")")
 done
 
 # The SRAM model of the kit, our own model of the clock gate cell
-iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$build/xcheck.vvp" \
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s xcheck_tb -o "$build/xcheck.vvp" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   tb/clock_gate_model.v "${sources[@]}" tb/xcheck_tb.sv \
   > "$build/build.log" 2>&1

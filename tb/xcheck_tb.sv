@@ -71,7 +71,11 @@ module xcheck_tb;
   wire [7:0]  scan_out;
   wire [63:0] bist_dout;
 
+`ifdef RISHI_ACQ_L2
+  rishi_acq_l2 dut (
+`else
   rishi_acq dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tvalid (s_axis_tvalid),
