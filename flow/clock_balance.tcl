@@ -4,10 +4,12 @@
 
 # The balance runs on the last extraction before the hold repair, so that
 # only the nets of the buffers that it resizes are routed again. A step
-# resizes one buffer by one size and is kept when it lowers the cost below,
-# which counts every sink outside a window of the target skew, placed where
-# it leaves the least outside. The entry and trunk buffers feed every sink
-# and stay as built.
+# resizes one buffer and is kept when it narrows the spread of the clk
+# sinks, latest less earliest, or keeps the spread and lowers the squared
+# distance of the sinks outside a window of the target skew, placed where
+# it leaves the least outside. Judged on the window alone, a round could
+# end wider than it began (0.346 to 0.372 ns in the trial after P51). The
+# entry and trunk buffers feed every sink and stay as built.
 set balance_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_fixed       {^clock_entry_buffer$ ^clock_trunk[0-9]+$}
 set balance_window      0.28
@@ -16,6 +18,13 @@ set balance_slew_inner  0.30
 set balance_setup_floor 0.15
 set balance_candidates  16
 set balance_steps       40
+
+# SRAM clock pins are aimed at 0.15 to 0.19 ns before the mean of the
+# register clock pins, for the macros' input hold times. Each SRAM clock
+# pin has a buffer of its own, so those buffers take any size, and one
+# more buffer is put in series where no size reaches the aim.
+set balance_sram_lead   {0.15 0.19}
+set balance_sram_delay  sg13g2_buf_1
 
 # Register and SRAM clock pins on clk
 proc balance_sinks {} {
@@ -69,6 +78,237 @@ proc balance_cost {arrivals} {
     return $best
 }
 
+# Spread and window cost of a set of arrivals. The spread counts first, at
+# a resolution of 1 ps, and the window cost decides between equal spreads.
+proc balance_judge {arrivals} {
+    set times [dict values $arrivals]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    lassign [balance_cost $arrivals] cost start
+    return [list $spread $cost $start]
+}
+
+proc balance_better {new old} {
+    set new_spread [expr {round([lindex $new 0] * 1000)}]
+    set old_spread [expr {round([lindex $old 0] * 1000)}]
+    if {$new_spread != $old_spread} { return [expr {$new_spread < $old_spread}] }
+    return [expr {[lindex $new 1] < [lindex $old 1] - 1e-6}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+proc balance_register_mean {arrivals} {
+    set total 0.0
+    set count 0
+    dict for {pin time} $arrivals {
+        if {[[[$pin getInst] getMaster] isBlock]} continue
+        set total [expr {$total + $time}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Lead of each SRAM clock pin before the register mean
+proc balance_sram_leads {arrivals} {
+    set mean [balance_register_mean $arrivals]
+    set leads [dict create]
+    foreach pin $::balance_sram_pins {
+        dict set leads $pin [expr {$mean - [dict get $arrivals $pin]}]
+    }
+    return $leads
+}
+
+# A step may not bring an SRAM clock pin closer to the mean than the aim
+# allows, unless it stood there already
+proc balance_sram_kept {before after} {
+    set low [lindex $::balance_sram_lead 0]
+    dict for {pin lead} $after {
+        if {$lead < $low && $lead < [dict get $before $pin] - 0.001} { return 0 }
+    }
+    return 1
+}
+
+proc balance_pin_name {pin} {
+    return [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
+# Worst hold slack at the fast corner on the inputs of the macro behind a
+# clock pin, in ns
+proc balance_sram_hold {pin} {
+    set macro [[$pin getInst] getName]
+    set ends [find_timing_paths -to [get_pins $macro/*] -path_delay min -corner fast \
+                  -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { error "no hold path ends at $macro" }
+    return [expr {[[lindex $ends 0] slack] * 1e9}]
+}
+
+proc balance_driver {pin} {
+    foreach other [[$pin getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return "NULL"
+}
+
+# A clock buffer of the tree that drives nothing but the one pin
+proc balance_own_buffer {pin} {
+    set driver [balance_driver $pin]
+    if {$driver eq "NULL" || ![string match clock_* [$driver getName]] ||
+        [[$driver getMaster] getName] ni $::balance_sizes || [[$pin getNet] getITermCount] != 2} {
+        return "NULL"
+    }
+    return $driver
+}
+
+# Free place for a new cell in the rows around a cell, nearest first
+proc balance_free_place {near master} {
+    set box    [$near getBBox]
+    set width  [$master getWidth]
+    set site   [[lindex [$::block getRows] 0] getSite]
+    set step   [$site getWidth]
+    set height [$site getHeight]
+    for {set distance 0} {$distance <= 100} {incr distance} {
+        foreach rows {0 1 -1 2 -2} {
+            set y [expr {[$box yMin] + $rows * $height}]
+            if {![dict exists $::balance_row_orient $y]} continue
+            foreach x0 [list [expr {[$box xMax] + $distance * $step}] [expr {[$box xMin] - $width - $distance * $step}]] {
+                if {[balance_fits_row $y $x0 [expr {$x0 + $width}]]} {
+                    return [list $x0 $y [dict get $::balance_row_orient $y]]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+proc balance_fits_row {y x0 x1} {
+    set core [$::block getCoreArea]
+    if {$x0 < [$core xMin] || $x1 > [$core xMax]} { return 0 }
+    if {![dict exists $::balance_row_cells $y]} { return 1 }
+    foreach cell [dict get $::balance_row_cells $y] {
+        lassign $cell left right
+        if {$left < $x1 && $right > $x0} { return 0 }
+    }
+    return 1
+}
+
+# A buffer of the delay size in series between an SRAM clock buffer and
+# its pin, placed beside the buffer
+proc balance_insert_delay {driver} {
+    set master [[ord::get_db] findMaster $::balance_sram_delay]
+    set place [balance_free_place $driver $master]
+    if {$place eq ""} { return "NULL" }
+    lassign $place x y orient
+    set name [$driver getName]_delay
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set pin_net [[$driver findITerm X] getNet]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$driver findITerm X] disconnect
+    [$driver findITerm X] connect $net
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $pin_net
+    set box [$inst getBBox]
+    dict lappend ::balance_row_cells $y [list [$box xMin] [$box xMax] $inst]
+    return $inst
+}
+
+proc balance_remove_delay {inst driver} {
+    set pin_net [[$inst findITerm X] getNet]
+    set net [[$inst findITerm A] getNet]
+    set y [[$inst getBBox] yMin]
+    dict set ::balance_row_cells $y [lmap cell [dict get $::balance_row_cells $y] {
+        expr {[lindex $cell 2] eq $inst ? [continue] : $cell}
+    }]
+    [$driver findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    [$driver findITerm X] connect $pin_net
+}
+
+# Size of an SRAM clock buffer that brings its pin nearest the middle of
+# the aim, among those that keep the slew limits and the macro's hold at
+# the fast corner at or above its floor. The buffer ends at that size, and
+# the result is the size, its lead and its hold slack, or nothing.
+proc balance_sram_size {pin driver hold_floor} {
+    set middle [expr {([lindex $::balance_sram_lead 0] + [lindex $::balance_sram_lead 1]) / 2}]
+    set start  [[$driver getMaster] getName]
+    lassign [balance_slew $driver] sink_before inner_before
+    set best ""
+    foreach size $::balance_sizes {
+        set master [[ord::get_db] findMaster $size]
+        if {[$master getWidth] > [[$driver getMaster] getWidth] && [balance_place $driver $master] eq ""} continue
+        $driver swapMaster $master
+        set lead [dict get [balance_sram_leads [balance_arrivals]] $pin]
+        lassign [balance_slew $driver] sink_slew inner_slew
+        set hold [balance_sram_hold $pin]
+        $driver swapMaster [[ord::get_db] findMaster $start]
+        if {$sink_slew > max($::balance_slew_limit, $sink_before) || $inner_slew > max($::balance_slew_inner, $inner_before) ||
+            $hold < $hold_floor} continue
+        set distance [expr {abs($lead - $middle)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $size $lead $hold] }
+    }
+    if {$best eq ""} { return "" }
+    lassign $best distance size lead hold
+    set master [[ord::get_db] findMaster $size]
+    set place [expr {[$master getWidth] > [[$driver getMaster] getWidth] ? [balance_place $driver $master] : ""}]
+    $driver swapMaster $master
+    if {$place ne ""} { balance_move $driver $place }
+    return [list $size $lead $hold]
+}
+
+# SRAM clock pins more than the aim before the register mean are brought
+# later by their own buffer's size, and by a buffer in series where no size
+# is enough. A lower buffer size alone moved the spectrum and reference
+# banks' pins by -0.006 to +0.029 ns on P53's final database, because a
+# smaller buffer also unloads the channel tap, against 0.235 ns of lead.
+proc balance_sram_aim {} {
+    lassign $::balance_sram_lead low high
+    set changed 0
+    foreach pin $::balance_sram_pins {
+        set name [balance_pin_name $pin]
+        set lead [dict get [balance_sram_leads [balance_arrivals]] $pin]
+        if {$lead <= $high} {
+            puts [format "clock balance SRAM %-36s %.3f ns before the register mean" $name $lead]
+            continue
+        }
+        set driver [balance_own_buffer $pin]
+        if {$driver eq "NULL"} {
+            puts [format "clock balance SRAM %-36s %.3f ns before the register mean, no own buffer" $name $lead]
+            continue
+        }
+        set hold_before [balance_sram_hold $pin]
+        set hold_floor  [expr {min(0.0, $hold_before)}]
+        set start [[$driver getMaster] getName]
+        set result [balance_sram_size $pin $driver $hold_floor]
+        set delay "NULL"
+        if {$result eq "" || [lindex $result 1] > $high} {
+            set delay [balance_insert_delay $driver]
+            if {$delay ne "NULL"} {
+                set inserted [balance_sram_size $pin $driver $hold_floor]
+                if {$inserted ne "" && ($result eq "" || abs([lindex $inserted 1] - ($low + $high) / 2) < abs([lindex $result 1] - ($low + $high) / 2))} {
+                    set result $inserted
+                } else {
+                    balance_remove_delay $delay $driver
+                    set delay "NULL"
+                    if {$result ne ""} { $driver swapMaster [[ord::get_db] findMaster [lindex $result 0]] }
+                }
+            }
+        }
+        if {$result eq ""} {
+            puts [format "clock balance SRAM %-36s %.3f ns before the register mean, no size keeps hold above %.3f ns" $name $lead $hold_floor]
+            continue
+        }
+        lassign $result size new_lead hold
+        incr changed
+        puts [format "clock balance SRAM %-36s %.3f to %.3f ns before the register mean, %s to %s%s, fast hold %.3f to %.3f ns" \
+                  $name $lead $new_lead $start $size [expr {$delay ne "NULL" ? " and [$delay getName]" : ""}] $hold_before $hold]
+    }
+    return $changed
+}
+
 # Sink pins below a clock buffer or gate
 proc balance_subtree {inst} {
     set output [$inst findITerm X]
@@ -114,6 +354,10 @@ proc balance_slew {inst} {
 # hold stage legalizes only the cells that it adds (run P27's first trial
 # left a buffer over a tie cell), so a buffer that grows must already fit.
 proc balance_rows {} {
+    set ::balance_row_orient [dict create]
+    foreach row [$::block getRows] {
+        dict set ::balance_row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+    }
     set rows [dict create]
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
@@ -162,9 +406,8 @@ proc balance_step {inst step} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $::balance_sizes $size]]
 }
 
-proc balance_clock_tree {} {
-    set ::balance_sink_pins [balance_sinks]
-    balance_rows
+# Tree buffers that may be resized, each with its sinks
+proc balance_buffers {} {
     set buffers {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -176,6 +419,31 @@ proc balance_clock_tree {} {
         if {$fixed} continue
         lappend buffers [list $inst [balance_subtree $inst]]
     }
+    return $buffers
+}
+
+# Sizes to try for a buffer: one step in the given direction, or every
+# other size for a buffer over one SRAM clock pin, whose delay does not
+# follow its size (sg13g2_buf_4 was the slowest on P53's final database)
+proc balance_moves {inst sinks step} {
+    set size [lsearch $::balance_sizes [[$inst getMaster] getName]]
+    if {[llength $sinks] == 1 && [lindex $sinks 0] in $::balance_sram_pins} {
+        return [lsearch -all -inline -not -exact {0 1 2 3 4} $size]
+    }
+    set target [expr {$size + $step}]
+    if {$target < 0 || $target >= [llength $::balance_sizes]} { return {} }
+    return [list $target]
+}
+
+proc balance_clock_tree {} {
+    set ::balance_sink_pins [balance_sinks]
+    set ::balance_sram_pins {}
+    foreach pin $::balance_sink_pins {
+        set pin [sta::sta_to_db_pin $pin]
+        if {[[[$pin getInst] getMaster] isBlock]} { lappend ::balance_sram_pins $pin }
+    }
+    balance_rows
+    set buffers [balance_buffers]
 
     # A buffer whose register or SRAM clock pins see more than the slew
     # limit of the balance at the typical corner steps up first, where it
@@ -202,18 +470,32 @@ proc balance_clock_tree {} {
     set floor [expr {min($::balance_setup_floor, [sta::worst_slack -max -corner slow])}]
     puts [format "clock balance setup floor %.3f ns" $floor]
 
-    set arrivals [balance_arrivals]
-    lassign [balance_cost $arrivals] cost start
-    set times [dict values $arrivals]
+    set times [dict values [balance_arrivals]]
     set first_skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    puts [format "clock balance start: %d sinks, %d buffers, skew %.3f ns, cost %.4f" \
-              [llength $times] [llength $buffers] $first_skew $cost]
+    if {[balance_sram_aim]} {
+        set buffers [balance_buffers]
+    }
+
+    # Buffers over each sink, so that those over the earliest and the
+    # latest sink are always tried
+    set above [dict create]
+    foreach entry $buffers {
+        lassign $entry inst sinks
+        foreach sink $sinks {
+            dict lappend above $sink $inst
+        }
+    }
+
+    set arrivals [balance_arrivals]
+    set judged [balance_judge $arrivals]
+    lassign $judged skew cost start
+    puts [format "clock balance start: %d sinks, %d buffers, skew %.3f ns (%.3f ns before the SRAM aim), cost %.4f" \
+              [dict size $arrivals] [llength $buffers] $skew $first_skew $cost]
     set changed [dict create]
     set rejected {}
 
     for {set iteration 1} {$iteration <= $::balance_steps} {incr iteration} {
-        set times [dict values $arrivals]
-        set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        lassign $judged skew cost start
         if {$skew <= $::balance_window} break
         set end [expr {$start + $::balance_window}]
 
@@ -230,62 +512,77 @@ proc balance_clock_tree {} {
                 if {$time < $start} { set early [expr {$early + ($start - $time) ** 2}] }
                 if {$time > $end}   { set late  [expr {$late + ($time - $end) ** 2}] }
             }
-            set size [lsearch $::balance_sizes [[$inst getMaster] getName]]
-            if {$late > 0 && $early == 0 && $size < [llength $::balance_sizes] - 1} {
-                lappend ranked [list $late $inst 1]
-            } elseif {$early > 0 && $late == 0 && $size > 0} {
-                lappend ranked [list $early $inst -1]
+            if {$late > 0 && $early == 0} {
+                lappend ranked [list $late $inst 1 $sinks]
+            } elseif {$early > 0 && $late == 0} {
+                lappend ranked [list $early $inst -1 $sinks]
             }
         }
         set ranked [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$::balance_candidates - 1}]]
+        set sorted [lsort -real -stride 2 -index 1 $arrivals]
+        foreach {sink time} [list {*}[lrange $sorted 0 1] {*}[lrange $sorted end-1 end]] step {-1 -1 1 1} {
+            if {![dict exists $above $sink]} continue
+            foreach inst [dict get $above $sink] {
+                if {$inst in $rejected || [lsearch -index 1 $ranked $inst] >= 0} continue
+                lappend ranked [list 0.0 $inst $step [balance_subtree $inst]]
+            }
+        }
 
-        # Each candidate tried alone
+        # Each move tried alone
+        set leads [balance_sram_leads $arrivals]
         set best ""
         foreach candidate $ranked {
-            lassign $candidate gain inst step
-            set place ""
-            if {$step > 0} {
-                set larger [[ord::get_db] findMaster [lindex $::balance_sizes [expr {[lsearch $::balance_sizes [[$inst getMaster] getName]] + 1}]]]
-                set place [balance_place $inst $larger]
-                if {$place eq ""} continue
+            lassign $candidate gain inst step sinks
+            set start_size [[$inst getMaster] getName]
+            foreach size [balance_moves $inst $sinks $step] {
+                set master [[ord::get_db] findMaster [lindex $::balance_sizes $size]]
+                set place ""
+                if {[$master getWidth] > [[$inst getMaster] getWidth]} {
+                    set place [balance_place $inst $master]
+                    if {$place eq ""} continue
+                }
+                lassign [balance_slew $inst] sink_before inner_before
+                $inst swapMaster $master
+                set trial [balance_arrivals]
+                set new [balance_judge $trial]
+                set kept [balance_sram_kept $leads [balance_sram_leads $trial]]
+                lassign [balance_slew $inst] sink_slew inner_slew
+                $inst swapMaster [[ord::get_db] findMaster $start_size]
+                set slew [expr {max($sink_slew, $inner_slew)}]
+                if {$sink_slew > max($::balance_slew_limit, $sink_before) ||
+                    $inner_slew > max($::balance_slew_inner, $inner_before) || !$kept || ![balance_better $new $judged]} continue
+                if {$best eq "" || [balance_better $new [lindex $best 0]]} { set best [list $new $inst $master $slew $place] }
             }
-            lassign [balance_slew $inst] sink_before inner_before
-            balance_step $inst $step
-            lassign [balance_cost [balance_arrivals]] new_cost
-            lassign [balance_slew $inst] sink_slew inner_slew
-            balance_step $inst [expr {-$step}]
-            set slew [expr {max($sink_slew, $inner_slew)}]
-            if {$sink_slew > max($::balance_slew_limit, $sink_before) ||
-                $inner_slew > max($::balance_slew_inner, $inner_before) || $new_cost >= $cost - 1e-6} continue
-            if {$best eq "" || $new_cost < [lindex $best 0]} { set best [list $new_cost $inst $step $slew $place] }
         }
         if {$best eq ""} break
 
-        lassign $best new_cost inst step slew place
+        lassign $best new inst master slew place
         set origin [lindex [$inst getLocation] 0]
-        balance_step $inst $step
+        set previous [$inst getMaster]
+        $inst swapMaster $master
         if {$place ne ""} { balance_move $inst $place }
         set setup [sta::worst_slack -max -corner slow]
         if {$setup < $floor} {
-            balance_step $inst [expr {-$step}]
+            $inst swapMaster $previous
             balance_move $inst $origin
             lappend rejected $inst
-            puts [format "clock balance %2d: %s %+d taken back, setup %.3f ns" $iteration [$inst getName] $step $setup]
+            puts [format "clock balance %2d: %s to %s taken back, setup %.3f ns" $iteration [$inst getName] [$master getName] $setup]
             continue
         }
         set arrivals [balance_arrivals]
-        lassign [balance_cost $arrivals] cost start
-        dict incr changed [$inst getName] $step
-        set times [dict values $arrivals]
-        puts [format "clock balance %2d: %-36s %+d to %-13s skew %.3f ns, cost %.4f, slew %.3f ns, setup %.3f ns" \
-                  $iteration [$inst getName] $step [[$inst getMaster] getName] \
-                  [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $cost $slew $setup]
+        set judged [balance_judge $arrivals]
+        dict set changed [$inst getName] 1
+        puts [format "clock balance %2d: %-36s %-13s to %-13s skew %.3f ns, cost %.4f, slew %.3f ns, setup %.3f ns" \
+                  $iteration [$inst getName] [$previous getName] [$master getName] {*}[lrange $judged 0 1] $slew $setup]
     }
 
     set times [dict values $arrivals]
     set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
     puts [format "clock balance end: skew %.3f ns (%.3f to %.3f), %d buffers resized" \
               $skew [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $changed]]
+    foreach {pin lead} [balance_sram_leads $arrivals] {
+        puts [format "clock balance SRAM %-36s %.3f ns before the register mean" [balance_pin_name $pin] $lead]
+    }
     return [list $first_skew $skew [dict size $changed]]
 }
 

@@ -224,7 +224,7 @@ set clock_levels {
     {mid}                    {^clock_[a-z]+[0-9]+_(t[0-9]+_)?mid[0-9]+$}
     {leaf}                   {^(window_sum_eco\.)?clock_[a-z_0-9]*leaf[0-9]+$}
     {column and channel}     {^clock_(column_[a-z]+|channel[0-9]+)$}
-    {SRAM clock buffers}     {^clock_channel[0-9]+_sram[0-9]+$}
+    {SRAM clock buffers}     {^clock_channel[0-9]+_sram[0-9]+(_delay)*$}
     {window sum ECO branch}  {^window_sum_eco\.clock_branch[0-9]+$}
     {pclk trees}             {^(clkbuf_|clkload[0-9]+$)}
 }
