@@ -56,26 +56,22 @@ proc balance_arrivals {} {
     return $arrivals
 }
 
-# Squared distance outside the window, at the window's best position
+# Squared distance of the register clock pins before a window that ends at
+# the latest sink. The latest sinks are the read registers behind the read
+# gates, whose mid buffers are at the largest size, so the rest of the tree
+# is brought up to them. Placed where it left the least outside, the window
+# took those registers for outliers and held the rest where they were
+# (0.467 ns after the first round on P53's antenna database). The SRAM
+# clock pins keep their own aim and are left out.
 proc balance_cost {arrivals} {
-    set times [lsort -real [dict values $arrivals]]
-    set low  [lindex $times 0]
-    set high [lindex $times end]
-    set best ""
-    if {$high - $low <= $::balance_window} { return [list 0.0 $low] }
-    for {set start $low} {$start <= $high - $::balance_window + 1e-9} {set start [expr {$start + 0.005}]} {
-        set end [expr {$start + $::balance_window}]
-        set cost 0.0
-        foreach time $times {
-            if {$time < $start} {
-                set cost [expr {$cost + ($start - $time) ** 2}]
-            } elseif {$time > $end} {
-                set cost [expr {$cost + ($time - $end) ** 2}]
-            }
+    set start [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $::balance_window}]
+    set cost 0.0
+    dict for {pin time} $arrivals {
+        if {$time < $start && ![dict exists $::balance_sram_set $pin]} {
+            set cost [expr {$cost + ($start - $time) ** 2}]
         }
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $start] }
     }
-    return $best
+    return [list $cost $start]
 }
 
 # Spread and window cost of a set of arrivals. The spread counts first, at
@@ -302,6 +298,10 @@ proc balance_sram_aim {} {
             continue
         }
         lassign $result size new_lead hold
+        if {$size eq $start && $delay eq "NULL"} {
+            puts [format "clock balance SRAM %-36s %.3f ns before the register mean, no size comes nearer the aim" $name $lead]
+            continue
+        }
         incr changed
         puts [format "clock balance SRAM %-36s %.3f to %.3f ns before the register mean, %s to %s%s, fast hold %.3f to %.3f ns" \
                   $name $lead $new_lead $start $size [expr {$delay ne "NULL" ? " and [$delay getName]" : ""}] $hold_before $hold]
@@ -438,9 +438,13 @@ proc balance_moves {inst sinks step} {
 proc balance_clock_tree {} {
     set ::balance_sink_pins [balance_sinks]
     set ::balance_sram_pins {}
+    set ::balance_sram_set [dict create]
     foreach pin $::balance_sink_pins {
         set pin [sta::sta_to_db_pin $pin]
-        if {[[[$pin getInst] getMaster] isBlock]} { lappend ::balance_sram_pins $pin }
+        if {[[[$pin getInst] getMaster] isBlock]} {
+            lappend ::balance_sram_pins $pin
+            dict set ::balance_sram_set $pin 1
+        }
     }
     balance_rows
     set buffers [balance_buffers]
@@ -472,108 +476,114 @@ proc balance_clock_tree {} {
 
     set times [dict values [balance_arrivals]]
     set first_skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    if {[balance_sram_aim]} {
-        set buffers [balance_buffers]
-    }
-
-    # Buffers over each sink, so that those over the earliest and the
-    # latest sink are always tried
-    set above [dict create]
-    foreach entry $buffers {
-        lassign $entry inst sinks
-        foreach sink $sinks {
-            dict lappend above $sink $inst
-        }
-    }
-
-    set arrivals [balance_arrivals]
-    set judged [balance_judge $arrivals]
-    lassign $judged skew cost start
-    puts [format "clock balance start: %d sinks, %d buffers, skew %.3f ns (%.3f ns before the SRAM aim), cost %.4f" \
-              [dict size $arrivals] [llength $buffers] $skew $first_skew $cost]
     set changed [dict create]
     set rejected {}
 
-    for {set iteration 1} {$iteration <= $::balance_steps} {incr iteration} {
-        lassign $judged skew cost start
-        if {$skew <= $::balance_window} break
-        set end [expr {$start + $::balance_window}]
+    # The aim is taken again after the steps, which move the register mean,
+    # and the steps then go on from it: the first round on P53's antenna
+    # database ended with the spectrum and reference banks' pins 0.201 ns
+    # before the mean after starting at 0.146 ns.
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        if {[balance_sram_aim]} {
+            set buffers [balance_buffers]
+        }
 
-        # Buffers whose sinks lie outside the window on one side only
-        set ranked {}
+        # Buffers over each sink, so that those over the earliest and the
+        # latest sink are always tried
+        set above [dict create]
         foreach entry $buffers {
             lassign $entry inst sinks
-            if {$inst in $rejected} continue
-            set early 0.0
-            set late  0.0
             foreach sink $sinks {
-                if {![dict exists $arrivals $sink]} continue
-                set time [dict get $arrivals $sink]
-                if {$time < $start} { set early [expr {$early + ($start - $time) ** 2}] }
-                if {$time > $end}   { set late  [expr {$late + ($time - $end) ** 2}] }
-            }
-            if {$late > 0 && $early == 0} {
-                lappend ranked [list $late $inst 1 $sinks]
-            } elseif {$early > 0 && $late == 0} {
-                lappend ranked [list $early $inst -1 $sinks]
-            }
-        }
-        set ranked [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$::balance_candidates - 1}]]
-        set sorted [lsort -real -stride 2 -index 1 $arrivals]
-        foreach {sink time} [list {*}[lrange $sorted 0 1] {*}[lrange $sorted end-1 end]] step {-1 -1 1 1} {
-            if {![dict exists $above $sink]} continue
-            foreach inst [dict get $above $sink] {
-                if {$inst in $rejected || [lsearch -index 1 $ranked $inst] >= 0} continue
-                lappend ranked [list 0.0 $inst $step [balance_subtree $inst]]
+                dict lappend above $sink $inst
             }
         }
 
-        # Each move tried alone
-        set leads [balance_sram_leads $arrivals]
-        set best ""
-        foreach candidate $ranked {
-            lassign $candidate gain inst step sinks
-            set start_size [[$inst getMaster] getName]
-            foreach size [balance_moves $inst $sinks $step] {
-                set master [[ord::get_db] findMaster [lindex $::balance_sizes $size]]
-                set place ""
-                if {[$master getWidth] > [[$inst getMaster] getWidth]} {
-                    set place [balance_place $inst $master]
-                    if {$place eq ""} continue
-                }
-                lassign [balance_slew $inst] sink_before inner_before
-                $inst swapMaster $master
-                set trial [balance_arrivals]
-                set new [balance_judge $trial]
-                set kept [balance_sram_kept $leads [balance_sram_leads $trial]]
-                lassign [balance_slew $inst] sink_slew inner_slew
-                $inst swapMaster [[ord::get_db] findMaster $start_size]
-                set slew [expr {max($sink_slew, $inner_slew)}]
-                if {$sink_slew > max($::balance_slew_limit, $sink_before) ||
-                    $inner_slew > max($::balance_slew_inner, $inner_before) || !$kept || ![balance_better $new $judged]} continue
-                if {$best eq "" || [balance_better $new [lindex $best 0]]} { set best [list $new $inst $master $slew $place] }
-            }
-        }
-        if {$best eq ""} break
-
-        lassign $best new inst master slew place
-        set origin [lindex [$inst getLocation] 0]
-        set previous [$inst getMaster]
-        $inst swapMaster $master
-        if {$place ne ""} { balance_move $inst $place }
-        set setup [sta::worst_slack -max -corner slow]
-        if {$setup < $floor} {
-            $inst swapMaster $previous
-            balance_move $inst $origin
-            lappend rejected $inst
-            puts [format "clock balance %2d: %s to %s taken back, setup %.3f ns" $iteration [$inst getName] [$master getName] $setup]
-            continue
-        }
         set arrivals [balance_arrivals]
         set judged [balance_judge $arrivals]
-        dict set changed [$inst getName] 1
-        puts [format "clock balance %2d: %-36s %-13s to %-13s skew %.3f ns, cost %.4f, slew %.3f ns, setup %.3f ns" \
-                  $iteration [$inst getName] [$previous getName] [$master getName] {*}[lrange $judged 0 1] $slew $setup]
+        lassign $judged skew cost start
+        puts [format "clock balance pass %d: %d sinks, %d buffers, skew %.3f ns (%.3f ns at the start), cost %.4f" \
+                  $pass [dict size $arrivals] [llength $buffers] $skew $first_skew $cost]
+        for {set iteration 1} {$iteration <= $::balance_steps} {incr iteration} {
+            lassign $judged skew cost start
+            if {$skew <= $::balance_window} break
+            set end [expr {$start + $::balance_window}]
+
+            # Buffers whose sinks lie outside the window on one side only
+            set ranked {}
+            foreach entry $buffers {
+                lassign $entry inst sinks
+                if {$inst in $rejected} continue
+                set early 0.0
+                set late  0.0
+                foreach sink $sinks {
+                    if {![dict exists $arrivals $sink]} continue
+                    set time [dict get $arrivals $sink]
+                    if {$time < $start} { set early [expr {$early + ($start - $time) ** 2}] }
+                    if {$time > $end}   { set late  [expr {$late + ($time - $end) ** 2}] }
+                }
+                if {$late > 0 && $early == 0} {
+                    lappend ranked [list $late $inst 1 $sinks]
+                } elseif {$early > 0 && $late == 0} {
+                    lappend ranked [list $early $inst -1 $sinks]
+                }
+            }
+            set ranked [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$::balance_candidates - 1}]]
+            set sorted [lsort -real -stride 2 -index 1 $arrivals]
+            foreach {sink time} [list {*}[lrange $sorted 0 1] {*}[lrange $sorted end-1 end]] step {-1 -1 1 1} {
+                if {![dict exists $above $sink]} continue
+                foreach inst [dict get $above $sink] {
+                    if {$inst in $rejected || [lsearch -index 1 $ranked $inst] >= 0} continue
+                    lappend ranked [list 0.0 $inst $step [balance_subtree $inst]]
+                }
+            }
+
+            # Each move tried alone
+            set leads [balance_sram_leads $arrivals]
+            set best ""
+            foreach candidate $ranked {
+                lassign $candidate gain inst step sinks
+                set start_size [[$inst getMaster] getName]
+                foreach size [balance_moves $inst $sinks $step] {
+                    set master [[ord::get_db] findMaster [lindex $::balance_sizes $size]]
+                    set place ""
+                    if {[$master getWidth] > [[$inst getMaster] getWidth]} {
+                        set place [balance_place $inst $master]
+                        if {$place eq ""} continue
+                    }
+                    lassign [balance_slew $inst] sink_before inner_before
+                    $inst swapMaster $master
+                    set trial [balance_arrivals]
+                    set new [balance_judge $trial]
+                    set kept [balance_sram_kept $leads [balance_sram_leads $trial]]
+                    lassign [balance_slew $inst] sink_slew inner_slew
+                    $inst swapMaster [[ord::get_db] findMaster $start_size]
+                    set slew [expr {max($sink_slew, $inner_slew)}]
+                    if {$sink_slew > max($::balance_slew_limit, $sink_before) ||
+                        $inner_slew > max($::balance_slew_inner, $inner_before) || !$kept || ![balance_better $new $judged]} continue
+                    if {$best eq "" || [balance_better $new [lindex $best 0]]} { set best [list $new $inst $master $slew $place] }
+                }
+            }
+            if {$best eq ""} break
+
+            lassign $best new inst master slew place
+            set origin [lindex [$inst getLocation] 0]
+            set previous [$inst getMaster]
+            $inst swapMaster $master
+            if {$place ne ""} { balance_move $inst $place }
+            set setup [sta::worst_slack -max -corner slow]
+            if {$setup < $floor} {
+                $inst swapMaster $previous
+                balance_move $inst $origin
+                lappend rejected $inst
+                puts [format "clock balance %2d: %s to %s taken back, setup %.3f ns" $iteration [$inst getName] [$master getName] $setup]
+                continue
+            }
+            set arrivals [balance_arrivals]
+            set judged [balance_judge $arrivals]
+            dict set changed [$inst getName] 1
+            puts [format "clock balance %2d: %-36s %-13s to %-13s skew %.3f ns, cost %.4f, slew %.3f ns, setup %.3f ns" \
+                      $iteration [$inst getName] [$previous getName] [$master getName] {*}[lrange $judged 0 1] $slew $setup]
+        }
     }
 
     set times [dict values $arrivals]
