@@ -771,19 +771,37 @@ tree read 0.498 ns of skew at sign-off (run P26). A balance on each ECO
 round's extraction did not hold either, because the round's new routes undid
 it (0.306 to 0.487 ns in run P23). The tree is therefore balanced a second
 time in the hold stage, on the antenna stage's extraction, after the last
-route of the clock nets. One buffer is resized by one size at each step,
-and the step that most lowers the squared distance of the sinks outside a
-window of 0.28 ns is taken, the window being placed where that distance is
-least. A larger buffer must fit in its row beside its neighbours, because
-only new cells are legalized in that stage. A step is refused where a
-register or SRAM clock pin on the buffer's nets would exceed 0.135 ns at the
-typical corner (sign-off allows 150 ps), where a clock cell input would exceed
-0.30 ns there, or where setup at the slow corner would fall below 0.15 ns,
-or below the setup that the balance starts from where that is lower. The
-stage repairs setup by sizing and pin swaps before the balance, and a
-buffer whose register or SRAM clock pins exceed 0.135 ns steps up first
-where it fits. In P49 the setup repair came after the balance, which then
-found setup at -0.434 ns and refused every step.
+route of the clock nets. Each step resizes one buffer, by one size except
+over an SRAM clock pin. Steps are compared first by the spread of the
+``clk`` sinks, the latest less the earliest, at a resolution of 1 ps, so
+that no step widens it. Of the steps that keep the spread, the one that most
+lowers the squared distance of the register clock pins before a window of
+0.28 ns ending at the latest sink is taken. The latest sinks are the read
+registers behind the read gates, whose mid buffers are at ``sg13g2_buf_16``
+already, so the rest of the tree is brought up to them. A window placed
+where it left the least outside took those registers for outliers, and the
+stage ended at 0.379 ns in release 1.3 (run P53). A larger buffer must fit
+in its row beside its neighbours, because only new cells are legalized in
+that stage. A step is refused where a register or SRAM clock pin on the
+buffer's nets would exceed 0.135 ns at the typical corner (sign-off allows
+150 ps), where a clock cell input would exceed 0.30 ns there, or where setup
+at the slow corner would fall below 0.15 ns, or below the setup that the
+balance starts from where that is lower. The stage repairs setup by sizing
+and pin swaps before the balance, and a buffer whose register or SRAM clock
+pins exceed 0.135 ns steps up first where it fits. In P49 the setup repair
+came after the balance, which then found setup at -0.434 ns and refused
+every step.
+
+The SRAM clock pins are aimed at 0.15 to 0.19 ns before the mean of the
+register clock pins, and they do not count in the window cost. Each SRAM
+clock pin has a buffer of its own, which may take any size, since its delay does not follow its size:
+``sg13g2_buf_4`` is the slowest, and a larger buffer loads the channel tap.
+Where no size reaches the aim, an ``sg13g2_buf_1`` is placed in series
+beside the buffer. A size or a series buffer is refused where hold at the
+fast corner on the macro's inputs would fall below zero, and no later step
+may bring an SRAM clock pin nearer the register mean than 0.15 ns. The aim
+is taken before the steps and again after them, and a second pass of steps
+follows, because the steps move the register mean.
 Only the resized buffers' nets are routed again, with the hold buffers.
 The stage runs in rounds of setup repair, balance, hold repair and new
 routes, each on the last one's extraction, until setup and hold are met
