@@ -5,11 +5,10 @@
 # The balance runs on the last extraction before the hold repair, so that
 # only the nets of the buffers that it resizes are routed again. A step
 # resizes one buffer and is kept when it narrows the spread of the clk
-# sinks, latest less earliest, or keeps the spread and lowers the squared
-# distance of the sinks outside a window of the target skew, placed where
-# it leaves the least outside. Judged on the window alone, a round could
-# end wider than it began (0.346 to 0.372 ns in the trial after P51). The
-# entry and trunk buffers feed every sink and stay as built.
+# sinks, latest less earliest, or keeps the spread and lowers the window
+# cost below. Judged on a window alone, a round could end wider than it
+# began (0.346 to 0.372 ns in the trial after P51). The entry and trunk
+# buffers feed every sink and stay as built.
 set balance_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set balance_fixed       {^clock_entry_buffer$ ^clock_trunk[0-9]+$}
 set balance_window      0.28
