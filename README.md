@@ -48,6 +48,15 @@ of release 1.2.
 |---|---|---|---|
 | clock skew | 0.35 ns (the block's own target) | 0.379 ns (`make insertion-delay-final`) | the spectrum and reference banks' SRAM clock pins arrive 0.235 ns before the mean by design, for the macros' input hold times, and the read registers behind the read gates up to 0.14 ns after it; no buffer size step closes the two |
 
+Release 1.4 is in progress. It adds the two-lane derivative
+`rishi_acq_l2` (16 Doppler bins a block, specification section 11) in its
+own outline, and rebuilds the one-lane block with the same flow. The
+figures above and below are still release 1.3's. For the derivative, the
+sign-off checks on the sources pass (lock, design, bench at 45,854 block
+cycles, coverage, mutants), as do the four-state check and the floorplan
+and scan check of trial run P56. Its layout, sign-off and hand-off views,
+and both designs' runs of record, are open.
+
 Release 1.2 (commit `3764b49`, runs P35 and P36) added `WINDOW_SUM` as an
 ECO on release 1.1's final database; its notes are "Rishi-ACQ release 1.2".
 Release 1.1 (commit `7a880d5`, run P30) was the first release to meet
