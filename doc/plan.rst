@@ -793,8 +793,9 @@ came after the balance, which then found setup at -0.434 ns and refused
 every step.
 
 The SRAM clock pins are aimed at 0.15 to 0.19 ns before the mean of the
-register clock pins, and they do not count in the window cost. Each SRAM
-clock pin has a buffer of its own, which may take any size, since its delay does not follow its size:
+register clock pins, and they count in the window cost only where they
+stand more than 0.33 ns before the latest sink. Each SRAM clock pin has a
+buffer of its own, which may take any size, since its delay does not follow its size:
 ``sg13g2_buf_4`` is the slowest, and a larger buffer loads the channel tap.
 Where no size reaches the aim, an ``sg13g2_buf_1`` is placed in series
 beside the buffer. A size or a series buffer is refused where hold at the

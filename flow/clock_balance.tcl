@@ -23,6 +23,7 @@ set balance_steps       40
 # pin has a buffer of its own, so those buffers take any size, and one
 # more buffer is put in series where no size reaches the aim.
 set balance_sram_lead   {0.15 0.19}
+set balance_sram_spread 0.33
 set balance_sram_delay  sg13g2_buf_1
 
 # Register and SRAM clock pins on clk
@@ -60,14 +61,20 @@ proc balance_arrivals {} {
 # gates, whose mid buffers are at the largest size, so the rest of the tree
 # is brought up to them. Placed where it left the least outside, the window
 # took those registers for outliers and held the rest where they were
-# (0.467 ns after the first round on P53's antenna database). The SRAM
-# clock pins keep their own aim and are left out.
+# (0.467 ns after the first round on P53's antenna database). SRAM clock
+# pins count only where they stand more than the skew target less 0.02 ns
+# before the latest sink. Four SRAM clock pins within 0.015 ns of each
+# other set the earliest arrival in the second trial on that database, so
+# no single step narrowed the spread, and this cost moves them one by one.
 proc balance_cost {arrivals} {
-    set start [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $::balance_window}]
+    set high  [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set start [expr {$high - $::balance_window}]
+    set sram_start [expr {$high - $::balance_sram_spread}]
     set cost 0.0
     dict for {pin time} $arrivals {
-        if {$time < $start && ![dict exists $::balance_sram_set $pin]} {
-            set cost [expr {$cost + ($start - $time) ** 2}]
+        set edge [expr {[dict exists $::balance_sram_set $pin] ? $sram_start : $start}]
+        if {$time < $edge} {
+            set cost [expr {$cost + ($edge - $time) ** 2}]
         }
     }
     return [list $cost $start]
