@@ -251,6 +251,29 @@ trial global route's total (GRT-0096).
 |      |       |        | aimed 0.12 ns  |         |          |         |          |            |
 |      |       |        | early (trial)  |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P55  | 2     | grt    | derivative,    | -2.349  | -47.39   | -0.264  | 4        | 785,630    |
+|      |       |        | lanes left to  |         |          |         |          | (placed)   |
+|      |       |        | the placer     |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P56  | 2     | grt    | lane guides    | -0.716  | -7.84    | -0.019  | 0        | 792,027    |
+|      |       |        |                |         |          |         |          | (placed)   |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P57  | 2     | place  | guides above   | -1.388  | -47.14   | -0.197  | 15       | 791,341    |
+|      |       |        | the capture    |         |          |         |          |            |
+|      |       |        | bank           |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P60  | 1     | final  | hold stage     | +0.082  | 0        | +0.022  | 0        | not kept   |
+|      |       |        | spread first,  |         |          |         |          |            |
+|      |       |        | SRAM aim       |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P61  | 1     | final  | window at the  | +0.071  | 0        | +0.042  | 0        | not kept   |
+|      |       |        | latest sink,   |         |          |         |          |            |
+|      |       |        | aim again      |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P62  | 1     | final  | SRAM pins in   | +0.067  | 0        | +0.031  | 0        | not kept   |
+|      |       |        | the window     |         |          |         |          |            |
+|      |       |        | cost           |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
@@ -266,6 +289,14 @@ notes are "Rishi-ACQ release 1.3" (``release_1.3.rst``), and its layout
 and clock tree are ``route.png`` and ``clock_tree.png``. PB1, the power
 breakdown of P53's final database, is recorded in the release notes,
 section 2.
+The records of P55 to P57, the derivative's first runs, are in
+``2026-12-26_derivative.rst``. P55's and P56's figures are those of their
+global route stage (cell area as placed), and P57's those of its
+placement stage with its trial route. P60 to P62 are trials 1 to 3 of
+"Clock skew in the hold stage, trials after run P53"
+(``2026-12-26_clock_skew.rst``), each a hold stage on a copy of P53's
+antenna database, with sign-off's timing figures on its final database;
+their clock skew was 0.386, 0.348 and 0.336 ns.
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
