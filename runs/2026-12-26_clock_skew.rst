@@ -65,7 +65,7 @@ as released:
 Each trial ran ``make hold``, ``finish``, ``views`` and
 ``insertion-delay-final`` on four threads in its own build folder, and
 ``signoff run signoff/rishi_acq.toml --only timing`` on the final
-database.
+database. Trials 1 to 3 are runs P60 to P62 of the run table.
 
 3 Results
 =========
