@@ -175,6 +175,29 @@ command = "env LOOP_CORNER=slow FLOW_DIR=build/flow_rishi_acq NUM_CORES=2 openro
 says    = "start points do not match its groups"
 
 # ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/rishi_acq.lef"
+built     = "build/flow_rishi_acq/handoff/rishi_acq.lef"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_slow.lib"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_fast.lib"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_func.sdc"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_shift.sdc"
+built     = "build/flow_rishi_acq/handoff/rishi_acq_shift.sdc"
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 [[fault]]
