@@ -13,11 +13,13 @@ Rishi-ACQ integration notes
 and 1,425.06 um high, with its signal pins on all four edges and its supply
 pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
 both at 40 ns in scan shift. These notes and the views in ``handoff/``
-describe release 1.3, a full implementation from RTL that recovers power
-(28.88 mW on the workload run, against 36.61 mW at release 1.2). It holds
-the read-only register ``WINDOW_SUM`` (Rishi-ACQ interface, section 3.2)
-with release 1.2's pins, pin order and outline, and passes sign-off
-(section 11). Its run of record is P53.
+describe release 1.4 of the one-lane block, rebuilt from release 1.3's RTL
+with the hold stage's new clock balance (28.99 mW on the workload run). It
+holds the read-only register ``WINDOW_SUM`` (Rishi-ACQ interface, section
+3.2) with release 1.2's pins, pin order and outline, and passes sign-off and
+every check of its own (section 11). Its run of record is P58. The two-lane
+derivative ``rishi_acq_l2`` has integration notes of its own (Rishi-ACQ
+two-lane derivative integration notes).
 
 The views are built from the final database by ``make views`` (section 10)
 and are listed in the following table. The abstract, the Liberty views and
@@ -166,7 +168,7 @@ The view check (section 10) places each Liberty view in a wrapper with the
 port budgets and compares the worst setup and hold slack of every interface
 with that of the routed block, timed from the final database and its
 parasitics with one corner loaded. Any difference over 10 ps fails. The
-following table gives the block's figures (run P53). The views matched
+following table gives the block's figures (run P58). The views matched
 every one of them within 0.1 ps. A slow view written from run P19's database
 before antenna repair and fill differed by up to 133 ps from that block and
 failed.
@@ -175,11 +177,11 @@ failed.
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.387        | 0.530       | 3.481        | 0.201       |
+| sample stream in       | 2.410        | 0.505       | 3.530        | 0.146       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.591        | 0.467       | 2.286        | 0.200       |
+| report ready in        | 0.530        | 0.532       | 2.260        | 0.225       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 2.064        | 0.508       | 2.948        | 0.127       |
+| report out             | 2.120        | 0.450       | 2.993        | 0.101       |
 +------------------------+--------------+-------------+--------------+-------------+
 | APB in                 | 6.910        | 0.381       | 9.282        | 0.102       |
 +------------------------+--------------+-------------+--------------+-------------+
@@ -187,17 +189,17 @@ failed.
 +------------------------+--------------+-------------+--------------+-------------+
 | ``irq``                | 8.186        | 1.322       | 9.153        | 0.507       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.167        | 0.332       | 2.153        | 0.126       |
+| BIST in                | 0.180        | 0.297       | 2.155        | 0.098       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.049        | 0.583       | 2.950        | 0.192       |
+| BIST out               | 2.018        | 0.619       | 2.940        | 0.207       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.830        | 0.288       | 2.801        | 0.102       |
+| scan in, ``clk``       | 1.846        | 0.289       | 2.805        | 0.120       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.497        | 0.517       | 2.635        | 0.148       |
+| scan out, ``clk``      | 1.486        | 0.472       | 2.631        | 0.128       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.780        | 0.563       | 9.408        | 0.179       |
+| scan in, ``pclk``      | 8.784        | 0.560       | 9.409        | 0.177       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 8.101        | 1.364       | 9.123        | 0.514       |
+| scan out, ``pclk``     | 8.102        | 1.363       | 9.124        | 0.513       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
@@ -207,16 +209,16 @@ Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
 register whose clock arrival lies nearest the registers' mean at the
 corner, as the sign-off flow defines it. The following table gives that
-register and its arrival (run P53). A chip that budgets its own paths to the
+register and its arrival (run P58). A chip that budgets its own paths to the
 block adds it to the budgets of section 2.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.gather_word[102]``                            | 1.800 to 1.989 |
+| clk   | slow   | ``u_engine.bin[1]``                                      | 1.784 to 1.972 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.fill_group[0]``                               | 0.787 to 0.870 |
+| clk   | fast   | ``u_engine.g_lane[0].u_butterfly.product_ir_low_3[16]``  | 0.782 to 0.865 |
 +-------+--------+----------------------------------------------------------+----------------+
 | pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
 +-------+--------+----------------------------------------------------------+----------------+
@@ -224,18 +226,18 @@ block adds it to the budgets of section 2.
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files themselves name one register for both corners, the one picked
-with both corners loaded: ``u_engine.gather_word[22]`` on ``clk`` and
+with both corners loaded: ``u_engine.lane_index[8]`` on ``clk`` and
 ``u_apb.apb_prdata[15]`` on ``pclk``. Their arrivals, each timed with one
-corner loaded on P53's final database and parasitics, are given in the
+corner loaded on P58's final database and parasitics, are given in the
 following table.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register of the SDC files                      | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.gather_word[22]``                             | 1.801 to 1.990 |
+| clk   | slow   | ``u_engine.lane_index[8]``                               | 1.784 to 1.971 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.gather_word[22]``                             | 0.789 to 0.872 |
+| clk   | fast   | ``u_engine.lane_index[8]``                               | 0.783 to 0.866 |
 +-------+--------+----------------------------------------------------------+----------------+
 | pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
 +-------+--------+----------------------------------------------------------+----------------+
@@ -253,14 +255,14 @@ sign-off picks at that corner alone on ``clk``, and within 5 ps on
 below the centre of the logic region where its tree's hub stands, and
 ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P53, slow corner, extracted, with the 5% late
-derate), ``clk`` reaches its 4,664 sinks between 1.754 and 2.133 ns with a
-mean of 1.989 ns, and the SRAM clock pins between 1.754 and 1.845 ns.
+SRAM clock pin. As built (run P58, slow corner, extracted, with the 5% late
+derate), ``clk`` reaches its 4,664 sinks between 1.804 and 2.140 ns with a
+mean of 1.972 ns, and the SRAM clock pins between 1.809 and 1.847 ns.
 ``pclk`` reaches its 101 sinks between 0.986 and 1.070 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-``clk`` and ``pclk`` latencies of the same build (rising edge, run P53).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P58).
 
 5 Power
 =======
@@ -272,9 +274,9 @@ x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
 to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
-The block's own static drop is 0.085% (1.02 mV) at 28.9 mW, with ideal
-supplies on its TopMetal1 pins (run P53). Drops add, so the chip's grid may
-lose at most 2.91% (34.98 mV of 1.2 V) up to these pins, to keep the
+The block's own static drop is 0.087% (1.05 mV) at 29.0 mW, with ideal
+supplies on its TopMetal1 pins (run P58). Drops add, so the chip's grid may
+lose at most 2.91% (34.95 mV of 1.2 V) up to these pins, to keep the
 specification's 3% on each rail.
 
 6 Blockages and keep-outs
@@ -312,7 +314,7 @@ APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the chain report of run P53. Release 1.3 has 4,757 flops, eight more
+from the chain report of run P58. The block has 4,757 flops, eight more
 than release 1.2: the read request registers of the eight banks' read
 gates. In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
@@ -333,7 +335,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 
 Chain 0 holds 666 flops and chains 1 to 6 hold 665 each. The 4,757 flops
 thus take 666 shift cycles to load. The scan flush passes on the final
-netlist (run P53).
+netlist (run P58).
 
 8.2 SRAM BIST access
 --------------------
@@ -374,9 +376,9 @@ repository's top folder.
    block, and ``HANDOFF=folder`` checks another copy. ``make signoff`` runs
    the same check after sign-off, together with the block's own checks.
 
-The committed views are release 1.3's, written in run P53, and sign-off's
-``rebuilt`` check compares each of them byte for byte with the build (5 of
-5 equal in P53's ``--release`` run). Release 1.2's views are rebuilt with
+The committed views are release 1.4's, written in run P58, and sign-off's
+``rebuilt`` check compares each of them with the build (5 of 5 equal in
+P58's ``--release`` run). Release 1.2's views are rebuilt with
 ``make signoff`` on a clean checkout of commit ``3764b49``.
 
 A second build from the same database gives byte-identical Liberty, SDC and
@@ -385,16 +387,14 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-Release 1.3 (run P53) passes every sign-off check, with ``--record`` and
-with ``--release``, and every check of the block's own but one: the clock
-skew, the latest ``clk`` sink less the earliest, is 0.379 ns against the
-block's target of 0.35 ns. The spectrum and reference banks' SRAM clock
-pins arrive 0.235 ns before the mean, on purpose for the macros' input
-hold times, and the bank read registers behind their read gates up to
-0.14 ns after it. Insertion delay (2.133 ns at most against 2.7 ns) and
-sign-off's port skew (0.147 ns from the mean at most) pass, so the
-neighbours' budgets hold. The comparison with the RTL is made with
-``scan_en`` low only.
+Release 1.4's one-lane block (run P58) passes every sign-off check, with
+``--record`` and with ``--release``, and every check of the block's own.
+The clock skew, the latest ``clk`` sink less the earliest, is 0.336 ns
+against the block's target of 0.35 ns, with the SRAM clock pins 0.125 to
+0.163 ns before the register mean for the macros' input hold times.
+Insertion delay (2.140 ns at most against 2.7 ns) and sign-off's port skew
+(0.128 ns from the mean at most) pass, so the neighbours' budgets hold.
+The comparison with the RTL is made with ``scan_en`` low only.
 
 One control mutant of the sign-off draw survives. It changes ``bist_dout``
 only in cycles without a BIST read after the engine is stopped, outside the

@@ -262,6 +262,11 @@ trial global route's total (GRT-0096).
 |      |       |        | the capture    |         |          |         |          |            |
 |      |       |        | bank           |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P58  | 1     | final, | release 1.4,   | +0.067  | 0        | +0.031  | 0        | 701,739    |
+|      |       | whole  | one lane       |         |          |         |          |            |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 | P60  | 1     | final  | hold stage     | +0.082  | 0        | +0.022  | 0        | not kept   |
 |      |       |        | spread first,  |         |          |         |          |            |
 |      |       |        | SRAM aim       |         |          |         |          |            |

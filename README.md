@@ -9,53 +9,32 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed block, release 1.3 (run P53): macros by bank, cells coloured by unit](runs/route.png)
+![Routed one-lane block, release 1.4 (run P58): macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.3 is commit `c0bec2e`: its sources, flow scripts, hand-off views
-and recorded sign-off figures. It is a full implementation from RTL that
-recovers power: **28.88 mW** at sign-off on the bench's workload run,
-21.1% below release 1.2's 36.61 mW and within the specification's 31.0 mW
-(power section of the specification). Every port, register, report format
-and cycle count is release 1.2's, including the read-only `WINDOW_SUM` at
-0x11C (interface section 3.2), and the outline and pins keep their places.
-The measures are in the specification's section 10: the SRAM write and
-read enables follow the chip select, and the registers that load on a
-condition of their own are clocked only when they load (each SRAM's read
-register behind 16 gates of four bits, the capture fill and gather words,
-each data bank's write word, the spectrum and stream words, the report
-beat and the held APB response), with the clock tree's leaves packed to
-eight sinks.
+Release 1.4 builds two macros from one commit with one flow: the one-lane
+block `rishi_acq`, the product of record, and the two-lane derivative
+`rishi_acq_l2`, the same RTL with `LANES` = 2 and 16 Doppler bins a block
+in an outline of its own (specification section 11). The one-lane block
+keeps release 1.3's RTL, outline and pins. Its run of record, P58, ran
+`make signoff` on 8 threads in a clean clone of commit `5ab85e2` whose
+build folder started empty, and its stages up to the antenna stage
+reproduce release 1.3's databases bit for bit. The hold stage's new clock
+balance (specification 7.3) closes the skew target that release 1.3
+missed: **0.336 ns** against 0.35 ns. Sign-off ends in **SIGNOFF PASS**,
+every check of the block's own passes, and power is **28.99 mW** on the
+workload run, within the 31.0 mW limit.
 
-Its run of record, P53, ran `make signoff` on 8 threads in a clean clone
-whose build folder started empty: the flow from RTL, `signoff run
---record` and the block's own checks. The hold stage's scripts changed
-while the clone ran its earlier stages and were pulled in before the hold
-stage began, so every stage ran once with the release's inputs (the release
-notes give the sequence). `signoff run --release` then passed on the same
-build with the committed views. Sign-off ends in **SIGNOFF PASS**, and the
-own checks pass except one target of the block's own: the clock skew is
-0.379 ns against 0.35 ns. The insertion delay meets its 2.55 ns target
-(2.133 ns at most) and the specification's 2.7 ns cap, and sign-off's port
-skew passes; the release notes give the cause and the three attempts. So
-release 1.3, like release 1.0, is not signed off at every target, and the
-skew item stays open. The
-release notes are "Rishi-ACQ release 1.3" in `runs/`, beside the run
-records of the power work ("Release 1.3 power measures, runs P37 to P49"
-and "Release 1.3 clock balance, runs P50 to P54") and the power analysis
-of release 1.2.
-
-| item | target | release 1.3 (P53) | cause |
-|---|---|---|---|
-| clock skew | 0.35 ns (the block's own target) | 0.379 ns (`make insertion-delay-final`) | the spectrum and reference banks' SRAM clock pins arrive 0.235 ns before the mean by design, for the macros' input hold times, and the read registers behind the read gates up to 0.14 ns after it; no buffer size step closes the two |
-
-Release 1.4 is in progress. It adds the two-lane derivative
-`rishi_acq_l2` (16 Doppler bins a block, specification section 11) in its
-own outline, and rebuilds the one-lane block with the same flow. The
-figures above and below are still release 1.3's. For the derivative, the
-sign-off checks on the sources pass (lock, design, bench at 45,854 block
-cycles, coverage, mutants), as do the four-state check and the floorplan
-and scan check of trial run P56. Its layout, sign-off and hand-off views,
-and both designs' runs of record, are open.
+The derivative's run of record, P59, ran at the same commit on 7 threads
+beside P58 and is not finished at this commit. Its sources pass sign-off's
+checks on the sources (lock, design, bench with the workload block at
+**45,854 cycles** at 16 bins, coverage, mutants), and its floorplan and
+scan check, four-state check and trial placement (P56) are in the run
+records. Its layout, sign-off and views are open, and the README's
+results below are the one-lane block's. The release notes are "Rishi-ACQ
+release 1.4" in `runs/`, beside the run records of the derivative's
+placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
+skew trials ("Clock skew in the hold stage, trials after run P53") and of
+the derivative's power budget.
 
 Release 1.2 (commit `3764b49`, runs P35 and P36) added `WINDOW_SUM` as an
 ECO on release 1.1's final database; its notes are "Rishi-ACQ release 1.2".
@@ -66,8 +45,10 @@ carries no tags. Each release's commit, run of record, verdict and release
 notes are listed in the run table (Rishi-ACQ run table, section 2).
 
 A release is rebuilt from an empty build folder on a clean checkout of its
-commit with `make signoff`. Release 1.3 took 107 minutes on 8 threads in
-run P53. Release 1.2 is rebuilt at commit `3764b49` with `make signoff`,
+commit with `make signoff` for the one-lane block and `make
+DESIGN=rishi_acq_l2 signoff` for the derivative. Release 1.4's one-lane run
+took 122 minutes on 8 threads in run P58, beside the derivative's run.
+Release 1.3 (commit `c0bec2e`) took 107 minutes on 8 threads in run P53. Release 1.2 is rebuilt at commit `3764b49` with `make signoff`,
 which there builds and signs off the released design of 1.1, then runs the
 ECO's stages on its final database and signs off the ECO with the block's
 own checks (108 minutes on 8 threads with `-j2` in run P36). Release 1.1 is
@@ -77,41 +58,42 @@ sources contain the window sum in the RTL.
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of the release run and the run that gave it. P53's figures are
-those of its sign-off run on the final database, with extracted parasitics
-and 5% OCV, and of the block's own checks on the same database. The runs
-are recorded in `runs/`.
+measurement of each design's run of record. The figures are those of
+sign-off on the final database, with extracted parasitics and 5% OCV, and
+of the block's own checks on the same database (`make insertion-delay-final`,
+`loop-paths`, `scan-flush-final`, `view-check`). The runs are recorded in
+`runs/`.
 
-| target | specification | measured | run |
+| target | specification | `rishi_acq` (P58) | `rishi_acq_l2` (P59) |
 |---|---|---|---|
-| throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins, one lane) | `make ci`, bench `+test=workload`, P53 |
-| results against the model | bit-exact | bit-exact in all bench runs, and in sign-off's gate-level runs | `make ci`, P53 |
-| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, on the RTL and in sign-off's gate-level run of the final netlist | bench `+test=accumulate`, P53 |
-| power, workload run | at most 31.0 mW, at least 15% below release 1.2 | 28.88 mW (clock network 6.29, sequential 9.84, combinational 5.81, SRAM macros 6.94), 21.1% below release 1.2's 36.61 mW | P53 |
-| size | about 31,000 cells | 31,306 logic cells (`LANES` = 1), 32,358 in release 1.2 | P53 |
-| outline, fixed at RTL freeze | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um die (2,437,195 um2), core 1,687.20 x 1,402.38 um, 52.97% at the floorplan, 61.2% final | P53 |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.065 / +1.452 / +2.153 ns, `shift` +0.824 / +3.492 / +4.918 ns (slow / typical / fast) | P53 |
-| hold | met at the fast corner | `func` +0.042 / +0.124 / +0.203 ns, `shift` +0.050 / +0.124 / +0.203 ns (fast / typical / slow) | P53 |
-| accumulate loop paths | one cycle | +0.117 ns at worst (read word register to the hypothesis bank's `A_DIN[58]`), by start group in the release notes of release 1.3 | P53, `make loop-paths` |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.754 to 2.133 ns over 4,664 sinks, SRAM clock pins 1.754 to 1.845 ns | P53, `make insertion-delay-final` |
-| clock skew | target 0.35 ns | **0.379 ns, missed** (0.318 ns in release 1.2) | P53, `make insertion-delay-final` |
-| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`) | P53 |
-| routing on Metal1 to Metal5 | no violations | clean | P53 |
-| antennas | none | none (364 nets at the antenna stage, 0 after its three rounds) | P53 |
-| scan chains | every flop, by domain | 8 chains, 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | P53, `make scan-flush-final` |
-| static IR drop | 3% per rail | 0.085% (1.02 mV) at 28.9 mW | P53 |
-| coverage | 90% lines and branches | 99.66% lines, 98.66% branches | `make ci`, P53 |
-| mutants | 85% all, 70% control | 100% (all), 85% (control); the three control survivors of release 1.2 stand, one caught by `make gates`, one proved equal at the engine's ports (`make equiv-mutants`), one seen only at `bist_dout` outside the window after a BIST read (`make mutant-trace`) | `make ci`, P53 |
-| planted faults | caught | 7 of 7 (three of the window sum, the accumulate bypass, the capture read, the BIST hold and the loop report group) | P53 |
-| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P53, `make view-check` |
-| DRC, LVS | clean | clean | P53 |
+| throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins), bench `+test=workload` of its own bench |
+| results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run; gate-level runs with P59 |
+| consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, RTL and final netlist | bit-exact, all four window alignments, on the RTL |
+| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | P59 in progress |
+| size | about 31,000 cells; at most 80,000 for the derivative | 31,306 logic cells | 39,439 logic cells (estimate 38,607) |
+| outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 52.97% at the floorplan, 61.2% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | P59 in progress |
+| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | P59 in progress |
+| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | P59 in progress |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | P59 in progress |
+| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | P59 in progress |
+| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | P59 in progress |
+| routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | P59 in progress |
+| scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`) at the stitch; flush on the final netlist with P59 |
+| static IR drop | 3% per rail | 0.087% (1.05 mV) | P59 in progress |
+| coverage | 90% lines and branches | 99.66% lines, 98.66% branches | 99.66% lines, 98.65% branches |
+| mutants | 85% all, 70% control | 100% (all), 85% (control), release 1.2's three control survivors | 100% (all), 85% (control), the same three control survivors |
+| planted faults | caught | 7 of 7 | P59 in progress |
+| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P59 in progress |
+| DRC, LVS | clean | clean | P59 in progress |
 
 The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
 `runs/clock_tree.png`.
 
 Sign-off's pending list is `tb/pending`, locked with one row that lets any
-item stand open; at release 1.3 no sign-off item is open.
+item stand open while the derivative is in progress; the one-lane block
+has no sign-off item open.
 The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
@@ -121,12 +103,14 @@ corner's parasitics and Liberty view in a session of its own, the abstract
 LEF with each signal pin's antenna gate and diffusion areas, a check of the
 GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
 the SDC of each mode. The abstract, both Liberty views and both SDC files
-are kept in `handoff/`, written from release 1.3's final database in run
-P53, and sign-off's `rebuilt` check compares them with each build. The netlist, GDS and
-SPEF stay in the build folder. `make view-check` compares every
-interface's worst setup and hold slack through the Liberty views with the
-routed block at both corners, within 10 ps (all within 0.1 ps on run P53).
-The chip team's notes are the integration notes in `doc/`. The GDS,
+are kept in `handoff/`, written from the one-lane block's final database
+in run P58, and sign-off's `rebuilt` check compares them with each build.
+The netlist, GDS and SPEF stay in the build folder. `make view-check`
+compares every interface's worst setup and hold slack through the Liberty
+views with the routed block at both corners, within 10 ps (all within
+0.1 ps on run P58). The derivative's views take its own name
+(`rishi_acq_l2.lef` and so on) and are built with `make DESIGN=rishi_acq_l2
+views`. The chip team's notes are the integration notes in `doc/`. The GDS,
 netlist and SPEF of each release, with their sizes and checksums, are
 listed in its release notes.
 
@@ -180,7 +164,7 @@ patched copy of the sources.
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.3 took 107 minutes on 8 threads in run P53, and the time depends on the machine |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.4's one-lane run took 122 minutes on 8 threads in run P58, and the time depends on the machine; `DESIGN=rishi_acq_l2` runs the derivative |
 | `python3 model/test_model.py` | the model's own checks |
 | `make lanes2`, `xcheck` | two-lane run with the window sum sequence (`tb/run_lanes2.sh`), four-state reset check (`tb/run_xcheck.sh`) |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
