@@ -46,8 +46,8 @@ The verdicts of the one-lane block are given in the following table.
 | ``signoff run --record`` (in ``make      | SIGNOFF PASS, 30 passed, not applicable:|
 | signoff``), P58                          | frozen, rebuilt, levels, record         |
 +------------------------------------------+-----------------------------------------+
-| ``signoff run --release``, P58's build   | running at this commit                  |
-| at ``36b04b7``                           |                                         |
+| ``signoff run --release``, P58's build   | SIGNOFF PASS, 32 passed, not applicable:|
+| at ``36b04b7``                           | frozen, levels; rebuilt 5 of 5          |
 +------------------------------------------+-----------------------------------------+
 | own checks (in ``make signoff``), P58    | floorplan and scan, scan flush,         |
 |                                          | insertion delay and skew (0.336 ns),    |
