@@ -116,3 +116,38 @@ Every other group is within 0.01 mW of release 1.3's, and the total stays
 98.66% of branches, the mutants score 100% (all) and 85% (control) with
 release 1.2's three control survivors, and the seven planted faults are
 caught.
+
+3 Two-lane derivative
+=====================
+
+P59 built the derivative from its netlist of 39,439 logic cells in the
+outline of specification 11.2. Its placement, tree and global route stages
+reproduce trial P56 (run record "Two-lane derivative placement, runs P55
+to P57"): placed WNS -1.215 ns, -0.506 ns on the trial route with an
+overflow of 5, and -0.716 ns with no overflow at the global route stage.
+The first repair round on extracted parasitics left -1.532 ns after its
+new route, on a BIST bank select that a chain of ``sg13g2_buf_1``
+repeaters carried to the ``data_b0`` bank, and the second round -0.492 ns.
+The hold stage started from a skew of 0.802 ns on the antenna stage's
+extraction, and its rounds ended as given in the following table.
+
++-------+-----------------+-----------------+-----------------+
+| round | setup, slow (ns)| hold, fast (ns) | clk skew (ns)   |
++=======+=================+=================+=================+
+| 1     | -0.317          | +0.004          | 0.459           |
++-------+-----------------+-----------------+-----------------+
+| 2     | -0.332          | -0.005          | 0.459           |
++-------+-----------------+-----------------+-----------------+
+
+The derivative misses two targets at its hold stage. Setup at the slow
+corner stays 0.3 ns short at the magnitude unit's squarer
+(``u_mag_accum.input_imag[11]`` to ``imag_high[22]``), and no clock step
+helps that path. The squarer stands in the 330 um strip between lane 1's
+guide and the east edge, its registers spread over 450 um from north to
+south (input registers at y = 442 to 877 um, results at 318 to 567 um on
+the antenna stage's database), and the last gate before a result register
+drives about 0.08 pF of wire. The clock skew stays at 0.46 ns against
+0.35 ns (1.838 to 2.302 ns), because the balance, which may not take
+setup lower, found no step that narrows it. The insertion delay meets its
+2.55 ns target. The third round, the finish and view stages, sign-off and
+the own checks of P59 were still running at this commit.

@@ -25,12 +25,13 @@ every check of the block's own passes, and power is **28.99 mW** on the
 workload run, within the 31.0 mW limit.
 
 The derivative's run of record, P59, ran at the same commit on 7 threads
-beside P58 and is not finished at this commit. Its sources pass sign-off's
-checks on the sources (lock, design, bench with the workload block at
-**45,854 cycles** at 16 bins, coverage, mutants), and its floorplan and
-scan check, four-state check and trial placement (P56) are in the run
-records. Its layout, sign-off and views are open, and the README's
-results below are the one-lane block's. The release notes are "Rishi-ACQ
+beside P58. Its sources pass sign-off's checks on the sources (lock,
+design, bench with the workload block at **45,854 cycles** at 16 bins,
+coverage, mutants). Its hold stage ends its second round **0.33 ns short
+of setup** at the magnitude unit's squarer, with **0.46 ns of clock skew**
+against 0.35 ns, so the derivative is not signed off at this commit; the
+release notes give the cause. Its last hold round, sign-off and views were
+still running at this commit. The release notes are "Rishi-ACQ
 release 1.4" in `runs/`, beside the run records of the derivative's
 placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
 skew trials ("Clock skew in the hold stage, trials after run P53") and of
