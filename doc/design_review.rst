@@ -668,3 +668,36 @@ with P55's floorplan and tree stage reports.
 
 The bench was not run for this review. Timing in shift mode, the power
 budget of section 11.6 and P56's tree and route were not checked.
+
+The fixes taken for release 1.4 and the runs that cover them are given in
+the following table. P58 and P59 are the runs of record of the one-lane
+block and the derivative (release notes of release 1.4). The derivative's
+figures are those of its hold stage where its sign-off had not ended.
+
++-----+-----------------------------------------------------+-----------------------------------------+
+| id  | fix taken                                           | covered by                              |
++=====+=====================================================+=========================================+
+| L1  | The hold stage's balance judges a step by the skew  | ``make insertion-delay-final``: 0.336   |
+|     | first and aims the SRAM clock pins at 0.15 to 0.19  | ns in P58, passing; 0.459 ns after the  |
+|     | ns before the register mean (specification 7.3,     | derivative's second hold round in P59,  |
+|     | runs P60 to P62). The channel taps and the south    | missed, and open                        |
+|     | spine were not changed.                             |                                         |
++-----+-----------------------------------------------------+-----------------------------------------+
+| L2  | No RTL change. The merged mask flop's net is        | sign-off ``timing`` and ``electrical``  |
+|     | buffered by the repair rounds.                      | of P59; the mask inputs are not among   |
+|     |                                                     | the failing paths of its hold stage     |
++-----+-----------------------------------------------------+-----------------------------------------+
+| L3  | No RTL change. The repair rounds buffer the BIST    | sign-off ``timing`` of P59: the bank    |
+|     | controls; the bank select to ``data_b0`` read       | select path is not among the failing    |
+|     | -1.532 ns after P59's first round and was repaired  | paths after the second round            |
+|     | by its second.                                      |                                         |
++-----+-----------------------------------------------------+-----------------------------------------+
+| L4  | No RTL change; the repair rounds buffer the select  | sign-off ``electrical`` of P59          |
+|     | nets.                                               |                                         |
++-----+-----------------------------------------------------+-----------------------------------------+
+| L5  | Not changed. The check on a tree-stage database     | open                                    |
+|     | still reads the platform's wire values; the checks  |                                         |
+|     | of record read the final extraction.                |                                         |
++-----+-----------------------------------------------------+-----------------------------------------+
+| L6  | Both figures corrected in sections 11.3 and 11.5.   | specification 11.3 and 11.5             |
++-----+-----------------------------------------------------+-----------------------------------------+
