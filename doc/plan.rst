@@ -1012,21 +1012,23 @@ the measures of section 10.2 up to the write words, with leaves cut at the
 median and the tree stage's balance aimed at the mean. P49 adds the APB
 response gate, the spectrum, stream and report beat gates, leaves packed
 to eight and the balance aimed at the arrival that 90% of the sinks reach.
-P53, release 1.3, has P49's measures with the balance of section 7.3.
+P53, release 1.3, has P49's measures with the balance of section 7.3, and
+P58, release 1.4's one-lane block, the hold stage's balance of that
+section as it stands now.
 
-+------------------------+-----------+-----------+-----------+-----------+
-| group                  | 1.2 (P36) | P43       | P49       | 1.3 (P53) |
-+========================+===========+===========+===========+===========+
-| clock network          | 8.671     | 8.205     | 5.500     | 6.289     |
-+------------------------+-----------+-----------+-----------+-----------+
-| sequential             | 14.566    | 10.558    | 9.814     | 9.842     |
-+------------------------+-----------+-----------+-----------+-----------+
-| combinational          | 5.479     | 5.784     | 5.811     | 5.809     |
-+------------------------+-----------+-----------+-----------+-----------+
-| SRAM macros            | 7.892     | 6.939     | 6.940     | 6.939     |
-+------------------------+-----------+-----------+-----------+-----------+
-| total                  | 36.608    | 31.485    | 28.064    | 28.879    |
-+------------------------+-----------+-----------+-----------+-----------+
++------------------------+-----------+-----------+-----------+-----------+-----------+
+| group                  | 1.2 (P36) | P43       | P49       | 1.3 (P53) | 1.4 (P58) |
++========================+===========+===========+===========+===========+===========+
+| clock network          | 8.671     | 8.205     | 5.500     | 6.289     | 6.398     |
++------------------------+-----------+-----------+-----------+-----------+-----------+
+| sequential             | 14.566    | 10.558    | 9.814     | 9.842     | 9.842     |
++------------------------+-----------+-----------+-----------+-----------+-----------+
+| combinational          | 5.479     | 5.784     | 5.811     | 5.809     | 5.808     |
++------------------------+-----------+-----------+-----------+-----------+-----------+
+| SRAM macros            | 7.892     | 6.939     | 6.940     | 6.939     | 6.939     |
++------------------------+-----------+-----------+-----------+-----------+-----------+
+| total                  | 36.608    | 31.485    | 28.064    | 28.879    | 28.987    |
++------------------------+-----------+-----------+-----------+-----------+-----------+
 
 Release 1.3 meets the limit of 31.0 mW with 2.1 mW to spare, 21.1% below
 release 1.2, and 1.0 mW below the target of section 10.3. Its clock
