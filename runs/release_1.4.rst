@@ -138,16 +138,19 @@ extraction, and its rounds ended as given in the following table.
 +-------+-----------------+-----------------+-----------------+
 | 2     | -0.332          | -0.005          | 0.459           |
 +-------+-----------------+-----------------+-----------------+
+| 3     | -0.308          | +0.020          | 0.444           |
++-------+-----------------+-----------------+-----------------+
 
 The derivative misses two targets at its hold stage. Setup at the slow
-corner stays 0.3 ns short at the magnitude unit's squarer
+corner stays 0.31 ns short at the magnitude unit's squarer
 (``u_mag_accum.input_imag[11]`` to ``imag_high[22]``), and no clock step
 helps that path. The squarer stands in the 330 um strip between lane 1's
 guide and the east edge, its registers spread over 450 um from north to
 south (input registers at y = 442 to 877 um, results at 318 to 567 um on
 the antenna stage's database), and the last gate before a result register
-drives about 0.08 pF of wire. The clock skew stays at 0.46 ns against
-0.35 ns (1.838 to 2.302 ns), because the balance, which may not take
-setup lower, found no step that narrows it. The insertion delay meets its
-2.55 ns target. The third round, the finish and view stages, sign-off and
-the own checks of P59 were still running at this commit.
+drives about 0.08 pF of wire. The clock skew ends at 0.444 ns against
+0.35 ns, because the balance, which may not take setup lower, found few
+steps that narrow it (0.464 ns on the estimate in rounds 2 and 3, from
+0.802 ns at the start). The insertion delay meets its 2.55 ns target
+(2.302 ns at most on the estimate). The finish and view stages, sign-off
+and the own checks of P59 were still running at this commit.

@@ -27,11 +27,11 @@ workload run, within the 31.0 mW limit.
 The derivative's run of record, P59, ran at the same commit on 7 threads
 beside P58. Its sources pass sign-off's checks on the sources (lock,
 design, bench with the workload block at **45,854 cycles** at 16 bins,
-coverage, mutants). Its hold stage ends its second round **0.33 ns short
-of setup** at the magnitude unit's squarer, with **0.46 ns of clock skew**
-against 0.35 ns, so the derivative is not signed off at this commit; the
-release notes give the cause. Its last hold round, sign-off and views were
-still running at this commit. The release notes are "Rishi-ACQ
+coverage, mutants). Its hold stage ends **0.31 ns short of setup** at
+the magnitude unit's squarer, with **0.444 ns of clock skew** against
+0.35 ns, so the derivative is not signed off at this commit; the release
+notes give the cause. Its sign-off and views were still running at this
+commit. The release notes are "Rishi-ACQ
 release 1.4" in `runs/`, beside the run records of the derivative's
 placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
 skew trials ("Clock skew in the hold stage, trials after run P53") and of
