@@ -141,16 +141,91 @@ extraction, and its rounds ended as given in the following table.
 | 3     | -0.308          | +0.020          | 0.444           |
 +-------+-----------------+-----------------+-----------------+
 
-The derivative misses two targets at its hold stage. Setup at the slow
-corner stays 0.31 ns short at the magnitude unit's squarer
-(``u_mag_accum.input_imag[11]`` to ``imag_high[22]``), and no clock step
-helps that path. The squarer stands in the 330 um strip between lane 1's
-guide and the east edge, its registers spread over 450 um from north to
-south (input registers at y = 442 to 877 um, results at 318 to 567 um on
-the antenna stage's database), and the last gate before a result register
-drives about 0.08 pF of wire. The clock skew ends at 0.444 ns against
-0.35 ns, because the balance, which may not take setup lower, found few
-steps that narrow it (0.464 ns on the estimate in rounds 2 and 3, from
-0.802 ns at the start). The insertion delay meets its 2.55 ns target
-(2.302 ns at most on the estimate). The finish and view stages, sign-off
-and the own checks of P59 were still running at this commit.
+The derivative misses three kinds of target, so release 1.4's derivative
+is not signed off. Sign-off's ``slack`` check fails on setup at the slow
+corner, -0.308 ns on 8 of 12,627 endpoints (-1.138 ns in all), at the
+magnitude unit's squarer (``u_mag_accum.input_imag[11]`` to
+``imag_high[22]``), where no clock step helps. The squarer stands in the
+330 um strip between lane 1's guide and the east edge, its registers spread
+over 450 um from north to south (input registers at y = 442 to 877 um,
+results at 318 to 567 um on the antenna stage's database), and the last
+gate before a result register drives about 0.08 pF of wire. Hold is met
+(+0.020 ns at the fast corner).
+
+Sign-off's ``electrical`` check fails on three pins: the slew at
+``data_a1``'s ``A_DIN[2]`` (0.805 ns against the macro's 0.5952 ns at the
+slow corner, and over its limit at every corner), the slew at
+``wire9889/A`` (2.771 ns against 2.507 ns) and the load of
+``u_bank_data_b0.read_data[17]`` (744.9 fF against 600 fF). The hold
+stage sizes up the drivers of such misses on its own extraction, and
+these appeared after its last round's new routes.
+
+The clock skew is 0.444 ns against 0.35 ns (``make
+insertion-delay-final``: 1.841 to 2.285 ns over 5,588 sinks). The earliest
+sink is ``data_b1``'s SRAM clock pin at 1.841 ns, 0.304 ns before the
+register mean, which the balance's SRAM aim did not move later, and the
+next earliest SRAM clock pin is at 1.973 ns. The insertion delay meets its
+2.55 ns target, and every interface meets its port budget at both corners
+(view check, all within 0.1 ps of the views).
+
+
+4 Built views
+=============
+
+The views kept in ``handoff/`` were written by each run's ``make views``:
+the one-lane block's by P58 and the derivative's (``rishi_acq_l2.lef``,
+``rishi_acq_l2_slow.lib``, ``rishi_acq_l2_fast.lib``,
+``rishi_acq_l2_func.sdc``, ``rishi_acq_l2_shift.sdc``) by P59. ``make
+view-check`` matched every interface of each within 0.1 ps at both
+corners. The views that stay in the build folders are listed in the
+following table, from the runs' manifests.
+
++------------------+------------------------+------------+------------------------------------------------------------------+
+| design           | file                   | bytes      | SHA-256                                                          |
++==================+========================+============+==================================================================+
+| ``rishi_acq``    | ``6_final.gds``        | 51,087,990 | 403648d2d690a42dc11e20bcdb11e3c21d2ac91e623c372cdc235b4850f7f70c |
++------------------+------------------------+------------+------------------------------------------------------------------+
+| ``rishi_acq``    | ``6_final.v``          | 5,596,771  | a72ae2be1dc3b2d976b371d7bc919616dba85ec375b3fac5a15cf025e73b11f4 |
++------------------+------------------------+------------+------------------------------------------------------------------+
+| ``rishi_acq``    | ``6_final_slow.spef``  | 45,001,398 | 1a49522d63235852b3d39ff2cfbcee561d0c5b01270ae501b552a30e760424e7 |
++------------------+------------------------+------------+------------------------------------------------------------------+
+| ``rishi_acq``    | ``6_final_fast.spef``  | 45,001,398 | 9533e1befcdf3ad8d3bbac8d12e9699cfa1c59d3f7a54929705ecc4e4522fd77 |
++------------------+------------------------+------------+------------------------------------------------------------------+
+| ``rishi_acq_l2`` | ``6_final.gds``        | 63,638,452 | 9cd72c2ed6bac109e3a9eba6962b21d10df4ba7e0f03079a6bbbf94040bd130d |
++------------------+------------------------+------------+------------------------------------------------------------------+
+| ``rishi_acq_l2`` | ``6_final.v``          | 6,745,741  | dae4378ed02e12e68874e1c4d9de2a33ef43c6119a6bad9666e0348febb8ca65 |
++------------------+------------------------+------------+------------------------------------------------------------------+
+| ``rishi_acq_l2`` | ``6_final_slow.spef``  | 57,937,334 | 1cfbc96d966c240dde74134cc2b775eb43b409ab5eaf69e17356a9a1f1860a2e |
++------------------+------------------------+------------+------------------------------------------------------------------+
+| ``rishi_acq_l2`` | ``6_final_fast.spef``  | 57,937,334 | 3d008195e502e86d8da20f3f21007fc21b8af19a97d742839afee1d0d85aec32 |
++------------------+------------------------+------------+------------------------------------------------------------------+
+
+The GDS checksum differs between builds of the same layout. The
+derivative's pins stand on the same edges as the one-lane block's, but
+the pin placer orders its APB, report, BIST and scan pins by the
+derivative's own placement, so their order within an edge differs
+(integration notes of the derivative, section 6).
+
+5 Open items
+============
+
+- The derivative misses setup (-0.308 ns at the magnitude unit's
+  squarer), three electrical limits and the clock skew target (0.444 ns),
+  section 3. P59 is its only complete run, after the placement trials P55
+  to P57, so these are not yet misses after three attempts. The next steps
+  are a scripted ECO stage for the last setup paths on the routed
+  database, room for the magnitude unit beside lane 1's guide, and hold
+  margin at ``data_b1``'s inputs so that the SRAM aim can move its clock
+  pin later.
+- The derivative's pin order within each edge follows its own placement
+  and differs from the one-lane block's.
+- ``make insertion-delay`` on a tree-stage database reads the platform's
+  wire values (design review L5); the checks of record read the final
+  extraction.
+- The three control mutant survivors of release 1.2 stand unchanged in
+  both designs: the capture-free enable, the stream gate's reset term and
+  the engine's abort (``make gates``, ``make equiv-mutants``, ``make
+  mutant-trace``).
+- The multiply pass reads each spectrum and reference word twice and
+  writes the A pair in halves (power analysis record); this was not
+  changed.

@@ -185,6 +185,29 @@ command = "env LOOP_CORNER=slow FLOW_DIR=build/flow_rishi_acq_l2 NUM_CORES=2 ope
 says    = "start points do not match its groups"
 
 # ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/rishi_acq_l2.lef"
+built     = "build/flow_rishi_acq_l2/handoff/rishi_acq_l2.lef"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_l2_slow.lib"
+built     = "build/flow_rishi_acq_l2/handoff/rishi_acq_l2_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_l2_fast.lib"
+built     = "build/flow_rishi_acq_l2/handoff/rishi_acq_l2_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_l2_func.sdc"
+built     = "build/flow_rishi_acq_l2/handoff/rishi_acq_l2_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rishi_acq_l2_shift.sdc"
+built     = "build/flow_rishi_acq_l2/handoff/rishi_acq_l2_shift.sdc"
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 [[fault]]

@@ -27,11 +27,11 @@ workload run, within the 31.0 mW limit.
 The derivative's run of record, P59, ran at the same commit on 7 threads
 beside P58. Its sources pass sign-off's checks on the sources (lock,
 design, bench with the workload block at **45,854 cycles** at 16 bins,
-coverage, mutants). Its hold stage ends **0.31 ns short of setup** at
-the magnitude unit's squarer, with **0.444 ns of clock skew** against
-0.35 ns, so the derivative is not signed off at this commit; the release
-notes give the cause. Its sign-off and views were still running at this
-commit. The release notes are "Rishi-ACQ
+coverage, mutants). Its run misses setup by **0.308 ns** at the magnitude
+unit's squarer, three electrical limits and the clock skew target
+(**0.444 ns** against 0.35 ns), so the derivative is not signed off at
+release 1.4; the release notes give the causes and the next steps. Its
+views are in `handoff/` and its integration notes in `doc/`. The release notes are "Rishi-ACQ
 release 1.4" in `runs/`, beside the run records of the derivative's
 placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
 skew trials ("Clock skew in the hold stage, trials after run P53") and of
@@ -67,34 +67,38 @@ of the block's own checks on the same database (`make insertion-delay-final`,
 
 | target | specification | `rishi_acq` (P58) | `rishi_acq_l2` (P59) |
 |---|---|---|---|
-| throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins), bench `+test=workload` of its own bench |
-| results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run; gate-level runs with P59 |
+| throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins) |
+| results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run; sign-off's gate-level runs: release notes |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, RTL and final netlist | bit-exact, all four window alignments, on the RTL |
-| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | P59 in progress |
+| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | release notes (budget 40.1 mW) |
 | size | about 31,000 cells; at most 80,000 for the derivative | 31,306 logic cells | 39,439 logic cells (estimate 38,607) |
 | outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 52.97% at the floorplan, 61.2% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | P59 in progress |
-| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | P59 in progress |
-| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | P59 in progress |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | P59 in progress |
-| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | P59 in progress |
-| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | P59 in progress |
-| routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | P59 in progress |
-| scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`) at the stitch; flush on the final netlist with P59 |
-| static IR drop | 3% per rail | 0.087% (1.05 mV) | P59 in progress |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | **-0.308 ns, missed** (8 endpoints at the magnitude unit's squarer); `func` +1.395 / +2.041 ns at typical / fast |
+| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.020 / +0.050 / +0.099 ns (fast / typical / slow) |
+| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | release notes |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | 1.841 to 2.285 ns over 5,588 sinks, SRAM clock pins 1.841 to 2.040 ns |
+| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | **0.444 ns, missed** (`data_b1`'s SRAM clock pin 0.304 ns before the mean) |
+| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | **3 pins over, missed**: `data_a1` `A_DIN[2]` slew 0.805 ns (limit 0.5952), one repeater's input slew, one read register's load 744.9 fF (limit 600) |
+| routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | clean (sign-off `routing` and `antenna`) |
+| scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`) |
+| static IR drop | 3% per rail | 0.087% (1.05 mV) | 0.08% (0.97 mV) |
 | coverage | 90% lines and branches | 99.66% lines, 98.66% branches | 99.66% lines, 98.65% branches |
 | mutants | 85% all, 70% control | 100% (all), 85% (control), release 1.2's three control survivors | 100% (all), 85% (control), the same three control survivors |
-| planted faults | caught | 7 of 7 | P59 in progress |
-| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | P59 in progress |
-| DRC, LVS | clean | clean | P59 in progress |
+| planted faults | caught | 7 of 7 | release notes |
+| hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | every interface within 0.1 ps at both corners |
+| DRC, LVS | clean | clean | release notes |
 
 The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
-`runs/clock_tree.png`.
+`runs/clock_tree.png`. The derivative's layout and clock tree are
+`runs/route_l2.png` and `runs/clock_tree_l2.png`: each lane in its guide
+east of the column, the magnitude unit's squarer in the strip east of
+lane 1.
 
 Sign-off's pending list is `tb/pending`, locked with one row that lets any
-item stand open while the derivative is in progress; the one-lane block
-has no sign-off item open.
+item stand open while the derivative is in progress. The one-lane block
+has no sign-off item open; the derivative's misses are listed in the
+release notes' open items.
 The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
