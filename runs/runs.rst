@@ -267,6 +267,11 @@ trial global route's total (GRT-0096).
 |      |       | sign-  |                |         |          |         |          |            |
 |      |       | off    |                |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P59  | 2     | final, | release 1.4,   | -0.308  | -1.138   | +0.020  | 0        | see release|
+|      |       | whole  | derivative     |         |          |         |          | notes      |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 | P60  | 1     | final  | hold stage     | +0.082  | 0        | +0.022  | 0        | not kept   |
 |      |       |        | spread first,  |         |          |         |          |            |
 |      |       |        | SRAM aim       |         |          |         |          |            |
@@ -294,6 +299,13 @@ notes are "Rishi-ACQ release 1.3" (``release_1.3.rst``), and its layout
 and clock tree are ``route.png`` and ``clock_tree.png``. PB1, the power
 breakdown of P53's final database, is recorded in the release notes,
 section 2.
+P58 and P59, in clean clones of commit ``5ab85e2`` whose build folders
+started empty, are release 1.4's runs of record of the one-lane block and
+the derivative, with sign-off's figures on their final databases; they are
+recorded in the release notes "Rishi-ACQ release 1.4"
+(``release_1.4.rst``), and their layouts and clock trees are
+``route.png``, ``clock_tree.png``, ``route_l2.png`` and
+``clock_tree_l2.png``.
 The records of P55 to P57, the derivative's first runs, are in
 ``2026-12-26_derivative.rst``. P55's and P56's figures are those of their
 global route stage (cell area as placed), and P57's those of its
@@ -381,7 +393,19 @@ build. The releases are listed in the following table.
 |         |             |               | (0.379 ns against 0.35 ns), which stays  |                              |
 |         |             |               | open.                                    |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
+| 1.4     | ``5ffc0f4`` | P58, P59      | One-lane block: SIGNOFF PASS (30 passed, | Rishi-ACQ release 1.4        |
+|         |             |               | and 32 with ``--release``), 28.99 mW,    | (``release_1.4.rst``)        |
+|         |             |               | and every own check passes, with the     |                              |
+|         |             |               | ``clk`` skew at 0.336 ns. Signed off.    |                              |
+|         |             |               | Derivative: setup -0.308 ns, three       |                              |
+|         |             |               | electrical limits and the skew (0.444    |                              |
+|         |             |               | ns) missed. Not signed off.              |                              |
++---------+-------------+---------------+------------------------------------------+------------------------------+
 
+Release 1.4 is rebuilt with ``make signoff`` and ``make
+DESIGN=rishi_acq_l2 signoff`` on a clean checkout of ``5ab85e2``, whose
+flow inputs equal those of the release commit (122 minutes for the
+one-lane block on 8 threads in P58, beside the derivative on 7 threads).
 Release 1.3 is rebuilt with ``make signoff`` on a clean checkout of
 ``c0bec2e`` (107 minutes on 8 threads in P53). Release 1.2 is rebuilt with ``make signoff`` on a clean checkout of
 ``3764b49``. At that commit it builds release 1.1's design (to P30's
