@@ -11,7 +11,9 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 
 ![Routed one-lane block, release 1.4 (run P58): macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.4 builds two macros from one commit with one flow: the one-lane
+Release 1.4 is commit `5ffc0f4`: its sources, flow scripts, both
+designs' hand-off views and recorded sign-off figures. It builds two
+macros from one commit with one flow: the one-lane
 block `rishi_acq`, the product of record, and the two-lane derivative
 `rishi_acq_l2`, the same RTL with `LANES` = 2 and 16 Doppler bins a block
 in an outline of its own (specification section 11). The one-lane block
@@ -31,12 +33,15 @@ coverage, mutants). Its run misses setup by **0.308 ns** at the magnitude
 unit's squarer, three electrical limits and the clock skew target
 (**0.444 ns** against 0.35 ns), so the derivative is not signed off at
 release 1.4; the release notes give the causes and the next steps. Its
-views are in `handoff/` and its integration notes in `doc/`. The release notes are "Rishi-ACQ
-release 1.4" in `runs/`, beside the run records of the derivative's
+views are in `handoff/` and its integration notes in `doc/`. The release
+notes are "Rishi-ACQ release 1.4" in `runs/`, beside the run records of the derivative's
 placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
 skew trials ("Clock skew in the hold stage, trials after run P53") and of
 the derivative's power budget.
 
+Release 1.3 (commit `c0bec2e`, run P53) recovered power (28.88 mW, 21.1%
+below release 1.2) and missed the clock skew target (0.379 ns); its notes
+are "Rishi-ACQ release 1.3".
 Release 1.2 (commit `3764b49`, runs P35 and P36) added `WINDOW_SUM` as an
 ECO on release 1.1's final database; its notes are "Rishi-ACQ release 1.2".
 Release 1.1 (commit `7a880d5`, run P30) was the first release to meet
