@@ -68,7 +68,13 @@ delayed=$(awk '/^module sg13g2_sdfrbpq_1 /, /^endmodule/' "$build/sg13g2_stdcell
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
-timeout 120 iverilog -g2012 -DFUNCTIONAL -s scan_flush_tb -o "$build/flush.vvp" \
+# The bench holds the top module that the netlist defines
+case $(grep -m 1 -oE '^module rishi_acq(_l2)?\b' "$netlist") in
+  "module rishi_acq")    top=() ;;
+  "module rishi_acq_l2") top=(-DRISHI_ACQ_L2) ;;
+  *) fail "$netlist defines neither rishi_acq nor rishi_acq_l2" ;;
+esac
+timeout 120 iverilog -g2012 -DFUNCTIONAL "${top[@]}" -s scan_flush_tb -o "$build/flush.vvp" \
   "$cells/sg13g2_udp.v" "$build/sg13g2_stdcell.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$netlist" tb/scan/scan_flush_tb.v > "$build/build.log" 2>&1

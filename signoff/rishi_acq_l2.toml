@@ -218,6 +218,7 @@ fails = "bench:run/test=accumulate"
 [[fault]]
 name  = "capture_read_wins"
 patch = "tests/faults/capture_read_wins.patch"
+build = "bash scripts/gen_l2_top.sh"
 fails = "bench:run/test=fast"
 
 [[fault]]

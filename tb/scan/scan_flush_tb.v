@@ -29,7 +29,11 @@ module scan_flush_tb;
   wire        irq;
   wire [63:0] bist_dout;
 
+`ifdef RISHI_ACQ_L2
+  rishi_acq_l2 dut (
+`else
   rishi_acq dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tvalid (1'b0),
