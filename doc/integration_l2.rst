@@ -235,9 +235,8 @@ paths, without derate.
 The supply pins are TopMetal1 straps, 4.00 um wide and 75.60 um apart for
 each net, which run north to south over the core. ``VDD`` has 23 straps, the
 first at x = 60.92 um, and ``VSS`` 24, the first at x = 23.12 um. TopMetal2
-is left to the chip, which must join every strap from it. Its power on its own
-workload run (16 bins) is given in the release notes of release 1.4, and
-its static drop is 0.08% (0.97 mV) at most, with ideal supplies on its
+is left to the chip, which must join every strap from it. It draws 43.51 mW on its own
+workload run (16 bins), and its static drop is 0.08% (0.97 mV) at most, with ideal supplies on its
 TopMetal1 pins (run P59). Drops add, so the chip's grid may lose at most
 2.92% up to these pins, to keep the specification's 3% on each rail.
 

@@ -57,6 +57,37 @@ The verdicts of the one-lane block are given in the following table.
 |                                          | passed on P58's own                     |
 +------------------------------------------+-----------------------------------------+
 
+The verdicts of the derivative are given in the following table.
+``signoff run --release`` was not run on it, since its ``--record`` run
+fails.
+
++------------------------------------------+-----------------------------------------+
+| run                                      | verdict                                 |
++==========================================+=========================================+
+| ``signoff run --record`` (in ``make      | SIGNOFF FAIL, 27 passed, failed: slack, |
+| signoff``), P59                          | electrical, faults; not applicable:     |
+|                                          | frozen, rebuilt, levels, record         |
++------------------------------------------+-----------------------------------------+
+| ``signoff run --only faults`` on P59's   | faults PASS, 7 of 7 (SIGNOFF PARTIAL)   |
+| build at ``6924073``                     |                                         |
++------------------------------------------+-----------------------------------------+
+| own checks (in ``make signoff``), P59    | floorplan and scan, loop paths (+0.101  |
+|                                          | ns), four-state check and two-lane run  |
+|                                          | pass; insertion delay passes and the    |
+|                                          | skew fails (0.444 ns); the scan flush   |
+|                                          | failed, because its bench named         |
+|                                          | ``rishi_acq``, and passes at            |
+|                                          | ``6924073`` on P59's netlist (798, 797  |
+|                                          | x 6 and 101); the view check failed     |
+|                                          | without committed views and passes on   |
+|                                          | P59's own                               |
++------------------------------------------+-----------------------------------------+
+
+The faults check failed on ``capture_read_wins``, whose patch changes
+``rtl/rishi_acq.sv`` alone, so the derivative's generated top level kept
+the unpatched code. Its fault entry now regenerates the top level after
+the patch.
+
 2 One-lane block
 ================
 
@@ -160,6 +191,29 @@ slow corner, and over its limit at every corner), the slew at
 stage sizes up the drivers of such misses on its own extraction, and
 these appeared after its last round's new routes.
 
+Power on the derivative's workload run is 43.51 mW against the budget of
+specification 11.6 (40.1 +/- 1.5 mW), as given by group in the following
+table, in mW. The sequential group is 3.7 mW over its budget and sets the
+miss; the other groups lie within their uncertainty.
+
++------------------------+-----------+-----------+
+| group                  | budget    | P59       |
++========================+===========+===========+
+| clock network          | 8.36      | 8.284     |
++------------------------+-----------+-----------+
+| sequential             | 12.42     | 16.159    |
++------------------------+-----------+-----------+
+| combinational          | 10.06     | 9.778     |
++------------------------+-----------+-----------+
+| SRAM macros            | 9.28      | 9.288     |
++------------------------+-----------+-----------+
+| total                  | 40.1      | 43.509    |
++------------------------+-----------+-----------+
+
+DRC, LVS and the router's markers are clean, the gate-level runs of the
+final netlist are bit-exact (sign-off ``gatesim``, 24 of 24), the static
+drop is 0.080% (0.97 mV) and the clock pin slew 135.0 ps.
+
 The clock skew is 0.444 ns against 0.35 ns (``make
 insertion-delay-final``: 1.841 to 2.285 ns over 5,588 sinks). The earliest
 sink is ``data_b1``'s SRAM clock pin at 1.841 ns, 0.304 ns before the
@@ -210,8 +264,9 @@ derivative's own placement, so their order within an edge differs
 ============
 
 - The derivative misses setup (-0.308 ns at the magnitude unit's
-  squarer), three electrical limits and the clock skew target (0.444 ns),
-  section 3. P59 is its only complete run, after the placement trials P55
+  squarer), three electrical limits, the clock skew target (0.444 ns) and
+  its power budget (43.51 mW against 40.1 +/- 1.5 mW, the sequential
+  group 3.7 mW over), section 3. P59 is its only complete run, after the placement trials P55
   to P57, so these are not yet misses after three attempts. The next steps
   are a scripted ECO stage for the last setup paths on the routed
   database, room for the magnitude unit beside lane 1's guide, and hold

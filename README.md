@@ -30,9 +30,10 @@ The derivative's run of record, P59, ran at the same commit on 7 threads
 beside P58. Its sources pass sign-off's checks on the sources (lock,
 design, bench with the workload block at **45,854 cycles** at 16 bins,
 coverage, mutants). Its run misses setup by **0.308 ns** at the magnitude
-unit's squarer, three electrical limits and the clock skew target
-(**0.444 ns** against 0.35 ns), so the derivative is not signed off at
-release 1.4; the release notes give the causes and the next steps. Its
+unit's squarer, three electrical limits, the clock skew target
+(**0.444 ns** against 0.35 ns) and its power budget (**43.51 mW** against
+40.1 mW), so the derivative is not signed off at release 1.4 (SIGNOFF
+FAIL); the release notes give the causes and the next steps. Its
 views are in `handoff/` and its integration notes in `doc/`. The release
 notes are "Rishi-ACQ release 1.4" in `runs/`, beside the run records of the derivative's
 placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
@@ -73,25 +74,25 @@ of the block's own checks on the same database (`make insertion-delay-final`,
 | target | specification | `rishi_acq` (P58) | `rishi_acq_l2` (P59) |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins) |
-| results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run; sign-off's gate-level runs: release notes |
+| results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run and in sign-off's gate-level runs |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, RTL and final netlist | bit-exact, all four window alignments, on the RTL |
-| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | release notes (budget 40.1 mW) |
+| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | **43.51 mW, over its budget** (clock network 8.28, sequential 16.16, combinational 9.78, SRAM macros 9.29) |
 | size | about 31,000 cells; at most 80,000 for the derivative | 31,306 logic cells | 39,439 logic cells (estimate 38,607) |
 | outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 52.97% at the floorplan, 61.2% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | **-0.308 ns, missed** (8 endpoints at the magnitude unit's squarer); `func` +1.395 / +2.041 ns at typical / fast |
-| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.020 / +0.050 / +0.099 ns (fast / typical / slow) |
-| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | release notes |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | **-0.308 ns, missed** (8 endpoints at the magnitude unit's squarer); `func` +1.394 / +2.040 ns at typical / fast, `shift` +1.105 ns at slow |
+| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.020 / +0.050 / +0.099 ns, `shift` +0.026 ns at fast |
+| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | +0.101 ns at worst (read word register to the hypothesis bank's `A_DIN`) |
 | clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | 1.841 to 2.285 ns over 5,588 sinks, SRAM clock pins 1.841 to 2.040 ns |
 | clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | **0.444 ns, missed** (`data_b1`'s SRAM clock pin 0.304 ns before the mean) |
 | slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | **3 pins over, missed**: `data_a1` `A_DIN[2]` slew 0.805 ns (limit 0.5952), one repeater's input slew, one read register's load 744.9 fF (limit 600) |
 | routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | clean (sign-off `routing` and `antenna`) |
-| scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`) |
-| static IR drop | 3% per rail | 0.087% (1.05 mV) | 0.08% (0.97 mV) |
+| scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist (at `6924073`) |
+| static IR drop | 3% per rail | 0.087% (1.05 mV) | 0.080% (0.97 mV) |
 | coverage | 90% lines and branches | 99.66% lines, 98.66% branches | 99.66% lines, 98.65% branches |
 | mutants | 85% all, 70% control | 100% (all), 85% (control), release 1.2's three control survivors | 100% (all), 85% (control), the same three control survivors |
-| planted faults | caught | 7 of 7 | release notes |
+| planted faults | caught | 7 of 7 | 7 of 7 (at `6924073`, on P59's build) |
 | hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | every interface within 0.1 ps at both corners |
-| DRC, LVS | clean | clean | release notes |
+| DRC, LVS | clean | clean | clean |
 
 The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
