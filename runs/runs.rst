@@ -393,13 +393,14 @@ build. The releases are listed in the following table.
 |         |             |               | (0.379 ns against 0.35 ns), which stays  |                              |
 |         |             |               | open.                                    |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
-| 1.4     | ``5ffc0f4`` | P58, P59      | One-lane block: SIGNOFF PASS (30 passed, | Rishi-ACQ release 1.4        |
+| 1.4     | ``f634916`` | P58, P59      | One-lane block: SIGNOFF PASS (30 passed, | Rishi-ACQ release 1.4        |
 |         |             |               | and 32 with ``--release``), 28.99 mW,    | (``release_1.4.rst``)        |
 |         |             |               | and every own check passes, with the     |                              |
 |         |             |               | ``clk`` skew at 0.336 ns. Signed off.    |                              |
-|         |             |               | Derivative: setup -0.308 ns, three       |                              |
-|         |             |               | electrical limits and the skew (0.444    |                              |
-|         |             |               | ns) missed. Not signed off.              |                              |
+|         |             |               | Derivative: SIGNOFF FAIL (27 passed);    |                              |
+|         |             |               | setup -0.308 ns, three electrical limits,|                              |
+|         |             |               | the skew (0.444 ns) and the power budget |                              |
+|         |             |               | (43.51 mW) missed. Not signed off.       |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
 
 Release 1.4 is rebuilt with ``make signoff`` and ``make

@@ -11,7 +11,7 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 
 ![Routed one-lane block, release 1.4 (run P58): macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.4 is commit `5ffc0f4`: its sources, flow scripts, both
+Release 1.4 is commit `f634916`: its sources, flow scripts, both
 designs' hand-off views and recorded sign-off figures. It builds two
 macros from one commit with one flow: the one-lane
 block `rishi_acq`, the product of record, and the two-lane derivative
