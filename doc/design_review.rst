@@ -671,29 +671,31 @@ budget of section 11.6 and P56's tree and route were not checked.
 
 The fixes taken for release 1.4 and the runs that cover them are given in
 the following table. P58 and P59 are the runs of record of the one-lane
-block and the derivative (release notes of release 1.4). The derivative's
-figures are those of its hold stage where its sign-off had not ended.
+block and the derivative (release notes of release 1.4).
 
 +-----+-----------------------------------------------------+-----------------------------------------+
 | id  | fix taken                                           | covered by                              |
 +=====+=====================================================+=========================================+
 | L1  | The hold stage's balance judges a step by the skew  | ``make insertion-delay-final``: 0.336   |
-|     | first and aims the SRAM clock pins at 0.15 to 0.19  | ns in P58, passing; 0.459 ns after the  |
-|     | ns before the register mean (specification 7.3,     | derivative's second hold round in P59,  |
-|     | runs P60 to P62). The channel taps and the south    | missed, and open                        |
+|     | first and aims the SRAM clock pins at 0.15 to 0.19  | ns in P58, passing; 0.444 ns in P59,    |
+|     | ns before the register mean (specification 7.3,     | missed, with ``data_b1``'s SRAM clock   |
+|     | runs P60 to P62). The channel taps and the south    | pin 0.304 ns before the mean; open      |
 |     | spine were not changed.                             |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
-| L2  | No RTL change. The merged mask flop's net is        | sign-off ``timing`` and ``electrical``  |
-|     | buffered by the repair rounds.                      | of P59; the mask inputs are not among   |
-|     |                                                     | the failing paths of its hold stage     |
+| L2  | No RTL change. The merged mask flop's net is        | sign-off ``slack`` and ``electrical``   |
+|     | buffered by the repair rounds.                      | of P59: no mask input among the failing |
+|     |                                                     | paths or pins                           |
 +-----+-----------------------------------------------------+-----------------------------------------+
-| L3  | No RTL change. The repair rounds buffer the BIST    | sign-off ``timing`` of P59: the bank    |
-|     | controls; the bank select to ``data_b0`` read       | select path is not among the failing    |
-|     | -1.532 ns after P59's first round and was repaired  | paths after the second round            |
+| L3  | No RTL change. The repair rounds buffer the BIST    | sign-off ``slack`` of P59: no BIST      |
+|     | controls; the bank select to ``data_b0`` read       | control among the 8 failing endpoints   |
+|     | -1.532 ns after P59's first round and was repaired  |                                         |
 |     | by its second.                                      |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
-| L4  | No RTL change; the repair rounds buffer the select  | sign-off ``electrical`` of P59          |
-|     | nets.                                               |                                         |
+| L4  | No RTL change; the repair rounds buffer the select  | sign-off ``electrical`` of P59: missed  |
+|     | nets.                                               | on ``data_b0``'s ``read_data[17]`` net  |
+|     |                                                     | out of its channel (744.9 fF against    |
+|     |                                                     | 600 fF, and 2.771 ns at its repeater's  |
+|     |                                                     | input); open                            |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L5  | Not changed. The check on a tree-stage database     | open                                    |
 |     | still reads the platform's wire values; the checks  |                                         |
