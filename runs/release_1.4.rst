@@ -187,7 +187,9 @@ Sign-off's ``electrical`` check fails on three pins: the slew at
 ``data_a1``'s ``A_DIN[2]`` (0.805 ns against the macro's 0.5952 ns at the
 slow corner, and over its limit at every corner), the slew at
 ``wire9889/A`` (2.771 ns against 2.507 ns) and the load of
-``u_bank_data_b0.read_data[17]`` (744.9 fF against 600 fF). The hold
+``u_bank_data_b0.read_data[17]`` (744.9 fF against 600 fF). The last two
+lie on one net, that read register's output out of its channel to the
+repeater before the bank and BIST read selects (design review L4). The hold
 stage sizes up the drivers of such misses on its own extraction, and
 these appeared after its last round's new routes.
 
