@@ -151,14 +151,16 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Commands
 
-The test command is `bash .ci/run`, which runs `make ci`: the sign-off
-checks on the sources (`signoff run signoff/rishi_acq.toml --only
-lock,design,bench,coverage,mutants`), the stream clock gate check
-(`make gates`), synthesis and the flow through global placement with a
-trial global route, `signoff run --early` on the placed database, scan
-stitching, the floorplan and scan check, and the scan flush. It took about
-15 minutes on 8 threads at release 1.2, when it also checked the ECO's
-patched copy of the sources.
+The test command is `bash .ci/run`, which runs `make ci`: the check that
+the derivative's top level is the generated copy of the one-lane one
+(`make l2-top`), the sign-off checks on the sources of each design
+(`signoff run signoff/rishi_acq.toml --only
+lock,design,bench,coverage,mutants` and the same for
+`signoff/rishi_acq_l2.toml`), the stream clock gate check (`make gates`),
+and for the one-lane block synthesis and the flow through global placement
+with a trial global route, `signoff run --early` on the placed database,
+scan stitching, the floorplan and scan check, and the scan flush. It
+passed 9 steps in about 16 minutes on 8 threads at release 1.4.
 
 | target | what it does |
 |---|---|
