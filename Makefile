@@ -39,7 +39,7 @@ OPENROAD    := DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) NUM_
                PDK_ROOT=$(PDK_ROOT) PYTHON_EXE=$(PYTHON_EXE) \
                openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold finish views early check-floorplan signoff \
+.PHONY: all synth floorplan place stitch scan-flush cts grt route antenna eco eco2 hold eco-setup finish views early check-floorplan signoff \
         insertion-delay insertion-delay-final loop-paths review-queries scan-flush-final xcheck lanes2 l2-top gates equiv-mutants mutant-trace macro-gap-drc view-check \
         layout-picture clock-tree-picture \
         ci ci-steps ci-signoff ci-l2-signoff l2-top clean-flow FORCE
@@ -63,7 +63,8 @@ SUM_eco       = $(FLOW_DIR)/5_2_route.odb flow/setup.tcl flow/regions.tcl flow/e
 SUM_eco2      = $(FLOW_DIR)/5_3_eco.odb flow/setup.tcl flow/regions.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.sdc
 SUM_antenna   = $(FLOW_DIR)/5_3_eco2.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/antenna.tcl
 SUM_hold      = $(FLOW_DIR)/5_4_antenna.odb flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/extract.tcl flow/clock_balance.tcl flow/hold.tcl constraints/func.sdc constraints/common.sdc
-SUM_finish    = $(FLOW_DIR)/5_5_hold.odb flow/setup.tcl flow/closure.tcl flow/extract.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
+SUM_eco_setup = $(FLOW_DIR)/5_5_hold.odb $(FLOW_DIR)/5_5_hold.spef flow/setup.tcl flow/regions.tcl flow/closure.tcl flow/extract.tcl flow/eco_setup.tcl constraints/func.sdc constraints/common.sdc
+SUM_finish    = $(FLOW_DIR)/5_6_setup.odb flow/setup.tcl flow/closure.tcl flow/extract.tcl flow/finish.tcl constraints/func.sdc constraints/common.sdc
 SUM_views     = $(FLOW_DIR)/6_final.odb flow/setup.tcl flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 $(STAMPS)/floorplan.sum: $(FLOW_DIR)/1_synth.v
@@ -78,7 +79,8 @@ $(STAMPS)/eco.sum:       $(FLOW_DIR)/5_2_route.odb
 $(STAMPS)/eco2.sum:      $(FLOW_DIR)/5_3_eco.odb
 $(STAMPS)/antenna.sum:   $(FLOW_DIR)/5_3_eco2.odb
 $(STAMPS)/hold.sum:      $(FLOW_DIR)/5_4_antenna.odb
-$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_5_hold.odb
+$(STAMPS)/eco_setup.sum: $(FLOW_DIR)/5_5_hold.odb
+$(STAMPS)/finish.sum:    $(FLOW_DIR)/5_6_setup.odb
 $(STAMPS)/views.sum:     $(FLOW_DIR)/6_final.odb
 
 $(STAMPS)/%.sum: FORCE
@@ -175,6 +177,13 @@ hold: $(FLOW_DIR)/5_5_hold.odb
 
 $(FLOW_DIR)/5_5_hold.odb: $(STAMPS)/hold.sum
 	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log
+
+# Setup repair by sizing and buffers on the hold stage's extraction, routing
+# only what it changes. A block that meets setup passes through unchanged.
+eco-setup: $(FLOW_DIR)/5_6_setup.odb
+
+$(FLOW_DIR)/5_6_setup.odb: $(STAMPS)/eco_setup.sum
+	$(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(LOGS)/eco_setup.log
 
 finish: $(FLOW_DIR)/6_final.odb
 

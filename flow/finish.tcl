@@ -5,7 +5,7 @@
 source flow/setup.tcl
 source flow/closure.tcl
 add_typical_corner
-open_stage 5_5_hold
+open_stage 5_6_setup
 typical_wire_rc
 set ::clock_tree_built 1
 set block [ord::get_db_block]

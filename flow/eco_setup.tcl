@@ -1,0 +1,425 @@
+# ============================================================================
+# eco_setup.tcl  Setup ECO on the routed block after hold repair
+# ============================================================================
+
+# The hold stage repairs setup by sizing alone and leaves a gate that has no
+# larger size on a long net as it is. In P59 such gates set the worst paths
+# after it: a sg13g2_nand3_1 took 1.90 ns on a lane 1 butterfly input and a
+# sg13g2_a22oi_1 drove 0.08 pF into the squarer. This stage repairs on the
+# hold stage's own extraction with one move at a time, sizing or a buffer
+# after a weak driver, and keeps a move only where timing, hold, slew and
+# capacitance allow it. Only the changed cells are legalized and only their
+# nets routed again. A block that meets setup here passes through unchanged.
+source flow/setup.tcl
+source flow/regions.tcl
+source flow/closure.tcl
+add_typical_corner
+open_stage 5_5_hold
+typical_wire_rc
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set drc_report     $flow_dir/reports/5_6_setup_drc.rpt
+set antenna_report $flow_dir/reports/5_6_setup_antenna.rpt
+set router_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the hold stage
+# ----------------------------------------------------------------------------
+# The hold stage extracts its saved database after each round, so its last
+# parasitics belong to the database read here.
+set hold_spef $flow_dir/5_5_hold.spef
+if {![file exists $hold_spef] || [file mtime $hold_spef] < [file mtime $flow_dir/5_5_hold.odb]} {
+    error "$hold_spef is missing or older than 5_5_hold.odb"
+}
+read_timing $hold_spef
+
+proc hold_now {} {
+    return [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typ])}]
+}
+
+set setup_start [sta::worst_slack -max -corner slow]
+set tns_start   [sta::total_negative_slack -max -corner slow]
+set hold_start  [hold_now]
+report_corner_paths $flow_dir/reports/5_6_setup_timing_before.rpt
+puts [format "setup ECO input: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $setup_start $tns_start $hold_start]
+
+set summary [open $flow_dir/reports/5_6_setup.rpt w]
+puts $summary [format "%-24s %10.3f ns" "setup WNS input (slow)" $setup_start]
+puts $summary [format "%-24s %10.3f ns" "setup TNS input (slow)" $tns_start]
+puts $summary [format "%-24s %10.3f ns" "hold WNS input" $hold_start]
+
+# Met setup leaves the database as the hold stage saved it
+if {$setup_start >= 0.0} {
+    puts $summary "setup met, database passed on unchanged"
+    close $summary
+    file copy -force $flow_dir/5_5_hold.odb $flow_dir/5_6_setup.odb.tmp
+    file rename -force $flow_dir/5_6_setup.odb.tmp $flow_dir/5_6_setup.odb
+    puts [exec cat $flow_dir/reports/5_6_setup.rpt]
+    return
+}
+
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+# Endpoints are repaired to a margin of 0.05 ns, which covers what the hold
+# stage's rounds lost between a sizing estimate and its new route (0.09 ns
+# over nine cells in the trial after P51). Only the four slowest output
+# transitions on an endpoint's worst path are tried.
+set setup_margin   0.05
+set stages_tried   4
+set slew_floor     0.25
+set buffer_sizes   {sg13g2_buf_4 sg13g2_buf_8}
+set least_gain     0.005
+set passes         4
+
+proc cell_changed {inst} {
+    set name [$inst getName]
+    return [expr {![dict exists $::old_cells $name] || [dict get $::old_cells $name]
+                  ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}]
+}
+
+proc overlaps_grown {inst} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach other $::grown {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} { return 1 }
+    }
+    return 0
+}
+
+# Gate outputs on a path, slowest transition first. A weak driver on a long
+# net shows as the output slew, which needs no arrival of its own.
+proc path_stages {path_end} {
+    set pins [lmap pin [[$path_end path] pins] {sta::sta_to_db_pin $pin}]
+    set stages {}
+    foreach pin [[$path_end path] pins] db_pin $pins {
+        if {[get_property $pin direction] ne "output" || $db_pin eq "NULL"} continue
+        set net [$db_pin getNet]
+        set load "NULL"
+        foreach other $pins {
+            if {$other ne "NULL" && $other ne $db_pin && [$other getNet] eq $net} { set load $other }
+        }
+        if {$load eq "NULL"} continue
+        set inst [$db_pin getInst]
+        if {[[$inst getMaster] isBlock] || [string match clock_* [$inst getName]]
+            || [string match *lgcp* [[$inst getMaster] getName]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew < $::slew_floor} continue
+        lappend stages [list $slew $inst [$db_pin getMTerm] $load]
+    }
+    return [lsort -real -decreasing -index 0 $stages]
+}
+
+proc larger_sizes {inst} {
+    if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family drive]} { return {} }
+    set sizes {}
+    for {set larger [expr {$drive + 1}]} {$larger <= 16} {incr larger} {
+        set master [[ord::get_db] findMaster $family$larger]
+        if {$master ne "NULL" && [$master getName] ni {sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}} {
+            lappend sizes $master
+        }
+    }
+    return $sizes
+}
+
+proc timing_now {endpoint} {
+    return [dict create \
+        endpoint [expr {[get_property $endpoint slack_max]}] \
+        setup    [sta::worst_slack -max -corner slow] \
+        tns      [sta::total_negative_slack -max -corner slow] \
+        hold     [hold_now]]
+}
+
+proc electrical_now {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# A move may gain on its endpoint where it costs neither WNS nor TNS and
+# takes hold no lower than 0.02 ns or where it stood
+proc move_allowed {before after} {
+    puts [format "  trial: endpoint %.3f to %.3f, setup %.3f to %.3f, TNS %.3f to %.3f, hold %.3f to %.3f" \
+              {*}[concat {*}[lmap key {endpoint setup tns hold} {list [dict get $before $key] [dict get $after $key]}]]]
+    set hold_floor [expr {min([dict get $before hold], 0.02)}]
+    return [expr {[dict get $after endpoint] >= [dict get $before endpoint] + $::least_gain
+                  && [dict get $after setup] >= [dict get $before setup] - 0.001
+                  && [dict get $after tns]   >= [dict get $before tns] - 0.001
+                  && [dict get $after hold]  >= $hold_floor}]
+}
+
+# A buffer after a driver that takes the given loads of its net, placed
+# beside the driver or halfway to a far load
+proc insert_buffer_at {inst mterm master name loads location} {
+    set driver [$inst findITerm [$mterm getName]]
+    set net [$driver getNet]
+    set buffer [odb::dbInst_create $::block $master $name]
+    $buffer setOrient [$inst getOrient]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block ${name}_net]
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    return $buffer
+}
+
+# Sizing swaps the driver. A buffer beside the driver takes every load, and
+# a repeater halfway to the load on the path takes that load alone.
+proc apply_move {inst mterm load kind master} {
+    if {$kind eq "size"} {
+        $inst swapMaster $master
+        return $inst
+    }
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    set name eco_setup_[incr ::buffer_index]
+    if {$kind eq "buffer"} {
+        set loads [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [continue] : $pin}}]
+        set buffer [insert_buffer_at $inst $mterm $master $name $loads [$inst getLocation]]
+    } else {
+        lassign [$inst getLocation] x0 y0
+        lassign [[$load getInst] getLocation] x1 y1
+        set buffer [insert_buffer_at $inst $mterm $master $name [list $load] \
+                        [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+    }
+    lappend ::rewired [$net getName]
+    return $buffer
+}
+
+proc undo_move {inst kind original changed} {
+    if {$kind eq "size"} {
+        $inst swapMaster $original
+    } else {
+        bypass_buffer $changed
+    }
+}
+
+# Moves on one stage: each larger size of the driver, and a buffer or a
+# repeater where the net has no port. The best allowed move is kept where
+# it adds no slew or capacitance miss, else the next best.
+proc stage_move {endpoint inst mterm load} {
+    set before [timing_now $endpoint]
+    set original [$inst getMaster]
+    set candidates {}
+    foreach master [larger_sizes $inst] {
+        lappend candidates [list size $master]
+    }
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    if {$net ne "NULL" && ![$net getBTermCount]} {
+        set kinds [expr {[$load getNet] eq $net ? {buffer repeater} : {buffer}}]
+        foreach kind $kinds {
+            foreach size $::buffer_sizes {
+                lappend candidates [list $kind [[ord::get_db] findMaster $size]]
+            }
+        }
+    }
+
+    set allowed {}
+    foreach candidate $candidates {
+        lassign $candidate kind master
+        set changed [apply_move $inst $mterm $load $kind $master]
+        set after [timing_now $endpoint]
+        undo_move $inst $kind $original $changed
+        if {[move_allowed $before $after]} {
+            lappend allowed [list [dict get $after endpoint] $kind $master]
+        }
+    }
+
+    foreach candidate [lsort -real -decreasing -index 0 $allowed] {
+        lassign $candidate slack kind master
+        set changed [apply_move $inst $mterm $load $kind $master]
+        lassign [electrical_now] slew cap
+        if {$slew > $::slew_misses || $cap > $::cap_misses} {
+            puts "  refused: slew misses $::slew_misses to $slew, capacitance misses $::cap_misses to $cap"
+            undo_move $inst $kind $original $changed
+            continue
+        }
+        set ::slew_misses $slew
+        set ::cap_misses  $cap
+        if {$kind eq "size"} {
+            set text [format "%-8s %-44s %s to %s" size [$inst getName] [$original getName] [$master getName]]
+        } else {
+            set text [format "%-8s %-44s %s after %s" $kind [$changed getName] [$master getName] [$inst getName]]
+        }
+        return [list [dict get $before endpoint] [dict get [timing_now $endpoint] endpoint] $text]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+# A round makes its moves on one extraction, routes what it changed and
+# extracts again. A second round starts from that extraction where setup
+# still misses.
+set spef $flow_dir/5_6_setup.spef
+set moves_report [open $flow_dir/reports/5_6_setup_moves.rpt w]
+set buffer_index 0
+set total_moves 0
+for {set round 1} {$round <= 2} {incr round} {
+    set old_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set rewired {}
+
+    # Flow signal models for the estimates of changed nets, because the
+    # moves act on the long nets that carry its factor of 1.46
+    set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
+    set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 2.530E-04
+    set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
+
+    global_route -start_incremental
+    lift_regions
+
+    lassign [electrical_now] slew_misses cap_misses
+    set round_moves 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set pass_moves 0
+        set ends [sta::find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $setup_margin]
+        foreach name [lmap end $ends {get_full_name [$end pin]}] {
+            set endpoint [get_pins $name]
+            set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow \
+                                      -group_path_count 1] 0]
+            if {$path_end eq "" || [$path_end slack] * 1e9 >= $setup_margin} continue
+            foreach stage [lrange [path_stages $path_end] 0 $stages_tried-1] {
+                lassign $stage slew inst mterm load
+                puts [format "%s: slew %.3f ns at %s (%s)" $name $slew [$inst getName] [[$inst getMaster] getName]]
+                set move [stage_move $endpoint $inst $mterm $load]
+                if {$move eq ""} continue
+                lassign $move slack_before slack_after text
+                puts $moves_report [format "round %d pass %d  %-56s %7.3f to %7.3f ns  %s" \
+                                        $round $pass $name $slack_before $slack_after $text]
+                flush $moves_report
+                incr pass_moves
+                if {$slack_after >= $setup_margin} break
+                set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow \
+                                          -group_path_count 1] 0]
+            }
+        }
+        puts [format "setup ECO round %d pass %d: %d moves, setup %.3f ns, hold %.3f ns" \
+                  $round $pass $pass_moves [sta::worst_slack -max -corner slow] [hold_now]]
+        incr round_moves $pass_moves
+        if {!$pass_moves || [sta::worst_slack -max -corner slow] >= $setup_margin} break
+    }
+    incr total_moves $round_moves
+    clear_column
+
+    # ----------------------------------------------------------------------------
+    # Legalization of the changed cells
+    # ----------------------------------------------------------------------------
+    set grown {}
+    foreach inst [$block getInsts] {
+        if {[cell_changed $inst]} {
+            set box [$inst getBBox]
+            lappend grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst] && ![overlaps_grown $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    restore_regions
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # ----------------------------------------------------------------------------
+    # Route of the changed nets
+    # ----------------------------------------------------------------------------
+    # A trial buffer that was taken out again leaves its net without a wire,
+    # so that net is routed again as well.
+    set changed_cells 0
+    set changed_nets {}
+    foreach inst [$block getInsts] {
+        if {![cell_changed $inst]} continue
+        incr changed_cells
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            lappend changed_nets [$net getName]
+        }
+    }
+    foreach name $rewired {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend changed_nets $name
+    }
+    set changed_nets [lsort -unique $changed_nets]
+    puts "cells added or changed: $changed_cells, nets routed again: [llength $changed_nets]"
+    global_connect
+    global_route -end_incremental
+
+    file delete -force $drc_report
+    detailed_route {*}$router_options
+    set violations [clear_markers $drc_report $router_options]
+
+    lassign [antenna_rounds 2 $antenna_report $router_options] first_antenna_nets antenna_nets rounds
+    if {$rounds} {
+        set violations [clear_markers $drc_report $router_options]
+    }
+
+    save_stage 5_6_setup
+
+    # ----------------------------------------------------------------------------
+    # Report
+    # ----------------------------------------------------------------------------
+    extract_stage 5_6_setup $spef
+    read_three_corners $spef
+    report_corner_paths $flow_dir/reports/5_6_setup_timing_$round.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_6_setup_electrical.rpt
+
+    puts $summary "round $round"
+    corner_figures $summary after
+    puts $summary [format "%-24s %10d" "moves" $round_moves]
+    puts $summary [format "%-24s %10d" "cells added or changed" $changed_cells]
+    puts $summary [format "%-24s %10d" "nets routed again" [llength $changed_nets]]
+    puts $summary [format "%-24s %10d" "antenna nets found" $first_antenna_nets]
+    puts $summary [format "%-24s %10d" "antenna nets after" $antenna_nets]
+    puts $summary [format "%-24s %10d" "router violations" $violations]
+    puts $summary [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
+    puts $summary [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
+    flush $summary
+
+    set setup_after [sta::worst_slack -max -corner slow]
+    set hold_after  [hold_now]
+    puts [format "setup ECO round %d: setup %.3f ns, hold %.3f ns after the route" $round $setup_after $hold_after]
+    if {($setup_after >= 0.0 && $hold_after >= 0.0) || !$round_moves} break
+}
+close $moves_report
+close $summary
+puts [exec cat $flow_dir/reports/5_6_setup.rpt]
+
+if {$antenna_nets} {
+    puts "warning: $antenna_nets antenna nets remain, see $antenna_report"
+}
+if {$violations} {
+    puts "warning: $violations router markers remain, see $drc_report"
+}
+
+# The stage may not end with less setup than it started from, nor with a
+# hold miss that the hold stage had repaired
+check_setup_kept $setup_start $setup_after
+if {$hold_after < min($hold_start, 0.0)} {
+    error [format "hold went from %.3f to %.3f ns in the setup ECO" $hold_start $hold_after]
+}
