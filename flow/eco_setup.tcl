@@ -55,14 +55,17 @@ puts $summary [format "%-24s %10.3f ns" "setup WNS input (slow)" $setup_start]
 puts $summary [format "%-24s %10.3f ns" "setup TNS input (slow)" $tns_start]
 puts $summary [format "%-24s %10.3f ns" "hold WNS input" $hold_start]
 
-# Met setup leaves the database as the hold stage saved it
+# Met setup leaves the database as the hold stage saved it. The copy is
+# dated now, because file copy keeps the hold stage's date and make would
+# then take the stage as older than its stamp.
 if {$setup_start >= 0.0} {
     puts $summary "setup met, database passed on unchanged"
     close $summary
     file copy -force $flow_dir/5_5_hold.odb $flow_dir/5_6_setup.odb.tmp
+    file mtime $flow_dir/5_6_setup.odb.tmp [clock seconds]
     file rename -force $flow_dir/5_6_setup.odb.tmp $flow_dir/5_6_setup.odb
     puts [exec cat $flow_dir/reports/5_6_setup.rpt]
-    return
+    exit
 }
 
 # ----------------------------------------------------------------------------
