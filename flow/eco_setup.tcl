@@ -160,24 +160,14 @@ proc move_allowed {before after} {
                   && [dict get $after hold]  >= $hold_floor}]
 }
 
-# A buffer after a driver that takes the given loads of its net, placed
-# beside the driver or halfway to a far load
-proc insert_buffer_at {inst mterm master name loads location} {
-    set driver [$inst findITerm [$mterm getName]]
-    set net [$driver getNet]
-    set buffer [odb::dbInst_create $::block $master $name]
-    $buffer setOrient [$inst getOrient]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block ${name}_net]
-    foreach pin $loads {
-        $pin disconnect
-        $pin connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    return $buffer
+# Buffers go in and out through the resizer, so that the nets that they
+# split or join get placement estimates. Made with odb calls alone, the
+# driver's net kept its extracted wire of 0.063 pF behind a new buffer and
+# the buffer's own net had none (a buffer after the squarer's last
+# sg13g2_a22oi_1 read 0.08 ns worse where the resizer's estimate gives
+# 0.44 ns better, trial on P59's second ECO database).
+proc sta_pin {pin} {
+    return [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }
 
 # Sizing swaps the driver. A buffer beside the driver takes every load, and
@@ -187,27 +177,43 @@ proc apply_move {inst mterm load kind master} {
         $inst swapMaster $master
         return $inst
     }
-    set net [[$inst findITerm [$mterm getName]] getNet]
-    set name eco_setup_[incr ::buffer_index]
+    set driver [$inst findITerm [$mterm getName]]
+    set net [sta::find_net [[$driver getNet] getName]]
+    set dbu [$::block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x0 y0
     if {$kind eq "buffer"} {
-        set loads [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [continue] : $pin}}]
-        set buffer [insert_buffer_at $inst $mterm $master $name $loads [$inst getLocation]]
+        insert_buffer -buffer_cell [$master getName] -net $net \
+            -location [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]] \
+            -buffer_name eco_setup -net_name eco_setup_net
+        set buffer "NULL"
+        foreach pin [[$driver getNet] getITerms] {
+            if {$pin ne $driver} { set buffer [$pin getInst] }
+        }
     } else {
-        lassign [$inst getLocation] x0 y0
         lassign [[$load getInst] getLocation] x1 y1
-        set buffer [insert_buffer_at $inst $mterm $master $name [list $load] \
-                        [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+        insert_buffer -buffer_cell [$master getName] -net $net -load_pins [list [sta_pin $load]] \
+            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+            -buffer_name eco_setup -net_name eco_setup_net
+        set buffer "NULL"
+        foreach pin [[$load getNet] getITerms] {
+            if {[$pin isOutputSignal]} { set buffer [$pin getInst] }
+        }
     }
-    lappend ::rewired [$net getName]
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne [$master getName]} {
+        error "no $kind [$master getName] found after [$inst getName]"
+    }
     return $buffer
 }
 
-proc undo_move {inst kind original changed} {
+# A trial buffer that comes out again leaves its driver's net without a
+# wire and on a placement estimate, so that net is routed again below
+proc undo_move {inst mterm kind original changed} {
     if {$kind eq "size"} {
         $inst swapMaster $original
-    } else {
-        bypass_buffer $changed
+        return
     }
+    remove_buffers [sta::find_instance [$changed getName]]
+    lappend ::rewired [[[$inst findITerm [$mterm getName]] getNet] getName]
 }
 
 # Moves on one stage: each larger size of the driver, and a buffer or a
@@ -235,7 +241,7 @@ proc stage_move {endpoint inst mterm load} {
         lassign $candidate kind master
         set changed [apply_move $inst $mterm $load $kind $master]
         set after [timing_now $endpoint]
-        undo_move $inst $kind $original $changed
+        undo_move $inst $mterm $kind $original $changed
         if {[move_allowed $before $after]} {
             lappend allowed [list [dict get $after endpoint] $kind $master]
         }
@@ -247,7 +253,7 @@ proc stage_move {endpoint inst mterm load} {
         lassign [electrical_now] slew cap
         if {$slew > $::slew_misses || $cap > $::cap_misses} {
             puts "  refused: slew misses $::slew_misses to $slew, capacitance misses $::cap_misses to $cap"
-            undo_move $inst $kind $original $changed
+            undo_move $inst $mterm $kind $original $changed
             continue
         }
         set ::slew_misses $slew
@@ -270,7 +276,6 @@ proc stage_move {endpoint inst mterm load} {
 # still misses.
 set spef $flow_dir/5_6_setup.spef
 set moves_report [open $flow_dir/reports/5_6_setup_moves.rpt w]
-set buffer_index 0
 set total_moves 0
 for {set round 1} {$round <= 2} {incr round} {
     set old_cells [dict create]
