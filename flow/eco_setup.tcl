@@ -3,12 +3,12 @@
 # ============================================================================
 
 # The hold stage repairs setup by sizing alone and leaves a gate that has no
-# larger size on a long net as it is. In P59 such gates set the worst paths
-# after it: a sg13g2_nand3_1 took 1.90 ns on a lane 1 butterfly input and a
+# larger size on a long net as it is. In P59 such gates set the worst paths:
+# a sg13g2_nand3_1 took 1.90 ns on a lane 1 butterfly input and a
 # sg13g2_a22oi_1 drove 0.08 pF into the squarer. This stage repairs on the
-# hold stage's own extraction with one move at a time, sizing or a buffer
-# after a weak driver, and keeps a move only where timing, hold, slew and
-# capacitance allow it. Only the changed cells are legalized and only their
+# hold stage's own extraction one move at a time, by sizing, a buffer after
+# a weak driver or a repeater halfway to its load, and keeps a move only
+# where timing, hold, slew and capacitance allow it. Only the changed cells are legalized and only their
 # nets routed again. A block that meets setup here passes through unchanged.
 source flow/setup.tcl
 source flow/regions.tcl
@@ -276,7 +276,6 @@ proc stage_move {endpoint inst mterm load} {
 # still misses.
 set spef $flow_dir/5_6_setup.spef
 set moves_report [open $flow_dir/reports/5_6_setup_moves.rpt w]
-set total_moves 0
 for {set round 1} {$round <= 2} {incr round} {
     set old_cells [dict create]
     foreach inst [$block getInsts] {
@@ -315,8 +314,6 @@ for {set round 1} {$round <= 2} {incr round} {
                 flush $moves_report
                 incr pass_moves
                 if {$slack_after >= $setup_margin} break
-                set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow \
-                                          -group_path_count 1] 0]
             }
         }
         puts [format "setup ECO round %d pass %d: %d moves, setup %.3f ns, hold %.3f ns" \
@@ -324,7 +321,6 @@ for {set round 1} {$round <= 2} {incr round} {
         incr round_moves $pass_moves
         if {!$pass_moves || [sta::worst_slack -max -corner slow] >= $setup_margin} break
     }
-    incr total_moves $round_moves
     clear_column
 
     # ----------------------------------------------------------------------------
