@@ -371,12 +371,32 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set changed_nets [lsort -unique $changed_nets]
     puts "cells added or changed: $changed_cells, nets routed again: [llength $changed_nets]"
+
+    # Every pin of a changed net is connected again, so that the incremental
+    # global route sees the net as it now stands. remove_buffers joins a
+    # trial buffer's nets without telling the global router, which in the
+    # first P63 route left the output nets of two kept buffers with the two
+    # pins that they had as trial nets, and sign-off found them open.
+    foreach name $changed_nets {
+        set net [$block findNet $name]
+        foreach pin [$net getITerms] {
+            $pin disconnect
+            $pin connect $net
+        }
+    }
     global_connect
     global_route -end_incremental
 
     file delete -force $drc_report
     detailed_route {*}$router_options
     set violations [clear_markers $drc_report $router_options]
+
+    set unrouted {}
+    foreach name $changed_nets {
+        set net [$block findNet $name]
+        if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
+    }
+    if {[llength $unrouted]} { error "changed nets left without a route: $unrouted" }
 
     lassign [antenna_rounds 2 $antenna_report $router_options] first_antenna_nets antenna_nets rounds
     if {$rounds} {
