@@ -124,6 +124,15 @@ proc path_stages {path_end} {
     return [lsort -real -decreasing -index 0 $stages]
 }
 
+proc unrouted_nets {names} {
+    set unrouted {}
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
+    }
+    return $unrouted
+}
+
 proc larger_sizes {inst} {
     if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family drive]} { return {} }
     set sizes {}
@@ -391,10 +400,25 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route {*}$router_options
     set violations [clear_markers $drc_report $router_options]
 
-    set unrouted {}
-    foreach name $changed_nets {
-        set net [$block findNet $name]
-        if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
+    # A net that a trial made and a kept buffer took over can still come out
+    # of that route without a wire (two such nets in P63). It is routed in an
+    # incremental route of its own, which it enters as an existing net.
+    set unrouted [unrouted_nets $changed_nets]
+    if {[llength $unrouted]} {
+        puts "changed nets without a route, routed again: $unrouted"
+        global_route -start_incremental
+        foreach name $unrouted {
+            set net [$block findNet $name]
+            foreach pin [$net getITerms] {
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        global_route -end_incremental
+        file delete -force $drc_report
+        detailed_route {*}$router_options
+        set violations [clear_markers $drc_report $router_options]
+        set unrouted [unrouted_nets $changed_nets]
     }
     if {[llength $unrouted]} { error "changed nets left without a route: $unrouted" }
 
