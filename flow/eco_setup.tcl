@@ -401,19 +401,26 @@ for {set round 1} {$round <= 2} {incr round} {
     set violations [clear_markers $drc_report $router_options]
 
     # A net that a trial made and a kept buffer took over can still come out
-    # of that route without a wire (two such nets in P63). It is routed in an
-    # incremental route of its own, which it enters as an existing net.
+    # of that route without a wire (two such nets in P63, also when their
+    # pins were connected again, or routed again on their own). Its pins move
+    # to a new net of the same kind in an incremental route of its own.
     set unrouted [unrouted_nets $changed_nets]
     if {[llength $unrouted]} {
-        puts "changed nets without a route, routed again: $unrouted"
+        puts "changed nets without a route, made anew: $unrouted"
         global_route -start_incremental
+        set renewed {}
         foreach name $unrouted {
             set net [$block findNet $name]
+            set fresh [odb::dbNet_create $block ${name}_routed]
+            $fresh setSigType [$net getSigType]
             foreach pin [$net getITerms] {
                 $pin disconnect
-                $pin connect $net
+                $pin connect $fresh
             }
+            odb::dbNet_destroy $net
+            lappend renewed ${name}_routed
         }
+        set changed_nets [concat [lmap name $changed_nets {expr {$name in $unrouted ? [continue] : $name}}] $renewed]
         global_route -end_incremental
         file delete -force $drc_report
         detailed_route {*}$router_options
