@@ -382,10 +382,10 @@ for {set round 1} {$round <= 2} {incr round} {
     puts "cells added or changed: $changed_cells, nets routed again: [llength $changed_nets]"
 
     # Every pin of a changed net is connected again, so that the incremental
-    # global route sees the net as it now stands. remove_buffers joins a
-    # trial buffer's nets without telling the global router, which in the
-    # first P63 route left the output nets of two kept buffers with the two
-    # pins that they had as trial nets, and sign-off found them open.
+    # global route sees each changed net as it now stands. In P63 this alone
+    # did not route the output nets of two kept buffers, which had been made
+    # by trial buffers and joined by remove_buffers, and sign-off found them
+    # open. Such nets are caught below.
     foreach name $changed_nets {
         set net [$block findNet $name]
         foreach pin [$net getITerms] {
@@ -401,9 +401,9 @@ for {set round 1} {$round <= 2} {incr round} {
     set violations [clear_markers $drc_report $router_options]
 
     # A net that a trial made and a kept buffer took over can still come out
-    # of that route without a wire (two such nets in P63, also when their
-    # pins were connected again, or routed again on their own). Its pins move
-    # to a new net of the same kind in an incremental route of its own.
+    # of that route without a wire, and it stayed so when routed again in an
+    # incremental route of its own (two nets in P63). Its pins move to a new
+    # net of the same kind, which that second incremental route does take.
     set unrouted [unrouted_nets $changed_nets]
     if {[llength $unrouted]} {
         puts "changed nets without a route, made anew: $unrouted"

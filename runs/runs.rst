@@ -274,6 +274,10 @@ trial global route's total (GRT-0096).
 |      |       |        | the window     |         |          |         |          |            |
 |      |       |        | cost           |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P63  | 2     | final  | setup ECO      | +0.055  | 0        | +0.020  | not run  | not kept   |
+|      |       |        | stage on P59's |         |          |         |          |            |
+|      |       |        | hold database  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
@@ -297,6 +301,10 @@ placement stage with its trial route. P60 to P62 are trials 1 to 3 of
 (``2026-12-26_clock_skew.rst``), each a hold stage on a copy of P53's
 antenna database, with sign-off's timing figures on its final database;
 their clock skew was 0.386, 0.348 and 0.336 ns.
+P63 ran the setup ECO stage, finish and views on a copy of P59's build
+folder after P59's hold stage, and its figures are sign-off's timing
+group on its final database. P59 read -0.308 ns of setup there. The
+record is "Setup ECO stage of the derivative, run P63".
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
