@@ -270,10 +270,16 @@ derivative's own placement, so their order within an edge differs
   its power budget (43.51 mW against 40.1 +/- 1.5 mW, the sequential
   group 3.7 mW over), section 3. P59 is its only complete run, after the placement trials P55
   to P57, so these are not yet misses after three attempts. The next steps
-  are a scripted ECO stage for the last setup paths on the routed
-  database, room for the magnitude unit beside lane 1's guide, and hold
-  margin at ``data_b1``'s inputs so that the SRAM aim can move its clock
-  pin later.
+  are room for the magnitude unit beside lane 1's guide, a repair of the
+  electrical misses, and hold margin at ``data_b1``'s inputs so that the
+  SRAM aim can move its clock pin later. A scripted ECO stage for the last
+  setup paths (``flow/eco_setup.tcl``, ``make eco-setup`` between the hold
+  and finish stages, a pass-through for a block that meets setup) was
+  added after the release and run on a copy of P59's build as P63: setup
+  +0.055 ns and hold +0.020 ns at sign-off's timing group, with the
+  electrical misses and the skew unchanged (run record "Setup ECO stage of
+  the derivative, run P63"). It is not part of release 1.4, and no run of
+  record has used it yet.
 - The derivative's pin order within each edge follows its own placement
   and differs from the one-lane block's.
 - ``make insertion-delay`` on a tree-stage database reads the platform's
