@@ -167,7 +167,7 @@ passed 9 steps in about 16 minutes on 8 threads at release 1.4.
 | target | what it does |
 |---|---|
 | `make synth` / `floorplan` / `place` / `stitch` | one flow stage; a stage reruns only when its inputs' contents change |
-| `make cts` / `grt` / `route` / `eco` / `eco2` / `antenna` / `hold` / `finish` / `views` | designed clock tree, global route with repair, detailed route, two rounds of repair on extracted parasitics with a new route, antenna diodes, hold repair after the diodes, fill and GDS, hand-off views (abstract LEF, Liberty, SPEF, SDC, netlist, manifest) |
+| `make cts` / `grt` / `route` / `eco` / `eco2` / `antenna` / `hold` / `eco-setup` / `finish` / `views` | designed clock tree, global route with repair, detailed route, two rounds of repair on extracted parasitics with a new route, antenna diodes, hold repair after the diodes, setup repair of the last paths (a pass-through when setup is met), fill and GDS, hand-off views (abstract LEF, Liberty, SPEF, SDC, netlist, manifest) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan, pin, layer and scan-chain targets of the placed and stitched block |
 | `make scan-flush`, `scan-flush-final` | scan shift simulation of every chain (Icarus) on the stitched or final netlist |
