@@ -18,8 +18,8 @@ typical extraction of the finish stage (``6_final_report.spef``) and the
 activity of a gate-level workload run on the final netlist
 (``scripts/workload_activity.sh``). Release 1.4's runs of record are P58
 for ``rishi_acq`` and P59 for ``rishi_acq_l2``, and their breakdowns are
-runs PB8 and PB9. The tables are excerpted in
-``runs/power_breakdown_1.4.txt``.
+runs PB8 and PB9, whose tables are excerpted in "Rishi-ACQ release 1.4
+power breakdown" in ``runs/``.
 
 The breakdown computes its own activity and counts cells by name, so its
 groups differ slightly from sign-off's. Its total must lie within 0.2% of
@@ -46,15 +46,15 @@ release 1.4 (run P58), with PB8's breakdown beside them, in mW.
 +------------------------+-----------+-----------+-----------+-----------+
 
 Release 1.4 meets the 31.0 mW limit of section 10 with 2.0 mW to spare, and
-no group moved by more than 0.3 mW. The registers, logic and macros are
-release 1.3's to within 0.002 mW unit by unit, and the bank accesses of the
-workload run are the same. The clock network gained 0.11 mW in the hold
-stage's balance of section 7.3. It placed eight buffers in series beside
-the SRAM clock buffers of the data, spectrum and reference banks, where no
-size reached the aim of section 7.3 (0.038 mW). It sized the three channel
-buffers up to ``sg13g2_buf_16`` (0.031 mW) and the ungated tree's two
-quadrant buffers up one size, which with the larger load on its root cost
-0.029 mW. The hub and a few mids of the engine's tree took the rest.
+no group moved by more than 0.3 mW. In the breakdown, the registers, logic
+and macros are release 1.3's to within 0.002 mW unit by unit, and the bank
+accesses of the workload run are the same. The clock network gained
+0.11 mW in the hold stage's balance of section 7.3. It placed eight
+buffers in series beside the SRAM clock buffers of the data, spectrum and
+reference banks, where no size reached the aim of that section
+(0.038 mW). It sized the three channel buffers up to ``sg13g2_buf_16``
+(0.031 mW) and the ungated tree's two quadrant buffers up one size, which
+with the larger load on its root cost 0.029 mW. The hub and a few mids of the engine's tree took the rest.
 
 3 Two-lane derivative
 =====================
@@ -178,8 +178,8 @@ The engine's gate net shows 13.3 ns of slew at one lane (1,114 sinks) and
 2.507 ns, so the estimate rests on the tool's extrapolation. Without
 ``SCD`` toggles, the same lane register reads 3.78 uW at one lane's
 placement and 3.10 uW at P59's, and 5.61 and 5.46 uW on the final
-databases. The final sequential group is 1.486 times PB6's in the
-derivative against 1.311 at one lane, which leaves 1.71 mW. The statement
+databases. Without them, the final sequential group is 1.486 times PB6's
+in the derivative against 1.311 at one lane, which leaves 1.71 mW. The statement
 of section 11.6 that registers are clocked at an ideal slew in the
 placement estimate does not hold.
 
@@ -190,7 +190,7 @@ each lane's logic reads 3.40 mW against 3.90 mW in PB6, the synthesized
 adders and gates 0.54 mW lower and the repair buffers unchanged. This
 points to shorter nets inside the lanes under the guides of section 11.3,
 although the two placements' netlists were not compared. ``u_engine``'s
-logic is 0.31 mW over, nearly all in repair buffers (0.681 mW against
+logic is 0.31 mW over, most of it in repair buffers (0.681 mW against
 0.376 mW at one lane), since its control now drives two lanes and both
 data pair channels. The other units' registers are 0.30 mW under, because
 their placement estimate was already within 3% of the final figure and
