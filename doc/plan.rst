@@ -1238,9 +1238,13 @@ engine's clock gate, open for 70.8% of the run, now heads 1,879 registers
 instead of 1,114, and its tree alone grows by 1.9 mW.
 
 The placement estimate reads the placed database with the flow's signal
-and clock wire models at the typical corner. Registers are then clocked at
-an ideal slew, which leaves out about a quarter of their internal power, so
-the sequential group is scaled by release 1.3's 9.842 / 7.721 = 1.275.
+and clock wire models at the typical corner. Before the tree exists, a
+clock gate drives its registers on one net with a slew beyond the cell
+tables, so the registers' internal power rests on the tool's
+extrapolation, and the sequential group is scaled by release 1.3's
+9.842 / 7.721 = 1.275. Run PB9 on the derivative's final database showed
+that this understates its registers by 3.7 mW (release notes of release
+1.4, section 3).
 The combinational group is scaled unit by unit, because release 1.3's
 estimate overstated the lane by 5% and understated the bank inputs and
 the engine's control by 5 to 7%, where the final database holds the hold

@@ -140,8 +140,11 @@ slow corner with extracted parasitics and 5% OCV unless noted.
 | workload block                     | 46,805 cycles                    | 46,805 cycles                    |
 +------------------------------------+----------------------------------+----------------------------------+
 
-The clock network draws 0.11 mW more than at release 1.3, for the series
-buffers and larger sizes that the balance gave the SRAM clock branches.
+The clock network draws 0.11 mW more than at release 1.3, for the hold
+stage's balance (breakdown PB8): the eight series buffers in the SRAM
+clock branches (0.038 mW), the three channel buffers sized up to
+``sg13g2_buf_16`` (0.031 mW) and the ungated tree's quadrant buffers
+(0.029 mW).
 Every other group is within 0.01 mW of release 1.3's, and the total stays
 2.0 mW within the limit of 31.0 mW. Coverage is 99.66% of lines and
 98.66% of branches, the mutants score 100% (all) and 85% (control) with
@@ -211,6 +214,20 @@ miss; the other groups lie within their uncertainty.
 +------------------------+-----------+-----------+
 | total                  | 40.1      | 43.509    |
 +------------------------+-----------+-----------+
+
+The breakdown of P59's final database (run PB9, record "Release 1.4
+power breakdown", excerpts in ``power_breakdown_1.4.txt``) splits the
+sequential group's 3.7 mW over its budget in three. The budget's activity
+came from a placed netlist without scan chains, whose scan inputs never
+toggle, which left out 1.64 mW. Release 1.3's factor from the placed
+estimate to sign-off was measured with those toggles and is 1.311 without
+them, 0.35 mW more. Before the tree exists, the engine's gate drives its
+registers on one net with 22.4 ns of slew, beyond the cell tables' 2.507
+ns, so the placed estimate rests on the tool's extrapolation, which left
+out 1.71 mW. The budget's method therefore understates registers, and
+specification 11.6's statement that the placed estimate clocks registers
+at an ideal slew does not hold. The lanes' logic came out 0.40 and
+0.46 mW under budget and the engine's repair buffers 0.31 mW over.
 
 DRC, LVS and the router's markers are clean, the gate-level runs of the
 final netlist are bit-exact (sign-off ``gatesim``, 24 of 24), the static
