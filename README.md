@@ -131,7 +131,7 @@ listed in its release notes.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration notes of each design |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `model/` | bit-exact reference model, case generator, model checks |
 | `tests/cases/` | generated test cases (written by `model/gen_cases.py`) |
@@ -139,7 +139,7 @@ listed in its release notes.
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `scripts/` | floorplan and scan check, scan flush, insertion delay, loop paths, review queries, view check, pin table, macro gap DRC trial, layout, clock tree and congestion pictures |
-| `handoff/` | abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
+| `handoff/` | each design's abstract LEF, Liberty at the slow and fast corners and SDC by mode, written by `make views` |
 | `formal/` | equivalence of a control mutant at the engine's ports, the patch of the capture read mutant |
 | `signoff/` | sign-off configuration and its locked limits |
 | `runs/` | run table, run records and the layout picture |
