@@ -801,7 +801,12 @@ buffer of its own, which may take any size, since its delay does not follow its 
 Where no size reaches the aim, an ``sg13g2_buf_1`` is placed in series
 beside the buffer. A size or a series buffer is refused where hold at the
 fast corner on the macro's inputs would fall below zero, and no later step
-may bring an SRAM clock pin nearer the register mean than 0.15 ns. The aim
+may bring an SRAM clock pin nearer the register mean than 0.15 ns. Where
+that hold floor leaves a pin more than 0.19 ns before the mean, the size
+and the series buffer are tried again with a floor of -0.12 ns, because
+the hold repair after the balance mends the macro's inputs. In the
+derivative's run P59 the ``data_b1`` bank's pin stayed 0.32 ns before the
+mean with 0.03 ns of hold at its inputs and set the skew of 0.444 ns. The aim
 is taken before the steps and again after them, and a second pass of steps
 follows, because the steps move the register mean.
 Only the resized buffers' nets are routed again, with the hold buffers.

@@ -26,6 +26,11 @@ set balance_sram_lead   {0.15 0.19}
 set balance_sram_spread 0.33
 set balance_sram_delay  sg13g2_buf_1
 
+# Where hold at a macro's inputs keeps its pin more than the aim early, the
+# floor drops to -0.12 ns. On P59's derivative the data_b1 bank's pin stayed
+# 0.32 ns before the mean with 0.03 ns of hold, and set the skew of 0.444 ns.
+set balance_sram_hold_least -0.12
+
 # Register and SRAM clock pins on clk
 proc balance_sinks {} {
     set pins [sta::all_registers -clock_pins]
@@ -201,6 +206,7 @@ proc balance_insert_delay {driver} {
     if {$place eq ""} { return "NULL" }
     lassign $place x y orient
     set name [$driver getName]_delay
+    while {[$::block findInst $name] ne "NULL"} { append name _delay }
     set inst [odb::dbInst_create $::block $master $name]
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -261,6 +267,28 @@ proc balance_sram_size {pin driver hold_floor} {
     return [list $size $lead $hold]
 }
 
+# One attempt at the aim from a hold floor: the own buffer's size, then a
+# delay buffer in series where the size alone leaves the pin early
+proc balance_sram_step {pin driver hold_floor} {
+    lassign $::balance_sram_lead low high
+    set result [balance_sram_size $pin $driver $hold_floor]
+    set delay "NULL"
+    if {$result eq "" || [lindex $result 1] > $high} {
+        set delay [balance_insert_delay $driver]
+        if {$delay ne "NULL"} {
+            set inserted [balance_sram_size $pin $driver $hold_floor]
+            if {$inserted ne "" && ($result eq "" || abs([lindex $inserted 1] - ($low + $high) / 2) < abs([lindex $result 1] - ($low + $high) / 2))} {
+                set result $inserted
+            } else {
+                balance_remove_delay $delay $driver
+                set delay "NULL"
+                if {$result ne ""} { $driver swapMaster [[ord::get_db] findMaster [lindex $result 0]] }
+            }
+        }
+    }
+    return [list $result $delay]
+}
+
 # SRAM clock pins more than the aim before the register mean are brought
 # later by their own buffer's size, and by a buffer in series where no size
 # is enough. A lower buffer size alone moved the spectrum and reference
@@ -284,20 +312,15 @@ proc balance_sram_aim {} {
         set hold_before [balance_sram_hold $pin]
         set hold_floor  [expr {min(0.0, $hold_before)}]
         set start [[$driver getMaster] getName]
-        set result [balance_sram_size $pin $driver $hold_floor]
-        set delay "NULL"
-        if {$result eq "" || [lindex $result 1] > $high} {
-            set delay [balance_insert_delay $driver]
-            if {$delay ne "NULL"} {
-                set inserted [balance_sram_size $pin $driver $hold_floor]
-                if {$inserted ne "" && ($result eq "" || abs([lindex $inserted 1] - ($low + $high) / 2) < abs([lindex $result 1] - ($low + $high) / 2))} {
-                    set result $inserted
-                } else {
-                    balance_remove_delay $delay $driver
-                    set delay "NULL"
-                    if {$result ne ""} { $driver swapMaster [[ord::get_db] findMaster [lindex $result 0]] }
-                }
-            }
+        lassign [balance_sram_step $pin $driver $hold_floor] result delay
+
+        # Macro input hold may go below zero where the floor left the pin
+        # early, because the hold repair after the balance mends it
+        if {($result eq "" || [lindex $result 1] > $high) && $hold_floor > $::balance_sram_hold_least} {
+            set hold_floor $::balance_sram_hold_least
+            lassign [balance_sram_step $pin $driver $hold_floor] retry retry_delay
+            if {$retry ne ""} { set result $retry }
+            if {$retry_delay ne "NULL"} { set delay $retry_delay }
         }
         if {$result eq ""} {
             puts [format "clock balance SRAM %-36s %.3f ns before the register mean, no size keeps hold above %.3f ns" $name $lead $hold_floor]
