@@ -8,8 +8,10 @@
 # sg13g2_a22oi_1 drove 0.08 pF into the squarer. This stage repairs on the
 # hold stage's own extraction one move at a time, by sizing, a buffer after
 # a weak driver or a repeater halfway to its load, and keeps a move only
-# where timing, hold, slew and capacitance allow it. Only the changed cells are legalized and only their
-# nets routed again. A block that meets setup here passes through unchanged.
+# where timing, hold, slew and capacitance allow it. Pins over sign-off's
+# slew and capacitance limits are then repaired to 90% of each limit. Only
+# the changed cells are legalized and only their nets routed again. A block
+# that meets setup and every sign-off limit passes through unchanged.
 source flow/setup.tcl
 source flow/regions.tcl
 source flow/closure.tcl
@@ -44,6 +46,77 @@ proc hold_now {} {
     return [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typ])}]
 }
 
+# ----------------------------------------------------------------------------
+# Sign-off electrical limits
+# ----------------------------------------------------------------------------
+# The flow's own limit of 1.5 ns on the design is lifted while the limits
+# are read, so that only the Liberty limits and those of the sign-off SDC
+# apply, at each of the three corners. Pins are listed by slack, so the
+# list must reach past the margin of the largest limit, else the stage
+# stops rather than miss a pin.
+set electrical_margin 0.9
+set electrical_count  5000
+set electrical_limit  12
+
+proc limit_entries {text corner} {
+    foreach check {slew capacitance} {
+        if {![regexp -line [format {^max %s\s*$} $check] $text]} {
+            error "report_check_types gave no max $check section at the $corner corner"
+        }
+    }
+    set entries {}
+    set pattern {Pin (\S+) [\^v] \(corner (\S+)\)\nmax (slew|capacitance)\s+(\S+)\n(?:slew|capacitance)\s+(\S+)\n-+\n(?:Slack)\s+(\S+)}
+    foreach {-> name found check limit value slack} [regexp -all -inline $pattern $text] {
+        if {$found ne $corner} { error "report_check_types gave corner $found where $corner was asked" }
+        lappend entries [list $check $name $limit $value $slack]
+    }
+    foreach check {slew capacitance} {
+        set listed [lsearch -all -inline -index 0 $entries $check]
+        if {![llength $listed]} { error "report_check_types listed no max $check pin at the $corner corner" }
+        lassign [lindex $listed end] -> -> limit value slack
+        set widest [tcl::mathfunc::max {*}[lmap entry $listed {lindex $entry 2}]]
+        if {[llength $listed] >= $::electrical_count && $slack < (1.0 - $::electrical_margin) * $widest} {
+            error "the $check list at the $corner corner ends at a slack of $slack, inside the margin"
+        }
+    }
+    return $entries
+}
+
+# Pins whose slew or capacitance exceeds the given fraction of its sign-off
+# limit, worst ratio first: ratio, check, corner, pin, value, limit
+proc signoff_pins {fraction} {
+    set report $::flow_dir/reports/5_6_setup_limits.tmp
+    set_max_transition 1000 [current_design]
+    set pins {}
+    foreach corner {slow typ fast} {
+        report_check_types -max_slew -max_capacitance -max_count $::electrical_count \
+            -verbose -digits 4 -scenes $corner > $report
+        set file [open $report]
+        set text [read $file]
+        close $file
+        foreach entry [limit_entries $text $corner] {
+            lassign $entry check name limit value
+            if {$limit <= 0.0 || $value <= $fraction * $limit} continue
+            lappend pins [list [expr {$value / $limit}] $check $corner $name $value $limit]
+        }
+    }
+    set_max_transition 1.5 [current_design]
+    file delete $report
+    return [lsort -real -decreasing -index 0 $pins]
+}
+
+proc write_signoff_pins {file pins} {
+    foreach entry $pins {
+        lassign $entry ratio check corner name value limit
+        puts $file [format "%-12s %-5s %-56s %9.4f %9.4f %6.3f" $check $corner $name $value $limit $ratio]
+    }
+}
+
+set signoff_start [signoff_pins 1.0]
+set signoff_report [open $flow_dir/reports/5_6_setup_signoff_electrical.rpt w]
+puts $signoff_report "input, over the limit"
+write_signoff_pins $signoff_report $signoff_start
+
 set setup_start [sta::worst_slack -max -corner slow]
 set tns_start   [sta::total_negative_slack -max -corner slow]
 set hold_start  [hold_now]
@@ -54,13 +127,15 @@ set summary [open $flow_dir/reports/5_6_setup.rpt w]
 puts $summary [format "%-24s %10.3f ns" "setup WNS input (slow)" $setup_start]
 puts $summary [format "%-24s %10.3f ns" "setup TNS input (slow)" $tns_start]
 puts $summary [format "%-24s %10.3f ns" "hold WNS input" $hold_start]
+puts $summary [format "%-24s %10d" "sign-off limits missed" [llength $signoff_start]]
 
-# Met setup leaves the database as the hold stage saved it. The copy is
+# Met setup and limits leave the database as the hold stage saved it. The copy is
 # dated now, because file copy keeps the hold stage's date and make would
 # then take the stage as older than its stamp.
-if {$setup_start >= 0.0} {
-    puts $summary "setup met, database passed on unchanged"
+if {$setup_start >= 0.0 && ![llength $signoff_start]} {
+    puts $summary "setup and limits met, database passed on unchanged"
     close $summary
+    close $signoff_report
     file copy -force $flow_dir/5_5_hold.odb $flow_dir/5_6_setup.odb.tmp
     file mtime $flow_dir/5_6_setup.odb.tmp [clock seconds]
     file rename -force $flow_dir/5_6_setup.odb.tmp $flow_dir/5_6_setup.odb
@@ -159,14 +234,18 @@ proc electrical_now {} {
 
 # A move may gain on its endpoint where it costs neither WNS nor TNS and
 # takes hold no lower than 0.02 ns or where it stood
-proc move_allowed {before after} {
+proc floors_kept {before after} {
     puts [format "  trial: endpoint %.3f to %.3f, setup %.3f to %.3f, TNS %.3f to %.3f, hold %.3f to %.3f" \
               {*}[concat {*}[lmap key {endpoint setup tns hold} {list [dict get $before $key] [dict get $after $key]}]]]
     set hold_floor [expr {min([dict get $before hold], 0.02)}]
-    return [expr {[dict get $after endpoint] >= [dict get $before endpoint] + $::least_gain
-                  && [dict get $after setup] >= [dict get $before setup] - 0.001
+    return [expr {[dict get $after setup] >= [dict get $before setup] - 0.001
                   && [dict get $after tns]   >= [dict get $before tns] - 0.001
                   && [dict get $after hold]  >= $hold_floor}]
+}
+
+proc move_allowed {before after} {
+    return [expr {[floors_kept $before $after]
+                  && [dict get $after endpoint] >= [dict get $before endpoint] + $::least_gain}]
 }
 
 # Buffers go in and out through the resizer, so that the nets that they
@@ -179,8 +258,31 @@ proc sta_pin {pin} {
     return [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }
 
-# Sizing swaps the driver. A buffer beside the driver takes every load, and
-# a repeater halfway to the load on the path takes that load alone.
+# A repeater for a slew miss stands at its load pin, since a macro's origin
+# lies far from its pins. On a macro it steps 4 um off the nearest edge,
+# into the channel, so that clear_column leaves it there.
+proc pin_site {pin} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set macro [$inst getBBox]
+        set step [expr {4 * $dbu}]
+        set sides [list \
+            [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $step}] $y] \
+            [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $step}] $y] \
+            [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $step}]] \
+            [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Sizing swaps the driver. A buffer beside the driver takes every load, a
+# repeater halfway to the load on the path takes that load alone, and so
+# does a repeater at the load pin.
 proc apply_move {inst mterm load kind master} {
     if {$kind eq "size"} {
         $inst swapMaster $master
@@ -199,10 +301,14 @@ proc apply_move {inst mterm load kind master} {
             if {$pin ne $driver} { set buffer [$pin getInst] }
         }
     } else {
-        lassign [[$load getInst] getLocation] x1 y1
+        if {$kind eq "near"} {
+            set location [pin_site $load]
+        } else {
+            lassign [[$load getInst] getLocation] x1 y1
+            set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        }
         insert_buffer -buffer_cell [$master getName] -net $net -load_pins [list [sta_pin $load]] \
-            -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
-            -buffer_name eco_setup -net_name eco_setup_net
+            -location $location -buffer_name eco_setup -net_name eco_setup_net
         set buffer "NULL"
         foreach pin [[$load getNet] getITerms] {
             if {[$pin isOutputSignal]} { set buffer [$pin getInst] }
@@ -278,6 +384,111 @@ proc stage_move {endpoint inst mterm load} {
 }
 
 # ----------------------------------------------------------------------------
+# Electrical moves
+# ----------------------------------------------------------------------------
+proc pin_ratio {pins name} {
+    set ratio 0.0
+    foreach entry [lsearch -all -inline -index 3 -exact $pins $name] {
+        set ratio [expr {max($ratio, [lindex $entry 0])}]
+    }
+    return $ratio
+}
+
+# Moves on a pin over its margin: for a slew miss at a load a repeater at
+# that pin, then each larger size of the driver and a buffer beside the
+# driver. A move is kept where the pin's worst ratio falls, timing keeps
+# the stage's floors, taken where the electrical moves start, and no other
+# pin goes over its margin. The first move
+# in this order that clears the pin is kept, else the one with the lowest
+# ratio. The repeater comes first because the other moves keep the long
+# wire, whose placement estimate in the trial reads lower than its route.
+# On P59 a buffer after the sg13g2_buf_16 that drives a bank's A_DIN[2]
+# cleared the pin on the estimate, while that same wire read 0.58 ns
+# extracted at the fast corner.
+proc electrical_move {name} {
+    set sta_pin [sta::find_pin $name]
+    if {$sta_pin in {"" NULL}} { return "" }
+    set pin [sta::sta_to_db_pin $sta_pin]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return "" }
+    set net [$pin getNet]
+    set load "NULL"
+    set driver $pin
+    if {![$pin isOutputSignal]} {
+        set load $pin
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+    }
+    if {$driver eq "NULL" || [$net getBTermCount] || [$net getSigType] ne "SIGNAL"} { return "" }
+    set inst  [$driver getInst]
+    set mterm [$driver getMTerm]
+    if {[[$inst getMaster] isBlock] || [string match clock_* [$inst getName]]} { return "" }
+
+    set buffers [lmap size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $size}]
+    set candidates {}
+    if {$load ne "NULL"} {
+        foreach master $buffers {
+            lappend candidates [list near $master]
+        }
+    }
+    foreach master [larger_sizes $inst] {
+        lappend candidates [list size $master]
+    }
+    foreach master $buffers {
+        lappend candidates [list buffer $master]
+    }
+
+    set pins_before [signoff_pins $::electrical_margin]
+    set others [lsort -unique [lmap entry $pins_before {lindex $entry 3}]]
+    set ratio_before [pin_ratio $pins_before $name]
+    set before [dict merge [timing_now $sta_pin] $::electrical_floor]
+    lassign [electrical_now] flow_slew flow_cap
+    set original [$inst getMaster]
+
+    set cleared {}
+    set shrunk {}
+    foreach candidate $candidates {
+        lassign $candidate kind master
+        set changed [apply_move $inst $mterm $load $kind $master]
+        set after [timing_now $sta_pin]
+        set pins_after [signoff_pins $::electrical_margin]
+        lassign [electrical_now] slew cap
+        undo_move $inst $mterm $kind $original $changed
+        set ratio [pin_ratio $pins_after $name]
+        set added [lmap entry $pins_after {expr {[lindex $entry 3] in $others ? [continue] : [lindex $entry 3]}}]
+        puts [format "  %s %s: ratio %.3f to %.3f, new pins over the margin %d" \
+                  $kind [$master getName] $ratio_before $ratio [llength $added]]
+        if {![floors_kept $before $after] || [llength $added] || $ratio >= $ratio_before
+            || $slew > $flow_slew || $cap > $flow_cap} continue
+        if {$ratio == 0.0} {
+            lappend cleared [list $ratio $kind $master]
+            break
+        } else {
+            lappend shrunk [list $ratio $kind $master]
+        }
+    }
+    set kept [concat $cleared [lsort -real -index 0 $shrunk]]
+    if {![llength $kept]} { return "" }
+
+    # The kept move is made again after its trial was taken out, so its
+    # timing is checked once more before it stays
+    lassign [lindex $kept 0] ratio kind master
+    set changed [apply_move $inst $mterm $load $kind $master]
+    if {![floors_kept $before [timing_now $sta_pin]]} {
+        puts "  refused: the move missed the floors when made again"
+        undo_move $inst $mterm $kind $original $changed
+        return ""
+    }
+    if {$kind eq "size"} {
+        set text [format "%-8s %-44s %s to %s" size [$inst getName] [$original getName] [$master getName]]
+    } else {
+        set text [format "%-8s %-44s %s after %s" $kind [$changed getName] [$master getName] [$inst getName]]
+    }
+    return [list $ratio_before $ratio $text]
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 # A round makes its moves on one extraction, routes what it changed and
@@ -330,6 +541,34 @@ for {set round 1} {$round <= 2} {incr round} {
         incr round_moves $pass_moves
         if {!$pass_moves || [sta::worst_slack -max -corner slow] >= $setup_margin} break
     }
+
+    # Pins over a sign-off limit, repaired to their margin one move at a
+    # time, since a move can change the slew at other pins. A pin that no
+    # move helps is tried once a round.
+    set tried {}
+    set electrical_moves 0
+    set electrical_floor [dict create setup [sta::worst_slack -max -corner slow] \
+                              tns [sta::total_negative_slack -max -corner slow] hold [hold_now]]
+    while {$electrical_moves < $electrical_limit} {
+        set move ""
+        foreach entry [signoff_pins $electrical_margin] {
+            lassign $entry ratio check corner name value limit
+            if {$name in $tried} continue
+            puts [format "%s: %s %.4f at the %s corner, limit %.4f" $name $check $value $corner $limit]
+            set move [electrical_move $name]
+            if {$move ne ""} break
+            lappend tried $name
+        }
+        if {$move eq ""} break
+        lassign $move ratio_before ratio_after text
+        puts $moves_report [format "round %d limits  %-56s %7.3f to %7.3f     %s" \
+                                $round "$name ($check)" $ratio_before $ratio_after $text]
+        flush $moves_report
+        incr electrical_moves
+    }
+    puts [format "electrical ECO round %d: %d moves, pins over the margin %d" \
+              $round $electrical_moves [llength [signoff_pins $electrical_margin]]]
+    incr round_moves $electrical_moves
     clear_column
 
     # ----------------------------------------------------------------------------
@@ -454,15 +693,24 @@ for {set round 1} {$round <= 2} {incr round} {
     puts $summary [format "%-24s %10d" "router violations" $violations]
     puts $summary [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
     puts $summary [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
+    set signoff_after [signoff_pins 1.0]
+    set margin_after  [signoff_pins $electrical_margin]
+    puts $summary [format "%-24s %10d" "sign-off slew misses" [llength [lsearch -all -index 1 $signoff_after slew]]]
+    puts $summary [format "%-24s %10d" "sign-off cap misses" [llength [lsearch -all -index 1 $signoff_after capacitance]]]
+    puts $summary [format "%-24s %10d" "pins over the margin" [llength $margin_after]]
     flush $summary
+    puts $signoff_report "round $round, over $electrical_margin of the limit"
+    write_signoff_pins $signoff_report $margin_after
+    flush $signoff_report
 
     set setup_after [sta::worst_slack -max -corner slow]
     set hold_after  [hold_now]
     puts [format "setup ECO round %d: setup %.3f ns, hold %.3f ns after the route" $round $setup_after $hold_after]
-    if {($setup_after >= 0.0 && $hold_after >= 0.0) || !$round_moves} break
+    if {($setup_after >= 0.0 && $hold_after >= 0.0 && ![llength $signoff_after]) || !$round_moves} break
 }
 close $moves_report
 close $summary
+close $signoff_report
 puts [exec cat $flow_dir/reports/5_6_setup.rpt]
 
 if {$antenna_nets} {
@@ -470,6 +718,9 @@ if {$antenna_nets} {
 }
 if {$violations} {
     puts "warning: $violations router markers remain, see $drc_report"
+}
+if {[llength $signoff_after]} {
+    puts "warning: [llength $signoff_after] pins remain over a sign-off limit, see $flow_dir/reports/5_6_setup_signoff_electrical.rpt"
 }
 
 # The stage may not end with less setup than it started from, nor with a
