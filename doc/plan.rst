@@ -821,6 +821,24 @@ run P29 the balance took 19 steps on 17 buffers, from 0.498 to 0.304 ns on
 the antenna stage's extraction, and the tree read 0.315 ns after the new
 routes.
 
+A setup ECO stage follows on the hold stage's extraction and leaves the
+clock tree alone. It repairs the last setup paths one move at a time, by
+sizing, a buffer beside a weak driver or a repeater halfway to the load.
+It then repairs every pin whose slew or capacitance exceeds a sign-off
+limit, that is a limit of the Liberty files or of the sign-off constraints
+at the slow, typical or fast corner. The flow's own transition limit of
+1.5 ns on the design is lifted while those pins are read. Such a pin is
+repaired to 90% of its limit, because the new route moves the parasitics
+of every net that the stage changes. A slew miss at a load first gets a
+repeater at that load, placed by the pin's own location, and a pin on a
+macro edge puts the repeater 4 um off that edge in the channel. The
+driver's larger sizes and a buffer beside the driver that takes the whole
+net are tried next, and for a miss at a driver's output these are the only
+moves. A move is kept where the pin's ratio to its limit falls, no other
+pin goes over 90% of its limit, and setup WNS and TNS and hold keep the
+floors of the setup moves. A block that meets setup and every sign-off
+limit passes through the stage unchanged.
+
 7.4 Clock gates
 ---------------
 

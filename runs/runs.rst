@@ -288,6 +288,10 @@ trial global route's total (GRT-0096).
 |      |       |        | stage on P59's |         |          |         |          |            |
 |      |       |        | hold database  |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P64  | 2     | setup  | electrical     | +0.056  | 0        | +0.020  | not run  | not kept   |
+|      |       | ECO    | repair in the  |         |          |         |          |            |
+|      |       |        | setup ECO      |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on

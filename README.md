@@ -34,8 +34,10 @@ unit's squarer, three electrical limits, the clock skew target
 (**0.444 ns** against 0.35 ns) and its power budget (**43.51 mW** against
 40.1 mW), so the derivative is not signed off at release 1.4 (SIGNOFF
 FAIL). A scripted setup ECO stage added after the release closes setup on
-a copy of its build (+0.055 ns, run P63), but not the electrical misses or
-the skew; the release notes give the causes and the next steps. Its
+a copy of its build (+0.055 ns, run P63). With an electrical repair added
+to that stage, run P64 also clears the three electrical misses on the
+stage's own extraction, which sign-off has not yet read. The skew is
+unchanged. The release notes give the causes and the next steps. Its
 views are in `handoff/` and its integration notes in `doc/`. The release
 notes are "Rishi-ACQ release 1.4" in `runs/`, beside the run records of the derivative's
 placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
