@@ -89,7 +89,7 @@ stage up to the hold stage kept:
 
 ::
 
-   make DESIGN=rishi_acq_l2 NUM_CORES=4 -o <P59's stage databases> eco-setup
+   make DESIGN=rishi_acq_l2 NUM_CORES=4 FLOW_DIR=<copy of P59> -o <P59's stage databases> eco-setup
 
 The setup moves were P63's seven buffers. The electrical moves were the
 following five, each a repeater at the load except the capacitance
