@@ -13,7 +13,7 @@ Rishi-ACQ two-lane derivative integration notes
 with two butterfly lanes, so a block carries up to 16 Doppler bins
 (Rishi-ACQ specification, section 11). It is delivered as one hard macro in
 IHP SG13G2, 1,788.48 um wide and 1,489.32 um high, with the ports, clocks,
-modes, resets, registers and pin order of ``rishi_acq``; its ID register
+modes, resets, registers and pin edges of ``rishi_acq``; its ID register
 reads two lanes. Both macros can stand in one library, since each view
 carries its own cell name. These notes give what differs from the one-lane
 block's integration notes (Rishi-ACQ integration notes), whose rules on
@@ -47,8 +47,10 @@ them with the routed block.
 2 Pins
 ======
 
-Every signal pin lies on the die edge, on the same edge and in the same
-order as on ``rishi_acq``, at positions that follow the larger outline. The
+Every signal pin lies on the die edge, on the same edge as on
+``rishi_acq``, at positions that follow the larger outline. The west and
+south edges keep the one-lane order, and the north and east edges do not
+(section 6). The
 table is written by ``scripts/pin_table.py`` from the abstract and the
 functional constraints, and must not be edited by hand.
 
@@ -243,12 +245,13 @@ TopMetal1 pins (run P59). Drops add, so the chip's grid may lose at most
 6 Differences and open items
 ============================
 
-The pins stand on the same edges as ``rishi_acq``'s, and the sample stream,
-``clk`` and ``rst_n`` in the same order, but the pin placer orders the
-APB, report, BIST and scan pins within their edges by the derivative's own
-placement, so their order differs from the one-lane block's (section 2
-against the one-lane notes' section 2). A chip that holds both macros must
-route each to its own pin order.
+The pins stand on the same edges as ``rishi_acq``'s, and the west and
+south edges (sample stream, ``clk``, ``rst_n``, test and BIST) hold them in
+the same order, but the pin placer orders the APB pins on the north edge
+and the report pins on the east edge by the cells that they connect to,
+so their order differs from the one-lane block's (section 2 against the
+one-lane notes' section 2). A chip that holds both macros must route each
+to its own pin order.
 
 Release 1.4's derivative (run P59) is not signed off. Setup at the slow
 corner misses by 0.31 ns inside the block, at the magnitude unit's squarer,

@@ -1141,10 +1141,15 @@ the following table.
 
 The die is 1.201:1. The outline is held by a goal on the die area in the
 derivative's sign-off configuration. The pins follow the rules of
-``rishi_acq`` on the same edges and in the same order: the sample stream on
-Metal5 on the west edge over the capture bank, the report link on the east
-edge, APB and ``pclk`` on the north edge, and ``clk`` with ``rst_n`` on the
-south edge below the centre of the logic region (x = 1,286.40 um).
+``rishi_acq`` on the same edges: the sample stream on Metal5 on the west
+edge over the capture bank, the report link on the east edge, APB and
+``pclk`` on the north edge, and ``clk`` with ``rst_n`` on the south edge
+below the centre of the logic region (x = 1,286.40 um). The west and south
+edges hold their pins in the one-lane order. The pin placer orders the
+north and east edges by the cells that each pin connects to, so their
+order differs from the one-lane block's. Placed in the one-lane order,
+the derivative's global route read -2.588 ns of setup against -0.716 ns
+(run P66), and the order stays open.
 
 11.3 Floorplan
 --------------

@@ -15,7 +15,7 @@ as a macro of its own beside the one-lane block ``rishi_acq``, which stays
 the product of record. Both are built from one commit by one flow. The
 derivative has its own outline (1,788.48 x 1,489.32 um, 53.00% at the
 floorplan), floorplan, clock tree, sign-off configuration and hand-off
-views, with the ports, registers, pins and pin order of ``rishi_acq``. The
+views, with the ports, registers and pin edges of ``rishi_acq``. The
 one-lane block keeps release 1.3's RTL, outline and pins.
 
 The flow changes of the release serve both designs. With two lanes, each
