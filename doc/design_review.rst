@@ -697,9 +697,12 @@ block and the derivative (release notes of release 1.4).
 |     |                                                     | 600 fF, and 2.771 ns at its repeater's  |
 |     |                                                     | input); open                            |
 +-----+-----------------------------------------------------+-----------------------------------------+
-| L5  | Not changed. The check on a tree-stage database     | open                                    |
-|     | still reads the platform's wire values; the checks  |                                         |
-|     | of record read the final extraction.                |                                         |
+| L5  | Without an extraction the check now takes the       | ``make insertion-delay`` on P59's       |
+|     | stages' fitted wire models and names them in its    | ``4_cts.odb``: mean 2.268 ns and        |
+|     | report. The checks of record read the final         | maximum 2.438 ns equal to the tree      |
+|     | extraction, as before.                              | stage's report, minimum 2.040 against   |
+|     |                                                     | 2.027 ns and ``pclk`` minimum 0.937     |
+|     |                                                     | against 0.921 ns; closed                |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L6  | Both figures corrected in sections 11.3 and 11.5.   | specification 11.3 and 11.5             |
 +-----+-----------------------------------------------------+-----------------------------------------+

@@ -63,8 +63,13 @@ if {[info exists ::env(SPEF_SLOW)] && $::env(SPEF_SLOW) ne ""} {
     read_spef $::env(SPEF_SLOW)
     set parasitics "SPEF [file tail $::env(SPEF_SLOW)]"
 } else {
+    # Without an extraction the stages' fitted wire models are taken, because
+    # the platform's 0.86e-4 pF/um on Metal5 read the derivative's tree 0.19 ns
+    # short of the tree stage's own report (design review L5)
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.834E-04
+    set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 2.363E-04
     estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set parasitics "placement estimate, fitted wire models"
 }
 
 set ::clock_tree_built 1
