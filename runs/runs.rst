@@ -292,6 +292,13 @@ trial global route's total (GRT-0096).
 |      |       | ECO    | repair in the  |         |          |         |          |            |
 |      |       |        | setup ECO      |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P65  | 2     | hold   | SRAM aim with  | -0.225  | -0.759   | +0.000  | not run  | not kept   |
+|      |       |        | a hold floor of|         |          |         |          |            |
+|      |       |        | -0.12 ns       |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P66  | 2     | grt    | one-lane pin   | -2.588  | -12.03   | -0.056  | 0        | not kept   |
+|      |       |        | order          |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
@@ -326,6 +333,12 @@ P63 ran the setup ECO stage, finish and views on a copy of P59's build
 folder after P59's hold stage, and its figures are sign-off's timing
 group on its final database. P59 read -0.308 ns of setup there. The
 record is "Setup ECO stage of the derivative, run P63".
+P65 ran the hold stage with the SRAM aim's lower hold floor on a copy of
+P59's antenna database, and its figures are those of the stage's third
+round on its own extraction ("SRAM clock aim below zero hold, run P65").
+P66 placed the derivative with its pins in the one-lane order, and its
+figures are those of its global route stage ("Derivative pins in the
+one-lane order, run P66").
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
