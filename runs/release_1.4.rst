@@ -275,8 +275,8 @@ following table, from the runs' manifests.
 
 The GDS checksum differs between builds of the same layout. The
 derivative's pins stand on the same edges as the one-lane block's, but
-the pin placer orders its APB, report, BIST and scan pins by the
-derivative's own placement, so their order within an edge differs
+the pin placer orders its APB and report pins by the derivative's own
+placement, so their order on the north and east edges differs
 (integration notes of the derivative, section 6).
 
 5 Open items
