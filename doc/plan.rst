@@ -841,8 +841,12 @@ driver's larger sizes and a buffer beside the driver that takes the whole
 net are tried next, and for a miss at a driver's output these are the only
 moves. A move is kept where the pin's ratio to its limit falls, no other
 pin goes over 90% of its limit, and setup WNS and TNS and hold keep the
-floors of the setup moves. A block that meets setup and every sign-off
-limit passes through the stage unchanged.
+floors of the setup moves. Where hold at the fast or typical corner then
+stands below 0.01 ns, the stage repairs hold to 0.04 ns on the hold
+stage's short-net wire models, because the hold stage's own margin of
+0.03 ns can be spent by its last round's new routes (+0.0002 ns in run
+P65). A block that meets setup, holds 0.01 ns of hold and meets every
+sign-off limit passes through the stage unchanged.
 
 7.4 Clock gates
 ---------------

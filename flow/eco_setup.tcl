@@ -9,9 +9,10 @@
 # hold stage's own extraction one move at a time, by sizing, a buffer after
 # a weak driver or a repeater halfway to its load, and keeps a move only
 # where timing, hold, slew and capacitance allow it. Pins over sign-off's
-# slew and capacitance limits are then repaired to 90% of each limit. Only
-# the changed cells are legalized and only their nets routed again. A block
-# that meets setup and every sign-off limit passes through unchanged.
+# slew and capacitance limits are then repaired to 90% of each limit, and
+# hold below 0.01 ns is repaired again. Only the changed cells are legalized
+# and only their nets routed again. A block that meets setup, the hold
+# margin and every sign-off limit passes through unchanged.
 source flow/setup.tcl
 source flow/regions.tcl
 source flow/closure.tcl
@@ -117,6 +118,11 @@ set signoff_report [open $flow_dir/reports/5_6_setup_signoff_electrical.rpt w]
 puts $signoff_report "input, over the limit"
 write_signoff_pins $signoff_report $signoff_start
 
+# Hold below 0.01 ns is repaired again here. The derivative's hold stage
+# ended at +0.0002 ns on the data_b0 bank's A_DIN[14] in P65, where its
+# repair margin of 0.03 ns on the estimate was spent by the new routes.
+set hold_margin 0.01
+
 set setup_start [sta::worst_slack -max -corner slow]
 set tns_start   [sta::total_negative_slack -max -corner slow]
 set hold_start  [hold_now]
@@ -129,11 +135,11 @@ puts $summary [format "%-24s %10.3f ns" "setup TNS input (slow)" $tns_start]
 puts $summary [format "%-24s %10.3f ns" "hold WNS input" $hold_start]
 puts $summary [format "%-24s %10d" "sign-off limits missed" [llength $signoff_start]]
 
-# Met setup and limits leave the database as the hold stage saved it. The copy is
+# Met setup, hold margin and limits leave the database as the hold stage saved it. The copy is
 # dated now, because file copy keeps the hold stage's date and make would
 # then take the stage as older than its stamp.
-if {$setup_start >= 0.0 && ![llength $signoff_start]} {
-    puts $summary "setup and limits met, database passed on unchanged"
+if {$setup_start >= 0.0 && $hold_start >= $hold_margin && ![llength $signoff_start]} {
+    puts $summary "setup, hold margin and limits met, database passed on unchanged"
     close $summary
     close $signoff_report
     file copy -force $flow_dir/5_5_hold.odb $flow_dir/5_6_setup.odb.tmp
@@ -569,6 +575,23 @@ for {set round 1} {$round <= 2} {incr round} {
     puts [format "electrical ECO round %d: %d moves, pins over the margin %d" \
               $round $electrical_moves [llength [signoff_pins $electrical_margin]]]
     incr round_moves $electrical_moves
+
+    # Hold repair on the hold stage's short-net wire models, with setup kept
+    set hold_moves 0
+    if {[hold_now] < $hold_margin} {
+        set cells_before [llength [$block getInsts]]
+        set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 1.938E-04
+        set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 1.731E-04
+        set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 1.523E-04
+        repair_timing -hold -hold_margin 0.04
+        set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
+        set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 2.530E-04
+        set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
+        set hold_moves [expr {[llength [$block getInsts]] - $cells_before}]
+        puts [format "hold ECO round %d: %d buffers, hold %.3f ns, setup %.3f ns" \
+                  $round $hold_moves [hold_now] [sta::worst_slack -max -corner slow]]
+    }
+    incr round_moves $hold_moves
     clear_column
 
     # ----------------------------------------------------------------------------
@@ -706,7 +729,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set setup_after [sta::worst_slack -max -corner slow]
     set hold_after  [hold_now]
     puts [format "setup ECO round %d: setup %.3f ns, hold %.3f ns after the route" $round $setup_after $hold_after]
-    if {($setup_after >= 0.0 && $hold_after >= 0.0 && ![llength $signoff_after]) || !$round_moves} break
+    if {($setup_after >= 0.0 && $hold_after >= $hold_margin && ![llength $signoff_after]) || !$round_moves} break
 }
 close $moves_report
 close $summary
