@@ -70,5 +70,5 @@ their route.
 =============
 
 P69 was not taken through the finish stage or sign-off. The change came
-after commit ``988fac0``, whose runs P67 and P68 are release 1.5's runs of
-record, so neither of them holds it.
+after commit ``988fac0``, whose clean runs P67 and P68 therefore do not
+hold it.

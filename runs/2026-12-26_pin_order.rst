@@ -73,9 +73,9 @@ APB outputs +9.975 ns, ``report_ready`` +0.077 ns and the report outputs
 +0.151 ns on the placed database.
 
 The new pin order moved the whole placement, and the global route read
-1.87 ns more setup miss than P59's. The change was not taken into release
-1.5's run of record, whose derivative keeps the pins of release 1.4, and
-the pin order stays an open item. A later attempt can order both designs'
+1.87 ns more setup miss than P59's. The change was not taken into the
+clean runs of commit ``988fac0`` (P67 and P68), whose derivative keeps
+the pins of release 1.4, and the pin order stays an open item. A later attempt can order both designs'
 pins by bus and bit, so that neither order follows a placement, and judge
 both designs through routing.
 
