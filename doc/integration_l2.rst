@@ -19,7 +19,8 @@ carries its own cell name. These notes give what differs from the one-lane
 block's integration notes (Rishi-ACQ integration notes), whose rules on
 timing views, blockages, resets, test, BIST access, SRAM tie-offs and
 rebuilding apply unchanged with the derivative's file names. They describe
-release 1.4, run P59.
+run P70, which builds the derivative at commit ``da8a191`` on run P68's
+hold database.
 
 The views are listed in the following table. The abstract, the Liberty
 views and the constraints are kept under ``handoff/`` and compared with
@@ -146,37 +147,36 @@ its own corner only.
 ``make DESIGN=rishi_acq_l2 view-check`` compares the worst setup and hold
 slack of every interface through the Liberty views with that of the routed
 block, within 10 ps. The following table gives the block's figures (run
-P59). The views matched every one of them within 0.1 ps. Each interface
-meets its budget at both corners, although the block misses setup inside
-(section 6).
+P70). The views matched every one of them within 0.1 ps, and every
+interface meets its budget at both corners.
 
 +------------------------+--------------+-------------+--------------+-------------+
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.494        | 0.382       | 3.537        | 0.163       |
+| sample stream in       | 2.481        | 0.406       | 3.498        | 0.205       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.709        | 0.299       | 2.386        | 0.099       |
+| report ready in        | 0.745        | 0.262       | 2.369        | 0.112       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 1.204        | 0.666       | 2.657        | 0.197       |
+| report out             | 1.194        | 0.667       | 2.682        | 0.172       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 6.874        | 0.384       | 9.290        | 0.108       |
+| APB in                 | 6.873        | 0.385       | 9.290        | 0.107       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 10.003       | 0.451       | 10.488       | 0.159       |
+| APB out                | 10.004       | 0.451       | 10.488       | 0.159       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.165        | 1.338       | 9.155        | 0.504       |
+| ``irq``                | 8.168        | 1.336       | 9.152        | 0.507       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.328        | 0.106       | 2.041        | 0.062       |
+| BIST in                | 0.335        | 0.170       | 2.011        | 0.099       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.117        | 0.547       | 3.016        | 0.144       |
+| BIST out               | 2.056        | 0.595       | 3.015        | 0.142       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.727        | 0.464       | 2.748        | 0.184       |
+| scan in, ``clk``       | 1.805        | 0.428       | 2.748        | 0.199       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.639        | 0.869       | 2.749        | 0.276       |
+| scan out, ``clk``      | 1.655        | 0.796       | 2.785        | 0.251       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.514        | 0.823       | 9.258        | 0.326       |
+| scan in, ``pclk``      | 8.497        | 0.836       | 9.254        | 0.330       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 6.981        | 2.269       | 8.543        | 0.992       |
+| scan out, ``pclk``     | 6.979        | 2.271       | 8.543        | 0.992       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
@@ -185,35 +185,42 @@ meets its budget at both corners, although the block misses setup inside
 Each port budget is tied to one reference register whose clock arrival
 lies nearest the registers' mean at the corner, as the sign-off flow
 defines it. The following table gives that register at each corner alone
-(run P59).
+(run P70).
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_bank_spectrum.read_data[54]``                        | 1.940 to 2.145 |
+| clk   | slow   | ``u_bist.g_pair[3].u_pair/port_bm[33]``                  | 1.927 to 2.130 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.g_fill[1].word[25]``                          | 0.830 to 0.917 |
+| clk   | fast   | ``u_peak.report_data[2]``                                | 0.852 to 0.942 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.885 |
+| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
 +-------+--------+----------------------------------------------------------+----------------+
 | pclk  | fast   | ``u_apb.u_event_sync/stage``                             | 0.352 to 0.389 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files name one register for both corners, picked with both
-corners loaded. Its arrivals, each timed with one corner loaded on P59's
-final database and parasitics, are given in the following table. It lies
-within 1 ps of sign-off's pick on ``clk`` at both corners and on ``pclk``.
+corners loaded. Its arrivals, each timed with one corner loaded on P70's
+final database and parasitics, are given in the following table. On
+``pclk`` it lies within 1 ps of sign-off's pick at both corners. On ``clk``
+it does not: it is 6.1 to 6.8 ps later than sign-off's pick at the slow
+corner and 5.0 to 5.5 ps earlier at the fast corner. The pick with both
+corners loaded takes the register whose larger distance from the two
+corners' means is smallest, and each corner's own pick lies more than
+20 ps from the mean at the other corner. The budgets of the SDC files
+therefore count from a ``clk`` arrival up to 7 ps away from the one that
+sign-off times.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register of the SDC files                      | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.data_a0_address[1]``                          | 1.940 to 2.145 |
+| clk   | slow   | ``u_front_end.phase[3]``                                 | 1.934 to 2.137 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.data_a0_address[1]``                          | 0.829 to 0.916 |
+| clk   | fast   | ``u_front_end.phase[3]``                                 | 0.847 to 0.936 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.885 |
+| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
 +-------+--------+----------------------------------------------------------+----------------+
 | pclk  | fast   | ``u_apb.irq_status[0]``                                  | 0.351 to 0.388 |
 +-------+--------+----------------------------------------------------------+----------------+
@@ -225,11 +232,12 @@ within 1 ps of sign-off's pick on ``clk`` at both corners and on ``pclk``.
 corner, below the centre of the logic region where its tree's hub stands,
 and ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P59, slow corner, extracted, with the 5% late
-derate), ``clk`` reaches its 5,588 sinks between 1.841 and 2.285 ns with a mean of
-2.144 ns, and the SRAM clock pins between 1.841 and 2.040 ns. ``pclk``
-reaches its 101 sinks between 0.863 and 0.931 ns. The Liberty views carry the registers' latency as clock tree
-paths, without derate.
+SRAM clock pin. As built (run P70, slow corner, extracted, with the 5%
+late derate), ``clk`` reaches its 5,588 sinks between 1.867 and 2.305 ns
+with a mean of 2.130 ns, and the SRAM clock pins between 1.952 and
+2.025 ns. ``pclk`` reaches its 101 sinks between 0.863 and 0.931 ns. The
+Liberty views carry the registers' latency as clock tree paths, without
+derate.
 
 5 Power
 =======
