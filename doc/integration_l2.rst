@@ -245,10 +245,11 @@ derate.
 The supply pins are TopMetal1 straps, 4.00 um wide and 75.60 um apart for
 each net, which run north to south over the core. ``VDD`` has 23 straps, the
 first at x = 60.92 um, and ``VSS`` 24, the first at x = 23.12 um. TopMetal2
-is left to the chip, which must join every strap from it. It draws 43.51 mW on its own
-workload run (16 bins), and its static drop is 0.08% (0.97 mV) at most, with ideal supplies on its
-TopMetal1 pins (run P59). Drops add, so the chip's grid may lose at most
-2.92% up to these pins, to keep the specification's 3% on each rail.
+is left to the chip, which must join every strap from it. The block draws
+43.54 mW on its own workload run (16 bins), and its static drop is 0.08%
+(0.96 mV on ``VSS``) at most, with ideal supplies on its TopMetal1 pins
+(run P70). Drops add, so the chip's grid may lose at most 2.92% up to these
+pins, to keep the specification's 3% on each rail.
 
 6 Differences and open items
 ============================
@@ -261,9 +262,9 @@ so their order differs from the one-lane block's (section 2 against the
 one-lane notes' section 2). A chip that holds both macros must route each
 to its own pin order.
 
-Release 1.4's derivative (run P59) is not signed off. Setup at the slow
-corner misses by 0.31 ns inside the block, at the magnitude unit's squarer,
-and the clock skew is 0.444 ns against the block's target of 0.35 ns
-(release notes of release 1.4). Every interface meets its budget, so the
-neighbours' budgets hold, but the block does not run at 137 MHz at the
-slow corner as built.
+Run P70 passes sign-off (SIGNOFF PASS) with no failing check. Setup has
+0.076 ns to spare at the slow corner and hold 0.040 ns at the fast corner.
+The block's own insertion delay check still fails on the ``clk`` skew,
+which is 0.438 ns against the block's target of 0.35 ns (section 4), so
+that target stays open. Every interface meets its budget, so the
+neighbours' budgets hold.
