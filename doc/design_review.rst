@@ -677,10 +677,12 @@ block and the derivative (release notes of release 1.4).
 | id  | fix taken                                           | covered by                              |
 +=====+=====================================================+=========================================+
 | L1  | The hold stage's balance judges a step by the skew  | ``make insertion-delay-final``: 0.336   |
-|     | first and aims the SRAM clock pins at 0.15 to 0.19  | ns in P58, passing; 0.444 ns in P59,    |
-|     | ns before the register mean (specification 7.3,     | missed, with ``data_b1``'s SRAM clock   |
-|     | runs P60 to P62). The channel taps and the south    | pin 0.304 ns before the mean; open      |
-|     | spine were not changed.                             |                                         |
+|     | first and aims the SRAM clock pins at 0.15 to 0.19  | ns in P58 and P67, passing; 0.444 ns in |
+|     | ns before the register mean (specification 7.3,     | P59 with ``data_b1``'s SRAM clock pin   |
+|     | runs P60 to P62), and after release 1.4 the aim may | 0.304 ns before the mean, and 0.438 ns  |
+|     | take the macros' input hold below zero (run P65).   | in P70 with the channel read registers  |
+|     | The channel taps and the south spine were not       | earliest; open                          |
+|     | changed.                                            |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L2  | No RTL change. The merged mask flop's net is        | sign-off ``slack`` and ``electrical``   |
 |     | buffered by the repair rounds.                      | of P59: no mask input among the failing |
@@ -692,10 +694,9 @@ block and the derivative (release notes of release 1.4).
 |     | by its second.                                      |                                         |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L4  | No RTL change; the repair rounds buffer the select  | sign-off ``electrical`` of P59: missed  |
-|     | nets.                                               | on ``data_b0``'s ``read_data[17]`` net  |
-|     |                                                     | out of its channel (744.9 fF against    |
-|     |                                                     | 600 fF, and 2.771 ns at its repeater's  |
-|     |                                                     | input); open                            |
+|     | nets, and after release 1.4 the ECO stage repairs   | on ``data_b0``'s ``read_data[17]`` net  |
+|     | every pin over a sign-off limit (run P64), here by  | out of its channel (744.9 fF against    |
+|     | a buffer beside the read register.                  | 600 fF); passing in P70; closed         |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L5  | Without an extraction the check now takes the       | ``make insertion-delay`` on P59's       |
 |     | stages' fitted wire models and names them in its    | ``4_cts.odb``: mean 2.268 ns and        |

@@ -267,4 +267,7 @@ Run P70 passes sign-off (SIGNOFF PASS) with no failing check. Setup has
 The block's own insertion delay check still fails on the ``clk`` skew,
 which is 0.438 ns against the block's target of 0.35 ns (section 4), so
 that target stays open. Every interface meets its budget, so the
-neighbours' budgets hold.
+neighbours' budgets hold. The 43.54 mW of section 5 lie over the power
+budget of the Rishi-ACQ specification, section 11.6 (40.1 +/- 1.5 mW).
+P70 is not a clean run of one commit (run record "Clean runs of both
+designs, runs P67, P68 and P70"), so these views are not yet released.

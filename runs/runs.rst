@@ -299,6 +299,24 @@ trial global route's total (GRT-0096).
 | P66  | 2     | grt    | one-lane pin   | -2.588  | -12.03   | -0.056  | 0        | not kept   |
 |      |       |        | order          |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P67  | 1     | final, | ``988fac0``,   | +0.067  | 0        | +0.031  | 0        | 701,739    |
+|      |       | whole  | one lane       |         |          |         |          |            |
+|      |       | sign-  |                |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P68  | 2     | setup  | ``988fac0``,   | +0.078  | 0        | -0.001  | 0        | stopped    |
+|      |       | ECO    | derivative,    |         |          |         |          |            |
+|      |       |        | clean run      |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P69  | 2     | setup  | hold margin in | +0.073  | 0        | +0.038  | not run  | not kept   |
+|      |       | ECO    | the ECO stage, |         |          |         |          |            |
+|      |       |        | on P65         |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P70  | 2     | final, | ECO stage of   | +0.076  | 0        | +0.040  | 0        | 859,750    |
+|      |       | whole  | ``da8a191`` on |         |          |         |          |            |
+|      |       | sign-  | P68's hold     |         |          |         |          |            |
+|      |       | off    | database       |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
@@ -339,6 +357,15 @@ round on its own extraction ("SRAM clock aim below zero hold, run P65").
 P66 placed the derivative with its pins in the one-lane order, and its
 figures are those of its global route stage ("Derivative pins in the
 one-lane order, run P66").
+P67 and P68 ran ``make signoff`` from empty build folders in clean clones
+of commit ``988fac0``. P67's figures are sign-off's on its final database,
+equal to P58's. P68 stopped in its setup ECO stage, and its figures are
+that stage's on its own extraction. P69 ran the ECO stage with its hold
+margin on P65's hold database, and P70 ran the ECO stage of ``da8a191``,
+finish, views and sign-off on a copy of P68's build folder up to its hold
+stage, with sign-off's figures on its final database. Their records are
+"Hold margin in the ECO stage, run P69" and "Clean runs of both designs,
+runs P67, P68 and P70".
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and

@@ -29,20 +29,36 @@ workload run, within the 31.0 mW limit.
 The derivative's run of record, P59, ran at the same commit on 7 threads
 beside P58. Its sources pass sign-off's checks on the sources (lock,
 design, bench with the workload block at **45,854 cycles** at 16 bins,
-coverage, mutants). Its run misses setup by **0.308 ns** at the magnitude
-unit's squarer, three electrical limits, the clock skew target
-(**0.444 ns** against 0.35 ns) and its power budget (**43.51 mW** against
-40.1 mW), so the derivative is not signed off at release 1.4 (SIGNOFF
-FAIL). A scripted setup ECO stage added after the release closes setup on
-a copy of its build (+0.055 ns, run P63). With an electrical repair added
-to that stage, run P64 also clears the three electrical misses on the
-stage's own extraction, which sign-off has not yet read. The skew is
-unchanged. The release notes give the causes and the next steps. Its
-views are in `handoff/` and its integration notes in `doc/`. The release
-notes are "Rishi-ACQ release 1.4" in `runs/`, beside the run records of the derivative's
-placement ("Two-lane derivative placement, runs P55 to P57"), of the clock
-skew trials ("Clock skew in the hold stage, trials after run P53") and of
-the derivative's power budget.
+coverage, mutants), but it missed setup by 0.308 ns, three electrical
+limits, the clock skew target (0.444 ns) and its power budget, so the
+derivative is not signed off at release 1.4.
+
+After the release, the flow's ECO stage after the hold stage repairs
+setup, every pin over a sign-off slew or capacitance limit, and hold below
+0.01 ns, and the hold stage's SRAM clock aim may take the macros' input
+hold below zero for the hold repair to mend (specification 7.3). Both
+designs were built again from empty build folders in clean clones of
+commit `988fac0` (run record "Clean runs of both designs, runs P67, P68
+and P70"). The one-lane run P67 reproduces P58 bit for bit and ends in
+SIGNOFF PASS with `--record` and `--release`. The derivative's run P68
+stopped in its ECO stage, which at that commit had no hold repair, with
+setup repaired to +0.078 ns and no pin over a limit, but hold at
+-0.001 ns. Run P70 took P68's databases up to the hold stage through the
+ECO stage of commit `da8a191`, which adds the hold margin and is the only
+flow input that differs from `988fac0`, then finish and views. P70 is
+the first derivative that passes sign-off: **SIGNOFF PASS** with setup
+**+0.076 ns** at the slow corner, hold **+0.040 ns** at the fast corner
+and no pin over a limit. It still misses the clock skew target
+(**0.438 ns**, the read registers of the pin channels now earliest) and
+its power budget (**43.54 mW** against 40.1 +/- 1.5 mW), and its pin order
+on the north and east edges differs from the one-lane block's. P70 is not
+a clean run of one commit, so the derivative is not yet released.
+The derivative's views in `handoff/` are P70's.
+The release notes of 1.4 are "Rishi-ACQ release 1.4" in `runs/`, beside
+the run records of the derivative's placement ("Two-lane derivative
+placement, runs P55 to P57"), of the clock skew trials ("Clock skew in
+the hold stage, trials after run P53"), of the derivative's power budget
+and of the runs after the release (P63 to P70).
 
 Release 1.3 (commit `c0bec2e`, run P53) recovered power (28.88 mW, 21.1%
 below release 1.2) and missed the clock skew target (0.379 ns); its notes
@@ -69,34 +85,37 @@ sources contain the window sum in the RTL.
 ## Targets and results
 
 The following table gives each target of the specification against the
-measurement of each design's run of record. The figures are those of
+one-lane block's runs of record (P58, and P67 with the same figures) and
+the derivative's build P70 (run P68's databases up to its hold stage,
+with the ECO stage of commit `da8a191`). The figures are those of
 sign-off on the final database, with extracted parasitics and 5% OCV, and
 of the block's own checks on the same database (`make insertion-delay-final`,
 `loop-paths`, `scan-flush-final`, `view-check`). The runs are recorded in
 `runs/`.
 
-| target | specification | `rishi_acq` (P58) | `rishi_acq_l2` (P59) |
+| target | specification | `rishi_acq` (P58, P67) | `rishi_acq_l2` (P70) |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins) |
 | results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run and in sign-off's gate-level runs |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, RTL and final netlist | bit-exact, all four window alignments, on the RTL |
-| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | **43.51 mW, over its budget** (clock network 8.28, sequential 16.16, combinational 9.78, SRAM macros 9.29) |
+| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | **43.54 mW, over its budget** (clock network 8.32, sequential 16.14, combinational 9.79, SRAM macros 9.29) |
 | size | about 31,000 cells; at most 80,000 for the derivative | 31,306 logic cells | 39,439 logic cells (estimate 38,607) |
 | outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 52.97% at the floorplan, 61.2% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | **-0.308 ns, missed** (8 endpoints at the magnitude unit's squarer); `func` +1.394 / +2.040 ns at typical / fast, `shift` +1.105 ns at slow |
-| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.020 / +0.050 / +0.099 ns, `shift` +0.026 ns at fast |
-| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | +0.101 ns at worst (read word register to the hypothesis bank's `A_DIN`) |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | 1.841 to 2.285 ns over 5,588 sinks, SRAM clock pins 1.841 to 2.040 ns |
-| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | **0.444 ns, missed** (`data_b1`'s SRAM clock pin 0.304 ns before the mean) |
-| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | **3 pins over, missed**: `data_a1` `A_DIN[2]` slew 0.805 ns (limit 0.5952), one repeater's input slew, one read register's load 744.9 fF (limit 600) |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | `func` +0.076 / +1.372 / +2.011 ns (slow / typical / fast), `shift` +1.127 ns at slow |
+| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.040 / +0.066 / +0.058 ns, `shift` +0.042 ns at fast |
+| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | +0.135 ns at worst (read word register to the hypothesis bank's `A_DIN[15]`) |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | 1.867 to 2.305 ns over 5,588 sinks, SRAM clock pins 1.952 to 2.025 ns |
+| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | **0.438 ns, missed** (channel read registers earliest, run P65) |
+| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | met (sign-off `electrical` and `clocks`), worst SRAM input slew 0.526 ns of 0.5952 ns |
 | routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | clean (sign-off `routing` and `antenna`) |
-| scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist (at `6924073`) |
-| static IR drop | 3% per rail | 0.087% (1.05 mV) | 0.080% (0.97 mV) |
+| scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist |
+| static IR drop | 3% per rail | 0.087% (1.05 mV) | 0.080% (0.96 mV) |
 | coverage | 90% lines and branches | 99.66% lines, 98.66% branches | 99.66% lines, 98.65% branches |
 | mutants | 85% all, 70% control | 100% (all), 85% (control), release 1.2's three control survivors | 100% (all), 85% (control), the same three control survivors |
-| planted faults | caught | 7 of 7 | 7 of 7 (at `6924073`, on P59's build) |
+| planted faults | caught | 7 of 7 | 7 of 7 |
 | hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | every interface within 0.1 ps at both corners |
 | DRC, LVS | clean | clean | clean |
+| pins of the derivative | same edges and order as `rishi_acq` | | same edges; **order on the north and east edges differs, missed** (run P66) |
 
 The clock tree is designed by the project's own script (specification,
 clock tree section), and its picture over the floorplan is
@@ -107,8 +126,9 @@ lane 1.
 
 Sign-off's pending list is `tb/pending`, locked with one row that lets any
 item stand open while the derivative is in progress. The one-lane block
-has no sign-off item open; the derivative's misses are listed in the
-release notes' open items.
+has no sign-off item open. The derivative's open items (clock skew, power
+budget, pin order and a clean run of one commit) are listed in the run
+record "Clean runs of both designs, runs P67, P68 and P70", section 5.
 The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
@@ -119,7 +139,8 @@ LEF with each signal pin's antenna gate and diffusion areas, a check of the
 GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
 the SDC of each mode. The abstract, both Liberty views and both SDC files
 are kept in `handoff/`, written from the one-lane block's final database
-in run P58, and sign-off's `rebuilt` check compares them with each build.
+in run P58 (P67 wrote the same) and from the derivative's in run P70, and
+sign-off's `rebuilt` check compares them with each build.
 The netlist, GDS and SPEF stay in the build folder. `make view-check`
 compares every interface's worst setup and hold slack through the Liberty
 views with the routed block at both corners, within 10 ps (all within
@@ -164,7 +185,7 @@ lock,design,bench,coverage,mutants` and the same for
 and for the one-lane block synthesis and the flow through global placement
 with a trial global route, `signoff run --early` on the placed database,
 scan stitching, the floorplan and scan check, and the scan flush. It
-passed 9 steps in about 16 minutes on 8 threads at release 1.4.
+passed 9 steps in about 21 minutes on 8 threads at commit `da8a191`, beside a flow run on 7 threads.
 
 | target | what it does |
 |---|---|
