@@ -46,9 +46,10 @@ setup repaired to +0.078 ns and no pin over a limit, but hold at
 -0.001 ns. Run P70 took P68's databases up to the hold stage through the
 ECO stage of commit `da8a191`, which adds the hold margin and is the only
 flow input that differs from `988fac0`, then finish and views. P70 is
-the first derivative that passes sign-off: **SIGNOFF PASS** with setup
-**+0.076 ns** at the slow corner, hold **+0.040 ns** at the fast corner
-and no pin over a limit. It still misses the clock skew target
+the first derivative that passes sign-off: **SIGNOFF PASS** with
+`--record`, and with `--release` once its views were committed at
+`094d59d`. Setup is **+0.076 ns** at the slow corner, hold **+0.040 ns**
+at the fast corner, and no pin is over a limit. It still misses the clock skew target
 (**0.438 ns**, the read registers of the pin channels now earliest) and
 its power budget (**43.54 mW** against 40.1 +/- 1.5 mW), and its pin order
 on the north and east edges differs from the one-lane block's. P70 is not
