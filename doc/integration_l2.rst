@@ -19,8 +19,8 @@ carries its own cell name. These notes give what differs from the one-lane
 block's integration notes (Rishi-ACQ integration notes), whose rules on
 timing views, blockages, resets, test, BIST access, SRAM tie-offs and
 rebuilding apply unchanged with the derivative's file names. They describe
-run P70, which builds the derivative at commit ``da8a191`` on run P68's
-hold database.
+run P72, a clean build of commit ``45521b2`` and the derivative's run of
+record for release 1.4.
 
 The views are listed in the following table. The abstract, the Liberty
 views and the constraints are kept under ``handoff/`` and compared with
@@ -147,16 +147,16 @@ its own corner only.
 ``make DESIGN=rishi_acq_l2 view-check`` compares the worst setup and hold
 slack of every interface through the Liberty views with that of the routed
 block, within 10 ps. The following table gives the block's figures (run
-P70). The views matched every one of them within 0.1 ps, and every
+P72). P72's views matched every one of them within 0.1 ps, and every
 interface meets its budget at both corners.
 
 +------------------------+--------------+-------------+--------------+-------------+
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.481        | 0.406       | 3.498        | 0.205       |
+| sample stream in       | 2.480        | 0.406       | 3.498        | 0.205       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.745        | 0.262       | 2.369        | 0.112       |
+| report ready in        | 0.745        | 0.262       | 2.370        | 0.112       |
 +------------------------+--------------+-------------+--------------+-------------+
 | report out             | 1.194        | 0.667       | 2.682        | 0.172       |
 +------------------------+--------------+-------------+--------------+-------------+
@@ -166,13 +166,13 @@ interface meets its budget at both corners.
 +------------------------+--------------+-------------+--------------+-------------+
 | ``irq``                | 8.168        | 1.336       | 9.152        | 0.507       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.335        | 0.170       | 2.011        | 0.099       |
+| BIST in                | 0.338        | 0.169       | 2.012        | 0.098       |
 +------------------------+--------------+-------------+--------------+-------------+
 | BIST out               | 2.056        | 0.595       | 3.015        | 0.142       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.805        | 0.428       | 2.748        | 0.199       |
+| scan in, ``clk``       | 1.802        | 0.425       | 2.749        | 0.198       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.655        | 0.796       | 2.785        | 0.251       |
+| scan out, ``clk``      | 1.655        | 0.796       | 2.785        | 0.252       |
 +------------------------+--------------+-------------+--------------+-------------+
 | scan in, ``pclk``      | 8.497        | 0.836       | 9.254        | 0.330       |
 +------------------------+--------------+-------------+--------------+-------------+
@@ -185,15 +185,15 @@ interface meets its budget at both corners.
 Each port budget is tied to one reference register whose clock arrival
 lies nearest the registers' mean at the corner, as the sign-off flow
 defines it. The following table gives that register at each corner alone
-(run P70).
+(run P72).
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_bist.g_pair[3].u_pair/port_bm[33]``                  | 1.927 to 2.130 |
+| clk   | slow   | ``u_peak.beat1[7]``                                      | 1.926 to 2.128 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_peak.report_data[2]``                                | 0.852 to 0.942 |
+| clk   | fast   | ``u_engine.gather_word[44]``                             | 0.851 to 0.941 |
 +-------+--------+----------------------------------------------------------+----------------+
 | pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
 +-------+--------+----------------------------------------------------------+----------------+
@@ -201,24 +201,24 @@ defines it. The following table gives that register at each corner alone
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files name one register for both corners, picked with both
-corners loaded. Its arrivals, each timed with one corner loaded on P70's
-final database and parasitics, are given in the following table. On
-``pclk`` it lies within 1 ps of sign-off's pick at both corners. On ``clk``
-it does not: it is 6.1 to 6.8 ps later than sign-off's pick at the slow
-corner and 5.0 to 5.5 ps earlier at the fast corner. The pick with both
-corners loaded takes the register whose larger distance from the two
-corners' means is smallest, and each corner's own pick lies more than
-20 ps from the mean at the other corner. The budgets of the SDC files
-therefore count from a ``clk`` arrival up to 7 ps away from the one that
-sign-off times.
+corners loaded, and on P72 it is the same register as on P70. Its arrivals
+were measured again on P72's final database and parasitics, each with one
+corner loaded, and are given in the following table. On ``pclk`` it lies
+within 1 ps of sign-off's pick at both corners. On ``clk`` it does not: it
+is 5.9 to 6.6 ps later than sign-off's pick at the slow corner and 4.9 to
+5.4 ps earlier at the fast corner. The pick with both corners loaded takes
+the register whose larger distance from the two corners' means is
+smallest, and each corner's own pick lies more than 20 ps from the mean at
+the other corner. The budgets of the SDC files therefore count from a
+``clk`` arrival up to 7 ps away from the one that sign-off times.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register of the SDC files                      | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_front_end.phase[3]``                                 | 1.934 to 2.137 |
+| clk   | slow   | ``u_front_end.phase[3]``                                 | 1.932 to 2.135 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_front_end.phase[3]``                                 | 0.847 to 0.936 |
+| clk   | fast   | ``u_front_end.phase[3]``                                 | 0.846 to 0.935 |
 +-------+--------+----------------------------------------------------------+----------------+
 | pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
 +-------+--------+----------------------------------------------------------+----------------+
@@ -232,10 +232,10 @@ sign-off times.
 corner, below the centre of the logic region where its tree's hub stands,
 and ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P70, slow corner, extracted, with the 5%
-late derate), ``clk`` reaches its 5,588 sinks between 1.867 and 2.305 ns
-with a mean of 2.130 ns, and the SRAM clock pins between 1.952 and
-2.025 ns. ``pclk`` reaches its 101 sinks between 0.863 and 0.931 ns. The
+SRAM clock pin. As built (run P72, slow corner, extracted, with the 5%
+late derate), ``clk`` reaches its 5,588 sinks between 1.865 and 2.300 ns
+with a mean of 2.128 ns, and the SRAM clock pins between 1.951 and
+2.023 ns. ``pclk`` reaches its 101 sinks between 0.863 and 0.931 ns. The
 Liberty views carry the registers' latency as clock tree paths, without
 derate.
 
@@ -246,9 +246,9 @@ The supply pins are TopMetal1 straps, 4.00 um wide and 75.60 um apart for
 each net, which run north to south over the core. ``VDD`` has 23 straps, the
 first at x = 60.92 um, and ``VSS`` 24, the first at x = 23.12 um. TopMetal2
 is left to the chip, which must join every strap from it. The block draws
-43.54 mW on its own workload run (16 bins), and its static drop is 0.08%
-(0.96 mV on ``VSS``) at most, with ideal supplies on its TopMetal1 pins
-(run P70). Drops add, so the chip's grid may lose at most 2.92% up to these
+43.54 mW on its own workload run (16 bins), and its static drop is 0.080%
+(0.959 mV on ``VSS``) at most, with ideal supplies on its TopMetal1 pins
+(run P72). Drops add, so the chip's grid may lose at most 2.92% up to these
 pins, to keep the specification's 3% on each rail.
 
 6 Differences and open items
