@@ -262,12 +262,13 @@ so their order differs from the one-lane block's (section 2 against the
 one-lane notes' section 2). A chip that holds both macros must route each
 to its own pin order.
 
-Run P70 passes sign-off (SIGNOFF PASS) with no failing check. Setup has
-0.076 ns to spare at the slow corner and hold 0.040 ns at the fast corner.
-The block's own insertion delay check still fails on the ``clk`` skew,
-which is 0.438 ns against the block's target of 0.35 ns (section 4), so
-that target stays open. Every interface meets its budget, so the
-neighbours' budgets hold. The 43.54 mW of section 5 lie over the power
-budget of the Rishi-ACQ specification, section 11.6 (40.1 +/- 1.5 mW).
-P70 is not a clean run of one commit (run record "Clean runs of both
-designs, runs P67, P68 and P70"), so these views are not yet released.
+Run P72 passes sign-off (SIGNOFF PASS) with its views in the repository,
+with no failing check. Setup has 0.073 ns to spare at the slow corner and
+hold 0.038 ns at the fast corner. The block's own insertion delay check
+still fails on the ``clk`` skew, which is 0.435 ns against the block's
+target of 0.35 ns (section 4), so that target stays open. Every interface
+meets its budget, so the neighbours' budgets hold. The 43.54 mW of
+section 5 lie over the power budget of the Rishi-ACQ specification,
+section 11.6 (40.1 +/- 1.5 mW). P72 is a clean run of one commit and the
+derivative's run of record for release 1.4, and its views are the ones
+released with it.
