@@ -166,7 +166,10 @@ views are the committed ones. It is not a clean run of one commit: its
 stages up to the hold stage are P68's, at ``988fac0``, and its ECO stage
 is ``da8a191``'s. A clean run of the derivative at ``da8a191`` or later is
 still needed before it can be released, and the clock skew and the
-power budget remain open. The pin order on the north and east edges also
+power budget remain open. That run is P72, at ``45521b2``. Its hold stage
+did not repeat P68's exactly, as the statement above expected, because
+the stage sizes its electrical repairs in the order of their database
+handles (run record "Release runs of both designs, runs P71 and P72"). The pin order on the north and east edges also
 still differs from the one-lane block's (run record "Derivative pins in
 the one-lane order, run P66").
 

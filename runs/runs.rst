@@ -317,6 +317,21 @@ trial global route's total (GRT-0096).
 |      |       | sign-  | P68's hold     |         |          |         |          |            |
 |      |       | off    | database       |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P71  | 1     | final, | ``45521b2``,   | +0.067  | 0        | +0.031  | 0        | 701,739    |
+|      |       | whole  | one lane,      |         |          |         |          |            |
+|      |       | sign-  | release 1.4    |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P72  | 2     | final, | ``45521b2``,   | +0.073  | 0        | +0.038  | 0        | 859,755    |
+|      |       | whole  | derivative,    |         |          |         |          |            |
+|      |       | sign-  | release 1.4    |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P73  | 2     | setup  | sibling group  | +0.059  | 0        | +0.031  | not run  | not kept   |
+|      |       | ECO    | steps in the   |         |          |         |          |            |
+|      |       |        | balance, on    |         |          |         |          |            |
+|      |       |        | P68            |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
@@ -366,6 +381,14 @@ finish, views and sign-off on a copy of P68's build folder up to its hold
 stage, with sign-off's figures on its final database. Their records are
 "Hold margin in the ECO stage, run P69" and "Clean runs of both designs,
 runs P67, P68 and P70".
+P71 and P72 ran ``make signoff`` from empty build folders in clean clones
+of commit ``45521b2``, side by side, and are release 1.4's runs of record,
+with sign-off's figures on their final databases (run record "Release
+runs of both designs, runs P71 and P72"). P73 ran the hold stage with
+the balance's group steps (branch ``skew-group``), the ECO stage, finish
+and the slow view on a copy of P68's antenna database, and its figures
+are the ECO stage's on its own extraction ("Clock balance by sibling
+groups, run P73").
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -445,20 +468,35 @@ build. The releases are listed in the following table.
 |         |             |               | (0.379 ns against 0.35 ns), which stays  |                              |
 |         |             |               | open.                                    |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
-| 1.4     | ``f634916`` | P58, P59      | One-lane block: SIGNOFF PASS (30 passed, | Rishi-ACQ release 1.4        |
-|         |             |               | and 32 with ``--release``), 28.99 mW,    | (``release_1.4.rst``)        |
-|         |             |               | and every own check passes, with the     |                              |
+| 1.4,    | ``f634916`` | P58, P59      | One-lane block: SIGNOFF PASS (30 passed, | Rishi-ACQ release 1.4        |
+| first   |             |               | and 32 with ``--release``), 28.99 mW,    | (``release_1.4.rst``)        |
+| issue   |             |               | and every own check passes, with the     |                              |
 |         |             |               | ``clk`` skew at 0.336 ns. Signed off.    |                              |
 |         |             |               | Derivative: SIGNOFF FAIL (27 passed);    |                              |
 |         |             |               | setup -0.308 ns, three electrical limits,|                              |
 |         |             |               | the skew (0.444 ns) and the power budget |                              |
 |         |             |               | (43.51 mW) missed. Not signed off.       |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
+| 1.4     | ``f7b1b2d`` | P71, P72      | One-lane block: SIGNOFF PASS (31 passed, | Rishi-ACQ release 1.4        |
+|         |             |               | and 32 with ``--release``), 28.99 mW,    | (``release_1.4.rst``)        |
+|         |             |               | every own check passes, skew 0.336 ns.   |                              |
+|         |             |               | Signed off. Derivative: SIGNOFF PASS     |                              |
+|         |             |               | (31 passed, and 32 with ``--release``),  |                              |
+|         |             |               | setup +0.073 ns, hold +0.038 ns. Every   |                              |
+|         |             |               | own check passes but the ``clk`` skew    |                              |
+|         |             |               | (0.435 ns); the power budget (43.54 mW)  |                              |
+|         |             |               | and the pin order are missed. These      |                              |
+|         |             |               | three stay open in ``tb/pending``.       |                              |
++---------+-------------+---------------+------------------------------------------+------------------------------+
 
 Release 1.4 is rebuilt with ``make signoff`` and ``make
-DESIGN=rishi_acq_l2 signoff`` on a clean checkout of ``5ab85e2``, whose
-flow inputs equal those of the release commit (122 minutes for the
-one-lane block on 8 threads in P58, beside the derivative on 7 threads).
+DESIGN=rishi_acq_l2 signoff`` on a clean checkout of ``45521b2``, whose
+flow inputs equal those of the release commit (132 minutes for the
+one-lane block on 8 threads in P71 and 238 minutes for the derivative on
+7 threads in P72, side by side on a shared machine). The derivative's
+hold stage can differ by a few picoseconds between runs (run record
+"Release runs of both designs, runs P71 and P72", section 5). Its first
+issue is rebuilt likewise at ``5ab85e2``.
 Release 1.3 is rebuilt with ``make signoff`` on a clean checkout of
 ``c0bec2e`` (107 minutes on 8 threads in P53). Release 1.2 is rebuilt with ``make signoff`` on a clean checkout of
 ``3764b49``. At that commit it builds release 1.1's design (to P30's
