@@ -670,8 +670,9 @@ The bench was not run for this review. Timing in shift mode, the power
 budget of section 11.6 and P56's tree and route were not checked.
 
 The fixes taken for release 1.4 and the runs that cover them are given in
-the following table. P58 and P59 are the runs of record of the one-lane
-block and the derivative (release notes of release 1.4).
+the following table. P71 and P72 are the runs of record of the one-lane
+block and the derivative (release notes of release 1.4). P58 and P59 were
+those of the release's first issue.
 
 +-----+-----------------------------------------------------+-----------------------------------------+
 | id  | fix taken                                           | covered by                              |
@@ -680,9 +681,10 @@ block and the derivative (release notes of release 1.4).
 |     | first and aims the SRAM clock pins at 0.15 to 0.19  | ns in P58 and P67, passing; 0.444 ns in |
 |     | ns before the register mean (specification 7.3,     | P59 with ``data_b1``'s SRAM clock pin   |
 |     | runs P60 to P62), and after release 1.4 the aim may | 0.304 ns before the mean, and 0.438 ns  |
-|     | take the macros' input hold below zero (run P65).   | in P70 with the channel read registers  |
-|     | The channel taps and the south spine were not       | earliest; open                          |
-|     | changed.                                            |                                         |
+|     | take the macros' input hold below zero (run P65).   | in P70 and 0.435 ns in P72 with the     |
+|     | The channel taps and the south spine were not       | channel read registers earliest, and    |
+|     | changed. Group steps of sibling buffers were tried  | 0.371 ns in trial P73; open after three |
+|     | in P73 and not merged.                              | attempts                                |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L2  | No RTL change. The merged mask flop's net is        | sign-off ``slack`` and ``electrical``   |
 |     | buffered by the repair rounds.                      | of P59: no mask input among the failing |
@@ -696,7 +698,7 @@ block and the derivative (release notes of release 1.4).
 | L4  | No RTL change; the repair rounds buffer the select  | sign-off ``electrical`` of P59: missed  |
 |     | nets, and after release 1.4 the ECO stage repairs   | on ``data_b0``'s ``read_data[17]`` net  |
 |     | every pin over a sign-off limit (run P64), here by  | out of its channel (744.9 fF against    |
-|     | a buffer beside the read register.                  | 600 fF); passing in P70; closed         |
+|     | a buffer beside the read register.                  | 600 fF); passing in P70 and P72; closed |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L5  | Without an extraction the check now takes the       | ``make insertion-delay`` on P59's       |
 |     | stages' fitted wire models and names them in its    | ``4_cts.odb``: mean 2.268 ns and        |

@@ -266,7 +266,8 @@ Run P72 passes sign-off (SIGNOFF PASS) with its views in the repository,
 with no failing check. Setup has 0.073 ns to spare at the slow corner and
 hold 0.038 ns at the fast corner. The block's own insertion delay check
 still fails on the ``clk`` skew, which is 0.435 ns against the block's
-target of 0.35 ns (section 4), so that target stays open. Every interface
+target of 0.35 ns (section 4). Three attempts at the hold stage's clock
+balance have not closed it, so that target stays open. Every interface
 meets its budget, so the neighbours' budgets hold. The 43.54 mW of
 section 5 lie over the power budget of the Rishi-ACQ specification,
 section 11.6 (40.1 +/- 1.5 mW). P72 is a clean run of one commit and the

@@ -9,57 +9,45 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed one-lane block, release 1.4 (run P58): macros by bank, cells coloured by unit](runs/route.png)
+![Routed one-lane block, release 1.4 (runs P58 and P71, one layout): macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.4 is commit `f634916`: its sources, flow scripts, both
+Release 1.4 is commit `f7b1b2d`: its sources, flow scripts, both
 designs' hand-off views and recorded sign-off figures. It builds two
-macros from one commit with one flow: the one-lane
-block `rishi_acq`, the product of record, and the two-lane derivative
-`rishi_acq_l2`, the same RTL with `LANES` = 2 and 16 Doppler bins a block
-in an outline of its own (specification section 11). The one-lane block
-keeps release 1.3's RTL, outline and pins. Its run of record, P58, ran
-`make signoff` on 8 threads in a clean clone of commit `5ab85e2` whose
-build folder started empty, and its stages up to the antenna stage
-reproduce release 1.3's databases bit for bit. The hold stage's new clock
-balance (specification 7.3) closes the skew target that release 1.3
-missed: **0.336 ns** against 0.35 ns. Sign-off ends in **SIGNOFF PASS**,
-every check of the block's own passes, and power is **28.99 mW** on the
-workload run, within the 31.0 mW limit.
+macros with one flow: the one-lane block `rishi_acq`, the product of
+record, and the two-lane derivative `rishi_acq_l2`, the same RTL with
+`LANES` = 2 and 16 Doppler bins a block in an outline of its own
+(specification section 11). The one-lane block keeps release 1.3's RTL,
+outline and pins. Both designs' runs of record ran `make signoff` from
+empty build folders in clean clones of commit `45521b2`, side by side,
+each from start to end with no file changed: P71 for the one-lane block
+on 8 threads and P72 for the derivative on 7 threads. The release commit
+adds only P72's views and recorded figures to `45521b2`, and `signoff run
+--release` ran on both builds (run record "Release runs of both designs,
+runs P71 and P72").
 
-The derivative's run of record, P59, ran at the same commit on 7 threads
-beside P58. Its sources pass sign-off's checks on the sources (lock,
-design, bench with the workload block at **45,854 cycles** at 16 bins,
-coverage, mutants), but it missed setup by 0.308 ns, three electrical
-limits, the clock skew target (0.444 ns) and its power budget, so the
-derivative is not signed off at release 1.4.
+The one-lane block reproduces release 1.4's first run P58 bit for bit.
+Sign-off ends in **SIGNOFF PASS** with `--record` and `--release`, every
+check of the block's own passes, the clock skew is **0.336 ns** against
+0.35 ns, and power is **28.99 mW** on the workload run, within the
+31.0 mW limit.
 
-After the release, the flow's ECO stage after the hold stage repairs
-setup, every pin over a sign-off slew or capacitance limit, and hold below
-0.01 ns, and the hold stage's SRAM clock aim may take the macros' input
-hold below zero for the hold repair to mend (specification 7.3). Both
-designs were built again from empty build folders in clean clones of
-commit `988fac0` (run record "Clean runs of both designs, runs P67, P68
-and P70"). The one-lane run P67 reproduces P58 bit for bit and ends in
-SIGNOFF PASS with `--record` and `--release`. The derivative's run P68
-stopped in its ECO stage, which at that commit had no hold repair, with
-setup repaired to +0.078 ns and no pin over a limit, but hold at
--0.001 ns. Run P70 took P68's databases up to the hold stage through the
-ECO stage of commit `da8a191`, which adds the hold margin and is the only
-flow input that differs from `988fac0`, then finish and views. P70 is
-the first derivative that passes sign-off: **SIGNOFF PASS** with
-`--record`, and with `--release` once its views were committed at
-`094d59d`. Setup is **+0.076 ns** at the slow corner, hold **+0.040 ns**
-at the fast corner, and no pin is over a limit. It still misses the clock skew target
-(**0.438 ns**, the read registers of the pin channels now earliest) and
-its power budget (**43.54 mW** against 40.1 +/- 1.5 mW), and its pin order
-on the north and east edges differs from the one-lane block's. P70 is not
-a clean run of one commit, so the derivative is not yet released.
-The derivative's views in `handoff/` are P70's.
-The release notes of 1.4 are "Rishi-ACQ release 1.4" in `runs/`, beside
-the run records of the derivative's placement ("Two-lane derivative
-placement, runs P55 to P57"), of the clock skew trials ("Clock skew in
-the hold stage, trials after run P53"), of the derivative's power budget
-and of the runs after the release (P63 to P70).
+The derivative passes sign-off, **SIGNOFF PASS** with `--record` and
+`--release`, with setup **+0.073 ns** at the slow corner, hold
+**+0.038 ns** at the fast corner and no pin over a limit. It misses
+three targets, which stand in `tb/pending` as the project's own rows:
+
+- The clock skew is **0.435 ns** against 0.35 ns, after three attempts
+  (P59, P65 and P73, whose group steps reached 0.371 ns on a copy of the
+  build).
+- Power is **43.54 mW** against its budget of 40.1 +/- 1.5 mW.
+- The pin order on the north and east edges differs from the one-lane
+  block's, after one attempt (P66).
+
+Release 1.4's first commit, `f634916` (runs P58 and P59), signed off the
+one-lane block only. The flow changes after it (the ECO stage's
+electrical repair and hold margin, and the SRAM aim's lower hold floor)
+are in the run records of P63 to P70. The release notes are "Rishi-ACQ
+release 1.4" in `runs/`.
 
 Release 1.3 (commit `c0bec2e`, run P53) recovered power (28.88 mW, 21.1%
 below release 1.2) and missed the clock skew target (0.379 ns); its notes
@@ -74,8 +62,10 @@ notes are listed in the run table (Rishi-ACQ run table, section 2).
 
 A release is rebuilt from an empty build folder on a clean checkout of its
 commit with `make signoff` for the one-lane block and `make
-DESIGN=rishi_acq_l2 signoff` for the derivative. Release 1.4's one-lane run
-took 122 minutes on 8 threads in run P58, beside the derivative's run.
+DESIGN=rishi_acq_l2 signoff` for the derivative. Release 1.4's runs of
+record took 132 minutes for the one-lane block on 8 threads (P71) and 238
+minutes for the derivative on 7 threads (P72), side by side on a shared
+machine.
 Release 1.3 (commit `c0bec2e`) took 107 minutes on 8 threads in run P53. Release 1.2 is rebuilt at commit `3764b49` with `make signoff`,
 which there builds and signs off the released design of 1.1, then runs the
 ECO's stages on its final database and signs off the ECO with the block's
@@ -86,15 +76,14 @@ sources contain the window sum in the RTL.
 ## Targets and results
 
 The following table gives each target of the specification against the
-one-lane block's runs of record (P58, and P67 with the same figures) and
-the derivative's build P70 (run P68's databases up to its hold stage,
-with the ECO stage of commit `da8a191`). The figures are those of
+one-lane block's run of record P71 (P58 and P67 gave the same figures)
+and the derivative's run of record P72. The figures are those of
 sign-off on the final database, with extracted parasitics and 5% OCV, and
 of the block's own checks on the same database (`make insertion-delay-final`,
 `loop-paths`, `scan-flush-final`, `view-check`). The runs are recorded in
 `runs/`.
 
-| target | specification | `rishi_acq` (P58, P67) | `rishi_acq_l2` (P70) |
+| target | specification | `rishi_acq` (P71) | `rishi_acq_l2` (P72) |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins) |
 | results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run and in sign-off's gate-level runs |
@@ -102,12 +91,12 @@ of the block's own checks on the same database (`make insertion-delay-final`,
 | power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | **43.54 mW, over its budget** (clock network 8.32, sequential 16.14, combinational 9.79, SRAM macros 9.29) |
 | size | about 31,000 cells; at most 80,000 for the derivative | 31,306 logic cells | 39,439 logic cells (estimate 38,607) |
 | outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 52.97% at the floorplan, 61.2% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | `func` +0.076 / +1.372 / +2.011 ns (slow / typical / fast), `shift` +1.127 ns at slow |
-| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.040 / +0.066 / +0.058 ns, `shift` +0.042 ns at fast |
-| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | +0.135 ns at worst (read word register to the hypothesis bank's `A_DIN[15]`) |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | 1.867 to 2.305 ns over 5,588 sinks, SRAM clock pins 1.952 to 2.025 ns |
-| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | **0.438 ns, missed** (channel read registers earliest, run P65) |
-| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | met (sign-off `electrical` and `clocks`), worst SRAM input slew 0.526 ns of 0.5952 ns |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | `func` +0.073 / +1.373 / +2.012 ns (slow / typical / fast), `shift` +1.127 ns at slow |
+| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.038 / +0.067 / +0.060 ns, `shift` +0.040 ns at fast |
+| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | +0.136 ns at worst (read word register to the hypothesis bank's `A_DIN[15]`) |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | 1.865 to 2.300 ns over 5,588 sinks, SRAM clock pins 1.951 to 2.023 ns |
+| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | **0.435 ns, missed** after three attempts (channel read registers earliest; 0.371 ns at best in trial P73) |
+| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | met (sign-off `electrical` and `clocks`), worst SRAM input slew 0.526 ns of 0.5952 ns, clock pin slew 131.4 ps |
 | routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | clean (sign-off `routing` and `antenna`) |
 | scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist |
 | static IR drop | 3% per rail | 0.087% (1.05 mV) | 0.080% (0.96 mV) |
@@ -125,11 +114,12 @@ clock tree section), and its picture over the floorplan is
 east of the column, the magnitude unit's squarer in the strip east of
 lane 1.
 
-Sign-off's pending list is `tb/pending`, locked with one row that lets any
-item stand open while the derivative is in progress. The one-lane block
-has no sign-off item open. The derivative's open items (clock skew, power
-budget, pin order and a clean run of one commit) are listed in the run
-record "Clean runs of both designs, runs P67, P68 and P70", section 5.
+Sign-off's pending list is `tb/pending`. Its locked row lets any item
+stand open while the derivative is in progress, and no sign-off item of
+either design is open. The derivative's three missed targets (clock skew,
+power budget and pin order) stand there as the project's own rows, with
+their best figures and causes, and in the run record "Release runs of
+both designs, runs P71 and P72", section 4.
 The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
@@ -140,7 +130,7 @@ LEF with each signal pin's antenna gate and diffusion areas, a check of the
 GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
 the SDC of each mode. The abstract, both Liberty views and both SDC files
 are kept in `handoff/`, written from the one-lane block's final database
-in run P58 (P67 wrote the same) and from the derivative's in run P70, and
+in run P58 (P67 and P71 wrote the same) and from the derivative's in run P72, and
 sign-off's `rebuilt` check compares them with each build.
 The netlist, GDS and SPEF stay in the build folder. `make view-check`
 compares every interface's worst setup and hold slack through the Liberty
@@ -203,7 +193,7 @@ passed 9 steps in about 21 minutes on 8 threads at commit `da8a191`, beside a fl
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.4's one-lane run took 122 minutes on 8 threads in run P58, and the time depends on the machine; `DESIGN=rishi_acq_l2` runs the derivative |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.4's one-lane run took 132 minutes on 8 threads in run P71 on a shared machine (121 in P67), and the time depends on the machine; `DESIGN=rishi_acq_l2` runs the derivative |
 | `python3 model/test_model.py` | the model's own checks |
 | `make lanes2`, `xcheck` | two-lane run with the window sum sequence (`tb/run_lanes2.sh`), four-state reset check (`tb/run_xcheck.sh`) |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
