@@ -96,12 +96,12 @@ slow extraction written by the views' slow step) reads ``clk`` from 1.945
 to 2.316 ns over 5,588 sinks. The skew is **0.371 ns**, which still
 misses 0.35 ns, and it is 0.067 ns below P70's 0.438 ns. The earliest sink
 is now the ``data_b0`` bank's SRAM clock pin, at 1.945 ns, 0.213 ns
-before the clk mean. The other seven SRAM pins lie from 1.974 to 2.011
-ns. In the third round the aim left that pin 0.197 ns before the register
-mean ("no size comes nearer the aim"), because its delay buffers' sizes
-step past the aim's middle. The new route then took it 0.016 ns earlier.
+before the mean of all clk sinks (2.158 ns). The other seven SRAM pins
+lie from 1.974 to 2.011 ns. In the third round the aim left that pin
+0.197 ns before the register mean ("no size comes nearer the aim"),
+because its delay buffers' sizes step past the aim's middle.
 In each round the new routes of the resized buffers' nets moved the skew
-by 0.026 to 0.045 ns from the balance's figure.
+by 0.020 to 0.045 ns from the balance's figure.
 
 4 Standing
 ==========
