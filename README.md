@@ -37,7 +37,7 @@ The derivative passes sign-off, **SIGNOFF PASS** with `--record` and
 three targets, which stand in `tb/pending` as the project's own rows:
 
 - The clock skew is **0.435 ns** against 0.35 ns, after three attempts
-  (P59, P65 and P73, whose group steps reached 0.371 ns on a copy of the
+  (P59, P65 and P73, whose group steps reached 0.371 ns on a copy of P68's
   build).
 - Power is **43.54 mW** against its budget of 40.1 +/- 1.5 mW.
 - The pin order on the north and east edges differs from the one-lane
@@ -176,7 +176,7 @@ lock,design,bench,coverage,mutants` and the same for
 and for the one-lane block synthesis and the flow through global placement
 with a trial global route, `signoff run --early` on the placed database,
 scan stitching, the floorplan and scan check, and the scan flush. It
-passed 9 steps in about 21 minutes on 8 threads at commit `da8a191`, beside a flow run on 7 threads.
+passed 9 steps in about 20 minutes on 8 threads at commit `ae178aa`; later commits change documents only.
 
 | target | what it does |
 |---|---|
