@@ -211,11 +211,14 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$inst eq "NULL"} { error "electrical report names $cell_name, which the block does not have" }
         set net [[$inst findITerm $pin_name] getNet]
         foreach pin [$net getITerms] {
-            if {[[$pin getMTerm] getIoType] eq "OUTPUT"} { lappend electrical_drivers [$pin getInst] }
+            if {[[$pin getMTerm] getIoType] eq "OUTPUT"} { lappend electrical_drivers [[$pin getInst] getName] }
         }
     }
+    # Drivers are taken in the order of their names, so that the stage does
+    # not depend on where the database objects lie in memory.
     set electrical_upsized 0
-    foreach cell [lsort -unique $electrical_drivers] {
+    foreach cell_name [lsort -unique $electrical_drivers] {
+        set cell [$block findInst $cell_name]
         if {[[$cell getMaster] isBlock] || [string match clock_* [$cell getName]]} continue
         if {![regexp {^(.*_)(\d+)$} [[$cell getMaster] getName] -> family drive]} continue
         for {set larger [expr {$drive + 1}]} {$larger <= 16} {incr larger} {

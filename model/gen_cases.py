@@ -195,24 +195,27 @@ def accumulate_lanes2():
         8, 2)
 
 
+# Re-centring holds DOPPLER_START at 128 - NBINS at most, so that the window
+# ends at +127: a peak at +127 leaves it at 124 (not 125), a peak at +125
+# takes it to 123, and a peak at +126 takes it back to the limit.
 def wrap():
     case = Case("wrap",
-                "Delay window across 1023 and rotations past +127 and down to -128.",
+                "Delay window across 1023, and windows that end at rotation +127.",
                 bins=4, blocks=1, dwells=3, spacing=32, recenter=True,
-                nco_step=-5000, window=(1000, 126))
-    segments = [((1000 + 40) % 1024, 129), ((1008 + 50) % 1024, 130), (12, -126)]
+                nco_step=-5000, window=(1000, 124))
+    segments = [((1000 + 40) % 1024, 127), ((1008 + 50) % 1024, 125), (12, 126)]
     return spread_case(case, 303, segments, amplitude=300, noise=300)
 
 
-# Re-centring puts DOPPLER_START four bins below the peak at eight bins, so
-# peaks at +131 and +132 take it from 126 to 127 and then to -128.
+# The same path at eight bins: 120 stays at 120 for a peak at +127, moves to
+# 117 for +121 and back to 120 for +124.
 def wrap_lanes2():
     case = Case("wrap_lanes2",
-                "Eight bins at two lanes, delay window across 1023 and rotations past +127\n"
-                "and down to -128.",
+                "Eight bins at two lanes, delay window across 1023, and windows that end\n"
+                "at rotation +127.",
                 bins=8, blocks=1, dwells=3, spacing=32, lanes=2, recenter=True,
-                nco_step=-5000, window=(1000, 126))
-    segments = [((1000 + 40) % 1024, 131), ((1008 + 50) % 1024, 132), (12, -126)]
+                nco_step=-5000, window=(1000, 120))
+    segments = [((1000 + 40) % 1024, 127), ((1008 + 50) % 1024, 121), (12, 124)]
     return spread_case(case, 303, segments, amplitude=300, noise=300)
 
 

@@ -404,9 +404,18 @@ def window_sum(hypotheses):
 
 
 def recentre(delay_start, doppler_start, bins, hypotheses):
+    """WINDOW after a dwell: the peak in the middle, the window within
+    the rotations -128 to +127."""
     b, t, _ = find_peak(hypotheses)
-    return pack_window((delay_start + t - 32) % POINTS,
-                       (doppler_start + b - (bins >> 1)) % 256)
+    doppler = max(-128, min(128 - bins, doppler_start + b - (bins >> 1)))
+    return pack_window((delay_start + t - 32) % POINTS, doppler)
+
+
+def check_window(doppler_start, bins):
+    """A window must end at or below rotation +127."""
+    if doppler_start + bins - 1 > 127:
+        raise ValueError("window from rotation %d with %d bins ends above +127"
+                         % (doppler_start, bins))
 
 
 # ============================================================================
@@ -492,6 +501,7 @@ def run_acquisition(config, reference_words, samples, lanes=2, writes=()):
         _, bins, mag_shift = unpack_dwell(registers["DWELL"])
         window = registers["WINDOW"]
         delay_start, doppler_start = unpack_window(window)
+        check_window(doppler_start, bins)
         result["windows"].append(window)
 
         hypotheses = [[0] * OFFSETS for _ in range(bins)]

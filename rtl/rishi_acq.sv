@@ -248,6 +248,7 @@ module rishi_acq #(
     .engine_done          (engine_done),
     .accum_busy           (accum_busy),
     .peak_done            (peak_done),
+    .peak_report          (report_event),
     .capture_enable       (capture_enable),
     .engine_start         (engine_start),
     .engine_abort         (engine_abort),

@@ -356,6 +356,26 @@ module rishi_peak (
   logic        report_make;
   logic        report_clk;
 
+  // The next window's DOPPLER_START is the peak's bin less NBINS / 2, held
+  // to -128 .. 128 - NBINS so that the window stays within the rotations
+  // -128 to +127. The sums are taken offset by 128, so that 0 stands for -128.
+  logic [8:0]  recenter_offset;
+  logic [8:0]  recenter_highest;
+  logic [7:0]  recenter_doppler;
+
+  assign recenter_offset  = {1'b0, peak_doppler ^ 8'h80} - {5'd0, nbins[4:1]};
+  assign recenter_highest = 9'd256 - {4'd0, nbins};
+
+  always_comb begin
+    if (recenter_offset[8]) begin
+      recenter_doppler = 8'h80;
+    end else if (recenter_offset > recenter_highest) begin
+      recenter_doppler = recenter_highest[7:0] ^ 8'h80;
+    end else begin
+      recenter_doppler = recenter_offset[7:0] ^ 8'h80;
+    end
+  end
+
   assign peak_doppler = doppler_start + {4'd0, peak_bin};
   assign peak_delay   = delay_start + {4'd0, peak_offset};
   assign beat0        = {1'b0, dwell_number, peak_doppler, 6'd0, peak_delay, peak_value, neighbour_value[0]};
@@ -381,7 +401,7 @@ module rishi_peak (
       report_beat1           <= beat1;
       window_sum             <= window_accumulator;
       recenter_delay_start   <= peak_delay - 10'd32;
-      recenter_doppler_start <= peak_doppler - {4'd0, nbins[4:1]};
+      recenter_doppler_start <= recenter_doppler;
     end
   end
 

@@ -23,6 +23,7 @@ module rishi_sequencer #(
   input  logic        engine_done,
   input  logic        accum_busy,
   input  logic        peak_done,
+  input  logic        peak_report,
 
   output logic        capture_enable,
   output logic        engine_start,
@@ -105,7 +106,6 @@ module rishi_sequencer #(
       overrun           <= 1'b0;
       config_error      <= 1'b0;
       error_event       <= 1'b0;
-      dwell_number      <= 7'd0;
     end else begin
       engine_start <= 1'b0;
       engine_abort <= 1'b0;
@@ -117,7 +117,6 @@ module rishi_sequencer #(
         overrun        <= 1'b0;
         config_error   <= config_bad;
         error_event    <= config_bad;
-        dwell_number   <= 7'd0;
         state          <= WAIT_BLOCK;
       end else if (enable_fall | overrun_now) begin
         capture_enable <= 1'b0;
@@ -149,8 +148,7 @@ module rishi_sequencer #(
           end
           PEAK: begin
             if (peak_done) begin
-              dwell_number <= dwell_number + 7'd1;
-              state        <= WAIT_BLOCK;
+              state <= WAIT_BLOCK;
             end
           end
           default: begin
@@ -166,6 +164,18 @@ module rishi_sequencer #(
           state             <= PENDING;
         end
       end
+    end
+  end
+
+  // A dwell is counted when the peak detector makes its report, whatever the
+  // state: a report made as ENABLE falls or a block overruns is counted too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_number <= 7'd0;
+    end else if (enable_rise) begin
+      dwell_number <= 7'd0;
+    end else if (peak_report) begin
+      dwell_number <= dwell_number + 7'd1;
     end
   end
 
