@@ -64,9 +64,10 @@ test ports are budgeted at 10 ns in and out of the 40 ns shift period, and
 The stream has no ready. A sample is taken in each cycle with
 ``s_axis_tvalid`` high while acquisition is enabled, and ignored otherwise,
 while ``rst_n`` is asserted, and in the two cycles after its release. Samples
-must be at least 8 cycles apart. A block with 16 bins at two lanes needs
-about 45,700 cycles, so the samples of a block must span at least that long
-(44.6 cycles a sample on average) or the block overruns (``STATUS.OVERRUN``).
+must be at least 8 cycles apart. A block needs up to 46,900 cycles with 8
+bins at one lane and 45,900 with 16 bins at two lanes, so the samples of a
+block must span at least that long (45.8 and 44.8 cycles a sample on
+average) or the block overruns (``STATUS.OVERRUN``).
 
 2.2 Report link
 ---------------
