@@ -67,7 +67,10 @@ while ``rst_n`` is asserted, and in the two cycles after its release. Samples
 must be at least 8 cycles apart. A block needs up to 46,900 cycles with 8
 bins at one lane and 45,900 with 16 bins at two lanes, so the samples of a
 block must span at least that long (45.8 and 44.8 cycles a sample on
-average) or the block overruns (``STATUS.OVERRUN``).
+average) or the block overruns (``STATUS.OVERRUN``). An overrun stops
+capture and the engine, and a dwell whose report has not been made makes
+none. No sample is taken until ``CTRL.ENABLE`` is cleared and set again, and
+``CTRL.ENABLE`` still reads 1.
 
 2.2 Report link
 ---------------

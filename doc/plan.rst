@@ -340,7 +340,7 @@ overflowed.
 
 Setting ``CTRL.ENABLE`` starts acquisition. The first valid sample after that
 starts a dwell. A dwell is ``BLOCKS`` blocks of 1,024 samples, and dwells follow
-each other with no gap until ``CTRL.ENABLE`` is cleared.
+each other with no gap until ``CTRL.ENABLE`` is cleared or a block overruns.
 
 Each block uses its own dwell's settings throughout. The front end latches
 ``NCO_STEP`` and ``BLOCKS`` at the first sample of a dwell. The engine latches
