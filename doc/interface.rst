@@ -96,11 +96,11 @@ about eight ``pclk`` cycles, or more while the engine holds the bank that the
 access needs. A reference write also waits while the engine writes the
 spectrum bank, whose mask bus it shares. With one lane the longest wait is
 forward stage 10 followed by a multiply pass, about 1,600 ``clk`` cycles
-(11.7 us). An access to an address not in the map completes at once with
-``apb_pslverr``. Writes to read-only registers are ignored and complete
-without ``apb_pslverr``. A core access
-while the core is in reset or not yet up completes with ``apb_pslverr``, and
-a write so refused has no effect.
+(11.7 us). An access to an address not in the map, including one with
+``apb_paddr[1:0]`` not zero, completes at once with ``apb_pslverr``. Writes
+to read-only registers are ignored and complete without ``apb_pslverr``. A
+core access while the core is in reset or not yet up completes with
+``apb_pslverr``, and a write so refused has no effect.
 
 While ``presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low and
 no access is taken. An access that starts in the first cycle after the
