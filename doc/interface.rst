@@ -145,11 +145,19 @@ The registers are listed in the following table. Fields not shown read 0.
 | 0x148 | HYP_DATA_HI    | RO  | kept bits 63:32, then HYP_ADDR + 1            |
 +-------+----------------+-----+-----------------------------------------------+
 
+Acquisition starts only when ``CTRL.ENABLE`` changes from 0 to 1, which also
+clears the sticky bits ``OVERRUN``, ``REPORT_DROP`` and ``CONFIG_ERROR``. A
+write that leaves ``ENABLE`` at 1 neither restarts acquisition nor clears
+them. ``CTRL`` reads as written, also after a configuration error. Clearing
+``CTRL.ENABLE`` ends acquisition at once, and a dwell whose report has not
+been made makes none.
+
 ``CTRL.ENABLE`` set with ``BLOCKS`` = 0, ``NBINS`` = 0 or ``NBINS`` above
 ``8 * LANES`` does not start acquisition and sets ``STATUS.CONFIG_ERROR``.
-``OVERRUN``, ``REPORT_DROP`` and ``CONFIG_ERROR`` are sticky and clear when
-``CTRL.ENABLE`` is next set. ``STATUS`` and the report registers are
-reset by ``rst_n``. ``IRQ_STATUS.DONE`` is set for every report made,
+``DWELL`` must pass this check whenever ``CTRL.ENABLE`` is set, and other
+values must not be written then.
+
+``STATUS`` and the report registers are reset by ``rst_n``. ``IRQ_STATUS.DONE`` is set for every report made,
 ``ERROR`` when an overrun or configuration error is flagged, and
 ``CORE_DOWN`` when the APB side sees the core go into reset. ``irq`` is high
 while any bit of ``IRQ_STATUS`` is set with its enable. ``REF_DATA_HI`` reads
