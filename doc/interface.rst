@@ -126,15 +126,17 @@ The registers are listed in the following table. Fields not shown read 0.
 | 0x10C | WINDOW         | RW  | [9:0] DELAY_START (0), [23:16] DOPPLER_START  |
 |       |                |     | (0, signed)                                   |
 | 0x110 | STATUS         | RO  | [0] BUSY, [1] OVERRUN, [2] REPORT_DROP,       |
-|       |                |     | [3] CONFIG_ERROR, [15:8] dwells reported      |
-| 0x114 | ACTIVE_WINDOW  | RO  | window of the dwell being processed, as WINDOW|
+|       |                |     | [3] CONFIG_ERROR, [14:8] dwells reported      |
+|       |                |     | since ENABLE was set, modulo 128              |
+| 0x114 | ACTIVE_WINDOW  | RO  | window of the dwell being processed, as       |
+|       |                |     | WINDOW (0)                                    |
 | 0x118 | BLOCK_CYCLES   | RO  | [16:0] cycles of the longest block since      |
-|       |                |     | ENABLE was set                                |
+|       |                |     | ENABLE was set (0)                            |
 | 0x11C | WINDOW_SUM     | RO  | [25:0] sum of the last reported window (0)    |
-| 0x120 | REPORT0_LO     | RO  | last report, first beat, bits 31:0            |
-| 0x124 | REPORT0_HI     | RO  | first beat, bits 63:32                        |
-| 0x128 | REPORT1_LO     | RO  | second beat, bits 31:0                        |
-| 0x12C | REPORT1_HI     | RO  | second beat, bits 63:32                       |
+| 0x120 | REPORT0_LO     | RO  | last report, first beat, bits 31:0 (0)        |
+| 0x124 | REPORT0_HI     | RO  | first beat, bits 63:32 (0)                    |
+| 0x128 | REPORT1_LO     | RO  | second beat, bits 31:0 (0)                    |
+| 0x12C | REPORT1_HI     | RO  | second beat, bits 63:32 (0)                   |
 | 0x130 | REF_ADDR       | RW  | [7:0] reference word address (0)              |
 | 0x134 | REF_DATA_LO    | RW  | bits 31:0 of the next reference word (0)      |
 | 0x138 | REF_DATA_HI    | WO  | writes {value, REF_DATA_LO} to the reference  |
@@ -157,11 +159,16 @@ been made makes none.
 ``DWELL`` must pass this check whenever ``CTRL.ENABLE`` is set, and other
 values must not be written then.
 
-``STATUS`` and the report registers are reset by ``rst_n``. ``IRQ_STATUS.DONE`` is set for every report made,
+``STATUS.BUSY`` shows acquisition running, from ``ENABLE`` being set until it
+is cleared, a block overruns or the configuration check fails.
+``BLOCK_CYCLES`` counts a block from its last capture write to the end of its
+last bin, or to its report for the last block of a dwell, and reads 0 until
+a block ends after ``ENABLE`` is set. ``STATUS`` and the report registers are
+reset by ``rst_n``. ``IRQ_STATUS.DONE`` is set for every report made,
 ``ERROR`` when an overrun or configuration error is flagged, and
 ``CORE_DOWN`` when the APB side sees the core go into reset. ``irq`` is high
 while any bit of ``IRQ_STATUS`` is set with its enable. ``REF_DATA_HI`` reads
-0.
+0. A dwell writes only the hypothesis words of its ``NBINS`` bins.
 
 ``WINDOW_SUM`` holds the unsigned sum of the ``NBINS`` x 64 hypothesis values
 of the last reported dwell, as the peak detector scanned them (specification
@@ -178,7 +185,7 @@ Releases before 1.2 do not map 0x11C and complete an access to it with
 
 A dwell's report and sum are read in five accesses. Firmware that reads
 ``STATUS`` before and after them, and finds the same count of dwells reported
-in bits 15:8 both times, has read all five from one dwell.
+in bits 14:8 both times, has read all five from one dwell.
 
 3.3 Report format
 -----------------
