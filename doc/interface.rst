@@ -164,11 +164,17 @@ is cleared, a block overruns or the configuration check fails.
 ``BLOCK_CYCLES`` counts a block from its last capture write to the end of its
 last bin, or to its report for the last block of a dwell, and reads 0 until
 a block ends after ``ENABLE`` is set. ``STATUS`` and the report registers are
-reset by ``rst_n``. ``IRQ_STATUS.DONE`` is set for every report made,
-``ERROR`` when an overrun or configuration error is flagged, and
-``CORE_DOWN`` when the APB side sees the core go into reset. ``irq`` is high
-while any bit of ``IRQ_STATUS`` is set with its enable. ``REF_DATA_HI`` reads
-0. A dwell writes only the hypothesis words of its ``NBINS`` bins.
+reset by ``rst_n``.
+
+``IRQ_STATUS.DONE`` is set for every report made, and ``ERROR`` when an
+overrun or configuration error is flagged. ``CORE_DOWN`` is set when the APB
+side, itself out of reset, sees the core up flag (``LINK[0]``) fall. It
+therefore stays clear through power-up and through a reset of both domains
+whose resets overlap. ``irq`` is high while any bit of ``IRQ_STATUS`` is set
+with its enable.
+
+``REF_DATA_HI`` reads 0. A dwell writes only the hypothesis words of its
+``NBINS`` bins.
 
 ``WINDOW_SUM`` holds the unsigned sum of the ``NBINS`` x 64 hypothesis values
 of the last reported dwell, as the peak detector scanned them (specification

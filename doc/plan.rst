@@ -502,8 +502,9 @@ registers. The other domain learns of the reset through the up flags:
 * ``core_up`` is cleared by ``rst_n`` and set when the core is out of reset
   and the synchronized access request is low. While the pclk side sees it low,
   a core access completes at once with ``apb_pslverr``, and a waiting access
-  is completed with ``apb_pslverr`` and its request dropped. The pclk side
-  also sets ``IRQ_STATUS.CORE_DOWN``.
+  is completed with ``apb_pslverr`` and its request dropped. A fall of
+  ``core_up`` seen by the pclk side sets ``IRQ_STATUS.CORE_DOWN`` (interface
+  section 3.2).
 * ``apb_up`` is cleared by ``presetn`` and set when the APB side is out of
   reset and the synchronized acknowledge is low. While the clk side sees it
   low, it takes no request and clears its acknowledge.
