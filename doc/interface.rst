@@ -284,6 +284,9 @@ is given in the following table.
 |                                     | is performed or not                      |
 | both resets                         | everything cleared; the up flags return  |
 |                                     | after both releases                      |
+| ``IRQ_STATUS`` W1C and a new event  | the bit stays set                        |
+| of the same bit in one ``pclk``     |                                          |
+| cycle                               |                                          |
 | core read of ``WINDOW_SUM`` or a    | the read returns the value before the    |
 | report register taken in the cycle  | load; a load while the response is held  |
 | in which a report is loaded         | does not change the held response        |
