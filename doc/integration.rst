@@ -304,8 +304,10 @@ least 100 ns, which covers two edges of the other domain's synchronizer and
 the reset synchronizers, so both clocks must run during a reset. Samples are ignored
 while ``rst_n`` is asserted and in the two cycles after its release, and an
 APB access that starts right after ``presetn`` is released waits until the
-APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1). With
-``test_mode`` high, each reset port reaches its registers directly.
+APB side is out of reset (Rishi-ACQ interface, sections 2.1 and 3.1).
+``rst_n`` leaves the contents of every bank undefined, so firmware loads the
+reference bank again after a core reset (Rishi-ACQ interface, section 5).
+With ``test_mode`` high, each reset port reaches its registers directly.
 
 8 Test
 ======

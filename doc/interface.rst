@@ -100,7 +100,8 @@ forward stage 10 followed by a multiply pass, about 1,600 ``clk`` cycles
 ``apb_paddr[1:0]`` not zero, completes at once with ``apb_pslverr``. Writes
 to read-only registers are ignored and complete without ``apb_pslverr``. A
 core access while the core is in reset or not yet up completes with
-``apb_pslverr``, and a write so refused has no effect.
+``apb_pslverr``, and a write so refused has no effect apart from the banks,
+which ``rst_n`` leaves undefined (section 5).
 
 While ``presetn`` is asserted, ``apb_pready`` and ``apb_pslverr`` are low and
 no access is taken. An access that starts in the first cycle after the
@@ -278,7 +279,10 @@ is given in the following table.
 |                                     | ``report_valid`` low at once, samples    |
 |                                     | ignored; the APB side completes core     |
 |                                     | accesses with ``apb_pslverr`` and sets   |
-|                                     | ``IRQ_STATUS.CORE_DOWN``                 |
+|                                     | ``IRQ_STATUS.CORE_DOWN``; the contents   |
+|                                     | of every bank are left undefined, so     |
+|                                     | firmware loads the reference bank again  |
+|                                     | after a core reset                       |
 | ``presetn`` alone                   | APB registers and interrupt cleared, the |
 |                                     | core keeps running; a request in flight  |
 |                                     | is performed or not                      |
