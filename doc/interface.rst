@@ -226,19 +226,22 @@ The ports are registered at edge ``E``, the selected macro is accessed at edge
 ``bist_sel`` chooses the macro (0 reference, 1 spectrum, 2 data_a0,
 3 data_a1, 4 data_b0, 5 data_b1, 6 capture, 7 hypothesis). Only the selected
 macro follows ``bist_men``. ``bist_wen``, ``bist_ren``, ``bist_addr``,
-``bist_din`` and ``bist_bm`` act as the macro's pins of the same names.
+``bist_din`` and ``bist_bm`` act as the macro's pins of the same names,
+except that ``bist_ren`` is ignored while ``bist_wen`` is high, so a write
+never reads and leaves ``bist_dout`` in place.
 The multiplexers follow the copy of ``bist_en`` registered at the same
 edge as the other ports, and every functional access is dropped while that
 copy is high. A functional access in the cycle in which ``bist_en`` first
 rises is therefore done, and one in the cycle after ``bist_en`` falls is
-dropped. BIST is used only while acquisition is disabled.
+dropped. BIST is used only while acquisition is disabled. APB bank accesses
+(``REF_DATA_HI``, ``HYP_DATA_LO``) are not allowed while ``bist_en`` is
+high.
 
 The word of a BIST read stays on ``bist_dout`` from edge ``E + 3`` while
 ``bist_en`` stays high and ``bist_sel`` selects the same macro, until the
-next read of that macro. A write with ``bist_ren`` low leaves it in place.
-Outside that window ``bist_dout`` is not specified. In every cycle of BIST
-access it shows the selected macro's output, which holds whatever that
-macro last read, whether the read was made by the engine or through BIST.
+next read of that macro. Outside that window ``bist_dout`` is not
+specified. In every cycle of BIST access it shows the selected macro's
+output, which holds whatever that macro last read, whether the read was made by the engine or through BIST.
 After a stop, for example, a macro selected without a read shows the last
 word that the engine read from it. A BIST controller must sample
 ``bist_dout`` only in the window after one of its own reads.
