@@ -241,9 +241,9 @@ The word of a BIST read stays on ``bist_dout`` from edge ``E + 3`` while
 ``bist_en`` stays high and ``bist_sel`` selects the same macro, until the
 next read of that macro. Outside that window ``bist_dout`` is not
 specified. In every cycle of BIST access it shows the selected macro's
-output, which holds whatever that macro last read, whether the read was made by the engine or through BIST.
-After a stop, for example, a macro selected without a read shows the last
-word that the engine read from it. A BIST controller must sample
+output, which holds whatever that macro last read, whether the read was
+made by the engine or through BIST. After a stop, for example, a macro
+selected without a read shows the last word that the engine read from it. A BIST controller must sample
 ``bist_dout`` only in the window after one of its own reads.
 
 5 Requests that meet

@@ -355,8 +355,9 @@ whose first block starts processing after dwell ``N``'s report.
 The engine starts a block within 16 cycles of its last capture write. It runs
 the forward transform, then for each bin the multiply pass, the inverse stages
 1 to 9 and stage 10 into the accumulate unit. Bins are processed in
-ascending order. After the last bin of the dwell's last block, the peak detector scans the hypothesis bank, sums the
-window, builds the report and re-centres the window.
+ascending order. After the last bin of the dwell's last block, the peak
+detector scans the hypothesis bank, sums the window, builds the report and
+re-centres the window.
 
 4.3 Cycle budget
 ----------------
