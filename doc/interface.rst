@@ -160,6 +160,13 @@ been made makes none.
 ``DWELL`` must pass this check whenever ``CTRL.ENABLE`` is set, and other
 values must not be written then.
 
+A window must end at or below Doppler bin +127
+(``DOPPLER_START + NBINS - 1 <= 127``) with the ``NBINS`` of the dwell that
+takes it. Re-centring keeps to this with the ``NBINS`` of the dwell just
+reported (specification section 2.8), so firmware that raises ``NBINS`` for
+a later dwell must also write ``WINDOW`` if the window would then end above
++127.
+
 ``STATUS.BUSY`` shows acquisition running, from ``ENABLE`` being set until it
 is cleared, a block overruns or the configuration check fails.
 ``BLOCK_CYCLES`` counts a block from its last capture write to the end of its

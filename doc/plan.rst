@@ -125,8 +125,9 @@ resolution for signals 20 dB weaker.
 -----------------
 
 For Doppler bin ``b`` of the window (0 to ``NBINS - 1``), the rotation is
-``d = DOPPLER_START + b`` (``DOPPLER_START`` is signed 8-bit, so ``d`` lies in
--128 to 142). Each product uses the reference rotated by ``d`` whole bins:
+``d = DOPPLER_START + b``, with ``DOPPLER_START`` signed 8-bit. A window must
+end at or below +127 (interface section 3.2), so ``d`` lies in -128 to 127.
+Each product uses the reference rotated by ``d`` whole bins:
 
     q    = (k - d) mod 1024
     P[k] = sat16(Sr*Rr + Si*Ri) + i*sat16(Si*Rr - Sr*Ri)     with R = R[q], S = S[k]
@@ -166,13 +167,16 @@ Its neighbours are the hypotheses at offsets ``t - 1`` (early) and ``t + 1``
 (late) in its bin, and at bins ``b - 1`` (lower) and ``b + 1`` (upper) at its
 offset. A neighbour outside the window reads 0.
 
-The report gives the peak's absolute Doppler bin
-``(DOPPLER_START + b) mod 256`` as a signed byte and its absolute delay
+The report gives the peak's absolute Doppler bin ``DOPPLER_START + b``
+exactly, as a signed byte, and its absolute delay
 ``(DELAY_START + t) mod 1024``. With ``CTRL.RECENTER`` set, the window register
-is then rewritten so that the peak lies in the middle of the next window:
+is then rewritten so that the next window holds the peak and ends at or
+below +127:
 
     DELAY_START   = (DELAY_START + t - 32) mod 1024
-    DOPPLER_START = (DOPPLER_START + b - (NBINS >> 1)) mod 256
+    DOPPLER_START = min(max(DOPPLER_START + b - (NBINS >> 1), -128), 128 - NBINS)
+
+Re-centring uses the ``NBINS`` of the dwell just reported.
 
 The report format is in the interface document (section 3.3).
 
