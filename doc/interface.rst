@@ -168,7 +168,9 @@ a later dwell must also write ``WINDOW`` if the window would then end above
 +127.
 
 ``STATUS.BUSY`` shows acquisition running, from ``ENABLE`` being set until it
-is cleared, a block overruns or the configuration check fails.
+is cleared, a block overruns or the configuration check fails. The count of
+dwells reported takes in every report made, also one made in the cycle in
+which the clearing of ``CTRL.ENABLE`` or an overrun reaches the core.
 ``BLOCK_CYCLES`` counts a block from its last capture write to the end of its
 last bin, or to its report for the last block of a dwell, and reads 0 until
 a block ends after ``ENABLE`` is set. ``STATUS`` and the report registers are

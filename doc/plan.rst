@@ -345,6 +345,11 @@ overflowed.
 Setting ``CTRL.ENABLE`` starts acquisition. The first valid sample after that
 starts a dwell. A dwell is ``BLOCKS`` blocks of 1,024 samples, and dwells follow
 each other with no gap until ``CTRL.ENABLE`` is cleared or a block overruns.
+The sequencer counts dwells on the peak detector's report event, in any
+state, so a report made in the cycle in which the clearing of
+``CTRL.ENABLE`` or an overrun reaches the core is counted too. The count
+(``STATUS[14:8]``) is cleared in the cycle of an ``ENABLE`` rise, and a
+report event in that cycle is not counted.
 
 Each block uses its own dwell's settings throughout. The front end latches
 ``NCO_STEP`` and ``BLOCKS`` at the first sample of a dwell. The engine latches
