@@ -252,8 +252,9 @@ next read of that macro. Outside that window ``bist_dout`` is not
 specified. In every cycle of BIST access it shows the selected macro's
 output, which holds whatever that macro last read, whether the read was
 made by the engine or through BIST. After a stop, for example, a macro
-selected without a read shows the last word that the engine read from it. A BIST controller must sample
-``bist_dout`` only in the window after one of its own reads.
+selected without a read shows the last word that the engine read from it.
+A BIST controller must sample ``bist_dout`` only in the window after one of
+its own reads.
 
 5 Requests that meet
 ====================
