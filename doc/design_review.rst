@@ -285,7 +285,7 @@ with it.
 |     | without a read of 0x11C.           |      | notes name the change.            |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
 | C9  | A report that lands between the    | low  | The interface gives the rule:     | ``registers``               |
-|     | five reads of a report and its sum |      | ``STATUS[15:8]`` read before and  |                             |
+|     | five reads of a report and its sum |      | ``STATUS[14:8]`` read before and  |                             |
 |     | pairs two dwells unnoticed.        |      | after the five reads.             |                             |
 +-----+------------------------------------+------+-----------------------------------+-----------------------------+
 | C13 | The adder inputs load the bank's   | med. | Each input joins the net of its   | loop path report on the ECO |

@@ -299,7 +299,8 @@ is given in the following table.
 | ``presetn`` alone                   | APB registers and interrupt cleared, the |
 |                                     | core keeps running; a request in flight  |
 |                                     | is performed or not                      |
-| both resets                         | everything cleared; the up flags return  |
+| both resets                         | every register cleared and the banks     |
+|                                     | left undefined; the up flags return      |
 |                                     | after both releases                      |
 | ``IRQ_STATUS`` W1C and a new event  | the bit stays set                        |
 | of the same bit in one ``pclk``     |                                          |
