@@ -1906,10 +1906,15 @@ module rishi_acq_bench #(
       fail($sformatf("only %0d bank accesses overlapped processing", reads + writes));
   endtask
 
+  // The next window is held inside -128 to +127
   function automatic logic [31:0] recentred_window(logic [63:0] beat, int bin_count);
     logic [9:0] delay   = beat[41:32] - 10'd32;
-    logic [7:0] doppler = beat[55:48] - 8'(bin_count >> 1);
-    return {8'h00, doppler, 6'h00, delay};
+    int         doppler = int'($signed(beat[55:48])) - (bin_count >> 1);
+    if (doppler < -128)
+      doppler = -128;
+    if (doppler > 128 - bin_count)
+      doppler = 128 - bin_count;
+    return {8'h00, 8'(doppler), 6'h00, delay};
   endfunction
 
   // Firmware WINDOW writes are placed around the measured report time of each
@@ -1965,6 +1970,8 @@ module rishi_acq_bench #(
           while (clk_cycle < target)
             @(negedge clk);
           firmware = random_word() & WINDOW_MASK;
+          if (int'($signed(firmware[23:16])) > 128 - case_bins)
+            firmware[23:16] = 8'(128 - case_bins);
           apb_write(REG_WINDOW, firmware);
           wait_reports(first_report + i + 2, 100000, "window sweep");
           recentred = recentred_window(report_first[first_report + i + 1], case_bins);
