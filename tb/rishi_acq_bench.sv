@@ -1332,6 +1332,102 @@ module rishi_acq_bench #(
   endtask
 
   // ==========================================================================
+  // Test: re-centring at the ends of the Doppler range
+  // ==========================================================================
+
+  // The first dwell of the wrap case holds one signal at the rotation and
+  // delay of its report. The front end removes NCO_STEP / 16384 bin_count, so
+  // every 16384 added to the case's step moves that peak one bin down.
+  localparam int RANGE_SPACING = 8;
+
+  // One acquisition of one-block dwells from a window at DOPPLER_START =
+  // start, a dwell for each peak and one more, whose window is only read.
+  // The next dwell's block is sent after the report, so that no block
+  // overruns at the least sample spacing.
+  task automatic range_dwells(input int start, ref int peaks [$], ref int starts [$]);
+    int          bin_count  = 8 * LANES;
+    int          base       = int'($signed(case_reports[0][55:48]));
+    logic [9:0]  peak_delay = case_reports[0][41:32];
+    logic [31:0] step       = case_register(REG_NCO_STEP, 32'h0);
+    logic [31:0] window     = {8'h00, 8'(start), 6'h00, case_windows[0][9:0]};
+    int          first      = report_first.size();
+    logic [31:0] value;
+    logic [63:0] beat;
+    int          lowest;
+    string       what;
+
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_DWELL, (case_dwell_value & 32'h001F_0000) | 32'(bin_count << 8) | 32'h1);
+    apb_write(REG_WINDOW, window);
+    for (int dwell = 0; dwell <= peaks.size(); dwell++) begin
+      what = $sformatf("range from %0d, dwell %0d", start, dwell);
+      if (dwell < peaks.size())
+        apb_write(REG_NCO_STEP, (step + 32'((base - peaks[dwell]) * 16384)) & NCO_STEP_MASK);
+      if (dwell == 0)
+        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RECENTER);
+      send_samples(0, BLOCK_SAMPLES, RANGE_SPACING);
+
+      // Window in use
+      repeat (64) @(negedge clk);
+      apb_read(REG_ACTIVE_WINDOW, value);
+      value &= WINDOW_MASK;
+      lowest = int'($signed(value[23:16]));
+      if (value !== window)
+        fail($sformatf("%s: ACTIVE_WINDOW reads %08h, expected %08h", what, value, window));
+      if (lowest + bin_count - 1 > 127)
+        fail($sformatf("%s: ACTIVE_WINDOW %08h ends at rotation %0d", what, value, lowest + bin_count - 1));
+      if (dwell > 0 && (peaks[dwell - 1] < lowest || peaks[dwell - 1] >= lowest + bin_count ||
+                        10'(peak_delay - value[9:0]) >= 10'd64))
+        fail($sformatf("%s: ACTIVE_WINDOW %08h misses the last peak at rotation %0d, delay %0d", what, value,
+                       peaks[dwell - 1], peak_delay));
+      if (dwell == peaks.size())
+        break;
+
+      // Report and re-centred window
+      wait_reports(first + dwell + 1, 100000, what);
+      if (report_first.size() <= first + dwell)
+        break;
+      beat   = report_first[first + dwell];
+      window = {8'h00, 8'(starts[dwell]), 6'h00, peak_delay - 10'd32};
+      if (int'($signed(beat[55:48])) != peaks[dwell] || beat[41:32] != peak_delay || int'(beat[62:56]) != dwell)
+        fail($sformatf("%s: report %016h gives dwell %0d, rotation %0d and delay %0d, expected %0d, %0d and %0d",
+                       what, beat, beat[62:56], $signed(beat[55:48]), beat[41:32], dwell, peaks[dwell], peak_delay));
+      else if (recentred_window(beat, bin_count) !== window)
+        fail($sformatf("%s: the bench re-centres rotation %0d to %08h, expected %08h", what, peaks[dwell],
+                       recentred_window(beat, bin_count), window));
+      apb_read(REG_WINDOW, value);
+      if (value !== window)
+        fail($sformatf("%s: WINDOW after re-centring on rotation %0d reads %08h, expected %08h", what,
+                       peaks[dwell], value, window));
+      $display("%s: peak at rotation %0d, delay %0d, WINDOW re-centred to %08h", what,
+               $signed(beat[55:48]), beat[41:32], value);
+    end
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  // At the upper end a peak on the window's last bin keeps the window, and
+  // at the lower end a peak on the first bin. At two lanes a second dwell
+  // at the upper end takes a peak one bin inside the limit. At one lane the
+  // workload run already re-centres inside the limits at 8 bins, so that
+  // dwell is left out to keep the run short.
+  task automatic test_range_ends();
+    int peaks [$];
+    int starts [$];
+    int bin_count = 8 * LANES;
+    extend_watchdog(5.0 * BLOCK_SAMPLES * RANGE_SPACING + 3.0 * 60000.0);
+    peaks  = '{127};
+    starts = '{128 - bin_count};
+    if (LANES > 1) begin
+      peaks.push_back(127 - bin_count / 2);
+      starts.push_back(127 - bin_count);
+    end
+    range_dwells(128 - bin_count, peaks, starts);
+    peaks  = '{-128};
+    starts = '{-128};
+    range_dwells(-128, peaks, starts);
+  endtask
+
+  // ==========================================================================
   // Test: back-pressure
   // ==========================================================================
 
@@ -3045,8 +3141,22 @@ module rishi_acq_bench #(
       run_case(lane_case(test_name), workload ? READY_RANDOM : READY_HIGH, capture, spectrum, workload);
       if (errors == 0 && workload)
         read_block_cycles();
+      if (test_name == "wrap" && case_samples.size() >= BLOCK_SAMPLES && case_reports.size() >= 2 &&
+          case_windows.size() >= 1) begin
+        range_started = 1'b1;
+        wait (range_done);
+      end
       finish_test();
     end
+  end
+
+  bit range_started = 1'b0;
+  bit range_done    = 1'b0;
+
+  initial begin : range_test
+    wait (range_started);
+    test_range_ends();
+    range_done = 1'b1;
   end
 
   initial begin : backpressure_test

@@ -31,7 +31,7 @@ fi
 
 status=0
 : > "$log"
-for plusargs in "+test=workload_lanes2" "+test=window_sum" "+test=overrun"; do
+for plusargs in "+test=workload_lanes2" "+test=window_sum" "+test=wrap" "+test=overrun"; do
   read -ra arguments <<< "$plusargs"
   timeout 300 "$build/obj/sim" "${arguments[@]}" +period_ns=7.3 > "$build/last.log" 2>&1
   cat "$build/last.log" >> "$log"
