@@ -1656,9 +1656,8 @@ module rishi_acq_bench #(
   endfunction
 
   // pclk is slipped so that one of its falling edges lands on the given
-  // time, and the read's setup phase starts there.
-  task automatic read_at(input logic [11:0] address, input realtime setup, output logic [31:0] value,
-                         output realtime started);
+  // time, and the access's setup phase starts there.
+  task automatic place_setup(input string kind, input logic [11:0] address, input realtime setup);
     int period_ps = int'(pclk_period_ns * 1000.0);
     int slip_ps;
     while ($realtime < setup - 4000.0)
@@ -1669,8 +1668,20 @@ module rishi_acq_bench #(
     while ($realtime < setup - 15.0)
       @(negedge clk);
     if (pclk_slip_ps != 0 || $realtime >= setup)
-      fail($sformatf("read of 0x%03h could not be placed at %0.3f ns", address, setup));
+      fail($sformatf("%s of 0x%03h could not be placed at %0.3f ns", kind, address, setup));
+  endtask
+
+  task automatic read_at(input logic [11:0] address, input realtime setup, output logic [31:0] value,
+                         output realtime started);
+    place_setup("read", address, setup);
     apb_read(address, value);
+    started = apb_setup_time;
+  endtask
+
+  task automatic write_at(input logic [11:0] address, input logic [31:0] data, input realtime setup,
+                          output realtime started);
+    place_setup("write", address, setup);
+    apb_write(address, data);
     started = apb_setup_time;
   endtask
 
@@ -3054,6 +3065,102 @@ module rishi_acq_bench #(
   endtask
 
   // ==========================================================================
+  // Test: a report met by the clearing of ENABLE
+  // ==========================================================================
+
+  // One block of one bin is played once to time its report, then once for
+  // each offset with a CTRL write that clears ENABLE started that many
+  // cycles before the report. The write reaches the core some cycles after
+  // it starts, so the sweep must see the report both made and stopped, and
+  // a report that is made must be counted in STATUS. Offsets grow by one
+  // cycle from 1 until two in a row have stopped the report, at most to 16,
+  // because every earlier write must stop it too.
+  localparam int STOP_OFFSETS = 16;
+  localparam int STOP_SETTLED = 2;
+
+  task automatic test_stop_at_report();
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    realtime     started;
+    longint      processing = 0;
+    longint      predicted;
+    longint      limit;
+    int unsigned beats;
+    int          rises;
+    bit          reported;
+    int          made     = 0;
+    int          stopped  = 0;
+    int          closest  = 0;
+    int          in_a_row = 0;
+    string       what;
+
+    extend_watchdog(real'(STOP_OFFSETS + 1) * (BLOCK_SAMPLES * 8 + 20000.0) + 100000.0);
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_DWELL, {11'd0, 5'd16, 3'd0, 5'd1, 8'd1});
+    for (int offset = 0; offset <= STOP_OFFSETS && in_a_row < STOP_SETTLED; offset++) begin
+      what = (offset == 0) ? "stop sweep, report timed" : $sformatf("ENABLE cleared %0d cycles before the report", offset);
+      apb_write(REG_CTRL, 32'h0);
+      apb_write(REG_IRQ_STATUS, ALL_BITS);
+      apb_write(REG_CTRL, CTRL_ENABLE);
+      beats = beat_count;
+      rises = report_rise_log.size();
+      send_random_samples(BLOCK_SAMPLES, 8);
+
+      if (offset == 0) begin
+        limit = last_sample_rise + 30000;
+        while (beat_count < beats + 2 && clk_cycle < limit)
+          @(negedge clk);
+        if (report_rise_log.size() == rises) begin
+          fail($sformatf("%s: no report in 30000 cycles", what));
+          break;
+        end
+        processing = report_rise_log[rises] - last_sample_rise;
+        predicted  = report_rise_log[rises];
+      end else begin
+        predicted = last_sample_rise + processing;
+        write_at(REG_CTRL, 32'h0, rise_time(predicted - offset) + clk_period_ns / 4.0, started);
+      end
+      while (clk_cycle < predicted + 200)
+        @(negedge clk);
+
+      // Link, DONE and the count must agree
+      reported = (beat_count != beats);
+      if (reported && (beat_count != beats + 2 || report_rise_log.size() != rises + 1))
+        fail($sformatf("%s: %0d beats and %0d reports on the link", what, beat_count - beats,
+                       report_rise_log.size() - rises));
+      else if (reported && offset > 0 && report_rise_log[rises] != predicted)
+        fail($sformatf("%s: report %0d cycles after the last sample, %0d when timed", what,
+                       report_rise_log[rises] - last_sample_rise, processing));
+      apb_read(REG_IRQ_STATUS, irq_status);
+      apb_read(REG_STATUS, status);
+      if (irq_status[0] !== reported)
+        fail($sformatf("%s: IRQ_STATUS.DONE is %b with %0d reports on the link", what, irq_status[0], reported));
+      if (status[14:8] !== 7'(reported))
+        fail($sformatf("%s: STATUS[14:8] reads %0d with %0d reports on the link", what, status[14:8], reported));
+      if (status[15] !== 1'b0)
+        fail($sformatf("%s: STATUS bit 15 is set (%08h)", what, status));
+      if (reported && stopped != 0)
+        fail($sformatf("%s: report made, although a later write stopped it", what));
+      if (reported) begin
+        made++;
+        in_a_row = 0;
+      end else begin
+        stopped++;
+        in_a_row++;
+        if (closest == 0)
+          closest = offset;
+      end
+    end
+
+    if (made == 0 || stopped == 0)
+      fail($sformatf("stop sweep: the report was made %0d times and stopped %0d times", made, stopped));
+    $display("stop sweep: report %0d cycles after the last sample, made %0d times and stopped %0d times, first stopped by a write %0d cycles ahead",
+             processing, made, stopped, closest);
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3204,6 +3311,7 @@ module rishi_acq_bench #(
     wait (tests_started);
     if (test_name == "overrun") begin
       test_overrun();
+      test_stop_at_report();
       finish_test();
     end
   end
