@@ -1336,95 +1336,74 @@ module rishi_acq_bench #(
   // ==========================================================================
 
   // The first dwell of the wrap case holds one signal at the rotation and
-  // delay of its report. The front end removes NCO_STEP / 16384 bin_count, so
+  // delay of its report. The front end removes NCO_STEP / 16384 bins, so
   // every 16384 added to the case's step moves that peak one bin down.
   localparam int RANGE_SPACING = 8;
 
-  // One acquisition of one-block dwells from a window at DOPPLER_START =
-  // start, a dwell for each peak and one more, whose window is only read.
-  // The next dwell's block is sent after the report, so that no block
-  // overruns at the least sample spacing.
-  task automatic range_dwells(input int start, ref int peaks [$], ref int starts [$]);
+  // One acquisition from a window at DOPPLER_START = start with the peak at
+  // the given rotation, then one more dwell, whose window is only read. Its
+  // block is sent after the report, so that no block overruns at the least
+  // sample spacing.
+  task automatic range_end(input int start, input int peak, input int recentred);
     int          bin_count  = 8 * LANES;
     int          base       = int'($signed(case_reports[0][55:48]));
     logic [9:0]  peak_delay = case_reports[0][41:32];
     logic [31:0] step       = case_register(REG_NCO_STEP, 32'h0);
-    logic [31:0] window     = {8'h00, 8'(start), 6'h00, case_windows[0][9:0]};
+    logic [31:0] window     = {8'h00, 8'(recentred), 6'h00, peak_delay - 10'd32};
     int          first      = report_first.size();
+    string       what       = $sformatf("window from %0d, peak at %0d", start, peak);
     logic [31:0] value;
     logic [63:0] beat;
     int          lowest;
-    string       what;
 
     apb_write(REG_CTRL, 32'h0);
     apb_write(REG_DWELL, (case_dwell_value & 32'h001F_0000) | 32'(bin_count << 8) | 32'h1);
-    apb_write(REG_WINDOW, window);
-    for (int dwell = 0; dwell <= peaks.size(); dwell++) begin
-      what = $sformatf("range from %0d, dwell %0d", start, dwell);
-      if (dwell < peaks.size())
-        apb_write(REG_NCO_STEP, (step + 32'((base - peaks[dwell]) * 16384)) & NCO_STEP_MASK);
-      if (dwell == 0)
-        apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RECENTER);
-      send_samples(0, BLOCK_SAMPLES, RANGE_SPACING);
+    apb_write(REG_WINDOW, {8'h00, 8'(start), 6'h00, case_windows[0][9:0]});
+    apb_write(REG_NCO_STEP, (step + 32'((base - peak) * 16384)) & NCO_STEP_MASK);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RECENTER);
+    send_samples(0, BLOCK_SAMPLES, RANGE_SPACING);
 
-      // Window in use
-      repeat (64) @(negedge clk);
-      apb_read(REG_ACTIVE_WINDOW, value);
-      value &= WINDOW_MASK;
-      lowest = int'($signed(value[23:16]));
-      if (value !== window)
-        fail($sformatf("%s: ACTIVE_WINDOW reads %08h, expected %08h", what, value, window));
-      if (lowest + bin_count - 1 > 127)
-        fail($sformatf("%s: ACTIVE_WINDOW %08h ends at rotation %0d", what, value, lowest + bin_count - 1));
-      if (dwell > 0 && (peaks[dwell - 1] < lowest || peaks[dwell - 1] >= lowest + bin_count ||
-                        10'(peak_delay - value[9:0]) >= 10'd64))
-        fail($sformatf("%s: ACTIVE_WINDOW %08h misses the last peak at rotation %0d, delay %0d", what, value,
-                       peaks[dwell - 1], peak_delay));
-      if (dwell == peaks.size())
-        break;
-
-      // Report and re-centred window
-      wait_reports(first + dwell + 1, 100000, what);
-      if (report_first.size() <= first + dwell)
-        break;
-      beat   = report_first[first + dwell];
-      window = {8'h00, 8'(starts[dwell]), 6'h00, peak_delay - 10'd32};
-      if (int'($signed(beat[55:48])) != peaks[dwell] || beat[41:32] != peak_delay || int'(beat[62:56]) != dwell)
-        fail($sformatf("%s: report %016h gives dwell %0d, rotation %0d and delay %0d, expected %0d, %0d and %0d",
-                       what, beat, beat[62:56], $signed(beat[55:48]), beat[41:32], dwell, peaks[dwell], peak_delay));
+    // Report and re-centred window
+    wait_reports(first + 1, 100000, what);
+    if (report_first.size() > first) begin
+      beat = report_first[first];
+      if (int'($signed(beat[55:48])) != peak || beat[41:32] != peak_delay || beat[62:56] != 7'd0)
+        fail($sformatf("%s: report %016h gives dwell %0d, rotation %0d and delay %0d, expected 0, %0d and %0d",
+                       what, beat, beat[62:56], $signed(beat[55:48]), beat[41:32], peak, peak_delay));
       else if (recentred_window(beat, bin_count) !== window)
-        fail($sformatf("%s: the bench re-centres rotation %0d to %08h, expected %08h", what, peaks[dwell],
-                       recentred_window(beat, bin_count), window));
-      apb_read(REG_WINDOW, value);
-      if (value !== window)
-        fail($sformatf("%s: WINDOW after re-centring on rotation %0d reads %08h, expected %08h", what,
-                       peaks[dwell], value, window));
-      $display("%s: peak at rotation %0d, delay %0d, WINDOW re-centred to %08h", what,
-               $signed(beat[55:48]), beat[41:32], value);
+        fail($sformatf("%s: the bench re-centres to %08h, expected %08h", what, recentred_window(beat, bin_count),
+                       window));
     end
+    apb_read(REG_WINDOW, value);
+    if (value !== window)
+      fail($sformatf("%s: WINDOW after re-centring reads %08h, expected %08h", what, value, window));
+
+    // Window of the next dwell
+    send_samples(0, BLOCK_SAMPLES, RANGE_SPACING);
+    repeat (64) @(negedge clk);
+    apb_read(REG_ACTIVE_WINDOW, value);
+    value &= WINDOW_MASK;
+    lowest = int'($signed(value[23:16]));
+    if (value !== window)
+      fail($sformatf("%s: ACTIVE_WINDOW of the next dwell reads %08h, expected %08h", what, value, window));
+    if (lowest + bin_count - 1 > 127)
+      fail($sformatf("%s: ACTIVE_WINDOW %08h of the next dwell ends at rotation %0d", what, value,
+                     lowest + bin_count - 1));
+    if (peak < lowest || peak >= lowest + bin_count || 10'(peak_delay - value[9:0]) >= 10'd64)
+      fail($sformatf("%s: ACTIVE_WINDOW %08h of the next dwell misses the peak at rotation %0d, delay %0d", what,
+                     value, peak, peak_delay));
+    $display("%s: report at rotation %0d, delay %0d, next ACTIVE_WINDOW %08h", what, $signed(beat[55:48]),
+             beat[41:32], value);
     apb_write(REG_CTRL, 32'h0);
   endtask
 
   // At the upper end a peak on the window's last bin keeps the window, and
-  // at the lower end a peak on the first bin. At two lanes a second dwell
-  // at the upper end takes a peak one bin inside the limit. At one lane the
-  // workload run already re-centres inside the limits at 8 bins, so that
-  // dwell is left out to keep the run short.
+  // at the lower end a peak on the first bin. The workload run re-centres
+  // inside the limits at 8 x LANES bins, so no such dwell is added here.
   task automatic test_range_ends();
-    int peaks [$];
-    int starts [$];
-    int bin_count = 8 * LANES;
-    extend_watchdog(5.0 * BLOCK_SAMPLES * RANGE_SPACING + 3.0 * 60000.0);
-    peaks  = '{127};
-    starts = '{128 - bin_count};
-    if (LANES > 1) begin
-      peaks.push_back(127 - bin_count / 2);
-      starts.push_back(127 - bin_count);
-    end
-    range_dwells(128 - bin_count, peaks, starts);
-    peaks  = '{-128};
-    starts = '{-128};
-    range_dwells(-128, peaks, starts);
+    extend_watchdog(4.0 * BLOCK_SAMPLES * RANGE_SPACING + 2.0 * 60000.0);
+    range_end(128 - 8 * LANES, 127, 128 - 8 * LANES);
+    range_end(-128, -128, -128);
   endtask
 
   // ==========================================================================
