@@ -3078,7 +3078,8 @@ module rishi_acq_bench #(
     apb_write(REG_IRQ_ENABLE, 32'h0);
     apb_write(REG_DWELL, {11'd0, 5'd16, 3'd0, 5'd1, 8'd1});
     for (int offset = 0; offset <= STOP_OFFSETS && in_a_row < STOP_SETTLED; offset++) begin
-      what = (offset == 0) ? "stop sweep, report timed" : $sformatf("ENABLE cleared %0d cycles before the report", offset);
+      what = (offset == 0) ? "stop sweep, report timed"
+                           : $sformatf("CTRL write %0d cycle%s ahead of the report", offset, (offset == 1) ? "" : "s");
       apb_write(REG_CTRL, 32'h0);
       apb_write(REG_IRQ_STATUS, ALL_BITS);
       apb_write(REG_CTRL, CTRL_ENABLE);
@@ -3114,9 +3115,9 @@ module rishi_acq_bench #(
       apb_read(REG_IRQ_STATUS, irq_status);
       apb_read(REG_STATUS, status);
       if (irq_status[0] !== reported)
-        fail($sformatf("%s: IRQ_STATUS.DONE is %b with %0d reports on the link", what, irq_status[0], reported));
+        fail($sformatf("%s: IRQ_STATUS.DONE reads %b, reports on the link %0d", what, irq_status[0], reported));
       if (status[14:8] !== 7'(reported))
-        fail($sformatf("%s: STATUS[14:8] reads %0d with %0d reports on the link", what, status[14:8], reported));
+        fail($sformatf("%s: STATUS[14:8] reads %0d, reports on the link %0d", what, status[14:8], reported));
       if (status[15] !== 1'b0)
         fail($sformatf("%s: STATUS bit 15 is set (%08h)", what, status));
       if (reported && stopped != 0)
