@@ -3078,8 +3078,12 @@ module rishi_acq_bench #(
     apb_write(REG_IRQ_ENABLE, 32'h0);
     apb_write(REG_DWELL, {11'd0, 5'd16, 3'd0, 5'd1, 8'd1});
     for (int offset = 0; offset <= STOP_OFFSETS && in_a_row < STOP_SETTLED; offset++) begin
-      what = (offset == 0) ? "stop sweep, report timed"
-                           : $sformatf("CTRL write %0d cycle%s ahead of the report", offset, (offset == 1) ? "" : "s");
+      if (offset == 0)
+        what = "stop sweep, report timed";
+      else if (offset == 1)
+        what = "CTRL write 1 cycle ahead of the report";
+      else
+        what = $sformatf("CTRL write %0d cycles ahead of the report", offset);
       apb_write(REG_CTRL, 32'h0);
       apb_write(REG_IRQ_STATUS, ALL_BITS);
       apb_write(REG_CTRL, CTRL_ENABLE);
