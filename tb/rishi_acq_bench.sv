@@ -1332,6 +1332,81 @@ module rishi_acq_bench #(
   endtask
 
   // ==========================================================================
+  // Test: re-centring at the ends of the Doppler range
+  // ==========================================================================
+
+  // The first dwell of the wrap case holds one signal at the rotation and
+  // delay of its report. The front end removes NCO_STEP / 16384 bins, so
+  // every 16384 added to the case's step moves that peak one bin down.
+  localparam int RANGE_SPACING = 8;
+
+  // One acquisition from a window at DOPPLER_START = start with the peak at
+  // the given rotation, then one more dwell, whose window is only read. Its
+  // block is sent after the report, so that no block overruns at the least
+  // sample spacing.
+  task automatic range_end(input int start, input int peak, input int recentred);
+    int          bin_count  = 8 * LANES;
+    int          base       = int'($signed(case_reports[0][55:48]));
+    logic [9:0]  peak_delay = case_reports[0][41:32];
+    logic [31:0] step       = case_register(REG_NCO_STEP, 32'h0);
+    logic [31:0] window     = {8'h00, 8'(recentred), 6'h00, peak_delay - 10'd32};
+    int          first      = report_first.size();
+    string       what       = $sformatf("window from %0d, peak at %0d", start, peak);
+    logic [31:0] value;
+    logic [63:0] beat;
+    int          lowest;
+
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_DWELL, (case_dwell_value & 32'h001F_0000) | 32'(bin_count << 8) | 32'h1);
+    apb_write(REG_WINDOW, {8'h00, 8'(start), 6'h00, case_windows[0][9:0]});
+    apb_write(REG_NCO_STEP, (step + 32'((base - peak) * 16384)) & NCO_STEP_MASK);
+    apb_write(REG_CTRL, CTRL_ENABLE | CTRL_RECENTER);
+    send_samples(0, BLOCK_SAMPLES, RANGE_SPACING);
+
+    // Report and re-centred window
+    wait_reports(first + 1, 100000, what);
+    if (report_first.size() > first) begin
+      beat = report_first[first];
+      if (int'($signed(beat[55:48])) != peak || beat[41:32] != peak_delay || beat[62:56] != 7'd0)
+        fail($sformatf("%s: report %016h gives dwell %0d, rotation %0d and delay %0d, expected 0, %0d and %0d",
+                       what, beat, beat[62:56], $signed(beat[55:48]), beat[41:32], peak, peak_delay));
+      else if (recentred_window(beat, bin_count) !== window)
+        fail($sformatf("%s: the bench re-centres to %08h, expected %08h", what, recentred_window(beat, bin_count),
+                       window));
+    end
+    apb_read(REG_WINDOW, value);
+    if (value !== window)
+      fail($sformatf("%s: WINDOW after re-centring reads %08h, expected %08h", what, value, window));
+
+    // Window of the next dwell
+    send_samples(0, BLOCK_SAMPLES, RANGE_SPACING);
+    repeat (64) @(negedge clk);
+    apb_read(REG_ACTIVE_WINDOW, value);
+    value &= WINDOW_MASK;
+    lowest = int'($signed(value[23:16]));
+    if (value !== window)
+      fail($sformatf("%s: ACTIVE_WINDOW of the next dwell reads %08h, expected %08h", what, value, window));
+    if (lowest + bin_count - 1 > 127)
+      fail($sformatf("%s: ACTIVE_WINDOW %08h of the next dwell ends at rotation %0d", what, value,
+                     lowest + bin_count - 1));
+    if (peak < lowest || peak >= lowest + bin_count || 10'(peak_delay - value[9:0]) >= 10'd64)
+      fail($sformatf("%s: ACTIVE_WINDOW %08h of the next dwell misses the peak at rotation %0d, delay %0d", what,
+                     value, peak, peak_delay));
+    $display("%s: report at rotation %0d, delay %0d, next ACTIVE_WINDOW %08h", what, $signed(beat[55:48]),
+             beat[41:32], value);
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  // At the upper end a peak on the window's last bin keeps the window, and
+  // at the lower end a peak on the first bin. The workload run re-centres
+  // inside the limits at 8 x LANES bins, so no such dwell is added here.
+  task automatic test_range_ends();
+    extend_watchdog(4.0 * BLOCK_SAMPLES * RANGE_SPACING + 2.0 * 60000.0);
+    range_end(128 - 8 * LANES, 127, 128 - 8 * LANES);
+    range_end(-128, -128, -128);
+  endtask
+
+  // ==========================================================================
   // Test: back-pressure
   // ==========================================================================
 
@@ -1560,9 +1635,8 @@ module rishi_acq_bench #(
   endfunction
 
   // pclk is slipped so that one of its falling edges lands on the given
-  // time, and the read's setup phase starts there.
-  task automatic read_at(input logic [11:0] address, input realtime setup, output logic [31:0] value,
-                         output realtime started);
+  // time, and the access's setup phase starts there.
+  task automatic place_setup(input string kind, input logic [11:0] address, input realtime setup);
     int period_ps = int'(pclk_period_ns * 1000.0);
     int slip_ps;
     while ($realtime < setup - 4000.0)
@@ -1573,8 +1647,20 @@ module rishi_acq_bench #(
     while ($realtime < setup - 15.0)
       @(negedge clk);
     if (pclk_slip_ps != 0 || $realtime >= setup)
-      fail($sformatf("read of 0x%03h could not be placed at %0.3f ns", address, setup));
+      fail($sformatf("%s of 0x%03h could not be placed at %0.3f ns", kind, address, setup));
+  endtask
+
+  task automatic read_at(input logic [11:0] address, input realtime setup, output logic [31:0] value,
+                         output realtime started);
+    place_setup("read", address, setup);
     apb_read(address, value);
+    started = apb_setup_time;
+  endtask
+
+  task automatic write_at(input logic [11:0] address, input logic [31:0] data, input realtime setup,
+                          output realtime started);
+    place_setup("write", address, setup);
+    apb_write(address, data);
     started = apb_setup_time;
   endtask
 
@@ -1906,10 +1992,15 @@ module rishi_acq_bench #(
       fail($sformatf("only %0d bank accesses overlapped processing", reads + writes));
   endtask
 
+  // The next window is held inside -128 to +127
   function automatic logic [31:0] recentred_window(logic [63:0] beat, int bin_count);
     logic [9:0] delay   = beat[41:32] - 10'd32;
-    logic [7:0] doppler = beat[55:48] - 8'(bin_count >> 1);
-    return {8'h00, doppler, 6'h00, delay};
+    int         doppler = int'($signed(beat[55:48])) - (bin_count >> 1);
+    if (doppler < -128)
+      doppler = -128;
+    if (doppler > 128 - bin_count)
+      doppler = 128 - bin_count;
+    return {8'h00, 8'(doppler), 6'h00, delay};
   endfunction
 
   // Firmware WINDOW writes are placed around the measured report time of each
@@ -1965,6 +2056,8 @@ module rishi_acq_bench #(
           while (clk_cycle < target)
             @(negedge clk);
           firmware = random_word() & WINDOW_MASK;
+          if (int'($signed(firmware[23:16])) > 128 - case_bins)
+            firmware[23:16] = 8'(128 - case_bins);
           apb_write(REG_WINDOW, firmware);
           wait_reports(first_report + i + 2, 100000, "window sweep");
           recentred = recentred_window(report_first[first_report + i + 1], case_bins);
@@ -2951,6 +3044,107 @@ module rishi_acq_bench #(
   endtask
 
   // ==========================================================================
+  // Test: a report met by the clearing of ENABLE
+  // ==========================================================================
+
+  // One block of one bin is played once to time its report, then once for
+  // each offset with a CTRL write that clears ENABLE started that many
+  // cycles before the report. The write reaches the core some cycles after
+  // it starts, so the sweep must see the report both made and stopped, and
+  // a report that is made must be counted in STATUS. Offsets grow by one
+  // cycle from 1 until two in a row have stopped the report, at most to 16,
+  // because every earlier write must stop it too.
+  localparam int STOP_OFFSETS = 16;
+  localparam int STOP_SETTLED = 2;
+
+  task automatic test_stop_at_report();
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    realtime     started;
+    longint      processing = 0;
+    longint      predicted;
+    longint      limit;
+    int unsigned beats;
+    int          rises;
+    bit          reported;
+    int          made     = 0;
+    int          stopped  = 0;
+    int          closest  = 0;
+    int          in_a_row = 0;
+    string       what;
+
+    extend_watchdog(real'(STOP_OFFSETS + 1) * (BLOCK_SAMPLES * 8 + 20000.0) + 100000.0);
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    apb_write(REG_DWELL, {11'd0, 5'd16, 3'd0, 5'd1, 8'd1});
+    for (int offset = 0; offset <= STOP_OFFSETS && in_a_row < STOP_SETTLED; offset++) begin
+      if (offset == 0)
+        what = "stop sweep, report timed";
+      else if (offset == 1)
+        what = "CTRL write 1 cycle ahead of the report";
+      else
+        what = $sformatf("CTRL write %0d cycles ahead of the report", offset);
+      apb_write(REG_CTRL, 32'h0);
+      apb_write(REG_IRQ_STATUS, ALL_BITS);
+      apb_write(REG_CTRL, CTRL_ENABLE);
+      beats = beat_count;
+      rises = report_rise_log.size();
+      send_random_samples(BLOCK_SAMPLES, 8);
+
+      if (offset == 0) begin
+        limit = last_sample_rise + 30000;
+        while (beat_count < beats + 2 && clk_cycle < limit)
+          @(negedge clk);
+        if (report_rise_log.size() == rises) begin
+          fail($sformatf("%s: no report in 30000 cycles", what));
+          break;
+        end
+        processing = report_rise_log[rises] - last_sample_rise;
+        predicted  = report_rise_log[rises];
+      end else begin
+        predicted = last_sample_rise + processing;
+        write_at(REG_CTRL, 32'h0, rise_time(predicted - offset) + clk_period_ns / 4.0, started);
+      end
+      while (clk_cycle < predicted + 200)
+        @(negedge clk);
+
+      // Link, DONE and the count must agree
+      reported = (beat_count != beats);
+      if (reported && (beat_count != beats + 2 || report_rise_log.size() != rises + 1))
+        fail($sformatf("%s: %0d beats and %0d reports on the link", what, beat_count - beats,
+                       report_rise_log.size() - rises));
+      else if (reported && offset > 0 && report_rise_log[rises] != predicted)
+        fail($sformatf("%s: report %0d cycles after the last sample, %0d when timed", what,
+                       report_rise_log[rises] - last_sample_rise, processing));
+      apb_read(REG_IRQ_STATUS, irq_status);
+      apb_read(REG_STATUS, status);
+      if (irq_status[0] !== reported)
+        fail($sformatf("%s: IRQ_STATUS.DONE reads %b, reports on the link %0d", what, irq_status[0], reported));
+      if (status[14:8] !== 7'(reported))
+        fail($sformatf("%s: STATUS[14:8] reads %0d, reports on the link %0d", what, status[14:8], reported));
+      if (status[15] !== 1'b0)
+        fail($sformatf("%s: STATUS bit 15 is set (%08h)", what, status));
+      if (reported && stopped != 0)
+        fail($sformatf("%s: report made, although a later write stopped it", what));
+      if (reported) begin
+        made++;
+        in_a_row = 0;
+      end else begin
+        stopped++;
+        in_a_row++;
+        if (closest == 0)
+          closest = offset;
+      end
+    end
+
+    if (made == 0 || stopped == 0)
+      fail($sformatf("stop sweep: the report was made %0d times and stopped %0d times", made, stopped));
+    $display("stop sweep: report %0d cycles after the last sample, made %0d times and stopped %0d times, first stopped by a write %0d cycles ahead",
+             processing, made, stopped, closest);
+    apb_write(REG_CTRL, 32'h0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3038,8 +3232,22 @@ module rishi_acq_bench #(
       run_case(lane_case(test_name), workload ? READY_RANDOM : READY_HIGH, capture, spectrum, workload);
       if (errors == 0 && workload)
         read_block_cycles();
+      if (test_name == "wrap" && case_samples.size() >= BLOCK_SAMPLES && case_reports.size() >= 2 &&
+          case_windows.size() >= 1) begin
+        range_started = 1'b1;
+        wait (range_done);
+      end
       finish_test();
     end
+  end
+
+  bit range_started = 1'b0;
+  bit range_done    = 1'b0;
+
+  initial begin : range_test
+    wait (range_started);
+    test_range_ends();
+    range_done = 1'b1;
   end
 
   initial begin : backpressure_test
@@ -3087,6 +3295,7 @@ module rishi_acq_bench #(
     wait (tests_started);
     if (test_name == "overrun") begin
       test_overrun();
+      test_stop_at_report();
       finish_test();
     end
   end
