@@ -3232,10 +3232,13 @@ module rishi_acq_bench #(
       run_case(lane_case(test_name), workload ? READY_RANDOM : READY_HIGH, capture, spectrum, workload);
       if (errors == 0 && workload)
         read_block_cycles();
-      if (test_name == "wrap" && case_samples.size() >= BLOCK_SAMPLES && case_reports.size() >= 2 &&
-          case_windows.size() >= 1) begin
-        range_started = 1'b1;
-        wait (range_done);
+      if (test_name == "wrap") begin
+        if (case_samples.size() < BLOCK_SAMPLES || case_reports.size() < 2 || case_windows.size() < 1)
+          fail("wrap case too short for the range ends");
+        else begin
+          range_started = 1'b1;
+          wait (range_done);
+        end
       end
       finish_test();
     end
