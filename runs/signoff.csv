@@ -1,18 +1,18 @@
 name,figure,value
 rishi_acq,bench_block_cycles,46805
-rishi_acq,cell_area_um2,701739
+rishi_acq,cell_area_um2,698230
 rishi_acq,core_area_um2,2.3661e+06
 rishi_acq,die_area_um2,2.43719e+06
 rishi_acq,excepted_endpoints,896
 rishi_acq,exceptions,10
-rishi_acq,hold_slack_ns,0.030828
+rishi_acq,hold_slack_ns,0.029842
 rishi_acq,max_delays_ns,7.3
 rishi_acq,period_ns,7.3
-rishi_acq,power_mw,28.987
-rishi_acq,setup_slack_ns,0.067056
-rishi_acq,synth_cells,38330
+rishi_acq,power_mw,28.9336
+rishi_acq,setup_slack_ns,0.100172
+rishi_acq,synth_cells,38643
 rishi_acq,timed_endpoints,24162
-rishi_acq,wire_length_um,3.47034e+06
+rishi_acq,wire_length_um,3.46426e+06
 rishi_acq_eco,bench_block_cycles,46805
 rishi_acq_eco,cell_area_um2,705484
 rishi_acq_eco,core_area_um2,2.3661e+06
