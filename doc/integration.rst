@@ -168,7 +168,7 @@ The view check (section 10) places each Liberty view in a wrapper with the
 port budgets and compares the worst setup and hold slack of every interface
 with that of the routed block, timed from the final database and its
 parasitics with one corner loaded. Any difference over 10 ps fails. The
-following table gives the block's figures (run P58). The views matched
+following table gives the block's figures (run P74). The views matched
 every one of them within 0.1 ps. A slow view written from run P19's database
 before antenna repair and fill differed by up to 133 ps from that block and
 failed.
@@ -177,29 +177,29 @@ failed.
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.410        | 0.505       | 3.530        | 0.146       |
+| sample stream in       | 2.070        | 0.578       | 3.404        | 0.150       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.530        | 0.532       | 2.260        | 0.225       |
+| report ready in        | 0.506        | 0.584       | 2.289        | 0.215       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 2.120        | 0.450       | 2.993        | 0.101       |
+| report out             | 2.796        | 0.381       | 3.207        | 0.086       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 6.910        | 0.381       | 9.282        | 0.102       |
+| APB in                 | 7.153        | 0.390       | 9.374        | 0.108       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 9.993        | 0.499       | 10.498       | 0.167       |
+| APB out                | 9.973        | 0.474       | 10.488       | 0.160       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.186        | 1.322       | 9.153        | 0.507       |
+| ``irq``                | 8.281        | 1.247       | 9.194        | 0.474       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.180        | 0.297       | 2.155        | 0.098       |
+| BIST in                | 0.930        | 0.373       | 2.392        | 0.150       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.018        | 0.619       | 2.940        | 0.207       |
+| BIST out               | 1.900        | 0.525       | 2.906        | 0.155       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.846        | 0.289       | 2.805        | 0.120       |
+| scan in, ``clk``       | 1.697        | 0.592       | 2.740        | 0.191       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.486        | 0.472       | 2.631        | 0.128       |
+| scan out, ``clk``      | 1.660        | 0.754       | 2.751        | 0.220       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.784        | 0.560       | 9.409        | 0.177       |
+| scan in, ``pclk``      | 8.667        | 0.681       | 9.339        | 0.250       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 8.102        | 1.363       | 9.124        | 0.513       |
+| scan out, ``pclk``     | 8.137        | 1.345       | 9.122        | 0.521       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
