@@ -209,44 +209,45 @@ Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
 register whose clock arrival lies nearest the registers' mean at the
 corner, as the sign-off flow defines it. The following table gives that
-register and its arrival (run P58). A chip that budgets its own paths to the
+register and its arrival (run P74). A chip that budgets its own paths to the
 block adds it to the budgets of section 2.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.bin[1]``                                      | 1.784 to 1.972 |
+| clk   | slow   | ``u_bist.g_pair[1].u_pair/port_din[41]``                 | 1.744 to 1.928 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.g_lane[0].u_butterfly.product_ir_low_3[16]``  | 0.782 to 0.865 |
+| clk   | fast   | ``u_engine.spectrum_write_data[47]``                     | 0.776 to 0.858 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
+| pclk  | slow   | ``u_apb.apb_prdata[23]``                                 | 0.738 to 0.816 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.apb_prdata[10]``                                 | 0.410 to 0.453 |
+| pclk  | fast   | ``u_apb.apb_prdata[23]``                                 | 0.329 to 0.364 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files themselves name one register for both corners, the one picked
-with both corners loaded: ``u_engine.lane_index[8]`` on ``clk`` and
-``u_apb.apb_prdata[15]`` on ``pclk``. Their arrivals, each timed with one
-corner loaded on P58's final database and parasitics, are given in the
-following table.
+with both corners loaded: ``u_core_regs.reference_data_high[21]`` on
+``clk`` and ``u_apb.apb_prdata[23]`` on ``pclk``. Their arrivals, each
+timed with one corner loaded on P74's final database and parasitics, are
+given in the following table.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register of the SDC files                      | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.lane_index[8]``                               | 1.784 to 1.971 |
+| clk   | slow   | ``u_core_regs.reference_data_high[21]``                  | 1.742 to 1.925 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.lane_index[8]``                               | 0.783 to 0.866 |
+| clk   | fast   | ``u_core_regs.reference_data_high[21]``                  | 0.781 to 0.863 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
+| pclk  | slow   | ``u_apb.apb_prdata[23]``                                 | 0.738 to 0.816 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.apb_prdata[15]``                                 | 0.405 to 0.448 |
+| pclk  | fast   | ``u_apb.apb_prdata[23]``                                 | 0.329 to 0.364 |
 +-------+--------+----------------------------------------------------------+----------------+
 
-At each corner the SDC's register lies within 2 ps of the one that
-sign-off picks at that corner alone on ``clk``, and within 5 ps on
-``pclk``.
+On ``clk`` the SDC's register lies 2.7 to 3.1 ps before the one that
+sign-off picks at the slow corner alone, and 4.7 to 5.2 ps after the one
+that it picks at the fast corner. On ``pclk`` it is sign-off's pick at
+both corners.
 
 4 Clock contract
 ================
