@@ -256,14 +256,14 @@ both corners.
 below the centre of the logic region where its tree's hub stands, and
 ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P58, slow corner, extracted, with the 5% late
-derate), ``clk`` reaches its 4,664 sinks between 1.804 and 2.140 ns with a
-mean of 1.972 ns, and the SRAM clock pins between 1.809 and 1.847 ns.
-``pclk`` reaches its 101 sinks between 0.986 and 1.070 ns.
+SRAM clock pin. As built (run P74, slow corner, extracted, with the 5% late
+derate), ``clk`` reaches its 4,664 sinks between 1.749 and 2.093 ns with a
+mean of 1.928 ns, and the SRAM clock pins between 1.749 and 1.798 ns.
+``pclk`` reaches its 101 sinks between 0.826 and 0.889 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-``clk`` and ``pclk`` latencies of the same build (rising edge, run P58).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P74).
 
 5 Power
 =======
@@ -317,7 +317,7 @@ With ``test_mode`` high, each reset port reaches its registers directly.
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the chain report of run P58. The block has 4,757 flops, eight more
+from the chain report of run P74. The block has 4,757 flops, eight more
 than release 1.2: the read request registers of the eight banks' read
 gates. In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
@@ -338,7 +338,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 
 Chain 0 holds 666 flops and chains 1 to 6 hold 665 each. The 4,757 flops
 thus take 666 shift cycles to load. The scan flush passes on the final
-netlist (run P58).
+netlist (run P74).
 
 8.2 SRAM BIST access
 --------------------
