@@ -13,11 +13,10 @@ Rishi-ACQ integration notes
 and 1,425.06 um high, with its signal pins on all four edges and its supply
 pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
 both at 40 ns in scan shift. These notes and the views in ``handoff/``
-describe release 1.4 of the one-lane block, rebuilt from release 1.3's RTL
-with the hold stage's new clock balance (28.99 mW on the workload run). It
-holds the read-only register ``WINDOW_SUM`` (Rishi-ACQ interface, section
+describe release 1.5 of the one-lane block (28.93 mW on the workload run).
+It holds the read-only register ``WINDOW_SUM`` (Rishi-ACQ interface, section
 3.2) with release 1.2's pins, pin order and outline, and passes sign-off and
-every check of its own (section 11). Its run of record is P58. The two-lane
+every check of its own (section 11). Its run of record is P74. The two-lane
 derivative ``rishi_acq_l2`` has integration notes of its own (Rishi-ACQ
 two-lane derivative integration notes).
 
@@ -275,10 +274,10 @@ x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
 to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
-The block's own static drop is 0.087% (1.05 mV) at 29.0 mW, with ideal
-supplies on its TopMetal1 pins (run P58). Drops add, so the chip's grid may
-lose at most 2.91% (34.95 mV of 1.2 V) up to these pins, to keep the
-specification's 3% on each rail.
+The block's own static drop is 0.145% (1.74 mV) on ``VDD`` and 0.078%
+(0.93 mV) on ``VSS`` at 28.9 mW, with ideal supplies on its TopMetal1 pins
+(run P74). Drops add, so the chip's grid may lose at most 2.85% (34.26 mV
+of 1.2 V) up to these pins, to keep the specification's 3% on each rail.
 
 6 Blockages and keep-outs
 =========================
@@ -379,9 +378,9 @@ repository's top folder.
    block, and ``HANDOFF=folder`` checks another copy. ``make signoff`` runs
    the same check after sign-off, together with the block's own checks.
 
-The committed views are release 1.4's, written in run P58, and sign-off's
+The committed views are release 1.5's, written in run P74, and sign-off's
 ``rebuilt`` check compares each of them with the build (5 of 5 equal in
-P58's ``--release`` run). Release 1.2's views are rebuilt with
+P74's ``--release`` run). Release 1.2's views are rebuilt with
 ``make signoff`` on a clean checkout of commit ``3764b49``.
 
 A second build from the same database gives byte-identical Liberty, SDC and
@@ -390,13 +389,14 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-Release 1.4's one-lane block (run P58) passes every sign-off check, with
-``--record`` and with ``--release``, and every check of the block's own.
-The clock skew, the latest ``clk`` sink less the earliest, is 0.336 ns
-against the block's target of 0.35 ns, with the SRAM clock pins 0.125 to
-0.163 ns before the register mean for the macros' input hold times.
-Insertion delay (2.140 ns at most against 2.7 ns) and sign-off's port skew
-(0.128 ns from the mean at most) pass, so the neighbours' budgets hold.
+Release 1.5's one-lane block (run P74) passes every sign-off check with its
+views in the repository, with ``--record`` and with ``--release``, and every
+check of the block's own. The clock skew, the latest ``clk`` sink less the
+earliest, is 0.344 ns against the block's target of 0.35 ns, with the SRAM
+clock pins 0.130 to 0.179 ns before the register mean for the macros' input
+hold times. Insertion delay (2.093 ns at most against 2.7 ns) and sign-off's
+port skew (0.115 ns from the mean at most) pass, so the neighbours' budgets
+hold.
 The comparison with the RTL is made with ``scan_en`` low only.
 
 One control mutant of the sign-off draw survives. It changes ``bist_dout``
