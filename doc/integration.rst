@@ -13,11 +13,10 @@ Rishi-ACQ integration notes
 and 1,425.06 um high, with its signal pins on all four edges and its supply
 pins on TopMetal1. It runs ``clk`` at 7.30 ns and ``pclk`` at 20.0 ns, and
 both at 40 ns in scan shift. These notes and the views in ``handoff/``
-describe release 1.4 of the one-lane block, rebuilt from release 1.3's RTL
-with the hold stage's new clock balance (28.99 mW on the workload run). It
-holds the read-only register ``WINDOW_SUM`` (Rishi-ACQ interface, section
+describe release 1.5 of the one-lane block (28.93 mW on the workload run).
+It holds the read-only register ``WINDOW_SUM`` (Rishi-ACQ interface, section
 3.2) with release 1.2's pins, pin order and outline, and passes sign-off and
-every check of its own (section 11). Its run of record is P58. The two-lane
+every check of its own (section 11). Its run of record is P74. The two-lane
 derivative ``rishi_acq_l2`` has integration notes of its own (Rishi-ACQ
 two-lane derivative integration notes).
 
@@ -168,7 +167,7 @@ The view check (section 10) places each Liberty view in a wrapper with the
 port budgets and compares the worst setup and hold slack of every interface
 with that of the routed block, timed from the final database and its
 parasitics with one corner loaded. Any difference over 10 ps fails. The
-following table gives the block's figures (run P58). The views matched
+following table gives the block's figures (run P74). The views matched
 every one of them within 0.1 ps. A slow view written from run P19's database
 before antenna repair and fill differed by up to 133 ps from that block and
 failed.
@@ -177,29 +176,29 @@ failed.
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.410        | 0.505       | 3.530        | 0.146       |
+| sample stream in       | 2.070        | 0.578       | 3.404        | 0.150       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.530        | 0.532       | 2.260        | 0.225       |
+| report ready in        | 0.506        | 0.584       | 2.289        | 0.215       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 2.120        | 0.450       | 2.993        | 0.101       |
+| report out             | 2.796        | 0.381       | 3.207        | 0.086       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 6.910        | 0.381       | 9.282        | 0.102       |
+| APB in                 | 7.153        | 0.390       | 9.374        | 0.108       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 9.993        | 0.499       | 10.498       | 0.167       |
+| APB out                | 9.973        | 0.474       | 10.488       | 0.160       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.186        | 1.322       | 9.153        | 0.507       |
+| ``irq``                | 8.281        | 1.247       | 9.194        | 0.474       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.180        | 0.297       | 2.155        | 0.098       |
+| BIST in                | 0.930        | 0.373       | 2.392        | 0.150       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.018        | 0.619       | 2.940        | 0.207       |
+| BIST out               | 1.900        | 0.525       | 2.906        | 0.155       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.846        | 0.289       | 2.805        | 0.120       |
+| scan in, ``clk``       | 1.697        | 0.592       | 2.740        | 0.191       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.486        | 0.472       | 2.631        | 0.128       |
+| scan out, ``clk``      | 1.660        | 0.754       | 2.751        | 0.220       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.784        | 0.560       | 9.409        | 0.177       |
+| scan in, ``pclk``      | 8.667        | 0.681       | 9.339        | 0.250       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 8.102        | 1.363       | 9.124        | 0.513       |
+| scan out, ``pclk``     | 8.137        | 1.345       | 9.122        | 0.521       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
@@ -209,44 +208,45 @@ Each mode's SDC is the block's constraints written out whole, with the
 shared environment inlined. Each port budget is tied to one reference
 register whose clock arrival lies nearest the registers' mean at the
 corner, as the sign-off flow defines it. The following table gives that
-register and its arrival (run P58). A chip that budgets its own paths to the
+register and its arrival (run P74). A chip that budgets its own paths to the
 block adds it to the budgets of section 2.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.bin[1]``                                      | 1.784 to 1.972 |
+| clk   | slow   | ``u_bist.g_pair[1].u_pair/port_din[41]``                 | 1.744 to 1.928 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.g_lane[0].u_butterfly.product_ir_low_3[16]``  | 0.782 to 0.865 |
+| clk   | fast   | ``u_engine.spectrum_write_data[47]``                     | 0.776 to 0.858 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
+| pclk  | slow   | ``u_apb.apb_prdata[23]``                                 | 0.738 to 0.816 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.apb_prdata[10]``                                 | 0.410 to 0.453 |
+| pclk  | fast   | ``u_apb.apb_prdata[23]``                                 | 0.329 to 0.364 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files themselves name one register for both corners, the one picked
-with both corners loaded: ``u_engine.lane_index[8]`` on ``clk`` and
-``u_apb.apb_prdata[15]`` on ``pclk``. Their arrivals, each timed with one
-corner loaded on P58's final database and parasitics, are given in the
-following table.
+with both corners loaded: ``u_core_regs.reference_data_high[21]`` on
+``clk`` and ``u_apb.apb_prdata[23]`` on ``pclk``. Their arrivals, each
+timed with one corner loaded on P74's final database and parasitics, are
+given in the following table.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register of the SDC files                      | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_engine.lane_index[8]``                               | 1.784 to 1.971 |
+| clk   | slow   | ``u_core_regs.reference_data_high[21]``                  | 1.742 to 1.925 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.lane_index[8]``                               | 0.783 to 0.866 |
+| clk   | fast   | ``u_core_regs.reference_data_high[21]``                  | 0.781 to 0.863 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.apb_prdata[15]``                                 | 0.919 to 1.016 |
+| pclk  | slow   | ``u_apb.apb_prdata[23]``                                 | 0.738 to 0.816 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.apb_prdata[15]``                                 | 0.405 to 0.448 |
+| pclk  | fast   | ``u_apb.apb_prdata[23]``                                 | 0.329 to 0.364 |
 +-------+--------+----------------------------------------------------------+----------------+
 
-At each corner the SDC's register lies within 2 ps of the one that
-sign-off picks at that corner alone on ``clk``, and within 5 ps on
-``pclk``.
+On ``clk`` the SDC's register lies 2.7 to 3.1 ps before the one that
+sign-off picks at the slow corner alone, and 4.7 to 5.2 ps after the one
+that it picks at the fast corner. On ``pclk`` it is sign-off's pick at
+both corners.
 
 4 Clock contract
 ================
@@ -255,14 +255,14 @@ sign-off picks at that corner alone on ``clk``, and within 5 ps on
 below the centre of the logic region where its tree's hub stands, and
 ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P58, slow corner, extracted, with the 5% late
-derate), ``clk`` reaches its 4,664 sinks between 1.804 and 2.140 ns with a
-mean of 1.972 ns, and the SRAM clock pins between 1.809 and 1.847 ns.
-``pclk`` reaches its 101 sinks between 0.986 and 1.070 ns.
+SRAM clock pin. As built (run P74, slow corner, extracted, with the 5% late
+derate), ``clk`` reaches its 4,664 sinks between 1.749 and 2.093 ns with a
+mean of 1.928 ns, and the SRAM clock pins between 1.749 and 1.798 ns.
+``pclk`` reaches its 101 sinks between 0.826 and 0.889 ns.
 
 The Liberty views carry the registers' latency as clock tree paths, without
 derate, which the chip's clock tree can balance against. The slow view gives
-``clk`` and ``pclk`` latencies of the same build (rising edge, run P58).
+``clk`` and ``pclk`` latencies of the same build (rising edge, run P74).
 
 5 Power
 =======
@@ -274,10 +274,10 @@ x = 60.92 um, and ``VSS`` 23, the first at x = 23.12 um. TopMetal2 is left
 to the chip, which must join every strap from it. The SRAMs are fed inside
 the block over Metal5 straps.
 
-The block's own static drop is 0.087% (1.05 mV) at 29.0 mW, with ideal
-supplies on its TopMetal1 pins (run P58). Drops add, so the chip's grid may
-lose at most 2.91% (34.95 mV of 1.2 V) up to these pins, to keep the
-specification's 3% on each rail.
+The block's own static drop is 0.145% (1.74 mV) on ``VDD`` and 0.078%
+(0.93 mV) on ``VSS`` at 28.9 mW, with ideal supplies on its TopMetal1 pins
+(run P74). Drops add, so the chip's grid may lose at most 2.85% (34.26 mV
+of 1.2 V) up to these pins, to keep the specification's 3% on each rail.
 
 6 Blockages and keep-outs
 =========================
@@ -316,7 +316,7 @@ With ``test_mode`` high, each reset port reaches its registers directly.
 --------
 
 Every flop is a scan flop. The chains are listed in the following table,
-from the chain report of run P58. The block has 4,757 flops, eight more
+from the chain report of run P74. The block has 4,757 flops, eight more
 than release 1.2: the read request registers of the eight banks' read
 gates. In shift mode
 (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns (25 MHz), every
@@ -337,7 +337,7 @@ functional mode ``scan_en`` and ``test_mode`` must be held low.
 
 Chain 0 holds 666 flops and chains 1 to 6 hold 665 each. The 4,757 flops
 thus take 666 shift cycles to load. The scan flush passes on the final
-netlist (run P58).
+netlist (run P74).
 
 8.2 SRAM BIST access
 --------------------
@@ -378,9 +378,9 @@ repository's top folder.
    block, and ``HANDOFF=folder`` checks another copy. ``make signoff`` runs
    the same check after sign-off, together with the block's own checks.
 
-The committed views are release 1.4's, written in run P58, and sign-off's
+The committed views are release 1.5's, written in run P74, and sign-off's
 ``rebuilt`` check compares each of them with the build (5 of 5 equal in
-P58's ``--release`` run). Release 1.2's views are rebuilt with
+P74's ``--release`` run). Release 1.2's views are rebuilt with
 ``make signoff`` on a clean checkout of commit ``3764b49``.
 
 A second build from the same database gives byte-identical Liberty, SDC and
@@ -389,13 +389,14 @@ parasitics files, so the manifest's checksums change only with the layout.
 11 Open items
 =============
 
-Release 1.4's one-lane block (run P58) passes every sign-off check, with
-``--record`` and with ``--release``, and every check of the block's own.
-The clock skew, the latest ``clk`` sink less the earliest, is 0.336 ns
-against the block's target of 0.35 ns, with the SRAM clock pins 0.125 to
-0.163 ns before the register mean for the macros' input hold times.
-Insertion delay (2.140 ns at most against 2.7 ns) and sign-off's port skew
-(0.128 ns from the mean at most) pass, so the neighbours' budgets hold.
+Release 1.5's one-lane block (run P74) passes every sign-off check with its
+views in the repository, with ``--record`` and with ``--release``, and every
+check of the block's own. The clock skew, the latest ``clk`` sink less the
+earliest, is 0.344 ns against the block's target of 0.35 ns, with the SRAM
+clock pins 0.130 to 0.179 ns before the register mean for the macros' input
+hold times. Insertion delay (2.093 ns at most against 2.7 ns) and sign-off's
+port skew (0.115 ns from the mean at most) pass, so the neighbours' budgets
+hold.
 The comparison with the RTL is made with ``scan_en`` low only.
 
 One control mutant of the sign-off draw survives. It changes ``bist_dout``
