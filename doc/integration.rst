@@ -399,8 +399,8 @@ port skew (0.115 ns from the mean at most) pass, so the neighbours' budgets
 hold.
 The comparison with the RTL is made with ``scan_en`` low only.
 
-One control mutant of the sign-off draw survives. It changes ``bist_dout``
-only in cycles without a BIST read after the engine is stopped, outside the
+Three control mutants of the sign-off draw survive, and one of them changes
+a port. It changes ``bist_dout`` only in cycles without a BIST read after the engine is stopped, outside the
 window after a BIST read in which the Rishi-ACQ interface (section 4)
 specifies ``bist_dout``. It therefore has no test from the interface and
 cannot be proved equal at the ports (testbench notes, section 5.1).
