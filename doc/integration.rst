@@ -400,9 +400,9 @@ hold.
 The comparison with the RTL is made with ``scan_en`` low only.
 
 Three control mutants of the sign-off draw survive, and one of them changes
-a port. It changes ``bist_dout`` only in cycles without a BIST read after the engine is stopped, outside the
-window after a BIST read in which the Rishi-ACQ interface (section 4)
-specifies ``bist_dout``. It therefore has no test from the interface and
+a port. It changes ``bist_dout`` only in cycles without a BIST read after
+the engine is stopped, outside the window after a BIST read in which the
+Rishi-ACQ interface (section 4) specifies ``bist_dout``. It therefore has no test from the interface and
 cannot be proved equal at the ports (testbench notes, section 5.1).
 
 A layout change moves the Liberty views and the clock figures, so the views
