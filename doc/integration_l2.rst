@@ -20,7 +20,10 @@ block's integration notes (Rishi-ACQ integration notes), whose rules on
 timing views, blockages, resets, test, BIST access, SRAM tie-offs and
 rebuilding apply unchanged with the derivative's file names. They describe
 run P72, a clean build of commit ``45521b2`` and the derivative's run of
-record for release 1.4.
+record for release 1.4. The derivative has not been laid out from release
+1.5's RTL (Rishi-ACQ release 1.5, section 3), so these notes and its views
+describe release 1.4's RTL, whose re-centring and dwell count lack the
+repairs of release 1.5.
 
 The views are listed in the following table. The abstract, the Liberty
 views and the constraints are kept under ``handoff/`` and compared with

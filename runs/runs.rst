@@ -332,6 +332,16 @@ trial global route's total (GRT-0096).
 |      |       |        | balance, on    |         |          |         |          |            |
 |      |       |        | P68            |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P74  | 1     | final, | ``33288d6``,   | +0.100  | 0        | +0.030  | 0        | 698,230    |
+|      |       | whole  | repaired RTL,  |         |          |         |          |            |
+|      |       | sign-  | release 1.5    |         |          |         |          |            |
+|      |       | off    |                |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P75  | 2     | hold   | ``33288d6``,   | -0.392  | not kept | +0.026  | not run  | not kept   |
+|      |       |        | repaired RTL;  |         |          |         |          |            |
+|      |       |        | setup ECO      |         |          |         |          |            |
+|      |       |        | stage stopped  |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
@@ -389,6 +399,13 @@ the balance's group steps (branch ``skew-group``), the ECO stage, finish
 and the slow view on a copy of P68's antenna database, and its figures
 are the ECO stage's on its own extraction ("Clock balance by sibling
 groups, run P73").
+P74 and P75 ran ``make signoff`` from empty build folders in clean clones
+of commit ``33288d6``, side by side. P74 is release 1.5's run of record of
+the one-lane block, with sign-off's figures on its final database. P75's
+figures are those of its hold stage's third round on the stage's own
+extraction, because its setup ECO stage stopped with signal 11 in the
+detailed router, also when started again (run record "Release 1.5
+repairs and runs P74 and P75").
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and
@@ -488,7 +505,17 @@ build. The releases are listed in the following table.
 |         |             |               | and the pin order are missed. These      |                              |
 |         |             |               | three stay open in ``tb/pending``.       |                              |
 +---------+-------------+---------------+------------------------------------------+------------------------------+
+| 1.5,    | ``8e579b6`` | P74           | One-lane block: SIGNOFF PASS (31 passed, | Rishi-ACQ release 1.5        |
+| first   |             |               | and 32 with ``--release``), 28.93 mW,    | (``release_1.5.rst``)        |
+| issue   |             |               | every own check passes, skew 0.344 ns.   |                              |
+|         |             |               | Signed off. Derivative: not laid out;    |                              |
+|         |             |               | its run P75 stopped in the setup ECO     |                              |
+|         |             |               | stage.                                   |                              |
++---------+-------------+---------------+------------------------------------------+------------------------------+
 
+Release 1.5's one-lane block is rebuilt with ``make signoff`` on a clean
+checkout of ``33288d6``, whose flow inputs equal those of the release
+commit (203 minutes on 7 threads in P74, beside P75 on 8 threads).
 Release 1.4 is rebuilt with ``make signoff`` and ``make
 DESIGN=rishi_acq_l2 signoff`` on a clean checkout of ``45521b2``, whose
 flow inputs equal those of the release commit (132 minutes for the

@@ -9,46 +9,51 @@ inverse transform pruned to 64 delays, accumulates squared magnitudes into a
 hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 64-bit valid/ready link. Firmware programs it over APB.
 
-![Routed one-lane block, release 1.4 (runs P58 and P71, one layout): macros by bank, cells coloured by unit](runs/route.png)
+![Routed one-lane block, release 1.5 (run P74): macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.4 is commit `f7b1b2d`: its sources, flow scripts, both
-designs' hand-off views and recorded sign-off figures. It builds two
-macros with one flow: the one-lane block `rishi_acq`, the product of
-record, and the two-lane derivative `rishi_acq_l2`, the same RTL with
+Release 1.5, first issue, is commit `8e579b6`: its sources, flow
+scripts, hand-off views and recorded sign-off figures. It repairs two
+defects of release 1.4's RTL in both designs. A window must now end at or
+below Doppler rotation +127, and re-centring holds `DOPPLER_START` to
+-128 .. `128 - NBINS`, so the report names every rotation searched exactly
+and the next window holds the peak (specification sections 2.5 and 2.8).
+`STATUS[14:8]` now counts every report made, also one made as the
+clearing of `CTRL.ENABLE` or an overrun reaches the core (specification
+section 4.1). The model, the `wrap` cases and the testbench follow the
+repair.
+
+The flow builds two macros: the one-lane block `rishi_acq`, the product
+of record, and the two-lane derivative `rishi_acq_l2`, the same RTL with
 `LANES` = 2 and 16 Doppler bins a block in an outline of its own
-(specification section 11). The one-lane block keeps release 1.3's RTL,
-outline and pins. Both designs' runs of record ran `make signoff` from
-empty build folders in clean clones of commit `45521b2`, side by side,
-each from start to end with no file changed: P71 for the one-lane block
-on 8 threads and P72 for the derivative on 7 threads. The release commit
-adds only P72's views and recorded figures to `45521b2`, and `signoff run
---release` ran on both builds (run record "Release runs of both designs,
-runs P71 and P72").
+(specification section 11). Both designs' runs ran `make signoff` from
+empty build folders in clean clones of commit `33288d6`, side by side:
+P74 for the one-lane block on 7 threads and P75 for the derivative on 8
+threads (run record "Release 1.5 repairs and runs P74 and P75").
 
-The one-lane block reproduces release 1.4's first run P58 bit for bit.
-Sign-off ends in **SIGNOFF PASS** with `--record` and `--release`, every
-check of the block's own passes, the clock skew is **0.336 ns** against
-0.35 ns, and power is **28.99 mW** on the workload run, within the
-31.0 mW limit.
+The one-lane block passes: **SIGNOFF PASS** with `--record` and
+`--release` on P74's build once its views were committed, every check of
+the block's own passes, setup is **+0.100 ns** and hold **+0.030 ns**, the
+clock skew is **0.344 ns** against 0.35 ns, and power is **28.93 mW** on
+the workload run, within the 31.0 mW limit. Its outline and pin
+positions are release 1.4's.
 
-The derivative passes sign-off, **SIGNOFF PASS** with `--record` and
-`--release`, with setup **+0.073 ns** at the slow corner, hold
-**+0.038 ns** at the fast corner and no pin over a limit. It misses
-three targets, which stand in `tb/pending` as the project's own rows:
+The derivative is **not laid out** at release 1.5. P75 reached its hold
+stage (setup -0.392 ns, hold +0.026 ns, skew 0.369 ns on the stage's
+extraction), and its setup ECO stage then stopped with signal 11 in the
+detailed router, on 8 threads and again on 7. Its views in `handoff/`
+and its integration notes are still release 1.4's (run P72) and describe
+the RTL before the repair. `make DESIGN=rishi_acq_l2 signoff` at this
+commit stops at the same point. The open item stands in `tb/pending`
+beside the derivative's three missed targets of release 1.4 (clock skew
+0.435 ns, power 43.54 mW against 40.1 +/- 1.5 mW, pin order on the north
+and east edges). The release notes are "Rishi-ACQ release 1.5" in
+`runs/`.
 
-- The clock skew is **0.435 ns** against 0.35 ns, after three attempts
-  (P59, P65 and P73, whose group steps reached 0.371 ns on a copy of P68's
-  build).
-- Power is **43.54 mW** against its budget of 40.1 +/- 1.5 mW.
-- The pin order on the north and east edges differs from the one-lane
-  block's, after one attempt (P66).
-
-Release 1.4's first commit, `f634916` (runs P58 and P59), signed off the
-one-lane block only. The flow changes after it (the ECO stage's
-electrical repair and hold margin, and the SRAM aim's lower hold floor)
-are in the run records of P63 to P70. The release notes are "Rishi-ACQ
-release 1.4" in `runs/`.
-
+Release 1.4 (commit `f7b1b2d`, runs P71 and P72) added the derivative,
+signed off by sign-off with three missed targets of its own, and kept the
+one-lane block of release 1.3's RTL (0.336 ns of skew, 28.99 mW). Its
+first issue, `f634916` (runs P58 and P59), signed off the one-lane block
+only. Its notes are "Rishi-ACQ release 1.4".
 Release 1.3 (commit `c0bec2e`, run P53) recovered power (28.88 mW, 21.1%
 below release 1.2) and missed the clock skew target (0.379 ns); its notes
 are "Rishi-ACQ release 1.3".
@@ -62,10 +67,11 @@ notes are listed in the run table (Rishi-ACQ run table, section 2).
 
 A release is rebuilt from an empty build folder on a clean checkout of its
 commit with `make signoff` for the one-lane block and `make
-DESIGN=rishi_acq_l2 signoff` for the derivative. Release 1.4's runs of
-record took 132 minutes for the one-lane block on 8 threads (P71) and 238
-minutes for the derivative on 7 threads (P72), side by side on a shared
-machine.
+DESIGN=rishi_acq_l2 signoff` for the derivative. Release 1.5's one-lane
+run of record took 203 minutes on 7 threads (P74), beside P75 on 8
+threads. Release 1.4's runs of record took 132 minutes for the one-lane
+block on 8 threads (P71) and 238 minutes for the derivative on 7 threads
+(P72), side by side on a shared machine, at commit `45521b2`.
 Release 1.3 (commit `c0bec2e`) took 107 minutes on 8 threads in run P53. Release 1.2 is rebuilt at commit `3764b49` with `make signoff`,
 which there builds and signs off the released design of 1.1, then runs the
 ECO's stages on its final database and signs off the ECO with the block's
@@ -76,31 +82,32 @@ sources contain the window sum in the RTL.
 ## Targets and results
 
 The following table gives each target of the specification against the
-one-lane block's run of record P71 (P58 and P67 gave the same figures)
-and the derivative's run of record P72. The figures are those of
+one-lane block's run of record P74 (release 1.5) and the derivative's
+run of record P72 (release 1.4, the RTL before the repair, since the
+derivative is not laid out at release 1.5). The figures are those of
 sign-off on the final database, with extracted parasitics and 5% OCV, and
 of the block's own checks on the same database (`make insertion-delay-final`,
 `loop-paths`, `scan-flush-final`, `view-check`). The runs are recorded in
 `runs/`.
 
-| target | specification | `rishi_acq` (P71) | `rishi_acq_l2` (P72) |
+| target | specification | `rishi_acq` (P74, 1.5) | `rishi_acq_l2` (P72, 1.4) |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins) |
 | results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run and in sign-off's gate-level runs |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, RTL and final netlist | bit-exact, all four window alignments, on the RTL |
-| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.99 mW (clock network 6.40, sequential 9.84, combinational 5.81, SRAM macros 6.94) | **43.54 mW, over its budget** (clock network 8.32, sequential 16.14, combinational 9.79, SRAM macros 9.29) |
-| size | about 31,000 cells; at most 80,000 for the derivative | 31,306 logic cells | 39,439 logic cells (estimate 38,607) |
-| outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 52.97% at the floorplan, 61.2% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.067 / +1.460 / +2.155 ns, `shift` +0.822 / +3.491 / +4.917 ns (slow / typical / fast) | `func` +0.073 / +1.373 / +2.012 ns (slow / typical / fast), `shift` +1.127 ns at slow |
-| hold | met at the fast corner | `func` +0.031 / +0.096 / +0.201 ns, `shift` +0.031 / +0.096 / +0.201 ns (fast / typical / slow) | `func` +0.038 / +0.067 / +0.060 ns, `shift` +0.040 ns at fast |
-| accumulate loop paths | one cycle | +0.120 ns at worst (read word register to `A_DIN[58]`) | +0.136 ns at worst (read word register to the hypothesis bank's `A_DIN[15]`) |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.804 to 2.140 ns over 4,664 sinks, SRAM clock pins 1.809 to 1.847 ns | 1.865 to 2.300 ns over 5,588 sinks, SRAM clock pins 1.951 to 2.023 ns |
-| clock skew | target 0.35 ns | **0.336 ns** (0.379 ns in release 1.3) | **0.435 ns, missed** after three attempts (channel read registers earliest; 0.371 ns at best in trial P73) |
-| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 127.3 ps | met (sign-off `electrical` and `clocks`), worst SRAM input slew 0.526 ns of 0.5952 ns, clock pin slew 131.4 ps |
+| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.93 mW (clock network 6.43, sequential 9.86, combinational 5.70, SRAM macros 6.94) | **43.54 mW, over its budget** (clock network 8.32, sequential 16.14, combinational 9.79, SRAM macros 9.29) |
+| size | about 31,000 cells; at most 80,000 for the derivative | 31,470 logic cells | 39,439 logic cells (estimate 38,607) |
+| outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 53.02% at the floorplan, 61.0% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.100 / +1.637 / +2.289 ns, `shift` +0.818 / +3.499 / +4.970 ns (slow / typical / fast) | `func` +0.073 / +1.373 / +2.012 ns (slow / typical / fast), `shift` +1.127 ns at slow |
+| hold | met at the fast corner | `func` +0.030 / +0.119 / +0.199 ns, `shift` +0.030 / +0.124 / +0.199 ns (fast / typical / slow) | `func` +0.038 / +0.067 / +0.060 ns, `shift` +0.040 ns at fast |
+| accumulate loop paths | one cycle | +0.496 ns at worst (read word register to the accumulate bypass register) | +0.136 ns at worst (read word register to the hypothesis bank's `A_DIN[15]`) |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.749 to 2.093 ns over 4,664 sinks, SRAM clock pins 1.749 to 1.798 ns | 1.865 to 2.300 ns over 5,588 sinks, SRAM clock pins 1.951 to 2.023 ns |
+| clock skew | target 0.35 ns | **0.344 ns** (0.336 ns in release 1.4) | **0.435 ns, missed** after three attempts (channel read registers earliest; 0.371 ns at best in trial P73) |
+| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 129.4 ps | met (sign-off `electrical` and `clocks`), worst SRAM input slew 0.526 ns of 0.5952 ns, clock pin slew 131.4 ps |
 | routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | clean (sign-off `routing` and `antenna`) |
 | scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist |
-| static IR drop | 3% per rail | 0.087% (1.05 mV) | 0.080% (0.96 mV) |
-| coverage | 90% lines and branches | 99.66% lines, 98.66% branches | 99.66% lines, 98.65% branches |
+| static IR drop | 3% per rail | 0.145% (1.74 mV) | 0.080% (0.96 mV) |
+| coverage | 90% lines and branches | 99.66% lines, 98.67% branches | 99.66% lines, 98.65% branches |
 | mutants | 85% all, 70% control | 100% (all), 85% (control), release 1.2's three control survivors | 100% (all), 85% (control), the same three control survivors |
 | planted faults | caught | 7 of 7 | 7 of 7 |
 | hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | every interface within 0.1 ps at both corners |
@@ -115,11 +122,11 @@ east of the column, the magnitude unit's squarer in the strip east of
 lane 1.
 
 Sign-off's pending list is `tb/pending`. Its locked row lets any item
-stand open while the derivative is in progress, and no sign-off item of
-either design is open. The derivative's three missed targets (clock skew,
-power budget and pin order) stand there as the project's own rows, with
-their best figures and causes, and in the run record "Release runs of
-both designs, runs P71 and P72", section 4.
+stand open while release 1.5 repairs the RTL and lays both designs out
+again, and no sign-off item of the one-lane block is open. The
+derivative's missing layout and its three missed targets of release 1.4
+(clock skew, power budget and pin order) stand there as the project's own
+rows, with their figures and causes.
 The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
@@ -130,12 +137,12 @@ LEF with each signal pin's antenna gate and diffusion areas, a check of the
 GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
 the SDC of each mode. The abstract, both Liberty views and both SDC files
 are kept in `handoff/`, written from the one-lane block's final database
-in run P58 (P67 and P71 wrote the same) and from the derivative's in run P72, and
+in run P74 and from the derivative's in run P72 (release 1.4), and
 sign-off's `rebuilt` check compares them with each build.
 The netlist, GDS and SPEF stay in the build folder. `make view-check`
 compares every interface's worst setup and hold slack through the Liberty
 views with the routed block at both corners, within 10 ps (all within
-0.1 ps on run P58). The derivative's views take its own name
+0.1 ps on run P74). The derivative's views take its own name
 (`rishi_acq_l2.lef` and so on) and are built with `make DESIGN=rishi_acq_l2
 views`. The chip team's notes are the integration notes in `doc/`. The GDS,
 netlist and SPEF of each release, with their sizes and checksums, are
@@ -193,7 +200,7 @@ passed 9 steps in about 20 minutes on 8 threads at commit `ae178aa`; later commi
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.4's one-lane run took 132 minutes on 8 threads in run P71 on a shared machine (121 in P67), and the time depends on the machine; `DESIGN=rishi_acq_l2` runs the derivative |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.5's one-lane run took 203 minutes on 7 threads in run P74 on a shared machine (132 on 8 threads in P71), and the time depends on the machine; `DESIGN=rishi_acq_l2` runs the derivative, which at this commit stops in its setup ECO stage |
 | `python3 model/test_model.py` | the model's own checks |
 | `make lanes2`, `xcheck` | two-lane run with the window sum sequence (`tb/run_lanes2.sh`), four-state reset check (`tb/run_xcheck.sh`) |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
