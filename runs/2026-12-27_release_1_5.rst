@@ -88,6 +88,10 @@ given in the following table.
 | P74, ``signoff run --release`` on | SIGNOFF PASS, 32 passed; not applicable:     |
 | its build at ``2b253bc``          | frozen, levels; rebuilt 5 of 5               |
 +-----------------------------------+----------------------------------------------+
+| P74, ``signoff run --release`` on | SIGNOFF PASS, 32 passed; not applicable:     |
+| its build at ``8e579b6``, the     | frozen, levels; rebuilt 5 of 5               |
+| release commit                    |                                              |
++-----------------------------------+----------------------------------------------+
 | P74, own checks (in ``make        | floorplan and scan, scan flush, insertion    |
 | signoff``)                        | delay and skew (0.344 ns), loop paths,       |
 |                                   | four-state check and two-lane run pass; the  |
