@@ -179,11 +179,14 @@ $(FLOW_DIR)/5_5_hold.odb: $(STAMPS)/hold.sum
 	$(OPENROAD) flow/hold.tcl 2>&1 | tee $(LOGS)/hold.log
 
 # Setup repair by sizing and buffers on the hold stage's extraction, routing
-# only what it changes. A block that meets setup passes through unchanged.
+# only what it changes, in two rounds of a session each. A block that meets
+# setup passes through unchanged.
 eco-setup: $(FLOW_DIR)/5_6_setup.odb
 
 $(FLOW_DIR)/5_6_setup.odb: $(STAMPS)/eco_setup.sum
-	$(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(LOGS)/eco_setup.log
+	rm -f $(FLOW_DIR)/5_6_setup_1.odb $(FLOW_DIR)/5_6_setup_start.tcl
+	ECO_ROUND=1 $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(LOGS)/eco_setup.log
+	ECO_ROUND=2 $(OPENROAD) flow/eco_setup.tcl 2>&1 | tee $(LOGS)/eco_setup_2.log
 
 finish: $(FLOW_DIR)/6_final.odb
 

@@ -13,11 +13,58 @@
 # hold below 0.01 ns is repaired again. Only the changed cells are legalized
 # and only their nets routed again. A block that meets setup, the hold
 # margin and every sign-off limit passes through unchanged.
+#
+# The stage runs in two rounds, each in a session of its own (ECO_ROUND = 1
+# or 2), and the second round starts from the database and extraction that
+# the first saved. The detailed router keeps its design from one route to
+# the next in a session. In P75 the first round made 12 nets anew, that is
+# destroyed nets that the router had read, and the second route in that
+# session stopped with signal 11 in the router's pin access, in the same
+# place on 8 and on 7 threads. A new session reads the saved database anew.
 source flow/setup.tcl
 source flow/regions.tcl
 source flow/closure.tcl
+
+if {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) ni {1 2}} {
+    error "ECO_ROUND is [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : {unset}}], expected 1 or 2"
+}
+set round $::env(ECO_ROUND)
+set input_stage  [expr {$round == 1 ? "5_5_hold" : "5_6_setup_1"}]
+set output_stage [expr {$round == 1 ? "5_6_setup_1" : "5_6_setup"}]
+
+# The first round keeps the stage's input figures for the second, and
+# whether the second has anything left to do
+set start_file $flow_dir/5_6_setup_start.tcl
+if {$round == 2} {
+    if {![file exists $start_file] || [file mtime $start_file] < [file mtime $flow_dir/5_6_setup_1.odb]} {
+        error "$start_file is missing or older than 5_6_setup_1.odb"
+    }
+    source $start_file
+    foreach name {setup_start tns_start hold_start eco_done} {
+        if {![info exists $name]} { error "$start_file does not set $name" }
+    }
+}
+
+# A database that the first round leaves as the stage's result passes
+# through the second unchanged. The copy is dated now, because file copy
+# keeps the old date and make would then take the stage as older than its
+# stamp.
+proc pass_through {from to} {
+    file copy -force $::flow_dir/$from.odb $::flow_dir/$to.odb.tmp
+    file mtime $::flow_dir/$to.odb.tmp [clock seconds]
+    file rename -force $::flow_dir/$to.odb.tmp $::flow_dir/$to.odb
+}
+if {$round == 2 && $eco_done} {
+    set summary [open $flow_dir/reports/5_6_setup.rpt a]
+    puts $summary "round 2 not needed, the first round's database passed on unchanged"
+    close $summary
+    pass_through 5_6_setup_1 5_6_setup
+    puts [exec cat $flow_dir/reports/5_6_setup.rpt]
+    exit
+}
+
 add_typical_corner
-open_stage 5_5_hold
+open_stage $input_stage
 typical_wire_rc
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -33,15 +80,15 @@ set antenna_report $flow_dir/reports/5_6_setup_antenna.rpt
 set router_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 
 # ----------------------------------------------------------------------------
-# Parasitics of the hold stage
+# Parasitics of the input database
 # ----------------------------------------------------------------------------
-# The hold stage extracts its saved database after each round, so its last
-# parasitics belong to the database read here.
-set hold_spef $flow_dir/5_5_hold.spef
-if {![file exists $hold_spef] || [file mtime $hold_spef] < [file mtime $flow_dir/5_5_hold.odb]} {
-    error "$hold_spef is missing or older than 5_5_hold.odb"
+# The hold stage, and this stage's first round, extract the database that
+# they save, so the last parasitics belong to the database read here.
+set input_spef $flow_dir/$input_stage.spef
+if {![file exists $input_spef] || [file mtime $input_spef] < [file mtime $flow_dir/$input_stage.odb]} {
+    error "$input_spef is missing or older than $input_stage.odb"
 }
-read_timing $hold_spef
+read_timing $input_spef
 
 proc hold_now {} {
     return [expr {min([sta::worst_slack -min -corner fast], [sta::worst_slack -min -corner typ])}]
@@ -114,8 +161,8 @@ proc write_signoff_pins {file pins} {
 }
 
 set signoff_start [signoff_pins 1.0]
-set signoff_report [open $flow_dir/reports/5_6_setup_signoff_electrical.rpt w]
-puts $signoff_report "input, over the limit"
+set signoff_report [open $flow_dir/reports/5_6_setup_signoff_electrical.rpt [expr {$round == 1 ? "w" : "a"}]]
+puts $signoff_report "round $round input, over the limit"
 write_signoff_pins $signoff_report $signoff_start
 
 # Hold below 0.01 ns is repaired again here. The derivative's hold stage
@@ -123,28 +170,45 @@ write_signoff_pins $signoff_report $signoff_start
 # repair margin of 0.03 ns on the estimate was spent by the new routes.
 set hold_margin 0.01
 
-set setup_start [sta::worst_slack -max -corner slow]
-set tns_start   [sta::total_negative_slack -max -corner slow]
-set hold_start  [hold_now]
-report_corner_paths $flow_dir/reports/5_6_setup_timing_before.rpt
-puts [format "setup ECO input: setup %.3f ns, TNS %.3f ns, hold %.3f ns" $setup_start $tns_start $hold_start]
+# The round's input figures; the stage's are the first round's
+set setup_input [sta::worst_slack -max -corner slow]
+set tns_input   [sta::total_negative_slack -max -corner slow]
+set hold_input  [hold_now]
+if {$round == 1} {
+    set setup_start $setup_input
+    set tns_start   $tns_input
+    set hold_start  $hold_input
+    report_corner_paths $flow_dir/reports/5_6_setup_timing_before.rpt
+}
+puts [format "setup ECO round %d input: setup %.3f ns, TNS %.3f ns, hold %.3f ns" \
+          $round $setup_input $tns_input $hold_input]
 
-set summary [open $flow_dir/reports/5_6_setup.rpt w]
-puts $summary [format "%-24s %10.3f ns" "setup WNS input (slow)" $setup_start]
-puts $summary [format "%-24s %10.3f ns" "setup TNS input (slow)" $tns_start]
-puts $summary [format "%-24s %10.3f ns" "hold WNS input" $hold_start]
-puts $summary [format "%-24s %10d" "sign-off limits missed" [llength $signoff_start]]
+set summary [open $flow_dir/reports/5_6_setup.rpt [expr {$round == 1 ? "w" : "a"}]]
+if {$round == 1} {
+    puts $summary [format "%-24s %10.3f ns" "setup WNS input (slow)" $setup_start]
+    puts $summary [format "%-24s %10.3f ns" "setup TNS input (slow)" $tns_start]
+    puts $summary [format "%-24s %10.3f ns" "hold WNS input" $hold_start]
+    puts $summary [format "%-24s %10d" "sign-off limits missed" [llength $signoff_start]]
+}
 
-# Met setup, hold margin and limits leave the database as the hold stage saved it. The copy is
-# dated now, because file copy keeps the hold stage's date and make would
-# then take the stage as older than its stamp.
-if {$setup_start >= 0.0 && $hold_start >= $hold_margin && ![llength $signoff_start]} {
-    puts $summary "setup, hold margin and limits met, database passed on unchanged"
+# The first round's figures and whether the second has work left
+proc write_start {done} {
+    set file [open $::start_file.tmp w]
+    foreach name {setup_start tns_start hold_start} {
+        puts $file [list set $name [set ::$name]]
+    }
+    puts $file [list set eco_done $done]
+    close $file
+    file rename -force $::start_file.tmp $::start_file
+}
+
+# Met setup, hold margin and limits leave the database as the round found it
+if {$setup_input >= 0.0 && $hold_input >= $hold_margin && ![llength $signoff_start]} {
+    puts $summary "round $round: setup, hold margin and limits met, database passed on unchanged"
     close $summary
     close $signoff_report
-    file copy -force $flow_dir/5_5_hold.odb $flow_dir/5_6_setup.odb.tmp
-    file mtime $flow_dir/5_6_setup.odb.tmp [clock seconds]
-    file rename -force $flow_dir/5_6_setup.odb.tmp $flow_dir/5_6_setup.odb
+    pass_through $input_stage $output_stage
+    if {$round == 1} { write_start 1 }
     puts [exec cat $flow_dir/reports/5_6_setup.rpt]
     exit
 }
@@ -498,239 +562,238 @@ proc electrical_move {name} {
 # Rounds
 # ----------------------------------------------------------------------------
 # A round makes its moves on one extraction, routes what it changed and
-# extracts again. A second round starts from that extraction where setup
+# extracts again. The second round starts from that extraction where setup
 # still misses.
-set spef $flow_dir/5_6_setup.spef
-set moves_report [open $flow_dir/reports/5_6_setup_moves.rpt w]
-for {set round 1} {$round <= 2} {incr round} {
-    set old_cells [dict create]
-    foreach inst [$block getInsts] {
-        dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set rewired {}
+set spef $flow_dir/$output_stage.spef
+set moves_report [open $flow_dir/reports/5_6_setup_moves.rpt [expr {$round == 1 ? "w" : "a"}]]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set rewired {}
 
-    # Flow signal models for the estimates of changed nets, because the
-    # moves act on the long nets that carry its factor of 1.46
+# Flow signal models for the estimates of changed nets, because the
+# moves act on the long nets that carry its factor of 1.46
+set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
+set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 2.530E-04
+set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
+
+global_route -start_incremental
+lift_regions
+
+lassign [electrical_now] slew_misses cap_misses
+set round_moves 0
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    set pass_moves 0
+    set ends [sta::find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $setup_margin]
+    foreach name [lmap end $ends {get_full_name [$end pin]}] {
+        set endpoint [get_pins $name]
+        set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow \
+                                  -group_path_count 1] 0]
+        if {$path_end eq "" || [$path_end slack] * 1e9 >= $setup_margin} continue
+        foreach stage [lrange [path_stages $path_end] 0 $stages_tried-1] {
+            lassign $stage slew inst mterm load
+            puts [format "%s: slew %.3f ns at %s (%s)" $name $slew [$inst getName] [[$inst getMaster] getName]]
+            set move [stage_move $endpoint $inst $mterm $load]
+            if {$move eq ""} continue
+            lassign $move slack_before slack_after text
+            puts $moves_report [format "round %d pass %d  %-56s %7.3f to %7.3f ns  %s" \
+                                    $round $pass $name $slack_before $slack_after $text]
+            flush $moves_report
+            incr pass_moves
+            if {$slack_after >= $setup_margin} break
+        }
+    }
+    puts [format "setup ECO round %d pass %d: %d moves, setup %.3f ns, hold %.3f ns" \
+              $round $pass $pass_moves [sta::worst_slack -max -corner slow] [hold_now]]
+    incr round_moves $pass_moves
+    if {!$pass_moves || [sta::worst_slack -max -corner slow] >= $setup_margin} break
+}
+
+# Pins over a sign-off limit, repaired to their margin one move at a
+# time, since a move can change the slew at other pins. A pin that no
+# move helps is tried once a round.
+set tried {}
+set electrical_moves 0
+set electrical_floor [dict create setup [sta::worst_slack -max -corner slow] \
+                          tns [sta::total_negative_slack -max -corner slow] hold [hold_now]]
+while {$electrical_moves < $electrical_limit} {
+    set move ""
+    foreach entry [signoff_pins $electrical_margin] {
+        lassign $entry ratio check corner name value limit
+        if {$name in $tried} continue
+        puts [format "%s: %s %.4f at the %s corner, limit %.4f" $name $check $value $corner $limit]
+        set move [electrical_move $name]
+        if {$move ne ""} break
+        lappend tried $name
+    }
+    if {$move eq ""} break
+    lassign $move ratio_before ratio_after text
+    puts $moves_report [format "round %d limits  %-56s %7.3f to %7.3f     %s" \
+                            $round "$name ($check)" $ratio_before $ratio_after $text]
+    flush $moves_report
+    incr electrical_moves
+}
+puts [format "electrical ECO round %d: %d moves, pins over the margin %d" \
+          $round $electrical_moves [llength [signoff_pins $electrical_margin]]]
+incr round_moves $electrical_moves
+
+# Hold repair on the hold stage's short-net wire models, with setup kept
+set hold_moves 0
+if {[hold_now] < $hold_margin} {
+    set cells_before [llength [$block getInsts]]
+    set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 1.938E-04
+    set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 1.731E-04
+    set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 1.523E-04
+    repair_timing -hold -hold_margin 0.04
     set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
     set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 2.530E-04
     set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
+    set hold_moves [expr {[llength [$block getInsts]] - $cells_before}]
+    puts [format "hold ECO round %d: %d buffers, hold %.3f ns, setup %.3f ns" \
+              $round $hold_moves [hold_now] [sta::worst_slack -max -corner slow]]
+}
+incr round_moves $hold_moves
+clear_column
 
-    global_route -start_incremental
-    lift_regions
+# ----------------------------------------------------------------------------
+# Legalization of the changed cells
+# ----------------------------------------------------------------------------
+set grown {}
+foreach inst [$block getInsts] {
+    if {[cell_changed $inst]} {
+        set box [$inst getBBox]
+        lappend grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst] && ![overlaps_grown $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+restore_regions
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-    lassign [electrical_now] slew_misses cap_misses
-    set round_moves 0
-    for {set pass 1} {$pass <= $passes} {incr pass} {
-        set pass_moves 0
-        set ends [sta::find_timing_paths -path_delay max -corner slow -group_path_count 200 \
-                      -endpoint_path_count 1 -slack_max $setup_margin]
-        foreach name [lmap end $ends {get_full_name [$end pin]}] {
-            set endpoint [get_pins $name]
-            set path_end [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow \
-                                      -group_path_count 1] 0]
-            if {$path_end eq "" || [$path_end slack] * 1e9 >= $setup_margin} continue
-            foreach stage [lrange [path_stages $path_end] 0 $stages_tried-1] {
-                lassign $stage slew inst mterm load
-                puts [format "%s: slew %.3f ns at %s (%s)" $name $slew [$inst getName] [[$inst getMaster] getName]]
-                set move [stage_move $endpoint $inst $mterm $load]
-                if {$move eq ""} continue
-                lassign $move slack_before slack_after text
-                puts $moves_report [format "round %d pass %d  %-56s %7.3f to %7.3f ns  %s" \
-                                        $round $pass $name $slack_before $slack_after $text]
-                flush $moves_report
-                incr pass_moves
-                if {$slack_after >= $setup_margin} break
-            }
-        }
-        puts [format "setup ECO round %d pass %d: %d moves, setup %.3f ns, hold %.3f ns" \
-                  $round $pass $pass_moves [sta::worst_slack -max -corner slow] [hold_now]]
-        incr round_moves $pass_moves
-        if {!$pass_moves || [sta::worst_slack -max -corner slow] >= $setup_margin} break
-    }
-
-    # Pins over a sign-off limit, repaired to their margin one move at a
-    # time, since a move can change the slew at other pins. A pin that no
-    # move helps is tried once a round.
-    set tried {}
-    set electrical_moves 0
-    set electrical_floor [dict create setup [sta::worst_slack -max -corner slow] \
-                              tns [sta::total_negative_slack -max -corner slow] hold [hold_now]]
-    while {$electrical_moves < $electrical_limit} {
-        set move ""
-        foreach entry [signoff_pins $electrical_margin] {
-            lassign $entry ratio check corner name value limit
-            if {$name in $tried} continue
-            puts [format "%s: %s %.4f at the %s corner, limit %.4f" $name $check $value $corner $limit]
-            set move [electrical_move $name]
-            if {$move ne ""} break
-            lappend tried $name
-        }
-        if {$move eq ""} break
-        lassign $move ratio_before ratio_after text
-        puts $moves_report [format "round %d limits  %-56s %7.3f to %7.3f     %s" \
-                                $round "$name ($check)" $ratio_before $ratio_after $text]
-        flush $moves_report
-        incr electrical_moves
-    }
-    puts [format "electrical ECO round %d: %d moves, pins over the margin %d" \
-              $round $electrical_moves [llength [signoff_pins $electrical_margin]]]
-    incr round_moves $electrical_moves
-
-    # Hold repair on the hold stage's short-net wire models, with setup kept
-    set hold_moves 0
-    if {[hold_now] < $hold_margin} {
-        set cells_before [llength [$block getInsts]]
-        set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 1.938E-04
-        set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 1.731E-04
-        set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 1.523E-04
-        repair_timing -hold -hold_margin 0.04
-        set_wire_rc -corner slow -signal -resistance 2.07259E-03 -capacitance 2.834E-04
-        set_wire_rc -corner typ  -signal -resistance 2.07259E-03 -capacitance 2.530E-04
-        set_wire_rc -corner fast -signal -resistance 2.07259E-03 -capacitance 2.226E-04
-        set hold_moves [expr {[llength [$block getInsts]] - $cells_before}]
-        puts [format "hold ECO round %d: %d buffers, hold %.3f ns, setup %.3f ns" \
-                  $round $hold_moves [hold_now] [sta::worst_slack -max -corner slow]]
-    }
-    incr round_moves $hold_moves
-    clear_column
-
-    # ----------------------------------------------------------------------------
-    # Legalization of the changed cells
-    # ----------------------------------------------------------------------------
-    set grown {}
-    foreach inst [$block getInsts] {
-        if {[cell_changed $inst]} {
-            set box [$inst getBBox]
-            lappend grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $inst] && ![overlaps_grown $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    restore_regions
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    # ----------------------------------------------------------------------------
-    # Route of the changed nets
-    # ----------------------------------------------------------------------------
-    # A trial buffer that was taken out again leaves its net without a wire,
-    # so that net is routed again as well.
-    set changed_cells 0
-    set changed_nets {}
-    foreach inst [$block getInsts] {
-        if {![cell_changed $inst]} continue
-        incr changed_cells
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            lappend changed_nets [$net getName]
-        }
-    }
-    foreach name $rewired {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+# A trial buffer that was taken out again leaves its net without a wire,
+# so that net is routed again as well.
+set changed_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+    if {![cell_changed $inst]} continue
+    incr changed_cells
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend changed_nets $name
+        lappend changed_nets [$net getName]
     }
-    set changed_nets [lsort -unique $changed_nets]
-    puts "cells added or changed: $changed_cells, nets routed again: [llength $changed_nets]"
+}
+foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend changed_nets $name
+}
+set changed_nets [lsort -unique $changed_nets]
+puts "cells added or changed: $changed_cells, nets routed again: [llength $changed_nets]"
 
-    # Every pin of a changed net is connected again, so that the incremental
-    # global route sees each changed net as it now stands. In P63 this alone
-    # did not route the output nets of two kept buffers, which had been made
-    # by trial buffers and joined by remove_buffers, and sign-off found them
-    # open. Such nets are caught below.
-    foreach name $changed_nets {
+# Every pin of a changed net is connected again, so that the incremental
+# global route sees each changed net as it now stands. In P63 this alone
+# did not route the output nets of two kept buffers, which had been made
+# by trial buffers and joined by remove_buffers, and sign-off found them
+# open. Such nets are caught below.
+foreach name $changed_nets {
+    set net [$block findNet $name]
+    foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+global_connect
+global_route -end_incremental
+
+file delete -force $drc_report
+detailed_route {*}$router_options
+set violations [clear_markers $drc_report $router_options]
+
+# A net that a trial made and a kept buffer took over can still come out
+# of that route without a wire, and it stayed so when routed again in an
+# incremental route of its own (two nets in P63). Its pins move to a new
+# net of the same kind, which that second incremental route does take.
+set unrouted [unrouted_nets $changed_nets]
+if {[llength $unrouted]} {
+    puts "changed nets without a route, made anew: $unrouted"
+    global_route -start_incremental
+    set renewed {}
+    foreach name $unrouted {
         set net [$block findNet $name]
+        set fresh [odb::dbNet_create $block ${name}_routed]
+        $fresh setSigType [$net getSigType]
         foreach pin [$net getITerms] {
             $pin disconnect
-            $pin connect $net
+            $pin connect $fresh
         }
+        odb::dbNet_destroy $net
+        lappend renewed ${name}_routed
     }
-    global_connect
+    set changed_nets [concat [lmap name $changed_nets {expr {$name in $unrouted ? [continue] : $name}}] $renewed]
     global_route -end_incremental
-
     file delete -force $drc_report
     detailed_route {*}$router_options
     set violations [clear_markers $drc_report $router_options]
-
-    # A net that a trial made and a kept buffer took over can still come out
-    # of that route without a wire, and it stayed so when routed again in an
-    # incremental route of its own (two nets in P63). Its pins move to a new
-    # net of the same kind, which that second incremental route does take.
     set unrouted [unrouted_nets $changed_nets]
-    if {[llength $unrouted]} {
-        puts "changed nets without a route, made anew: $unrouted"
-        global_route -start_incremental
-        set renewed {}
-        foreach name $unrouted {
-            set net [$block findNet $name]
-            set fresh [odb::dbNet_create $block ${name}_routed]
-            $fresh setSigType [$net getSigType]
-            foreach pin [$net getITerms] {
-                $pin disconnect
-                $pin connect $fresh
-            }
-            odb::dbNet_destroy $net
-            lappend renewed ${name}_routed
-        }
-        set changed_nets [concat [lmap name $changed_nets {expr {$name in $unrouted ? [continue] : $name}}] $renewed]
-        global_route -end_incremental
-        file delete -force $drc_report
-        detailed_route {*}$router_options
-        set violations [clear_markers $drc_report $router_options]
-        set unrouted [unrouted_nets $changed_nets]
-    }
-    if {[llength $unrouted]} { error "changed nets left without a route: $unrouted" }
-
-    lassign [antenna_rounds 2 $antenna_report $router_options] first_antenna_nets antenna_nets rounds
-    if {$rounds} {
-        set violations [clear_markers $drc_report $router_options]
-    }
-
-    save_stage 5_6_setup
-
-    # ----------------------------------------------------------------------------
-    # Report
-    # ----------------------------------------------------------------------------
-    extract_stage 5_6_setup $spef
-    read_three_corners $spef
-    report_corner_paths $flow_dir/reports/5_6_setup_timing_$round.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_6_setup_electrical.rpt
-
-    puts $summary "round $round"
-    corner_figures $summary after
-    puts $summary [format "%-24s %10d" "moves" $round_moves]
-    puts $summary [format "%-24s %10d" "cells added or changed" $changed_cells]
-    puts $summary [format "%-24s %10d" "nets routed again" [llength $changed_nets]]
-    puts $summary [format "%-24s %10d" "antenna nets found" $first_antenna_nets]
-    puts $summary [format "%-24s %10d" "antenna nets after" $antenna_nets]
-    puts $summary [format "%-24s %10d" "router violations" $violations]
-    puts $summary [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
-    puts $summary [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
-    set signoff_after [signoff_pins 1.0]
-    set margin_after  [signoff_pins $electrical_margin]
-    puts $summary [format "%-24s %10d" "sign-off slew misses" [llength [lsearch -all -index 1 $signoff_after slew]]]
-    puts $summary [format "%-24s %10d" "sign-off cap misses" [llength [lsearch -all -index 1 $signoff_after capacitance]]]
-    puts $summary [format "%-24s %10d" "pins over the margin" [llength $margin_after]]
-    flush $summary
-    puts $signoff_report "round $round, over $electrical_margin of the limit"
-    write_signoff_pins $signoff_report $margin_after
-    flush $signoff_report
-
-    set setup_after [sta::worst_slack -max -corner slow]
-    set hold_after  [hold_now]
-    puts [format "setup ECO round %d: setup %.3f ns, hold %.3f ns after the route" $round $setup_after $hold_after]
-    if {($setup_after >= 0.0 && $hold_after >= $hold_margin && ![llength $signoff_after]) || !$round_moves} break
 }
+if {[llength $unrouted]} { error "changed nets left without a route: $unrouted" }
+
+lassign [antenna_rounds 2 $antenna_report $router_options] first_antenna_nets antenna_nets rounds
+if {$rounds} {
+    set violations [clear_markers $drc_report $router_options]
+}
+
+save_stage $output_stage
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+extract_stage $output_stage $spef
+read_three_corners $spef
+report_corner_paths $flow_dir/reports/5_6_setup_timing_$round.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/5_6_setup_electrical.rpt
+
+puts $summary "round $round"
+corner_figures $summary after
+puts $summary [format "%-24s %10d" "moves" $round_moves]
+puts $summary [format "%-24s %10d" "cells added or changed" $changed_cells]
+puts $summary [format "%-24s %10d" "nets routed again" [llength $changed_nets]]
+puts $summary [format "%-24s %10d" "antenna nets found" $first_antenna_nets]
+puts $summary [format "%-24s %10d" "antenna nets after" $antenna_nets]
+puts $summary [format "%-24s %10d" "router violations" $violations]
+puts $summary [format "%-24s %10d" "slew misses" [sta::max_slew_violation_count]]
+puts $summary [format "%-24s %10d" "capacitance misses" [sta::max_capacitance_violation_count]]
+set signoff_after [signoff_pins 1.0]
+set margin_after  [signoff_pins $electrical_margin]
+puts $summary [format "%-24s %10d" "sign-off slew misses" [llength [lsearch -all -index 1 $signoff_after slew]]]
+puts $summary [format "%-24s %10d" "sign-off cap misses" [llength [lsearch -all -index 1 $signoff_after capacitance]]]
+puts $summary [format "%-24s %10d" "pins over the margin" [llength $margin_after]]
+flush $summary
+puts $signoff_report "round $round, over $electrical_margin of the limit"
+write_signoff_pins $signoff_report $margin_after
+flush $signoff_report
+
+set setup_after [sta::worst_slack -max -corner slow]
+set hold_after  [hold_now]
+puts [format "setup ECO round %d: setup %.3f ns, hold %.3f ns after the route" $round $setup_after $hold_after]
+set eco_done [expr {($setup_after >= 0.0 && $hold_after >= $hold_margin && ![llength $signoff_after])
+                    || !$round_moves}]
 close $moves_report
 close $summary
 close $signoff_report
@@ -747,8 +810,14 @@ if {[llength $signoff_after]} {
 }
 
 # The stage may not end with less setup than it started from, nor with a
-# hold miss that the hold stage had repaired
-check_setup_kept $setup_start $setup_after
-if {$hold_after < min($hold_start, 0.0)} {
-    error [format "hold went from %.3f to %.3f ns in the setup ECO" $hold_start $hold_after]
+# hold miss that the hold stage had repaired. The first round ends the
+# stage where it met everything or made no move.
+if {$round == 1} {
+    write_start $eco_done
+}
+if {$round == 2 || $eco_done} {
+    check_setup_kept $setup_start $setup_after
+    if {$hold_after < min($hold_start, 0.0)} {
+        error [format "hold went from %.3f to %.3f ns in the setup ECO" $hold_start $hold_after]
+    }
 }
