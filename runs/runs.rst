@@ -342,6 +342,16 @@ trial global route's total (GRT-0096).
 |      |       |        | setup ECO      |         |          |         |          |            |
 |      |       |        | stage stopped  |         |          |         |          |            |
 +------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P76  | 2     | final, | ``812ce36``,   | +0.038  | 0        | +0.026  | 0        | 860,624    |
+|      |       | whole  | ECO rounds in  |         |          |         |          |            |
+|      |       | sign-  | sessions, on   |         |          |         |          |            |
+|      |       | off    | P75's build    |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
+| P77  | 1     | final, | ``812ce36``,   | +0.100  | 0        | +0.030  | 0        | 698,230    |
+|      |       | whole  | ECO rounds in  |         |          |         |          |            |
+|      |       | sign-  | sessions, on   |         |          |         |          |            |
+|      |       | off    | P74's build    |         |          |         |          |            |
++------+-------+--------+----------------+---------+----------+---------+----------+------------+
 
 The records of P37 to P49 are in ``2026-12-25_power_release.rst``. The
 figures of P37 to P42 and P45 to P46 are those of their tree stage on
@@ -406,6 +416,13 @@ figures are those of its hold stage's third round on the stage's own
 extraction, because its setup ECO stage stopped with signal 11 in the
 detailed router, also when started again (run record "Release 1.5
 repairs and runs P74 and P75").
+P76 and P77 ran ``make signoff`` in clean clones of commit ``812ce36``,
+whose setup ECO stage runs each round in a session of its own, on copies
+of P75's and P74's build folders, so that only the setup ECO stage and
+the stages after it were built again. Their figures are sign-off's on
+their final databases. P77's database is P74's, byte for byte. They are
+release 1.5's runs of record (run record "Setup ECO rounds in sessions
+of their own, runs P76 and P77").
 
 The records of P1 to P5 are in ``2026-12-23_placement.rst`` and those of P5
 to P9 in ``2026-12-23_channels.rst``, P10 in ``2026-12-23_routing.rst``, and

@@ -28,16 +28,16 @@ rishi_acq_eco,synth_cells,40157
 rishi_acq_eco,timed_endpoints,23856
 rishi_acq_eco,wire_length_um,3.49721e+06
 rishi_acq_l2,bench_block_cycles,45854
-rishi_acq_l2,cell_area_um2,859755
+rishi_acq_l2,cell_area_um2,860624
 rishi_acq_l2,core_area_um2,2.58926e+06
 rishi_acq_l2,die_area_um2,2.66362e+06
 rishi_acq_l2,excepted_endpoints,896
 rishi_acq_l2,exceptions,10
-rishi_acq_l2,hold_slack_ns,0.037619
+rishi_acq_l2,hold_slack_ns,0.025611
 rishi_acq_l2,max_delays_ns,7.3
 rishi_acq_l2,period_ns,7.3
-rishi_acq_l2,power_mw,43.5399
-rishi_acq_l2,setup_slack_ns,0.073157
-rishi_acq_l2,synth_cells,48441
+rishi_acq_l2,power_mw,42.9321
+rishi_acq_l2,setup_slack_ns,0.037777
+rishi_acq_l2,synth_cells,48517
 rishi_acq_l2,timed_endpoints,28154
-rishi_acq_l2,wire_length_um,4.52223e+06
+rishi_acq_l2,wire_length_um,4.58234e+06
