@@ -19,11 +19,11 @@ carries its own cell name. These notes give what differs from the one-lane
 block's integration notes (Rishi-ACQ integration notes), whose rules on
 timing views, blockages, resets, test, BIST access, SRAM tie-offs and
 rebuilding apply unchanged with the derivative's file names. They describe
-run P72, a clean build of commit ``45521b2`` and the derivative's run of
-record for release 1.4. The derivative has not been laid out from release
-1.5's RTL (Rishi-ACQ release 1.5, section 3), so these notes and its views
-describe release 1.4's RTL, whose re-centring and dwell count lack the
-repairs of release 1.5.
+run P76, the derivative's run of record for release 1.5. P76 continued the
+build of run P75 from its hold stage at commit ``812ce36``. The stages up
+to and including the hold stage were kept from P75, because their inputs
+are the same at that commit, and the setup ECO stage and every later stage
+were run at ``812ce36``.
 
 The views are listed in the following table. The abstract, the Liberty
 views and the constraints are kept under ``handoff/`` and compared with
@@ -273,6 +273,5 @@ target of 0.35 ns (section 4). Three attempts at the hold stage's clock
 balance have not closed it, so that target stays open. Every interface
 meets its budget, so the neighbours' budgets hold. The 43.54 mW of
 section 5 lie over the power budget of the Rishi-ACQ specification,
-section 11.6 (40.1 +/- 1.5 mW). P72 is a clean run of one commit and the
-derivative's run of record for release 1.4, and its views are the ones
-released with it.
+section 11.6 (40.1 +/- 1.5 mW). P76 is the derivative's run of record for
+release 1.5, and the views in ``handoff/`` were written in it.
