@@ -188,44 +188,43 @@ interface meets its budget at both corners.
 Each port budget is tied to one reference register whose clock arrival
 lies nearest the registers' mean at the corner, as the sign-off flow
 defines it. The following table gives that register at each corner alone
-(run P72).
+(run P76).
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_peak.beat1[7]``                                      | 1.926 to 2.128 |
+| clk   | slow   | ``u_bank_data_a1.read_data[41]``                         | 1.902 to 2.102 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.gather_word[44]``                             | 0.851 to 0.941 |
+| clk   | fast   | ``u_peak.tag_address[2][0]``                             | 0.841 to 0.929 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
+| pclk  | slow   | ``u_apb.access_write_data[30]``                          | 0.819 to 0.905 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.u_event_sync/stage``                             | 0.352 to 0.389 |
+| pclk  | fast   | ``u_apb.access_write_data[13]``                          | 0.365 to 0.404 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files name one register for both corners, picked with both
-corners loaded, and on P72 it is the same register as on P70. Its arrivals
-were measured again on P72's final database and parasitics, each with one
-corner loaded, and are given in the following table. On ``pclk`` it lies
-within 1 ps of sign-off's pick at both corners. On ``clk`` it does not: it
-is 5.9 to 6.6 ps later than sign-off's pick at the slow corner and 4.9 to
-5.4 ps earlier at the fast corner. The pick with both corners loaded takes
-the register whose larger distance from the two corners' means is
-smallest, and each corner's own pick lies more than 20 ps from the mean at
-the other corner. The budgets of the SDC files therefore count from a
-``clk`` arrival up to 7 ps away from the one that sign-off times.
+corners loaded. Its arrivals, each timed with one corner loaded on P76's
+final database and parasitics, are given in the following table. On
+``clk`` it lies 1.2 to 1.3 ps before sign-off's pick at the slow corner and
+1.1 to 1.2 ps after it at the fast corner. On ``pclk`` it lies 1.0 to
+1.1 ps before sign-off's pick at the slow corner and 0.9 to 1.0 ps after it
+at the fast corner. The pick with both corners loaded takes the register
+whose larger distance from the two corners' means is smallest. The budgets
+of the SDC files therefore count from an arrival within 1.3 ps of the one
+that sign-off times.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register of the SDC files                      | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_front_end.phase[3]``                                 | 1.932 to 2.135 |
+| clk   | slow   | ``u_sequencer.config_error``                             | 1.900 to 2.100 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_front_end.phase[3]``                                 | 0.846 to 0.935 |
+| clk   | fast   | ``u_sequencer.config_error``                             | 0.842 to 0.930 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
+| pclk  | slow   | ``u_apb.access_write_data[25]``                          | 0.818 to 0.904 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.irq_status[0]``                                  | 0.351 to 0.388 |
+| pclk  | fast   | ``u_apb.access_write_data[25]``                          | 0.366 to 0.405 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 4 Clock contract
