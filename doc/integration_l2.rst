@@ -234,10 +234,10 @@ that sign-off times.
 corner, below the centre of the logic region where its tree's hub stands,
 and ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P72, slow corner, extracted, with the 5%
-late derate), ``clk`` reaches its 5,588 sinks between 1.865 and 2.300 ns
-with a mean of 2.128 ns, and the SRAM clock pins between 1.951 and
-2.023 ns. ``pclk`` reaches its 101 sinks between 0.863 and 0.931 ns. The
+SRAM clock pin. As built (run P76, slow corner, extracted, with the 5%
+late derate), ``clk`` reaches its 5,588 sinks between 1.921 and 2.289 ns
+with a mean of 2.102 ns, and the SRAM clock pins between 1.921 and
+1.965 ns. ``pclk`` reaches its 101 sinks between 0.882 and 0.950 ns. The
 Liberty views carry the registers' latency as clock tree paths, without
 derate.
 
