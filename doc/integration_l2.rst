@@ -248,9 +248,9 @@ The supply pins are TopMetal1 straps, 4.00 um wide and 75.60 um apart for
 each net, which run north to south over the core. ``VDD`` has 23 straps, the
 first at x = 60.92 um, and ``VSS`` 24, the first at x = 23.12 um. TopMetal2
 is left to the chip, which must join every strap from it. The block draws
-43.54 mW on its own workload run (16 bins), and its static drop is 0.080%
-(0.959 mV on ``VSS``) at most, with ideal supplies on its TopMetal1 pins
-(run P72). Drops add, so the chip's grid may lose at most 2.92% up to these
+42.93 mW on its own workload run (16 bins), and its static drop is 0.090%
+(1.076 mV on ``VSS``) at most, with ideal supplies on its TopMetal1 pins
+(run P76). Drops add, so the chip's grid may lose at most 2.91% up to these
 pins, to keep the specification's 3% on each rail.
 
 6 Differences and open items
@@ -270,7 +270,7 @@ hold 0.038 ns at the fast corner. The block's own insertion delay check
 still fails on the ``clk`` skew, which is 0.435 ns against the block's
 target of 0.35 ns (section 4). Three attempts at the hold stage's clock
 balance have not closed it, so that target stays open. Every interface
-meets its budget, so the neighbours' budgets hold. The 43.54 mW of
+meets its budget, so the neighbours' budgets hold. The 42.93 mW of
 section 5 lie over the power budget of the Rishi-ACQ specification,
 section 11.6 (40.1 +/- 1.5 mW). P76 is the derivative's run of record for
 release 1.5, and the views in ``handoff/`` were written in it.
