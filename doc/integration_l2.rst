@@ -150,36 +150,36 @@ its own corner only.
 ``make DESIGN=rishi_acq_l2 view-check`` compares the worst setup and hold
 slack of every interface through the Liberty views with that of the routed
 block, within 10 ps. The following table gives the block's figures (run
-P72). P72's views matched every one of them within 0.1 ps, and every
+P76). P76's views matched every one of them within 0.1 ps, and every
 interface meets its budget at both corners.
 
 +------------------------+--------------+-------------+--------------+-------------+
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.480        | 0.406       | 3.498        | 0.205       |
+| sample stream in       | 1.898        | 0.485       | 3.275        | 0.146       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.745        | 0.262       | 2.370        | 0.112       |
+| report ready in        | 0.726        | 0.476       | 2.349        | 0.175       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 1.194        | 0.667       | 2.682        | 0.172       |
+| report out             | 1.999        | 0.697       | 2.971        | 0.201       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 6.873        | 0.385       | 9.290        | 0.107       |
+| APB in                 | 6.886        | 0.343       | 9.277        | 0.102       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 10.004       | 0.451       | 10.488       | 0.159       |
+| APB out                | 9.965        | 0.454       | 10.480       | 0.157       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.168        | 1.336       | 9.152        | 0.507       |
+| ``irq``                | 7.797        | 1.640       | 8.978        | 0.657       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.338        | 0.169       | 2.012        | 0.098       |
+| BIST in                | 0.300        | 0.141       | 2.169        | 0.065       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.056        | 0.595       | 3.015        | 0.142       |
+| BIST out               | 2.024        | 0.514       | 3.000        | 0.113       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.802        | 0.425       | 2.749        | 0.198       |
+| scan in, ``clk``       | 1.773        | 0.609       | 2.786        | 0.200       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.655        | 0.796       | 2.785        | 0.252       |
+| scan out, ``clk``      | 0.860        | 0.843       | 2.338        | 0.272       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.497        | 0.836       | 9.254        | 0.330       |
+| scan in, ``pclk``      | 8.416        | 0.901       | 9.186        | 0.386       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 6.979        | 2.271       | 8.543        | 0.992       |
+| scan out, ``pclk``     | 7.959        | 1.480       | 9.050        | 0.578       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
