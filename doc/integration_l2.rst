@@ -264,10 +264,10 @@ so their order differs from the one-lane block's (section 2 against the
 one-lane notes' section 2). A chip that holds both macros must route each
 to its own pin order.
 
-Run P72 passes sign-off (SIGNOFF PASS) with its views in the repository,
-with no failing check. Setup has 0.073 ns to spare at the slow corner and
-hold 0.038 ns at the fast corner. The block's own insertion delay check
-still fails on the ``clk`` skew, which is 0.435 ns against the block's
+Run P76 passes sign-off (SIGNOFF PASS) with its views in the repository,
+with no failing check. Setup has 0.038 ns to spare at the slow corner and
+hold 0.026 ns at the fast corner. The block's own insertion delay check
+still fails on the ``clk`` skew, which is 0.368 ns against the block's
 target of 0.35 ns (section 4). Three attempts at the hold stage's clock
 balance have not closed it, so that target stays open. Every interface
 meets its budget, so the neighbours' budgets hold. The 42.93 mW of
