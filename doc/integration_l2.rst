@@ -19,11 +19,11 @@ carries its own cell name. These notes give what differs from the one-lane
 block's integration notes (Rishi-ACQ integration notes), whose rules on
 timing views, blockages, resets, test, BIST access, SRAM tie-offs and
 rebuilding apply unchanged with the derivative's file names. They describe
-run P72, a clean build of commit ``45521b2`` and the derivative's run of
-record for release 1.4. The derivative has not been laid out from release
-1.5's RTL (Rishi-ACQ release 1.5, section 3), so these notes and its views
-describe release 1.4's RTL, whose re-centring and dwell count lack the
-repairs of release 1.5.
+run P76, the derivative's run of record for release 1.5. P76 continued the
+build of run P75 from its hold stage at commit ``812ce36``. The stages up
+to and including the hold stage were kept from P75, because their inputs
+are the same at that commit, and the setup ECO stage and every later stage
+were run at ``812ce36``.
 
 The views are listed in the following table. The abstract, the Liberty
 views and the constraints are kept under ``handoff/`` and compared with
@@ -150,36 +150,36 @@ its own corner only.
 ``make DESIGN=rishi_acq_l2 view-check`` compares the worst setup and hold
 slack of every interface through the Liberty views with that of the routed
 block, within 10 ps. The following table gives the block's figures (run
-P72). P72's views matched every one of them within 0.1 ps, and every
+P76). P76's views matched every one of them within 0.1 ps, and every
 interface meets its budget at both corners.
 
 +------------------------+--------------+-------------+--------------+-------------+
 | interface              | setup slow   | hold slow   | setup fast   | hold fast   |
 |                        | (ns)         | (ns)        | (ns)         | (ns)        |
 +========================+==============+=============+==============+=============+
-| sample stream in       | 2.480        | 0.406       | 3.498        | 0.205       |
+| sample stream in       | 1.898        | 0.485       | 3.275        | 0.146       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report ready in        | 0.745        | 0.262       | 2.370        | 0.112       |
+| report ready in        | 0.726        | 0.476       | 2.349        | 0.175       |
 +------------------------+--------------+-------------+--------------+-------------+
-| report out             | 1.194        | 0.667       | 2.682        | 0.172       |
+| report out             | 1.999        | 0.697       | 2.971        | 0.201       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB in                 | 6.873        | 0.385       | 9.290        | 0.107       |
+| APB in                 | 6.886        | 0.343       | 9.277        | 0.102       |
 +------------------------+--------------+-------------+--------------+-------------+
-| APB out                | 10.004       | 0.451       | 10.488       | 0.159       |
+| APB out                | 9.965        | 0.454       | 10.480       | 0.157       |
 +------------------------+--------------+-------------+--------------+-------------+
-| ``irq``                | 8.168        | 1.336       | 9.152        | 0.507       |
+| ``irq``                | 7.797        | 1.640       | 8.978        | 0.657       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST in                | 0.338        | 0.169       | 2.012        | 0.098       |
+| BIST in                | 0.300        | 0.141       | 2.169        | 0.065       |
 +------------------------+--------------+-------------+--------------+-------------+
-| BIST out               | 2.056        | 0.595       | 3.015        | 0.142       |
+| BIST out               | 2.024        | 0.514       | 3.000        | 0.113       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``clk``       | 1.802        | 0.425       | 2.749        | 0.198       |
+| scan in, ``clk``       | 1.773        | 0.609       | 2.786        | 0.200       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``clk``      | 1.655        | 0.796       | 2.785        | 0.252       |
+| scan out, ``clk``      | 0.860        | 0.843       | 2.338        | 0.272       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan in, ``pclk``      | 8.497        | 0.836       | 9.254        | 0.330       |
+| scan in, ``pclk``      | 8.416        | 0.901       | 9.186        | 0.386       |
 +------------------------+--------------+-------------+--------------+-------------+
-| scan out, ``pclk``     | 6.979        | 2.271       | 8.543        | 0.992       |
+| scan out, ``pclk``     | 7.959        | 1.480       | 9.050        | 0.578       |
 +------------------------+--------------+-------------+--------------+-------------+
 
 3.3 Constraints
@@ -188,44 +188,43 @@ interface meets its budget at both corners.
 Each port budget is tied to one reference register whose clock arrival
 lies nearest the registers' mean at the corner, as the sign-off flow
 defines it. The following table gives that register at each corner alone
-(run P72).
+(run P76).
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register (functional mode)                     | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_peak.beat1[7]``                                      | 1.926 to 2.128 |
+| clk   | slow   | ``u_bank_data_a1.read_data[41]``                         | 1.902 to 2.102 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_engine.gather_word[44]``                             | 0.851 to 0.941 |
+| clk   | fast   | ``u_peak.tag_address[2][0]``                             | 0.841 to 0.929 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
+| pclk  | slow   | ``u_apb.access_write_data[30]``                          | 0.819 to 0.905 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.u_event_sync/stage``                             | 0.352 to 0.389 |
+| pclk  | fast   | ``u_apb.access_write_data[13]``                          | 0.365 to 0.404 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 The SDC files name one register for both corners, picked with both
-corners loaded, and on P72 it is the same register as on P70. Its arrivals
-were measured again on P72's final database and parasitics, each with one
-corner loaded, and are given in the following table. On ``pclk`` it lies
-within 1 ps of sign-off's pick at both corners. On ``clk`` it does not: it
-is 5.9 to 6.6 ps later than sign-off's pick at the slow corner and 4.9 to
-5.4 ps earlier at the fast corner. The pick with both corners loaded takes
-the register whose larger distance from the two corners' means is
-smallest, and each corner's own pick lies more than 20 ps from the mean at
-the other corner. The budgets of the SDC files therefore count from a
-``clk`` arrival up to 7 ps away from the one that sign-off times.
+corners loaded. Its arrivals, each timed with one corner loaded on P76's
+final database and parasitics, are given in the following table. On
+``clk`` it lies 1.2 to 1.3 ps before sign-off's pick at the slow corner and
+1.1 to 1.2 ps after it at the fast corner. On ``pclk`` it lies 1.0 to
+1.1 ps before sign-off's pick at the slow corner and 0.9 to 1.0 ps after it
+at the fast corner. The pick with both corners loaded takes the register
+whose larger distance from the two corners' means is smallest. The budgets
+of the SDC files therefore count from an arrival within 1.3 ps of the one
+that sign-off times.
 
 +-------+--------+----------------------------------------------------------+----------------+
 | clock | corner | reference register of the SDC files                      | early to late  |
 |       |        |                                                          | (ns)           |
 +=======+========+==========================================================+================+
-| clk   | slow   | ``u_front_end.phase[3]``                                 | 1.932 to 2.135 |
+| clk   | slow   | ``u_sequencer.config_error``                             | 1.900 to 2.100 |
 +-------+--------+----------------------------------------------------------+----------------+
-| clk   | fast   | ``u_front_end.phase[3]``                                 | 0.846 to 0.935 |
+| clk   | fast   | ``u_sequencer.config_error``                             | 0.842 to 0.930 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | slow   | ``u_apb.irq_status[0]``                                  | 0.801 to 0.886 |
+| pclk  | slow   | ``u_apb.access_write_data[25]``                          | 0.818 to 0.904 |
 +-------+--------+----------------------------------------------------------+----------------+
-| pclk  | fast   | ``u_apb.irq_status[0]``                                  | 0.351 to 0.388 |
+| pclk  | fast   | ``u_apb.access_write_data[25]``                          | 0.366 to 0.405 |
 +-------+--------+----------------------------------------------------------+----------------+
 
 4 Clock contract
@@ -235,10 +234,10 @@ the other corner. The budgets of the SDC files therefore count from a
 corner, below the centre of the logic region where its tree's hub stands,
 and ``pclk`` at the north edge on Metal2. The neighbouring blocks assume an
 insertion delay of at most 2.7 ns from the ``clk`` pin to every flop and
-SRAM clock pin. As built (run P72, slow corner, extracted, with the 5%
-late derate), ``clk`` reaches its 5,588 sinks between 1.865 and 2.300 ns
-with a mean of 2.128 ns, and the SRAM clock pins between 1.951 and
-2.023 ns. ``pclk`` reaches its 101 sinks between 0.863 and 0.931 ns. The
+SRAM clock pin. As built (run P76, slow corner, extracted, with the 5%
+late derate), ``clk`` reaches its 5,588 sinks between 1.921 and 2.289 ns
+with a mean of 2.102 ns, and the SRAM clock pins between 1.921 and
+1.965 ns. ``pclk`` reaches its 101 sinks between 0.882 and 0.950 ns. The
 Liberty views carry the registers' latency as clock tree paths, without
 derate.
 
@@ -249,9 +248,9 @@ The supply pins are TopMetal1 straps, 4.00 um wide and 75.60 um apart for
 each net, which run north to south over the core. ``VDD`` has 23 straps, the
 first at x = 60.92 um, and ``VSS`` 24, the first at x = 23.12 um. TopMetal2
 is left to the chip, which must join every strap from it. The block draws
-43.54 mW on its own workload run (16 bins), and its static drop is 0.080%
-(0.959 mV on ``VSS``) at most, with ideal supplies on its TopMetal1 pins
-(run P72). Drops add, so the chip's grid may lose at most 2.92% up to these
+42.93 mW on its own workload run (16 bins), and its static drop is 0.090%
+(1.076 mV on ``VSS``) at most, with ideal supplies on its TopMetal1 pins
+(run P76). Drops add, so the chip's grid may lose at most 2.91% up to these
 pins, to keep the specification's 3% on each rail.
 
 6 Differences and open items
@@ -265,14 +264,13 @@ so their order differs from the one-lane block's (section 2 against the
 one-lane notes' section 2). A chip that holds both macros must route each
 to its own pin order.
 
-Run P72 passes sign-off (SIGNOFF PASS) with its views in the repository,
-with no failing check. Setup has 0.073 ns to spare at the slow corner and
-hold 0.038 ns at the fast corner. The block's own insertion delay check
-still fails on the ``clk`` skew, which is 0.435 ns against the block's
+Run P76 passes sign-off (SIGNOFF PASS) with its views in the repository,
+with no failing check. Setup has 0.038 ns to spare at the slow corner and
+hold 0.026 ns at the fast corner. The block's own insertion delay check
+still fails on the ``clk`` skew, which is 0.368 ns against the block's
 target of 0.35 ns (section 4). Three attempts at the hold stage's clock
 balance have not closed it, so that target stays open. Every interface
-meets its budget, so the neighbours' budgets hold. The 43.54 mW of
+meets its budget, so the neighbours' budgets hold. The 42.93 mW of
 section 5 lie over the power budget of the Rishi-ACQ specification,
-section 11.6 (40.1 +/- 1.5 mW). P72 is a clean run of one commit and the
-derivative's run of record for release 1.4, and its views are the ones
-released with it.
+section 11.6 (40.1 +/- 1.5 mW). P76 is the derivative's run of record for
+release 1.5, and the views in ``handoff/`` were written in it.
