@@ -2,9 +2,9 @@
 .. 2026-12-27_setup_eco_rounds.rst  Setup ECO rounds, runs P76 and P77
 .. ============================================================================
 
-==========================================================
+=============================================================
 Setup ECO rounds in sessions of their own, runs P76 and P77
-==========================================================
+=============================================================
 
 1 Failure
 =========
@@ -99,6 +99,10 @@ were committed from P76's build (``0ab001b``) before its ``--record`` and
 +-----------------------------------+----------------------------------------------+
 | P76, ``signoff run --release`` at | SIGNOFF PASS, 32 passed; not applicable:     |
 | ``0ab001b``                       | frozen, levels; rebuilt 5 of 5               |
++-----------------------------------+----------------------------------------------+
+| P76 and P77, ``signoff run        | SIGNOFF PASS, 32 passed for each; not        |
+| --release`` at ``ca94fda``, the   | applicable: frozen, levels; rebuilt 5 of 5   |
+| release commit                    |                                              |
 +-----------------------------------+----------------------------------------------+
 
 4 Derivative against release 1.4

@@ -28,23 +28,34 @@ outlines, registers and limits stay as they were.
 
 The flow's hold stage now sizes up the drivers of electrical misses in the
 order of their names, so that the stage no longer depends on where the
-database objects lie in memory. The model, the ``wrap`` and ``wrap_lanes2``
+database objects lie in memory. The setup ECO stage runs each of its two
+rounds in a session of its own, because the detailed router stopped in the
+derivative's second round when both ran in one session. The model, the ``wrap`` and ``wrap_lanes2``
 cases and the testbench follow the repair, and the interface, the
 specification, the model notes and the integration notes are corrected
 where they were false of the block or left a user's question open.
 
-This first issue of release 1.5 signs off the one-lane block. The
-derivative's layout of the repaired RTL stopped in its setup ECO stage
-(section 3), so it is not part of this issue.
+The second issue of release 1.5, commit ``ca94fda``, holds both
+designs. The one-lane block is signed off. The derivative passes sign-off
+and every own check but the clock skew, and misses its power budget and
+the pin order, as in release 1.4 (section 3). The first issue,
+``8e579b6``, held the one-lane block only.
 
-The one-lane block's run of record P74 ran ``make signoff`` on a clean
-clone of commit ``33288d6`` whose build folder started empty, from start
-to end with no file changed, on 7 threads. Its views were then committed
-(``2b253bc``), and ``signoff run --record`` and ``--release`` ran on its
-build at that commit. The release commit ``8e579b6`` adds the recorded
-figures, and ``--release`` ran again there (run record "Release 1.5
-repairs and runs P74 and P75"). The verdicts are given in the following
-table.
+The one-lane block's run P74 ran ``make signoff`` on a clean clone of
+commit ``33288d6`` whose build folder started empty, on 7 threads. Its
+views were committed (``2b253bc``) and ``signoff run --record`` and
+``--release`` ran on its build (run record "Release 1.5 repairs and runs
+P74 and P75"). The derivative's run P75 of the same commit stopped in its
+setup ECO stage. The runs of record of this issue ran ``make signoff`` in
+clean clones of ``812ce36``, whose setup ECO stage runs its rounds in
+sessions of their own, each on a copy of the earlier run's build folder,
+so that the setup ECO stage and every stage after it were built again
+and the stages before it were kept (run record "Setup ECO rounds in
+sessions of their own, runs P76 and P77"). P77, the one-lane block on 7
+threads, ended with a database byte-identical to P74's. P76, the
+derivative on 8 threads, continued P75's build. The derivative's views
+were committed from P76 (``0ab001b``), and ``--record`` and ``--release``
+ran on its build. The verdicts are given in the following table.
 
 +------------------------------------------+-----------------------------------------+
 | run                                      | verdict                                 |
@@ -68,9 +79,39 @@ table.
 |                                          | two-lane run pass; the view check       |
 |                                          | passes within 0.1 ps with P74's views   |
 +------------------------------------------+-----------------------------------------+
+| ``signoff run --record`` (in ``make      | SIGNOFF PASS, 31 passed, not applicable:|
+| signoff``), P77                          | frozen, levels, record                  |
++------------------------------------------+-----------------------------------------+
+| own checks (in ``make signoff``), P77    | all pass, as for P74                    |
++------------------------------------------+-----------------------------------------+
+| ``signoff run --release``, P77's build   | SIGNOFF PASS, 32 passed, not applicable:|
+| at ``ca94fda``                           | frozen, levels; rebuilt 5 of 5          |
++------------------------------------------+-----------------------------------------+
+| derivative, ``signoff run --record`` (in | SIGNOFF FAIL, 30 passed, failed:        |
+| ``make signoff``), P76                   | rebuilt (the committed views were       |
+|                                          | release 1.4's)                          |
++------------------------------------------+-----------------------------------------+
+| derivative, ``signoff run --record``,    | SIGNOFF PASS, 31 passed, not applicable:|
+| P76's build at ``0ab001b``               | frozen, levels, record                  |
++------------------------------------------+-----------------------------------------+
+| derivative, ``signoff run --release``,   | SIGNOFF PASS, 32 passed, not applicable:|
+| P76's build at ``0ab001b``               | frozen, levels; rebuilt 5 of 5          |
++------------------------------------------+-----------------------------------------+
+| derivative, ``signoff run --release``,   | SIGNOFF PASS, 32 passed, not applicable:|
+| P76's build at ``ca94fda``               | frozen, levels; rebuilt 5 of 5          |
++------------------------------------------+-----------------------------------------+
+| derivative, own checks (in ``make        | floorplan and scan, scan flush, loop    |
+| signoff``), P76                          | paths, four-state check and two-lane    |
+|                                          | run pass; the clk skew (0.368 ns        |
+|                                          | against 0.35 ns) fails; the view check  |
+|                                          | passes within 0.1 ps with P76's views   |
++------------------------------------------+-----------------------------------------+
 
 2 One-lane block
 ================
+
+P77's final database is P74's, byte for byte, so every figure of this
+section is that of both runs.
 
 The repaired RTL synthesizes to 31,470 logic cells, 164 more than release
 1.4's, in the same outline with the same pin positions. Every target that
@@ -123,24 +164,60 @@ seven planted faults are caught and the gate-level runs pass (24 of 24).
 3 Two-lane derivative
 =====================
 
-The derivative's run P75 of ``33288d6`` reached its hold stage, whose last
-round read -0.392 ns of setup, +0.026 ns of hold and 0.369 ns of clock
-skew. The setup ECO stage's second route then stopped with signal 11 in
-the detailed router's pin access, on 8 threads and again on 7 threads
-from the same hold database. The derivative therefore has no layout of
-the repaired RTL in this issue. Its views in ``handoff/`` and its
-integration notes remain release 1.4's (run P72) and describe release
-1.4's RTL, without the two repairs. Its three missed targets of release
-1.4 (clock skew 0.435 ns, power 43.54 mW against 40.1 +/- 1.5 mW, pin
-order on the north and east edges) stand in ``tb/pending`` with their
-release 1.4 figures.
+The repaired RTL synthesizes the derivative to 39,462 logic cells, 23
+more than release 1.4's, in the same outline with the same pin positions.
+Every target that release 1.4 met is met again, and the clock skew and
+the power, which release 1.4 missed, came out lower. The main figures are
+given in the following table against release 1.4, at the slow corner with
+extracted parasitics and 5% OCV unless noted.
+
++------------------------------------+----------------------------------+----------------------------------+
+| figure                             | P72 (1.4)                        | P76 (1.5)                        |
++====================================+==================================+==================================+
+| setup WNS ``func``                 | +0.073 / +1.373 / +2.012 ns      | +0.038 / +1.506 / +2.169 ns      |
+|                                    | (slow/typ/fast), TNS 0           | (slow/typ/fast), TNS 0           |
++------------------------------------+----------------------------------+----------------------------------+
+| setup WNS ``shift``, slow          | +1.127 ns                        | +1.075 ns                        |
++------------------------------------+----------------------------------+----------------------------------+
+| hold WNS ``func``                  | +0.038 / +0.067 / +0.060 ns      | +0.026 / +0.077 / +0.137 ns      |
+|                                    | (fast/typ/slow)                  | (fast/typ/slow)                  |
++------------------------------------+----------------------------------+----------------------------------+
+| ``clk`` insertion delay            | 1.865 to 2.300 ns                | 1.921 to 2.289 ns                |
++------------------------------------+----------------------------------+----------------------------------+
+| ``clk`` skew (target 0.35 ns)      | 0.435 ns                         | 0.368 ns                         |
++------------------------------------+----------------------------------+----------------------------------+
+| SRAM clock pins                    | 1.951 to 2.023 ns                | 1.921 to 1.965 ns                |
++------------------------------------+----------------------------------+----------------------------------+
+| accumulate loop, worst path        | +0.136 ns                        | +0.200 ns                        |
++------------------------------------+----------------------------------+----------------------------------+
+| static IR drop                     | 0.080% (0.96 mV)                 | 0.090% (1.08 mV)                 |
++------------------------------------+----------------------------------+----------------------------------+
+| power, workload, typical corner    | 43.54 mW (clock network 8.32,    | 42.93 mW (clock network 7.79,    |
+|                                    | sequential 16.14, combinational  | sequential 16.15, combinational  |
+|                                    | 9.79, SRAM macros 9.29)          | 9.70, SRAM macros 9.29)          |
++------------------------------------+----------------------------------+----------------------------------+
+| DRC, LVS, router markers           | 0, clean, 0                      | 0, clean, 0                      |
++------------------------------------+----------------------------------+----------------------------------+
+| cell area, logic cells             | 859,755 um2, 39,439              | 860,624 um2, 39,462              |
++------------------------------------+----------------------------------+----------------------------------+
+| scan chains                        | 798, 797 x 6 and 101             | 798, 797 x 6 and 101             |
++------------------------------------+----------------------------------+----------------------------------+
+| workload block                     | 45,854 cycles                    | 45,854 cycles                    |
++------------------------------------+----------------------------------+----------------------------------+
+
+The derivative's three misses of release 1.4 stay open in ``tb/pending``
+with P76's figures: the clock skew of 0.368 ns against 0.35 ns, the power
+of 42.93 mW against the budget of 40.1 +/- 1.5 mW (specification section
+11.6), and the pin order on the north and east edges. Coverage, mutants,
+planted faults and gate-level runs give the one-lane block's results.
 
 4 Built views
 =============
 
 The one-lane block's views in ``handoff/`` were written by P74's ``make
-views``. The views that stay in the build folder are listed in the
-following table, from P74's manifest.
+views`` (P77 kept them), and the derivative's by P76's. The views that
+stay in the build folder are listed in the following tables, from the
+manifests of P74 and P76.
 
 +------------------------+------------+------------------------------------------------------------------+
 | file                   | bytes      | SHA-256                                                          |
@@ -154,10 +231,27 @@ following table, from P74's manifest.
 | ``6_final_fast.spef``  | 44,952,013 | bebd005ad9bb0e550289de59c8307a03fd0edb25a719aa2d12318ac753f14bf0 |
 +------------------------+------------+------------------------------------------------------------------+
 
+The derivative's views are given in the following table.
+
++------------------------+------------+------------------------------------------------------------------+
+| file                   | bytes      | SHA-256                                                          |
++========================+============+==================================================================+
+| ``6_final.gds``        | 64,353,286 | 69eb4492f83f72a3515e51dc04ad2da70faef83731e628d8c513f07cc4a83de3 |
++------------------------+------------+------------------------------------------------------------------+
+| ``6_final.v``          | 6,762,043  | 5ba53dc93385d97fc56aea64ef8b8ab33f2753044841fddffec2c519791f13e2 |
++------------------------+------------+------------------------------------------------------------------+
+| ``6_final_slow.spef``  | 58,172,724 | 281a9eced3da9e9145aecf5e39362cbdac1d99f8dec8cf1493755526e43efbad |
++------------------------+------------+------------------------------------------------------------------+
+| ``6_final_fast.spef``  | 58,172,724 | 2801e09260d68abf9fcd5e9352e7ab1e2eeff159bb2a6adcae6cb1195e3b2faa |
++------------------------+------------+------------------------------------------------------------------+
+
 5 Open items
 ============
 
-- The derivative is not laid out at release 1.5 (section 3).
+- The derivative's clock skew, power budget and pin order (section 3).
+- The derivative was not rebuilt from an empty build folder at the flow
+  of ``812ce36``. P76 continued P75's build, whose stages up to the hold
+  stage have the same inputs at both commits.
 - The three control mutant survivors of release 1.2 stand unchanged: the
   capture-free enable, the stream gate's reset term and the engine's
   abort.

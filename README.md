@@ -11,8 +11,8 @@ hypothesis bank, and reports the strongest hypothesis and its neighbours on a
 
 ![Routed one-lane block, release 1.5 (run P74): macros by bank, cells coloured by unit](runs/route.png)
 
-Release 1.5, first issue, is commit `8e579b6`: its sources, flow
-scripts, hand-off views and recorded sign-off figures. It repairs two
+Release 1.5 is commit `ca94fda`: its sources, flow scripts,
+hand-off views and recorded sign-off figures. It repairs two
 defects of release 1.4's RTL in both designs. A window must now end at or
 below Doppler rotation +127, and re-centring holds `DOPPLER_START` to
 -128 .. `128 - NBINS`, so the report names every rotation searched exactly
@@ -25,28 +25,33 @@ repair.
 The flow builds two macros: the one-lane block `rishi_acq`, the product
 of record, and the two-lane derivative `rishi_acq_l2`, the same RTL with
 `LANES` = 2 and 16 Doppler bins a block in an outline of its own
-(specification section 11). Both designs' runs ran `make signoff` from
-empty build folders in clean clones of commit `33288d6`, side by side:
-P74 for the one-lane block on 7 threads and P75 for the derivative on 8
-threads (run record "Release 1.5 repairs and runs P74 and P75").
+(specification section 11). P74 and P75 ran `make signoff` from empty
+build folders in clean clones of commit `33288d6`. P75, the derivative,
+stopped with signal 11 in the detailed router in the second round of its
+setup ECO stage, so that stage now runs each round in a session of its
+own (commit `812ce36`). The runs of record, P77 for the one-lane block on
+7 threads and P76 for the derivative on 8 threads, ran `make signoff` in
+clean clones of `812ce36` on copies of P74's and P75's build folders, so
+that the setup ECO stage and the stages after it were built again. P77's
+database is P74's, byte for byte (run records "Release 1.5 repairs and
+runs P74 and P75" and "Setup ECO rounds in sessions of their own, runs
+P76 and P77").
 
-The one-lane block passes: **SIGNOFF PASS** with `--record` and
-`--release` on P74's build once its views were committed, every check of
-the block's own passes, setup is **+0.100 ns** and hold **+0.030 ns**, the
-clock skew is **0.344 ns** against 0.35 ns, and power is **28.93 mW** on
-the workload run, within the 31.0 mW limit. Its outline and pin
-positions are release 1.4's.
+The one-lane block is signed off: **SIGNOFF PASS** with `--record` and
+`--release`, every check of the block's own passes, setup is
+**+0.100 ns** and hold **+0.030 ns**, the clock skew is **0.344 ns**
+against 0.35 ns, and power is **28.93 mW** on the workload run, within
+the 31.0 mW limit.
 
-The derivative is **not laid out** at release 1.5. P75 reached its hold
-stage (setup -0.392 ns, hold +0.026 ns, skew 0.369 ns on the stage's
-extraction), and its setup ECO stage then stopped with signal 11 in the
-detailed router, on 8 threads and again on 7. Its views in `handoff/`
-and its integration notes are still release 1.4's (run P72) and describe
-the RTL before the repair. `make DESIGN=rishi_acq_l2 signoff` at this
-commit stops at the same point. The open item stands in `tb/pending`
-beside the derivative's three missed targets of release 1.4 (clock skew
-0.435 ns, power 43.54 mW against 40.1 +/- 1.5 mW, pin order on the north
-and east edges). The release notes are "Rishi-ACQ release 1.5" in
+The derivative passes sign-off, **SIGNOFF PASS** with `--record` and
+`--release` on P76's build with its views committed, with setup
+**+0.038 ns** and hold **+0.026 ns**. Every own check passes but the
+clock skew, **0.368 ns** against 0.35 ns, and it misses its power budget
+(**42.93 mW** against 40.1 +/- 1.5 mW) and the pin order on the north and
+east edges. These three misses of release 1.4 stand in `tb/pending` with
+P76's figures, lower than release 1.4's 0.435 ns and 43.54 mW, so the
+derivative is not signed off. Both designs keep release 1.4's outlines
+and pin positions. The release notes are "Rishi-ACQ release 1.5" in
 `runs/`.
 
 Release 1.4 (commit `f7b1b2d`, runs P71 and P72) added the derivative,
@@ -68,8 +73,10 @@ notes are listed in the run table (Rishi-ACQ run table, section 2).
 A release is rebuilt from an empty build folder on a clean checkout of its
 commit with `make signoff` for the one-lane block and `make
 DESIGN=rishi_acq_l2 signoff` for the derivative. Release 1.5's one-lane
-run of record took 203 minutes on 7 threads (P74), beside P75 on 8
-threads. Release 1.4's runs of record took 132 minutes for the one-lane
+block took 203 minutes on 7 threads from an empty build folder (P74).
+The derivative was not rebuilt from an empty build folder at `812ce36`
+before the release: P76 took 70 minutes from P75's hold stage, which P75
+had reached in about 4 hours on 8 threads. Release 1.4's runs of record took 132 minutes for the one-lane
 block on 8 threads (P71) and 238 minutes for the derivative on 7 threads
 (P72), side by side on a shared machine, at commit `45521b2`.
 Release 1.3 (commit `c0bec2e`) took 107 minutes on 8 threads in run P53. Release 1.2 is rebuilt at commit `3764b49` with `make signoff`,
@@ -82,32 +89,31 @@ sources contain the window sum in the RTL.
 ## Targets and results
 
 The following table gives each target of the specification against the
-one-lane block's run of record P74 (release 1.5) and the derivative's
-run of record P72 (release 1.4, the RTL before the repair, since the
-derivative is not laid out at release 1.5). The figures are those of
+runs of record of release 1.5, P74 and P77 (one database) for the
+one-lane block and P76 for the derivative. The figures are those of
 sign-off on the final database, with extracted parasitics and 5% OCV, and
 of the block's own checks on the same database (`make insertion-delay-final`,
 `loop-paths`, `scan-flush-final`, `view-check`). The runs are recorded in
 `runs/`.
 
-| target | specification | `rishi_acq` (P74, 1.5) | `rishi_acq_l2` (P72, 1.4) |
+| target | specification | `rishi_acq` (P74 and P77) | `rishi_acq_l2` (P76) |
 |---|---|---|---|
 | throughput, 1,024-sample block | below 53,000 cycles | 46,805 cycles (8 bins) | 45,854 cycles (16 bins) |
 | results against the model | bit-exact | bit-exact in every bench run and in sign-off's gate-level runs | bit-exact in every bench run and in sign-off's gate-level runs |
 | consecutive updates of one hypothesis word | bit-exact | bit-exact, all four window alignments, RTL and final netlist | bit-exact, all four window alignments, on the RTL |
-| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.93 mW (clock network 6.43, sequential 9.86, combinational 5.70, SRAM macros 6.94) | **43.54 mW, over its budget** (clock network 8.32, sequential 16.14, combinational 9.79, SRAM macros 9.29) |
-| size | about 31,000 cells; at most 80,000 for the derivative | 31,470 logic cells | 39,439 logic cells (estimate 38,607) |
-| outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 53.02% at the floorplan, 61.0% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.00% at the floorplan |
-| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.100 / +1.637 / +2.289 ns, `shift` +0.818 / +3.499 / +4.970 ns (slow / typical / fast) | `func` +0.073 / +1.373 / +2.012 ns (slow / typical / fast), `shift` +1.127 ns at slow |
-| hold | met at the fast corner | `func` +0.030 / +0.119 / +0.199 ns, `shift` +0.030 / +0.124 / +0.199 ns (fast / typical / slow) | `func` +0.038 / +0.067 / +0.060 ns, `shift` +0.040 ns at fast |
-| accumulate loop paths | one cycle | +0.496 ns at worst (read word register to the accumulate bypass register) | +0.136 ns at worst (read word register to the hypothesis bank's `A_DIN[15]`) |
-| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.749 to 2.093 ns over 4,664 sinks, SRAM clock pins 1.749 to 1.798 ns | 1.865 to 2.300 ns over 5,588 sinks, SRAM clock pins 1.951 to 2.023 ns |
-| clock skew | target 0.35 ns | **0.344 ns** (0.336 ns in release 1.4) | **0.435 ns, missed** after three attempts (channel read registers earliest; 0.371 ns at best in trial P73) |
-| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 129.4 ps | met (sign-off `electrical` and `clocks`), worst SRAM input slew 0.526 ns of 0.5952 ns, clock pin slew 131.4 ps |
-| routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | clean (sign-off `routing` and `antenna`) |
+| power, workload run | at most 31.0 mW (one lane); the derivative's budget 40.1 +/- 1.5 mW (specification 11.6) | 28.93 mW (clock network 6.43, sequential 9.86, combinational 5.70, SRAM macros 6.94) | **42.93 mW, over its budget** (clock network 7.79, sequential 16.15, combinational 9.70, SRAM macros 9.29) |
+| size | about 31,000 cells; at most 80,000 for the derivative | 31,470 logic cells | 39,462 logic cells (estimate 38,607) |
+| outline | 1.2:1 landscape at 53% | 1,710.24 x 1,425.06 um (2,437,195 um2), 53.02% at the floorplan, 61.0% final | 1,788.48 x 1,489.32 um (2,663,619 um2), 53.04% at the floorplan |
+| setup, 7.30 ns with OCV | met at the slow corner | `func` +0.100 / +1.637 / +2.289 ns, `shift` +0.818 / +3.499 / +4.970 ns (slow / typical / fast) | `func` +0.038 / +1.506 / +2.169 ns, `shift` +1.075 / +3.662 / +5.065 ns (slow / typical / fast) |
+| hold | met at the fast corner | `func` +0.030 / +0.119 / +0.199 ns, `shift` +0.030 / +0.124 / +0.199 ns (fast / typical / slow) | `func` +0.026 / +0.077 / +0.137 ns, `shift` +0.035 / +0.092 / +0.141 ns (fast / typical / slow) |
+| accumulate loop paths | one cycle | +0.496 ns at worst (read word register to the accumulate bypass register) | +0.200 ns at worst (read word register to the hypothesis bank's `A_DIN[62]`) |
+| clock insertion delay | at most 2.7 ns (target 2.55 ns) | 1.749 to 2.093 ns over 4,664 sinks, SRAM clock pins 1.749 to 1.798 ns | 1.921 to 2.289 ns over 5,588 sinks, SRAM clock pins 1.921 to 1.965 ns |
+| clock skew | target 0.35 ns | **0.344 ns** (0.336 ns in release 1.4) | **0.368 ns, missed** after three attempts (0.435 ns in release 1.4; channel read registers earliest) |
+| slew, capacitance, fanout | kit and macro limits | met (sign-off `electrical` and `clocks`), clock pin slew 129.4 ps | met (sign-off `electrical` and `clocks`), worst SRAM input slew 0.520 ns of 0.5952 ns, clock pin slew 129.5 ps |
+| routing, antennas | Metal1 to Metal5, no violations, no antenna | clean, 0 markers, 0 antenna nets after the antenna stage | clean, 0 markers (sign-off `routing` and `antenna`) |
 | scan chains | every flop, by domain, balanced | 4,757 flops (666, 665 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist | 5,681 flops (798, 797 x 6 on `clk`, 101 on `pclk`), flush passes on the final netlist |
-| static IR drop | 3% per rail | 0.145% (1.74 mV) | 0.080% (0.96 mV) |
-| coverage | 90% lines and branches | 99.66% lines, 98.67% branches | 99.66% lines, 98.65% branches |
+| static IR drop | 3% per rail | 0.145% (1.74 mV) | 0.090% (1.08 mV) |
+| coverage | 90% lines and branches | 99.66% lines, 98.67% branches | 99.66% lines, 98.67% branches |
 | mutants | 85% all, 70% control | 100% (all), 85% (control), release 1.2's three control survivors | 100% (all), 85% (control), the same three control survivors |
 | planted faults | caught | 7 of 7 | 7 of 7 |
 | hand-off views against the routed block | within 10 ps | every interface within 0.1 ps at both corners | every interface within 0.1 ps at both corners |
@@ -123,10 +129,9 @@ lane 1.
 
 Sign-off's pending list is `tb/pending`. Its locked row lets any item
 stand open while release 1.5 repairs the RTL and lays both designs out
-again, and no sign-off item of the one-lane block is open. The
-derivative's missing layout and its three missed targets of release 1.4
-(clock skew, power budget and pin order) stand there as the project's own
-rows, with their figures and causes.
+again, and no sign-off item of either design is open. The derivative's
+three missed targets (clock skew, power budget and pin order) stand there
+as the project's own rows, with their figures and causes.
 The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
@@ -137,12 +142,12 @@ LEF with each signal pin's antenna gate and diffusion areas, a check of the
 GDS fill, a manifest of the GDS, netlist and SPEF sizes and checksums, and
 the SDC of each mode. The abstract, both Liberty views and both SDC files
 are kept in `handoff/`, written from the one-lane block's final database
-in run P74 and from the derivative's in run P72 (release 1.4), and
+in run P74 and from the derivative's in run P76, and
 sign-off's `rebuilt` check compares them with each build.
 The netlist, GDS and SPEF stay in the build folder. `make view-check`
 compares every interface's worst setup and hold slack through the Liberty
 views with the routed block at both corners, within 10 ps (all within
-0.1 ps on run P74). The derivative's views take its own name
+0.1 ps on runs P74 and P76). The derivative's views take its own name
 (`rishi_acq_l2.lef` and so on) and are built with `make DESIGN=rishi_acq_l2
 views`. The chip team's notes are the integration notes in `doc/`. The GDS,
 netlist and SPEF of each release, with their sizes and checksums, are
@@ -200,7 +205,7 @@ passed 9 steps in about 22 minutes on 8 threads at commit `ab65788`, on a shared
 | `make mutant-trace` | the RTL and a copy with the capture read mutant side by side, every output port compared in every cycle |
 | `make layout-picture`, `clock-tree-picture` | the pictures in `runs/`, drawn from a database |
 | `make macro-gap-drc` | kit DRC of two macros placed back to back |
-| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.5's one-lane run took 203 minutes on 7 threads in run P74 on a shared machine (132 on 8 threads in P71), and the time depends on the machine; `DESIGN=rishi_acq_l2` runs the derivative, which at this commit stops in its setup ECO stage |
+| `make signoff` | the whole flow to GDS and views, `signoff run --record` on the final database, then the block's own checks (floorplan and scan, scan flush, insertion delay and skew, loop paths, view check, four-state check and two-lane run); release 1.5's one-lane run took 203 minutes on 7 threads in run P74 on a shared machine (132 on 8 threads in P71), and the time depends on the machine; `DESIGN=rishi_acq_l2` runs the derivative (238 minutes on 7 threads in release 1.4's P72) |
 | `python3 model/test_model.py` | the model's own checks |
 | `make lanes2`, `xcheck` | two-lane run with the window sum sequence (`tb/run_lanes2.sh`), four-state reset check (`tb/run_xcheck.sh`) |
 | `make gates` | the bench with a check on the accumulate unit's stream clock gate |
