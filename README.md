@@ -188,7 +188,7 @@ lock,design,bench,coverage,mutants` and the same for
 and for the one-lane block synthesis and the flow through global placement
 with a trial global route, `signoff run --early` on the placed database,
 scan stitching, the floorplan and scan check, and the scan flush. It
-passed 9 steps in about 22 minutes on 8 threads at commit `ab65788`, on a shared machine; later commits change documents only.
+passed 9 steps in about 15 minutes on 7 threads at commit `563062f`, on a shared machine.
 
 | target | what it does |
 |---|---|
