@@ -150,15 +150,24 @@ network. Neither meets its target, and both stay open in ``tb/pending``
 with P76's figures. The pins are those of release 1.4, so the pin order
 stays open as before.
 
-5 Not done
+5 Rebuild from an empty build folder, P78
+=========================================
+
+P78 ran ``make DESIGN=rishi_acq_l2 signoff`` in a clean clone of
+``812ce36`` from an empty build folder on 8 threads, in 220 minutes. Every
+stage database up to the hold stage equals P75's byte for byte, so the
+hold stage, which now takes its drivers by name, repeated exactly on the
+same thread count. The setup ECO database, the final database, the
+netlist, both final SPEF files and the five views of ``handoff/`` equal
+P76's. The GDS differs only in the dates of its library and structure
+headers. P78's sign-off wrote the same figures as P76's and failed only
+``rebuilt``, and of the own checks only the view check and the clock skew
+failed, as in P76 at that commit, whose ``handoff/`` holds release 1.4's
+views.
+
+6 Not done
 ==========
 
-- The derivative was not built from an empty build folder at ``812ce36``
-  before this record was written. P76 rests on P75's stages up to the hold
-  stage, which were built from empty at ``33288d6`` with the same inputs.
-  A clean run of ``812ce36`` on 8 threads (P78) was started beside these
-  and had matched P75's databases through global route when this record
-  was written.
 - The fault inside the router was not reduced to a test case, and the
   stage still makes nets anew where a route leaves one without a wire.
 - No new attempt at the derivative's pin order or clock skew was made.

@@ -53,7 +53,10 @@ so that the setup ECO stage and every stage after it were built again
 and the stages before it were kept (run record "Setup ECO rounds in
 sessions of their own, runs P76 and P77"). P77, the one-lane block on 7
 threads, ended with a database byte-identical to P74's. P76, the
-derivative on 8 threads, continued P75's build. The derivative's views
+derivative on 8 threads, continued P75's build. After the release
+commit, P78 built the derivative at ``812ce36`` from an empty build folder
+on 8 threads, and its final database, netlist and views equal P76's byte
+for byte, its GDS up to the header dates. The derivative's views
 were committed from P76 (``0ab001b``), and ``--record`` and ``--release``
 ran on its build. The verdicts are given in the following table.
 
@@ -249,9 +252,6 @@ The derivative's views are given in the following table.
 ============
 
 - The derivative's clock skew, power budget and pin order (section 3).
-- The derivative was not rebuilt from an empty build folder at the flow
-  of ``812ce36``. P76 continued P75's build, whose stages up to the hold
-  stage have the same inputs at both commits.
 - The three control mutant survivors of release 1.2 stand unchanged: the
   capture-free enable, the stream gate's reset term and the engine's
   abort.

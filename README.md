@@ -74,9 +74,9 @@ A release is rebuilt from an empty build folder on a clean checkout of its
 commit with `make signoff` for the one-lane block and `make
 DESIGN=rishi_acq_l2 signoff` for the derivative. Release 1.5's one-lane
 block took 203 minutes on 7 threads from an empty build folder (P74).
-The derivative was not rebuilt from an empty build folder at `812ce36`
-before the release: P76 took 70 minutes from P75's hold stage, which P75
-had reached in about 4 hours on 8 threads. Release 1.4's runs of record took 132 minutes for the one-lane
+The derivative took 220 minutes on 8 threads from an empty build folder
+at `812ce36` (P78, after the release commit), and its final database,
+netlist and views equal P76's byte for byte. Release 1.4's runs of record took 132 minutes for the one-lane
 block on 8 threads (P71) and 238 minutes for the derivative on 7 threads
 (P72), side by side on a shared machine, at commit `45521b2`.
 Release 1.3 (commit `c0bec2e`) took 107 minutes on 8 threads in run P53. Release 1.2 is rebuilt at commit `3764b49` with `make signoff`,
