@@ -684,7 +684,8 @@ those of the release's first issue.
 |     | take the macros' input hold below zero (run P65).   | in P70 and 0.435 ns in P72 with the     |
 |     | The channel taps and the south spine were not       | channel read registers earliest, and    |
 |     | changed. Group steps of sibling buffers were tried  | 0.371 ns in trial P73; open after three |
-|     | in P73 and not merged.                              | attempts                                |
+|     | in P73 and not merged.                              | attempts. Release 1.5: 0.344 ns in P74, |
+|     |                                                     | passing, and 0.368 ns in P76, open      |
 +-----+-----------------------------------------------------+-----------------------------------------+
 | L2  | No RTL change. The merged mask flop's net is        | sign-off ``slack`` and ``electrical``   |
 |     | buffered by the repair rounds.                      | of P59: no mask input among the failing |
