@@ -178,10 +178,11 @@ reset by ``rst_n``.
 
 ``IRQ_STATUS.DONE`` is set for every report made, and ``ERROR`` when an
 overrun or configuration error is flagged. ``CORE_DOWN`` is set when the APB
-side, itself out of reset, sees the core up flag (``LINK[0]``) fall. It
-therefore stays clear through power-up and through a reset of both domains
-whose resets overlap. ``irq`` is high while any bit of ``IRQ_STATUS`` is set
-with its enable.
+side, itself out of reset, sees the core up flag (``LINK[0]``) fall. It is
+therefore clear after power-up and after a reset of both domains whose resets
+overlap, but it can be set, and ``irq`` raised, between an ``rst_n`` assertion
+and a later ``presetn`` assertion. ``irq`` is high while any bit of
+``IRQ_STATUS`` is set with its enable.
 
 ``REF_DATA_HI`` reads 0. A dwell writes only the hypothesis words of its
 ``NBINS`` bins.

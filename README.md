@@ -127,11 +127,10 @@ clock tree section), and its picture over the floorplan is
 east of the column, the magnitude unit's squarer in the strip east of
 lane 1.
 
-Sign-off's pending list is `tb/pending`. Its locked row lets any item
-stand open while release 1.5 repairs the RTL and lays both designs out
-again, and no sign-off item of either design is open. The derivative's
-three missed targets (clock skew, power budget and pin order) stand there
-as the project's own rows, with their figures and causes.
+Sign-off's pending list is `tb/pending`. No sign-off item of either
+design is open; the derivative's three missed targets (clock skew, power
+budget and pin order) stand there as the project's own rows, with their
+figures and causes.
 The design review and its cover are in `doc/design_review.rst`.
 
 ## Hand-off views
